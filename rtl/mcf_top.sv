@@ -1,5 +1,7 @@
+// Reference fetcher top level: command scheduler, AXI master, crossbar, egress and registers
 module mcf_top
   import mcf_pkg::*;
+  import mcf_top_pkg::*;
 (
   input  logic core_clk,
   input  logic core_rst_n,
@@ -48,4 +50,291 @@ module mcf_top
   input  logic [TOP_CHAINS-1:0] scan_in,
   output logic [TOP_CHAINS-1:0] scan_out
 );
+  // Resets
+  logic core_reset_n;
+  logic reg_reset_n;
+
+  mcf_reset_sync u_core_reset_sync (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .sync_rst_n(core_reset_n)
+  );
+
+  mcf_reset_sync u_reg_reset_sync (
+    .clk(reg_clk),
+    .rst_n(reg_rst_n),
+    .scan_en(scan_en),
+    .sync_rst_n(reg_reset_n)
+  );
+
+  // Partition links
+  logic [3:0] desc_valid;
+  logic [3:0] desc_ready;
+  descriptor_t desc_data;
+  logic [3:0] miss_valid;
+  logic [3:0] miss_ready;
+  logic [3:0][LINE_ADDR_BITS-1:0] miss_line;
+  logic [3:0][MISS_ENTRY_BITS-1:0] miss_entry;
+  logic [3:0] fill_valid;
+  logic [3:0] fill_ready;
+  logic [MISS_ENTRY_BITS-1:0] fill_entry;
+  logic fill_last;
+  logic [FILL_BITS-1:0] fill_data;
+  logic [3:0] slice_ready;
+  logic [3:0] slice_grant;
+  logic [3:0] slice_valid;
+  logic [3:0] slice_first;
+  logic [3:0][SLICE_INFO_BITS-1:0] slice_info;
+  logic [3:0][SLICE_BITS-1:0] slice_data;
+  logic [3:0] inv_valid;
+  logic [1:0] inv_stream;
+  logic [3:0] inv_picture;
+  logic [3:0] inv_done;
+  logic filter_slice_valid;
+  logic filter_slice_first;
+  logic [SLICE_INFO_BITS-1:0] filter_slice_info;
+  logic [SLICE_BITS-1:0] filter_slice_data;
+  logic filter_pred_valid;
+  logic [PRED_DATA_BITS-1:0] filter_pred_data;
+  logic [1:0] filter_pred_tag;
+  logic filter_pred_last;
+
+  // Internal links
+  logic accept_enable;
+  logic ingress_empty;
+  logic command_valid;
+  command_t command;
+  logic command_pop;
+  logic scheduler_idle;
+  logic [15:0][10:0] picture_width;
+  logic [15:0][10:0] picture_height;
+  logic table_request;
+  logic table_write;
+  logic [7:0] table_address;
+  logic [31:0] table_write_data;
+  logic [31:0] table_read_data;
+  logic order_push;
+  order_entry_t order_entry;
+  logic order_pop;
+  logic word_sent;
+  logic error_valid;
+  logic [AXI_ID_BITS-1:0] error_id;
+  logic request_level;
+  logic access_write;
+  logic [REG_ADDR_BITS-1:0] access_address;
+  logic [REG_DATA_BITS-1:0] access_write_data;
+  logic core_busy;
+  logic core_done;
+  logic [REG_DATA_BITS-1:0] core_read_data;
+
+  // Command ingress and scheduler
+  mcf_top_ingress u_ingress (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .accept_enable(accept_enable),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .head_valid(command_valid),
+    .head(command),
+    .head_pop(command_pop),
+    .empty(ingress_empty)
+  );
+
+  mcf_top_scheduler u_scheduler (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .command_valid(command_valid),
+    .command(command),
+    .command_pop(command_pop),
+    .picture_width(picture_width),
+    .picture_height(picture_height),
+    .table_request(table_request),
+    .table_write(table_write),
+    .table_address(table_address),
+    .table_write_data(table_write_data),
+    .table_read_data(table_read_data),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .order_push(order_push),
+    .order_entry(order_entry),
+    .order_pop(order_pop),
+    .idle(scheduler_idle)
+  );
+
+  // AXI read master and fill bus
+  mcf_top_axi_master u_axi_master (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .miss_valid(miss_valid),
+    .miss_ready(miss_ready),
+    .miss_line(miss_line),
+    .miss_entry(miss_entry),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arid(m_axi_arid),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rid(m_axi_rid),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_entry(fill_entry),
+    .fill_last(fill_last),
+    .fill_data(fill_data),
+    .error_valid(error_valid),
+    .error_id(error_id)
+  );
+
+  // Stream caches
+  for (genvar cache = 0; cache < 4; cache++) begin : g_cache
+    mcf_cache u_cache (
+      .core_clk(core_clk),
+      .core_rst_n(core_reset_n),
+      .desc_valid(desc_valid[cache]),
+      .desc_ready(desc_ready[cache]),
+      .desc_data(desc_data),
+      .miss_valid(miss_valid[cache]),
+      .miss_ready(miss_ready[cache]),
+      .miss_line(miss_line[cache]),
+      .miss_entry(miss_entry[cache]),
+      .fill_valid(fill_valid[cache]),
+      .fill_ready(fill_ready[cache]),
+      .fill_entry(fill_entry),
+      .fill_last(fill_last),
+      .fill_data(fill_data),
+      .slice_ready(slice_ready[cache]),
+      .slice_grant(slice_grant[cache]),
+      .slice_valid(slice_valid[cache]),
+      .slice_first(slice_first[cache]),
+      .slice_info(slice_info[cache]),
+      .slice_data(slice_data[cache]),
+      .inv_valid(inv_valid[cache]),
+      .inv_stream(inv_stream),
+      .inv_picture(inv_picture),
+      .inv_done(inv_done[cache]),
+      .scan_en(scan_en),
+      .scan_in(scan_in[2 + PART_CHAINS * cache +: PART_CHAINS]),
+      .scan_out(scan_out[2 + PART_CHAINS * cache +: PART_CHAINS])
+    );
+  end
+
+  // Slice crossbar
+  mcf_top_crossbar u_crossbar (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .order_push(order_push),
+    .order_entry(order_entry),
+    .order_pop(order_pop),
+    .slice_ready(slice_ready),
+    .slice_grant(slice_grant),
+    .slice_valid(slice_valid),
+    .slice_first(slice_first),
+    .slice_info(slice_info),
+    .slice_data(slice_data),
+    .filter_valid(filter_slice_valid),
+    .filter_first(filter_slice_first),
+    .filter_info(filter_slice_info),
+    .filter_data(filter_slice_data),
+    .word_sent(word_sent)
+  );
+
+  // Filter array
+  mcf_filter u_filter (
+    .core_clk(core_clk),
+    .core_rst_n(core_reset_n),
+    .slice_valid(filter_slice_valid),
+    .slice_first(filter_slice_first),
+    .slice_info(filter_slice_info),
+    .slice_data(filter_slice_data),
+    .pred_valid(filter_pred_valid),
+    .pred_data(filter_pred_data),
+    .pred_tag(filter_pred_tag),
+    .pred_last(filter_pred_last),
+    .scan_en(scan_en),
+    .scan_in(scan_in[2 + PART_CHAINS * 4 +: PART_CHAINS]),
+    .scan_out(scan_out[2 + PART_CHAINS * 4 +: PART_CHAINS])
+  );
+
+  // Egress
+  mcf_top_egress u_egress (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .filter_valid(filter_pred_valid),
+    .filter_data(filter_pred_data),
+    .filter_tag(filter_pred_tag),
+    .filter_last(filter_pred_last),
+    .pred_valid(pred_valid),
+    .pred_ready(pred_ready),
+    .pred_data(pred_data),
+    .pred_tag(pred_tag),
+    .pred_last(pred_last),
+    .word_sent(word_sent)
+  );
+
+  // Register port and registers
+  mcf_top_reg_port u_reg_port (
+    .reg_clk(reg_clk),
+    .rst_n(reg_reset_n),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .request(request_level),
+    .access_write(access_write),
+    .access_address(access_address),
+    .access_write_data(access_write_data),
+    .core_busy(core_busy),
+    .core_done(core_done),
+    .core_read_data(core_read_data)
+  );
+
+  mcf_top_registers u_registers (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .request_level(request_level),
+    .access_write(access_write),
+    .access_address(access_address),
+    .access_write_data(access_write_data),
+    .busy(core_busy),
+    .done(core_done),
+    .read_data(core_read_data),
+    .desc_ready(desc_ready),
+    .pipeline_idle(ingress_empty && scheduler_idle),
+    .accept_enable(accept_enable),
+    .table_request(table_request),
+    .table_write(table_write),
+    .table_address(table_address),
+    .table_write_data(table_write_data),
+    .table_read_data(table_read_data),
+    .inv_valid(inv_valid),
+    .inv_stream(inv_stream),
+    .inv_picture(inv_picture),
+    .inv_done(inv_done),
+    .picture_width(picture_width),
+    .picture_height(picture_height),
+    .error_valid(error_valid),
+    .error_id(error_id)
+  );
+
+  // The top's own chains are stitched after placement
+  logic [1:0] unused_scan_in;
+
+  assign unused_scan_in = scan_in[1:0];
+  assign scan_out[1:0] = 2'b00;
+
 endmodule

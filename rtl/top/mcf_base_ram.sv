@@ -1,0 +1,20 @@
+// Base-address table: one 256x32 single-port SRAM, read data valid in the cycle after the read
+module mcf_base_ram (
+  input  logic clk,
+  input  logic enable,
+  input  logic write,
+  input  logic [7:0] address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  fakeram7_256x32 u_ram (
+    .clk(clk),
+    .ce_in(enable),
+    .we_in(write),
+    .addr_in(address),
+    .wd_in(write_data),
+    .rd_out(read_data)
+  );
+
+endmodule
