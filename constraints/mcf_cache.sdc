@@ -1,0 +1,65 @@
+# Stream-cache partition, func and shift modes (ps, fF)
+
+# Mode and period
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+set core_period 1041.7
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+if {$mode eq "shift"} {
+    set core_period 10000.0
+}
+
+# core_clk
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+if {$mode eq "shift"} {
+    set_clock_uncertainty -setup 300 [get_clocks core_clk]
+} else {
+    set_clock_uncertainty -setup 31.25 [get_clocks core_clk]
+}
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Scan enable
+# The tester holds scan_en low in functional mode and high while shifting, and each
+# mode is timed with that value so that scan muxes and clock-gate test pins drop out.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Loads, drivers and derates
+# Timing views are written with SDC_NO_DRIVERS set, because a driver on the clock
+# port would count into every arc of the view.
+set_load 5 [all_outputs]
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+# The SRAM macros have typical views only, so they get twice the cell derate.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28 */fakeregfile_32x46}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# Port budgets, from the mean clock arrival
+# Every output leaves a register, which needs about 100 ps for clock to output and
+# the port buffer at the slow corner, so 70% of the period is left to the top. That
+# covers the slices from u_cache0 to the crossbar above the filter (about 250 um of
+# band wire, 120 ps) with its 4:1 select and setup. Every input comes from a register
+# in the band. The longest are the fill bus from the AXI master above u_cache1 to
+# u_cache3 (about 330 um) and the synchronized reset, which at about 45 ps per 100 um
+# of buffered M4 and M6 plus 60 ps clock to output take up to 300 ps. Inputs get 30%
+# (312 ps at 960 MHz), which leaves 70% to the cache's own input logic. Both partitions
+# use the same shares.
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set input_share 0.30
+set output_share 0.70
+set_input_delay {*}$core_edge -max [expr {$input_share * $core_period}] [all_inputs -no_clocks]
+set_input_delay {*}$core_edge -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$core_edge -max [expr {$output_share * $core_period}] [all_outputs]
+set_output_delay {*}$core_edge -min 0 [all_outputs]

@@ -1,0 +1,118 @@
+# Fetcher top level, func and shift modes (ps, fF)
+
+# Mode and period
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+set core_period 1041.7
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+set reg_period 10000.0
+if {$mode eq "shift"} {
+    set core_period 10000.0
+}
+
+# core_clk
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+if {$mode eq "shift"} {
+    set_clock_uncertainty -setup 300 [get_clocks core_clk]
+} else {
+    set_clock_uncertainty -setup 31.25 [get_clocks core_clk]
+}
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# reg_clk
+create_clock -name reg_clk -period $reg_period [get_ports reg_clk]
+set_clock_uncertainty -setup 300 [get_clocks reg_clk]
+set_clock_uncertainty -hold 8 [get_clocks reg_clk]
+
+# Scan enable
+# The tester holds scan_en low in functional mode and high while shifting, and each
+# mode is timed with that value so that scan muxes and clock-gate test pins drop out.
+if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+} else {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Loads, drivers and derates
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+# The base-address SRAM has a typical view only, so it gets twice the cell derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
+
+# Port budgets, from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival core_clk]
+set reg_edge [at_mean_arrival reg_clk]
+
+set axi_share 0.40
+set cmd_share 0.50
+set pred_share 0.40
+set reg_share 0.50
+set scan_share 0.50
+if {$mode eq "shift"} {
+    set axi_share 0.50
+    set pred_share 0.50
+}
+
+# AXI4 read master
+set axi_in [get_ports -filter "direction == input" m_axi_*]
+set axi_out [get_ports -filter "direction == output" m_axi_*]
+set_input_delay {*}$core_edge -max [expr {$axi_share * $core_period}] $axi_in
+set_input_delay {*}$core_edge -min 0 $axi_in
+set_output_delay {*}$core_edge -max [expr {$axi_share * $core_period}] $axi_out
+set_output_delay {*}$core_edge -min 0 $axi_out
+
+# Command link
+set cmd_in [get_ports -filter "direction == input" cmd_*]
+set cmd_out [get_ports -filter "direction == output" cmd_*]
+set_input_delay {*}$core_edge -max [expr {$cmd_share * $core_period}] $cmd_in
+set_input_delay {*}$core_edge -min 0 $cmd_in
+set_output_delay {*}$core_edge -max [expr {$cmd_share * $core_period}] $cmd_out
+set_output_delay {*}$core_edge -min 0 $cmd_out
+
+# Prediction output
+set pred_in [get_ports -filter "direction == input" pred_*]
+set pred_out [get_ports -filter "direction == output" pred_*]
+set_input_delay {*}$core_edge -max [expr {$pred_share * $core_period}] $pred_in
+set_input_delay {*}$core_edge -min 0 $pred_in
+set_output_delay {*}$core_edge -max [expr {$pred_share * $core_period}] $pred_out
+set_output_delay {*}$core_edge -min 0 $pred_out
+
+# Register port
+set reg_in [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set reg_out [get_ports {reg_ack reg_rdata*}]
+set_input_delay {*}$reg_edge -max [expr {$reg_share * $reg_period}] $reg_in
+set_input_delay {*}$reg_edge -min 0 $reg_in
+set_output_delay {*}$reg_edge -max [expr {$reg_share * $reg_period}] $reg_out
+set_output_delay {*}$reg_edge -min 0 $reg_out
+
+# Scan ports
+set scan_in [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_edge -max [expr {$scan_share * $core_period}] $scan_in
+set_input_delay {*}$core_edge -min 0 $scan_in
+set_output_delay {*}$core_edge -max [expr {$scan_share * $core_period}] [get_ports scan_out*]
+set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
+
+# Resets
+# Both resets are asserted asynchronously and only reach the clear pins of their
+# synchronizers, so the assertion gets a bound of one period of its clock and no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] $reg_period
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# Crossings between core_clk and reg_clk
+# The register port crosses through two-flop synchronizers with held data beside them.
+# Each direction is bounded by one period of the receiving clock, so held data is
+# settled before the synchronized request or acknowledge is seen, and has no hold check.
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk] $core_period
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk] $reg_period
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
