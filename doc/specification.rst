@@ -1,0 +1,537 @@
+Design specification of the reference fetcher
+=============================================
+
+The reference fetcher (``mcf_top``) serves one decoder core. It takes
+block-fetch commands, finds the reference samples of each block in one of four
+stream caches, reads missing lines over an AXI4 port, interpolates the samples
+in a separable filter and returns the predictions in command order. What is
+seen at the ports and registers is specified in *Interface of the reference
+fetcher*, and the links between the top and its partitions in *Partition
+ports*. This document explains how the inside works and where its sizes and
+margins come from.
+
+The design is built in ASAP7 as three levels. The top holds the command path,
+the AXI master, the slice crossbar, the egress buffer and the register port.
+The stream cache ``mcf_cache`` is hardened once and placed four times
+(``u_cache0`` to ``u_cache3``), and the filter array ``mcf_filter`` once
+(``u_filter``). The base revision signs off at 960 MHz (1.0417 ns). A second
+revision reaches 1.0 GHz by timing ECO on the routed databases with no logic
+change, so we design each logic stage for 1.0 ns from the first synthesis.
+Sizes named in capitals are parameters of the package ``mcf_pkg``.
+
+
+Data flow
+---------
+
+A command names a stream, a reference picture slot, a component, the block
+size and position, and a quarter-sample motion vector. The scheduler reads the
+picture's base address from a 256x32 SRAM (16 streams by 16 slots), works out
+the reference window and sends it as a descriptor to cache ``stream[1:0]``.
+Cache k therefore serves streams k, k+4, k+8 and k+12, and consecutive streams
+land on different caches. The window is the block grown by 7 samples in width
+and height for the 8-tap luma filter, or by 3 for the 4-tap chroma filter, with
+samples outside the picture clamped to its edge. The scheduler also pushes the block's
+cache and size into the order FIFO (ORDER_FIFO_DEPTH blocks), which is how the
+predictions keep command order.
+
+The cache looks up the window's tiles, asks the AXI master for the lines it
+lacks, and keeps the block in its prefetch queue until the block's turn comes.
+The crossbar then grants the block, the cache reads it out as slices of two
+window rows, and the filter turns each strip of FILTER_COLUMNS output columns
+into one prediction word a row. The words leave through the egress buffer at
+``pred_data``.
+
+Reference pictures are stored in tiles of 12x4 samples, one tile to a 64-byte
+line (two AXI beats). The line address is the base address followed by the
+component and the tile coordinates at a fixed pitch of 256 tiles a row, so the
+miss path has no multiplier. The exact layout is given in the interface
+specification.
+
+The units and their first cell estimates are below. They add up to 12,000 cells
+of the top's own, 18,000 a cache and 24,000 for the filter, about 108,000
+placed cells in all with the hold buffers at the SRAM inputs included.
+
+============================= ====== ================================================== ======
+Unit                          Level  Function                                           Cells
+============================= ====== ================================================== ======
+Command ingress, scheduler    top    skid buffer, base-address lookup, window and line  3,000
+                                     address, dispatch, order FIFO
+AXI read master               top    arbitration of the caches' line requests, AR       3,000
+                                     channel, R routing by ID, fill bus
+Slice crossbar                top    grants in command order, register above the filter 3,000
+Egress, register port, resets top    prediction buffer and output register, register    3,000
+                                     port and its synchronizers, registers, reset
+                                     synchronizers
+Tag lookup                    cache  one tile a cycle, four ways read in parallel       2,000
+Miss table                    cache  16 entries, lookup, merge and allocate in one step 3,000
+Prefetch queue, ways, locks   cache  32-entry queue, way array, per-line user counts    4,000
+Fill and read sequencer       cache  fill buffer, bank arbitration, reads from the      3,500
+                                     grant on
+Window aligner                cache  11 samples of two rows from four 120-bit bank      5,500
+                                     reads
+Horizontal filter             filter two rows of FILTER_COLUMNS outputs a cycle, 8 or 4 9,500
+                                     taps
+Vertical filter               filter 16-row intermediate store, one row a cycle, round  12,500
+                                     and clip
+Filter control                filter phase decode, strip sequencing, tag and last       2,000
+                                     marking
+============================= ====== ================================================== ======
+
+Measured counts of each unit will be entered in this table after the first
+synthesis.
+
+
+Slices, strips and the filter
+-----------------------------
+
+The filter works on a block in vertical strips of FILTER_COLUMNS (4) output
+columns. For each strip the cache sends the window's rows two at a time, as a
+slice of two rows of FILTER_COLUMNS + 7 = 11 samples (220 bits). The filter
+computes both rows horizontally in one cycle, keeps the results in a 16-row
+intermediate store, and the vertical filter then puts out one row of
+FILTER_COLUMNS samples a cycle, rounded and clipped as the interface
+specification gives. An 8x8 luma block is two strips of 8 slices (15 window
+rows), so it takes 16 cycles, and a 4x4 chroma block is one strip of 4 slices
+(7 rows) in 4 cycles.
+
+Row r of a strip leaves the filter FILTER_DELAY (8) cycles plus r after the
+strip's first slice reached the filter input. The delay is that of luma row 0.
+Its last window row (row 7) comes in the fourth slice, 3 cycles after the
+first, and then spends 1 cycle in the input register, 2 in the horizontal
+filter and 2 in the vertical filter. The other rows, and all chroma rows, wait 0 to 3 cycles in
+the store so that one schedule serves all block shapes. Because reads run
+ahead of the vertical filter, a strip and the start of the next one hold up to
+14 rows of the store at once. With 16 rows the filter takes strips back to
+back without a stall, and it has no back-pressure input.
+
+
+Pipeline and latency
+--------------------
+
+The reconstruction pipeline downstream is scheduled on a bound of 13 cycles
+from a line-memory read to the filtered sample at ``pred_data``, with
+``pred_ready`` high. For a prediction sample the read that counts is the read
+of the last window row that the sample needs. The stages are:
+
+==================================================== ====== ========
+Stage                                                Level  Cycles
+==================================================== ====== ========
+SRAM read into registers beside the macros           cache  1
+Alignment into the slice output register             cache  1
+Crossbar into its register above the filter          top    1
+Filter input register                                filter 1
+Horizontal filter                                    filter 2
+Wait in the intermediate store                       filter 0 to 3
+Vertical filter, round and clip                      filter 2
+Egress output register                               top    1
+Total                                                       9 to 12
+==================================================== ====== ========
+
+Every partition output is registered, and the egress buffer is bypassed when
+it is empty, so the table is the whole path. As an example take an 8x8 luma
+block granted in cycle 0. Its slices are read in cycles 3 to 18, slice k of
+strip 0 carrying window rows 2k and 2k+1. Output row 0 needs rows 0 to 7, the
+last of them read in cycle 6, and reaches ``pred_data`` in cycle 15, 9 cycles
+later. Output row 7 needs rows 7 to 14, read last in cycle 10, and appears in
+cycle 22, 12 cycles later. The second strip follows 8 cycles behind.
+
+
+Grants and reservations
+-----------------------
+
+A cache must not read a block before the block's turn at the crossbar, or its
+slices would wait there and break the latency bound. The crossbar takes blocks
+from the order FIFO in command order and grants a block to its cache with a
+one-cycle ``slice_grant`` when all of these hold:
+
+- the cache shows ``slice_ready``, so every line of its oldest unread block is
+  in the line memory and locked,
+- at least N cycles have passed since the previous grant, where N is the
+  previous block's slice count,
+- the egress buffer has room for all of the block's words.
+
+The cache puts the block's first slice on its output GRANT_TO_SLICE (5) cycles
+after the grant and the remaining slices in the cycles that follow. The five
+cycles are the grant's input register, the queue read, the bank address
+register, the line-memory read and the alignment. Reads of a granted block are
+never stalled. Since all caches have the same delay and grants are at least N
+cycles apart, the slices of two blocks cannot meet at the crossbar, and they
+reach the filter back to back.
+
+The room in the egress buffer is reserved at the grant. The crossbar keeps a
+count of reserved words, adds the block's words (``w * h / 4``) at the grant
+and subtracts each word as it is taken at ``pred_*``. Room is PRED_FIFO_WORDS
+(32) words of the buffer plus the output register. With ``pred_ready`` low the
+filter goes on, its words fill the buffer, and the grants stop once the
+reservation is used up.
+
+The buffer is sized for back-to-back 8x8 luma blocks with ``pred_ready``
+high. A block's words are reserved from its grant in cycle 0 until its last
+word leaves in cycle 30, and the next block is granted in cycle 16, when one
+word of the first has left. The two together hold 31 words, which fits. Any
+delay in returning a word's room to the count costs throughput on these blocks.
+
+Assertions in the RTL hold these rules on every run of the testbench:
+
+- Crossbar slice timing. A cache's slices are on its output in the N cycles
+  that start GRANT_TO_SLICE cycles after its grant, and in no other cycle, and
+  no two caches send a slice in the same cycle.
+- Filter output schedule. Row r of a strip leaves the filter FILTER_DELAY + r
+  cycles after the strip's first slice entered it, and while ``pred_ready`` is
+  high each sample is on ``pred_data`` at most 13 cycles after the read of the
+  last window row it needs.
+- Store occupancy. The intermediate store holds at most 16 rows.
+
+
+Stream cache
+------------
+
+Sets and tags
+~~~~~~~~~~~~~
+
+A cache holds 256 lines (16 KB of samples) in 64 sets of four ways. Each
+stream owns 16 sets, and switching between the streams of a cache does not
+evict another stream's lines. The set index is::
+
+    {stream[3:2], tile_y[1:0] ^ comp[1:0], tile_x[1] ^ picture[0], tile_x[0]}
+
+Folding the component and the low picture bit into the index spreads the two
+references and three planes of one macroblock over different sets. We do not
+fold ``tile_x[0]``, because it selects the bank group. For example stream 0's
+macroblock at luma (320, 160) with both vectors at (1/4, 1/4) touches eight
+lines whose tile coordinates fall in the same set before folding. After
+folding, no set holds more than two of them.
+
+Each way's tags are one 64x28 SRAM, and the four are read in parallel. A tag
+holds the valid bit, the picture slot, the component and the tile coordinates
+above the index bits (20 bits), so a line is known by its picture slot and not
+by its address. A write to ``BASE`` therefore has to invalidate the picture's
+lines, as the interface specification requires.
+
+Line memory
+~~~~~~~~~~~
+
+The line memory is eight 256x64 macros arranged as four bank groups, each two
+macros wide (120 of 128 bits used). A group holds one tile row a word and is
+chosen by the row's parity and ``tile_x[0]``. The word address within a group
+is the set index without ``tile_x[0]``, then the way, then ``row[1]``.
+
+A slice needs two window rows of 11 samples. Eleven samples span at most two
+tiles side by side, whose column parities differ, and two consecutive window
+rows differ in parity, so the four tile rows of one slice sit in four
+different groups and are read in one cycle. Where the picture edge makes both
+rows of a slice the same picture row, the two reads are the same word. The
+aligner then picks each output column's sample from the two tile rows read for
+it, clamping the column to the picture as the descriptor gives.
+
+Fills and reads
+~~~~~~~~~~~~~~~
+
+A fill beat carries two rows of one line and writes the two groups of its
+column parity in one cycle. Reads come first. A beat waits in the fill buffer
+(8 beats) until both of its groups are free of reads, and is written then.
+While fewer than FILL_SKID (4) places are free, the cache holds ``fill_ready``
+low, and the AXI master takes no R beat until every cache shows it high again.
+FILL_SKID covers the beats already on their way, which the top delivers within
+three cycles. A line counts as present when both of its beats are in the line
+memory.
+
+Since a cache reads only granted blocks, and those only while their lines are
+all present, the reads of one cache stop whenever its next block in command
+order is not ready or another cache is granted, and the fill buffer drains then.
+
+Queue, lookup and locks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Descriptors enter the prefetch queue (32 entries) in arrival order. The lookup
+takes each stream's descriptors in order, one tile a cycle, ahead of the reads.
+For each tile it either finds the line, or chooses a victim way, writes the new
+tag and allocates a miss entry. The way is written into a flop array beside the
+queue, so the reads need no second tag access. A luma window touches at most 3
+by 5 tiles, so the array holds 15 ways (30 bits) an entry.
+
+A descriptor (71 bits) does not fit one 46-bit word of the 32x46 queue memory.
+The memory therefore holds what the lookup needs (base, picture, component,
+tile coordinates and the window's tile span, 43 bits), and a second flop array
+at the same index holds what the reads need (40 bits). With the way array and
+the line counts, this unit carries about 3,300 flops, and it is the one most
+likely to exceed its estimate.
+
+A line is locked while a queued block still has to read it or while its fill is
+pending. Each of the 256 lines has a four-bit count of queued users. The lookup
+adds one user a tile, and the reads take a block's users off after its last
+slice. The victim is the next unlocked way after a per-set round-robin pointer.
+When every way of a set is locked, or no miss entry is free, that stream's
+lookup waits, and the other streams of the cache go on, because no two streams
+share a set. The wait always ends. A window has at most two tiles in one set
+(rows four tiles apart), and the locks in a stream's sets belong to its older
+blocks, which are read in order and release them.
+
+Miss table
+~~~~~~~~~~
+
+The miss table has 16 entries, one for each line being fetched, and the AXI ID
+of a read is ``{cache, entry}``. An entry sends one request and is freed once
+both of its beats are in the line memory. Lookup, merge and allocate act as one
+step, so two fetches in consecutive cycles that need the same missing line see
+each other. The second merges into the first's entry and no second read is
+issued. A fetch that finds a line whose fill is pending waits for that fill.
+
+Invalidation and reset
+~~~~~~~~~~~~~~~~~~~~~~
+
+For a ``BASE`` write the top stops taking commands and asks the stream's cache
+to invalidate the picture. The cache waits until it holds no descriptor and no
+pending miss, clears every way of the stream's 16 sets whose tag holds that
+picture slot, and answers. Only then is the write acknowledged. After a core
+reset each cache clears its 64 sets in 64 cycles before the top raises
+``cmd_ready``.
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The miss, fill, lock and eviction rules are model-checked before the cache RTL
+is final, at one set of two ways, two miss entries and a queue of two. One
+model covers the messages between scheduler, cache, miss table and AXI port,
+and a second the cache pipeline cycle by cycle. The findings of both models,
+and the choices made in writing them, will be entered here once they have run.
+
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` runs at 960 MHz in the base revision and 1.0 GHz in the second,
+with a setup uncertainty of 31.25 ps (3% of 1.0417 ns, kept at 1.0 GHz) and a
+hold uncertainty of 8 ps. ``reg_clk`` runs at 100 MHz and is asynchronous to
+it. The design has two modes. In ``func`` the clocks run at these rates and
+``scan_en`` is low. In ``shift`` both clocks run at 100 MHz from their own
+ports with ``scan_en`` high.
+
+The register port samples address, data and direction into ``reg_clk``
+registers that no reset clears, and only when a new request starts. The core
+reads only this copy. Requests and answers cross between the domains as levels
+in a four-phase handshake, through two-flop synchronizers behind a wrapper, so
+either reset alone leaves the handshake consistent. The effect of each reset
+and its minimum length are given in the interface specification.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer. All other flops have synchronous resets taken from the
+synchronizers, because ASAP7's scan flops have no reset pin. The synchronizers'
+own flops are the only asynchronously reset flops. They stay off the scan
+chains, and their outputs are held inactive while ``scan_en`` is high, so
+shifting cannot reset the design. The reset crossing is constrained for
+``func`` only, with an entry of its own for ``shift``.
+
+Clock gates are the kit's ICG cells behind a wrapper, with the test enable on
+``scan_en``, so the gated clocks run during shift. Full scan uses the kit's
+scan flops, which have only an inverted output, so the chains invert from
+flop to flop. The chains are stitched by location after a first placement,
+kept apart for each clock, and do not end on a synchronizer's first stage. Each partition has PART_CHAINS (2) chains and the top two of its own,
+one for each clock. The scan ports are in the RTL of every level, with the
+outputs tied low until the chains are stitched.
+
+
+Floorplan
+---------
+
+The top is a rectangle of about 2.5:1. Its own logic sits in a band along the
+north edge, and below it the partitions stand in one row, west to east:
+``u_cache0``, ``u_cache1``, ``u_filter``, ``u_cache2``, ``u_cache3``, with
+channels of at most 10 um. All partition pins are on the partitions' north
+edges, facing the band, so no signal has to pass through a channel. The band
+carries the fill bus east and west from the AXI master, the slices toward the
+crossbar above the filter, and the descriptors and line requests.
+
+The north-edge pins follow the order of the neighbours that are already
+frozen. From west to east they are ``cmd_*``, ``m_axi_ar*``, ``m_axi_r*``,
+then ``core_clk`` and ``core_rst_n``, then ``pred_*``, each bus least
+significant bit first. The AXI pins sit over ``u_cache1`` and the prediction
+pins over the filter. The register port, ``reg_clk``, ``reg_rst_n`` and the
+scan ports sit on the west edge within the band's height.
+
+Inside a cache the line-memory macros stand in columns, at most three of 42 um
+to a column, with their pins (all on one side, M4) facing the logic and
+mirrored where needed. The two macros of a bank group are neighbours, and the
+aligner lies between the columns near the north edge, where the slices leave.
+The tag SRAMs and the queue sit near the lookup logic.
+
+Partitions route M1 to M6 and bring their supply pins out on M6. The top
+routes signals up to M7 and its grid uses M8 and M9, joined to the partitions'
+M6 pins through M7. The block is fed from supply bumps of 16 um on a 50 um
+pitch for each rail, each modelled as several feed points across its pad on
+the M9 straps.
+
+``core_clk`` enters at the north edge and runs along the band as a trunk,
+which drives each partition's clock pin at the middle of its north edge. Each
+partition builds its own tree. The top balances its registers and the
+partitions' pins against the insertion delays in the partitions' timing views.
+SRAM clock pins are taken off the macro tree and hung on the register tree,
+which keeps the SRAMs' clocks close to those of the logic and saves hold
+buffers.
+
+
+Sizes and margins
+-----------------
+
+Band height
+~~~~~~~~~~~
+
+The band is set by the wires that cross it at the filter's west edge, where
+the slices of the two western caches, the fill bus to the eastern caches and
+the eastern caches' descriptors and requests all pass.
+
+========================================= ============================== =====
+Group                                     Signals                        Nets
+========================================= ============================== =====
+Slices of ``u_cache0`` and ``u_cache1``   220 data, 11 info, 4 control,  470
+                                          each
+Fill bus to ``u_cache2`` and ``u_cache3`` 240 data, entry, last, a valid 249
+                                          and a ready each
+Descriptors to the eastern caches         71 bits, a valid and a ready   75
+                                          each
+Line requests of the eastern caches       34-bit line, entry, valid,     80
+                                          ready, each
+Invalidation, order entries, scan, reset                                 32
+Total                                                                    906
+========================================= ============================== =====
+
+The descriptor and invalidation buses are common to the two eastern caches,
+since the scheduler sends at most one descriptor a cycle. Separate descriptor
+buses would add 71 nets, about 4 um. M4 and M6 carry the band's east-west
+wires at pitches of 48 and 64 nm, 36.5 tracks per um together. We count on half
+of them and leave the rest to the band's logic and the supply, which gives
+18.2 tracks per um. About 910 nets then need 50 um. The 256x32 SRAM is 42 um tall with M1 to M4 blocked
+and must stand upright in the band as well. We plan a band of 55 um.
+
+Partition outlines
+~~~~~~~~~~~~~~~~~~
+
+Utilization counts standard cells and macros over the core area after
+placement, and is measured by the project's own script. Until the first
+synthesis we take 0.17 um2 a cell. The outline area is then the cell area plus
+the macro area, divided by the utilization target.
+
+=============== ====== ============ ========== =========== ==========================
+Level           Cells  Cell area    Macros     Utilization Outline
+                       (um2)        (um2)
+=============== ====== ============ ========== =========== ==========================
+``mcf_cache``   18,000 3,060        6,071      52%         17,560 um2, 115 x 153 um
+``mcf_filter``  24,000 4,080        none       58%         7,034 um2, 46 x 153 um
+``mcf_top``     12,000 2,040        351        band        555 x 216 um
+=============== ====== ============ ========== =========== ==========================
+
+A cache's macros are eight 256x64 (16.72 x 42 um), four 64x28 and one 32x46.
+The row height of 153 um takes three line-memory macros to a column with room
+for the aligner. The top's width is four caches, the filter and four channels
+of 10 um (546 um) plus an edge margin, and its height is the row, the band and
+the margins (216 um), which gives 2.57:1. After the first synthesis the areas
+are measured and the outlines recomputed from the utilization targets. The
+measured outlines will be entered here.
+
+Pins
+~~~~
+
+A cache has 610 pins and the filter 308, all on the north edge. On M5 (48 nm
+pitch) that is one pin in every four tracks of a cache's 115 um and one in
+every three of the filter's 46 um. The top has 465 pins on its 555 um north
+edge and about 105 on the west edge.
+
+Throughput
+~~~~~~~~~~
+
+Sixteen 1080p30 streams, 4:2:0 and bi-predicted, are coded as 1920x1088 and
+need 1920 x 1088 x 1.5 x 30 x 2 x 16 = 3.008 G samples/s. At 960 MHz that is
+3.134 samples a cycle, and the workload target is 3,134 samples per 1,000
+cycles. At 1.0 GHz the same load needs 3.008 a cycle.
+
+The filter gives FILTER_COLUMNS samples a cycle on blocks whose window rows
+fill their slices, and less on 4-row luma blocks.
+
+=============== ====== ====== ======= ================
+Block           Strips Slices Words   Samples a cycle
+=============== ====== ====== ======= ================
+luma 8x8        2      16     16      4
+luma 4x8        1      8      8       4
+luma 8x4        2      12     8       8/3
+luma 4x4        1      6      4       8/3
+chroma 4x4      1      4      4       4
+=============== ====== ====== ======= ================
+
+A bi-predicted macroblock of the workload is two pictures of four 8x8 luma
+and eight 4x4 chroma blocks, 768 samples in 192 filter cycles. At the target
+it may take 245 cycles, which leaves 53 cycles (22%) for misses and set
+conflicts. From cold caches it reads about 62 lines, 124 R beats in those 245
+cycles, about half of the R channel. The stall term from the reference model's
+trace of the workload will be entered here.
+
+The workload run measures this. It sends sixteen interleaved streams of 16x16
+macroblocks in raster order from cold caches, each macroblock bi-predicted as
+above, with motion vectors that wander from one macroblock to the next. The
+testbench's AXI slave answers 128 cycles after a request, one beat a cycle and
+out of order between IDs, and ``pred_ready`` stays high. The figure is the
+count of output samples per 1,000 cycles from the first command to the last
+sample, over at least 50,000 samples, and the run prints it as
+``FIGURE samples_per_kcycle N``.
+
+``FILTER_COLUMNS`` stays 4. At 3 an 8x8 block takes strips of 3, 3 and 2
+columns (24 cycles) and the workload runs at 2.4 samples a cycle, under the
+target. At 5 an 8-wide block still takes two strips and a 4-wide block one,
+so the fifth column idles on every block of the workload. The first synthesis
+records the cell counts at 3, 4 and 5, and if 4 is off the planned size the
+planned size is corrected.
+
+Port budgets
+~~~~~~~~~~~~
+
+Input and output delays are shares of the period, taken by the logic outside
+the block, and they scale with the raise to 1.0 GHz. Top outputs come from
+registers and inputs reach a register through little logic, so the inside
+keeps most of each cycle.
+
+============== ============ ========== ========== ==========
+Ports          Outside      At 960 MHz At 1.0 GHz Inside at
+               share                              1.0 GHz
+============== ============ ========== ========== ==========
+``m_axi_*``    40%          417 ps     400 ps     600 ps
+``cmd_*``      50%          521 ps     500 ps     500 ps
+``pred_*``     40%          417 ps     400 ps     600 ps
+``reg_*``      50% of       5 ns       5 ns       5 ns
+               ``reg_clk``
+============== ============ ========== ========== ==========
+
+In ``shift`` every port has 50% of the 10 ns period outside. The targets are
+at SS, 0.63 V and 100 C with 5% OCV, and hold is checked at FF as well.
+
+Vt mix and ECO room
+~~~~~~~~~~~~~~~~~~~
+
+SLVT cells may be at most 25% of the standard cells at every level, before and
+after the raise. We aim under 15% at 960 MHz. The ECO rounds may add, resize,
+swap or move at most 4% of each level's standard cells in all, so even if all
+of them were swaps to SLVT the share would stay at 19% or less. At the planned
+sizes the ECO allows 720 changes in a cache, 960 in the filter and 480 in the
+top.
+The measured counts and SLVT shares will be entered here after the first
+placement.
+
+IR drop
+~~~~~~~
+
+The static drop may be 3% of the supply on each rail, and the drops of the
+levels add. We give 0.5% to each partition and 2.5% to the top. A cache's
+macros alone draw 19.1 mW over about 17,500 um2 (1.09 W/mm2), and we expect
+about 1.5 W/mm2 with the logic. A partition's grid is fed over its whole area
+from the top's straps through its M6 pins, so its drop stays small, while the
+top spreads the whole block's current from the bumps over the thin M9 straps. The
+cases worked for this split are in *Design review of the architecture*,
+finding R10. The macro powers used for the analysis are 2.0 mW (256x64),
+0.6 mW (64x28), 0.7 mW (32x46) and 1.2 mW (256x32).
+
+
+Measured figures
+----------------
+
+This document holds no measured figures yet. Cell counts, outlines, slack,
+SLVT shares and drop figures will be entered in the sections above from the
+run records, with figures that rest on an abstract or a typical-only SRAM
+model marked as estimates.
