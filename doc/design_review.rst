@@ -1,0 +1,188 @@
+Design review of the architecture
+=================================
+
+Before design work started, the architecture plan was reviewed by reviewers
+who had no part in it and were given only the requirements and the plan. They
+worked concrete cases through it by hand (area and pin counts against the
+floorplan, timing budgets, clock and power plans, and the design's own
+hazards), recomputed its budgets, and reported only faults they could show.
+Nothing was simulated or laid out for the review. Findings R1 to R14 come from
+that review, and S1 to S4 from a second review of the plan with its first fixes
+in place. Each fix below is part of the specification.
+
+The last column names the test or run that covers each case. None of them has
+been run yet, and their results will go into the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - An 8x8 luma block at 4 columns needs 14 rows of the intermediate store
+       at once (rows 7 to 14 of the first strip and 0 to 5 of the next, 10
+       cycles in). An 8-row store overwrites samples, or the block stretches
+       to 19 to 22 cycles and the workload falls to about 3.2 samples a cycle.
+     - serious
+     - A 16-row store, ring-addressed across strips.
+     - Store occupancy assertion. Back-to-back 8x8 luma blocks at 16 cycles in
+       the directed and workload runs.
+   * - R2
+     - Command N (cache 0, luma 8x8) and N+1 (cache 1, chroma 4x4) both start
+       reading in cycle 0. Cache 1's slices wait about 16 cycles at the
+       crossbar and reach the port about 25 cycles after their reads, against
+       13.
+     - serious
+     - A cache reads a block only after ``slice_grant``, which the crossbar
+       gives in command order. The first slice follows GRANT_TO_SLICE cycles
+       after the grant.
+     - Crossbar slice timing and filter output schedule assertions. Directed
+       sequences that alternate between caches.
+   * - R3
+     - With full scan, shifting a 0 through the core reset synchronizer's
+       second stage resets the design in mid-shift, and ASAP7's scan flops
+       have no reset pin.
+     - serious
+     - Synchronous resets in all logic. The synchronizers' flops stay off the
+       chains and their outputs are held inactive while ``scan_en`` is high.
+       The reset crossing is listed for each mode.
+     - Scan shift simulation through every chain. Sign-off crossings check in
+       ``func`` and ``shift``.
+   * - R4
+     - The core holds a write to base[5][3] while stream 5's queued blocks
+       finish, and ``reg_rst_n`` pulses for 30 ns. The requester then starts a
+       read of a size register and takes the late acknowledge of the write as
+       its own, and the core may write the base value into the size register.
+     - serious
+     - The core performs the sampled access to the end, invalidation included,
+       but acknowledges it only if it is still requested. After a register-port
+       reset no request is sampled until the core has finished. The minimum
+       reset length covers the handshake.
+     - ``reg_reset`` run (reset during a BASE write under traffic, next access
+       checked) and ``reset_min`` run.
+   * - R5
+     - A 15x15 luma window at tile offsets (10, 2) covers 3 by 5 tiles, whose
+       ways take 30 bits. With the block fields the queue entry needs at least
+       53 bits against the queue's 46, and the single-port tag SRAMs cannot be
+       read a second time when the block is read out.
+     - serious
+     - The queue word keeps the lookup fields. Flop arrays at the same index
+       keep the ways (32 x 30) and the read fields.
+     - ``directed`` run with a fetch at those offsets.
+   * - R6
+     - With the cache chosen by ``stream[3:2]``, one macroblock of each stream
+       in turn sends streams 0 to 3 to one cache back to back. About 250 lines
+       pass through 16 miss entries held 134 cycles each, about 1.5 samples a
+       cycle, while the other caches idle.
+     - serious
+     - The cache is chosen by ``stream[1:0]``. The prefetch queue holds
+       pending descriptors, so dispatch goes on while lookups wait, and the
+       lookup runs ahead of the reads through it.
+     - ``workload`` run (throughput figure). The reference model's trace of the
+       workload.
+   * - R7
+     - At 3 filter columns an 8x8 block takes strips of 3, 3 and 2 (24 cycles)
+       and the workload runs at 2.4 samples a cycle. At 5 an 8-wide block
+       still takes two strips. Choosing the parameter by cell count could pick
+       3.
+     - serious
+     - ``FILTER_COLUMNS`` stays 4. The first synthesis records the cell counts
+       at 3, 4 and 5, and the planned size is corrected if 4 is off it.
+     - First synthesis run record.
+   * - R8
+     - Stream 0's macroblock at luma (320, 160) with both vectors at (1/4, 1/4)
+       needs 8 lines in one four-way set. The first luma fetch of the second
+       picture waits, its miss then has about 80 filter cycles to return in
+       136, and the filter idles about 50 cycles a macroblock (at most 3.2
+       samples a cycle).
+     - serious
+     - The component and ``picture[0]`` are folded into the set index, but not
+       into ``tile_x[0]``. A waiting lookup does not hold up the cache's other
+       streams. The reference model's trace of the workload gives the stall
+       term before the cache RTL.
+     - This fetch pair in the ``directed`` run. ``workload`` figure.
+   * - R9
+     - About 910 nets cross the band at the filter's west edge, which needs
+       50 um at half of M4 and M6, and the 256x32 SRAM is 42 um tall with M1
+       to M4 blocked. The planned 40 um band fits neither.
+     - serious
+     - A 55 um band with partitions about 153 um high (cache 115 x 153, filter
+       46 x 153, top 555 x 216 um).
+     - Global route of the top with no overflow. Floorplan check.
+   * - R10
+     - A cache's macros alone draw 19.1 mW over about 17,500 um2. At about
+       1.5 W/mm2 with one feed point a bump on a 50 um pitch, the top needs
+       about 2.5% of drop against the 2% allotted, while a partition uses
+       about 0.2% of its 1%.
+     - serious
+     - 0.5% to each partition and 2.5% to the top, with each bump modelled as
+       several feed points across its pad.
+     - Sign-off drop check at every level.
+   * - R11
+     - Coded as 1920x1088, sixteen bi-predicted 4:2:0 streams at 30 frames a
+       second need 3.008 G samples/s, which is 3.134 a cycle at 960 MHz and
+       not 3.11.
+     - minor
+     - The target is 3,134 samples per 1,000 cycles.
+     - ``workload`` run (throughput figure).
+   * - R12
+     - The setup uncertainty of 31.25 ps, kept at 1.0 GHz, is 1.25 ps above 3%
+       of the 1.0 ns period.
+     - minor
+     - No fix. The value is stricter than required, and the ECO keeps it.
+     - Sign-off timing of the 1.0 GHz ECO databases.
+   * - R13
+     - The first filter outline of 43 x 161 um gives 58.9% utilization
+       against 58%.
+     - minor
+     - All outlines are recomputed from measured areas after the first
+       synthesis.
+     - Floorplan check.
+   * - R14
+     - About five hold buffers on each SRAM input (840 inputs a cache) add
+       about 4,200 placed cells a cache.
+     - minor
+     - The placed-cell estimate includes them, and the first placement
+       records them.
+     - First placement run record.
+   * - S1
+     - Cache 0 reads a 4x4 chroma block in cycles 0 to 3, and cache 1 is
+       granted the next block in about cycle 2. A nearly full fill buffer
+       stalls cache 0's read port for a cycle, its last read moves to cycle 4,
+       and the two caches send slices in the same cycle.
+     - serious
+     - Reads of a granted block are never stalled. Fill beats wait in the fill
+       buffer, whose fullness holds ``m_axi_rready`` low through
+       ``fill_ready``. The next grant comes at least N cycles after the
+       previous one.
+     - Crossbar slice timing assertion. Directed sequences that alternate
+       between caches. ``backpressure`` run.
+   * - S2
+     - Software reuses a picture buffer at the same address for a new picture.
+       Lines are invalidated only on a base write or a core reset, so fetches
+       of the new picture return the old picture's samples from the cache.
+     - serious
+     - Every ``BASE`` write invalidates the picture's lines, even with an
+       unchanged value. Software writes the entry after the new picture is in
+       memory.
+     - ``base_write`` run.
+   * - S3
+     - ``pred_ready`` is held low during a block. The slice link has no stall,
+       so the filter goes on and overruns its 16-row store.
+     - serious
+     - An egress buffer of PRED_FIFO_WORDS (32) words, bypassed when empty.
+       A block is granted only when room for all of its words is reserved.
+     - ``backpressure`` run.
+   * - S4
+     - A core reset arrives while ``reg_ack`` is high. After it the core sees
+       ``reg_req`` still high, samples the bus again while the requester
+       changes it for the next access, and writes a wrong register.
+     - serious
+     - Address, data and direction are held in ``reg_clk`` registers that no
+       reset clears, loaded only when a new request starts. The core reads
+       only that copy.
+     - ``core_reset`` run.
