@@ -65,13 +65,10 @@ dict for {name value} $counts {
 }
 close $report
 
+# Slack of the report, with ideal clocks and wide nets unbuffered, at both clocks
 set summary [open $out/timing.txt w]
-puts $summary "period_ps $::env(SYNTH_PERIOD) wns_ps [format %.1f [worst_slack -max]] tns_ps [format %.1f [total_negative_slack -max]]"
-close $summary
-
-# Same netlist at the 1.0 GHz clock
+puts $summary "report_wns_ps [format %.1f [worst_slack -max]] tns_ps [format %.1f [total_negative_slack -max]] period_ps $::env(SYNTH_PERIOD)"
 set ::env(CORE_PERIOD) $::env(SYNTH_FAST_PERIOD)
 read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SYNTH_SDC)
-set summary [open $out/timing.txt a]
-puts $summary "period_ps $::env(SYNTH_FAST_PERIOD) wns_ps [format %.1f [worst_slack -max]] tns_ps [format %.1f [total_negative_slack -max]]"
+puts $summary "report_wns_ps [format %.1f [worst_slack -max]] tns_ps [format %.1f [total_negative_slack -max]] period_ps $::env(SYNTH_FAST_PERIOD)"
 close $summary

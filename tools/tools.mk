@@ -28,12 +28,15 @@ define run_synthesis
 	SYNTH_EFFORT=$(SYNTH_EFFORT) SIGNOFF_HOME=$(SIGNOFF_HOME) THREADS=$(THREADS) \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/$1/synth.log 2>&1 || { tail -30 $(BUILD)/$1/synth.log; exit 1; }
 	@grep -h "^Note: \[FLOW-040\]" $(BUILD)/$1/synth.log | sed 's/^Note: \[FLOW-040\] /estimate: /' >> $(BUILD)/$1/timing.txt
+	@sed -n 's/.*met with \([0-9.]*\) ps to spare.*/\1/p; s/.*missed by \([0-9.]*\) ps.*/-\1/p' $(BUILD)/$1/timing.txt | \
+	    awk '{ printf "estimate_slack_ps %.1f period_ps $(CORE_PERIOD)\nestimate_slack_ps %.1f period_ps $(FAST_PERIOD) (same netlist, register paths lose the difference)\n", $$1, $$1 - ($(CORE_PERIOD) - $(FAST_PERIOD)) }' >> $(BUILD)/$1/timing.txt
 	@cat $(BUILD)/$1/cells.txt $(BUILD)/$1/timing.txt
 endef
 
 # $(call run_equivalence,LEVEL,NETLIST,WORK,STAGES,IGNORED CELLS)
 define run_equivalence
-	tclsh $(EQUIV_SCRIPT) top $1 netlist $2 work $3 stages "$4" ignored "$5" \
+	@echo "equivalence of $2 with the RTL of $1, in $3"
+	@tclsh $(EQUIV_SCRIPT) top $1 netlist $2 work $3 stages "$4" ignored "$5" \
 	    clocks "$(CLOCKS_$1)" libs "$(SLOW_CELL_LIBS) $(MACRO_LIBS_$1)" files "$(RTL_$1)" \
 	    blackboxes "$(BLACKBOXES_$1)" threads $(THREADS) budget $(EQUIV_BUDGET)
 endef
