@@ -189,7 +189,7 @@ Stream cache
 Sets and tags
 ~~~~~~~~~~~~~
 
-A cache holds 256 lines (16 KB of samples) in 64 sets of four ways. Each
+A cache holds 256 lines (16 KB of line memory) in 64 sets of four ways. Each
 stream owns 16 sets, and switching between the streams of a cache does not
 evict another stream's lines. The set index is::
 
