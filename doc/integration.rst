@@ -140,8 +140,8 @@ partition and two in the top, each clocked by one clock.
 ============================ ================== ===========
 ``scan_in`` / ``scan_out``   Chain              Clock
 ============================ ================== ===========
-0                            top                ``core_clk``
-1                            top                ``reg_clk``
+0                            top                ``reg_clk``
+1                            top                ``core_clk``
 2, 3                         ``u_cache0``       ``core_clk``
 4, 5                         ``u_cache1``       ``core_clk``
 6, 7                         ``u_cache2``       ``core_clk``
