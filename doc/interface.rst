@@ -241,6 +241,6 @@ Throughput and latency
 
 With every line present the fetcher returns four samples a cycle on 8x8 and
 4x8 luma and on 4x4 chroma blocks, and 8/3 samples a cycle on 8x4 and 4x4
-luma blocks, whose 11 window rows take six cycles a strip. From the line-memory read of a reference row to the last prediction
-sample that uses it at ``pred_data`` takes at most 13 cycles when
-``pred_ready`` is high.
+luma blocks, whose 11 window rows take six cycles a strip. When ``pred_ready``
+is high, a prediction sample is at ``pred_data`` at most 13 cycles after the
+line-memory read of the last reference row that it needs.
