@@ -1,0 +1,142 @@
+# Reference fetcher: synthesis, equivalence, sign-off and CI for every level
+
+THREADS ?= 4
+BUILD ?= build
+LEVELS := mcf_top mcf_cache mcf_filter
+PARTITIONS := mcf_cache mcf_filter
+SIGNOFF ?= signoff
+SIGNOFF_HOME ?= /opt/signoff
+export TMPDIR := /tmp
+
+# Core clock: 960 MHz base revision, 1.0 GHz revision
+CORE_PERIOD ?= 1041.7
+FAST_PERIOD ?= 1000
+
+# Kit views at the slow corner; SLVT is left to timing repair
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR = $(PLATFORM_DIR)/lef
+SYNTH_VTS = RVT LVT
+SLOW_CELL_LIBS = $(foreach vt,$(SYNTH_VTS), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS = $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef
+WIRE_RC = $(PLATFORM_DIR)/setRC.tcl
+
+# Cells kept out of synthesis: the platform's weak cells, scan flops (swapped in after
+# the floorplan), clock gates other than the RTL's own, and flops without a scan twin
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# Cells with no function that layout adds
+LAYOUT_ONLY_CELLS = TAPCELL* FILLER* DECAP*
+
+# Levels
+design_json = $(if $(filter mcf_top,$1),design.json,designs/$1.json)
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $1)
+RTL_mcf_top = $(call json_files,design.json)
+RTL_mcf_cache = $(call json_files,designs/mcf_cache.json)
+RTL_mcf_filter = $(call json_files,designs/mcf_filter.json)
+
+MACROS_mcf_top = fakeram7_256x32
+MACROS_mcf_cache = fakeram_256x64 fakeram7_64x28 fakeregfile_32x46
+MACROS_mcf_filter =
+$(foreach level,$(LEVELS),$(eval MACRO_LIBS_$(level) = $(MACROS_$(level):%=$(LIB_DIR)/%.lib)))
+$(foreach level,$(LEVELS),$(eval MACRO_LEFS_$(level) = $(MACROS_$(level):%=$(LEF_DIR)/%.lef)))
+
+BLACKBOXES_mcf_top = $(PARTITIONS)
+CLOCKS_mcf_top = core_clk reg_clk
+CLOCKS_mcf_cache = core_clk
+CLOCKS_mcf_filter = core_clk
+
+# Netlists and layouts handed between the steps
+SYNTH_NETLIST = $(BUILD)/$1/synth.v
+PLACED_NETLIST_mcf_cache ?= $(BUILD)/mcf_cache/placed.v
+PLACED_DEF_mcf_cache ?= $(BUILD)/mcf_cache/placed.def
+
+include tools/tools.mk
+
+.PHONY: all synth bench early eqcheck signoff model ci versions clean \
+    $(LEVELS:%=synth-%) $(LEVELS:%=eqcheck-%) $(LEVELS:%=early-%) $(LEVELS:%=bench-%) $(LEVELS:%=signoff-%)
+
+all: synth
+
+# Synthesis
+synth: $(LEVELS:%=synth-%)
+
+$(LEVELS:%=synth-%): synth-%: $(BUILD)/%/synth.v
+
+.SECONDEXPANSION:
+$(BUILD)/%/synth.v: $$(RTL_$$*) $$(call design_json,$$*) constraints/%.sdc $(SYNTH_SCRIPT) tools/tools.mk
+	$(call run_synthesis,$*)
+
+# Equivalence of the synthesized netlist, or of NETLIST=... with the RTL
+eqcheck: $(LEVELS:%=eqcheck-%)
+
+$(LEVELS:%=eqcheck-%): eqcheck-%: $(BUILD)/%/synth.v
+	$(call run_equivalence,$*,$(or $(NETLIST),$(BUILD)/$*/synth.v),$(BUILD)/$*/equiv,$(BUILD)/$*/stages,$(if $(NETLIST),$(LAYOUT_ONLY_CELLS)))
+
+eqcheck-placed-mcf_cache: $(PLACED_NETLIST_mcf_cache)
+	$(call run_equivalence,mcf_cache,$<,$(BUILD)/mcf_cache/equiv_placed,$(BUILD)/mcf_cache/stages,$(LAYOUT_ONLY_CELLS))
+
+# Constraints and taps before routing, on the synthesized netlist or on EARLY=...
+early: $(LEVELS:%=early-%)
+
+$(LEVELS:%=early-%): early-%: $(BUILD)/%/synth.v
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --early $(or $(EARLY),$(BUILD)/$*/synth.v)
+
+early-placed-mcf_cache: $(PLACED_DEF_mcf_cache)
+	$(SIGNOFF) run signoff/mcf_cache.toml -j $(THREADS) --early $<
+
+# Bench on the RTL, at every level
+BENCH_CHECKS ?= lock,design,bench
+
+bench: $(LEVELS:%=bench-%)
+
+$(LEVELS:%=bench-%): bench-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_$*
+
+# Full sign-off, partitions first. It fails until every level has been laid out.
+signoff: $(PARTITIONS:%=signoff-%) signoff-mcf_top
+
+$(LEVELS:%=signoff-%): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+
+signoff-mcf_top: $(PARTITIONS:%=signoff-%)
+
+# Reference model and layout steps, from their own makefiles
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model/model.mk is missing"; exit 1
+endif
+
+-include flow/physical.mk
+
+# CI: every step runs, and the last line counts them
+CI_STEPS ?= $(LEVELS:%=bench-%) synth-mcf_cache place-mcf_cache eqcheck-placed-mcf_cache \
+    early-placed-mcf_cache early-mcf_filter early-mcf_top check-floorplan
+
+ci:
+	@mkdir -p $(BUILD)/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -25 $(BUILD)/ci/$$step.log; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(LEVELS:%=$(BUILD)/%) $(LEVELS:%=$(BUILD)/signoff_%) $(BUILD)/ci

@@ -1,0 +1,66 @@
+{
+  "top": "mcf_filter",
+  "files": [
+    "rtl/mcf_pkg.sv",
+    "rtl/common/mcf_clock_gate.sv",
+    "rtl/mcf_filter.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0417,
+      "target_ns": 1.0417
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mcf_tb",
+    "files": [
+      "rtl/common/mcf_sync.sv",
+      "rtl/common/mcf_reset_sync.sv",
+      "rtl/mcf_cache.sv",
+      "rtl/mcf_top.sv",
+      "tb/*.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_filter",
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=edges",
+      "+test=backpressure",
+      "+test=axi_order",
+      "+test=registers",
+      "+test=base_write",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=reset_min",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mcf_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/mcf_filter.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

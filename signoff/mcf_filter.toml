@@ -1,0 +1,30 @@
+# Filter-array partition
+include = "signoff/mcf_filter.limits.toml"
+design = "designs/mcf_filter.json"
+
+[files]
+synth = "build/mcf_filter/synth.v"
+def = "build/mcf_filter/final.def"
+gds = "build/mcf_filter/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcf_filter.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcf_filter.sdc"]
+
+# Port budgets chosen for the partition, derived in its constraints
+[[timing.port]]
+name = "*"
+input_pct = [0, 30]
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

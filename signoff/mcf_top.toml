@@ -1,0 +1,100 @@
+# Fetcher top level, with the partitions hardened
+include = "signoff/mcf_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mcf_top/synth.v"
+def = "build/mcf_top/final.def"
+gds = "build/mcf_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcf_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcf_top.sdc"]
+
+# Hardened partitions, with the views that their own layout writes
+[[macro]]
+name = "mcf_cache"
+lef = "build/mcf_cache/mcf_cache.lef"
+gds = "build/mcf_cache/final.gds"
+lib = { slow = "build/mcf_cache/mcf_cache_slow.lib", typical = "build/mcf_cache/mcf_cache_typical.lib", fast = "build/mcf_cache/mcf_cache_fast.lib" }
+
+[[macro]]
+name = "mcf_filter"
+lef = "build/mcf_filter/mcf_filter.lef"
+gds = "build/mcf_filter/final.gds"
+lib = { slow = "build/mcf_filter/mcf_filter_slow.lib", typical = "build/mcf_filter/mcf_filter_typical.lib", fast = "build/mcf_filter/mcf_filter_fast.lib" }
+
+# SRAMs, at both levels. The kit ships no model or a wrong one for some of these, so ours stand in.
+[[macro]]
+name = "fakeram7_256x32"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib" }
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib" }
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["models/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_en holds the synchronizers' outputs inactive while shifting, so the resets reach no logic"
+
+# Register port between reg_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request"]
+reason = "the request level stays high until the core shows done, and enters core_clk through u_registers.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.busy", "u_registers.done"]
+reason = "busy and done change one at a time, so the pair seen through u_busy_sync and u_done_sync is always a real state"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_write", "u_reg_port.access_address", "u_reg_port.access_write_data"]
+reason = "the access copy loads only while the core shows idle and holds until the synchronized request has been answered"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data"]
+reason = "read data holds while done is shown, and reg_rdata loads it only once done is seen through its synchronizer"
+
+# Tied AXI fields
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
+reason = "every read is one line of two 32-byte beats in an INCR burst, so these fields are constants"
