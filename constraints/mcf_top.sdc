@@ -94,11 +94,18 @@ set_output_delay {*}$reg_edge -max [expr {$reg_share * $reg_period}] $reg_out
 set_output_delay {*}$reg_edge -min 0 $reg_out
 
 # Scan ports
-set scan_in [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_edge -max [expr {$scan_share * $core_period}] $scan_in
-set_input_delay {*}$core_edge -min 0 $scan_in
-set_output_delay {*}$core_edge -max [expr {$scan_share * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
+# Chain 0 is the top's reg_clk chain, and every other chain runs on core_clk.
+set reg_scan [get_ports {scan_in[0] scan_out[0]}]
+set core_scan_in [delete_from_list [get_ports {scan_en scan_in*}] $reg_scan]
+set core_scan_out [delete_from_list [get_ports scan_out*] $reg_scan]
+set_input_delay {*}$core_edge -max [expr {$scan_share * $core_period}] $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+set_output_delay {*}$core_edge -max [expr {$scan_share * $core_period}] $core_scan_out
+set_output_delay {*}$core_edge -min 0 $core_scan_out
+set_input_delay {*}$reg_edge -max [expr {$scan_share * $reg_period}] [get_ports {scan_in[0]}]
+set_input_delay {*}$reg_edge -min 0 [get_ports {scan_in[0]}]
+set_output_delay {*}$reg_edge -max [expr {$scan_share * $reg_period}] [get_ports {scan_out[0]}]
+set_output_delay {*}$reg_edge -min 0 [get_ports {scan_out[0]}]
 
 # Resets
 # Both resets are asserted asynchronously and only reach the clear pins of their
