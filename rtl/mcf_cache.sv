@@ -41,4 +41,242 @@ module mcf_cache
   input  logic [PART_CHAINS-1:0] scan_in,
   output logic [PART_CHAINS-1:0] scan_out
 );
+
+  import mcf_cache_pkg::*;
+
+  logic clearing;
+  logic queue_empty;
+  logic reading;
+  logic miss_empty;
+  logic fill_empty;
+  logic lookup_busy;
+  logic quiet;
+
+  // Queue to lookup and reads
+  logic [3:0] load_want;
+  logic load_start;
+  logic [1:0] load_start_stream;
+  logic load_valid;
+  logic [1:0] load_stream;
+  logic [ENTRY_BITS-1:0] load_entry;
+  lookup_word_t load_word;
+  logic done_valid;
+  logic [ENTRY_BITS-1:0] done_entry;
+  logic [WAYS_FIELD_BITS-1:0] done_ways;
+  logic head_valid;
+  logic [ENTRY_BITS-1:0] head_entry;
+  block_word_t head_word;
+  logic [WAYS_FIELD_BITS-1:0] head_ways;
+  logic head_advance;
+
+  // Locks
+  logic add_valid;
+  logic [LINE_BITS-1:0] add_line;
+  logic [1:0] remove_valid;
+  logic [LINE_BITS-1:0] remove_line [2];
+  logic [SET_BITS-1:0] query_set;
+  logic [WAYS-1:0] query_locked;
+  logic [WAYS-1:0] query_full;
+  logic locks_free;
+
+  // Miss table
+  logic free_valid;
+  logic [MISS_ENTRY_BITS-1:0] free_index;
+  logic alloc_valid;
+  logic [MISS_ENTRY_BITS-1:0] alloc_index;
+  logic [LINE_ADDR_BITS-1:0] alloc_address;
+  logic [LINE_BITS-1:0] alloc_line;
+  logic [ENTRY_BITS-1:0] alloc_waiter;
+  logic [MISS_ENTRY_BITS-1:0] arrival_entry;
+  logic [LINE_BITS-1:0] arrival_line;
+  logic written_valid;
+  logic [MISS_ENTRY_BITS-1:0] written_entry;
+  logic written_last;
+  logic freed;
+  logic [ENTRY_BITS-1:0] waiter;
+  logic waiting;
+
+  // Fills and reads
+  logic [GROUPS-1:0] read_busy;
+  logic write_valid;
+  logic write_parity;
+  logic [GROUP_ADDR_BITS-1:0] write_address;
+  logic [FILL_BITS-1:0] write_data;
+  logic [2:0] release_count;
+  logic release_push;
+  release_word_t release_word;
+
+  // An invalidation starts only when no block, miss or fill is left
+  assign quiet = queue_empty && !reading && release_count == '0 && miss_empty && fill_empty;
+
+  mcf_cache_queue u_queue (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .hold(clearing || inv_valid),
+    .empty(queue_empty),
+    .load_want(load_want),
+    .load_start(load_start),
+    .load_start_stream(load_start_stream),
+    .load_valid(load_valid),
+    .load_stream(load_stream),
+    .load_entry(load_entry),
+    .load_word(load_word),
+    .done_valid(done_valid),
+    .done_entry(done_entry),
+    .done_ways(done_ways),
+    .head_valid(head_valid),
+    .head_entry(head_entry),
+    .head_word(head_word),
+    .head_ways(head_ways),
+    .head_advance(head_advance)
+  );
+
+  mcf_cache_lookup u_lookup (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .load_want(load_want),
+    .load_start(load_start),
+    .load_start_stream(load_start_stream),
+    .load_valid(load_valid),
+    .load_stream(load_stream),
+    .load_entry(load_entry),
+    .load_word(load_word),
+    .done_valid(done_valid),
+    .done_entry(done_entry),
+    .done_ways(done_ways),
+    .add_valid(add_valid),
+    .add_line(add_line),
+    .query_set(query_set),
+    .query_locked(query_locked),
+    .query_full(query_full),
+    .free_valid(free_valid),
+    .free_index(free_index),
+    .alloc_valid(alloc_valid),
+    .alloc_index(alloc_index),
+    .alloc_address(alloc_address),
+    .alloc_line(alloc_line),
+    .alloc_waiter(alloc_waiter),
+    .retry((|remove_valid) || freed),
+    .inv_valid(inv_valid),
+    .inv_stream(inv_stream),
+    .inv_picture(inv_picture),
+    .inv_done(inv_done),
+    .quiet(quiet),
+    .clearing(clearing),
+    .busy(lookup_busy)
+  );
+
+  mcf_cache_locks u_locks (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .add_valid(add_valid),
+    .add_line(add_line),
+    .remove_valid(remove_valid),
+    .remove_line(remove_line),
+    .query_set(query_set),
+    .query_locked(query_locked),
+    .query_full(query_full),
+    .all_free(locks_free)
+  );
+
+  mcf_cache_miss u_miss (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .free_valid(free_valid),
+    .free_index(free_index),
+    .alloc_valid(alloc_valid),
+    .alloc_index(alloc_index),
+    .alloc_address(alloc_address),
+    .alloc_line(alloc_line),
+    .alloc_waiter(alloc_waiter),
+    .miss_valid(miss_valid),
+    .miss_ready(miss_ready),
+    .miss_line(miss_line),
+    .miss_entry(miss_entry),
+    .arrival_entry(arrival_entry),
+    .arrival_line(arrival_line),
+    .written_valid(written_valid),
+    .written_entry(written_entry),
+    .written_last(written_last),
+    .freed(freed),
+    .query_waiter(waiter),
+    .query_waiting(waiting),
+    .empty(miss_empty)
+  );
+
+  mcf_cache_fill u_fill (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .fill_valid(fill_valid),
+    .fill_ready(fill_ready),
+    .fill_entry(fill_entry),
+    .fill_last(fill_last),
+    .fill_data(fill_data),
+    .arrival_entry(arrival_entry),
+    .arrival_line(arrival_line),
+    .read_busy(read_busy),
+    .write_valid(write_valid),
+    .write_parity(write_parity),
+    .write_address(write_address),
+    .write_data(write_data),
+    .written_valid(written_valid),
+    .written_entry(written_entry),
+    .written_last(written_last),
+    .empty(fill_empty)
+  );
+
+  mcf_cache_read u_read (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .head_valid(head_valid),
+    .head_entry(head_entry),
+    .head_word(head_word),
+    .head_ways(head_ways),
+    .head_advance(head_advance),
+    .waiter(waiter),
+    .waiting(waiting),
+    .release_count(release_count),
+    .release_push(release_push),
+    .release_word(release_word),
+    .read_busy(read_busy),
+    .write_valid(write_valid),
+    .write_parity(write_parity),
+    .write_address(write_address),
+    .write_data(write_data),
+    .slice_ready(slice_ready),
+    .slice_grant(slice_grant),
+    .slice_valid(slice_valid),
+    .slice_first(slice_first),
+    .slice_info(slice_info),
+    .slice_data(slice_data),
+    .reading(reading)
+  );
+
+  mcf_cache_release u_release (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .push(release_push),
+    .push_word(release_word),
+    .count(release_count),
+    .remove_valid(remove_valid),
+    .remove_line(remove_line)
+  );
+
+  // Scan chains are stitched after synthesis
+  logic [PART_CHAINS-1:0] scan_in_unused;
+
+  assign scan_out = '0;
+  assign scan_in_unused = scan_in;
+
+`ifndef SYNTHESIS
+  assert property (@(posedge core_clk) disable iff (!core_rst_n) inv_done |-> locks_free && !lookup_busy)
+    else $error("invalidation ended with lines still locked");
+`endif
+
 endmodule

@@ -1,0 +1,155 @@
+// Fill buffer: beats from the AXI master wait here until both bank groups of
+// their tile column are free of reads, then go into the line memory in one
+// cycle. Reads always win. fill_ready stays high only while FILL_SKID slots
+// are free, which covers the beats already on their way.
+module mcf_cache_fill
+  import mcf_pkg::*;
+  import mcf_cache_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic fill_valid,
+  output logic fill_ready,
+  input  logic [MISS_ENTRY_BITS-1:0] fill_entry,
+  input  logic fill_last,
+  input  logic [FILL_BITS-1:0] fill_data,
+
+  // Where the beat's line lives, from the miss table
+  output logic [MISS_ENTRY_BITS-1:0] arrival_entry,
+  input  logic [LINE_BITS-1:0] arrival_line,
+
+  // Bank groups read in this cycle, indexed {row parity, column parity}
+  input  logic [GROUPS-1:0] read_busy,
+
+  // Write into the two bank groups of one column parity
+  output logic write_valid,
+  output logic write_parity,
+  output logic [GROUP_ADDR_BITS-1:0] write_address,
+  output logic [FILL_BITS-1:0] write_data,
+
+  // Beat written, to the miss table
+  output logic written_valid,
+  output logic [MISS_ENTRY_BITS-1:0] written_entry,
+  output logic written_last,
+
+  output logic empty
+);
+
+  logic [FILL_SLOTS-1:0] valid;
+  logic [MISS_ENTRY_BITS-1:0] slot_entry [FILL_SLOTS];
+  logic [FILL_SLOTS-1:0] slot_last;
+  logic [FILL_SLOTS-1:0] slot_parity;
+  logic [GROUP_ADDR_BITS-1:0] slot_address [FILL_SLOTS];
+  logic [FILL_BITS-1:0] slot_data [FILL_SLOTS];
+
+  logic [FILL_SLOTS-1:0] arriving;
+  logic [FILL_SLOTS-1:0] draining;
+  logic [FILL_SLOT_BITS-1:0] last_drained;
+
+  assign arrival_entry = fill_entry;
+
+  // Free slot for an arriving beat
+  always_comb begin
+    arriving = '0;
+    for (int slot = FILL_SLOTS - 1; slot >= 0; slot--) begin
+      if (!valid[slot]) begin
+        arriving = '0;
+        arriving[slot] = fill_valid;
+      end
+    end
+  end
+
+  // Slot to write, taken round-robin among those whose groups are idle
+  logic [FILL_SLOTS-1:0] eligible;
+  logic [FILL_SLOT_BITS-1:0] drain_slot;
+
+  always_comb begin
+    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
+      eligible[slot] = valid[slot] && !read_busy[{1'b0, slot_parity[slot]}] && !read_busy[{1'b1, slot_parity[slot]}];
+    end
+    write_valid = 1'b0;
+    drain_slot = last_drained;
+    for (int step = FILL_SLOTS; step >= 1; step--) begin
+      if (eligible[FILL_SLOT_BITS'(last_drained + FILL_SLOT_BITS'(step))]) begin
+        write_valid = 1'b1;
+        drain_slot = FILL_SLOT_BITS'(last_drained + FILL_SLOT_BITS'(step));
+      end
+    end
+    draining = '0;
+    draining[drain_slot] = write_valid;
+  end
+
+  always_comb begin
+    write_data = '0;
+    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
+      write_data = write_data | (slot_data[slot] & {FILL_BITS{draining[slot]}});
+    end
+  end
+
+  assign write_parity = slot_parity[drain_slot];
+  assign write_address = slot_address[drain_slot];
+  assign written_valid = write_valid;
+  assign written_entry = slot_entry[drain_slot];
+  assign written_last = slot_last[drain_slot];
+
+  // Slot state
+  logic [FILL_SLOT_BITS:0] count_next;
+
+  always_comb begin
+    count_next = '0;
+    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
+      count_next = count_next + (FILL_SLOT_BITS+1)'((valid[slot] || arriving[slot]) && !draining[slot]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      last_drained <= '0;
+      fill_ready <= 1'b0;
+    end else begin
+      valid <= (valid | arriving) & ~draining;
+      if (write_valid) begin
+        last_drained <= drain_slot;
+      end
+      fill_ready <= count_next <= (FILL_SLOT_BITS+1)'(FILL_SLOTS - FILL_SKID);
+    end
+  end
+
+  for (genvar slot = 0; slot < FILL_SLOTS; slot++) begin : g_slot
+    logic slot_clock;
+    logic [FILL_BITS-1:0] data_stored;
+
+    always_ff @(posedge clk) begin
+      if (arriving[slot]) begin
+        slot_entry[slot] <= fill_entry;
+        slot_last[slot] <= fill_last;
+        slot_parity[slot] <= arrival_line[WAY_BITS];
+        slot_address[slot] <= {arrival_line[LINE_BITS-1:WAY_BITS+1], arrival_line[WAY_BITS-1:0], fill_last};
+      end
+    end
+
+    mcf_clock_gate u_gate (
+      .clk(clk),
+      .enable(arriving[slot]),
+      .test_enable(scan_en),
+      .gated_clk(slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      data_stored <= fill_data;
+    end
+
+    assign slot_data[slot] = data_stored;
+  end
+
+  assign empty = !(|valid);
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!rst_n) fill_valid |-> !(&valid))
+    else $error("fill buffer overflow");
+`endif
+
+endmodule

@@ -1,0 +1,66 @@
+// Line locks: for each of the 256 lines, the number of queued blocks that
+// still have to read it. The lookup adds one user a cycle, the release takes
+// off up to two a cycle, and a line with users is never chosen as a victim.
+module mcf_cache_locks
+  import mcf_cache_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic add_valid,
+  input  logic [LINE_BITS-1:0] add_line,
+
+  input  logic [1:0] remove_valid,
+  input  logic [LINE_BITS-1:0] remove_line [2],
+
+  input  logic [SET_BITS-1:0] query_set,
+  output logic [WAYS-1:0] query_locked,
+  output logic [WAYS-1:0] query_full,
+
+  output logic all_free
+);
+
+  logic [LOCK_BITS-1:0] count [LINES];
+  logic [LINES-1:0] locked;
+  logic [LINES-1:0] full;
+
+  for (genvar line = 0; line < LINES; line++) begin : g_line
+    logic add;
+    logic remove;
+
+    assign add = add_valid && add_line == LINE_BITS'(line);
+    assign remove = (remove_valid[0] && remove_line[0] == LINE_BITS'(line))
+                 || (remove_valid[1] && remove_line[1] == LINE_BITS'(line));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count[line] <= '0;
+      end else if (add && !remove) begin
+        count[line] <= count[line] + 1'b1;
+      end else if (remove && !add) begin
+        count[line] <= count[line] - 1'b1;
+      end
+    end
+
+    assign locked[line] = count[line] != '0;
+    assign full[line] = count[line] >= LOCK_BITS'(LOCK_LIMIT);
+
+`ifndef SYNTHESIS
+    // One block holds each of its lines once
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(remove_valid[0] && remove_valid[1] && remove_line[0] == LINE_BITS'(line) && remove_line[1] == LINE_BITS'(line)))
+      else $error("line %0d released twice in one cycle", line);
+
+    assert property (@(posedge clk) disable iff (!rst_n) remove && !add |-> count[line] != '0)
+      else $error("lock count of line %0d underflows", line);
+
+    assert property (@(posedge clk) disable iff (!rst_n) add && !remove |-> count[line] != '1)
+      else $error("lock count of line %0d overflows", line);
+`endif
+  end
+
+  assign query_locked = locked[query_set * WAYS +: WAYS];
+  assign query_full = full[query_set * WAYS +: WAYS];
+  assign all_free = !(|locked);
+
+endmodule

@@ -1,0 +1,456 @@
+// Tag lookup of the stream cache, one tile a cycle. Each stream has a context
+// that walks its oldest unlooked descriptor tile by tile; the tags of the four
+// ways are read in one cycle, compared in the next, and the result is
+// committed in the third: a lock on the line, and on a miss a new tag and a
+// miss entry. A tile whose set has no unlocked way (or no free miss entry)
+// rewinds its context, which waits for a lock release or a finished fill while
+// the other streams go on. The same unit clears the tags after reset and
+// invalidates a picture's lines.
+module mcf_cache_lookup
+  import mcf_pkg::*;
+  import mcf_cache_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  // Queue
+  output logic [3:0] load_want,
+  input  logic load_start,
+  input  logic [1:0] load_start_stream,
+  input  logic load_valid,
+  input  logic [1:0] load_stream,
+  input  logic [ENTRY_BITS-1:0] load_entry,
+  input  lookup_word_t load_word,
+  output logic done_valid,
+  output logic [ENTRY_BITS-1:0] done_entry,
+  output logic [WAYS_FIELD_BITS-1:0] done_ways,
+
+  // Line locks
+  output logic add_valid,
+  output logic [LINE_BITS-1:0] add_line,
+  output logic [SET_BITS-1:0] query_set,
+  input  logic [WAYS-1:0] query_locked,
+  input  logic [WAYS-1:0] query_full,
+
+  // Miss table
+  input  logic free_valid,
+  input  logic [MISS_ENTRY_BITS-1:0] free_index,
+  output logic alloc_valid,
+  output logic [MISS_ENTRY_BITS-1:0] alloc_index,
+  output logic [LINE_ADDR_BITS-1:0] alloc_address,
+  output logic [LINE_BITS-1:0] alloc_line,
+  output logic [ENTRY_BITS-1:0] alloc_waiter,
+
+  // A lock was released or a miss entry freed
+  input  logic retry,
+
+  // Invalidation and the tag clear after reset
+  input  logic inv_valid,
+  input  logic [1:0] inv_stream,
+  input  logic [3:0] inv_picture,
+  output logic inv_done,
+  input  logic quiet,
+  output logic clearing,
+  output logic busy
+);
+
+  typedef enum logic [1:0] {
+    CONTEXT_IDLE,
+    CONTEXT_LOADING,
+    CONTEXT_ACTIVE
+  } context_state_t;
+
+  // Contexts
+  context_state_t context_state [4];
+  logic [ENTRY_BITS-1:0] context_entry [4];
+  lookup_word_t context_word [4];
+  logic [1:0] context_column [4];
+  logic [2:0] context_row [4];
+  logic [3:0] context_issued;
+  logic [3:0] context_stalled;
+  logic [WAYS_FIELD_BITS-1:0] context_ways [4];
+
+  // Tag memories
+  logic [WAYS-1:0] tag_enable;
+  logic [WAYS-1:0] tag_write;
+  logic [SET_BITS-1:0] tag_address;
+  tag_t tag_write_data;
+  logic [TAG_RAM_BITS-1:0] tag_read_data [WAYS];
+
+  // Clear and invalidation
+  logic clear_active;
+  logic [SET_BITS-1:0] clear_set;
+  logic inv_active;
+  logic inv_compare;
+  logic [3:0] inv_set;
+  logic inv_wait_low;
+
+  // Pipeline registers
+  logic b_valid;
+  logic [1:0] b_stream;
+  logic [ENTRY_BITS-1:0] b_entry;
+  logic [SET_BITS-1:0] b_set;
+  tag_t b_tag;
+  logic [LINE_ADDR_BITS-1:0] b_address;
+  logic [1:0] b_column;
+  logic [2:0] b_row;
+  logic [3:0] b_tile;
+  logic b_last;
+
+  logic c_valid;
+  logic c_alloc;
+  logic [1:0] c_stream;
+  logic [ENTRY_BITS-1:0] c_entry;
+  logic [SET_BITS-1:0] c_set;
+  logic [WAY_BITS-1:0] c_way;
+  tag_t c_tag;
+  logic [LINE_ADDR_BITS-1:0] c_address;
+  logic [3:0] c_tile;
+  logic c_last;
+  logic [MISS_ENTRY_BITS-1:0] c_miss_index;
+
+  logic [WAY_BITS-1:0] next_victim [SETS];
+
+  // Issue: pick a context round-robin and read its tile's set
+  logic [1:0] last_issued;
+  logic [3:0] ready_to_issue;
+  logic issue;
+  logic [1:0] issue_stream;
+  logic port_free;
+
+  assign port_free = !c_alloc && !clear_active && !inv_active;
+
+  always_comb begin
+    for (int stream = 0; stream < 4; stream++) begin
+      ready_to_issue[stream] = context_state[stream] == CONTEXT_ACTIVE && !context_issued[stream] && !context_stalled[stream];
+    end
+    issue = 1'b0;
+    issue_stream = last_issued;
+    for (int step = 4; step >= 1; step--) begin
+      if (ready_to_issue[2'(last_issued + 2'(step))]) begin
+        issue = port_free;
+        issue_stream = 2'(last_issued + 2'(step));
+      end
+    end
+  end
+
+  lookup_word_t issue_word;
+  logic [1:0] issue_column;
+  logic [2:0] issue_row;
+  logic [TILE_X_BITS-1:0] issue_tile_x;
+  logic [TILE_Y_BITS-1:0] issue_tile_y;
+  logic [SET_BITS-1:0] issue_set;
+  tag_t issue_tag;
+  logic issue_last;
+
+  always_comb begin
+    issue_word = context_word[issue_stream];
+    issue_column = context_column[issue_stream];
+    issue_row = context_row[issue_stream];
+    issue_tile_x = issue_word.tile_x + TILE_X_BITS'(issue_column);
+    issue_tile_y = issue_word.tile_y + TILE_Y_BITS'(issue_row);
+    issue_set = set_index(issue_stream, issue_tile_x[1:0], issue_tile_y[1:0], issue_word.comp, issue_word.picture[0]);
+    issue_tag.valid = 1'b1;
+    issue_tag.picture = issue_word.picture;
+    issue_tag.comp = issue_word.comp;
+    issue_tag.tile_y_high = issue_tile_y[TILE_Y_BITS-1:2];
+    issue_tag.tile_x_high = issue_tile_x[TILE_X_BITS-1:2];
+    issue_last = issue_column == issue_word.column_span && issue_row == issue_word.row_span;
+  end
+
+  // Compare: tags of the four ways against the tile, with the allocation
+  // committed in this cycle folded in, because its tag write comes after our read
+  tag_t way_tag [WAYS];
+  logic [WAYS-1:0] way_hit;
+  logic [WAYS-1:0] way_valid;
+  logic [WAYS-1:0] way_locked;
+  logic [WAYS-1:0] way_full;
+  logic hit;
+  logic [WAY_BITS-1:0] hit_way;
+  logic [WAY_BITS-1:0] round_robin;
+  logic [WAYS-1:0] unlocked_empty;
+  logic victim_found;
+  logic [WAY_BITS-1:0] victim;
+  logic b_stall;
+  logic b_commit;
+  logic b_alloc;
+  logic [WAY_BITS-1:0] b_way;
+  logic c_same_set;
+
+  assign query_set = b_set;
+  assign c_same_set = c_valid && c_set == b_set;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      way_tag[way] = tag_t'(tag_read_data[way][TAG_BITS-1:0]);
+      if (c_same_set && c_alloc && c_way == WAY_BITS'(way)) begin
+        way_tag[way] = c_tag;
+      end
+      way_valid[way] = way_tag[way].valid;
+      way_hit[way] = way_tag[way] == b_tag;
+      way_locked[way] = query_locked[way] || (c_same_set && c_way == WAY_BITS'(way));
+      way_full[way] = query_full[way];
+    end
+
+    hit = |way_hit;
+    hit_way = '0;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (way_hit[way]) begin
+        hit_way = WAY_BITS'(way);
+      end
+    end
+
+    round_robin = (c_same_set && c_alloc) ? c_way + 1'b1 : next_victim[b_set];
+    unlocked_empty = ~way_locked & ~way_valid;
+    victim_found = 1'b0;
+    victim = '0;
+    for (int step = WAYS - 1; step >= 0; step--) begin
+      if (!way_locked[WAY_BITS'(round_robin + WAY_BITS'(step))]) begin
+        victim_found = 1'b1;
+        victim = WAY_BITS'(round_robin + WAY_BITS'(step));
+      end
+    end
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (unlocked_empty[way]) begin
+        victim = WAY_BITS'(way);
+      end
+    end
+
+    if (hit) begin
+      b_stall = way_full[hit_way];
+    end else begin
+      b_stall = !victim_found || !free_valid;
+    end
+    b_commit = b_valid && !b_stall;
+    b_alloc = b_commit && !hit;
+    b_way = hit ? hit_way : victim;
+  end
+
+  // Pipeline
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid <= 1'b0;
+      c_valid <= 1'b0;
+      c_alloc <= 1'b0;
+    end else begin
+      b_valid <= issue && !(b_valid && b_stall && b_stream == issue_stream);
+      c_valid <= b_commit;
+      c_alloc <= b_alloc;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      b_stream <= issue_stream;
+      b_entry <= context_entry[issue_stream];
+      b_set <= issue_set;
+      b_tag <= issue_tag;
+      b_address <= {issue_word.base, issue_word.comp, issue_tile_y, issue_tile_x};
+      b_column <= issue_column;
+      b_row <= issue_row;
+      b_tile <= 4'(issue_row * 3 + 3'(issue_column));
+      b_last <= issue_last;
+    end
+    if (b_commit) begin
+      c_stream <= b_stream;
+      c_entry <= b_entry;
+      c_set <= b_set;
+      c_way <= b_way;
+      c_tag <= b_tag;
+      c_address <= b_address;
+      c_tile <= b_tile;
+      c_last <= b_last;
+      c_miss_index <= free_index;
+    end
+  end
+
+  // Commit
+  assign add_valid = c_valid;
+  assign add_line = {c_set, c_way};
+  assign alloc_valid = c_alloc;
+  assign alloc_index = c_miss_index;
+  assign alloc_address = c_address;
+  assign alloc_line = {c_set, c_way};
+  assign alloc_waiter = c_entry;
+
+  always_comb begin
+    done_valid = c_valid && c_last;
+    done_entry = c_entry;
+    done_ways = context_ways[c_stream];
+    done_ways[c_tile * WAY_BITS +: WAY_BITS] = c_way;
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_alloc) begin
+      next_victim[c_set] <= c_way + 1'b1;
+    end
+  end
+
+  // Context state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_issued <= '0;
+      context_issued <= '0;
+      context_stalled <= '0;
+      for (int stream = 0; stream < 4; stream++) begin
+        context_state[stream] <= CONTEXT_IDLE;
+      end
+    end else begin
+      if (issue) begin
+        last_issued <= issue_stream;
+      end
+      for (int stream = 0; stream < 4; stream++) begin
+        if (load_start && load_start_stream == 2'(stream)) begin
+          context_state[stream] <= CONTEXT_LOADING;
+        end
+        if (load_valid && load_stream == 2'(stream)) begin
+          context_state[stream] <= CONTEXT_ACTIVE;
+          context_issued[stream] <= 1'b0;
+          context_stalled[stream] <= 1'b0;
+        end
+        if (issue && issue_stream == 2'(stream) && issue_last) begin
+          context_issued[stream] <= 1'b1;
+        end
+        if (b_valid && b_stall && b_stream == 2'(stream)) begin
+          context_issued[stream] <= 1'b0;
+          context_stalled[stream] <= !retry;
+        end else if (retry) begin
+          context_stalled[stream] <= 1'b0;
+        end
+        if (c_valid && c_last && c_stream == 2'(stream)) begin
+          context_state[stream] <= CONTEXT_IDLE;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < 4; stream++) begin
+      if (load_valid && load_stream == 2'(stream)) begin
+        context_entry[stream] <= load_entry;
+        context_word[stream] <= load_word;
+        context_column[stream] <= '0;
+        context_row[stream] <= '0;
+      end else if (b_valid && b_stall && b_stream == 2'(stream)) begin
+        context_column[stream] <= b_column;
+        context_row[stream] <= b_row;
+      end else if (issue && issue_stream == 2'(stream)) begin
+        if (issue_column == issue_word.column_span) begin
+          context_column[stream] <= '0;
+          context_row[stream] <= issue_row + 1'b1;
+        end else begin
+          context_column[stream] <= issue_column + 1'b1;
+        end
+      end
+      if (c_valid && c_stream == 2'(stream)) begin
+        context_ways[stream][c_tile * WAY_BITS +: WAY_BITS] <= c_way;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int stream = 0; stream < 4; stream++) begin
+      load_want[stream] = context_state[stream] == CONTEXT_IDLE && !clear_active && !inv_active;
+    end
+  end
+
+  assign busy = b_valid || c_valid
+             || context_state[0] != CONTEXT_IDLE || context_state[1] != CONTEXT_IDLE
+             || context_state[2] != CONTEXT_IDLE || context_state[3] != CONTEXT_IDLE;
+
+  // Tag clear after reset, then invalidations: read a set, clear the matching ways
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_active <= 1'b1;
+      clear_set <= '0;
+      inv_active <= 1'b0;
+      inv_compare <= 1'b0;
+      inv_set <= '0;
+      inv_wait_low <= 1'b0;
+      inv_done <= 1'b0;
+    end else begin
+      inv_done <= 1'b0;
+      if (clear_active) begin
+        clear_set <= clear_set + 1'b1;
+        if (clear_set == SET_BITS'(SETS - 1)) begin
+          clear_active <= 1'b0;
+        end
+      end
+      if (!inv_valid) begin
+        inv_wait_low <= 1'b0;
+      end
+      if (!inv_active) begin
+        if (inv_valid && !inv_wait_low && !clear_active && quiet && !busy) begin
+          inv_active <= 1'b1;
+          inv_compare <= 1'b0;
+          inv_set <= '0;
+        end
+      end else begin
+        inv_compare <= !inv_compare;
+        if (inv_compare) begin
+          inv_set <= inv_set + 1'b1;
+          if (inv_set == 4'd15) begin
+            inv_active <= 1'b0;
+            inv_done <= 1'b1;
+            inv_wait_low <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  assign clearing = clear_active;
+
+  // Tag memory port
+  always_comb begin
+    tag_enable = '0;
+    tag_write = '0;
+    tag_address = issue_set;
+    tag_write_data = '0;
+    if (clear_active) begin
+      tag_enable = '1;
+      tag_write = '1;
+      tag_address = clear_set;
+    end else if (inv_active) begin
+      tag_address = {inv_stream, inv_set};
+      if (!inv_compare) begin
+        tag_enable = '1;
+      end else begin
+        for (int way = 0; way < WAYS; way++) begin
+          if (way_tag[way].valid && way_tag[way].picture == inv_picture) begin
+            tag_enable[way] = 1'b1;
+            tag_write[way] = 1'b1;
+          end
+        end
+      end
+    end else if (c_alloc) begin
+      tag_address = c_set;
+      tag_enable[c_way] = 1'b1;
+      tag_write[c_way] = 1'b1;
+      tag_write_data = c_tag;
+    end else if (issue) begin
+      tag_enable = '1;
+    end
+  end
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_way
+    mcf_tag_ram u_tag_ram (
+      .clk(clk),
+      .enable(tag_enable[way]),
+      .write(tag_write[way]),
+      .address(tag_address),
+      .write_data(TAG_RAM_BITS'(tag_write_data)),
+      .read_data(tag_read_data[way])
+    );
+  end
+
+`ifndef SYNTHESIS
+  // A victim has no queued users and no fill on its way
+  assert property (@(posedge clk) disable iff (!rst_n) b_alloc |-> !way_locked[victim])
+    else $error("lookup evicts a locked line");
+
+  assert property (@(posedge clk) disable iff (!rst_n) b_valid && hit |-> $onehot(way_hit))
+    else $error("tile hits two ways");
+`endif
+
+endmodule

@@ -1,0 +1,193 @@
+// Miss table: one entry for each line being fetched, indexed as the AXI ID's
+// low bits. The lookup allocates an entry in the cycle after it found the
+// miss; a later lookup of the same line hits its tag and merges. An entry
+// sends one request and is freed once both fill beats are in the line memory.
+module mcf_cache_miss
+  import mcf_pkg::*;
+  import mcf_cache_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // Allocation by the lookup
+  output logic free_valid,
+  output logic [MISS_ENTRY_BITS-1:0] free_index,
+  input  logic alloc_valid,
+  input  logic [MISS_ENTRY_BITS-1:0] alloc_index,
+  input  logic [LINE_ADDR_BITS-1:0] alloc_address,
+  input  logic [LINE_BITS-1:0] alloc_line,
+  input  logic [ENTRY_BITS-1:0] alloc_waiter,
+
+  // Line requests
+  output logic miss_valid,
+  input  logic miss_ready,
+  output logic [LINE_ADDR_BITS-1:0] miss_line,
+  output logic [MISS_ENTRY_BITS-1:0] miss_entry,
+
+  // Fill beats
+  input  logic [MISS_ENTRY_BITS-1:0] arrival_entry,
+  output logic [LINE_BITS-1:0] arrival_line,
+  input  logic written_valid,
+  input  logic [MISS_ENTRY_BITS-1:0] written_entry,
+  input  logic written_last,
+  output logic freed,
+
+  // Blocks that wait for a fill they started
+  input  logic [ENTRY_BITS-1:0] query_waiter,
+  output logic query_waiting,
+  output logic empty
+);
+
+  logic [MISS_ENTRIES-1:0] valid;
+  logic [MISS_ENTRIES-1:0] pending;
+  logic [MISS_ENTRIES-1:0] first_written;
+  logic [MISS_ENTRIES-1:0] second_written;
+  logic [LINE_BITS-1:0] line [MISS_ENTRIES];
+  logic [ENTRY_BITS-1:0] waiter [MISS_ENTRIES];
+  logic [LINE_ADDR_BITS-1:0] address [MISS_ENTRIES];
+
+  logic [MISS_ENTRIES-1:0] allocating;
+  logic [MISS_ENTRIES-1:0] releasing;
+  logic [MISS_ENTRIES-1:0] issuing;
+  logic issue;
+  logic [MISS_ENTRY_BITS-1:0] issue_index;
+
+  // Entry to offer to the lookup; the one allocated now is not free yet
+  always_comb begin
+    allocating = '0;
+    if (alloc_valid) begin
+      allocating[alloc_index] = 1'b1;
+    end
+    free_valid = 1'b0;
+    free_index = '0;
+    for (int entry = MISS_ENTRIES - 1; entry >= 0; entry--) begin
+      if (!valid[entry] && !allocating[entry]) begin
+        free_valid = 1'b1;
+        free_index = MISS_ENTRY_BITS'(entry);
+      end
+    end
+  end
+
+  // Both beats written
+  always_comb begin
+    releasing = '0;
+    if (written_valid) begin
+      if (written_last ? first_written[written_entry] : second_written[written_entry]) begin
+        releasing[written_entry] = 1'b1;
+      end
+    end
+  end
+
+  assign freed = |releasing;
+
+  // Request to send next
+  always_comb begin
+    issue = 1'b0;
+    issue_index = '0;
+    for (int entry = MISS_ENTRIES - 1; entry >= 0; entry--) begin
+      if (pending[entry]) begin
+        issue = !miss_valid || miss_ready;
+        issue_index = MISS_ENTRY_BITS'(entry);
+      end
+    end
+    issuing = '0;
+    if (issue) begin
+      issuing[issue_index] = 1'b1;
+    end
+  end
+
+  // Entry state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      pending <= '0;
+      first_written <= '0;
+      second_written <= '0;
+    end else begin
+      valid <= (valid | allocating) & ~releasing;
+      pending <= (pending | allocating) & ~issuing;
+      if (written_valid) begin
+        if (written_last) begin
+          second_written[written_entry] <= 1'b1;
+        end else begin
+          first_written[written_entry] <= 1'b1;
+        end
+      end
+      for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+        if (allocating[entry]) begin
+          first_written[entry] <= 1'b0;
+          second_written[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      line[alloc_index] <= alloc_line;
+      waiter[alloc_index] <= alloc_waiter;
+    end
+  end
+
+  // Line addresses on gated clocks
+  for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_address
+    logic address_clock;
+    logic [LINE_ADDR_BITS-1:0] address_stored;
+
+    mcf_clock_gate u_gate (
+      .clk(clk),
+      .enable(allocating[entry]),
+      .test_enable(scan_en),
+      .gated_clk(address_clock)
+    );
+
+    always_ff @(posedge address_clock) begin
+      address_stored <= alloc_address;
+    end
+
+    assign address[entry] = address_stored;
+  end
+
+  // Request register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_valid <= 1'b0;
+      miss_entry <= '0;
+    end else if (!miss_valid || miss_ready) begin
+      miss_valid <= issue;
+      miss_entry <= issue_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      miss_line <= address[issue_index];
+    end
+  end
+
+  assign arrival_line = line[arrival_entry];
+
+  always_comb begin
+    query_waiting = 1'b0;
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      if (valid[entry] && waiter[entry] == query_waiter) begin
+        query_waiting = 1'b1;
+      end
+    end
+  end
+
+  assign empty = !(|valid);
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!rst_n) alloc_valid |-> !valid[alloc_index])
+    else $error("miss entry %0d allocated while in use", alloc_index);
+
+  // A beat is written once, for an entry whose request has left
+  assert property (@(posedge clk) disable iff (!rst_n)
+    written_valid |-> valid[written_entry] && !pending[written_entry]
+      && !(written_last ? second_written[written_entry] : first_written[written_entry]))
+    else $error("unexpected fill beat for miss entry %0d", written_entry);
+`endif
+
+endmodule

@@ -1,0 +1,176 @@
+// Sizes, formats and shared arithmetic of the stream cache
+package mcf_cache_pkg;
+
+  import mcf_pkg::*;
+
+  // Prefetch queue
+  localparam int QUEUE_DEPTH = 32;
+  localparam int ENTRY_BITS = 5;
+
+  // Tags and lines
+  localparam int SETS = 64;
+  localparam int SET_BITS = 6;
+  localparam int WAYS = 4;
+  localparam int WAY_BITS = 2;
+  localparam int LINES = SETS * WAYS;
+  localparam int LINE_BITS = SET_BITS + WAY_BITS;
+  localparam int TAG_RAM_BITS = 28;
+
+  // A window covers at most three tile columns and five tile rows
+  localparam int TILE_COLUMNS = 3;
+  localparam int TILE_ROWS = 5;
+  localparam int TILES = TILE_COLUMNS * TILE_ROWS;
+  localparam int WAYS_FIELD_BITS = TILES * WAY_BITS;
+
+  // A lookup that would take a line past this many queued users stalls
+  localparam int LOCK_BITS = 4;
+  localparam int LOCK_LIMIT = 14;
+
+  // Fill buffer: FILL_SKID slots stay free for beats already on their way
+  localparam int FILL_SLOTS = 8;
+  localparam int FILL_SLOT_BITS = 3;
+
+  // Line memory: four bank groups of 256 tile rows
+  localparam int GROUPS = 4;
+  localparam int GROUP_ADDR_BITS = 8;
+
+  // Blocks waiting to release their line locks
+  localparam int RELEASE_DEPTH = 4;
+
+  // Tag word: the set already holds the stream and the folded low tile bits
+  typedef struct packed {
+    logic valid;
+    logic [3:0] picture;
+    logic [1:0] comp;
+    logic [TILE_Y_BITS-3:0] tile_y_high;
+    logic [TILE_X_BITS-3:0] tile_x_high;
+  } tag_t;
+
+  localparam int TAG_BITS = $bits(tag_t);
+
+  // Queue RAM word: what the lookup needs of a descriptor
+  typedef struct packed {
+    logic [2:0] row_span;
+    logic [1:0] column_span;
+    logic [TILE_Y_BITS-1:0] tile_y;
+    logic [TILE_X_BITS-1:0] tile_x;
+    logic [BASE_BITS-1:0] base;
+    logic [1:0] comp;
+    logic [3:0] picture;
+  } lookup_word_t;
+
+  localparam int LOOKUP_WORD_BITS = $bits(lookup_word_t);
+
+  // Flop side array: what the read sequencer needs of a descriptor
+  typedef struct packed {
+    logic [1:0] tag;
+    logic [2:0] yfrac;
+    logic [2:0] xfrac;
+    logic height8;
+    logic width8;
+    logic [4:0] row_last;
+    logic signed [4:0] row_first;
+    logic [5:0] col_last;
+    logic signed [4:0] col_first;
+    logic [1:0] tile_y_low;
+    logic [1:0] tile_x_low;
+    logic picture_low;
+    logic [1:0] comp;
+    logic [1:0] stream;
+  } block_word_t;
+
+  // Where a block's lines sit, handed from the reads to the lock release
+  typedef struct packed {
+    logic [WAYS_FIELD_BITS-1:0] ways;
+    logic [2:0] row_span;
+    logic [1:0] column_span;
+    logic [1:0] tile_y_low;
+    logic [1:0] tile_x_low;
+    logic picture_low;
+    logic [1:0] comp;
+    logic [1:0] stream;
+  } release_word_t;
+
+  // Set index: the component goes into tile_y[1:0] and picture[0] into tile_x[1];
+  // tile_x[0] stays as it is because it picks the bank group.
+  function automatic logic [SET_BITS-1:0] set_index(
+    input logic [1:0] stream,
+    input logic [1:0] tile_x_low,
+    input logic [1:0] tile_y_low,
+    input logic [1:0] comp,
+    input logic picture_low
+  );
+    return {stream, tile_y_low ^ comp, tile_x_low[1] ^ picture_low, tile_x_low[0]};
+  endfunction
+
+  // Window size in samples: block plus 7 (luma) or 3 (chroma)
+  function automatic logic [4:0] window_width(input logic [1:0] comp, input logic width8);
+    if (comp != COMP_LUMA) begin
+      return 5'd7;
+    end
+    return width8 ? 5'd15 : 5'd11;
+  endfunction
+
+  function automatic logic [4:0] window_height(input logic [1:0] comp, input logic height8);
+    if (comp != COMP_LUMA) begin
+      return 5'd7;
+    end
+    return height8 ? 5'd15 : 5'd11;
+  endfunction
+
+  // Clamped window coordinate relative to the first tile
+  function automatic logic [5:0] clamp_column(input logic signed [4:0] first, input logic [4:0] index, input logic [5:0] last);
+    logic signed [6:0] sum;
+    sum = 7'(first) + 7'(signed'({2'b00, index}));
+    if (sum < 0) begin
+      return 6'd0;
+    end
+    if (sum > signed'({1'b0, last})) begin
+      return last;
+    end
+    return sum[5:0];
+  endfunction
+
+  function automatic logic [4:0] clamp_row(input logic signed [4:0] first, input logic [4:0] index, input logic [4:0] last);
+    logic signed [6:0] sum;
+    sum = 7'(first) + 7'(signed'({2'b00, index}));
+    if (sum < 0) begin
+      return 5'd0;
+    end
+    if (sum > signed'({2'b00, last})) begin
+      return last;
+    end
+    return sum[4:0];
+  endfunction
+
+  // Tile column (0 to 2) of a clamped column (0 to 35)
+  function automatic logic [1:0] tile_column(input logic [5:0] column);
+    if (column >= 6'd24) begin
+      return 2'd2;
+    end
+    if (column >= 6'd12) begin
+      return 2'd1;
+    end
+    return 2'd0;
+  endfunction
+
+  // Last tile column and row of a window, counted from its first tile
+  function automatic logic [1:0] column_span(
+    input logic signed [4:0] col_first,
+    input logic [5:0] col_last,
+    input logic [1:0] comp,
+    input logic width8
+  );
+    return tile_column(clamp_column(col_first, window_width(comp, width8) - 5'd1, col_last));
+  endfunction
+
+  function automatic logic [2:0] row_span(
+    input logic signed [4:0] row_first,
+    input logic [4:0] row_last,
+    input logic [1:0] comp,
+    input logic height8
+  );
+    return 3'(clamp_row(row_first, window_height(comp, height8) - 5'd1, row_last) >> 2);
+  endfunction
+
+endpackage

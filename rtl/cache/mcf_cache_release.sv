@@ -1,0 +1,79 @@
+// Lock release: a block that has been read hands its line list over, and its
+// lines lose one user each, two tiles a cycle, which is never slower than the
+// block's own reads.
+module mcf_cache_release
+  import mcf_cache_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic push,
+  input  release_word_t push_word,
+  output logic [2:0] count,
+
+  output logic [1:0] remove_valid,
+  output logic [LINE_BITS-1:0] remove_line [2]
+);
+
+  release_word_t fifo [RELEASE_DEPTH];
+  logic [1:0] write_pointer;
+  logic [1:0] read_pointer;
+  logic pop;
+
+  release_word_t current;
+  logic second_pair;
+  logic [2:0] row;
+
+  logic [WAY_BITS*16-1:0] padded_ways;
+
+  assign current = fifo[read_pointer];
+  assign padded_ways = {(WAY_BITS*16-WAYS_FIELD_BITS)'(0), current.ways};
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo[write_pointer] <= push_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      second_pair <= 1'b0;
+      row <= '0;
+    end else begin
+      write_pointer <= write_pointer + 2'(push);
+      read_pointer <= read_pointer + 2'(pop);
+      count <= count + 3'(push) - 3'(pop);
+      if (count != '0) begin
+        if (!second_pair && current.column_span == 2'd2) begin
+          second_pair <= 1'b1;
+        end else begin
+          second_pair <= 1'b0;
+          row <= pop ? 3'd0 : row + 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    pop = count != '0 && row == current.row_span && (second_pair || current.column_span != 2'd2);
+    for (int port = 0; port < 2; port++) begin
+      logic [1:0] column;
+      logic [3:0] tile;
+      logic [SET_BITS-1:0] set;
+      column = second_pair ? 2'd2 : 2'(port);
+      tile = 4'(row * 3 + 3'(column));
+      set = set_index(current.stream, current.tile_x_low + column, current.tile_y_low + row[1:0], current.comp, current.picture_low);
+      remove_line[port] = {set, padded_ways[tile * WAY_BITS +: WAY_BITS]};
+      remove_valid[port] = count != '0 && column <= current.column_span && !(second_pair && port == 1);
+    end
+  end
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!rst_n) push |-> count < 3'(RELEASE_DEPTH) || pop)
+    else $error("release queue overflow");
+`endif
+
+endmodule
