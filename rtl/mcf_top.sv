@@ -101,6 +101,11 @@ module mcf_top
   logic filter_pred_last;
 
   // Internal links
+  logic cmd_ready_register;
+  logic arvalid_register;
+  logic rready_register;
+  logic pred_valid_register;
+  logic reg_ack_register;
   logic accept_enable;
   logic ingress_empty;
   logic command_valid;
@@ -134,7 +139,7 @@ module mcf_top
     .rst_n(core_reset_n),
     .accept_enable(accept_enable),
     .cmd_valid(cmd_valid),
-    .cmd_ready(cmd_ready),
+    .cmd_ready(cmd_ready_register),
     .cmd_data(cmd_data),
     .head_valid(command_valid),
     .head(command),
@@ -174,7 +179,7 @@ module mcf_top
     .miss_ready(miss_ready),
     .miss_line(miss_line),
     .miss_entry(miss_entry),
-    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arvalid(arvalid_register),
     .m_axi_arready(m_axi_arready),
     .m_axi_araddr(m_axi_araddr),
     .m_axi_arid(m_axi_arid),
@@ -182,7 +187,7 @@ module mcf_top
     .m_axi_arsize(m_axi_arsize),
     .m_axi_arburst(m_axi_arburst),
     .m_axi_rvalid(m_axi_rvalid),
-    .m_axi_rready(m_axi_rready),
+    .m_axi_rready(rready_register),
     .m_axi_rdata(m_axi_rdata),
     .m_axi_rid(m_axi_rid),
     .m_axi_rresp(m_axi_rresp),
@@ -276,7 +281,7 @@ module mcf_top
     .filter_data(filter_pred_data),
     .filter_tag(filter_pred_tag),
     .filter_last(filter_pred_last),
-    .pred_valid(pred_valid),
+    .pred_valid(pred_valid_register),
     .pred_ready(pred_ready),
     .pred_data(pred_data),
     .pred_tag(pred_tag),
@@ -289,7 +294,7 @@ module mcf_top
     .reg_clk(reg_clk),
     .rst_n(reg_reset_n),
     .reg_req(reg_req),
-    .reg_ack(reg_ack),
+    .reg_ack(reg_ack_register),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
     .reg_wdata(reg_wdata),
@@ -330,6 +335,14 @@ module mcf_top
     .error_valid(error_valid),
     .error_id(error_id)
   );
+
+  // Handshake outputs fall as soon as a reset is asserted, because their
+  // registers clear only at the next clock edge.
+  assign cmd_ready = cmd_ready_register && core_reset_n;
+  assign m_axi_arvalid = arvalid_register && core_reset_n;
+  assign m_axi_rready = rready_register && core_reset_n;
+  assign pred_valid = pred_valid_register && core_reset_n;
+  assign reg_ack = reg_ack_register && reg_reset_n;
 
   // The top's own chains are stitched after placement
   logic [1:0] unused_scan_in;

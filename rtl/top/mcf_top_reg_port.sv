@@ -32,6 +32,8 @@ module mcf_top_reg_port
   logic done_seen;
   logic start;
   logic finished;
+  logic answered;
+  logic acknowledge;
 
   mcf_sync u_busy_sync (
     .clk(reg_clk),
@@ -47,6 +49,7 @@ module mcf_top_reg_port
 
   assign start = reg_req && !request && !reg_ack && !busy_seen && !done_seen;
   assign finished = request && busy_seen && done_seen;
+  assign acknowledge = reg_req && (reg_ack || (finished && !answered));
 
   // Access copy, no reset
   always_ff @(posedge reg_clk) begin
@@ -57,18 +60,28 @@ module mcf_top_reg_port
     end
   end
 
-  // Request level and acknowledge
+  // Request level and acknowledge. The request is dropped once it has been
+  // answered, even if a core reset has since cleared the core's done level;
+  // waiting for done there would answer the next request with this one's data.
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       request <= 1'b0;
+      answered <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
       if (start) begin
         request <= 1'b1;
-      end else if (finished && !reg_req) begin
+      end else if (!reg_req && (answered || finished)) begin
         request <= 1'b0;
       end
-      reg_ack <= finished && reg_req;
+
+      if (start) begin
+        answered <= 1'b0;
+      end else if (acknowledge) begin
+        answered <= 1'b1;
+      end
+
+      reg_ack <= acknowledge;
     end
   end
 
@@ -76,7 +89,7 @@ module mcf_top_reg_port
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       reg_rdata <= '0;
-    end else if (finished && reg_req && !reg_ack) begin
+    end else if (acknowledge && !reg_ack) begin
       reg_rdata <= core_read_data;
     end
   end

@@ -40,7 +40,7 @@ module mcf_top_scheduler
   output logic idle
 );
 
-  localparam int DISPATCH_DEPTH = 6;
+  localparam int DISPATCH_DEPTH = 4;
   localparam int DISPATCH_BITS = 2 + DESC_BITS;
   localparam int RESERVE_BITS = $clog2(DISPATCH_DEPTH + 1);
   localparam int ORDER_RESERVE_BITS = $clog2(ORDER_FIFO_DEPTH + 1);
@@ -80,7 +80,7 @@ module mcf_top_scheduler
     .read_data(table_read_data)
   );
 
-  // Stage A: window origin and picture limits
+  // Stage A: window origin and picture size
   logic chroma_a;
   position_t mv_x_a;
   position_t mv_y_a;
@@ -88,8 +88,6 @@ module mcf_top_scheduler
   position_t origin_y_a;
   logic [10:0] width_a;
   logic [10:0] height_a;
-  position_t limit_x_a;
-  position_t limit_y_a;
   block_fields_t fields_a;
 
   assign chroma_a = command.comp != COMP_LUMA;
@@ -100,8 +98,6 @@ module mcf_top_scheduler
 
   assign width_a = chroma_a ? (picture_width[command.stream] >> 1) : picture_width[command.stream];
   assign height_a = chroma_a ? (picture_height[command.stream] >> 1) : picture_height[command.stream];
-  assign limit_x_a = position_t'({3'b000, width_a}) - 14'sd1;
-  assign limit_y_a = position_t'({3'b000, height_a}) - 14'sd1;
 
   always_comb begin
     fields_a.stream = command.stream;
@@ -119,8 +115,8 @@ module mcf_top_scheduler
   block_fields_t fields_b;
   position_t origin_x_b;
   position_t origin_y_b;
-  position_t limit_x_b;
-  position_t limit_y_b;
+  logic [10:0] width_b;
+  logic [10:0] height_b;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -135,19 +131,24 @@ module mcf_top_scheduler
       fields_b <= fields_a;
       origin_x_b <= origin_x_a;
       origin_y_b <= origin_y_a;
-      limit_x_b <= limit_x_a;
-      limit_y_b <= limit_y_a;
+      width_b <= width_a;
+      height_b <= height_a;
     end
   end
 
-  // Stage B: clamp the origin into the picture, keeping the sample position over 4
+  // Stage B: clamp the origin into the picture, keeping the position over 4
+  position_t limit_x_b;
+  position_t limit_y_b;
   logic [8:0] quad_x_b;
   logic [8:0] quad_y_b;
+
+  assign limit_x_b = position_t'({3'b000, width_b}) - 14'sd1;
+  assign limit_y_b = position_t'({3'b000, height_b}) - 14'sd1;
 
   always_comb begin
     if (origin_x_b < 0) begin
       quad_x_b = '0;
-    end else if (origin_x_b > limit_x_b) begin
+    end else if (origin_x_b >= position_t'({3'b000, width_b})) begin
       quad_x_b = limit_x_b[10:2];
     end else begin
       quad_x_b = origin_x_b[10:2];
@@ -155,7 +156,7 @@ module mcf_top_scheduler
 
     if (origin_y_b < 0) begin
       quad_y_b = '0;
-    end else if (origin_y_b > limit_y_b) begin
+    end else if (origin_y_b >= position_t'({3'b000, height_b})) begin
       quad_y_b = limit_y_b[10:2];
     end else begin
       quad_y_b = origin_y_b[10:2];
