@@ -2,7 +2,19 @@
   "top": "mcf_cache",
   "files": [
     "rtl/mcf_pkg.sv",
+    "rtl/cache/mcf_cache_pkg.sv",
     "rtl/common/mcf_clock_gate.sv",
+    "rtl/cache/mcf_tag_ram.sv",
+    "rtl/cache/mcf_queue_ram.sv",
+    "rtl/cache/mcf_line_ram.sv",
+    "rtl/cache/mcf_cache_locks.sv",
+    "rtl/cache/mcf_cache_release.sv",
+    "rtl/cache/mcf_cache_queue.sv",
+    "rtl/cache/mcf_cache_lookup.sv",
+    "rtl/cache/mcf_cache_miss.sv",
+    "rtl/cache/mcf_cache_fill.sv",
+    "rtl/cache/mcf_cache_align.sv",
+    "rtl/cache/mcf_cache_read.sv",
     "rtl/mcf_cache.sv"
   ],
   "inc": [],
@@ -21,16 +33,26 @@
   "bench": {
     "top": "mcf_tb",
     "files": [
+      "rtl/top/mcf_top_pkg.sv",
       "rtl/common/mcf_sync.sv",
       "rtl/common/mcf_reset_sync.sv",
       "rtl/mcf_filter.sv",
+      "rtl/top/mcf_base_ram.sv",
+      "rtl/top/mcf_top_fifo.sv",
+      "rtl/top/mcf_top_ingress.sv",
+      "rtl/top/mcf_top_scheduler.sv",
+      "rtl/top/mcf_top_axi_master.sv",
+      "rtl/top/mcf_top_crossbar.sv",
+      "rtl/top/mcf_top_egress.sv",
+      "rtl/top/mcf_top_reg_port.sv",
+      "rtl/top/mcf_top_registers.sv",
       "rtl/mcf_top.sv",
       "tb/*.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_cache0",
+    "instance": "dut.g_cache[0].u_cache",
     "plusargs": [
       "+test=workload",
       "+test=directed",

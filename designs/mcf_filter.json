@@ -21,9 +21,31 @@
   "bench": {
     "top": "mcf_tb",
     "files": [
+      "rtl/cache/mcf_cache_pkg.sv",
+      "rtl/top/mcf_top_pkg.sv",
       "rtl/common/mcf_sync.sv",
       "rtl/common/mcf_reset_sync.sv",
+      "rtl/cache/mcf_tag_ram.sv",
+      "rtl/cache/mcf_queue_ram.sv",
+      "rtl/cache/mcf_line_ram.sv",
+      "rtl/cache/mcf_cache_locks.sv",
+      "rtl/cache/mcf_cache_release.sv",
+      "rtl/cache/mcf_cache_queue.sv",
+      "rtl/cache/mcf_cache_lookup.sv",
+      "rtl/cache/mcf_cache_miss.sv",
+      "rtl/cache/mcf_cache_fill.sv",
+      "rtl/cache/mcf_cache_align.sv",
+      "rtl/cache/mcf_cache_read.sv",
       "rtl/mcf_cache.sv",
+      "rtl/top/mcf_base_ram.sv",
+      "rtl/top/mcf_top_fifo.sv",
+      "rtl/top/mcf_top_ingress.sv",
+      "rtl/top/mcf_top_scheduler.sv",
+      "rtl/top/mcf_top_axi_master.sv",
+      "rtl/top/mcf_top_crossbar.sv",
+      "rtl/top/mcf_top_egress.sv",
+      "rtl/top/mcf_top_reg_port.sv",
+      "rtl/top/mcf_top_registers.sv",
       "rtl/mcf_top.sv",
       "tb/*.sv"
     ],
