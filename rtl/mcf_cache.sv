@@ -107,7 +107,7 @@ module mcf_cache
   release_word_t release_word;
 
   // An invalidation starts only when no block, miss or fill is left
-  assign quiet = queue_empty && !reading && release_count == '0 && miss_empty && fill_empty;
+  assign quiet = queue_empty && !reading && release_count == '0 && remove_valid == '0 && miss_empty && fill_empty;
 
   mcf_cache_queue u_queue (
     .clk(core_clk),

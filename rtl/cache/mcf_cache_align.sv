@@ -1,5 +1,7 @@
-// Window aligner: each output column takes its clamped sample from the two tile
-// rows read for it, and both window rows of the slice use the same columns.
+// Window aligner. Each row arrives as its left and right tile rows (24
+// samples); the window columns are that row shifted by the strip's first
+// column, with the left picture edge repeated through padding and the right
+// edge through a per-column mask. Both rows of a slice use the same columns.
 module mcf_cache_align
   import mcf_pkg::*;
   import mcf_cache_pkg::*;
@@ -12,7 +14,9 @@ module mcf_cache_align
   input  logic [SLICE_INFO_BITS-1:0] in_info,
   input  logic [2*TILE_ROW_BITS-1:0] in_row_a,
   input  logic [2*TILE_ROW_BITS-1:0] in_row_b,
-  input  logic [4:0] in_select [WINDOW],
+  input  logic [SHIFT_BITS-1:0] in_shift,
+  input  logic [EDGE_BITS-1:0] in_edge,
+  input  logic [WINDOW-1:0] in_clamp,
 
   output logic slice_valid,
   output logic slice_first,
@@ -22,19 +26,22 @@ module mcf_cache_align
 
   logic [WINDOW_ROW_BITS-1:0] aligned_a;
   logic [WINDOW_ROW_BITS-1:0] aligned_b;
-  logic [32*SAMPLE_BITS-1:0] padded_a;
-  logic [32*SAMPLE_BITS-1:0] padded_b;
 
-  // Selects never pass 23; the padding only gives the mux a power-of-two size
-  assign padded_a = {(32*SAMPLE_BITS-2*TILE_ROW_BITS)'(0), in_row_a};
-  assign padded_b = {(32*SAMPLE_BITS-2*TILE_ROW_BITS)'(0), in_row_b};
+  mcf_cache_align_row u_row_a (
+    .row(in_row_a),
+    .shift(in_shift),
+    .edge_index(in_edge),
+    .clamp(in_clamp),
+    .window(aligned_a)
+  );
 
-  always_comb begin
-    for (int column = 0; column < WINDOW; column++) begin
-      aligned_a[column * SAMPLE_BITS +: SAMPLE_BITS] = padded_a[in_select[column] * SAMPLE_BITS +: SAMPLE_BITS];
-      aligned_b[column * SAMPLE_BITS +: SAMPLE_BITS] = padded_b[in_select[column] * SAMPLE_BITS +: SAMPLE_BITS];
-    end
-  end
+  mcf_cache_align_row u_row_b (
+    .row(in_row_b),
+    .shift(in_shift),
+    .edge_index(in_edge),
+    .clamp(in_clamp),
+    .window(aligned_b)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

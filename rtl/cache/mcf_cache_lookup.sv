@@ -54,6 +54,16 @@ module mcf_cache_lookup
   output logic busy
 );
 
+  // What a context keeps of its descriptor
+  typedef struct packed {
+    logic [2:0] row_span;
+    logic [1:0] column_span;
+    logic [TILE_X_BITS-1:0] tile_x;
+    logic [BASE_BITS-1:0] base;
+    logic [1:0] comp;
+    logic [3:0] picture;
+  } context_word_t;
+
   typedef enum logic [1:0] {
     CONTEXT_IDLE,
     CONTEXT_LOADING,
@@ -63,9 +73,12 @@ module mcf_cache_lookup
   // Contexts
   context_state_t context_state [4];
   logic [ENTRY_BITS-1:0] context_entry [4];
-  lookup_word_t context_word [4];
+  context_word_t context_word [4];
   logic [1:0] context_column [4];
   logic [2:0] context_row [4];
+  logic [TILE_X_BITS-1:0] context_tile_x [4];
+  logic [TILE_Y_BITS-1:0] context_tile_y [4];
+  logic [SET_BITS-1:0] context_set [4];
   logic [3:0] context_issued;
   logic [3:0] context_stalled;
   logic [WAYS_FIELD_BITS-1:0] context_ways [4];
@@ -94,6 +107,8 @@ module mcf_cache_lookup
   logic [LINE_ADDR_BITS-1:0] b_address;
   logic [1:0] b_column;
   logic [2:0] b_row;
+  logic [TILE_X_BITS-1:0] b_tile_x;
+  logic [TILE_Y_BITS-1:0] b_tile_y;
   logic [3:0] b_tile;
   logic b_last;
 
@@ -134,7 +149,9 @@ module mcf_cache_lookup
     end
   end
 
-  lookup_word_t issue_word;
+  logic [BASE_BITS-1:0] issue_base;
+  logic [1:0] issue_comp;
+  logic [3:0] issue_picture;
   logic [1:0] issue_column;
   logic [2:0] issue_row;
   logic [TILE_X_BITS-1:0] issue_tile_x;
@@ -144,22 +161,34 @@ module mcf_cache_lookup
   logic issue_last;
 
   always_comb begin
-    issue_word = context_word[issue_stream];
+    issue_base = context_word[issue_stream].base;
+    issue_comp = context_word[issue_stream].comp;
+    issue_picture = context_word[issue_stream].picture;
     issue_column = context_column[issue_stream];
     issue_row = context_row[issue_stream];
-    issue_tile_x = issue_word.tile_x + TILE_X_BITS'(issue_column);
-    issue_tile_y = issue_word.tile_y + TILE_Y_BITS'(issue_row);
-    issue_set = set_index(issue_stream, issue_tile_x[1:0], issue_tile_y[1:0], issue_word.comp, issue_word.picture[0]);
+    issue_tile_x = context_tile_x[issue_stream];
+    issue_tile_y = context_tile_y[issue_stream];
+    issue_set = context_set[issue_stream];
     issue_tag.valid = 1'b1;
-    issue_tag.picture = issue_word.picture;
-    issue_tag.comp = issue_word.comp;
+    issue_tag.picture = issue_picture;
+    issue_tag.comp = issue_comp;
     issue_tag.tile_y_high = issue_tile_y[TILE_Y_BITS-1:2];
     issue_tag.tile_x_high = issue_tile_x[TILE_X_BITS-1:2];
-    issue_last = issue_column == issue_word.column_span && issue_row == issue_word.row_span;
+    issue_last = context_last[issue_stream];
   end
 
-  // Compare: tags of the four ways against the tile, with the allocation
-  // committed in this cycle folded in, because its tag write comes after our read
+  logic [3:0] context_last;
+
+  always_comb begin
+    for (int stream = 0; stream < 4; stream++) begin
+      context_last[stream] = context_column[stream] == context_word[stream].column_span
+                          && context_row[stream] == context_word[stream].row_span;
+    end
+  end
+
+  // Compare: tags of the four ways against the tile. The tile ahead may commit
+  // to the same set after our read, so such a tile is replayed; consecutive
+  // tiles of one window never share a set, which makes this rare.
   tag_t way_tag [WAYS];
   logic [WAYS-1:0] way_hit;
   logic [WAYS-1:0] way_valid;
@@ -172,23 +201,20 @@ module mcf_cache_lookup
   logic victim_found;
   logic [WAY_BITS-1:0] victim;
   logic b_stall;
+  logic b_replay;
+  logic b_retake;
   logic b_commit;
   logic b_alloc;
   logic [WAY_BITS-1:0] b_way;
-  logic c_same_set;
 
   assign query_set = b_set;
-  assign c_same_set = c_valid && c_set == b_set;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       way_tag[way] = tag_t'(tag_read_data[way][TAG_BITS-1:0]);
-      if (c_same_set && c_alloc && c_way == WAY_BITS'(way)) begin
-        way_tag[way] = c_tag;
-      end
       way_valid[way] = way_tag[way].valid;
       way_hit[way] = way_tag[way] == b_tag;
-      way_locked[way] = query_locked[way] || (c_same_set && c_way == WAY_BITS'(way));
+      way_locked[way] = query_locked[way];
       way_full[way] = query_full[way];
     end
 
@@ -200,7 +226,7 @@ module mcf_cache_lookup
       end
     end
 
-    round_robin = (c_same_set && c_alloc) ? c_way + 1'b1 : next_victim[b_set];
+    round_robin = next_victim[b_set];
     unlocked_empty = ~way_locked & ~way_valid;
     victim_found = 1'b0;
     victim = '0;
@@ -216,12 +242,11 @@ module mcf_cache_lookup
       end
     end
 
-    if (hit) begin
-      b_stall = way_full[hit_way];
-    end else begin
-      b_stall = !victim_found || !free_valid;
-    end
-    b_commit = b_valid && !b_stall;
+    // A hit stalls only on a full lock count, a miss on a set without an
+    // unlocked way or on a full miss table
+    b_stall = (|(way_hit & way_full)) || (!hit && (!victim_found || !free_valid));
+    b_retake = b_valid && (b_stall || b_replay);
+    b_commit = b_valid && !b_stall && !b_replay;
     b_alloc = b_commit && !hit;
     b_way = hit ? hit_way : victim;
   end
@@ -230,10 +255,12 @@ module mcf_cache_lookup
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
+      b_replay <= 1'b0;
       c_valid <= 1'b0;
       c_alloc <= 1'b0;
     end else begin
-      b_valid <= issue && !(b_valid && b_stall && b_stream == issue_stream);
+      b_valid <= issue && !(b_retake && b_stream == issue_stream);
+      b_replay <= issue && b_valid && issue_set == b_set;
       c_valid <= b_commit;
       c_alloc <= b_alloc;
     end
@@ -245,9 +272,11 @@ module mcf_cache_lookup
       b_entry <= context_entry[issue_stream];
       b_set <= issue_set;
       b_tag <= issue_tag;
-      b_address <= {issue_word.base, issue_word.comp, issue_tile_y, issue_tile_x};
+      b_address <= {issue_base, issue_comp, issue_tile_y, issue_tile_x};
       b_column <= issue_column;
       b_row <= issue_row;
+      b_tile_x <= issue_tile_x;
+      b_tile_y <= issue_tile_y;
       b_tile <= 4'(issue_row * 3 + 3'(issue_column));
       b_last <= issue_last;
     end
@@ -308,12 +337,12 @@ module mcf_cache_lookup
           context_issued[stream] <= 1'b0;
           context_stalled[stream] <= 1'b0;
         end
-        if (issue && issue_stream == 2'(stream) && issue_last) begin
+        if (issue && issue_stream == 2'(stream) && context_last[stream]) begin
           context_issued[stream] <= 1'b1;
         end
-        if (b_valid && b_stall && b_stream == 2'(stream)) begin
+        if (b_retake && b_stream == 2'(stream)) begin
           context_issued[stream] <= 1'b0;
-          context_stalled[stream] <= !retry;
+          context_stalled[stream] <= b_stall && !b_replay && !retry;
         end else if (retry) begin
           context_stalled[stream] <= 1'b0;
         end
@@ -328,18 +357,36 @@ module mcf_cache_lookup
     for (int stream = 0; stream < 4; stream++) begin
       if (load_valid && load_stream == 2'(stream)) begin
         context_entry[stream] <= load_entry;
-        context_word[stream] <= load_word;
+        context_word[stream].row_span <= load_word.row_span;
+        context_word[stream].column_span <= load_word.column_span;
+        context_word[stream].tile_x <= load_word.tile_x;
+        context_word[stream].base <= load_word.base;
+        context_word[stream].comp <= load_word.comp;
+        context_word[stream].picture <= load_word.picture;
         context_column[stream] <= '0;
         context_row[stream] <= '0;
-      end else if (b_valid && b_stall && b_stream == 2'(stream)) begin
+        context_tile_x[stream] <= load_word.tile_x;
+        context_tile_y[stream] <= load_word.tile_y;
+        context_set[stream] <= set_index(2'(stream), load_word.tile_x[1:0], load_word.tile_y[1:0], load_word.comp, load_word.picture[0]);
+      end else if (b_retake && b_stream == 2'(stream)) begin
         context_column[stream] <= b_column;
         context_row[stream] <= b_row;
+        context_tile_x[stream] <= b_tile_x;
+        context_tile_y[stream] <= b_tile_y;
+        context_set[stream] <= b_set;
       end else if (issue && issue_stream == 2'(stream)) begin
-        if (issue_column == issue_word.column_span) begin
+        if (context_column[stream] == context_word[stream].column_span) begin
           context_column[stream] <= '0;
-          context_row[stream] <= issue_row + 1'b1;
+          context_row[stream] <= context_row[stream] + 1'b1;
+          context_tile_x[stream] <= context_word[stream].tile_x;
+          context_tile_y[stream] <= context_tile_y[stream] + 1'b1;
+          context_set[stream] <= set_index(2'(stream), context_word[stream].tile_x[1:0], context_tile_y[stream][1:0] + 2'd1,
+                                           context_word[stream].comp, context_word[stream].picture[0]);
         end else begin
-          context_column[stream] <= issue_column + 1'b1;
+          context_column[stream] <= context_column[stream] + 1'b1;
+          context_tile_x[stream] <= context_tile_x[stream] + 1'b1;
+          context_set[stream] <= set_index(2'(stream), context_tile_x[stream][1:0] + 2'd1, context_tile_y[stream][1:0],
+                                           context_word[stream].comp, context_word[stream].picture[0]);
         end
       end
       if (c_valid && c_stream == 2'(stream)) begin

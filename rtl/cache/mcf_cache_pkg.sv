@@ -34,6 +34,11 @@ package mcf_cache_pkg;
   localparam int GROUPS = 4;
   localparam int GROUP_ADDR_BITS = 8;
 
+  // Aligner: a strip's first column lies 16 samples left of its tile at most
+  localparam int LEFT_PAD = 16;
+  localparam int SHIFT_BITS = 5;
+  localparam int EDGE_BITS = 5;
+
   // Blocks waiting to release their line locks
   localparam int RELEASE_DEPTH = 4;
 
@@ -118,19 +123,7 @@ package mcf_cache_pkg;
     return height8 ? 5'd15 : 5'd11;
   endfunction
 
-  // Clamped window coordinate relative to the first tile
-  function automatic logic [5:0] clamp_column(input logic signed [4:0] first, input logic [4:0] index, input logic [5:0] last);
-    logic signed [6:0] sum;
-    sum = 7'(first) + 7'(signed'({2'b00, index}));
-    if (sum < 0) begin
-      return 6'd0;
-    end
-    if (sum > signed'({1'b0, last})) begin
-      return last;
-    end
-    return sum[5:0];
-  endfunction
-
+  // Clamped window row relative to the first tile
   function automatic logic [4:0] clamp_row(input logic signed [4:0] first, input logic [4:0] index, input logic [4:0] last);
     logic signed [6:0] sum;
     sum = 7'(first) + 7'(signed'({2'b00, index}));
@@ -143,34 +136,45 @@ package mcf_cache_pkg;
     return sum[4:0];
   endfunction
 
-  // Tile column (0 to 2) of a clamped column (0 to 35)
-  function automatic logic [1:0] tile_column(input logic [5:0] column);
-    if (column >= 6'd24) begin
-      return 2'd2;
-    end
-    if (column >= 6'd12) begin
-      return 2'd1;
-    end
-    return 2'd0;
-  endfunction
-
-  // Last tile column and row of a window, counted from its first tile
+  // Last tile column and row of a window, counted from its first tile. The
+  // tile of a clamped coordinate is the clamped tile of the coordinate, so the
+  // clamp becomes a minimum of two tile numbers and needs no adder for columns.
   function automatic logic [1:0] column_span(
     input logic signed [4:0] col_first,
     input logic [5:0] col_last,
     input logic [1:0] comp,
     input logic width8
   );
-    return tile_column(clamp_column(col_first, window_width(comp, width8) - 5'd1, col_last));
+    logic signed [5:0] reach_second;
+    logic signed [5:0] reach_third;
+    logic [1:0] last_tile;
+    logic [1:0] window_tile;
+    if (comp != COMP_LUMA) begin
+      reach_second = 6'sd6;
+      reach_third = 6'sd18;
+    end else if (width8) begin
+      reach_second = -6'sd2;
+      reach_third = 6'sd10;
+    end else begin
+      reach_second = 6'sd2;
+      reach_third = 6'sd14;
+    end
+    window_tile = (6'(col_first) >= reach_third) ? 2'd2 : (6'(col_first) >= reach_second) ? 2'd1 : 2'd0;
+    last_tile = (col_last >= 6'd24) ? 2'd2 : (col_last >= 6'd12) ? 2'd1 : 2'd0;
+    return (window_tile < last_tile) ? window_tile : last_tile;
   endfunction
 
   function automatic logic [2:0] row_span(
     input logic signed [4:0] row_first,
-    input logic [4:0] row_last,
+    input logic [2:0] row_last_tile,
     input logic [1:0] comp,
     input logic height8
   );
-    return 3'(clamp_row(row_first, window_height(comp, height8) - 5'd1, row_last) >> 2);
+    logic signed [5:0] window_last;
+    logic [2:0] window_tile;
+    window_last = 6'(row_first) + 6'(signed'({1'b0, window_height(comp, height8)})) - 6'sd1;
+    window_tile = (window_last < 0) ? 3'd0 : 3'(window_last[4:2]);
+    return (window_tile < row_last_tile) ? window_tile : row_last_tile;
   endfunction
 
 endpackage

@@ -69,30 +69,34 @@ module mcf_cache_queue
     end
   end
 
+  // Only input_valid qualifies the word, so it is taken without an enable
   always_ff @(posedge clk) begin
-    if (accept) begin
-      input_word <= descriptor_t'(desc_data);
-    end
+    input_word <= descriptor_t'(desc_data);
   end
 
-  // Occupancy and ready
+  // Occupancy and ready; a freed entry counts a cycle late, which keeps the
+  // grant off this path
+  logic advanced;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       used <= '0;
+      advanced <= 1'b0;
       desc_ready <= 1'b0;
     end else begin
-      used <= used + (ENTRY_BITS+1)'(accept) - (ENTRY_BITS+1)'(head_advance);
-      desc_ready <= !hold && (used + (ENTRY_BITS+1)'(accept) - (ENTRY_BITS+1)'(head_advance) < (ENTRY_BITS+1)'(QUEUE_DEPTH));
+      used <= used + (ENTRY_BITS+1)'(accept) - (ENTRY_BITS+1)'(advanced);
+      advanced <= head_advance;
+      desc_ready <= !hold && (used + (ENTRY_BITS+1)'(accept) - (ENTRY_BITS+1)'(advanced) < (ENTRY_BITS+1)'(QUEUE_DEPTH));
     end
   end
 
-  assign empty = (used == '0);
+  assign empty = used == '0 && !input_valid;
 
   // Split the descriptor between the queue RAM and the side array
   lookup_word_t write_lookup;
 
   always_comb begin
-    write_lookup.row_span = row_span(input_word.row_first, input_word.row_last, input_word.comp, input_word.height8);
+    write_lookup.row_span = row_span(input_word.row_first, input_word.row_last[4:2], input_word.comp, input_word.height8);
     write_lookup.column_span = column_span(input_word.col_first, input_word.col_last, input_word.comp, input_word.width8);
     write_lookup.tile_y = input_word.tile_y;
     write_lookup.tile_x = input_word.tile_x;

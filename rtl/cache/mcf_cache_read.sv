@@ -1,8 +1,8 @@
 // Read sequencer and line memory. The oldest looked-up block is staged with
-// its column selects worked out; once all its lines are in, slice_ready rises.
-// From the grant on, one slice a cycle: two window rows across at most two
-// tile columns, whose four tile rows sit in four different bank groups. Fill
-// beats are written only into groups that no read uses in that cycle.
+// the shift and edge of each of its strips worked out; once all its lines are
+// in, slice_ready rises. From the grant on, one slice a cycle: two window rows
+// across at most two tile columns, whose four tile rows sit in four different
+// bank groups. Fill beats are written only into groups that no read uses.
 module mcf_cache_read
   import mcf_pkg::*;
   import mcf_cache_pkg::*;
@@ -44,17 +44,32 @@ module mcf_cache_read
   output logic reading
 );
 
-  // Head stage: the oldest entry, then its column selects for both strips
+  // What the reads need of one strip
+  typedef struct packed {
+    logic tile;
+    logic parity;
+    logic right;
+    logic [SHIFT_BITS-1:0] shift;
+    logic [EDGE_BITS-1:0] edge_index;
+    logic [WINDOW-1:0] clamp;
+  } strip_t;
+
+  // What the later stages need of it
+  typedef struct packed {
+    logic parity;
+    logic [SHIFT_BITS-1:0] shift;
+    logic [EDGE_BITS-1:0] edge_index;
+    logic [WINDOW-1:0] clamp;
+  } columns_t;
+
+  // Head stage: the oldest entry, then its strips
   logic head_loaded;
   logic head_prepared;
   logic [ENTRY_BITS-1:0] staged_entry;
   block_word_t staged_word;
   logic [WAYS_FIELD_BITS-1:0] staged_ways;
-
-  logic [1:0] strip_tile [2];
-  logic [1:0] strip_right;
-  logic [1:0] strip_parity;
-  logic [4:0] strip_select [2][WINDOW];
+  strip_t staged_strip [2];
+  logic [4:0] staged_rows [2];
   logic [1:0] staged_column_span;
   logic [2:0] staged_row_span;
 
@@ -81,55 +96,59 @@ module mcf_cache_read
     end
   end
 
-  logic [4:0] staged_width;
-  logic [1:0] column_tile [2];
-  logic [5:0] column_position [2][WINDOW];
-  logic [5:0] first_column [2];
+  // Strip s starts at window column 4s, which is at most 19 and so lies in the
+  // first or second tile. Counted from that tile, the strip's first column gives
+  // the shift (less the padding) and the picture's last column the right edge.
+  strip_t prepared_strip [2];
 
   always_comb begin
-    staged_width = window_width(staged_word.comp, staged_word.width8);
+    logic [4:0] window_columns;
+    window_columns = window_width(staged_word.comp, staged_word.width8);
     for (int strip = 0; strip < 2; strip++) begin
-      first_column[strip] = clamp_column(staged_word.col_first, 5'(4 * strip), staged_word.col_last);
-      column_tile[strip] = tile_column(first_column[strip]);
+      logic tile;
+      logic signed [6:0] start;
+      logic signed [6:0] first;
+      logic signed [6:0] limit;
+      logic signed [6:0] last;
+      logic [4:0] last_column;
+
+      start = 7'(staged_word.col_first) + 7'sd4 * 7'(strip);
+      tile = start >= 7'sd12 && staged_word.col_last >= 6'd12;
+      first = tile ? start - 7'sd12 : start;
+      limit = tile ? 7'({1'b0, staged_word.col_last}) - 7'sd12 : 7'({1'b0, staged_word.col_last});
+      last_column = window_columns - 5'(4 * strip + 1);
+      if (last_column > 5'(WINDOW - 1)) begin
+        last_column = 5'(WINDOW - 1);
+      end
+      last = first + 7'({2'b00, last_column});
+
+      prepared_strip[strip].tile = tile;
+      prepared_strip[strip].parity = staged_word.tile_x_low[0] ^ tile;
+      prepared_strip[strip].right = last >= 7'sd12 && limit >= 7'sd12;
+      prepared_strip[strip].shift = SHIFT_BITS'(first + 7'(LEFT_PAD));
+      prepared_strip[strip].edge_index = (limit > 7'sd23) ? EDGE_BITS'(23) : EDGE_BITS'(limit);
       for (int column = 0; column < WINDOW; column++) begin
-        logic [4:0] index;
-        index = 5'(4 * strip + column);
-        if (index > staged_width - 5'd1) begin
-          index = staged_width - 5'd1;
-        end
-        column_position[strip][column] = clamp_column(staged_word.col_first, index, staged_word.col_last)
-                                       - 6'(12 * column_tile[strip]);
+        prepared_strip[strip].clamp[column] = start + 7'(column) >= signed'(7'({1'b0, staged_word.col_last}));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (head_loaded && !head_prepared) begin
+      staged_strip <= prepared_strip;
+      staged_rows[0] <= clamp_row(staged_word.row_first, 5'd0, staged_word.row_last);
+      staged_rows[1] <= clamp_row(staged_word.row_first, 5'd1, staged_word.row_last);
       staged_column_span <= column_span(staged_word.col_first, staged_word.col_last, staged_word.comp, staged_word.width8);
-      staged_row_span <= row_span(staged_word.row_first, staged_word.row_last, staged_word.comp, staged_word.height8);
-      for (int strip = 0; strip < 2; strip++) begin
-        logic parity;
-        parity = staged_word.tile_x_low[0] ^ column_tile[strip][0];
-        strip_tile[strip] <= column_tile[strip];
-        strip_right[strip] <= column_position[strip][WINDOW-1] >= 6'd12;
-        strip_parity[strip] <= parity;
-        // Selects count in the order of the column-parity groups: 0 to 11 are
-        // the even tile column, 12 to 23 the odd one
-        for (int column = 0; column < WINDOW; column++) begin
-          if (column_position[strip][column] < 6'd12) begin
-            strip_select[strip][column] <= parity ? 5'(column_position[strip][column] + 6'd12) : 5'(column_position[strip][column]);
-          end else begin
-            strip_select[strip][column] <= parity ? 5'(column_position[strip][column] - 6'd12) : 5'(column_position[strip][column]);
-          end
-        end
-      end
+      staged_row_span <= row_span(staged_word.row_first, staged_word.row_last[4:2], staged_word.comp, staged_word.height8);
     end
   end
 
   // Ready and grant
   logic block_active;
+  logic last_slice;
 
   assign waiter = staged_entry;
+  assign head_advance = slice_grant;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -140,31 +159,27 @@ module mcf_cache_read
     end
   end
 
-  assign head_advance = slice_grant;
-
-  // Block being read
+  // Block being read. Its registers follow the staged head until the grant,
+  // so the grant itself only starts the sequencer.
   block_word_t block_word;
   logic [WAYS_FIELD_BITS-1:0] block_ways;
-  logic [1:0] block_tile [2];
-  logic [1:0] block_right;
-  logic [1:0] block_parity;
-  logic [4:0] block_select [2][WINDOW];
+  strip_t block_strip [2];
+  logic [4:0] block_rows [2];
   logic [1:0] block_column_span;
   logic [2:0] block_row_span;
   logic [2:0] slice_index;
   logic strip_index;
   logic [2:0] slices_per_strip;
   logic last_strip;
-  logic last_slice;
+  logic follow;
+
+  assign follow = !block_active || last_slice;
 
   always_ff @(posedge clk) begin
-    if (slice_grant) begin
+    if (follow) begin
       block_word <= staged_word;
       block_ways <= staged_ways;
-      block_tile <= strip_tile;
-      block_right <= strip_right;
-      block_parity <= strip_parity;
-      block_select <= strip_select;
+      block_strip <= staged_strip;
       block_column_span <= staged_column_span;
       block_row_span <= staged_row_span;
     end
@@ -209,6 +224,30 @@ module mcf_cache_read
 
   assign block_columns_unused = {block_word.col_first, block_word.col_last};
 
+  // Picture rows of the next slice, a cycle ahead
+  logic [2:0] next_slice;
+  logic [4:0] window_rows;
+
+  always_comb begin
+    next_slice = (slice_index == slices_per_strip) ? 3'd0 : slice_index + 1'b1;
+    window_rows = window_height(block_word.comp, block_word.height8);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 2; row++) begin
+      if (follow) begin
+        block_rows[row] <= staged_rows[row];
+      end else begin
+        logic [4:0] index;
+        index = 5'(2 * next_slice + 3'(row));
+        if (index > window_rows - 5'd1) begin
+          index = window_rows - 5'd1;
+        end
+        block_rows[row] <= clamp_row(block_word.row_first, index, block_word.row_last);
+      end
+    end
+  end
+
   // Lock release goes with the last slice
   always_comb begin
     release_push = block_active && last_slice;
@@ -222,10 +261,8 @@ module mcf_cache_read
     release_word.stream = block_word.stream;
   end
 
-  // Slice rows and the bank groups they use
-  logic [4:0] window_rows;
-  logic [4:0] row_index [2];
-  logic [4:0] picture_row [2];
+  // Bank groups of the slice, indexed {row parity, column parity}
+  strip_t strip;
   logic same_row;
   logic [1:0] tile_offset [2];
   logic [GROUPS-1:0] group_read;
@@ -235,19 +272,10 @@ module mcf_cache_read
   assign padded_ways = {(WAY_BITS*16-WAYS_FIELD_BITS)'(0), block_ways};
 
   always_comb begin
-    window_rows = window_height(block_word.comp, block_word.height8);
-    for (int row = 0; row < 2; row++) begin
-      row_index[row] = 5'(2 * slice_index + 3'(row));
-      if (row_index[row] > window_rows - 5'd1) begin
-        row_index[row] = window_rows - 5'd1;
-      end
-      picture_row[row] = clamp_row(block_word.row_first, row_index[row], block_word.row_last);
-    end
-    same_row = picture_row[0] == picture_row[1];
-
-    // Tile column of each parity
+    strip = block_strip[strip_index];
+    same_row = block_rows[0] == block_rows[1];
     for (int parity = 0; parity < 2; parity++) begin
-      tile_offset[parity] = (block_parity[strip_index] == 1'(parity)) ? block_tile[strip_index] : block_tile[strip_index] + 1'b1;
+      tile_offset[parity] = (strip.parity == 1'(parity)) ? 2'(strip.tile) : 2'(strip.tile) + 2'd1;
     end
 
     for (int group = 0; group < GROUPS; group++) begin
@@ -263,28 +291,28 @@ module mcf_cache_read
       // The group address leaves out tile_x[0], which the group itself stands for
       row_parity = group[1];
       column_parity = group[0];
-      which_row = picture_row[0][0] != row_parity;
-      tile_row = picture_row[which_row][4:2];
+      which_row = block_rows[0][0] != row_parity;
+      tile_row = block_rows[which_row][4:2];
       tile_column_offset = tile_offset[column_parity];
       tile = 4'(tile_row * 3 + 3'(tile_column_offset));
       set_high = (SET_BITS-1)'(set_index(block_word.stream, block_word.tile_x_low + tile_column_offset,
                                          block_word.tile_y_low + tile_row[1:0], block_word.comp, block_word.picture_low) >> 1);
       way = padded_ways[tile * WAY_BITS +: WAY_BITS];
-      group_address[group] = {set_high, way, picture_row[which_row][1]};
+      group_address[group] = {set_high, way, block_rows[which_row][1]};
       group_read[group] = block_active
-                       && (picture_row[0][0] == row_parity || (!same_row && picture_row[1][0] == row_parity))
-                       && (block_parity[strip_index] == column_parity || block_right[strip_index]);
+                       && (block_rows[0][0] == row_parity || (!same_row && block_rows[1][0] == row_parity))
+                       && (strip.parity == column_parity || strip.right);
     end
   end
 
   // Address stage
+  slice_info_t block_info;
   logic s1_valid;
   logic s1_first;
   logic [SLICE_INFO_BITS-1:0] s1_info;
   logic [1:0] s1_row_parity;
-  logic [4:0] s1_select [WINDOW];
+  columns_t s1_columns;
   logic [GROUP_ADDR_BITS-1:0] s1_address [GROUPS];
-  slice_info_t block_info;
 
   always_comb begin
     block_info.tag = block_word.tag;
@@ -309,8 +337,11 @@ module mcf_cache_read
     if (block_active) begin
       s1_first <= slice_index == '0 && !strip_index;
       s1_info <= block_info;
-      s1_row_parity <= {same_row ? picture_row[0][0] : picture_row[1][0], picture_row[0][0]};
-      s1_select <= block_select[strip_index];
+      s1_row_parity <= {same_row ? block_rows[0][0] : block_rows[1][0], block_rows[0][0]};
+      s1_columns.parity <= strip.parity;
+      s1_columns.shift <= strip.shift;
+      s1_columns.edge_index <= strip.edge_index;
+      s1_columns.clamp <= strip.clamp;
       s1_address <= group_address;
     end
   end
@@ -338,7 +369,7 @@ module mcf_cache_read
   logic s2_first;
   logic [SLICE_INFO_BITS-1:0] s2_info;
   logic [1:0] s2_row_parity;
-  logic [4:0] s2_select [WINDOW];
+  columns_t s2_columns;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -353,17 +384,18 @@ module mcf_cache_read
       s2_first <= s1_first;
       s2_info <= s1_info;
       s2_row_parity <= s1_row_parity;
-      s2_select <= s1_select;
+      s2_columns <= s1_columns;
     end
   end
 
-  // Output registers of the line memory, rows put in window order
+  // Output registers of the line memory, each row as its left and right tile
   logic s3_valid;
   logic s3_first;
   logic [SLICE_INFO_BITS-1:0] s3_info;
-  logic [4:0] s3_select [WINDOW];
-  logic [2*TILE_ROW_BITS-1:0] s3_row_a;
-  logic [2*TILE_ROW_BITS-1:0] s3_row_b;
+  logic [SHIFT_BITS-1:0] s3_shift;
+  logic [EDGE_BITS-1:0] s3_edge;
+  logic [WINDOW-1:0] s3_clamp;
+  logic [2*TILE_ROW_BITS-1:0] s3_row [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -377,9 +409,12 @@ module mcf_cache_read
     if (s2_valid) begin
       s3_first <= s2_first;
       s3_info <= s2_info;
-      s3_select <= s2_select;
-      s3_row_a <= {group_data[{s2_row_parity[0], 1'b1}], group_data[{s2_row_parity[0], 1'b0}]};
-      s3_row_b <= {group_data[{s2_row_parity[1], 1'b1}], group_data[{s2_row_parity[1], 1'b0}]};
+      s3_shift <= s2_columns.shift;
+      s3_edge <= s2_columns.edge_index;
+      s3_clamp <= s2_columns.clamp;
+      for (int row = 0; row < 2; row++) begin
+        s3_row[row] <= {group_data[{s2_row_parity[row], !s2_columns.parity}], group_data[{s2_row_parity[row], s2_columns.parity}]};
+      end
     end
   end
 
@@ -389,9 +424,11 @@ module mcf_cache_read
     .in_valid(s3_valid),
     .in_first(s3_first),
     .in_info(s3_info),
-    .in_row_a(s3_row_a),
-    .in_row_b(s3_row_b),
-    .in_select(s3_select),
+    .in_row_a(s3_row[0]),
+    .in_row_b(s3_row[1]),
+    .in_shift(s3_shift),
+    .in_edge(s3_edge),
+    .in_clamp(s3_clamp),
     .slice_valid(slice_valid),
     .slice_first(slice_first),
     .slice_info(slice_info),

@@ -15,6 +15,9 @@ module mcf_cache_release
   output logic [LINE_BITS-1:0] remove_line [2]
 );
 
+  logic [1:0] next_valid;
+  logic [LINE_BITS-1:0] next_line [2];
+
   release_word_t fifo [RELEASE_DEPTH];
   logic [1:0] write_pointer;
   logic [1:0] read_pointer;
@@ -66,9 +69,22 @@ module mcf_cache_release
       column = second_pair ? 2'd2 : 2'(port);
       tile = 4'(row * 3 + 3'(column));
       set = set_index(current.stream, current.tile_x_low + column, current.tile_y_low + row[1:0], current.comp, current.picture_low);
-      remove_line[port] = {set, padded_ways[tile * WAY_BITS +: WAY_BITS]};
-      remove_valid[port] = count != '0 && column <= current.column_span && !(second_pair && port == 1);
+      next_line[port] = {set, padded_ways[tile * WAY_BITS +: WAY_BITS]};
+      next_valid[port] = count != '0 && column <= current.column_span && !(second_pair && port == 1);
     end
+  end
+
+  // Counts drop a cycle after the walk, so a line stays locked a little longer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      remove_valid <= '0;
+    end else begin
+      remove_valid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    remove_line <= next_line;
   end
 
 `ifndef SYNTHESIS
