@@ -27,6 +27,11 @@ set_design_rules -same_polarity
 set ::env(CORE_PERIOD) $::env(SYNTH_PERIOD)
 read_sdc -read_dir $::env(SIGNOFF_HOME) $::env(SYNTH_SDC)
 
+# Port budgets count from the mean clock arrival at the registers, as in sign-off.
+# A zero latency stops gatesyn from adding the estimated tree depth to inputs and
+# taking it from outputs.
+set_clock_latency 0 [all_clocks]
+
 # Build
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 write_netlist $out/synth.v
