@@ -336,13 +336,15 @@ module mcf_top
     .error_id(error_id)
   );
 
-  // Handshake outputs fall as soon as a reset is asserted, because their
-  // registers clear only at the next clock edge.
-  assign cmd_ready = cmd_ready_register && core_reset_n;
-  assign m_axi_arvalid = arvalid_register && core_reset_n;
-  assign m_axi_rready = rready_register && core_reset_n;
-  assign pred_valid = pred_valid_register && core_reset_n;
-  assign reg_ack = reg_ack_register && reg_reset_n;
+  // Handshake outputs are gated by the reset ports themselves, so they fall as
+  // soon as a reset is asserted, before the next clock edge clears their
+  // registers. The port, not the synchronized reset, keeps the wide reset net
+  // off these output paths.
+  assign cmd_ready = cmd_ready_register && core_rst_n;
+  assign m_axi_arvalid = arvalid_register && core_rst_n;
+  assign m_axi_rready = rready_register && core_rst_n;
+  assign pred_valid = pred_valid_register && core_rst_n;
+  assign reg_ack = reg_ack_register && reg_rst_n;
 
   // The top's own chains are stitched after placement
   logic [1:0] unused_scan_in;
