@@ -34,6 +34,7 @@
       "rtl/cache/mcf_cache_lookup.sv",
       "rtl/cache/mcf_cache_miss.sv",
       "rtl/cache/mcf_cache_fill.sv",
+      "rtl/cache/mcf_cache_align_row.sv",
       "rtl/cache/mcf_cache_align.sv",
       "rtl/cache/mcf_cache_read.sv",
       "rtl/mcf_cache.sv",
