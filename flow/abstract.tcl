@@ -1,0 +1,24 @@
+# Views of a placed partition for the top: abstract LEF and a timing model of one corner
+# Each corner takes a session of its own, or every model gets the slow clock to
+# output. The clock port's driver stays out, or it counts into every arc.
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 6_detail_place
+set ::env(SDC_NO_DRIVERS) 1
+read_constraints $::env(CORE_PERIOD) func
+estimate_parasitics -placement
+
+write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
+
+# The top may route over a partition only above its routing layers
+if {$corner eq "slow"} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  lassign [split $route_layers -] bottom_layer top_layer
+  for {set level_number 1} {$level_number <= [[$tech findLayer $top_layer] getRoutingLevel]} {incr level_number} {
+    set layer [$tech findRoutingLayer $level_number]
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+}

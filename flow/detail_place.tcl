@@ -1,0 +1,46 @@
+# Design repair, detailed placement and the placed views, timed at both periods
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 5_scan_stitch
+read_constraints $::env(CORE_PERIOD)
+set_dont_use $dont_use_cells
+set_routing_layers -signal $route_layers
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage 6_detail_place
+write_def $build/placed.def
+write_verilog $build/placed.v
+
+# Setup at the slow corner in the functional mode, at 960 MHz and at 1.0 GHz
+file mkdir $build/reports
+foreach period [list $::env(CORE_PERIOD) $::env(FAST_PERIOD)] {
+  read_constraints $period func
+  estimate_parasitics -placement
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} > $build/reports/place_paths_$period.txt
+  puts "period $period ps"
+  report_wns
+  report_tns
+}
+
+# Cells by threshold voltage
+set block [ord::get_db_block]
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
+report_design_area

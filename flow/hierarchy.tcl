@@ -1,0 +1,41 @@
+# Settings shared by the levels
+
+# Partition height
+# The partitions stand in one row below the top's band, so they share one height,
+# chosen so that the top comes out near 2.5:1. With the measured areas A of the
+# four caches and the filter, H solves 2.5 (H + band + margins) = A / H + channels.
+set partition_height 170.1
+
+# Top band and channels
+set band_height 55.35
+set channel_width 4.32
+
+# Die margin around the core of every level
+set core_margin 1.08
+
+# Cells that layout never adds
+# SLVT is kept for timing repair behind the clock tree, so that its share stays low.
+set dont_use_cells *_ASAP7_75t_SL
+if {[info exists ::env(DONT_USE)]} {
+  lappend dont_use_cells {*}$::env(DONT_USE)
+}
+
+# Tap cells
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_row_halo 2.0
+set min_row_width 14.0
+
+# Scan
+# Reset synchronizers stay off the chains, and no chain ends on the first stage of
+# another synchronizer. Chains snake through stripes of about two flop pitches.
+set scan_exclude {*reset_sync*}
+set scan_sync_first {*sync.first_stage*}
+set scan_stripe_width 3.0
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# Partitions are hardened blocks of the top only
+set partitions {}
+
+# Placement site of the standard cells
+set site asap7sc7p5t

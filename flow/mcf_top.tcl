@@ -1,0 +1,38 @@
+# Fetcher top level
+
+# Partitions, west to east; a cache's number is the first index in its instance name
+set partitions {mcf_cache mcf_filter}
+set partition_row {{mcf_cache 0} {mcf_cache 1} {mcf_filter 0} {mcf_cache 2} {mcf_cache 3}}
+
+# Floorplan
+# The outline follows from the partitions' abstracts, the channels and the band.
+set outline_script outline_top.tcl
+set macro_script macros_top.tcl
+
+# Base-address SRAM, upright in the band with its pins facing east to the scheduler
+set base_ram_master fakeram7_256x32
+set base_ram_offset 24.0
+
+# Pins: the north edge west to east over the partitions named by their row
+# position, and the west edge within the band
+set pin_layers {M5 M7}
+set side_pin_layers {M4 M6}
+set pin_groups {
+  {top 0 0.45 0.95 {cmd_valid cmd_ready cmd_data*}}
+  {top 1 0.05 0.30 {m_axi_arvalid m_axi_arready m_axi_araddr* m_axi_arid* m_axi_arlen* m_axi_arsize* m_axi_arburst*}}
+  {top 1 0.32 0.95 {m_axi_rvalid m_axi_rready m_axi_rdata* m_axi_rid* m_axi_rresp* m_axi_rlast}}
+  {top 2 0.04 0.14 {core_clk core_rst_n}}
+  {top 2 0.20 0.96 {pred_valid pred_ready pred_data* pred_tag* pred_last}}
+  {left band 0.10 0.90 {reg_clk reg_rst_n reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata* scan_en scan_in* scan_out*}}
+}
+
+# Power grid
+set grid_pin_layer M9
+set grid_upper_layers {M7 M8 M9}
+
+# Scan: chain 0 on reg_clk, chain 1 on core_clk; the others pass through the partitions
+set scan_chains {{reg_clk 0} {core_clk 1}}
+
+# Placement
+set place_density 0.60
+set route_layers M2-M7

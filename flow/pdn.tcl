@@ -1,0 +1,52 @@
+# Power grid: rails, straps, macro grids and supply pins
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 1_floorplan
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cells: M1 and M2 rails, M5 and M6 straps
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Top: M7 over the partitions down to their M6 pins, M8 and M9 for the bumps
+# Vias at the default pitch break the cut spacing of V6 and the wire rules of V8.
+if {"M7" in $grid_upper_layers} {
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+}
+
+# SRAMs: supply pins on M4, joined by the M5 straps that cross them
+set srams [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  expr {[$master isBlock] && [string match fake* [$master getName]] ? [$master getName] : [continue]}
+}]]
+if {[llength $srams]} {
+  define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE -halo $macro_row_halo
+  add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+# Partitions: supply pins on M6, joined by the M7 straps that cross them
+if {[llength $partitions]} {
+  define_pdn_grid -name partition -macro -cells $partitions -voltage_domains CORE -halo 0
+  add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 2_pdn

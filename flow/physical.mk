@@ -1,0 +1,120 @@
+# Floorplan, power grid, scan and placement of every level, included by the Makefile
+
+PHYS_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
+PHYS_FLOW := flow/setup.tcl flow/hierarchy.tcl
+PICTURE_TOOL ?= openroad
+PICTURE_WIDTH_mcf_top = 1000
+PICTURE_WIDTH_mcf_cache = 400
+PICTURE_WIDTH_mcf_filter = 160
+PICTURE_GRID_mcf_top = 8
+PICTURE_GRID_mcf_cache = 4
+PICTURE_GRID_mcf_filter = 4
+PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$p/$p.lef $(BUILD)/$p/$p_slow.lib $(BUILD)/$p/$p_fast.lib)
+
+.PHONY: $(LEVELS:%=floorplan-%) $(LEVELS:%=place-%) $(LEVELS:%=picture-%) \
+    $(LEVELS:%=check-floorplan-%) $(PARTITIONS:%=abstract-%) check-floorplan check-floorplan-bad pictures
+
+# $(call phys_run,LEVEL,SCRIPT,LOG,VARIABLES): one stage in a session of its own
+define phys_run
+	@mkdir -p $(BUILD)/$1/logs
+	@echo "$2 of $1, log in $(BUILD)/$1/logs/$3.log"
+	@LEVEL=$1 BUILD_DIR=$(BUILD)/$1 PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	CORE_PERIOD=$(CORE_PERIOD) FAST_PERIOD=$(FAST_PERIOD) MACROS="$(MACROS_$1)" \
+	DONT_USE="$(DONT_USE_CELLS)" $4 \
+	$(PNR) $(PNR_OPTIONS) flow/$2.tcl > $(BUILD)/$1/logs/$3.log 2>&1 \
+	    || { tail -30 $(BUILD)/$1/logs/$3.log; exit 1; }
+endef
+
+# Databases of every stage are kept for the next runs and for inspection
+.PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%/1_floorplan.odb $(BUILD)/%/2_pdn.odb $(BUILD)/%/3_scan.odb \
+    $(BUILD)/%/4_global_place.odb $(BUILD)/%/5_scan_stitch.odb
+
+# Stages
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl flow/%.tcl flow/outline_partition.tcl \
+    flow/outline_top.tcl flow/macros_cache.tcl flow/macros_top.tcl $(PHYS_FLOW)
+	$(call phys_run,$*,floorplan,floorplan)
+
+$(BUILD)/%/2_pdn.odb: $(BUILD)/%/1_floorplan.odb flow/pdn.tcl
+	$(call phys_run,$*,pdn,pdn)
+
+$(BUILD)/%/3_scan.odb: $(BUILD)/%/2_pdn.odb flow/scan_swap.tcl
+	$(call phys_run,$*,scan_swap,scan_swap)
+
+$(BUILD)/%/4_global_place.odb: $(BUILD)/%/3_scan.odb flow/global_place.tcl constraints/%.sdc
+	$(call phys_run,$*,global_place,global_place)
+
+$(BUILD)/%/5_scan_stitch.odb: $(BUILD)/%/4_global_place.odb flow/scan_stitch.tcl
+	$(call phys_run,$*,scan_stitch,scan_stitch)
+
+$(BUILD)/%/6_detail_place.odb $(BUILD)/%/placed.def $(BUILD)/%/placed.v: $(BUILD)/%/5_scan_stitch.odb \
+    flow/detail_place.tcl constraints/%.sdc
+	$(call phys_run,$*,detail_place,detail_place)
+
+# The top is placed with the partitions' abstracts and timing models
+$(BUILD)/mcf_top/1_floorplan.odb: $(PARTITION_VIEWS)
+
+# Partition views, one corner a session
+define partition_views
+$(BUILD)/$1/$1.lef $(BUILD)/$1/$1_slow.lib &: $(BUILD)/$1/6_detail_place.odb flow/abstract.tcl
+	$$(call phys_run,$1,abstract,abstract_slow,CORNER=slow)
+
+$(BUILD)/$1/$1_fast.lib: $(BUILD)/$1/6_detail_place.odb flow/abstract.tcl
+	$$(call phys_run,$1,abstract,abstract_fast,CORNER=fast)
+
+abstract-$1: $(BUILD)/$1/$1.lef $(BUILD)/$1/$1_fast.lib
+endef
+$(foreach p,$(PARTITIONS),$(eval $(call partition_views,$p)))
+
+
+$(LEVELS:%=floorplan-%): floorplan-%: $(BUILD)/%/3_scan.odb
+
+$(LEVELS:%=place-%): place-%: $(BUILD)/%/placed.def
+
+# Layout pictures, generated from the placed DEF and committed
+pictures: $(LEVELS:%=picture-%)
+
+$(LEVELS:%=picture-%): picture-%: doc/images/%.png
+
+doc/images/%.png: $(BUILD)/%/placed.def flow/picture.tcl
+	@mkdir -p doc/images
+	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS_$*)" PICTURE_DEF=$< PICTURE_PNG=$@ \
+	PICTURE_LEFS="$(if $(filter mcf_top,$*),$(foreach p,$(PARTITIONS),$(BUILD)/$p/$p.lef))" \
+	PICTURE_WIDTH=$(PICTURE_WIDTH_$*) PICTURE_GRID=$(PICTURE_GRID_$*) QT_QPA_PLATFORM=offscreen \
+	$(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*/logs/picture.log; exit 1; }
+
+# Floorplan and scan check of the placed levels, and of a faulty case that it must fail
+FLOORPLAN_LEVELS ?= $(LEVELS)
+PHYS_LEFS = $(TECH_LEF) $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+check_lefs = $(PHYS_LEFS) $(MACRO_LEFS_$1) $(if $(filter mcf_top,$1),$(foreach p,$(PARTITIONS),$(BUILD)/$p/$p.lef))
+
+# $(call check_floorplan,LEVEL,DEF,SETTINGS,LOG)
+define check_floorplan
+	@mkdir -p $(dir $4)
+	@CHECK_LEVEL=$1 CHECK_DEF=$2 CHECK_LEFS="$(call check_lefs,$1)" CHECK_SETTINGS="$3" \
+	$(PNR) $(PNR_OPTIONS) scripts/check_floorplan.tcl > $4 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|  |die|utilization|check_floorplan)" $4; exit $$status
+endef
+
+check-floorplan: $(FLOORPLAN_LEVELS:%=check-floorplan-%) check-floorplan-bad
+
+$(LEVELS:%=check-floorplan-%): check-floorplan-%: $(BUILD)/%/placed.def
+	$(call check_floorplan,$*,$<,flow/hierarchy.tcl flow/$*.tcl,$(BUILD)/$*/logs/check_floorplan.log)
+
+check-floorplan-mcf_top: $(PARTITIONS:%=abstract-%)
+
+FLOORPLAN_BAD = tests/cases/floorplan_bad
+FLOORPLAN_BAD_FAILS = utilization keep-outs "pins face left" "pin sides" "ends on u_sync.first_stage" \
+    "chain 1:" "no chain" "signal routing up to M7" "supply pins"
+
+check-floorplan-bad:
+	@mkdir -p $(BUILD)/floorplan_bad
+	@CHECK_LEVEL=mcf_cache CHECK_DEF=$(FLOORPLAN_BAD)/mcf_cache.def CHECK_LEFS="$(call check_lefs,mcf_cache)" \
+	CHECK_SETTINGS="flow/hierarchy.tcl flow/mcf_cache.tcl $(FLOORPLAN_BAD)/settings.tcl" \
+	$(PNR) $(PNR_OPTIONS) scripts/check_floorplan.tcl > $(BUILD)/floorplan_bad/check.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|  |die|check_floorplan)" $(BUILD)/floorplan_bad/check.log | tee $(BUILD)/floorplan_bad/check.txt; \
+	if [ $$status -eq 0 ]; then echo "the faulty floorplan passed the check"; exit 1; fi; \
+	for fault in $(FLOORPLAN_BAD_FAILS); do \
+	    grep -q "^FAIL .*$$fault" $(BUILD)/floorplan_bad/check.txt || { echo "no failure for: $$fault"; exit 1; }; \
+	done; \
+	echo "the faulty floorplan failed the check as it must"

@@ -1,0 +1,32 @@
+# Picture of a placed level, from its DEF
+
+set level $::env(LEVEL)
+set platform $::env(PLATFORM_DIR)
+set build [file dirname $::env(PICTURE_DEF)]
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $::env(MACROS) {
+  read_lef $platform/lef/$master.lef
+}
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Macros and pins over the density of the standard cells, which are too small to draw
+gui::show {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/*" visible false
+  gui::set_display_controls "Instances/Macro" visible true
+  gui::set_display_controls "Misc/Instances/names" visible false
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_heatmap Placement GridX $::env(PICTURE_GRID)
+  gui::set_heatmap Placement GridY $::env(PICTURE_GRID)
+  gui::set_heatmap Placement rebuild
+  save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
+} false
