@@ -34,8 +34,10 @@ module mcf_top_crossbar
   input  logic word_sent
 );
 
+  // Room counts the output register beside the buffer, and the sum with a
+  // block's words must not wrap.
   localparam int OUTPUT_ROOM = PRED_FIFO_WORDS + 1;
-  localparam int ROOM_BITS = $clog2(OUTPUT_ROOM + 1);
+  localparam int ROOM_BITS = $clog2(OUTPUT_ROOM + (1 << BLOCK_COUNT_BITS));
 
   // Order FIFO and its head register
   logic order_valid;

@@ -90,7 +90,7 @@ module mcf_top_registers
   logic is_error_info;
   logic [3:0] size_stream;
 
-  assign is_base = access_address[9:8] == 2'b00;
+  assign is_base = access_address[9:8] == REG_BASE_FIRST[9:8];
   assign is_size = access_address[9:4] == REG_SIZE_FIRST[9:4];
   assign is_status = access_address == REG_STATUS;
   assign is_error_info = access_address == REG_ERROR_ADDR;
