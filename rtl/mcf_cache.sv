@@ -71,7 +71,8 @@ module mcf_cache
 
   // Locks
   logic add_valid;
-  logic [LINE_BITS-1:0] add_line;
+  logic [SETS-1:0] add_set;
+  logic [WAYS-1:0] add_way;
   logic [1:0] remove_valid;
   logic [LINE_BITS-1:0] remove_line [2];
   logic [SET_BITS-1:0] query_set;
@@ -81,9 +82,7 @@ module mcf_cache
 
   // Miss table
   logic free_valid;
-  logic [MISS_ENTRY_BITS-1:0] free_index;
   logic alloc_valid;
-  logic [MISS_ENTRY_BITS-1:0] alloc_index;
   logic [LINE_ADDR_BITS-1:0] alloc_address;
   logic [LINE_BITS-1:0] alloc_line;
   logic [ENTRY_BITS-1:0] alloc_waiter;
@@ -92,12 +91,11 @@ module mcf_cache
   logic written_valid;
   logic [MISS_ENTRY_BITS-1:0] written_entry;
   logic written_last;
-  logic freed;
   logic [ENTRY_BITS-1:0] waiter;
   logic waiting;
 
   // Fills and reads
-  logic [GROUPS-1:0] read_busy;
+  logic [GROUPS-1:0] next_busy;
   logic write_valid;
   logic write_parity;
   logic [GROUP_ADDR_BITS-1:0] write_address;
@@ -105,6 +103,19 @@ module mcf_cache
   logic [2:0] release_count;
   logic release_push;
   release_word_t release_word;
+
+  // Stalled lookups try again after a lock release or a fill write, which may
+  // free a miss entry. The event is taken a cycle late; a stall found in that
+  // cycle already saw its effect, so none is missed.
+  logic retry;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      retry <= 1'b0;
+    end else begin
+      retry <= (|remove_valid) || written_valid;
+    end
+  end
 
   // An invalidation starts only when no block, miss or fill is left
   assign quiet = queue_empty && !reading && release_count == '0 && remove_valid == '0 && miss_empty && fill_empty;
@@ -149,18 +160,17 @@ module mcf_cache
     .done_entry(done_entry),
     .done_ways(done_ways),
     .add_valid(add_valid),
-    .add_line(add_line),
+    .add_set(add_set),
+    .add_way(add_way),
     .query_set(query_set),
     .query_locked(query_locked),
     .query_full(query_full),
     .free_valid(free_valid),
-    .free_index(free_index),
     .alloc_valid(alloc_valid),
-    .alloc_index(alloc_index),
     .alloc_address(alloc_address),
     .alloc_line(alloc_line),
     .alloc_waiter(alloc_waiter),
-    .retry((|remove_valid) || freed),
+    .retry(retry),
     .inv_valid(inv_valid),
     .inv_stream(inv_stream),
     .inv_picture(inv_picture),
@@ -174,7 +184,9 @@ module mcf_cache
     .clk(core_clk),
     .rst_n(core_rst_n),
     .add_valid(add_valid),
-    .add_line(add_line),
+    .add_set(add_set),
+    .add_way(add_way),
+    .add_fresh(alloc_valid),
     .remove_valid(remove_valid),
     .remove_line(remove_line),
     .query_set(query_set),
@@ -188,9 +200,7 @@ module mcf_cache
     .rst_n(core_rst_n),
     .scan_en(scan_en),
     .free_valid(free_valid),
-    .free_index(free_index),
     .alloc_valid(alloc_valid),
-    .alloc_index(alloc_index),
     .alloc_address(alloc_address),
     .alloc_line(alloc_line),
     .alloc_waiter(alloc_waiter),
@@ -203,7 +213,6 @@ module mcf_cache
     .written_valid(written_valid),
     .written_entry(written_entry),
     .written_last(written_last),
-    .freed(freed),
     .query_waiter(waiter),
     .query_waiting(waiting),
     .empty(miss_empty)
@@ -220,7 +229,7 @@ module mcf_cache
     .fill_data(fill_data),
     .arrival_entry(arrival_entry),
     .arrival_line(arrival_line),
-    .read_busy(read_busy),
+    .next_busy(next_busy),
     .write_valid(write_valid),
     .write_parity(write_parity),
     .write_address(write_address),
@@ -244,7 +253,7 @@ module mcf_cache
     .release_count(release_count),
     .release_push(release_push),
     .release_word(release_word),
-    .read_busy(read_busy),
+    .next_busy(next_busy),
     .write_valid(write_valid),
     .write_parity(write_parity),
     .write_address(write_address),

@@ -20,8 +20,8 @@ module mcf_cache_fill
   output logic [MISS_ENTRY_BITS-1:0] arrival_entry,
   input  logic [LINE_BITS-1:0] arrival_line,
 
-  // Bank groups read in this cycle, indexed {row parity, column parity}
-  input  logic [GROUPS-1:0] read_busy,
+  // Bank groups that the reads use in the next cycle, indexed {row parity, column parity}
+  input  logic [GROUPS-1:0] next_busy,
 
   // Write into the two bank groups of one column parity
   output logic write_valid,
@@ -61,24 +61,44 @@ module mcf_cache_fill
     end
   end
 
-  // Slot to write, taken round-robin among those whose groups are idle
+  // Slot to write in the next cycle, taken round-robin among the slots whose
+  // groups the reads leave idle then. Choosing a cycle ahead keeps the wide
+  // data select and the miss table off the path from the read sequencer.
   logic [FILL_SLOTS-1:0] eligible;
-  logic [FILL_SLOT_BITS-1:0] drain_slot;
+  logic [FILL_SLOT_BITS-1:0] next_slot;
+  logic next_valid;
 
   always_comb begin
     for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      eligible[slot] = valid[slot] && !read_busy[{1'b0, slot_parity[slot]}] && !read_busy[{1'b1, slot_parity[slot]}];
+      eligible[slot] = valid[slot] && !draining[slot]
+                    && !next_busy[{1'b0, slot_parity[slot]}] && !next_busy[{1'b1, slot_parity[slot]}];
     end
-    write_valid = 1'b0;
-    drain_slot = last_drained;
+    next_valid = 1'b0;
+    next_slot = last_drained;
     for (int step = FILL_SLOTS; step >= 1; step--) begin
       if (eligible[FILL_SLOT_BITS'(last_drained + FILL_SLOT_BITS'(step))]) begin
-        write_valid = 1'b1;
-        drain_slot = FILL_SLOT_BITS'(last_drained + FILL_SLOT_BITS'(step));
+        next_valid = 1'b1;
+        next_slot = FILL_SLOT_BITS'(last_drained + FILL_SLOT_BITS'(step));
       end
     end
-    draining = '0;
-    draining[drain_slot] = write_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draining <= '0;
+      write_valid <= 1'b0;
+    end else begin
+      draining <= '0;
+      draining[next_slot] <= next_valid;
+      write_valid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_parity <= slot_parity[next_slot];
+    write_address <= slot_address[next_slot];
+    written_entry <= slot_entry[next_slot];
+    written_last <= slot_last[next_slot];
   end
 
   always_comb begin
@@ -88,11 +108,7 @@ module mcf_cache_fill
     end
   end
 
-  assign write_parity = slot_parity[drain_slot];
-  assign write_address = slot_address[drain_slot];
   assign written_valid = write_valid;
-  assign written_entry = slot_entry[drain_slot];
-  assign written_last = slot_last[drain_slot];
 
   // Slot state
   logic [FILL_SLOT_BITS:0] count_next;
@@ -111,8 +127,8 @@ module mcf_cache_fill
       fill_ready <= 1'b0;
     end else begin
       valid <= (valid | arriving) & ~draining;
-      if (write_valid) begin
-        last_drained <= drain_slot;
+      if (next_valid) begin
+        last_drained <= next_slot;
       end
       fill_ready <= count_next <= (FILL_SLOT_BITS+1)'(FILL_SLOTS - FILL_SKID);
     end

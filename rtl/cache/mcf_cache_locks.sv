@@ -7,8 +7,11 @@ module mcf_cache_locks
   input  logic clk,
   input  logic rst_n,
 
+  // Decoded set and way of the line that gains a user
   input  logic add_valid,
-  input  logic [LINE_BITS-1:0] add_line,
+  input  logic [SETS-1:0] add_set,
+  input  logic [WAYS-1:0] add_way,
+  input  logic add_fresh,
 
   input  logic [1:0] remove_valid,
   input  logic [LINE_BITS-1:0] remove_line [2],
@@ -28,7 +31,7 @@ module mcf_cache_locks
     logic add;
     logic remove;
 
-    assign add = add_valid && add_line == LINE_BITS'(line);
+    assign add = add_valid && add_set[line / WAYS] && add_way[line % WAYS];
     assign remove = (remove_valid[0] && remove_line[0] == LINE_BITS'(line))
                  || (remove_valid[1] && remove_line[1] == LINE_BITS'(line));
 
@@ -56,6 +59,10 @@ module mcf_cache_locks
 
     assert property (@(posedge clk) disable iff (!rst_n) add && !remove |-> count[line] != '1)
       else $error("lock count of line %0d overflows", line);
+
+    // A victim has no queued users and no fill on its way
+    assert property (@(posedge clk) disable iff (!rst_n) add && add_fresh |-> count[line] == '0 && !remove)
+      else $error("line %0d evicted while locked", line);
 `endif
   end
 

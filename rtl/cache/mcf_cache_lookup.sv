@@ -27,21 +27,20 @@ module mcf_cache_lookup
 
   // Line locks
   output logic add_valid,
-  output logic [LINE_BITS-1:0] add_line,
+  output logic [SETS-1:0] add_set,
+  output logic [WAYS-1:0] add_way,
   output logic [SET_BITS-1:0] query_set,
   input  logic [WAYS-1:0] query_locked,
   input  logic [WAYS-1:0] query_full,
 
   // Miss table
   input  logic free_valid,
-  input  logic [MISS_ENTRY_BITS-1:0] free_index,
   output logic alloc_valid,
-  output logic [MISS_ENTRY_BITS-1:0] alloc_index,
   output logic [LINE_ADDR_BITS-1:0] alloc_address,
   output logic [LINE_BITS-1:0] alloc_line,
   output logic [ENTRY_BITS-1:0] alloc_waiter,
 
-  // A lock was released or a miss entry freed
+  // A lock was released or a miss entry freed in the cycle before
   input  logic retry,
 
   // Invalidation and the tag clear after reset
@@ -109,6 +108,9 @@ module mcf_cache_lookup
   logic [2:0] b_row;
   logic [TILE_X_BITS-1:0] b_tile_x;
   logic [TILE_Y_BITS-1:0] b_tile_y;
+  logic [WAYS-1:0] b_locked;
+  logic [WAYS-1:0] b_full;
+  logic [WAY_BITS-1:0] b_round_robin;
   logic [3:0] b_tile;
   logic b_last;
 
@@ -122,7 +124,6 @@ module mcf_cache_lookup
   logic [LINE_ADDR_BITS-1:0] c_address;
   logic [3:0] c_tile;
   logic c_last;
-  logic [MISS_ENTRY_BITS-1:0] c_miss_index;
 
   logic [WAY_BITS-1:0] next_victim [SETS];
 
@@ -186,9 +187,9 @@ module mcf_cache_lookup
     end
   end
 
-  // Compare: tags of the four ways against the tile. The tile ahead may commit
-  // to the same set after our read, so such a tile is replayed; consecutive
-  // tiles of one window never share a set, which makes this rare.
+  // Compare: tags of the four ways against the tile. A lookup ahead may commit
+  // to the same set after our read, so such a tile is replayed; the lookups in
+  // flight at one time never share a set in practice, which makes this rare.
   tag_t way_tag [WAYS];
   logic [WAYS-1:0] way_hit;
   logic [WAYS-1:0] way_valid;
@@ -206,16 +207,21 @@ module mcf_cache_lookup
   logic b_commit;
   logic b_alloc;
   logic [WAY_BITS-1:0] b_way;
+  logic [SETS-1:0] b_set_select;
+  logic [WAYS-1:0] b_way_select;
 
-  assign query_set = b_set;
+  // Lock counts and the victim pointer are read with the tag. Releases between
+  // read and compare only make the result cautious, and a commit to the same
+  // set by a lookup still in flight replays this one.
+  assign query_set = issue_set;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       way_tag[way] = tag_t'(tag_read_data[way][TAG_BITS-1:0]);
       way_valid[way] = way_tag[way].valid;
       way_hit[way] = way_tag[way] == b_tag;
-      way_locked[way] = query_locked[way];
-      way_full[way] = query_full[way];
+      way_locked[way] = b_locked[way];
+      way_full[way] = b_full[way];
     end
 
     hit = |way_hit;
@@ -226,7 +232,7 @@ module mcf_cache_lookup
       end
     end
 
-    round_robin = next_victim[b_set];
+    round_robin = b_round_robin;
     unlocked_empty = ~way_locked & ~way_valid;
     victim_found = 1'b0;
     victim = '0;
@@ -249,6 +255,11 @@ module mcf_cache_lookup
     b_commit = b_valid && !b_stall && !b_replay;
     b_alloc = b_commit && !hit;
     b_way = hit ? hit_way : victim;
+
+    // The lock counts take the line decoded, so the decode is registered here
+    b_set_select = '0;
+    b_set_select[b_set] = 1'b1;
+    b_way_select = hit ? way_hit : WAYS'(1) << victim;
   end
 
   // Pipeline
@@ -260,7 +271,7 @@ module mcf_cache_lookup
       c_alloc <= 1'b0;
     end else begin
       b_valid <= issue && !(b_retake && b_stream == issue_stream);
-      b_replay <= issue && b_valid && issue_set == b_set;
+      b_replay <= issue && ((b_valid && issue_set == b_set) || (c_valid && issue_set == c_set));
       c_valid <= b_commit;
       c_alloc <= b_alloc;
     end
@@ -275,6 +286,9 @@ module mcf_cache_lookup
       b_address <= {issue_base, issue_comp, issue_tile_y, issue_tile_x};
       b_column <= issue_column;
       b_row <= issue_row;
+      b_locked <= query_locked;
+      b_full <= query_full;
+      b_round_robin <= next_victim[issue_set];
       b_tile_x <= issue_tile_x;
       b_tile_y <= issue_tile_y;
       b_tile <= 4'(issue_row * 3 + 3'(issue_column));
@@ -289,15 +303,14 @@ module mcf_cache_lookup
       c_address <= b_address;
       c_tile <= b_tile;
       c_last <= b_last;
-      c_miss_index <= free_index;
+      add_set <= b_set_select;
+      add_way <= b_way_select;
     end
   end
 
   // Commit
   assign add_valid = c_valid;
-  assign add_line = {c_set, c_way};
   assign alloc_valid = c_alloc;
-  assign alloc_index = c_miss_index;
   assign alloc_address = c_address;
   assign alloc_line = {c_set, c_way};
   assign alloc_waiter = c_entry;
@@ -342,7 +355,7 @@ module mcf_cache_lookup
         end
         if (b_retake && b_stream == 2'(stream)) begin
           context_issued[stream] <= 1'b0;
-          context_stalled[stream] <= b_stall && !b_replay && !retry;
+          context_stalled[stream] <= b_stall && !b_replay;
         end else if (retry) begin
           context_stalled[stream] <= 1'b0;
         end
@@ -350,6 +363,67 @@ module mcf_cache_lookup
           context_state[stream] <= CONTEXT_IDLE;
         end
       end
+    end
+  end
+
+  // Tile position of each context. A retake comes late from the compare, so
+  // it is the last choice before the registers; it never meets a load.
+  typedef struct packed {
+    logic [1:0] column;
+    logic [2:0] row;
+    logic [TILE_X_BITS-1:0] tile_x;
+    logic [TILE_Y_BITS-1:0] tile_y;
+    logic [SET_BITS-1:0] set;
+  } position_t;
+
+  position_t moved [4];
+  position_t retaken;
+
+  always_comb begin
+    retaken.column = b_column;
+    retaken.row = b_row;
+    retaken.tile_x = b_tile_x;
+    retaken.tile_y = b_tile_y;
+    retaken.set = b_set;
+    for (int stream = 0; stream < 4; stream++) begin
+      moved[stream].column = context_column[stream];
+      moved[stream].row = context_row[stream];
+      moved[stream].tile_x = context_tile_x[stream];
+      moved[stream].tile_y = context_tile_y[stream];
+      moved[stream].set = context_set[stream];
+      if (load_valid && load_stream == 2'(stream)) begin
+        moved[stream].column = '0;
+        moved[stream].row = '0;
+        moved[stream].tile_x = load_word.tile_x;
+        moved[stream].tile_y = load_word.tile_y;
+        moved[stream].set = set_index(2'(stream), load_word.tile_x[1:0], load_word.tile_y[1:0], load_word.comp, load_word.picture[0]);
+      end else if (issue && issue_stream == 2'(stream)) begin
+        if (context_column[stream] == context_word[stream].column_span) begin
+          moved[stream].column = '0;
+          moved[stream].row = context_row[stream] + 1'b1;
+          moved[stream].tile_x = context_word[stream].tile_x;
+          moved[stream].tile_y = context_tile_y[stream] + 1'b1;
+          moved[stream].set = set_index(2'(stream), context_word[stream].tile_x[1:0], context_tile_y[stream][1:0] + 2'd1,
+                                        context_word[stream].comp, context_word[stream].picture[0]);
+        end else begin
+          moved[stream].column = context_column[stream] + 1'b1;
+          moved[stream].tile_x = context_tile_x[stream] + 1'b1;
+          moved[stream].set = set_index(2'(stream), context_tile_x[stream][1:0] + 2'd1, context_tile_y[stream][1:0],
+                                        context_word[stream].comp, context_word[stream].picture[0]);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int stream = 0; stream < 4; stream++) begin
+      position_t next;
+      next = (b_retake && b_stream == 2'(stream)) ? retaken : moved[stream];
+      context_column[stream] <= next.column;
+      context_row[stream] <= next.row;
+      context_tile_x[stream] <= next.tile_x;
+      context_tile_y[stream] <= next.tile_y;
+      context_set[stream] <= next.set;
     end
   end
 
@@ -363,31 +437,6 @@ module mcf_cache_lookup
         context_word[stream].base <= load_word.base;
         context_word[stream].comp <= load_word.comp;
         context_word[stream].picture <= load_word.picture;
-        context_column[stream] <= '0;
-        context_row[stream] <= '0;
-        context_tile_x[stream] <= load_word.tile_x;
-        context_tile_y[stream] <= load_word.tile_y;
-        context_set[stream] <= set_index(2'(stream), load_word.tile_x[1:0], load_word.tile_y[1:0], load_word.comp, load_word.picture[0]);
-      end else if (b_retake && b_stream == 2'(stream)) begin
-        context_column[stream] <= b_column;
-        context_row[stream] <= b_row;
-        context_tile_x[stream] <= b_tile_x;
-        context_tile_y[stream] <= b_tile_y;
-        context_set[stream] <= b_set;
-      end else if (issue && issue_stream == 2'(stream)) begin
-        if (context_column[stream] == context_word[stream].column_span) begin
-          context_column[stream] <= '0;
-          context_row[stream] <= context_row[stream] + 1'b1;
-          context_tile_x[stream] <= context_word[stream].tile_x;
-          context_tile_y[stream] <= context_tile_y[stream] + 1'b1;
-          context_set[stream] <= set_index(2'(stream), context_word[stream].tile_x[1:0], context_tile_y[stream][1:0] + 2'd1,
-                                           context_word[stream].comp, context_word[stream].picture[0]);
-        end else begin
-          context_column[stream] <= context_column[stream] + 1'b1;
-          context_tile_x[stream] <= context_tile_x[stream] + 1'b1;
-          context_set[stream] <= set_index(2'(stream), context_tile_x[stream][1:0] + 2'd1, context_tile_y[stream][1:0],
-                                           context_word[stream].comp, context_word[stream].picture[0]);
-        end
       end
       if (c_valid && c_stream == 2'(stream)) begin
         context_ways[stream][c_tile * WAY_BITS +: WAY_BITS] <= c_way;
@@ -492,10 +541,6 @@ module mcf_cache_lookup
   end
 
 `ifndef SYNTHESIS
-  // A victim has no queued users and no fill on its way
-  assert property (@(posedge clk) disable iff (!rst_n) b_alloc |-> !way_locked[victim])
-    else $error("lookup evicts a locked line");
-
   assert property (@(posedge clk) disable iff (!rst_n) b_valid && hit |-> $onehot(way_hit))
     else $error("tile hits two ways");
 `endif

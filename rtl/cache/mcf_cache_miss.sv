@@ -12,9 +12,7 @@ module mcf_cache_miss
 
   // Allocation by the lookup
   output logic free_valid,
-  output logic [MISS_ENTRY_BITS-1:0] free_index,
   input  logic alloc_valid,
-  input  logic [MISS_ENTRY_BITS-1:0] alloc_index,
   input  logic [LINE_ADDR_BITS-1:0] alloc_address,
   input  logic [LINE_BITS-1:0] alloc_line,
   input  logic [ENTRY_BITS-1:0] alloc_waiter,
@@ -31,7 +29,6 @@ module mcf_cache_miss
   input  logic written_valid,
   input  logic [MISS_ENTRY_BITS-1:0] written_entry,
   input  logic written_last,
-  output logic freed,
 
   // Blocks that wait for a fill they started
   input  logic [ENTRY_BITS-1:0] query_waiter,
@@ -53,19 +50,38 @@ module mcf_cache_miss
   logic issue;
   logic [MISS_ENTRY_BITS-1:0] issue_index;
 
-  // Entry to offer to the lookup; the one allocated now is not free yet
+  // Entries waiting to send their request, oldest first
+  logic [MISS_ENTRY_BITS-1:0] request_order [MISS_ENTRIES];
+  logic [MISS_ENTRY_BITS-1:0] request_head;
+  logic [MISS_ENTRY_BITS-1:0] request_tail;
+  logic [MISS_ENTRY_BITS:0] request_count;
+
+  // The lookup asks for room a cycle before it allocates, so it is told
+  // whether one entry is left besides the one allocated now. The entry itself
+  // is the lowest free one at allocation.
+  logic [MISS_ENTRY_BITS:0] free_count;
+  logic [MISS_ENTRY_BITS-1:0] alloc_index;
+
+  assign free_valid = free_count > (MISS_ENTRY_BITS+1)'(alloc_valid);
+
   always_comb begin
+    alloc_index = '0;
+    for (int entry = MISS_ENTRIES - 1; entry >= 0; entry--) begin
+      if (!valid[entry]) begin
+        alloc_index = MISS_ENTRY_BITS'(entry);
+      end
+    end
     allocating = '0;
     if (alloc_valid) begin
       allocating[alloc_index] = 1'b1;
     end
-    free_valid = 1'b0;
-    free_index = '0;
-    for (int entry = MISS_ENTRIES - 1; entry >= 0; entry--) begin
-      if (!valid[entry] && !allocating[entry]) begin
-        free_valid = 1'b1;
-        free_index = MISS_ENTRY_BITS'(entry);
-      end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= (MISS_ENTRY_BITS+1)'(MISS_ENTRIES);
+    end else begin
+      free_count <= free_count - (MISS_ENTRY_BITS+1)'(alloc_valid) + (MISS_ENTRY_BITS+1)'(|releasing);
     end
   end
 
@@ -79,21 +95,31 @@ module mcf_cache_miss
     end
   end
 
-  assign freed = |releasing;
-
   // Request to send next
   always_comb begin
-    issue = 1'b0;
-    issue_index = '0;
-    for (int entry = MISS_ENTRIES - 1; entry >= 0; entry--) begin
-      if (pending[entry]) begin
-        issue = !miss_valid || miss_ready;
-        issue_index = MISS_ENTRY_BITS'(entry);
-      end
-    end
+    issue = request_count != '0 && (!miss_valid || miss_ready);
+    issue_index = request_order[request_head];
     issuing = '0;
     if (issue) begin
       issuing[issue_index] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_head <= '0;
+      request_tail <= '0;
+      request_count <= '0;
+    end else begin
+      request_head <= request_head + MISS_ENTRY_BITS'(issue);
+      request_tail <= request_tail + MISS_ENTRY_BITS'(alloc_valid);
+      request_count <= request_count + (MISS_ENTRY_BITS+1)'(alloc_valid) - (MISS_ENTRY_BITS+1)'(issue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      request_order[request_tail] <= alloc_index;
     end
   end
 
@@ -180,8 +206,11 @@ module mcf_cache_miss
   assign empty = !(|valid);
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) alloc_valid |-> !valid[alloc_index])
-    else $error("miss entry %0d allocated while in use", alloc_index);
+  assert property (@(posedge clk) disable iff (!rst_n) alloc_valid |-> !(&valid))
+    else $error("miss entry allocated with the table full");
+
+  assert property (@(posedge clk) disable iff (!rst_n) free_count == (MISS_ENTRY_BITS+1)'($countones(~valid)))
+    else $error("free miss entries miscounted");
 
   // A beat is written once, for an entry whose request has left
   assert property (@(posedge clk) disable iff (!rst_n)

@@ -42,6 +42,9 @@ module mcf_cache_queue
 
   logic [ENTRY_BITS-1:0] load_start_entry;
   descriptor_t input_word;
+  descriptor_t arriving;
+  logic [1:0] input_column_span;
+  logic [2:0] input_row_span;
   logic input_valid;
   logic accept;
 
@@ -69,9 +72,14 @@ module mcf_cache_queue
     end
   end
 
-  // Only input_valid qualifies the word, so it is taken without an enable
+  // Only input_valid qualifies the word, so it is taken without an enable.
+  // The spans are worked out on the way in, where the port leaves most of the cycle.
+  assign arriving = descriptor_t'(desc_data);
+
   always_ff @(posedge clk) begin
-    input_word <= descriptor_t'(desc_data);
+    input_word <= arriving;
+    input_column_span <= column_span(arriving.col_first, arriving.col_last, arriving.comp, arriving.width8);
+    input_row_span <= row_span(arriving.row_first, arriving.row_last[4:2], arriving.comp, arriving.height8);
   end
 
   // Occupancy and ready; a freed entry counts a cycle late, which keeps the
@@ -96,8 +104,8 @@ module mcf_cache_queue
   lookup_word_t write_lookup;
 
   always_comb begin
-    write_lookup.row_span = row_span(input_word.row_first, input_word.row_last[4:2], input_word.comp, input_word.height8);
-    write_lookup.column_span = column_span(input_word.col_first, input_word.col_last, input_word.comp, input_word.width8);
+    write_lookup.row_span = input_row_span;
+    write_lookup.column_span = input_column_span;
     write_lookup.tile_y = input_word.tile_y;
     write_lookup.tile_x = input_word.tile_x;
     write_lookup.base = input_word.base;

@@ -27,7 +27,7 @@ module mcf_cache_read
   output release_word_t release_word,
 
   // Fill writes
-  output logic [GROUPS-1:0] read_busy,
+  output logic [GROUPS-1:0] next_busy,
   input  logic write_valid,
   input  logic write_parity,
   input  logic [GROUP_ADDR_BITS-1:0] write_address,
@@ -88,8 +88,10 @@ module mcf_cache_read
     end
   end
 
+  // The words are taken in every cycle until the head is valid, which keeps
+  // the entry's flags off the wide select
   always_ff @(posedge clk) begin
-    if (!head_loaded && head_valid) begin
+    if (!head_loaded) begin
       staged_entry <= head_entry;
       staged_word <= head_word;
       staged_ways <= head_ways;
@@ -266,6 +268,7 @@ module mcf_cache_read
   logic same_row;
   logic [1:0] tile_offset [2];
   logic [GROUPS-1:0] group_read;
+  logic [GROUPS-1:0] read_busy;
   logic [GROUP_ADDR_BITS-1:0] group_address [GROUPS];
   logic [WAY_BITS*16-1:0] padded_ways;
 
@@ -304,6 +307,8 @@ module mcf_cache_read
                        && (strip.parity == column_parity || strip.right);
     end
   end
+
+  assign next_busy = group_read;
 
   // Address stage
   slice_info_t block_info;
