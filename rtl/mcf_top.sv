@@ -201,38 +201,126 @@ module mcf_top
     .error_id(error_id)
   );
 
-  // Stream caches
-  for (genvar cache = 0; cache < 4; cache++) begin : g_cache
-    mcf_cache u_cache (
-      .core_clk(core_clk),
-      .core_rst_n(core_reset_n),
-      .desc_valid(desc_valid[cache]),
-      .desc_ready(desc_ready[cache]),
-      .desc_data(desc_data),
-      .miss_valid(miss_valid[cache]),
-      .miss_ready(miss_ready[cache]),
-      .miss_line(miss_line[cache]),
-      .miss_entry(miss_entry[cache]),
-      .fill_valid(fill_valid[cache]),
-      .fill_ready(fill_ready[cache]),
-      .fill_entry(fill_entry),
-      .fill_last(fill_last),
-      .fill_data(fill_data),
-      .slice_ready(slice_ready[cache]),
-      .slice_grant(slice_grant[cache]),
-      .slice_valid(slice_valid[cache]),
-      .slice_first(slice_first[cache]),
-      .slice_info(slice_info[cache]),
-      .slice_data(slice_data[cache]),
-      .inv_valid(inv_valid[cache]),
-      .inv_stream(inv_stream),
-      .inv_picture(inv_picture),
-      .inv_done(inv_done[cache]),
-      .scan_en(scan_en),
-      .scan_in(scan_in[2 + PART_CHAINS * cache +: PART_CHAINS]),
-      .scan_out(scan_out[2 + PART_CHAINS * cache +: PART_CHAINS])
-    );
-  end
+  // Stream caches, west to east u_cache0, u_cache1, then u_cache2, u_cache3 beyond the filter
+  mcf_cache u_cache0 (
+    .core_clk(core_clk),
+    .core_rst_n(core_reset_n),
+    .desc_valid(desc_valid[0]),
+    .desc_ready(desc_ready[0]),
+    .desc_data(desc_data),
+    .miss_valid(miss_valid[0]),
+    .miss_ready(miss_ready[0]),
+    .miss_line(miss_line[0]),
+    .miss_entry(miss_entry[0]),
+    .fill_valid(fill_valid[0]),
+    .fill_ready(fill_ready[0]),
+    .fill_entry(fill_entry),
+    .fill_last(fill_last),
+    .fill_data(fill_data),
+    .slice_ready(slice_ready[0]),
+    .slice_grant(slice_grant[0]),
+    .slice_valid(slice_valid[0]),
+    .slice_first(slice_first[0]),
+    .slice_info(slice_info[0]),
+    .slice_data(slice_data[0]),
+    .inv_valid(inv_valid[0]),
+    .inv_stream(inv_stream),
+    .inv_picture(inv_picture),
+    .inv_done(inv_done[0]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[2 +: PART_CHAINS]),
+    .scan_out(scan_out[2 +: PART_CHAINS])
+  );
+
+  mcf_cache u_cache1 (
+    .core_clk(core_clk),
+    .core_rst_n(core_reset_n),
+    .desc_valid(desc_valid[1]),
+    .desc_ready(desc_ready[1]),
+    .desc_data(desc_data),
+    .miss_valid(miss_valid[1]),
+    .miss_ready(miss_ready[1]),
+    .miss_line(miss_line[1]),
+    .miss_entry(miss_entry[1]),
+    .fill_valid(fill_valid[1]),
+    .fill_ready(fill_ready[1]),
+    .fill_entry(fill_entry),
+    .fill_last(fill_last),
+    .fill_data(fill_data),
+    .slice_ready(slice_ready[1]),
+    .slice_grant(slice_grant[1]),
+    .slice_valid(slice_valid[1]),
+    .slice_first(slice_first[1]),
+    .slice_info(slice_info[1]),
+    .slice_data(slice_data[1]),
+    .inv_valid(inv_valid[1]),
+    .inv_stream(inv_stream),
+    .inv_picture(inv_picture),
+    .inv_done(inv_done[1]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[4 +: PART_CHAINS]),
+    .scan_out(scan_out[4 +: PART_CHAINS])
+  );
+
+  mcf_cache u_cache2 (
+    .core_clk(core_clk),
+    .core_rst_n(core_reset_n),
+    .desc_valid(desc_valid[2]),
+    .desc_ready(desc_ready[2]),
+    .desc_data(desc_data),
+    .miss_valid(miss_valid[2]),
+    .miss_ready(miss_ready[2]),
+    .miss_line(miss_line[2]),
+    .miss_entry(miss_entry[2]),
+    .fill_valid(fill_valid[2]),
+    .fill_ready(fill_ready[2]),
+    .fill_entry(fill_entry),
+    .fill_last(fill_last),
+    .fill_data(fill_data),
+    .slice_ready(slice_ready[2]),
+    .slice_grant(slice_grant[2]),
+    .slice_valid(slice_valid[2]),
+    .slice_first(slice_first[2]),
+    .slice_info(slice_info[2]),
+    .slice_data(slice_data[2]),
+    .inv_valid(inv_valid[2]),
+    .inv_stream(inv_stream),
+    .inv_picture(inv_picture),
+    .inv_done(inv_done[2]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[6 +: PART_CHAINS]),
+    .scan_out(scan_out[6 +: PART_CHAINS])
+  );
+
+  mcf_cache u_cache3 (
+    .core_clk(core_clk),
+    .core_rst_n(core_reset_n),
+    .desc_valid(desc_valid[3]),
+    .desc_ready(desc_ready[3]),
+    .desc_data(desc_data),
+    .miss_valid(miss_valid[3]),
+    .miss_ready(miss_ready[3]),
+    .miss_line(miss_line[3]),
+    .miss_entry(miss_entry[3]),
+    .fill_valid(fill_valid[3]),
+    .fill_ready(fill_ready[3]),
+    .fill_entry(fill_entry),
+    .fill_last(fill_last),
+    .fill_data(fill_data),
+    .slice_ready(slice_ready[3]),
+    .slice_grant(slice_grant[3]),
+    .slice_valid(slice_valid[3]),
+    .slice_first(slice_first[3]),
+    .slice_info(slice_info[3]),
+    .slice_data(slice_data[3]),
+    .inv_valid(inv_valid[3]),
+    .inv_stream(inv_stream),
+    .inv_picture(inv_picture),
+    .inv_done(inv_done[3]),
+    .scan_en(scan_en),
+    .scan_in(scan_in[8 +: PART_CHAINS]),
+    .scan_out(scan_out[8 +: PART_CHAINS])
+  );
 
   // Slice crossbar
   mcf_top_crossbar u_crossbar (
@@ -336,15 +424,15 @@ module mcf_top
     .error_id(error_id)
   );
 
-  // Handshake outputs are gated by the reset ports themselves, so they fall as
-  // soon as a reset is asserted, before the next clock edge clears their
-  // registers. The port, not the synchronized reset, keeps the wide reset net
-  // off these output paths.
-  assign cmd_ready = cmd_ready_register && core_rst_n;
-  assign m_axi_arvalid = arvalid_register && core_rst_n;
-  assign m_axi_rready = rready_register && core_rst_n;
-  assign pred_valid = pred_valid_register && core_rst_n;
-  assign reg_ack = reg_ack_register && reg_rst_n;
+  // Handshake outputs fall as soon as a reset is asserted, before the next
+  // clock edge clears their registers. They are gated by the synchronized
+  // resets, which assert at once, so the raw reset inputs reach only their
+  // synchronizers.
+  assign cmd_ready = cmd_ready_register && core_reset_n;
+  assign m_axi_arvalid = arvalid_register && core_reset_n;
+  assign m_axi_rready = rready_register && core_reset_n;
+  assign pred_valid = pred_valid_register && core_reset_n;
+  assign reg_ack = reg_ack_register && reg_reset_n;
 
   // The top's own chains are stitched after placement
   logic [1:0] unused_scan_in;
