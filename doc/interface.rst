@@ -167,9 +167,9 @@ Address          Register   Mode Contents
                                  [26:16] picture height, in luma samples
 0x110            STATUS     RW   [0] axi_error: set by an error response, cleared
                                  by writing 1
-0x111            ERROR_INFO RO   [15:0] count of data beats with an error, at most 0xFFFF;
-                                 [21:16] ID of the latest; cleared with
-                                 ``STATUS.axi_error``
+0x111            ERROR_INFO RO   [15:0] count of data beats with an error,
+                                 held at 0xFFFF; [21:16] ID of the latest;
+                                 cleared with ``STATUS.axi_error``
 others                           read as 0, writes ignored
 ================ ========== ==== ==================================================
 
