@@ -119,7 +119,7 @@ endif
 
 # CI: every step runs, and the last line counts them
 CI_STEPS ?= $(LEVELS:%=bench-%) synth-mcf_cache place-mcf_cache eqcheck-placed-mcf_cache \
-    early-placed-mcf_cache early-mcf_filter early-mcf_top check-floorplan
+    early-placed-mcf_cache early-mcf_filter early-mcf_top check-floorplan-mcf_cache check-floorplan-bad
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -1,0 +1,108 @@
+Running
+=======
+
+Everything is driven by ``make`` from the repository's root. The tools that it
+calls, their versions and the step that each one runs are listed in
+``tools/README.rst``. The ASAP7 platform is read from
+``$FLOW_HOME/platforms/asap7``, and the sign-off command from its installed
+place. Results go to ``build/``, one folder for each level, and nothing there
+is committed. Every run uses four threads unless ``THREADS`` is set.
+
+In the targets below, ``LEVEL`` is ``mcf_top``, ``mcf_cache`` or
+``mcf_filter``.
+
+==================================== =========================================== ===============================
+Target                               Action                                      Results
+==================================== =========================================== ===============================
+``make synth-LEVEL``                 synthesis at the slow corner, 960 MHz       ``build/LEVEL/synth.v``,
+                                                                                 ``cells.txt``, ``timing.txt``
+``make eqcheck-LEVEL``               proves the netlist equal to the RTL         ``build/LEVEL/equiv/``
+``make early-LEVEL``                 constraints of both modes on the netlist    ``build/signoff/LEVEL.early/``
+``make bench-LEVEL``, ``make bench`` design description and bench on the RTL     ``build/signoff_LEVEL/``
+``make model``                       the reference model's own checks            see ``model/``
+``make floorplan``, ``place``, ...   layout steps                                see ``flow/``
+``make signoff``                     whole sign-off of every level               ``build/signoff/LEVEL/``
+``make ci``                          the CI run                                  ``build/ci/``
+==================================== =========================================== ===============================
+
+Synthesis
+---------
+
+``make synth`` builds all three levels, each in well under a minute. A
+partition is synthesized alone from the RTL that its ``designs/LEVEL.json``
+lists. The top is synthesized from ``design.json`` with both partitions as
+black boxes, since their hardened views take their place later. The clock is
+that of the requirements (960 MHz) from the first run, and the cells are the
+kit's RVT and LVT at the SS corner. SLVT is only added by timing repair in
+layout, so its share starts at zero.
+
+``cells.txt`` counts the standard cells in total, by threshold and as flops,
+with macros and black boxes apart. ``timing.txt`` gives the slack by the
+estimate of the layout at 960 MHz, and what the same netlist has left at
+1.0 GHz (register paths lose the 41.7 ps difference). Its ``report_wns_ps``
+lines time the netlist with ideal clocks and leave high-fanout nets
+unbuffered, so they show how wide the nets are rather than how the layout will
+time.
+
+Constraints
+-----------
+
+Each level has one file, ``constraints/LEVEL.sdc``, read in both modes. The
+mode comes from ``SIGNOFF_MODE`` (``func`` when unset), and the core period in
+ps from ``CORE_PERIOD`` (1041.7 when unset). The 1.0 GHz revision reads the
+same files with ``CORE_PERIOD=1000``. Timing views of a partition are written
+with ``SDC_NO_DRIVERS`` set, so that no driver on the clock port is counted
+into the view's arcs.
+
+Equivalence
+-----------
+
+``make eqcheck-LEVEL`` proves ``build/LEVEL/synth.v`` against the RTL with
+``scan_en`` held at 0 and the scan outputs left out. ``NETLIST=file`` proves
+another netlist of that level instead, such as one written after scan
+stitching, and then ignores the cells with no function that layout adds. The
+partitions are black boxes at the top, so each one is proved at its own level.
+Only a proof passes: a run that ends without an answer fails.
+
+Sign-off
+--------
+
+``make bench`` runs the lock, design and bench checks on every level. The
+partitions are tested where they stand, by the top's bench. ``make early``
+holds each level's constraints to the specification's limits on its
+synthesized netlist, and ``EARLY=file`` points a level's run at a placed DEF
+instead.
+
+``make signoff`` runs the whole sign-off of both partitions and then of the
+top, one level at a time. It needs every level's layout (``final.def`` and
+``final.gds``) and the partitions' LEF and Liberty views under ``build/``, so
+it fails until all of them have been built. Each level takes tens of minutes,
+and open items are listed in ``signoff/pending``.
+
+Layout
+------
+
+The layout steps come from ``flow/physical.mk``. They start from
+``build/LEVEL/synth.v`` and ``constraints/LEVEL.sdc``, and take the cells that
+synthesis may not use from ``DONT_USE_CELLS`` in the Makefile. The placed
+cache is handed to CI as ``build/mcf_cache/placed.def`` and its netlist as
+``build/mcf_cache/placed.v``; ``PLACED_DEF_mcf_cache`` and
+``PLACED_NETLIST_mcf_cache`` move them.
+
+CI
+--
+
+``.ci/run`` installs the packages that the run uses and calls ``make ci`` with
+an empty ``HOME``, ``CI=true`` and no standard input. ``make ci`` runs every
+step below even when an earlier one fails, keeps each step's log in
+``build/ci/``, and ends with a line ``N passed, N failed``. It exits non-zero
+on any failure. It takes about 20 minutes.
+
+#. Lock, design and bench of each level on the RTL.
+#. Synthesis of ``mcf_cache``, and its layout through global placement, which
+   fails on an unconstrained endpoint, a constraint that matches nothing, an
+   illegal macro or an unconnected supply.
+#. Equivalence of the placed cache's netlist with the RTL.
+#. The early sign-off run on the placed cache and on the other two levels'
+   synthesized netlists.
+#. The floorplan check.
