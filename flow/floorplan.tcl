@@ -51,7 +51,7 @@ foreach group $pin_groups {
     set low [$box xMin]
     set high [$box xMax]
   } elseif {$anchor eq "band"} {
-    set low [dbu [expr {[microns [$die yMax]] - $core_margin - $band_height}]]
+    set low [[$block getCoreArea] yMin]
   }
   set start [expr {$low + $from * ($high - $low)}]
   set end [expr {$low + $to * ($high - $low)}]

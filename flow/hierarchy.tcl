@@ -1,10 +1,12 @@
 # Settings shared by the levels
 
 # Partition height
-# The partitions stand in one row below the top's band, so they share one height,
-# chosen so that the top comes out near 2.5:1. With the measured areas A of the
-# four caches and the filter, H solves 2.5 (H + band + margins) = A / H + channels.
-set partition_height 170.1
+# The partitions stand in one row below the top's band, so the caches share one
+# height, chosen for a top near 2.5:1. With each cache's core area A (22,300 um2
+# at the first synthesis), the filter's width F (46.5 um) and the band B, the top
+# is 4 (A / H + 2.16) + F + 4 channels + 2.16 wide and H + B + 4.32 tall, which
+# comes to 2.5:1 at H = 175 um, 648 rows.
+set partition_height 174.96
 
 # Top band and channels
 set band_height 55.35

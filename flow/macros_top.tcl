@@ -1,12 +1,13 @@
-# Top macros: the partitions in one row on the south edge, the base-address SRAM in the band
+# Top macros: the partitions in one row below the band, the base-address SRAM in it
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
-set core_bottom [microns [$core yMin]]
 set core_top [microns [$core yMax]]
 
-# Partitions west to east, pins north
+# Partitions west to east, pins north, each hanging from the row's top edge
+# The core holds the band alone, so the partitions are placed in the database, not
+# by the macro command, each on the grid that puts its pins on the top's tracks.
 set row_insts [list]
 set x $core_left
 foreach entry $partition_row {
@@ -23,7 +24,10 @@ foreach entry $partition_row {
     error "expected one $master_name numbered $index, found [llength $found]"
   }
   set inst [lindex $found 0]
-  place_fixed $inst $x $core_bottom R0
+  set x [expr {ceil($x / $partition_grid - 0.001) * $partition_grid}]
+  $inst setOrient R0
+  $inst setLocation [dbu $x] [dbu [expr {$row_top - [microns [[$inst getMaster] getHeight]]}]]
+  $inst setPlacementStatus FIRM
   puts [format "%s at x %.3f" [plain_name $inst] $x]
   lappend row_insts $inst
   set x [expr {$x + [microns [[$inst getMaster] getWidth]] + $channel_width}]

@@ -1,9 +1,12 @@
 # Filter-array partition
 
 # Floorplan
+# The filter has 308 pins and little area, so its width gives each pin three
+# tracks of the first pin layer, and its height follows from the area. It hangs
+# from the top of the partitions' row, so that its pins meet the band.
 set target_utilization 0.58
 set placement_growth 0.04
-set core_height $partition_height
+set pin_tracks 3
 set outline_script outline_partition.tcl
 set macro_script {}
 

@@ -6,8 +6,11 @@ set partition_row {{mcf_cache 0} {mcf_cache 1} {mcf_filter 0} {mcf_cache 2} {mcf
 
 # Floorplan
 # The outline follows from the partitions' abstracts, the channels and the band.
+# Partitions start on multiples of 0.144 um, common to the M3 and M5 pitches of
+# their pins.
 set outline_script outline_top.tcl
 set macro_script macros_top.tcl
+set partition_grid 0.144
 
 # Base-address SRAM, upright in the band with its pins facing east to the scheduler
 set base_ram_master fakeram7_256x32

@@ -23,15 +23,27 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Core width at the target, in whole sites
+# Core at the target: a fixed height and the width in whole sites, or a width that
+# gives every pin its tracks and the height in whole rows
 foreach lib [$db getLibs] {
   set found [$lib findSite $site]
   if {$found ne "NULL"} {
     set site_width [microns [$found getWidth]]
+    set row_height [microns [$found getHeight]]
   }
 }
 set placed_area [expr {($cell_area + $scan_growth) * (1 + $placement_growth) + $macro_area}]
-set core_width [expr {ceil($placed_area / $target_utilization / $core_height / $site_width) * $site_width}]
+if {[info exists pin_tracks]} {
+  set track_pitch [microns [[[ord::get_db_tech] findLayer [lindex $pin_layers 0]] getPitch]]
+  set pins [llength [$block getBTerms]]
+  set core_width [expr {ceil($pins * $pin_tracks * $track_pitch / $site_width) * $site_width}]
+  set core_height [expr {ceil($placed_area / $target_utilization / $core_width / $row_height) * $row_height}]
+} else {
+  set core_width [expr {ceil($placed_area / $target_utilization / $core_height / $site_width) * $site_width}]
+}
+if {$core_height > $partition_height + 0.001} {
+  error [format "core of %.3f um is taller than the partitions' row" $core_height]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2, scan twins +%.1f, growth %.0f%%, macros %.1f, at %.0f%%: core %.3f x %.3f um" \

@@ -18,12 +18,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Top: M7 over the partitions down to their M6 pins, M8 and M9 for the bumps
+# Top: M7 over the partitions down to their M6 pins, M8 and M9 for the bumps, all
+# out to the die's edges since the core is only the band
 # Vias at the default pitch break the cut spacing of V6 and the wire rules of V8.
 if {"M7" in $grid_upper_layers} {
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0 -extend_to_boundary
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0 -extend_to_boundary
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}

@@ -27,7 +27,8 @@ endef
 
 # Databases of every stage are kept for the next runs and for inspection
 .PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%/1_floorplan.odb $(BUILD)/%/2_pdn.odb $(BUILD)/%/3_scan.odb \
-    $(BUILD)/%/4_global_place.odb $(BUILD)/%/5_scan_stitch.odb
+    $(BUILD)/%/4_global_place.odb $(BUILD)/%/5_scan_stitch.odb $(BUILD)/%/6_detail_place.odb \
+    $(BUILD)/%/placed.def $(BUILD)/%/placed.v
 
 # Stages
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl flow/%.tcl flow/outline_partition.tcl \
