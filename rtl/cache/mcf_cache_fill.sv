@@ -46,7 +46,6 @@ module mcf_cache_fill
 
   logic [FILL_SLOTS-1:0] arriving;
   logic [FILL_SLOTS-1:0] draining;
-  logic [FILL_SLOT_BITS-1:0] last_drained;
 
   assign arrival_entry = fill_entry;
 
@@ -65,7 +64,9 @@ module mcf_cache_fill
   // groups the reads leave idle then. Choosing a cycle ahead keeps the wide
   // data select and the miss table off the path from the read sequencer.
   logic [FILL_SLOTS-1:0] eligible;
-  logic [FILL_SLOT_BITS-1:0] next_slot;
+  logic [FILL_SLOTS-1:0] after_last;
+  logic [FILL_SLOTS-1:0] preferred;
+  logic [FILL_SLOTS-1:0] grant;
   logic next_valid;
 
   always_comb begin
@@ -73,32 +74,36 @@ module mcf_cache_fill
       eligible[slot] = valid[slot] && !draining[slot]
                     && !next_busy[{1'b0, slot_parity[slot]}] && !next_busy[{1'b1, slot_parity[slot]}];
     end
-    next_valid = 1'b0;
-    next_slot = last_drained;
-    for (int step = FILL_SLOTS; step >= 1; step--) begin
-      if (eligible[FILL_SLOT_BITS'(last_drained + FILL_SLOT_BITS'(step))]) begin
-        next_valid = 1'b1;
-        next_slot = FILL_SLOT_BITS'(last_drained + FILL_SLOT_BITS'(step));
-      end
-    end
+    preferred = (|(eligible & after_last)) ? eligible & after_last : eligible;
+    grant = preferred & ~(preferred - 1'b1);
+    next_valid = |eligible;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       draining <= '0;
       write_valid <= 1'b0;
+      after_last <= '0;
     end else begin
-      draining <= '0;
-      draining[next_slot] <= next_valid;
+      draining <= grant;
       write_valid <= next_valid;
+      if (next_valid) begin
+        after_last <= ~(grant | (grant - 1'b1));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    write_parity <= slot_parity[next_slot];
-    write_address <= slot_address[next_slot];
-    written_entry <= slot_entry[next_slot];
-    written_last <= slot_last[next_slot];
+    write_parity <= |(slot_parity & grant);
+    write_address <= '0;
+    written_entry <= '0;
+    written_last <= |(slot_last & grant);
+    for (int slot = 0; slot < FILL_SLOTS; slot++) begin
+      if (grant[slot]) begin
+        write_address <= slot_address[slot];
+        written_entry <= slot_entry[slot];
+      end
+    end
   end
 
   always_comb begin
@@ -123,13 +128,9 @@ module mcf_cache_fill
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
-      last_drained <= '0;
       fill_ready <= 1'b0;
     end else begin
       valid <= (valid | arriving) & ~draining;
-      if (next_valid) begin
-        last_drained <= next_slot;
-      end
       fill_ready <= count_next <= (FILL_SLOT_BITS+1)'(FILL_SLOTS - FILL_SKID);
     end
   end

@@ -127,9 +127,31 @@ module mcf_cache_lookup
 
   logic [WAY_BITS-1:0] next_victim [SETS];
 
-  // Issue: pick a context round-robin and read its tile's set
-  logic [1:0] last_issued;
+  // Position of a tile in its window
+  typedef struct packed {
+    logic [1:0] column;
+    logic [2:0] row;
+    logic [TILE_X_BITS-1:0] tile_x;
+    logic [TILE_Y_BITS-1:0] tile_y;
+    logic [SET_BITS-1:0] set;
+  } position_t;
+
+  // Retake of a tile, a cycle after its compare
+  logic r_valid;
+  logic [1:0] r_stream;
+  logic r_stall;
+  position_t retaken;
+  position_t moved [4];
+
+  // Issue: the context to read next is chosen a cycle ahead, round-robin among
+  // those expected to be ready then, so the tag address comes from a register
+  // select. A context that a stall took out in between leaves an empty cycle.
   logic [3:0] ready_to_issue;
+  logic [3:0] expected_ready;
+  logic [1:0] candidate;
+  logic candidate_valid;
+  logic [1:0] next_candidate;
+  logic next_candidate_valid;
   logic issue;
   logic [1:0] issue_stream;
   logic port_free;
@@ -140,13 +162,43 @@ module mcf_cache_lookup
     for (int stream = 0; stream < 4; stream++) begin
       ready_to_issue[stream] = context_state[stream] == CONTEXT_ACTIVE && !context_issued[stream] && !context_stalled[stream];
     end
-    issue = 1'b0;
-    issue_stream = last_issued;
-    for (int step = 4; step >= 1; step--) begin
-      if (ready_to_issue[2'(last_issued + 2'(step))]) begin
-        issue = port_free;
-        issue_stream = 2'(last_issued + 2'(step));
+    issue = candidate_valid && ready_to_issue[candidate] && port_free && !(r_valid && r_stream == candidate);
+    issue_stream = candidate;
+  end
+
+  always_comb begin
+    for (int stream = 0; stream < 4; stream++) begin
+      logic loading;
+      logic active;
+      logic issued;
+      logic stalled;
+      loading = load_valid && load_stream == 2'(stream);
+      active = loading || (context_state[stream] == CONTEXT_ACTIVE && !(c_valid && c_last && c_stream == 2'(stream)));
+      issued = !loading && (context_issued[stream] || (issue && issue_stream == 2'(stream) && context_last[stream]));
+      if (r_valid && r_stream == 2'(stream)) begin
+        stalled = r_stall && !retry;
+      end else begin
+        stalled = !loading && context_stalled[stream] && !retry;
       end
+      expected_ready[stream] = active && !issued && !stalled;
+    end
+    next_candidate_valid = 1'b0;
+    next_candidate = candidate;
+    for (int step = 4; step >= 1; step--) begin
+      if (expected_ready[2'(candidate + 2'(step))]) begin
+        next_candidate_valid = 1'b1;
+        next_candidate = 2'(candidate + 2'(step));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate <= '0;
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate <= next_candidate;
+      candidate_valid <= next_candidate_valid;
     end
   end
 
@@ -331,16 +383,12 @@ module mcf_cache_lookup
   // Context state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_issued <= '0;
       context_issued <= '0;
       context_stalled <= '0;
       for (int stream = 0; stream < 4; stream++) begin
         context_state[stream] <= CONTEXT_IDLE;
       end
     end else begin
-      if (issue) begin
-        last_issued <= issue_stream;
-      end
       for (int stream = 0; stream < 4; stream++) begin
         if (load_start && load_start_stream == 2'(stream)) begin
           context_state[stream] <= CONTEXT_LOADING;
@@ -353,9 +401,9 @@ module mcf_cache_lookup
         if (issue && issue_stream == 2'(stream) && context_last[stream]) begin
           context_issued[stream] <= 1'b1;
         end
-        if (b_retake && b_stream == 2'(stream)) begin
+        if (r_valid && r_stream == 2'(stream)) begin
           context_issued[stream] <= 1'b0;
-          context_stalled[stream] <= b_stall && !b_replay;
+          context_stalled[stream] <= r_stall && !retry;
         end else if (retry) begin
           context_stalled[stream] <= 1'b0;
         end
@@ -366,25 +414,28 @@ module mcf_cache_lookup
     end
   end
 
-  // Tile position of each context. A retake comes late from the compare, so
-  // it is the last choice before the registers; it never meets a load.
-  typedef struct packed {
-    logic [1:0] column;
-    logic [2:0] row;
-    logic [TILE_X_BITS-1:0] tile_x;
-    logic [TILE_Y_BITS-1:0] tile_y;
-    logic [SET_BITS-1:0] set;
-  } position_t;
+  // Tile position of each context. A tile that stalls or replays rewinds its
+  // context a cycle after the compare, from registers, and the context issues
+  // nothing in that cycle; a retake never meets a load.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_valid <= 1'b0;
+    end else begin
+      r_valid <= b_retake;
+    end
+  end
 
-  position_t moved [4];
-  position_t retaken;
+  always_ff @(posedge clk) begin
+    r_stream <= b_stream;
+    r_stall <= !b_replay;
+    retaken.column <= b_column;
+    retaken.row <= b_row;
+    retaken.tile_x <= b_tile_x;
+    retaken.tile_y <= b_tile_y;
+    retaken.set <= b_set;
+  end
 
   always_comb begin
-    retaken.column = b_column;
-    retaken.row = b_row;
-    retaken.tile_x = b_tile_x;
-    retaken.tile_y = b_tile_y;
-    retaken.set = b_set;
     for (int stream = 0; stream < 4; stream++) begin
       moved[stream].column = context_column[stream];
       moved[stream].row = context_row[stream];
@@ -418,7 +469,7 @@ module mcf_cache_lookup
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < 4; stream++) begin
       position_t next;
-      next = (b_retake && b_stream == 2'(stream)) ? retaken : moved[stream];
+      next = (r_valid && r_stream == 2'(stream)) ? retaken : moved[stream];
       context_column[stream] <= next.column;
       context_row[stream] <= next.row;
       context_tile_x[stream] <= next.tile_x;
@@ -450,7 +501,7 @@ module mcf_cache_lookup
     end
   end
 
-  assign busy = b_valid || c_valid
+  assign busy = b_valid || c_valid || r_valid
              || context_state[0] != CONTEXT_IDLE || context_state[1] != CONTEXT_IDLE
              || context_state[2] != CONTEXT_IDLE || context_state[3] != CONTEXT_IDLE;
 

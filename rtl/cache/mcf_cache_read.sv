@@ -226,27 +226,56 @@ module mcf_cache_read
 
   assign block_columns_unused = {block_word.col_first, block_word.col_last};
 
-  // Picture rows of the next slice, a cycle ahead
+  // Picture rows of the next slice and the bank groups it will read, a cycle
+  // ahead, so that the fill buffer learns them from a register. The first
+  // slice of a block takes them from the staged head when the grant comes.
   logic [2:0] next_slice;
+  logic next_strip;
   logic [4:0] window_rows;
+  logic [4:0] upcoming_rows [2];
+  logic [GROUPS-1:0] staged_groups;
+  logic [GROUPS-1:0] upcoming_groups;
+  logic [GROUPS-1:0] slice_groups;
+
+  function automatic logic [GROUPS-1:0] groups_used(input logic [4:0] row_a, input logic [4:0] row_b,
+                                                    input logic left_parity, input logic right);
+    logic [GROUPS-1:0] used;
+    for (int group = 0; group < GROUPS; group++) begin
+      used[group] = (row_a[0] == group[1] || (row_a != row_b && row_b[0] == group[1]))
+                 && (left_parity == group[0] || right);
+    end
+    return used;
+  endfunction
 
   always_comb begin
     next_slice = (slice_index == slices_per_strip) ? 3'd0 : slice_index + 1'b1;
+    next_strip = (slice_index == slices_per_strip) ? 1'b1 : strip_index;
     window_rows = window_height(block_word.comp, block_word.height8);
+    for (int row = 0; row < 2; row++) begin
+      logic [4:0] index;
+      index = 5'(2 * next_slice + 3'(row));
+      if (index > window_rows - 5'd1) begin
+        index = window_rows - 5'd1;
+      end
+      upcoming_rows[row] = clamp_row(block_word.row_first, index, block_word.row_last);
+    end
+    staged_groups = groups_used(staged_rows[0], staged_rows[1], staged_strip[0].parity, staged_strip[0].right);
+    upcoming_groups = groups_used(upcoming_rows[0], upcoming_rows[1], block_strip[next_strip].parity, block_strip[next_strip].right);
   end
 
   always_ff @(posedge clk) begin
     for (int row = 0; row < 2; row++) begin
-      if (follow) begin
-        block_rows[row] <= staged_rows[row];
-      end else begin
-        logic [4:0] index;
-        index = 5'(2 * next_slice + 3'(row));
-        if (index > window_rows - 5'd1) begin
-          index = window_rows - 5'd1;
-        end
-        block_rows[row] <= clamp_row(block_word.row_first, index, block_word.row_last);
-      end
+      block_rows[row] <= follow ? staged_rows[row] : upcoming_rows[row];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_groups <= '0;
+    end else if (follow) begin
+      slice_groups <= slice_grant ? staged_groups : '0;
+    end else begin
+      slice_groups <= upcoming_groups;
     end
   end
 
@@ -302,9 +331,7 @@ module mcf_cache_read
                                          block_word.tile_y_low + tile_row[1:0], block_word.comp, block_word.picture_low) >> 1);
       way = padded_ways[tile * WAY_BITS +: WAY_BITS];
       group_address[group] = {set_high, way, block_rows[which_row][1]};
-      group_read[group] = block_active
-                       && (block_rows[0][0] == row_parity || (!same_row && block_rows[1][0] == row_parity))
-                       && (strip.parity == column_parity || strip.right);
+      group_read[group] = slice_groups[group];
     end
   end
 
@@ -453,6 +480,11 @@ module mcf_cache_read
 
   assert property (@(posedge clk) disable iff (!rst_n) slice_grant |-> !block_active || last_slice)
     else $error("grant while a block is still being read");
+
+  // The groups worked out a cycle ahead are those of the slice
+  assert property (@(posedge clk) disable iff (!rst_n)
+    slice_groups == (block_active ? groups_used(block_rows[0], block_rows[1], strip.parity, strip.right) : '0))
+    else $error("bank groups of the slice worked out wrongly");
 
   assert property (@(posedge clk) disable iff (!rst_n) write_valid |-> !read_busy[{1'b0, write_parity}] && !read_busy[{1'b1, write_parity}])
     else $error("fill write meets a read");
