@@ -127,6 +127,16 @@ module mcf_cache_lookup
 
   logic [WAY_BITS-1:0] next_victim [SETS];
 
+  // Context at its last tile
+  logic [3:0] context_last;
+
+  always_comb begin
+    for (int stream = 0; stream < 4; stream++) begin
+      context_last[stream] = context_column[stream] == context_word[stream].column_span
+                          && context_row[stream] == context_word[stream].row_span;
+    end
+  end
+
   // Position of a tile in its window
   typedef struct packed {
     logic [1:0] column;
@@ -230,15 +240,6 @@ module mcf_cache_lookup
     issue_last = context_last[issue_stream];
   end
 
-  logic [3:0] context_last;
-
-  always_comb begin
-    for (int stream = 0; stream < 4; stream++) begin
-      context_last[stream] = context_column[stream] == context_word[stream].column_span
-                          && context_row[stream] == context_word[stream].row_span;
-    end
-  end
-
   // Compare: tags of the four ways against the tile. A lookup ahead may commit
   // to the same set after our read, so such a tile is replayed; the lookups in
   // flight at one time never share a set in practice, which makes this rare.
@@ -285,12 +286,13 @@ module mcf_cache_lookup
     end
 
     round_robin = b_round_robin;
+    // The pointer of a set is written at its first allocation, so it may be
+    // unknown only while the set still has an empty way
     unlocked_empty = ~way_locked & ~way_valid;
-    victim_found = 1'b0;
+    victim_found = !(&way_locked);
     victim = '0;
     for (int step = WAYS - 1; step >= 0; step--) begin
       if (!way_locked[WAY_BITS'(round_robin + WAY_BITS'(step))]) begin
-        victim_found = 1'b1;
         victim = WAY_BITS'(round_robin + WAY_BITS'(step));
       end
     end
