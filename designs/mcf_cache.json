@@ -53,7 +53,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.g_cache[0].u_cache",
+    "instance": "dut.u_cache0",
     "plusargs": [
       "+test=workload",
       "+test=directed",
