@@ -24,7 +24,7 @@ foreach period [list $::env(CORE_PERIOD) $::env(FAST_PERIOD)] {
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {slew capacitance fanout} > $build/reports/place_paths_$period.txt
   puts "period $period ps"
-  report_wns
+  report_worst_slack -max
   report_tns
 }
 

@@ -11,7 +11,7 @@ PICTURE_GRID_mcf_cache = 4
 PICTURE_GRID_mcf_filter = 4
 PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$p/$p.lef $(BUILD)/$p/$p_slow.lib $(BUILD)/$p/$p_fast.lib)
 
-.PHONY: $(LEVELS:%=floorplan-%) $(LEVELS:%=place-%) $(LEVELS:%=picture-%) \
+.PHONY: $(LEVELS:%=floorplan-%) $(LEVELS:%=place-%) $(LEVELS:%=picture-%) $(LEVELS:%=congestion-%) \
     $(LEVELS:%=check-floorplan-%) $(PARTITIONS:%=abstract-%) check-floorplan check-floorplan-bad pictures
 
 # $(call phys_run,LEVEL,SCRIPT,LOG,VARIABLES): one stage in a session of its own
@@ -70,6 +70,11 @@ $(foreach p,$(PARTITIONS),$(eval $(call partition_views,$p)))
 $(LEVELS:%=floorplan-%): floorplan-%: $(BUILD)/%/3_scan.odb
 
 $(LEVELS:%=place-%): place-%: $(BUILD)/%/placed.def
+
+# Congestion of the placed design by a global route, which is not kept
+$(LEVELS:%=congestion-%): congestion-%: $(BUILD)/%/6_detail_place.odb flow/congestion.tcl
+	$(call phys_run,$*,congestion,congestion)
+	@grep -E "GRT-9038|GRT-9011|^Total" $(BUILD)/$*/logs/congestion.log
 
 # Layout pictures, generated from the placed DEF and committed
 pictures: $(LEVELS:%=picture-%)
