@@ -63,10 +63,11 @@ module mcf_cache
   logic done_valid;
   logic [ENTRY_BITS-1:0] done_entry;
   logic [WAYS_FIELD_BITS-1:0] done_ways;
-  logic head_valid;
-  logic [ENTRY_BITS-1:0] head_entry;
-  block_word_t head_word;
-  logic [WAYS_FIELD_BITS-1:0] head_ways;
+  logic fetch_valid;
+  logic [ENTRY_BITS-1:0] fetch_entry;
+  block_word_t fetch_word;
+  logic [WAYS_FIELD_BITS-1:0] fetch_ways;
+  logic fetch_take;
   logic head_advance;
 
   // Locks
@@ -139,10 +140,11 @@ module mcf_cache
     .done_valid(done_valid),
     .done_entry(done_entry),
     .done_ways(done_ways),
-    .head_valid(head_valid),
-    .head_entry(head_entry),
-    .head_word(head_word),
-    .head_ways(head_ways),
+    .fetch_valid(fetch_valid),
+    .fetch_entry(fetch_entry),
+    .fetch_word(fetch_word),
+    .fetch_ways(fetch_ways),
+    .fetch_take(fetch_take),
     .head_advance(head_advance)
   );
 
@@ -243,10 +245,11 @@ module mcf_cache
   mcf_cache_read u_read (
     .clk(core_clk),
     .rst_n(core_rst_n),
-    .head_valid(head_valid),
-    .head_entry(head_entry),
-    .head_word(head_word),
-    .head_ways(head_ways),
+    .fetch_valid(fetch_valid),
+    .fetch_entry(fetch_entry),
+    .fetch_word(fetch_word),
+    .fetch_ways(fetch_ways),
+    .fetch_take(fetch_take),
     .head_advance(head_advance),
     .waiter(waiter),
     .waiting(waiting),

@@ -32,11 +32,13 @@ module mcf_cache_queue
   input  logic [ENTRY_BITS-1:0] done_entry,
   input  logic [WAYS_FIELD_BITS-1:0] done_ways,
 
-  // Oldest entry, taken by the reads
-  output logic head_valid,
-  output logic [ENTRY_BITS-1:0] head_entry,
-  output block_word_t head_word,
-  output logic [WAYS_FIELD_BITS-1:0] head_ways,
+  // Entries for the reads in queue order, each fetched once its lookup is
+  // done and freed at its grant
+  output logic fetch_valid,
+  output logic [ENTRY_BITS-1:0] fetch_entry,
+  output block_word_t fetch_word,
+  output logic [WAYS_FIELD_BITS-1:0] fetch_ways,
+  input  logic fetch_take,
   input  logic head_advance
 );
 
@@ -50,6 +52,7 @@ module mcf_cache_queue
 
   logic [ENTRY_BITS-1:0] write_pointer;
   logic [ENTRY_BITS-1:0] read_pointer;
+  logic [ENTRY_BITS-1:0] fetch_pointer;
   logic [ENTRY_BITS:0] used;
 
   logic [QUEUE_DEPTH-1:0] occupied;
@@ -133,6 +136,7 @@ module mcf_cache_queue
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      fetch_pointer <= '0;
       occupied <= '0;
       taken <= '0;
       lookup_done <= '0;
@@ -146,6 +150,9 @@ module mcf_cache_queue
       if (head_advance) begin
         read_pointer <= read_pointer + 1'b1;
         occupied[read_pointer] <= 1'b0;
+      end
+      if (fetch_take) begin
+        fetch_pointer <= fetch_pointer + 1'b1;
       end
       if (load_start) begin
         taken[load_start_entry] <= 1'b1;
@@ -213,11 +220,11 @@ module mcf_cache_queue
     assign ways_array[entry] = ways_stored;
   end
 
-  // Oldest unread entry
-  assign head_entry = read_pointer;
-  assign head_valid = occupied[read_pointer] && lookup_done[read_pointer];
-  assign head_word = block_array[read_pointer];
-  assign head_ways = ways_array[read_pointer];
+  // Next entry for the reads
+  assign fetch_entry = fetch_pointer;
+  assign fetch_valid = occupied[fetch_pointer] && lookup_done[fetch_pointer];
+  assign fetch_word = block_array[fetch_pointer];
+  assign fetch_ways = ways_array[fetch_pointer];
 
   // First entry of each stream still to be looked up, searched from the oldest
   // entry. The result is a cycle old, which is safe because a context asks

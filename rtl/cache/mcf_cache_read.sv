@@ -10,11 +10,12 @@ module mcf_cache_read
   input  logic clk,
   input  logic rst_n,
 
-  // Oldest queue entry
-  input  logic head_valid,
-  input  logic [ENTRY_BITS-1:0] head_entry,
-  input  block_word_t head_word,
-  input  logic [WAYS_FIELD_BITS-1:0] head_ways,
+  // Next looked-up queue entry, and the release of the oldest at its grant
+  input  logic fetch_valid,
+  input  logic [ENTRY_BITS-1:0] fetch_entry,
+  input  block_word_t fetch_word,
+  input  logic [WAYS_FIELD_BITS-1:0] fetch_ways,
+  output logic fetch_take,
   output logic head_advance,
 
   // Its misses, from the miss table
@@ -62,9 +63,14 @@ module mcf_cache_read
     logic [WINDOW-1:0] clamp;
   } columns_t;
 
-  // Head stage: the oldest entry, then its strips
-  logic head_loaded;
-  logic head_prepared;
+  // Head stages: the next looked-up entry is fetched from the queue while the
+  // one before it waits for its grant, then staged with its strips worked out.
+  // A block can then be granted four cycles after the one before it.
+  logic fetched_valid;
+  logic [ENTRY_BITS-1:0] fetched_entry;
+  block_word_t fetched_word;
+  logic [WAYS_FIELD_BITS-1:0] fetched_ways;
+  logic staged_valid;
   logic [ENTRY_BITS-1:0] staged_entry;
   block_word_t staged_word;
   logic [WAYS_FIELD_BITS-1:0] staged_ways;
@@ -72,29 +78,36 @@ module mcf_cache_read
   logic [4:0] staged_rows [2];
   logic [1:0] staged_column_span;
   logic [2:0] staged_row_span;
+  logic stage;
+  logic fetch_open;
+
+  assign stage = fetched_valid && !staged_valid;
+  assign fetch_open = !fetched_valid || stage;
+  assign fetch_take = fetch_open && fetch_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_loaded <= 1'b0;
-      head_prepared <= 1'b0;
-    end else if (head_advance) begin
-      head_loaded <= 1'b0;
-      head_prepared <= 1'b0;
+      fetched_valid <= 1'b0;
+      staged_valid <= 1'b0;
     end else begin
-      if (!head_loaded && head_valid) begin
-        head_loaded <= 1'b1;
+      if (fetch_open) begin
+        fetched_valid <= fetch_valid;
       end
-      head_prepared <= head_loaded;
+      if (stage) begin
+        staged_valid <= 1'b1;
+      end else if (slice_grant) begin
+        staged_valid <= 1'b0;
+      end
     end
   end
 
-  // The words are taken in every cycle until the head is valid, which keeps
-  // the entry's flags off the wide select
+  // The words are taken whenever the stage is open, which keeps the entry's
+  // flags off the wide select
   always_ff @(posedge clk) begin
-    if (!head_loaded) begin
-      staged_entry <= head_entry;
-      staged_word <= head_word;
-      staged_ways <= head_ways;
+    if (fetch_open) begin
+      fetched_entry <= fetch_entry;
+      fetched_word <= fetch_word;
+      fetched_ways <= fetch_ways;
     end
   end
 
@@ -105,7 +118,7 @@ module mcf_cache_read
 
   always_comb begin
     logic [4:0] window_columns;
-    window_columns = window_width(staged_word.comp, staged_word.width8);
+    window_columns = window_width(fetched_word.comp, fetched_word.width8);
     for (int strip = 0; strip < 2; strip++) begin
       logic tile;
       logic signed [6:0] start;
@@ -114,10 +127,10 @@ module mcf_cache_read
       logic signed [6:0] last;
       logic [4:0] last_column;
 
-      start = 7'(staged_word.col_first) + 7'sd4 * 7'(strip);
-      tile = start >= 7'sd12 && staged_word.col_last >= 6'd12;
+      start = 7'(fetched_word.col_first) + 7'sd4 * 7'(strip);
+      tile = start >= 7'sd12 && fetched_word.col_last >= 6'd12;
       first = tile ? start - 7'sd12 : start;
-      limit = tile ? 7'({1'b0, staged_word.col_last}) - 7'sd12 : 7'({1'b0, staged_word.col_last});
+      limit = tile ? 7'({1'b0, fetched_word.col_last}) - 7'sd12 : 7'({1'b0, fetched_word.col_last});
       last_column = window_columns - 5'(4 * strip + 1);
       if (last_column > 5'(WINDOW - 1)) begin
         last_column = 5'(WINDOW - 1);
@@ -125,23 +138,26 @@ module mcf_cache_read
       last = first + 7'({2'b00, last_column});
 
       prepared_strip[strip].tile = tile;
-      prepared_strip[strip].parity = staged_word.tile_x_low[0] ^ tile;
+      prepared_strip[strip].parity = fetched_word.tile_x_low[0] ^ tile;
       prepared_strip[strip].right = last >= 7'sd12 && limit >= 7'sd12;
       prepared_strip[strip].shift = SHIFT_BITS'(first + 7'(LEFT_PAD));
       prepared_strip[strip].edge_index = (limit > 7'sd23) ? EDGE_BITS'(23) : EDGE_BITS'(limit);
       for (int column = 0; column < WINDOW; column++) begin
-        prepared_strip[strip].clamp[column] = start + 7'(column) >= signed'(7'({1'b0, staged_word.col_last}));
+        prepared_strip[strip].clamp[column] = start + 7'(column) >= signed'(7'({1'b0, fetched_word.col_last}));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (head_loaded && !head_prepared) begin
+    if (stage) begin
+      staged_entry <= fetched_entry;
+      staged_word <= fetched_word;
+      staged_ways <= fetched_ways;
       staged_strip <= prepared_strip;
-      staged_rows[0] <= clamp_row(staged_word.row_first, 5'd0, staged_word.row_last);
-      staged_rows[1] <= clamp_row(staged_word.row_first, 5'd1, staged_word.row_last);
-      staged_column_span <= column_span(staged_word.col_first, staged_word.col_last, staged_word.comp, staged_word.width8);
-      staged_row_span <= row_span(staged_word.row_first, staged_word.row_last[4:2], staged_word.comp, staged_word.height8);
+      staged_rows[0] <= clamp_row(fetched_word.row_first, 5'd0, fetched_word.row_last);
+      staged_rows[1] <= clamp_row(fetched_word.row_first, 5'd1, fetched_word.row_last);
+      staged_column_span <= column_span(fetched_word.col_first, fetched_word.col_last, fetched_word.comp, fetched_word.width8);
+      staged_row_span <= row_span(fetched_word.row_first, fetched_word.row_last[4:2], fetched_word.comp, fetched_word.height8);
     end
   end
 
@@ -156,7 +172,7 @@ module mcf_cache_read
     if (!rst_n) begin
       slice_ready <= 1'b0;
     end else begin
-      slice_ready <= head_prepared && !waiting && !slice_grant
+      slice_ready <= staged_valid && !waiting && !slice_grant
                   && release_count + 3'(block_active) < 3'(RELEASE_DEPTH);
     end
   end
