@@ -62,12 +62,14 @@ module mcf_cache
   lookup_word_t load_word;
   logic done_valid;
   logic [ENTRY_BITS-1:0] done_entry;
-  logic [WAYS_FIELD_BITS-1:0] done_ways;
+  found_word_t done_word;
   logic fetch_valid;
+  logic fetch_take;
   logic [ENTRY_BITS-1:0] fetch_entry;
   block_word_t fetch_word;
   logic [WAYS_FIELD_BITS-1:0] fetch_ways;
-  logic fetch_take;
+  logic [1:0] fetch_column_span;
+  logic [2:0] fetch_row_span;
   logic head_advance;
 
   // Locks
@@ -139,12 +141,14 @@ module mcf_cache
     .load_word(load_word),
     .done_valid(done_valid),
     .done_entry(done_entry),
-    .done_ways(done_ways),
+    .done_word(done_word),
     .fetch_valid(fetch_valid),
+    .fetch_take(fetch_take),
     .fetch_entry(fetch_entry),
     .fetch_word(fetch_word),
     .fetch_ways(fetch_ways),
-    .fetch_take(fetch_take),
+    .fetch_column_span(fetch_column_span),
+    .fetch_row_span(fetch_row_span),
     .head_advance(head_advance)
   );
 
@@ -160,7 +164,7 @@ module mcf_cache
     .load_word(load_word),
     .done_valid(done_valid),
     .done_entry(done_entry),
-    .done_ways(done_ways),
+    .done_word(done_word),
     .add_valid(add_valid),
     .add_set(add_set),
     .add_way(add_way),
@@ -246,10 +250,12 @@ module mcf_cache
     .clk(core_clk),
     .rst_n(core_rst_n),
     .fetch_valid(fetch_valid),
+    .fetch_take(fetch_take),
     .fetch_entry(fetch_entry),
     .fetch_word(fetch_word),
     .fetch_ways(fetch_ways),
-    .fetch_take(fetch_take),
+    .fetch_column_span(fetch_column_span),
+    .fetch_row_span(fetch_row_span),
     .head_advance(head_advance),
     .waiter(waiter),
     .waiting(waiting),

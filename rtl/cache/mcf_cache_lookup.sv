@@ -23,7 +23,7 @@ module mcf_cache_lookup
   input  lookup_word_t load_word,
   output logic done_valid,
   output logic [ENTRY_BITS-1:0] done_entry,
-  output logic [WAYS_FIELD_BITS-1:0] done_ways,
+  output found_word_t done_word,
 
   // Line locks
   output logic add_valid,
@@ -57,6 +57,7 @@ module mcf_cache_lookup
   typedef struct packed {
     logic [2:0] row_span;
     logic [1:0] column_span;
+    logic [1:0] tile_y_low;
     logic [TILE_X_BITS-1:0] tile_x;
     logic [BASE_BITS-1:0] base;
     logic [1:0] comp;
@@ -372,8 +373,14 @@ module mcf_cache_lookup
   always_comb begin
     done_valid = c_valid && c_last;
     done_entry = c_entry;
-    done_ways = context_ways[c_stream];
-    done_ways[c_tile * WAY_BITS +: WAY_BITS] = c_way;
+    done_word.ways = context_ways[c_stream];
+    done_word.ways[c_tile * WAY_BITS +: WAY_BITS] = c_way;
+    done_word.row_span = context_word[c_stream].row_span;
+    done_word.column_span = context_word[c_stream].column_span;
+    done_word.tile_y_low = context_word[c_stream].tile_y_low;
+    done_word.tile_x_low = context_word[c_stream].tile_x[1:0];
+    done_word.picture_low = context_word[c_stream].picture[0];
+    done_word.comp = context_word[c_stream].comp;
   end
 
   always_ff @(posedge clk) begin
@@ -486,6 +493,7 @@ module mcf_cache_lookup
         context_entry[stream] <= load_entry;
         context_word[stream].row_span <= load_word.row_span;
         context_word[stream].column_span <= load_word.column_span;
+        context_word[stream].tile_y_low <= load_word.tile_y[1:0];
         context_word[stream].tile_x <= load_word.tile_x;
         context_word[stream].base <= load_word.base;
         context_word[stream].comp <= load_word.comp;

@@ -66,7 +66,35 @@ package mcf_cache_pkg;
 
   localparam int LOOKUP_WORD_BITS = $bits(lookup_word_t);
 
-  // Flop side array: what the read sequencer needs of a descriptor
+  // Queue RAM word once the lookup is done: the lines found, and what locating
+  // them needs besides
+  typedef struct packed {
+    logic [WAYS_FIELD_BITS-1:0] ways;
+    logic [2:0] row_span;
+    logic [1:0] column_span;
+    logic [1:0] tile_y_low;
+    logic [1:0] tile_x_low;
+    logic picture_low;
+    logic [1:0] comp;
+  } found_word_t;
+
+  localparam int FOUND_WORD_BITS = $bits(found_word_t);
+
+  // Flop side array: the descriptor fields that only the reads need
+  typedef struct packed {
+    logic [1:0] tag;
+    logic [2:0] yfrac;
+    logic [2:0] xfrac;
+    logic height8;
+    logic width8;
+    logic [4:0] row_last;
+    logic signed [4:0] row_first;
+    logic [5:0] col_last;
+    logic signed [4:0] col_first;
+    logic [1:0] stream;
+  } read_word_t;
+
+  // What the read sequencer needs of a descriptor
   typedef struct packed {
     logic [1:0] tag;
     logic [2:0] yfrac;

@@ -10,12 +10,15 @@ module mcf_cache_read
   input  logic clk,
   input  logic rst_n,
 
-  // Next looked-up queue entry, and the release of the oldest at its grant
+  // Queue entries in order: a fetch returns the entry in the next cycle, and
+  // the grant frees the oldest
   input  logic fetch_valid,
+  output logic fetch_take,
   input  logic [ENTRY_BITS-1:0] fetch_entry,
   input  block_word_t fetch_word,
   input  logic [WAYS_FIELD_BITS-1:0] fetch_ways,
-  output logic fetch_take,
+  input  logic [1:0] fetch_column_span,
+  input  logic [2:0] fetch_row_span,
   output logic head_advance,
 
   // Its misses, from the miss table
@@ -66,10 +69,13 @@ module mcf_cache_read
   // Head stages: the next looked-up entry is fetched from the queue while the
   // one before it waits for its grant, then staged with its strips worked out.
   // A block can then be granted four cycles after the one before it.
+  logic fetch_returning;
   logic fetched_valid;
   logic [ENTRY_BITS-1:0] fetched_entry;
   block_word_t fetched_word;
   logic [WAYS_FIELD_BITS-1:0] fetched_ways;
+  logic [1:0] fetched_column_span;
+  logic [2:0] fetched_row_span;
   logic staged_valid;
   logic [ENTRY_BITS-1:0] staged_entry;
   block_word_t staged_word;
@@ -82,16 +88,20 @@ module mcf_cache_read
   logic fetch_open;
 
   assign stage = fetched_valid && !staged_valid;
-  assign fetch_open = !fetched_valid || stage;
+  assign fetch_open = !fetch_returning && (!fetched_valid || stage);
   assign fetch_take = fetch_open && fetch_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      fetch_returning <= 1'b0;
       fetched_valid <= 1'b0;
       staged_valid <= 1'b0;
     end else begin
-      if (fetch_open) begin
-        fetched_valid <= fetch_valid;
+      fetch_returning <= fetch_take;
+      if (fetch_returning) begin
+        fetched_valid <= 1'b1;
+      end else if (stage) begin
+        fetched_valid <= 1'b0;
       end
       if (stage) begin
         staged_valid <= 1'b1;
@@ -101,13 +111,13 @@ module mcf_cache_read
     end
   end
 
-  // The words are taken whenever the stage is open, which keeps the entry's
-  // flags off the wide select
   always_ff @(posedge clk) begin
-    if (fetch_open) begin
+    if (fetch_returning) begin
       fetched_entry <= fetch_entry;
       fetched_word <= fetch_word;
       fetched_ways <= fetch_ways;
+      fetched_column_span <= fetch_column_span;
+      fetched_row_span <= fetch_row_span;
     end
   end
 
@@ -156,8 +166,8 @@ module mcf_cache_read
       staged_strip <= prepared_strip;
       staged_rows[0] <= clamp_row(fetched_word.row_first, 5'd0, fetched_word.row_last);
       staged_rows[1] <= clamp_row(fetched_word.row_first, 5'd1, fetched_word.row_last);
-      staged_column_span <= column_span(fetched_word.col_first, fetched_word.col_last, fetched_word.comp, fetched_word.width8);
-      staged_row_span <= row_span(fetched_word.row_first, fetched_word.row_last[4:2], fetched_word.comp, fetched_word.height8);
+      staged_column_span <= fetched_column_span;
+      staged_row_span <= fetched_row_span;
     end
   end
 
