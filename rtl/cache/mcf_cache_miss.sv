@@ -42,7 +42,7 @@ module mcf_cache_miss
   logic [MISS_ENTRIES-1:0] second_written;
   logic [LINE_BITS-1:0] line [MISS_ENTRIES];
   logic [ENTRY_BITS-1:0] waiter [MISS_ENTRIES];
-  logic [LINE_ADDR_BITS-1:0] address [MISS_ENTRIES];
+  logic [LINE_ADDR_BITS-1:0] request_address [MISS_ENTRIES];
 
   logic [MISS_ENTRIES-1:0] allocating;
   logic [MISS_ENTRIES-1:0] releasing;
@@ -156,14 +156,14 @@ module mcf_cache_miss
     end
   end
 
-  // Line addresses on gated clocks
-  for (genvar entry = 0; entry < MISS_ENTRIES; entry++) begin : g_address
+  // Line addresses of the waiting requests, in the same order, on gated clocks
+  for (genvar slot = 0; slot < MISS_ENTRIES; slot++) begin : g_address
     logic address_clock;
     logic [LINE_ADDR_BITS-1:0] address_stored;
 
     mcf_clock_gate u_gate (
       .clk(clk),
-      .enable(allocating[entry]),
+      .enable(alloc_valid && request_tail == MISS_ENTRY_BITS'(slot)),
       .test_enable(scan_en),
       .gated_clk(address_clock)
     );
@@ -172,7 +172,7 @@ module mcf_cache_miss
       address_stored <= alloc_address;
     end
 
-    assign address[entry] = address_stored;
+    assign request_address[slot] = address_stored;
   end
 
   // Request register
@@ -188,7 +188,7 @@ module mcf_cache_miss
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      miss_line <= address[issue_index];
+      miss_line <= request_address[request_head];
     end
   end
 
