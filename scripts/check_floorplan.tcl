@@ -209,15 +209,18 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]} {
+      set macro_area [expr {$macro_area + $area}]
+    }
   } else {
     set cell_area [expr {$cell_area + $area}]
     lappend cells $inst
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "die %.3f x %.3f um, core %.1f um2, cells %.1f um2, macros %.1f um2" \
+puts [format "die %.3f x %.3f um, core %.1f um2, cells %.1f um2, macros in the core %.1f um2" \
   $die_width $die_height $core_area $cell_area $macro_area]
 if {[dict exists $utilization_target $level]} {
   set target [dict get $utilization_target $level]
@@ -319,7 +322,7 @@ if {$level eq "mcf_top"} {
     set west [lindex $row [expr {$i - 1}] 1]
     set east [lindex $row $i 1]
     set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-    set aligned [expr {[[$east getBBox] yMin] == [[$west getBBox] yMin]}]
+    set aligned [expr {[[$east getBBox] yMax] == [[$west getBBox] yMax]}]
     result [expr {$channel >= 0 && $channel <= $max_channel && $aligned}] \
       [format "channel %s to %s: %.2f um (at most %.0f)" [plain [$west getName]] [plain [$east getName]] $channel $max_channel]
   }
@@ -439,9 +442,17 @@ foreach bterm [$block getBTerms] {
   }
 }
 result [expr {[llength $high_pins] == 0}] "signal pins at or below $limit: [llength $high_pins] above"
+# A partition's supply pins are all on its top supply layer. The top's straps that
+# reach the die's edge end in pins too, so there the highest layer counts.
 set wanted [dict get $supply_pin_layer $level]
 set supply_layers [lsort -unique $supply_layers]
-result [expr {$supply_layers eq [list $wanted]}] "supply pins on $supply_layers, target $wanted"
+if {$level eq "mcf_top"} {
+  set highest [lindex [lsort -integer [lmap name $supply_layers { [$tech findLayer $name] getRoutingLevel }]] end]
+  set ok [expr {$highest ne {} && $highest == [[$tech findLayer $wanted] getRoutingLevel]}]
+} else {
+  set ok [expr {$supply_layers eq [list $wanted]}]
+}
+result $ok "supply pins on $supply_layers, target $wanted"
 
 # Scan chains, once stitched: each from its input port to its output port, one clock,
 # no synchronizer first stage at the end, no reset synchronizer on them
@@ -495,8 +506,10 @@ for {set chain 0} {$chain < $expected} {incr chain} {
       }
       continue
     }
-    if {[llength $flops] == 0 && [llength $ports] == 1} {
-      set end [[lindex $ports 0] getName]
+    # The last flop's output may also be a functional port
+    set scan_ports [lmap port $ports { expr {[string match scan_out* [$port getName]] ? [$port getName] : [continue]} }]
+    if {[llength $flops] == 0 && [llength $scan_ports] == 1} {
+      set end [lindex $scan_ports 0]
     }
     break
   }
