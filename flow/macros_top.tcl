@@ -33,8 +33,9 @@ foreach entry $partition_row {
   set x [expr {$x + [microns [[$inst getMaster] getWidth]] + $channel_width}]
 }
 
-# Base-address SRAM against the north edge of the core
+# Base-address SRAM against the north edge of the core, a track below it so that
+# snapping its pins to the tracks keeps it inside
 foreach inst [insts_of $base_ram_master] {
   set height [microns [[$inst getMaster] getHeight]]
-  place_fixed $inst [expr {$core_left + $base_ram_offset}] [expr {$core_top - $height}] MY
+  place_fixed $inst [expr {$core_left + $base_ram_offset}] [expr {$core_top - $height - 0.048}] MY
 }
