@@ -1,3 +1,8 @@
+// Stream cache for four streams. Descriptors queue in order, and a tag lookup
+// runs ahead of the reads, locks every line that a queued block needs and
+// fetches missing lines through a 16-entry miss table. A block whose lines are all in
+// is offered to the crossbar, and from its grant it is read one slice a cycle
+// through four bank groups of line memory and a window aligner.
 module mcf_cache
   import mcf_pkg::*;
 (
@@ -108,8 +113,8 @@ module mcf_cache
   release_word_t release_word;
 
   // Stalled lookups try again after a lock release or a fill write, which may
-  // free a miss entry. The event is taken a cycle late; a stall found in that
-  // cycle already saw its effect, so none is missed.
+  // free a miss entry. The event is taken a cycle late, which loses none,
+  // because a stall found in that cycle already saw its effect.
   logic retry;
 
   always_ff @(posedge core_clk) begin

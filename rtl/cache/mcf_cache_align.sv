@@ -1,7 +1,7 @@
-// Window aligner. Each row arrives as its left and right tile rows (24
-// samples); the window columns are that row shifted by the strip's first
-// column, with the left picture edge repeated through padding and the right
-// edge through a per-column mask. Both rows of a slice use the same columns.
+// Window aligner. Each row arrives as its left and right tile rows, 24 samples
+// in all. The window columns are that row shifted by the strip's first column,
+// with the left picture edge repeated through padding and the right edge
+// through a per-column mask. Both rows of a slice use the same columns.
 module mcf_cache_align
   import mcf_pkg::*;
   import mcf_cache_pkg::*;

@@ -1,7 +1,7 @@
 // Fill buffer: beats from the AXI master wait here until both bank groups of
 // their tile column are free of reads, then go into the line memory in one
-// cycle. Reads always win. fill_ready stays high only while FILL_SKID slots
-// are free, which covers the beats already on their way.
+// cycle. Reads always win. fill_ready stays high only while at least
+// FILL_SKID slots are free, which covers the beats already on their way.
 module mcf_cache_fill
   import mcf_pkg::*;
   import mcf_cache_pkg::*;

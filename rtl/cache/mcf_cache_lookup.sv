@@ -1,8 +1,7 @@
 // Tag lookup of the stream cache, one tile a cycle. Each stream has a context
-// that walks its oldest unlooked descriptor tile by tile; the tags of the four
-// ways are read in one cycle, compared in the next, and the result is
-// committed in the third: a lock on the line, and on a miss a new tag and a
-// miss entry. A tile whose set has no unlocked way (or no free miss entry)
+// that walks its oldest descriptor not yet looked up, tile by tile. The tags of
+// the four ways are read in one cycle and compared in the next, and the third
+// commits a lock on the line, and on a miss a new tag and a miss entry. A tile whose set has no unlocked way (or no free miss entry)
 // rewinds its context, which waits for a lock release or a finished fill while
 // the other streams go on. The same unit clears the tags after reset and
 // invalidates a picture's lines.
@@ -242,8 +241,9 @@ module mcf_cache_lookup
   end
 
   // Compare: tags of the four ways against the tile. A lookup ahead may commit
-  // to the same set after our read, so such a tile is replayed; the lookups in
-  // flight at one time never share a set in practice, which makes this rare.
+  // to the same set after our read, so such a tile is replayed. Neighbouring
+  // tiles of one window and windows of other streams never share a set, so
+  // this is rare.
   tag_t way_tag [WAYS];
   logic [WAYS-1:0] way_hit;
   logic [WAYS-1:0] way_valid;
@@ -286,9 +286,10 @@ module mcf_cache_lookup
       end
     end
 
+    // Victim: the lowest empty unlocked way, else the first unlocked way from
+    // the set's round-robin pointer. The pointer is written at the set's first
+    // allocation, so it may be unknown only while the set has an empty way.
     round_robin = b_round_robin;
-    // The pointer of a set is written at its first allocation, so it may be
-    // unknown only while the set still has an empty way
     unlocked_empty = ~way_locked & ~way_valid;
     victim_found = !(&way_locked);
     victim = '0;
@@ -424,8 +425,8 @@ module mcf_cache_lookup
   end
 
   // Tile position of each context. A tile that stalls or replays rewinds its
-  // context a cycle after the compare, from registers, and the context issues
-  // nothing in that cycle; a retake never meets a load.
+  // context from registers a cycle after the compare, and the context issues
+  // nothing in that cycle. A retake never meets a load.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_valid <= 1'b0;

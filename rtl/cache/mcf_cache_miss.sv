@@ -1,7 +1,10 @@
 // Miss table: one entry for each line being fetched, indexed as the AXI ID's
 // low bits. The lookup allocates an entry in the cycle after it found the
-// miss; a later lookup of the same line hits its tag and merges. An entry
+// miss, and a later lookup of the same line hits its tag and merges. An entry
 // sends one request and is freed once both fill beats are in the line memory.
+// Each entry names the block that missed first. Later users of the line are
+// younger blocks of the same stream and are read after it, so a block can be
+// read as soon as no entry names it.
 module mcf_cache_miss
   import mcf_pkg::*;
   import mcf_cache_pkg::*;

@@ -1,4 +1,4 @@
-// Sizes, formats and shared arithmetic of the stream cache
+// Sizes, formats and common arithmetic of the stream cache
 package mcf_cache_pkg;
 
   import mcf_pkg::*;
@@ -124,8 +124,8 @@ package mcf_cache_pkg;
     logic [1:0] stream;
   } release_word_t;
 
-  // Set index: the component goes into tile_y[1:0] and picture[0] into tile_x[1];
-  // tile_x[0] stays as it is because it picks the bank group.
+  // Set index: the component is folded into tile_y[1:0] and picture[0] into
+  // tile_x[1]. tile_x[0] stays as it is because it picks the bank group.
   function automatic logic [SET_BITS-1:0] set_index(
     input logic [1:0] stream,
     input logic [1:0] tile_x_low,

@@ -1,7 +1,7 @@
 // Prefetch queue of the stream cache. Descriptors are kept in arrival order.
-// The queue RAM first holds what the tag lookup needs; when the lookup is done
-// the word is rewritten with the ways it found, since its other fields are
-// then dead. The fields that only the reads need stay in a flop array at the
+// The queue RAM first holds what the tag lookup needs. When the lookup is
+// done, the word is rewritten with the ways it found, since its other fields
+// are then dead. The fields that only the reads need stay in a flop array at the
 // same index. The lookup takes each stream's entries in order, ahead of the
 // reads, and the reads fetch entries in queue order once their lookup is done.
 module mcf_cache_queue
@@ -95,8 +95,8 @@ module mcf_cache_queue
     end
   end
 
-  // Occupancy and ready; a freed entry counts a cycle late, which keeps the
-  // grant off this path
+  // Occupancy and ready. A freed entry counts a cycle late, which keeps the
+  // grant off this path.
   logic advanced;
   logic [ENTRY_BITS:0] used_next;
   logic [1:0] input_count_next;

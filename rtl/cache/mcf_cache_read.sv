@@ -1,8 +1,8 @@
 // Read sequencer and line memory. The oldest looked-up block is staged with
-// the shift and edge of each of its strips worked out; once all its lines are
-// in, slice_ready rises. From the grant on, one slice a cycle: two window rows
-// across at most two tile columns, whose four tile rows sit in four different
-// bank groups. Fill beats are written only into groups that no read uses.
+// the shift and edge of each of its strips worked out, and slice_ready rises
+// once all its lines are in. From the grant on, each cycle reads one slice of
+// two window rows across at most two tile columns, whose four tile rows sit in
+// four different bank groups. Fill beats go only into groups that no read uses.
 module mcf_cache_read
   import mcf_pkg::*;
   import mcf_cache_pkg::*;

@@ -1,5 +1,5 @@
 // One bank group of the line memory: two 256x64 macros side by side hold one
-// 120-bit tile row a word; the top 8 bits are written as zero and never read.
+// 120-bit tile row a word. The top 8 bits are written as zero and never read.
 module mcf_line_ram (
   input  logic clk,
   input  logic enable,
