@@ -20,6 +20,12 @@
     "rtl/cache/mcf_cache_align.sv",
     "rtl/cache/mcf_cache_read.sv",
     "rtl/mcf_cache.sv",
+    "rtl/filter/mcf_filter_compress.sv",
+    "rtl/filter/mcf_filter_taps.sv",
+    "rtl/filter/mcf_filter_horizontal.sv",
+    "rtl/filter/mcf_filter_store.sv",
+    "rtl/filter/mcf_filter_vertical.sv",
+    "rtl/filter/mcf_filter_control.sv",
     "rtl/mcf_filter.sv",
     "rtl/top/mcf_base_ram.sv",
     "rtl/top/mcf_top_fifo.sv",

@@ -37,6 +37,12 @@
       "rtl/top/mcf_top_pkg.sv",
       "rtl/common/mcf_sync.sv",
       "rtl/common/mcf_reset_sync.sv",
+      "rtl/filter/mcf_filter_compress.sv",
+      "rtl/filter/mcf_filter_taps.sv",
+      "rtl/filter/mcf_filter_horizontal.sv",
+      "rtl/filter/mcf_filter_store.sv",
+      "rtl/filter/mcf_filter_vertical.sv",
+      "rtl/filter/mcf_filter_control.sv",
       "rtl/mcf_filter.sv",
       "rtl/top/mcf_base_ram.sv",
       "rtl/top/mcf_top_fifo.sv",

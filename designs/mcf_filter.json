@@ -3,6 +3,12 @@
   "files": [
     "rtl/mcf_pkg.sv",
     "rtl/common/mcf_clock_gate.sv",
+    "rtl/filter/mcf_filter_compress.sv",
+    "rtl/filter/mcf_filter_taps.sv",
+    "rtl/filter/mcf_filter_horizontal.sv",
+    "rtl/filter/mcf_filter_store.sv",
+    "rtl/filter/mcf_filter_vertical.sv",
+    "rtl/filter/mcf_filter_control.sv",
     "rtl/mcf_filter.sv"
   ],
   "inc": [],
