@@ -235,6 +235,22 @@ if {$level eq "mcf_top"} {
     [format "outline %.2f:1 against %.1f:1 within %.1f" $aspect $top_aspect $top_aspect_tolerance]
 }
 
+# Macros inside the die and clear of each other
+set illegal [list]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend illegal [plain [$inst getName]]
+  }
+  foreach other $macros {
+    set obox [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$obox xMax] && [$box xMax] > [$obox xMin] && [$box yMin] < [$obox yMax] && [$box yMax] > [$obox yMin]} {
+      lappend illegal [plain [$inst getName]]
+    }
+  }
+}
+result [expr {[llength $illegal] == 0}] "macros inside the die and apart: [llength [lsort -unique $illegal]] not [lrange [lsort -unique $illegal] 0 4]"
+
 # Keep-outs: no standard cell within the halo of a macro
 set boxes [lmap inst $macros {
   set box [$inst getBBox]
