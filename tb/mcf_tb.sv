@@ -1,0 +1,1941 @@
+// Top-level testbench of the reference fetcher
+`timescale 1ns/1ps
+
+module mcf_tb;
+  import mcf_pkg::*;
+  import mcf_bench_pkg::*;
+
+  localparam int STREAMS = 16;
+  localparam int PICTURES = 16;
+  localparam int TAG_CLEAR_CYCLES = 64;
+  localparam real REG_PERIOD = 10.0;
+  localparam logic [9:0] SIZE_FIRST = 10'h100;
+  localparam logic [9:0] STATUS = 10'h110;
+  localparam logic [9:0] ERROR_INFO = 10'h111;
+  localparam logic [31:0] SIZE_MASK = 32'h07FF_07FF;
+  localparam int MAX_ERRORS = 40;
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  real core_period = 1.0417;
+  real watchdog_ns = 200000.0;
+
+  // Clocks, resets and ports
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  logic cmd_valid = 1'b0;
+  logic cmd_ready;
+  logic [63:0] cmd_data = '0;
+
+  logic m_axi_arvalid;
+  logic m_axi_arready;
+  logic [AXI_ADDR_BITS-1:0] m_axi_araddr;
+  logic [AXI_ID_BITS-1:0] m_axi_arid;
+  logic [7:0] m_axi_arlen;
+  logic [2:0] m_axi_arsize;
+  logic [1:0] m_axi_arburst;
+  logic m_axi_rvalid;
+  logic m_axi_rready;
+  logic [AXI_DATA_BITS-1:0] m_axi_rdata;
+  logic [AXI_ID_BITS-1:0] m_axi_rid;
+  logic [1:0] m_axi_rresp;
+  logic m_axi_rlast;
+
+  logic pred_valid;
+  logic pred_ready = 1'b0;
+  logic [PRED_DATA_BITS-1:0] pred_data;
+  logic [1:0] pred_tag;
+  logic pred_last;
+
+  logic reg_req = 1'b0;
+  logic reg_ack;
+  logic reg_write = 1'b0;
+  logic [REG_ADDR_BITS-1:0] reg_addr = '0;
+  logic [REG_DATA_BITS-1:0] reg_wdata = '0;
+  logic [REG_DATA_BITS-1:0] reg_rdata;
+
+  logic scan_en = 1'b0;
+  logic [TOP_CHAINS-1:0] scan_in = '0;
+  logic [TOP_CHAINS-1:0] scan_out;
+
+  mcf_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arid(m_axi_arid),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rid(m_axi_rid),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast),
+    .pred_valid(pred_valid),
+    .pred_ready(pred_ready),
+    .pred_data(pred_data),
+    .pred_tag(pred_tag),
+    .pred_last(pred_last),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  mcf_tb_axi_slave memory (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .arvalid(m_axi_arvalid),
+    .arready(m_axi_arready),
+    .araddr(m_axi_araddr),
+    .arid(m_axi_arid),
+    .arlen(m_axi_arlen),
+    .arsize(m_axi_arsize),
+    .arburst(m_axi_arburst),
+    .rvalid(m_axi_rvalid),
+    .rready(m_axi_rready),
+    .rdata(m_axi_rdata),
+    .rid(m_axi_rid),
+    .rresp(m_axi_rresp),
+    .rlast(m_axi_rlast)
+  );
+
+  // Clocks: reg_clk starts at an offset that is no multiple of the core period
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.0417;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.377;
+    forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // Errors and verdict
+  int errors = 0;
+  int notes = 0;
+  longint cycle = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_ERRORS)
+      $display("BENCH FAIL %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic void note(string message);
+    notes++;
+    $display("NOTE %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic bit percent(int chance);
+    return $urandom_range(99) < chance;
+  endfunction
+
+  bit finished = 1'b0;
+
+  // $finish returns in Verilator, so the verdict is printed once and the
+  // process that printed it then waits for the end of the time step
+  task automatic finish_run();
+    int total;
+    if (finished)
+      forever @(posedge core_clk);
+    finished = 1'b1;
+    total = errors + memory.protocol_errors;
+    if (overflow_count != 0)
+      note($sformatf("%0d predicted samples fell outside 16 bits and were compared modulo 2^16", overflow_count));
+    $display("test %s: %0d blocks, %0d words checked, %0d AXI reads, %0d core cycles", test_name, blocks_done,
+             words_done, memory.read_count, cycle);
+    if (total == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", total, test_name);
+    $finish;
+    forever @(posedge core_clk);
+  endtask
+
+  always @(posedge core_clk)
+    if (errors + memory.protocol_errors > MAX_ERRORS) begin
+      $display("too many errors, stopping");
+      finish_run();
+    end
+
+  // Functional mode: scan inputs toggle and must be ignored
+  always @(posedge core_clk)
+    scan_in <= TOP_CHAINS'($urandom);
+
+  // ------------------------------------------------------------------
+  // Reset monitors
+
+  int core_reset_cycles = 0;
+  int cycles_since_release = 0;
+  bit core_reset_done = 1'b0;
+  realtime core_release_time = 0;
+  realtime core_assert_time = -1.0;
+  int reg_reset_cycles = 0;
+  bit reg_reset_done = 1'b0;
+  bit reg_reset_since_sample = 1'b0;
+  realtime reg_release_time = 0;
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (core_rst_n !== 1'b1) begin
+      core_reset_cycles++;
+      cycles_since_release = 0;
+      if (core_reset_cycles >= 2) begin
+        core_reset_done = 1'b1;
+        if (cmd_ready !== 1'b0)
+          fail($sformatf("cmd_ready is %b during core reset", cmd_ready));
+        if (pred_valid !== 1'b0)
+          fail($sformatf("pred_valid is %b during core reset", pred_valid));
+      end
+    end else begin
+      core_reset_cycles = 0;
+      cycles_since_release++;
+      if (core_reset_done && cycles_since_release <= TAG_CLEAR_CYCLES && cmd_ready === 1'b1)
+        fail($sformatf("cmd_ready high %0d cycles after the core reset, before the tags can be clear",
+                       cycles_since_release));
+    end
+    if (core_reset_done && $isunknown({cmd_ready, pred_valid, pred_last, m_axi_arvalid, m_axi_rready}))
+      fail($sformatf("control output unknown: cmd_ready %b pred_valid %b pred_last %b arvalid %b rready %b",
+                     cmd_ready, pred_valid, pred_last, m_axi_arvalid, m_axi_rready));
+  end
+
+  always @(negedge core_rst_n) begin
+    core_assert_time = $realtime;
+    core_reset_model();
+  end
+
+  always @(posedge core_rst_n)
+    core_release_time = $realtime;
+
+  always @(negedge reg_rst_n)
+    reg_reset_since_sample = 1'b1;
+
+  always @(posedge reg_rst_n)
+    reg_release_time = $realtime;
+
+  // ------------------------------------------------------------------
+  // Register model
+
+  logic [31:0] base_table [STREAMS * PICTURES];
+  bit base_set [STREAMS * PICTURES];
+  logic [31:0] size_table [STREAMS];
+
+  // A BASE or SIZE write between its request and its acknowledge
+  bit write_open = 1'b0;
+  logic [9:0] write_address = '0;
+  logic [31:0] write_value = '0;
+  int write_serial = 0;
+  bit window_new_seen [int];
+
+  initial begin
+    for (int slot = 0; slot < STREAMS * PICTURES; slot++) begin
+      base_table[slot] = '0;
+      base_set[slot] = 1'b0;
+    end
+    for (int stream = 0; stream < STREAMS; stream++)
+      size_table[stream] = '0;
+  end
+
+  function automatic int slot_of(int stream, int picture);
+    return stream * PICTURES + picture;
+  endfunction
+
+  function automatic void core_reset_model();
+    for (int stream = 0; stream < STREAMS; stream++)
+      size_table[stream] = '0;
+    memory.clear_error_counts();
+    flush_expected();
+  endfunction
+
+  function automatic void apply_write(logic [9:0] address, logic [31:0] data);
+    if (address < SIZE_FIRST) begin
+      base_table[address] = data;
+      base_set[address] = 1'b1;
+    end else if (address < STATUS) begin
+      size_table[address - SIZE_FIRST] = data & SIZE_MASK;
+    end else if (address == STATUS && data[0]) begin
+      memory.clear_error_counts();
+    end
+  endfunction
+
+  function automatic void close_write(bit performed);
+    if (write_open && performed)
+      apply_write(write_address, write_value);
+    write_open = 1'b0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Picture buffers
+
+  bit buffer_taken [BUFFERS];
+  int buffer_cursor = 0;
+  int busy_buffers [int];
+
+  initial
+    for (int buffer = 0; buffer < BUFFERS; buffer++) begin
+      buffer_taken[buffer] = 1'b0;
+      generation[buffer] = 0;
+    end
+
+  // A base register value naming a buffer that no slot has used yet, with
+  // random unused upper bits
+  function automatic logic [31:0] fresh_buffer(bit extreme);
+    int buffer;
+    logic [16:0] upper;
+    do begin
+      buffer = (buffer_cursor * 693 + 21) & (BUFFERS - 1);
+      buffer_cursor++;
+    end while (buffer_taken[buffer]);
+    buffer_taken[buffer] = 1'b1;
+    generation[buffer] = ($urandom & 32'h7FFF_FFFF) | (extreme ? EXTREME_PATTERN : 0);
+    upper = 17'($urandom);
+    return {upper, buffer[BASE_BITS-1:0]};
+  endfunction
+
+  function automatic logic [31:0] claim_buffer(int buffer, bit extreme);
+    buffer_taken[buffer] = 1'b1;
+    generation[buffer] = ($urandom & 32'h7FFF_FFFF) | (extreme ? EXTREME_PATTERN : 0);
+    return {17'($urandom), buffer[BASE_BITS-1:0]};
+  endfunction
+
+  function automatic int busy_count(int buffer);
+    return busy_buffers.exists(buffer) ? busy_buffers[buffer] : 0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Command driver
+
+  typedef struct packed {
+    command_t command;
+    logic [15:0] group;
+  } queued_t;
+
+  queued_t command_queue [$];
+  queued_t offered = '0;
+  bit offer_in_reset = 1'b0;
+  int command_gap_percent = 0;
+  int accepted_count = 0;
+  longint accept_log [$];
+  longint last_progress_cycle = 0;
+  int group_now = 0;
+
+  always @(posedge core_clk) begin
+    bit taken;
+    taken = core_rst_n === 1'b1 && cmd_valid === 1'b1 && cmd_ready === 1'b1;
+    if (taken)
+      accept_command(offered);
+    if (cmd_valid && !taken && (core_rst_n === 1'b1 || offer_in_reset)) begin
+      // held until taken
+    end else if (command_queue.size() > 0 && (core_rst_n === 1'b1 || offer_in_reset) && !percent(command_gap_percent)) begin
+      offered = command_queue.pop_front();
+      cmd_valid <= 1'b1;
+      cmd_data <= offered.command;
+    end else begin
+      cmd_valid <= 1'b0;
+    end
+  end
+
+  function automatic void send(command_t command);
+    queued_t item;
+    item.command = command;
+    item.group = 16'(group_now);
+    command_queue.push_back(item);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Scoreboard
+
+  expected_block expected [$];
+  int blocks_done = 0;
+  longint words_done = 0;
+  longint samples_done = 0;
+  longint group_first_accept [int];
+  longint group_first_word [int];
+  longint group_last_word [int];
+  int group_words [int];
+  int structure_only_blocks = 0;
+
+  function automatic void accept_command(queued_t item);
+    expected_block block;
+    command_t command;
+    int slot;
+    logic [9:0] size_address;
+    logic [31:0] bases [$];
+    logic [31:0] sizes [$];
+    bit base_new [$];
+    bit size_new [$];
+    picture_t picture;
+
+    command = item.command;
+    block = new(command, int'(item.group));
+    block.accept_cycle = cycle;
+    slot = slot_of(command.stream, command.picture);
+    size_address = SIZE_FIRST + 10'(command.stream);
+    if (command.comp == 2'd3)
+      fail("bench sent a command with component 3");
+    if (!base_set[slot])
+      fail($sformatf("bench sent a command for BASE entry %0d before writing it", slot));
+
+    bases.push_back(base_table[slot]);
+    base_new.push_back(1'b0);
+    sizes.push_back(size_table[command.stream]);
+    size_new.push_back(1'b0);
+    if (write_open && write_address == 10'(slot)) begin
+      bases.push_back(write_value);
+      base_new.push_back(1'b1);
+      block.window = write_serial;
+    end
+    if (write_open && write_address == size_address) begin
+      sizes.push_back(write_value & SIZE_MASK);
+      size_new.push_back(1'b1);
+      block.window = write_serial;
+    end
+    foreach (bases[b])
+      foreach (sizes[s]) begin
+        picture.base = bases[b];
+        picture.generation = generation[bases[b][BASE_BITS-1:0]];
+        picture.width = 16'(sizes[s][10:0]);
+        picture.height = 16'(sizes[s][26:16]);
+        block.add_candidate(picture, base_new[b] | size_new[s]);
+      end
+    foreach (block.buffers[i])
+      busy_buffers[block.buffers[i]] = busy_count(block.buffers[i]) + 1;
+    if (block.structure_only) begin
+      structure_only_blocks++;
+      note($sformatf("command taken while its SIZE was not valid, checked for word count, tag and last only: %s",
+                     stimulus::describe(command)));
+    end
+
+    expected.push_back(block);
+    accepted_count++;
+    accept_log.push_back(cycle);
+    last_progress_cycle = cycle;
+    if (!group_first_accept.exists(block.group))
+      group_first_accept[block.group] = cycle;
+  endfunction
+
+  function automatic void release_block(expected_block block);
+    foreach (block.buffers[i])
+      busy_buffers[block.buffers[i]] = busy_count(block.buffers[i]) - 1;
+  endfunction
+
+  function automatic void flush_expected();
+    foreach (expected[i])
+      release_block(expected[i]);
+    expected.delete();
+  endfunction
+
+  function automatic void check_word();
+    expected_block block;
+    int index;
+    int verdict;
+    if (expected.size() == 0) begin
+      fail($sformatf("prediction word %h (tag %0d) with no command outstanding", pred_data, pred_tag));
+      return;
+    end
+    block = expected[0];
+    index = block.next_word;
+    if (index == 0)
+      block.predict();
+
+    if (pred_tag !== block.command.tag)
+      fail($sformatf("word %0d of %s: tag %0d", index, stimulus::describe(block.command), pred_tag));
+    if (pred_last !== (index == block.words - 1))
+      fail($sformatf("word %0d of %0d of %s: pred_last %b", index, block.words, stimulus::describe(block.command), pred_last));
+    if ($isunknown(pred_data))
+      fail($sformatf("word %0d of %s: data unknown %h", index, stimulus::describe(block.command), pred_data));
+    else if (!block.structure_only && !block.failed && !block.match(index, pred_data)) begin
+      block.failed = 1'b1;
+      fail($sformatf("word %0d of %s (taken in cycle %0d): data %h, expected %h%s", index, stimulus::describe(block.command),
+                     block.accept_cycle, pred_data, block.predicted[0][index],
+                     block.candidates.size() > 1 ? " or another register reading" : ""));
+    end
+
+    block.next_word++;
+    words_done++;
+    samples_done += 4;
+    last_progress_cycle = cycle;
+    if (!group_first_word.exists(block.group)) begin
+      group_first_word[block.group] = cycle;
+      group_words[block.group] = 0;
+    end
+    group_last_word[block.group] = cycle;
+    group_words[block.group]++;
+
+    if (block.next_word == block.words) begin
+      if (block.window != 0 && !block.failed && !block.structure_only) begin
+        verdict = block.resolution();
+        if (verdict == 1)
+          window_new_seen[block.window] = 1'b1;
+        if (verdict == 2 && window_new_seen.exists(block.window))
+          fail($sformatf("%s used the register value from before a write that an earlier command already saw",
+                         stimulus::describe(block.command)));
+      end
+      release_block(block);
+      void'(expected.pop_front());
+      blocks_done++;
+    end
+  endfunction
+
+  always @(posedge core_clk)
+    if (core_rst_n !== 1'b1)
+      flush_expected();
+    else if (core_reset_done && pred_valid === 1'b1 && pred_ready === 1'b1)
+      check_word();
+
+  // ------------------------------------------------------------------
+  // Prediction back-pressure
+
+  int pred_ready_mode = 0;         // 0 high, 1 random, 2 random with long stalls, 3 held low
+  int pred_ready_percent = 100;
+  int pred_stall_percent = 0;
+  int pred_stall_max = 1;
+  int pred_block_stall = 0;        // cycles low after word 5 of an 8x8 block
+  int stall_left = 0;
+
+  always @(posedge core_clk) begin
+    bit high;
+    if (pred_block_stall > 0 && core_rst_n === 1'b1 && pred_valid === 1'b1 && pred_ready === 1'b1 &&
+        expected.size() > 0 && expected[0].words == 16 && expected[0].next_word == 5)
+      stall_left = pred_block_stall;
+    case (pred_ready_mode)
+      0: high = 1'b1;
+      1: high = percent(pred_ready_percent);
+      2: begin
+        if (stall_left == 0 && percent(pred_stall_percent))
+          stall_left = 1 + $urandom_range(pred_stall_max - 1);
+        high = stall_left == 0 && percent(pred_ready_percent);
+      end
+      default: high = 1'b0;
+    endcase
+    if (stall_left > 0) begin
+      stall_left--;
+      high = 1'b0;
+    end
+    pred_ready <= high;
+  end
+
+  // ------------------------------------------------------------------
+  // Port protocol assertions
+
+  property word_held;
+    @(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !core_reset_done)
+      pred_valid && !pred_ready |=> pred_valid && $stable(pred_data) && $stable(pred_tag) && $stable(pred_last);
+  endproperty
+
+  property address_held;
+    @(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !core_reset_done)
+      m_axi_arvalid && !m_axi_arready |=> m_axi_arvalid && $stable(m_axi_araddr) && $stable(m_axi_arid) &&
+                                          $stable(m_axi_arlen) && $stable(m_axi_arsize) && $stable(m_axi_arburst);
+  endproperty
+
+  assert property (word_held)
+    else fail("prediction word changed or withdrawn before pred_ready");
+
+  assert property (address_held)
+    else fail("read address changed or withdrawn before arready");
+
+  // Register port: acknowledge only a raised request, and hold it and the read data until the request falls
+  logic ack_before = 1'b0;
+  logic req_before = 1'b0;
+  logic [31:0] rdata_before = '0;
+  bit access_is_read = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n !== 1'b1) begin
+      reg_reset_cycles++;
+      if (reg_reset_cycles >= 2) begin
+        reg_reset_done = 1'b1;
+        if (reg_ack !== 1'b0)
+          fail($sformatf("reg_ack is %b during register-port reset", reg_ack));
+      end
+    end else begin
+      reg_reset_cycles = 0;
+      if (reg_reset_done && !reg_reset_since_sample) begin
+        if (reg_ack === 1'b1 && ack_before === 1'b0 && req_before !== 1'b1)
+          fail("reg_ack rose without a register request");
+        if (reg_ack === 1'b0 && ack_before === 1'b1 && req_before === 1'b1)
+          fail("reg_ack fell while reg_req was still high");
+        if (reg_ack === 1'b1 && ack_before === 1'b1 && access_is_read && reg_rdata !== rdata_before)
+          fail("reg_rdata changed while reg_ack was high");
+      end
+    end
+    if (reg_reset_done && $isunknown(reg_ack))
+      fail("reg_ack unknown");
+    reg_reset_since_sample = reg_rst_n !== 1'b1;
+    ack_before = reg_ack;
+    req_before = reg_req;
+    rdata_before = reg_rdata;
+  end
+
+  // cmd_ready samples while a BASE write is open, for the check that it stays
+  // low from the take of the write to its acknowledge
+  realtime ready_high_times [$];
+
+  always @(posedge core_clk)
+    if (write_open && write_address < SIZE_FIRST && cmd_ready === 1'b1 && core_rst_n === 1'b1)
+      ready_high_times.push_back($realtime);
+
+  // ------------------------------------------------------------------
+  // Register requester
+
+  realtime request_time = 0;
+  realtime ack_time = 0;
+  bit skip_ready_check = 1'b0;
+  localparam int REG_WAIT_LIMIT = 6000;
+
+  // The requester runs as one process that takes operations from a queue, so
+  // that its sequences are compiled once and not at every call
+  localparam int REG_ACCESS = 0;
+  localparam int REG_START = 1;
+  localparam int REG_WAIT = 2;
+  localparam int REG_END = 3;
+  localparam int REG_CHECK = 4;
+
+  typedef struct packed {
+    logic [2:0] kind;
+    logic write;
+    logic [9:0] address;
+    logic [31:0] data;
+    logic scramble;
+  } reg_op_t;
+
+  reg_op_t reg_ops [$];
+  int reg_ops_issued = 0;
+  int reg_ops_done = 0;
+  logic [31:0] reg_result = '0;
+  bit reg_acked = 1'b0;
+
+  task automatic reg_wait_idle();
+    int waited;
+    waited = 0;
+    while (reg_ack !== 1'b0 || reg_rst_n !== 1'b1) begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > REG_WAIT_LIMIT) begin
+        fail("reg_ack does not fall");
+        finish_run();
+      end
+    end
+  endtask
+
+  function automatic void open_request(bit write, logic [9:0] address, logic [31:0] data);
+    if (write_open && write)
+      fail("bench started a register write with an earlier write unresolved");
+    access_is_read = !write;
+    request_time = $realtime;
+    ready_high_times.delete();
+    skip_ready_check = (request_time - reg_release_time < 200.0) || (request_time - core_release_time < 200.0) ||
+                       core_rst_n !== 1'b1;
+    if (write && address < STATUS) begin
+      write_open = 1'b1;
+      write_address = address;
+      write_value = data;
+      write_serial++;
+    end
+  endfunction
+
+  // cmd_ready must be low between the take of a BASE write and its
+  // acknowledge. Neither moment is seen at the ports, so the check covers
+  // the part of that span that a crossing delay cannot explain.
+  function automatic void check_ready_low();
+    realtime first;
+    realtime last;
+    first = request_time + REG_PERIOD + 12 * core_period;
+    last = ack_time - 5 * REG_PERIOD;
+    if (skip_ready_check || core_assert_time > request_time - 100.0 || last <= first)
+      return;
+    foreach (ready_high_times[i])
+      if (ready_high_times[i] > first && ready_high_times[i] < last) begin
+        fail($sformatf("cmd_ready high at %0.3f ns while the BASE write requested at %0.3f ns waited for its acknowledge at %0.3f ns",
+                       ready_high_times[i], request_time, ack_time));
+        return;
+      end
+  endfunction
+
+  function automatic void take_ack();
+    reg_acked = 1'b1;
+    reg_result = reg_rdata;
+    ack_time = $realtime;
+    if (!access_is_read) begin
+      if (write_open && write_address < SIZE_FIRST)
+        check_ready_low();
+      if (!write_open)
+        apply_write(reg_addr, reg_wdata);
+      close_write(1'b1);
+    end
+  endfunction
+
+  // Compares a register read with the model
+  function automatic void compare_register(logic [9:0] address, logic [31:0] data, bit acked);
+    logic [31:0] wanted;
+    int count;
+    int id;
+    if (!acked) begin
+      fail($sformatf("read of %h not acknowledged", address));
+      return;
+    end
+    if (address < SIZE_FIRST) begin
+      if (base_set[address] && data !== base_table[address])
+        fail($sformatf("BASE %0d reads %h, expected %h", address, data, base_table[address]));
+      return;
+    end
+    if (address < STATUS) begin
+      if (data !== size_table[address - SIZE_FIRST])
+        fail($sformatf("SIZE %0d reads %h, expected %h", address - SIZE_FIRST, data, size_table[address - SIZE_FIRST]));
+      return;
+    end
+    if (address == STATUS) begin
+      wanted = {31'b0, memory.error_beats > 0};
+      if (data !== wanted)
+        fail($sformatf("STATUS reads %h, expected %h after %0d error beats", data, wanted, memory.error_beats));
+      return;
+    end
+    if (address == ERROR_INFO) begin
+      count = int'(data[15:0]);
+      id = int'(data[21:16]);
+      if (data[31:22] !== '0)
+        fail($sformatf("ERROR_INFO reads %h: unused bits set", data));
+      // A response of two beats may count once or once a beat
+      if (count < (memory.error_bursts > 65535 ? 65535 : memory.error_bursts) ||
+          count > (memory.error_beats > 65535 ? 65535 : memory.error_beats))
+        fail($sformatf("ERROR_INFO count %0d, expected %0d error responses (%0d beats)", count, memory.error_bursts,
+                       memory.error_beats));
+      if (memory.error_beats == 0 && data !== '0)
+        fail($sformatf("ERROR_INFO reads %h with no error response", data));
+      if (memory.error_beats > 0 && id != memory.last_error_beat_id && id != memory.last_error_burst_id)
+        fail($sformatf("ERROR_INFO ID %0d, expected %0d", id, memory.last_error_beat_id));
+      return;
+    end
+    if (data !== '0)
+      fail($sformatf("unmapped register %h reads %h", address, data));
+  endfunction
+
+  initial forever begin
+    reg_op_t op;
+    int waited;
+    while (reg_ops.size() == 0)
+      @(posedge reg_clk);
+    op = reg_ops.pop_front();
+
+    // Request
+    if (op.kind == REG_ACCESS || op.kind == REG_START || op.kind == REG_CHECK) begin
+      reg_wait_idle();
+      @(negedge reg_clk);
+      open_request(op.write, op.address, op.data);
+      reg_write = op.write;
+      reg_addr = op.address;
+      reg_wdata = op.data;
+      reg_req = 1'b1;
+      reg_acked = 1'b0;
+      reg_result = '0;
+    end
+
+    // Acknowledge
+    if (op.kind == REG_ACCESS || op.kind == REG_WAIT || op.kind == REG_CHECK) begin
+      waited = 0;
+      reg_acked = 1'b0;
+      while (reg_rst_n === 1'b1 && reg_req === 1'b1 && !reg_acked) begin
+        @(posedge reg_clk);
+        if (reg_rst_n === 1'b1 && reg_req === 1'b1 && reg_ack === 1'b1)
+          take_ack();
+        else if (++waited > REG_WAIT_LIMIT) begin
+          fail($sformatf("no reg_ack for the access to %h", reg_addr));
+          finish_run();
+        end
+      end
+    end
+
+    // Release; the requester may change address and data once the acknowledge is seen
+    if (op.kind == REG_CHECK)
+      compare_register(op.address, reg_result, reg_acked);
+    if (((op.kind == REG_ACCESS || op.kind == REG_CHECK) && reg_acked) || op.kind == REG_END) begin
+      @(negedge reg_clk);
+      if (reg_rst_n === 1'b1) begin
+        reg_req = 1'b0;
+        if (op.kind == REG_END ? op.scramble : percent(50)) begin
+          reg_addr = 10'($urandom);
+          reg_wdata = $urandom;
+          reg_write = 1'($urandom);
+        end
+        waited = 0;
+        while (reg_rst_n === 1'b1 && reg_ack !== 1'b0) begin
+          @(posedge reg_clk);
+          if (++waited > REG_WAIT_LIMIT) begin
+            fail("reg_ack stays high after reg_req fell");
+            finish_run();
+          end
+        end
+      end
+    end
+    reg_ops_done++;
+  end
+
+  task automatic reg_do(int kind, bit write, logic [9:0] address, logic [31:0] data, bit scramble);
+    reg_op_t op;
+    int ticket;
+    op.kind = 3'(kind);
+    op.write = write;
+    op.address = address;
+    op.data = data;
+    op.scramble = scramble;
+    reg_ops.push_back(op);
+    reg_ops_issued++;
+    ticket = reg_ops_issued;
+    while (reg_ops_done < ticket)
+      @(posedge reg_clk);
+  endtask
+
+  task automatic reg_start(bit write, logic [9:0] address, logic [31:0] data);
+    reg_do(REG_START, write, address, data, 1'b0);
+  endtask
+
+  task automatic reg_wait_ack(output logic [31:0] read_data, output bit acked);
+    reg_do(REG_WAIT, 1'b0, '0, '0, 1'b0);
+    read_data = reg_result;
+    acked = reg_acked;
+  endtask
+
+  task automatic reg_end(bit scramble);
+    reg_do(REG_END, 1'b0, '0, '0, scramble);
+  endtask
+
+  task automatic reg_access(bit write, logic [9:0] address, logic [31:0] data, output logic [31:0] read_data,
+                            output bit acked);
+    reg_do(REG_ACCESS, write, address, data, 1'b0);
+    read_data = reg_result;
+    acked = reg_acked;
+  endtask
+
+  task automatic reg_write_value(logic [9:0] address, logic [31:0] data);
+    reg_do(REG_ACCESS, 1'b1, address, data, 1'b0);
+    if (!reg_acked)
+      fail($sformatf("write to %h not acknowledged", address));
+  endtask
+
+
+  task automatic check_register(logic [9:0] address);
+    reg_do(REG_CHECK, 1'b0, address, '0, 1'b0);
+  endtask
+
+  // Settles a write that a reset cut short from the value read back, which
+  // must be the new one unless the write may not have been taken
+  function automatic void settle_write(logic [31:0] data, bit acked, bit must_be_new, bit zero_allowed);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [9:0] address;
+    address = write_address;
+    if (address < SIZE_FIRST) begin
+      old_value = base_table[address];
+      new_value = write_value;
+    end else begin
+      old_value = size_table[address - SIZE_FIRST];
+      new_value = write_value & SIZE_MASK;
+    end
+    write_open = 1'b0;
+    if (!acked) begin
+      fail($sformatf("read-back of %h not acknowledged", address));
+    end else if (data === new_value) begin
+      apply_write(address, write_value);
+    end else if (!must_be_new && (address >= SIZE_FIRST || base_set[address]) && data === old_value) begin
+      // the write was not taken
+    end else if (zero_allowed && data === '0) begin
+      apply_write(address, '0);
+    end else begin
+      fail($sformatf("register %h reads %h after a reset during its write of %h (before: %h)", address, data,
+                     new_value, old_value));
+      apply_write(address, data);
+    end
+  endfunction
+
+  task automatic resolve_write(bit must_be_new, bit zero_allowed);
+    if (!write_open)
+      return;
+    reg_do(REG_ACCESS, 1'b0, write_address, '0, 1'b0);
+    settle_write(reg_result, reg_acked, must_be_new, zero_allowed);
+  endtask
+
+  task automatic pulse_core_reset(real length);
+    core_rst_n = 1'b0;
+    command_queue.delete();
+    #(length);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_reset(real length);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    #(length);
+    reg_rst_n = 1'b1;
+  endtask
+
+  function automatic real core_reset_min();
+    return 4.0 * core_period;
+  endfunction
+
+  function automatic real reg_reset_min();
+    return 2.0 * REG_PERIOD + 3.0 * core_period;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_idle(string what);
+    longint since;
+    since = cycle;
+    while (command_queue.size() != 0 || cmd_valid === 1'b1 || expected.size() != 0) begin
+      @(posedge core_clk);
+      if (cycle - (last_progress_cycle > since ? last_progress_cycle : since) > 20000) begin
+        fail($sformatf("%s: no progress for 20000 cycles, %0d commands waiting, %0d blocks outstanding%s", what,
+                       command_queue.size() + (cmd_valid === 1'b1), expected.size(),
+                       expected.size() > 0 ? $sformatf(", next %s with %0d of %0d words", stimulus::describe(expected[0].command),
+                                                       expected[0].next_word, expected[0].words) : ""));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_memory_idle();
+    int waited;
+    waited = 0;
+    while (memory.outstanding != 0) begin
+      @(posedge core_clk);
+      if (++waited > 20000) begin
+        fail("AXI reads outstanding with no command in flight");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic start_up();
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (3) @(posedge reg_clk);
+    #1.3;
+    reg_rst_n = 1'b1;
+    repeat (12) @(posedge core_clk);
+    #(0.37 * core_period);
+    core_rst_n = 1'b1;
+    last_progress_cycle = cycle;
+  endtask
+
+  task automatic set_size(int stream, int width, int height);
+    reg_write_value(SIZE_FIRST + 10'(stream), {5'($urandom), 11'(height), 5'($urandom), 11'(width)});
+  endtask
+
+  task automatic set_base(int stream, int picture, logic [31:0] value);
+    reg_write_value(10'(slot_of(stream, picture)), value);
+  endtask
+
+  task automatic setup_stream(int stream, int width, int height, int pictures, bit extreme);
+    set_size(stream, width, height);
+    for (int picture = 0; picture < pictures; picture++)
+      if (!base_set[slot_of(stream, picture)])
+        set_base(stream, picture, fresh_buffer(extreme && picture % 2 == 1));
+  endtask
+
+  function automatic int picture_width(int stream);
+    return int'(size_table[stream][10:0]);
+  endfunction
+
+  function automatic int picture_height(int stream);
+    return int'(size_table[stream][26:16]);
+  endfunction
+
+
+
+
+  function automatic command_t random_command(int stream, int picture, int style);
+    return stimulus::random_command(stream, picture, style, picture_width(stream), picture_height(stream));
+  endfunction
+
+  // Every word of the group left in consecutive cycles
+  task automatic check_contiguous(int group, int words, string what);
+    longint span;
+    if (!group_first_word.exists(group) || group_words[group] != words) begin
+      fail($sformatf("%s: %0d words seen, expected %0d", what, group_words.exists(group) ? group_words[group] : 0, words));
+      return;
+    end
+    span = group_last_word[group] - group_first_word[group] + 1;
+    $display("%s: %0d words in %0d cycles", what, words, span);
+    if (span != words)
+      fail($sformatf("%s: %0d words took %0d cycles with every line present and pred_ready high", what, words, span));
+  endtask
+
+  task automatic check_rate(int group, int words, int cycles_allowed, string what);
+    longint span;
+    if (!group_first_word.exists(group) || group_words[group] != words) begin
+      fail($sformatf("%s: %0d words seen, expected %0d", what, group_words.exists(group) ? group_words[group] : 0, words));
+      return;
+    end
+    span = group_last_word[group] - group_first_word[group] + 1;
+    $display("%s: %0d words in %0d cycles", what, words, span);
+    if (span > cycles_allowed)
+      fail($sformatf("%s: %0d words took %0d cycles, more than %0d", what, words, span, cycles_allowed));
+  endtask
+
+  task automatic configure_memory(int latency_min, int latency_max, int arready_stall, int rvalid_gap, bit interleave,
+                                  int error_percent);
+    memory.latency_min = latency_min;
+    memory.latency_max = latency_max;
+    memory.arready_stall_percent = arready_stall;
+    memory.rvalid_gap_percent = rvalid_gap;
+    memory.interleave = interleave;
+    memory.in_order = 1'b0;
+    memory.error_percent = error_percent;
+    memory.error_beats_mode = 0;
+  endtask
+
+  task automatic send_random(int count, int first_stream, int streams, int pictures, int style);
+    int stream;
+    repeat (count) begin
+      stream = first_stream + $urandom_range(streams - 1);
+      send(random_command(stream, $urandom_range(pictures - 1), style < 0 ? $urandom_range(2) : style));
+    end
+  endtask
+
+  // Reads back a sample of the registers
+  task automatic check_registers(int count, bit with_status);
+    if (with_status) begin
+      check_register(STATUS);
+      check_register(ERROR_INFO);
+    end
+    repeat (count) begin
+      case ($urandom_range(2))
+        0: check_register(10'($urandom_range(STREAMS * PICTURES - 1)));
+        1: check_register(SIZE_FIRST + 10'($urandom_range(STREAMS - 1)));
+        default: check_register(10'(stimulus::random_in(10'h112, 10'h3FF)));
+      endcase
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Workload
+
+  task automatic test_workload();
+    int mb_x [STREAMS];
+    int mb_y [STREAMS];
+    int vector [STREAMS][2][2];
+    int tag;
+    int blocks;
+    longint span;
+    configure_memory(128, 128, 0, 0, 1'b0, 0);
+    pred_ready_mode = 0;
+    start_up();
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      setup_stream(stream, 1920, 1088, 2, 1'b0);
+      mb_x[stream] = $urandom_range(119);
+      mb_y[stream] = $urandom_range(67);
+      for (int picture = 0; picture < 2; picture++)
+        for (int axis = 0; axis < 2; axis++)
+          vector[stream][picture][axis] = stimulus::random_in(-64, 64);
+    end
+    wait_cycles(100);
+
+    // Sixteen streams, one macroblock of each in turn
+    group_now = 1;
+    tag = 0;
+    blocks = 0;
+    for (int macroblock = 0; macroblock < 5; macroblock++)
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        for (int picture = 0; picture < 2; picture++) begin
+          for (int axis = 0; axis < 2; axis++)
+            vector[stream][picture][axis] = clip(-256, 256, vector[stream][picture][axis] + stimulus::random_in(-6, 6));
+          for (int part = 0; part < 4; part++) begin
+            send(stimulus::make_command(stream, picture, 0, 1'b1, 1'b1, mb_x[stream] * 16 + 8 * (part % 2),
+                              mb_y[stream] * 16 + 8 * (part / 2), vector[stream][picture][0],
+                              vector[stream][picture][1], tag));
+            tag = (tag + 1) % 4;
+            blocks++;
+          end
+          for (int comp = 1; comp <= 2; comp++)
+            for (int part = 0; part < 4; part++) begin
+              send(stimulus::make_command(stream, picture, comp, 1'b0, 1'b0, mb_x[stream] * 8 + 4 * (part % 2),
+                                mb_y[stream] * 8 + 4 * (part / 2), vector[stream][picture][0],
+                                vector[stream][picture][1], tag));
+              tag = (tag + 1) % 4;
+              blocks++;
+            end
+        end
+        mb_x[stream]++;
+        if (mb_x[stream] == 120) begin
+          mb_x[stream] = 0;
+          mb_y[stream] = (mb_y[stream] + 1) % 68;
+        end
+      end
+    wait_idle("workload");
+    group_now = 0;
+
+    span = group_last_word[1] - group_first_accept[1] + 1;
+    $display("workload: %0d blocks, %0d samples in %0d cycles, %0d AXI reads", blocks, group_words[1] * 4, span,
+             memory.read_count);
+    $display("FIGURE samples_per_kcycle %0d", longint'(group_words[1]) * 4 * 1000 / span);
+    $display("FIGURE cycles %0d", span);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Directed cases
+
+  task automatic test_directed();
+    command_t warm [$];
+    line_t lines [$];
+    line_t union_lines [$];
+    picture_t picture;
+    int reads_before;
+    int tag;
+    configure_memory(40, 80, 0, 0, 1'b0, 0);
+    pred_ready_mode = 0;
+    start_up();
+    for (int stream = 0; stream < 12; stream++)
+      setup_stream(stream, 1920, 1088, 3, 1'b0);
+
+    // Back-to-back 8x8 luma blocks that hit stream at one word a cycle
+    warm.delete();
+    for (int i = 0; i < 8; i++)
+      warm.push_back(stimulus::make_command(0, 0, 0, 1'b1, 1'b1, 8 + 8 * (i % 4), 8 + 8 * (i / 4), stimulus::random_in(0, 3),
+                                  stimulus::random_in(0, 3), i));
+    foreach (warm[i])
+      send(warm[i]);
+    wait_idle("8x8 warm-up");
+    group_now = 11;
+    foreach (warm[i]) begin
+      warm[i].tag = 2'(i + 1);
+      send(warm[i]);
+    end
+    wait_idle("8x8 hits");
+    group_now = 0;
+    check_contiguous(11, 128, "eight 8x8 luma hits");
+
+    // Blocks alternating between streams of different caches
+    warm.delete();
+    for (int i = 0; i < 16; i++) begin
+      case ((i + i / 4) % 4)
+        0: warm.push_back(stimulus::make_command(i % 4, 1, 0, 1'b1, 1'b1, 40 + 4 * (i / 4), 40, 2, 1, i));
+        1: warm.push_back(stimulus::make_command(i % 4, 1, 1, 1'b0, 1'b0, 20 + 2 * (i / 4), 20, 3, 5, i));
+        2: warm.push_back(stimulus::make_command(i % 4, 1, 0, 1'b0, 1'b1, 44, 36 + 2 * (i / 4), 1, 3, i));
+        default: warm.push_back(stimulus::make_command(i % 4, 1, 2, 1'b0, 1'b0, 21, 19 + (i / 4), 7, 2, i));
+      endcase
+    end
+    foreach (warm[i])
+      send(warm[i]);
+    wait_idle("alternating warm-up");
+    group_now = 12;
+    foreach (warm[i])
+      send(warm[i]);
+    wait_idle("alternating hits");
+    group_now = 0;
+    check_contiguous(12, 4 * (16 + 4 + 8 + 4), "blocks alternating between caches");
+
+    // Luma blocks of 8x4 and 4x4, six cycles a strip
+    warm.delete();
+    for (int i = 0; i < 8; i++)
+      warm.push_back(stimulus::make_command(2, 2, 0, i < 4, 1'b0, 60 + 4 * (i % 4), 60 + 4 * (i / 4), 3, 2, i));
+    foreach (warm[i])
+      send(warm[i]);
+    wait_idle("short blocks warm-up");
+    group_now = 13;
+    foreach (warm[i])
+      send(warm[i]);
+    wait_idle("short block hits");
+    group_now = 0;
+    check_rate(13, 4 * 8 + 4 * 4, 4 * 12 + 4 * 6, "8x4 and 4x4 luma hits");
+
+    // A window at tile offsets (10, 2) that covers 3x5 tiles
+    picture.base = base_table[slot_of(4, 2)];
+    picture.generation = generation[base_table[slot_of(4, 2)][BASE_BITS-1:0]];
+    picture.width = 16'd1920;
+    picture.height = 16'd1088;
+    warm.delete();
+    warm.push_back(stimulus::make_command(4, 2, 0, 1'b1, 1'b1, 73, 33, 2, 2, 3));
+    stimulus::needed_lines(warm[0], picture, lines);
+    if (lines.size() != 15)
+      fail($sformatf("bench: window at tile offsets (10, 2) covers %0d lines", lines.size()));
+    send(warm[0]);
+    wait_idle("3x5 tile window");
+    foreach (lines[i])
+      if (memory.reads_of(lines[i]) == 0)
+        fail($sformatf("line %h of the 3x5 tile window was never read", lines[i]));
+
+    // The bi-predicted macroblock of stream 0 at luma (320, 160) with both vectors (1/4, 1/4)
+    tag = 0;
+    for (int picture_index = 0; picture_index < 2; picture_index++) begin
+      for (int part = 0; part < 4; part++) begin
+        send(stimulus::make_command(0, picture_index, 0, 1'b1, 1'b1, 320 + 8 * (part % 2), 160 + 8 * (part / 2), 1, 1, tag));
+        tag = (tag + 1) % 4;
+      end
+      for (int comp = 1; comp <= 2; comp++)
+        for (int part = 0; part < 4; part++) begin
+          send(stimulus::make_command(0, picture_index, comp, 1'b0, 1'b0, 160 + 4 * (part % 2), 80 + 4 * (part / 2), 1, 1, tag));
+          tag = (tag + 1) % 4;
+        end
+    end
+    wait_idle("bi-predicted macroblock");
+
+    // Two fetches in consecutive cycles that need the same missing lines,
+    // then a fetch of a line whose fill is pending
+    for (int variant = 0; variant < 2; variant++) begin
+      picture.base = base_table[slot_of(6, 1 + variant)];
+      picture.generation = generation[picture.base[BASE_BITS-1:0]];
+      warm.delete();
+      warm.push_back(stimulus::make_command(6, 1 + variant, 0, 1'b0, 1'b0, 100, 100, 1, 1, 1));
+      warm.push_back(stimulus::make_command(6, 1 + variant, 0, 1'b0, 1'b0, 104, 100, 1, 1, 2));
+      union_lines.delete();
+      foreach (warm[i]) begin
+        stimulus::needed_lines(warm[i], picture, lines);
+        foreach (lines[j]) begin
+          bit known;
+          known = 1'b0;
+          foreach (union_lines[k])
+            known |= union_lines[k] == lines[j];
+          if (!known)
+            union_lines.push_back(lines[j]);
+        end
+      end
+      accept_log.delete();
+      send(warm[0]);
+      if (variant == 1) begin
+        stimulus::needed_lines(warm[0], picture, lines);
+        while (memory.reads_of(lines[lines.size() - 1]) == 0 || memory.reads_of(lines[0]) == 0)
+          @(posedge core_clk);
+        wait_cycles(20);
+      end
+      send(warm[1]);
+      wait_idle("fetches of one missing line");
+      if (variant == 0 && accept_log.size() == 2 && accept_log[1] != accept_log[0] + 1)
+        note($sformatf("the two fetches were taken in cycles %0d and %0d, not consecutive", accept_log[0], accept_log[1]));
+      foreach (union_lines[i])
+        if (memory.reads_of(union_lines[i]) != 1)
+          fail($sformatf("line %h needed by two close fetches was read %0d times", union_lines[i],
+                         memory.reads_of(union_lines[i])));
+    end
+
+    // Every block size and fractional phase
+    for (int shape = 0; shape < 4; shape++)
+      for (int x_frac = 0; x_frac < 4; x_frac++)
+        for (int y_frac = 0; y_frac < 4; y_frac++)
+          send(stimulus::make_command(8 + $urandom_range(3), $urandom_range(2), 0, shape[0], shape[1], stimulus::random_in(0, 1900),
+                            stimulus::random_in(0, 1070), 4 * stimulus::random_in(-30, 30) + x_frac, 4 * stimulus::random_in(-30, 30) + y_frac,
+                            $urandom_range(3)));
+    for (int comp = 1; comp <= 2; comp++)
+      for (int x_frac = 0; x_frac < 8; x_frac++)
+        for (int y_frac = 0; y_frac < 8; y_frac++)
+          send(stimulus::make_command(8 + $urandom_range(3), $urandom_range(2), comp, 1'b0, 1'b0, stimulus::random_in(0, 950),
+                            stimulus::random_in(0, 530), 8 * stimulus::random_in(-20, 20) + x_frac, 8 * stimulus::random_in(-20, 20) + y_frac,
+                            $urandom_range(3)));
+    wait_idle("every size and phase");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Picture edges
+
+  task automatic test_edges();
+    int widths [7] = '{16, 18, 2046, 1920, 16, 2046, 100};
+    int heights [7] = '{16, 22, 2046, 1088, 2046, 16, 36};
+    configure_memory(20, 60, 0, 0, 1'b1, 0);
+    pred_ready_mode = 0;
+    start_up();
+    for (int i = 0; i < 7; i++)
+      setup_stream(9 + i, widths[i], heights[i], 0, 1'b0);
+    for (int i = 0; i < 7; i++) begin
+      set_base(9 + i, 0, i == 0 ? claim_buffer(BUFFERS - 1, 1'b0) : fresh_buffer(1'b0));
+      set_base(9 + i, 1, fresh_buffer(1'b1));
+    end
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 7; i++)
+        repeat (20)
+          send(random_command(9 + i, $urandom_range(1), 1));
+
+      // Corners exactly, with the largest vectors
+      for (int i = 0; i < 7; i++)
+        for (int corner = 0; corner < 4; corner++)
+          send(stimulus::make_command(9 + i, round % 2, round / 2, corner[0], corner[1],
+                            corner[0] ? widths[i] / (round / 2 + 1) - 1 : 0, corner[1] ? heights[i] / (round / 2 + 1) - 1 : 0,
+                            corner[0] ? 8191 : -8192, corner[1] ? 8191 : -8192, corner));
+      wait_idle("edges");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Back-pressure
+
+  task automatic test_backpressure();
+    configure_memory(16, 200, 30, 30, 1'b0, 0);
+    start_up();
+    for (int stream = 0; stream < 8; stream++)
+      setup_stream(stream, 320 + 64 * stream, 240 + 32 * stream, 2, stream % 3 == 0);
+
+    // Long stalls inside 8x8 blocks
+    pred_ready_mode = 0;
+    pred_block_stall = 20;
+    for (int i = 0; i < 12; i++)
+      send(stimulus::make_command(i % 8, i % 2, 0, 1'b1, 1'b1, 64 + 8 * i, 32, 2, 3, i));
+    wait_idle("stall inside 8x8 blocks");
+    pred_block_stall = 0;
+
+    // Random pred_ready with long low periods, random arready and rvalid gaps
+    for (int phase = 0; phase < 4; phase++) begin
+      pred_ready_mode = phase == 0 ? 1 : 2;
+      pred_ready_percent = 40 + 15 * phase;
+      pred_stall_percent = 3;
+      pred_stall_max = 12 + 12 * phase;
+      memory.interleave = phase[0];
+      command_gap_percent = 20 * phase;
+      send_random(80, 0, 8, 2, -1);
+      wait_idle("back-pressure");
+    end
+    command_gap_percent = 0;
+    pred_ready_mode = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // AXI ordering and errors
+
+  task automatic test_axi_order();
+    configure_memory(10, 600, 10, 10, 1'b1, 0);
+    pred_ready_mode = 0;
+    start_up();
+    for (int stream = 0; stream < 8; stream++)
+      setup_stream(stream, 704, 576, 2, 1'b0);
+
+    // Fully out of order, interleaved by beat, no errors
+    send_random(80, 0, 8, 2, -1);
+    wait_idle("out of order");
+    wait_memory_idle();
+    check_register(STATUS);
+    check_register(ERROR_INFO);
+
+    // Error responses on either beat or both
+    for (int mode = 0; mode < 4; mode++) begin
+      memory.error_percent = 15;
+      memory.error_beats_mode = mode;
+      send_random(60, 0, 8, 2, -1);
+      wait_idle("error responses");
+      wait_memory_idle();
+      memory.error_percent = 0;
+      if (memory.error_beats == 0)
+        note("no error response was drawn in this phase");
+      check_register(STATUS);
+      check_register(ERROR_INFO);
+
+      // Writing 0 leaves the error, writing 1 clears it
+      reg_write_value(STATUS, 32'hFFFF_FFFE);
+      check_register(STATUS);
+      reg_write_value(ERROR_INFO, $urandom);
+      check_register(ERROR_INFO);
+      reg_write_value(STATUS, mode == 0 ? 32'h0000_0001 : $urandom | 1);
+      check_register(STATUS);
+      check_register(ERROR_INFO);
+    end
+
+    // In order with no gaps, as a contrast
+    memory.in_order = 1'b1;
+    memory.interleave = 1'b0;
+    send_random(40, 0, 8, 2, -1);
+    wait_idle("in order");
+    check_register(STATUS);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register map
+
+  task automatic test_registers();
+    logic [9:0] address;
+    logic [9:0] unmapped [10] = '{10'h112, 10'h113, 10'h11F, 10'h120, 10'h1FF, 10'h200, 10'h2AB, 10'h310, 10'h311, 10'h3FF};
+    command_t command;
+    configure_memory(30, 120, 0, 0, 1'b0, 0);
+    pred_ready_mode = 0;
+    start_up();
+
+    // Reset values
+    for (int stream = 0; stream < STREAMS; stream++)
+      check_register(SIZE_FIRST + 10'(stream));
+    check_register(STATUS);
+    check_register(ERROR_INFO);
+
+    // BASE: every bit reads back
+    for (int i = 0; i < 40; i++) begin
+      case (i)
+        0: address = 10'h000;
+        1: address = 10'h0FF;
+        2: address = 10'h00F;
+        3: address = 10'h0F0;
+        default: address = 10'($urandom_range(255));
+      endcase
+      reg_write_value(address, i < 4 ? (i[0] ? 32'hFFFF_FFFF : 32'h0000_0000) : $urandom);
+      check_register(address);
+    end
+
+    // SIZE: named fields only
+    for (int stream = 0; stream < STREAMS; stream++)
+      reg_write_value(SIZE_FIRST + 10'(stream), stream == 0 ? 32'hFFFF_FFFF : $urandom);
+    for (int stream = 0; stream < STREAMS; stream++)
+      check_register(SIZE_FIRST + 10'(stream));
+
+    // STATUS and ERROR_INFO with no error, and writes that must change nothing
+    reg_write_value(STATUS, 32'hFFFF_FFFE);
+    reg_write_value(ERROR_INFO, 32'hFFFF_FFFF);
+    check_register(STATUS);
+    check_register(ERROR_INFO);
+
+    // Unmapped addresses, including aliases of the map with bit 9 or 8 set
+    foreach (unmapped[i]) begin
+      reg_write_value(unmapped[i], $urandom | 32'h0001_0001);
+      check_register(unmapped[i]);
+    end
+    for (int slot = 0; slot < 16; slot++)
+      check_register(10'(slot));
+    for (int stream = 0; stream < STREAMS; stream++)
+      check_register(SIZE_FIRST + 10'(stream));
+    check_register(10'h0AB);
+    check_register(STATUS);
+
+    // SIZE changes between commands apply to the later ones
+    for (int stream = 0; stream < 4; stream++)
+      setup_stream(stream, 64, 32, 2, 1'b0);
+    for (int round = 0; round < 6; round++) begin
+      for (int stream = 0; stream < 4; stream++)
+        set_size(stream, 16 + 2 * stimulus::random_in(0, 40), 16 + 2 * stimulus::random_in(0, 30));
+      for (int stream = 0; stream < 4; stream++)
+        check_register(SIZE_FIRST + 10'(stream));
+      send_random(30, 0, 4, 2, 1);
+      wait_idle("commands after SIZE writes");
+    end
+
+    // SIZE writes while commands of that stream are offered and in flight
+    for (int round = 0; round < 6; round++) begin
+      send_random(40, 0, 4, 2, 1);
+      wait_cycles(stimulus::random_in(10, 60));
+      set_size(round % 4, 16 + 2 * stimulus::random_in(0, 40), 16 + 2 * stimulus::random_in(0, 30));
+      send_random(20, 0, 4, 2, 1);
+      wait_idle("SIZE writes under traffic");
+    end
+    check_registers(10, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // BASE writes
+
+  task automatic test_base_write();
+    logic [31:0] value;
+    command_t commands [$];
+    int buffer;
+    configure_memory(250, 320, 0, 0, 1'b0, 0);
+    pred_ready_mode = 0;
+    start_up();
+    for (int stream = 0; stream < 8; stream++)
+      setup_stream(stream, 1280, 720, 4, 1'b0);
+
+    for (int round = 0; round < 4; round++) begin
+      // A new picture for stream 5 slot 3 while its fetches are in flight
+      for (int i = 0; i < 24; i++) begin
+        if (i % 2 == 0)
+          send(stimulus::make_command(5, 3, i % 6 == 4 ? 1 : 0, 1'b1, 1'b1, 200 + 8 * (i % 8) + 16 * round, 100 + 8 * (i / 8),
+                            stimulus::random_in(-8, 8), stimulus::random_in(-8, 8), i));
+        else
+          send(random_command(i % 8, $urandom_range(3), 2));
+      end
+      while (accepted_count == 0 || expected.size() < 6)
+        @(posedge core_clk);
+      value = fresh_buffer(round == 3);
+      set_base(5, 3, value);
+      for (int i = 0; i < 10; i++)
+        send(stimulus::make_command(5, 3, 0, 1'b1, 1'b0, 200 + 8 * i, 100, 1, 2, i));
+      wait_idle("BASE write under traffic");
+      check_register(10'(slot_of(5, 3)));
+
+      // The same buffer reused for a new picture, with the same value written again
+      commands.delete();
+      for (int i = 0; i < 8; i++)
+        commands.push_back(stimulus::make_command(6, 2, i % 3, i[0], i[1], 300 + 4 * i, 200, stimulus::random_in(-6, 6), stimulus::random_in(-6, 6), i));
+      foreach (commands[i])
+        send(commands[i]);
+      wait_idle("first picture in a buffer");
+      buffer = int'(base_table[slot_of(6, 2)][BASE_BITS-1:0]);
+      if (busy_count(buffer) != 0)
+        fail("bench: buffer busy before its reuse");
+      generation[buffer] = generation[buffer] + 1;
+      send_random(30, 0, 5, 4, 2);
+      set_base(6, 2, base_table[slot_of(6, 2)]);
+      foreach (commands[i])
+        send(commands[i]);
+      wait_idle("second picture in a reused buffer");
+      wait_memory_idle();
+    end
+
+    // A BASE write of another stream's slot while this stream streams
+    for (int i = 0; i < 30; i++)
+      send(random_command(1, $urandom_range(3), 2));
+    wait_cycles(50);
+    set_base(2, 0, base_table[slot_of(2, 0)]);
+    set_base(2, 1, fresh_buffer(1'b0));
+    send_random(20, 0, 4, 2, 2);
+    wait_idle("BASE writes of another stream");
+    check_registers(8, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Core reset
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit acked;
+    command_t command;
+    configure_memory(60, 250, 0, 0, 1'b0, 5);
+    pred_ready_mode = 0;
+    start_up();
+    for (int stream = 0; stream < 8; stream++)
+      setup_stream(stream, 640 + 128 * stream, 360 + 64 * stream, 2, 1'b0);
+
+    for (int moment = 0; moment < 3; moment++) begin
+      send_random(80, 0, 8, 2, 2);
+      case (moment)
+        0: begin
+          while (accepted_count == 0 || memory.read_count == 0)
+            @(posedge core_clk);
+          wait_cycles(stimulus::random_in(20, 60));
+        end
+        1: begin
+          while (words_done < 40)
+            @(posedge core_clk);
+          wait_cycles(stimulus::random_in(0, 30));
+        end
+        default: begin
+          while (pred_valid !== 1'b1)
+            @(posedge core_clk);
+          pred_ready_mode = 3;
+          wait_cycles(10);
+        end
+      endcase
+      words_done = 0;
+
+      // Commands offered during the reset must wait, and are withdrawn before it ends
+      command = random_command(moment, 0, 0);
+      core_rst_n = 1'b0;
+      command_queue.delete();
+      offer_in_reset = 1'b1;
+      send(command);
+      wait_cycles(stimulus::random_in(4, 30));
+      offer_in_reset = 1'b0;
+      @(posedge core_clk);
+      #(0.31 * core_period);
+      core_rst_n = 1'b1;
+      pred_ready_mode = 0;
+      wait_cycles(stimulus::random_in(10, 100));
+
+      // A register access started during the next reset completes after it,
+      // and a command waits from the first cycle after the reset
+      core_rst_n = 1'b0;
+      command_queue.delete();
+      #(1.5 * core_period);
+      case (moment)
+        0: reg_start(1'b1, SIZE_FIRST, {5'd0, 11'd720, 5'd0, 11'd1280});
+        1: reg_start(1'b0, 10'(slot_of(4, 1)), '0);
+        default: reg_start(1'b0, SIZE_FIRST + 10'd5, '0);
+      endcase
+      wait_cycles(stimulus::random_in(2, 20));
+      #(0.47 * core_period);
+      core_rst_n = 1'b1;
+      if (moment == 0)
+        send(stimulus::make_command(0, 1, 0, 1'b1, 1'b1, 600, 300, 5, 7, 2));
+      reg_wait_ack(data, acked);
+      if (!acked)
+        fail("register access during a core reset was not acknowledged");
+      if (ack_time < core_release_time + TAG_CLEAR_CYCLES * core_period)
+        fail($sformatf("register access during a core reset acknowledged %0.3f ns after the reset ended",
+                       ack_time - core_release_time));
+      if (moment == 1 && data !== base_table[slot_of(4, 1)])
+        fail($sformatf("BASE read during a core reset returned %h, expected %h", data, base_table[slot_of(4, 1)]));
+      if (moment == 2 && data !== '0)
+        fail($sformatf("SIZE read during a core reset returned %h, expected 0", data));
+      reg_end(1'b1);
+      wait_idle("command in the first cycle after a core reset");
+
+      // Cleared and kept registers
+      check_register(STATUS);
+      check_register(ERROR_INFO);
+      for (int stream = 1; stream < 8; stream++)
+        check_register(SIZE_FIRST + 10'(stream));
+      for (int slot = 0; slot < 8; slot++)
+        check_register(10'(slot_of(slot, slot % 2)));
+      for (int stream = 0; stream < 8; stream++)
+        set_size(stream, 640 + 128 * stream, 360 + 64 * stream);
+      send_random(30, 0, 8, 2, 2);
+      wait_idle("traffic after a core reset");
+    end
+
+    // A core reset while reg_ack is high; the requester then moves on to
+    // another address and data, which must not be written
+    for (int variant = 0; variant < 2; variant++) begin
+      value = fresh_buffer(1'b0);
+      send_random(30, 0, 8, 2, 2);
+      reg_start(1'b1, 10'(slot_of(2, 5)), value);
+      reg_wait_ack(data, acked);
+      if (!acked)
+        fail("BASE write not acknowledged");
+      fork
+        pulse_core_reset(core_period * stimulus::random_in(4, 10) + 0.17);
+        begin
+          #(0.4 * REG_PERIOD);
+          @(negedge reg_clk);
+          reg_req = 1'b0;
+          reg_addr = variant == 0 ? 10'(slot_of(2, 6)) : SIZE_FIRST + 10'd3;
+          reg_wdata = fresh_buffer(1'b0);
+          reg_write = 1'b1;
+        end
+      join
+      reg_wait_idle();
+      check_register(10'(slot_of(2, 5)));
+      if (variant == 0)
+        check_register(10'(slot_of(2, 6)));
+      else
+        check_register(SIZE_FIRST + 10'd3);
+      for (int stream = 0; stream < 8; stream++)
+        set_size(stream, 640 + 128 * stream, 360 + 64 * stream);
+      send_random(20, 0, 8, 2, 2);
+      wait_idle("traffic after a reset during an acknowledge");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register-port reset
+
+  task automatic test_reg_reset();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit acked;
+    int handshake;
+    int kind;
+    realtime started;
+    configure_memory(400, 500, 0, 0, 1'b0, 0);
+    pred_ready_mode = 0;
+    start_up();
+    for (int stream = 0; stream < 8; stream++)
+      setup_stream(stream, 1920, 1088, 4, 1'b0);
+
+    // A register-port reset during a BASE write held by stream 5's traffic
+    for (int round = 0; round < 3; round++) begin
+      for (int i = 0; i < 20; i++)
+        send(i % 2 == 0 ? stimulus::make_command(5, 3, 0, 1'b1, 1'b1, 400 + 8 * i + 64 * round, 300, 3, 1, i)
+                        : random_command(1 + 6 * (i % 4 == 1), $urandom_range(3), 2));
+      while (expected.size() < 6)
+        @(posedge core_clk);
+      value = fresh_buffer(1'b0);
+      reg_start(1'b1, 10'(slot_of(5, 3)), value);
+      repeat (5) @(posedge reg_clk);
+      if (reg_ack === 1'b1)
+        note("BASE write acknowledged before the register-port reset");
+      #(0.37 * REG_PERIOD);
+      pulse_reg_reset(30.0 + round);
+
+      // The next access, in the first cycle after the reset, is a read of another register
+      reg_access(1'b0, round == 1 ? SIZE_FIRST + 10'd7 : 10'(slot_of(2, 1)), '0, data, acked);
+      if (!acked)
+        fail("read after a register-port reset not acknowledged");
+      if (round == 1 && data !== size_table[7])
+        fail($sformatf("SIZE 7 read after a register-port reset returned %h, expected %h", data, size_table[7]));
+      if (round != 1 && data !== base_table[slot_of(2, 1)])
+        fail($sformatf("BASE read after a register-port reset returned %h, expected %h", data, base_table[slot_of(2, 1)]));
+      resolve_write(1'b1, 1'b0);
+      for (int i = 0; i < 6; i++)
+        send(stimulus::make_command(5, 3, 0, 1'b1, 1'b1, 400 + 8 * i, 340, 2, 2, i));
+      wait_idle("traffic after a register-port reset");
+      check_register(SIZE_FIRST + 10'd7);
+      check_register(10'(slot_of(2, 1)));
+      check_register(10'(slot_of(5, 3)));
+    end
+
+    // Length of a plain handshake, in reg_clk cycles
+    started = $realtime;
+    reg_access(1'b0, SIZE_FIRST + 10'd2, '0, data, acked);
+    handshake = int'(($realtime - started) / REG_PERIOD) + 2;
+    $display("register handshake: about %0d reg_clk cycles", handshake);
+    configure_memory(30, 80, 0, 0, 1'b0, 0);
+
+    // The reset in each reg_clk cycle of a handshake in turn
+    for (int offset = 0; offset <= handshake; offset++)
+      for (kind = 0; kind < 3; kind++) begin
+        send_random(10, 0, 3, 2, 2);
+        case (kind)
+          0: value = {5'd0, 11'(16 + 2 * stimulus::random_in(0, 500)), 5'd0, 11'(16 + 2 * stimulus::random_in(0, 500))};
+          1: value = fresh_buffer(1'b0);
+          default: value = '0;
+        endcase
+        fork
+          begin
+            case (kind)
+              0: reg_access(1'b1, SIZE_FIRST + 10'd6, value, data, acked);
+              1: reg_access(1'b1, 10'(slot_of(6, 1)), value, data, acked);
+              default: reg_access(1'b0, 10'(slot_of(6, 1)), '0, data, acked);
+            endcase
+          end
+          begin
+            #(0.1);
+            while (reg_req !== 1'b1)
+              #(0.5);
+            repeat (offset) @(posedge reg_clk);
+            #(stimulus::random_in(1, 9) + 0.29);
+            pulse_reg_reset(reg_reset_min());
+          end
+        join
+        if (kind == 2 && acked && data !== base_table[slot_of(6, 1)])
+          fail($sformatf("read cut by a register-port reset returned %h, expected %h", data, base_table[slot_of(6, 1)]));
+
+        // The next access must be its own
+        reg_access(1'b0, SIZE_FIRST + 10'd7, '0, data, acked);
+        if (!acked || data !== size_table[7])
+          fail($sformatf("SIZE 7 read after a reset in cycle %0d of a handshake returned %h, expected %h", offset, data,
+                         size_table[7]));
+        resolve_write(offset >= 3, 1'b0);
+        wait_idle("traffic during register-port resets");
+      end
+    check_registers(12, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets at their minimum length
+
+  // Rewrites SIZE after a core reset and checks that traffic flows
+  task automatic recover(int streams, bit core_was_reset);
+    if (core_was_reset)
+      for (int stream = 0; stream < streams; stream++)
+        set_size(stream, 320 + 32 * stream, 192 + 16 * stream);
+    send_random(12, 0, streams, 2, -1);
+    wait_idle("traffic after a reset");
+    check_register(10'(slot_of(3, 0)));
+    check_register(SIZE_FIRST + 10'($urandom_range(streams - 1)));
+  endtask
+
+  task automatic test_reset_min();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit acked;
+    int kind;
+    int steps;
+    realtime core_start;
+    realtime reg_start_time;
+    configure_memory(20, 120, 10, 10, 1'b1, 0);
+    pred_ready_mode = 1;
+    pred_ready_percent = 80;
+
+    // From the simulator's random start: both resets at their minimum length
+    core_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    #(1.0 + $urandom_range(5000) / 1000.0);
+    fork
+      pulse_core_reset(core_reset_min());
+      begin
+        #($urandom_range(8000) / 1000.0);
+        pulse_reg_reset(reg_reset_min());
+      end
+    join
+    last_progress_cycle = cycle;
+    for (int stream = 0; stream < 4; stream++)
+      setup_stream(stream, 320 + 32 * stream, 192 + 16 * stream, 2, 1'b0);
+    recover(4, 1'b0);
+
+    // Each reset alone and both together, at random moments of traffic and register accesses
+    for (int round = 0; round < 9; round++) begin
+      kind = round % 3;
+      send_random(40, 0, 4, 2, -1);
+      wait_cycles(stimulus::random_in(0, 300));
+      core_start = $urandom_range(10000) / 1000.0;
+      reg_start_time = $urandom_range(10000) / 1000.0;
+      fork
+        begin
+          case ($urandom_range(2))
+            0: reg_access(1'b1, 10'(slot_of(3, 0)), fresh_buffer(1'b0), data, acked);
+            1: reg_access(1'b0, 10'(slot_of(1, 1)), '0, data, acked);
+            default: reg_access(1'b0, STATUS, '0, data, acked);
+          endcase
+        end
+        begin
+          #(stimulus::random_in(0, 60) + 0.5);
+          fork
+            if (kind != 1) begin
+              #(core_start);
+              pulse_core_reset(core_reset_min());
+            end
+            if (kind != 0) begin
+              #(reg_start_time);
+              pulse_reg_reset(reg_reset_min());
+            end
+          join
+        end
+      join
+      resolve_write(kind == 0, 1'b0);
+      recover(4, kind != 1);
+    end
+
+    // Resets in each core cycle of a BASE write crossing between the clocks
+    steps = int'(12 * REG_PERIOD / core_period);
+    for (int offset = 0; offset < steps; offset += 3) begin
+      kind = (offset / 3) % 3;
+      value = fresh_buffer(1'b0);
+      send_random(6, 0, 4, 2, 2);
+      fork
+        reg_access(1'b1, 10'(slot_of(3, 0)), value, data, acked);
+        begin
+          #(0.1);
+          while (reg_req !== 1'b1)
+            #(0.5);
+          #(offset * core_period + 0.21);
+          fork
+            if (kind != 1)
+              pulse_core_reset(core_reset_min());
+            if (kind != 0)
+              pulse_reg_reset(reg_reset_min());
+          join
+        end
+      join
+      // Core reset alone: the sampled write always completes
+      resolve_write(kind == 0 || offset * core_period >= 3 * REG_PERIOD, 1'b0);
+      if (kind != 1)
+        for (int stream = 0; stream < 4; stream++)
+          set_size(stream, 320 + 32 * stream, 192 + 16 * stream);
+      for (int i = 0; i < 3; i++)
+        send(random_command(3, 0, 2));
+      wait_idle("traffic after a reset during a crossing");
+    end
+    check_registers(6, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Random mix
+
+  task automatic test_random();
+    logic [31:0] data;
+    bit acked;
+    int streams;
+    int stream;
+    int buffer;
+    configure_memory(16, 300, 10, 10, 1'b1, 0);
+    start_up();
+    streams = 6 + $urandom_range(10);
+    for (stream = 0; stream < streams; stream++)
+      setup_stream(stream, 16 + 2 * stimulus::random_in(0, 700), 16 + 2 * stimulus::random_in(0, 500), 3, percent(30));
+
+    for (int step = 0; step < 40; step++) begin
+      case ($urandom_range(11))
+        0, 1, 2, 3: send_random(stimulus::random_in(10, 40), 0, streams, 3, -1);
+        4: set_size($urandom_range(streams - 1), 16 + 2 * stimulus::random_in(0, 700), 16 + 2 * stimulus::random_in(0, 500));
+        5: set_base($urandom_range(streams - 1), $urandom_range(2), fresh_buffer(percent(20)));
+        6: begin
+          wait_idle("random traffic before a buffer reuse");
+          stream = $urandom_range(streams - 1);
+          buffer = int'(base_table[slot_of(stream, 0)][BASE_BITS-1:0]);
+          generation[buffer] = generation[buffer] + 1;
+          set_base(stream, 0, base_table[slot_of(stream, 0)]);
+        end
+        7: begin
+          wait_idle("random traffic before the error registers");
+          wait_memory_idle();
+          check_register(STATUS);
+          check_register(ERROR_INFO);
+          reg_write_value(STATUS, 32'h1);
+          memory.error_percent = percent(50) ? 5 : 0;
+        end
+        8: begin
+          send_random(20, 0, streams, 3, -1);
+          wait_cycles(stimulus::random_in(0, 400));
+          pulse_core_reset(core_period * stimulus::random_in(4, 40) + 0.5 * $urandom_range(1));
+          for (stream = 0; stream < streams; stream++)
+            set_size(stream, 16 + 2 * stimulus::random_in(0, 700), 16 + 2 * stimulus::random_in(0, 500));
+        end
+        9: begin
+          send_random(20, 0, streams, 3, -1);
+          fork
+            reg_access(1'b1, 10'(slot_of($urandom_range(streams - 1), 2)), fresh_buffer(1'b0), data, acked);
+            begin
+              #(stimulus::random_in(0, 120) + 0.7);
+              pulse_reg_reset(reg_reset_min() + $urandom_range(20));
+            end
+          join
+          resolve_write(1'b0, 1'b0);
+        end
+        10: begin
+          pred_ready_mode = $urandom_range(2);
+          pred_ready_percent = stimulus::random_in(30, 100);
+          pred_stall_percent = stimulus::random_in(0, 5);
+          pred_stall_max = stimulus::random_in(1, 40);
+          command_gap_percent = stimulus::random_in(0, 50);
+          configure_memory(stimulus::random_in(8, 100), stimulus::random_in(100, 500), stimulus::random_in(0, 40), stimulus::random_in(0, 40), 1'($urandom),
+                           memory.error_percent);
+        end
+        default: check_registers(4, 1'b0);
+      endcase
+    end
+    pred_ready_mode = 0;
+    command_gap_percent = 0;
+    wait_idle("random mix");
+    wait_memory_idle();
+    check_registers(10, 1'b1);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    $display("test %s, seed %0d", test_name, seed);
+
+    case (test_name)
+      "workload": watchdog_ns = 400000.0;
+      "reset_min", "reg_reset", "random": watchdog_ns = 300000.0;
+      default: watchdog_ns = 200000.0;
+    endcase
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "directed": test_directed();
+      "edges": test_edges();
+      "backpressure": test_backpressure();
+      "axi_order": test_axi_order();
+      "registers": test_registers();
+      "base_write": test_base_write();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "reset_min": test_reset_min();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle("end of test");
+    finish_run();
+  end
+
+endmodule
