@@ -100,10 +100,10 @@ been run yet, and their results will go into the run records.
        136, and the filter idles about 50 cycles a macroblock (at most 3.2
        samples a cycle).
      - serious
-     - The component and ``picture[0]`` are folded into the set index, but not
-       into ``tile_x[0]``. A waiting lookup does not hold up the cache's other
-       streams. The reference model's trace of the workload gives the stall
-       term before the cache RTL.
+     - ``tile_y[2]``, ``picture[0]`` and ``comp[1]`` are folded into the set
+       index, but not into ``tile_x[0]``. A waiting lookup does not hold up
+       the cache's other streams. The reference model's trace of the
+       workload gives the stall term before the cache RTL.
      - This fetch pair in the ``directed`` run. ``workload`` figure.
    * - R9
      - About 910 nets cross the band at the filter's west edge, which needs

@@ -56,7 +56,7 @@ module mcf_cache_lookup
   typedef struct packed {
     logic [2:0] row_span;
     logic [1:0] column_span;
-    logic [1:0] tile_y_low;
+    logic [2:0] tile_y_low;
     logic [TILE_X_BITS-1:0] tile_x;
     logic [BASE_BITS-1:0] base;
     logic [1:0] comp;
@@ -457,19 +457,19 @@ module mcf_cache_lookup
         moved[stream].row = '0;
         moved[stream].tile_x = load_word.tile_x;
         moved[stream].tile_y = load_word.tile_y;
-        moved[stream].set = set_index(2'(stream), load_word.tile_x[1:0], load_word.tile_y[1:0], load_word.comp, load_word.picture[0]);
+        moved[stream].set = set_index(2'(stream), load_word.tile_x[1:0], load_word.tile_y[2:0], load_word.comp, load_word.picture[0]);
       end else if (issue && issue_stream == 2'(stream)) begin
         if (context_column[stream] == context_word[stream].column_span) begin
           moved[stream].column = '0;
           moved[stream].row = context_row[stream] + 1'b1;
           moved[stream].tile_x = context_word[stream].tile_x;
           moved[stream].tile_y = context_tile_y[stream] + 1'b1;
-          moved[stream].set = set_index(2'(stream), context_word[stream].tile_x[1:0], context_tile_y[stream][1:0] + 2'd1,
+          moved[stream].set = set_index(2'(stream), context_word[stream].tile_x[1:0], context_tile_y[stream][2:0] + 3'd1,
                                         context_word[stream].comp, context_word[stream].picture[0]);
         end else begin
           moved[stream].column = context_column[stream] + 1'b1;
           moved[stream].tile_x = context_tile_x[stream] + 1'b1;
-          moved[stream].set = set_index(2'(stream), context_tile_x[stream][1:0] + 2'd1, context_tile_y[stream][1:0],
+          moved[stream].set = set_index(2'(stream), context_tile_x[stream][1:0] + 2'd1, context_tile_y[stream][2:0],
                                         context_word[stream].comp, context_word[stream].picture[0]);
         end
       end
@@ -494,7 +494,7 @@ module mcf_cache_lookup
         context_entry[stream] <= load_entry;
         context_word[stream].row_span <= load_word.row_span;
         context_word[stream].column_span <= load_word.column_span;
-        context_word[stream].tile_y_low <= load_word.tile_y[1:0];
+        context_word[stream].tile_y_low <= load_word.tile_y[2:0];
         context_word[stream].tile_x <= load_word.tile_x;
         context_word[stream].base <= load_word.base;
         context_word[stream].comp <= load_word.comp;

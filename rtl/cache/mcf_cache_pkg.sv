@@ -72,7 +72,7 @@ package mcf_cache_pkg;
     logic [WAYS_FIELD_BITS-1:0] ways;
     logic [2:0] row_span;
     logic [1:0] column_span;
-    logic [1:0] tile_y_low;
+    logic [2:0] tile_y_low;
     logic [1:0] tile_x_low;
     logic picture_low;
     logic [1:0] comp;
@@ -105,7 +105,7 @@ package mcf_cache_pkg;
     logic signed [4:0] row_first;
     logic [5:0] col_last;
     logic signed [4:0] col_first;
-    logic [1:0] tile_y_low;
+    logic [2:0] tile_y_low;
     logic [1:0] tile_x_low;
     logic picture_low;
     logic [1:0] comp;
@@ -117,23 +117,23 @@ package mcf_cache_pkg;
     logic [WAYS_FIELD_BITS-1:0] ways;
     logic [2:0] row_span;
     logic [1:0] column_span;
-    logic [1:0] tile_y_low;
+    logic [2:0] tile_y_low;
     logic [1:0] tile_x_low;
     logic picture_low;
     logic [1:0] comp;
     logic [1:0] stream;
   } release_word_t;
 
-  // Set index: the component is folded into tile_y[1:0] and picture[0] into
-  // tile_x[1]. tile_x[0] stays as it is because it picks the bank group.
+  // Set index: tile_y[2], picture[0] and comp[1] are folded into tile_x[1].
+  // tile_x[0] stays as it is because it picks the bank group.
   function automatic logic [SET_BITS-1:0] set_index(
     input logic [1:0] stream,
     input logic [1:0] tile_x_low,
-    input logic [1:0] tile_y_low,
+    input logic [2:0] tile_y_low,
     input logic [1:0] comp,
     input logic picture_low
   );
-    return {stream, tile_y_low ^ comp, tile_x_low[1] ^ picture_low, tile_x_low[0]};
+    return {stream, tile_y_low[1:0], tile_x_low[1] ^ tile_y_low[2] ^ picture_low ^ comp[1], tile_x_low[0]};
   endfunction
 
   // Window size in samples: block plus 7 (luma) or 3 (chroma)

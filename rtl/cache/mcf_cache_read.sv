@@ -354,7 +354,7 @@ module mcf_cache_read
       tile_column_offset = tile_offset[column_parity];
       tile = 4'(tile_row * 3 + 3'(tile_column_offset));
       set_high = (SET_BITS-1)'(set_index(block_word.stream, block_word.tile_x_low + tile_column_offset,
-                                         block_word.tile_y_low + tile_row[1:0], block_word.comp, block_word.picture_low) >> 1);
+                                         block_word.tile_y_low + tile_row, block_word.comp, block_word.picture_low) >> 1);
       way = padded_ways[tile * WAY_BITS +: WAY_BITS];
       group_address[group] = {set_high, way, block_rows[which_row][1]};
       group_read[group] = slice_groups[group];
