@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 6_detail_place
 set ::env(SDC_NO_DRIVERS) 1
-read_constraints $::env(CORE_PERIOD) func
+read_constraints $base_period func
 estimate_parasitics -placement
 
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib

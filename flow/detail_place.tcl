@@ -1,16 +1,27 @@
-# Design repair, detailed placement and the placed views, timed at both periods
+# Design repair, timing repair, detailed placement and the placed views, timed at both periods
 
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 5_scan_stitch
-read_constraints $::env(CORE_PERIOD)
 set_dont_use $dont_use_cells
 set_routing_layers -signal $route_layers
 
+# Electrical repair
+read_constraints $base_period
+check_endpoints
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Setup repair at the 1.0 GHz period
+# The second revision may change only 4% of the cells, so the placed netlist is
+# repaired for 1.0 GHz already. SLVT stays barred until after the clock tree.
+read_constraints $fast_period
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_supply_pins
 
 save_stage 6_detail_place
 write_def $build/placed.def
@@ -18,7 +29,7 @@ write_verilog $build/placed.v
 
 # Setup at the slow corner in the functional mode, at 960 MHz and at 1.0 GHz
 file mkdir $build/reports
-foreach period [list $::env(CORE_PERIOD) $::env(FAST_PERIOD)] {
+foreach period [list $base_period $fast_period] {
   read_constraints $period func
   estimate_parasitics -placement
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
@@ -27,6 +38,7 @@ foreach period [list $::env(CORE_PERIOD) $::env(FAST_PERIOD)] {
   report_worst_slack -max
   report_tns
 }
+report_worst_slack -min
 
 # Cells by threshold voltage
 set block [ord::get_db_block]

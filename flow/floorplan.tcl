@@ -106,4 +106,5 @@ foreach bterm [$block getBTerms] {
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo -row_min_width $min_row_width
 
+check_macros
 save_stage 1_floorplan

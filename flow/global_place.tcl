@@ -2,7 +2,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 load_stage 3_scan
-read_constraints $::env(CORE_PERIOD)
+read_constraints $base_period
+check_endpoints
 set_dont_use $dont_use_cells
 set_routing_layers -signal $route_layers
 

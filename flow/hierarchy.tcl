@@ -2,10 +2,12 @@
 
 # Partition height
 # The partitions stand in one row below the top's band, so the caches share one
-# height, chosen for a top near 2.5:1. With each cache's core area A (22,300 um2
-# at the first synthesis), the filter's width F (46.5 um) and the band B, the top
-# is 4 (A / H + 2.16) + F + 4 channels + 2.16 wide and H + B + 4.32 tall, which
-# comes to 2.5:1 at H = 175 um, 648 rows.
+# height, chosen for a top near 2.5:1. With each cache's core area A, the filter's
+# width F (46.5 um) and the band B, the top is 4 (A / H + 2.16) + F + 4 channels
+# + 2.16 wide and H + B + 4.32 tall. At the first synthesis (A of 22,300 um2) that
+# came to 2.5:1 at H = 175 um, 648 rows. With the present 21,500 um2 it is 2.42:1.
+# We keep the height, because a lower row widens the top and lengthens the buses
+# to u_cache3, which are its latest paths.
 set partition_height 174.96
 
 # Top band and channels

@@ -4,8 +4,9 @@
 # The filter has 308 pins and little area, so its width gives each pin three
 # tracks of the first pin layer, and its height follows from the area. It hangs
 # from the top of the partitions' row, so that its pins meet the band.
+# Timing repair adds about 7% to the filter's cell area, twice the caches' share.
 set target_utilization 0.58
-set placement_growth 0.04
+set placement_growth 0.08
 set pin_tracks 3
 set outline_script outline_partition.tcl
 set macro_script {}

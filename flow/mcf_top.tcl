@@ -37,5 +37,8 @@ set grid_upper_layers {M7 M8 M9}
 set scan_chains {{reg_clk 0} {core_clk 1}}
 
 # Placement
-set place_density 0.60
+# The band is about a tenth full. A low density target lets the timing-driven
+# placer stretch the buses to the eastern caches instead of packing the logic
+# beside the west pins.
+set place_density 0.35
 set route_layers M2-M7

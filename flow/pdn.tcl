@@ -6,6 +6,7 @@ load_stage 1_floorplan
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
+check_supply_pins
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cells: M1 and M2 rails, M5 and M6 straps

@@ -9,7 +9,7 @@ PICTURE_WIDTH_mcf_filter = 160
 PICTURE_GRID_mcf_top = 8
 PICTURE_GRID_mcf_cache = 4
 PICTURE_GRID_mcf_filter = 4
-PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$p/$p.lef $(BUILD)/$p/$p_slow.lib $(BUILD)/$p/$p_fast.lib)
+PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$p/$p.lef $(foreach corner,slow typical fast,$(BUILD)/$p/$p_$(corner).lib))
 
 .PHONY: $(LEVELS:%=floorplan-%) $(LEVELS:%=place-%) $(LEVELS:%=picture-%) $(LEVELS:%=congestion-%) \
     $(LEVELS:%=check-floorplan-%) $(PARTITIONS:%=abstract-%) check-floorplan check-floorplan-bad pictures
@@ -59,10 +59,13 @@ define partition_views
 $(BUILD)/$1/$1.lef $(BUILD)/$1/$1_slow.lib &: $(BUILD)/$1/6_detail_place.odb flow/abstract.tcl
 	$$(call phys_run,$1,abstract,abstract_slow,CORNER=slow)
 
+$(BUILD)/$1/$1_typical.lib: $(BUILD)/$1/6_detail_place.odb flow/abstract.tcl
+	$$(call phys_run,$1,abstract,abstract_typical,CORNER=typical)
+
 $(BUILD)/$1/$1_fast.lib: $(BUILD)/$1/6_detail_place.odb flow/abstract.tcl
 	$$(call phys_run,$1,abstract,abstract_fast,CORNER=fast)
 
-abstract-$1: $(BUILD)/$1/$1.lef $(BUILD)/$1/$1_fast.lib
+abstract-$1: $(BUILD)/$1/$1.lef $(BUILD)/$1/$1_typical.lib $(BUILD)/$1/$1_fast.lib
 endef
 $(foreach p,$(PARTITIONS),$(eval $(call partition_views,$p)))
 

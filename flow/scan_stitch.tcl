@@ -161,5 +161,7 @@ foreach clock [dict keys $flops] {
   }
 }
 close $chain_file
+global_connect
+check_supply_pins
 
 save_stage 5_scan_stitch

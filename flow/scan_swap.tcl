@@ -66,6 +66,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 global_connect
+check_supply_pins
 
 puts "scan swap: $swapped flops swapped"
 dict for {master count} $kept {

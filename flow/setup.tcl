@@ -4,6 +4,8 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
+set base_period $::env(CORE_PERIOD)
+set fast_period $::env(FAST_PERIOD)
 set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
@@ -16,9 +18,9 @@ source $flow_dir/$level.tcl
 set_thread_count $::env(THREADS)
 
 # Liberty of one corner
-# The SRAMs have typical views only, so both corners read the same file and the
+# The SRAMs have typical views only, so every corner reads the same file and the
 # constraints derate them.
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_2*.lib*] {
@@ -64,13 +66,98 @@ proc save_stage {name} {
 # Constraints at a core period in ps
 # The flow leaves scan_en free, so that its buffer tree is built and the shift
 # paths are timed. Reports keep the mode's case analysis.
+# A line whose objects match nothing stops the stage, because the timer only warns.
 proc read_constraints {period {mode flow}} {
   global level platform
   set ::env(CORE_PERIOD) $period
-  read_sdc constraints/$level.sdc
+  utl::redirectStringBegin
+  set failed [catch {read_sdc constraints/$level.sdc} message]
+  set report [utl::redirectStringEnd]
+  puts -nonewline $report
+  if {$failed} {
+    error $message
+  }
+  set unmatched [regexp -all -line {not found|does nothing} $report]
+  if {$unmatched} {
+    error "constraints/$level.sdc: $unmatched constraints match nothing"
+  }
   source $platform/setRC.tcl
   if {$mode eq "flow"} {
     unset_case_analysis [get_ports scan_en]
+  }
+}
+
+# Every timing endpoint constrained
+# Scan inputs that are not stitched yet drive nothing and are left out.
+proc check_endpoints {} {
+  set unstitched [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set scan_in [$inst findITerm SI]
+    if {$scan_in ne "NULL" && [$scan_in getNet] eq "NULL"} {
+      dict set unstitched "[plain_name $inst]/SI" 1
+    }
+  }
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints
+  set report [utl::redirectStringEnd]
+  set untimed [list]
+  foreach line [split $report \n] {
+    if {[regexp {^\s+(\S+)$} $line -> name] && ![dict exists $unstitched $name]} {
+      lappend untimed $name
+    }
+  }
+  puts "endpoints: [llength $untimed] unconstrained, [dict size $unstitched] scan inputs not stitched yet"
+  if {[llength $untimed]} {
+    error "unconstrained endpoints: [lrange $untimed 0 9]"
+  }
+}
+
+# Every supply pin of every cell and macro on a net
+proc check_supply_pins {} {
+  set open [list]
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[plain_name $inst]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins on no net, such as [lrange $open 0 4]"
+  }
+}
+
+# Macros placed, fixed, on the manufacturing grid, inside the die and apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+  set faults [list]
+  foreach inst $macros {
+    set name [plain_name $inst]
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed"
+    }
+    if {$x % $grid || $y % $grid} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend faults "$name is outside the die"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$box xMin] < [$other_box xMax] && [$box xMax] > [$other_box xMin] &&
+          [$box yMin] < [$other_box yMax] && [$box yMax] > [$other_box yMin]} {
+        lappend faults "$name overlaps [plain_name $other]"
+      }
+    }
+  }
+  puts "macros: [llength $macros] checked, [llength $faults] faults"
+  if {[llength $faults]} {
+    error "illegal macros: [join [lrange $faults 0 4] {; }]"
   }
 }
 
