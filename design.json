@@ -74,6 +74,7 @@
     "plusargs": [
       "+test=workload",
       "+test=directed",
+      "+test=rates",
       "+test=edges",
       "+test=backpressure",
       "+test=axi_order",
@@ -81,7 +82,7 @@
       "+test=base_write",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=reset_min",
+      "+test=reset_min +verilator+rand+reset+2",
       "+test=random +seed=1"
     ]
   },

@@ -2,7 +2,38 @@
 `timescale 1ns/1ps
 
 package mcf_bench_pkg;
-  import mcf_pkg::*;
+
+  // Port and memory formats of the interface specification. The bench keeps
+  // its own copy so that it does not share a definition with the design.
+  localparam int BASE_BITS = 15;
+  localparam int TILE_WIDTH = 12;
+  localparam int TILE_HEIGHT = 4;
+  localparam int TILE_X_BITS = 8;
+  localparam int TILE_Y_BITS = 9;
+  localparam int LINE_ADDR_BITS = BASE_BITS + 2 + TILE_Y_BITS + TILE_X_BITS;
+  localparam int SAMPLE_BITS = 10;
+  localparam int TILE_ROW_BITS = TILE_WIDTH * SAMPLE_BITS;
+  localparam int AXI_ADDR_BITS = 40;
+  localparam int AXI_DATA_BITS = 256;
+  localparam int AXI_ID_BITS = 6;
+  localparam int PRED_DATA_BITS = 64;
+  localparam int REG_ADDR_BITS = 10;
+  localparam int REG_DATA_BITS = 32;
+  localparam int SCAN_CHAINS = 12;
+  localparam logic [1:0] COMP_LUMA = 2'd0;
+
+  typedef struct packed {
+    logic [1:0] tag;
+    logic signed [13:0] mv_y;
+    logic signed [13:0] mv_x;
+    logic [10:0] y;
+    logic [10:0] x;
+    logic height8;
+    logic width8;
+    logic [1:0] comp;
+    logic [3:0] picture;
+    logic [3:0] stream;
+  } command_t;
 
   localparam int BUFFERS = 1 << BASE_BITS;
   localparam int MAX_WORDS = 16;
@@ -252,6 +283,15 @@ package mcf_bench_pkg;
       return low + int'($urandom_range(high - low));
     endfunction
 
+    // A sequence of its own for the workload, so that its figure does not
+    // move with the draws that other processes make
+    static int unsigned steady_state = 1;
+
+    static function int steady_in(int low, int high);
+      steady_state++;
+      return low + int'(mix32(steady_state) % (high - low + 1));
+    endfunction
+
     static function int pick_edge(int size, int block);
       case ($urandom_range(11))
         0: return 0;
@@ -391,6 +431,8 @@ package mcf_bench_pkg;
     int words;
     int next_word;
     bit failed;
+    longint first_cycle;
+    int ready_low_cycles;
 
     // Each candidate is one reading of the registers that the command may
     // have seen; a register write still open at acceptance gives two
@@ -409,6 +451,21 @@ package mcf_bench_pkg;
       words = block_words(command);
       next_word = 0;
       failed = 1'b0;
+      first_cycle = 0;
+      ready_low_cycles = 0;
+    endfunction
+
+    // Latest cycle, counted from the block's first word, in which word index
+    // may leave. Reads of a granted block are never stalled and row r of strip
+    // s leaves the filter s * S + r cycles after the block's first row, where
+    // S is the slice count of a strip. The egress buffer only delays words, and
+    // each cycle with pred_ready low delays the rest by at most one cycle.
+    function int word_deadline(int index);
+      int height;
+      int slices;
+      height = block_height(command);
+      slices = (height + (is_chroma(command) ? 3 : 7) + 1) / 2;
+      return (index / height) * slices + index % height + ready_low_cycles;
     endfunction
 
     function void add_candidate(picture_t picture, bit uses_new);

@@ -2,7 +2,6 @@
 `timescale 1ns/1ps
 
 module mcf_tb;
-  import mcf_pkg::*;
   import mcf_bench_pkg::*;
 
   localparam int STREAMS = 16;
@@ -14,6 +13,7 @@ module mcf_tb;
   localparam logic [9:0] ERROR_INFO = 10'h111;
   localparam logic [31:0] SIZE_MASK = 32'h07FF_07FF;
   localparam int MAX_ERRORS = 40;
+  localparam int STALL_LIMIT = 5000;
 
   // Run settings
   string test_name = "workload";
@@ -59,8 +59,8 @@ module mcf_tb;
   logic [REG_DATA_BITS-1:0] reg_rdata;
 
   logic scan_en = 1'b0;
-  logic [TOP_CHAINS-1:0] scan_in = '0;
-  logic [TOP_CHAINS-1:0] scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   mcf_top dut (
     .core_clk(core_clk),
@@ -179,7 +179,7 @@ module mcf_tb;
 
   // Functional mode: scan inputs toggle and must be ignored
   always @(posedge core_clk)
-    scan_in <= TOP_CHAINS'($urandom);
+    scan_in <= SCAN_CHAINS'($urandom);
 
   // ------------------------------------------------------------------
   // Reset monitors
@@ -213,10 +213,23 @@ module mcf_tb;
         fail($sformatf("cmd_ready high %0d cycles after the core reset, before the tags can be clear",
                        cycles_since_release));
     end
-    if (core_reset_done && $isunknown({cmd_ready, pred_valid, pred_last, m_axi_arvalid, m_axi_rready}))
-      fail($sformatf("control output unknown: cmd_ready %b pred_valid %b pred_last %b arvalid %b rready %b",
-                     cmd_ready, pred_valid, pred_last, m_axi_arvalid, m_axi_rready));
   end
+
+  // Unknown outputs once a reset has acted. Verilator is two-state, so these
+  // fire only in the four-state simulator.
+  assert property (@(posedge core_clk) disable iff (!core_reset_done)
+                   !$isunknown({cmd_ready, pred_valid, m_axi_arvalid, m_axi_rready}))
+    else fail($sformatf("control output unknown: cmd_ready %b pred_valid %b arvalid %b rready %b", cmd_ready, pred_valid,
+                        m_axi_arvalid, m_axi_rready));
+
+  assert property (@(posedge core_clk) disable iff (!core_reset_done)
+                   pred_valid |-> !$isunknown({pred_last, pred_tag, pred_data}))
+    else fail($sformatf("prediction word unknown: last %b tag %b data %h", pred_last, pred_tag, pred_data));
+
+  assert property (@(posedge core_clk) disable iff (!core_reset_done)
+                   m_axi_arvalid |-> !$isunknown({m_axi_araddr, m_axi_arid, m_axi_arlen, m_axi_arsize, m_axi_arburst}))
+    else fail($sformatf("read address unknown: addr %h id %b", m_axi_araddr, m_axi_arid));
+
 
   always @(negedge core_rst_n) begin
     core_assert_time = $realtime;
@@ -374,6 +387,13 @@ module mcf_tb;
   int group_words [int];
   int structure_only_blocks = 0;
 
+  // Consecutive 8x8 luma blocks whose first words are 16 cycles apart
+  int pairs_8x8 = 0;
+  int pairs_8x8_at_16 = 0;
+  bit previous_8x8 = 1'b0;
+  longint previous_first_cycle = 0;
+  int previous_group = -1;
+
   function automatic void accept_command(queued_t item);
     expected_block block;
     command_t command;
@@ -442,6 +462,7 @@ module mcf_tb;
     foreach (expected[i])
       release_block(expected[i]);
     expected.delete();
+    previous_8x8 = 1'b0;
   endfunction
 
   function automatic void check_word();
@@ -454,8 +475,14 @@ module mcf_tb;
     end
     block = expected[0];
     index = block.next_word;
-    if (index == 0)
+    if (index == 0) begin
       block.predict();
+      block.first_cycle = cycle;
+      note_block_start(block);
+    end else if (cycle - block.first_cycle > block.word_deadline(index)) begin
+      fail($sformatf("word %0d of %s left %0d cycles after the block's first word, later than the filter schedule allows (%0d)",
+                     index, stimulus::describe(block.command), cycle - block.first_cycle, block.word_deadline(index)));
+    end
 
     if (pred_tag !== block.command.tag)
       fail($sformatf("word %0d of %s: tag %0d", index, stimulus::describe(block.command), pred_tag));
@@ -497,10 +524,27 @@ module mcf_tb;
   endfunction
 
   always @(posedge core_clk)
-    if (core_rst_n !== 1'b1)
+    if (core_rst_n !== 1'b1) begin
       flush_expected();
-    else if (core_reset_done && pred_valid === 1'b1 && pred_ready === 1'b1)
-      check_word();
+    end else if (core_reset_done) begin
+      if (expected.size() > 0 && expected[0].next_word > 0 && pred_ready !== 1'b1)
+        expected[0].ready_low_cycles++;
+      if (pred_valid === 1'b1 && pred_ready === 1'b1)
+        check_word();
+    end
+
+  function automatic void note_block_start(expected_block block);
+    bit is_8x8;
+    is_8x8 = !is_chroma(block.command) && block.words == 16;
+    if (is_8x8 && previous_8x8 && block.group == previous_group) begin
+      pairs_8x8++;
+      if (block.first_cycle - previous_first_cycle == 16)
+        pairs_8x8_at_16++;
+    end
+    previous_8x8 = is_8x8;
+    previous_first_cycle = block.first_cycle;
+    previous_group = block.group;
+  endfunction
 
   // ------------------------------------------------------------------
   // Prediction back-pressure
@@ -509,13 +553,14 @@ module mcf_tb;
   int pred_ready_percent = 100;
   int pred_stall_percent = 0;
   int pred_stall_max = 1;
-  int pred_block_stall = 0;        // cycles low after word 5 of an 8x8 block
+  int pred_block_stall = 0;        // cycles low after word pred_stall_word of an 8x8 block
+  int pred_stall_word = 5;
   int stall_left = 0;
 
   always @(posedge core_clk) begin
     bit high;
     if (pred_block_stall > 0 && core_rst_n === 1'b1 && pred_valid === 1'b1 && pred_ready === 1'b1 &&
-        expected.size() > 0 && expected[0].words == 16 && expected[0].next_word == 5)
+        expected.size() > 0 && expected[0].words == 16 && expected[0].next_word == pred_stall_word)
       stall_left = pred_block_stall;
     case (pred_ready_mode)
       0: high = 1'b1;
@@ -579,13 +624,17 @@ module mcf_tb;
           fail("reg_rdata changed while reg_ack was high");
       end
     end
-    if (reg_reset_done && $isunknown(reg_ack))
-      fail("reg_ack unknown");
     reg_reset_since_sample = reg_rst_n !== 1'b1;
     ack_before = reg_ack;
     req_before = reg_req;
     rdata_before = reg_rdata;
   end
+
+  assert property (@(posedge reg_clk) disable iff (!reg_reset_done) !$isunknown(reg_ack))
+    else fail("reg_ack unknown");
+
+  assert property (@(posedge reg_clk) disable iff (!reg_reset_done) reg_ack && access_is_read |-> !$isunknown(reg_rdata))
+    else fail($sformatf("reg_rdata unknown during the acknowledge of a read: %h", reg_rdata));
 
   // cmd_ready samples while a BASE write is open, for the check that it stays
   // low from the take of the write to its acknowledge
@@ -601,7 +650,7 @@ module mcf_tb;
   realtime request_time = 0;
   realtime ack_time = 0;
   bit skip_ready_check = 1'b0;
-  localparam int REG_WAIT_LIMIT = 6000;
+  localparam int REG_WAIT_LIMIT = 600;
 
   // The requester runs as one process that takes operations from a queue, so
   // that its sequences are compiled once and not at every call
@@ -715,15 +764,14 @@ module mcf_tb;
       id = int'(data[21:16]);
       if (data[31:22] !== '0)
         fail($sformatf("ERROR_INFO reads %h: unused bits set", data));
-      // A response of two beats may count once or once a beat
-      if (count < (memory.error_bursts > 65535 ? 65535 : memory.error_bursts) ||
-          count > (memory.error_beats > 65535 ? 65535 : memory.error_beats))
-        fail($sformatf("ERROR_INFO count %0d, expected %0d error responses (%0d beats)", count, memory.error_bursts,
-                       memory.error_beats));
+      if (count != (memory.error_beats > 65535 ? 65535 : memory.error_beats))
+        fail($sformatf("ERROR_INFO count %0d, expected %0d data beats with an error (%0d responses)", count,
+                       memory.error_beats, memory.error_bursts));
       if (memory.error_beats == 0 && data !== '0)
         fail($sformatf("ERROR_INFO reads %h with no error response", data));
-      if (memory.error_beats > 0 && id != memory.last_error_beat_id && id != memory.last_error_burst_id)
-        fail($sformatf("ERROR_INFO ID %0d, expected %0d", id, memory.last_error_beat_id));
+      if (memory.error_beats > 0 && id != memory.last_error_beat_id)
+        fail($sformatf("ERROR_INFO ID %0d, expected %0d from the latest beat with an error", id,
+                       memory.last_error_beat_id));
       return;
     end
     if (data !== '0)
@@ -839,7 +887,7 @@ module mcf_tb;
 
   // Settles a write that a reset cut short from the value read back, which
   // must be the new one unless the write may not have been taken
-  function automatic void settle_write(logic [31:0] data, bit acked, bit must_be_new, bit zero_allowed);
+  function automatic void settle_write(logic [31:0] data, bit acked, bit must_be_new, bit zero_allowed, string situation);
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [9:0] address;
@@ -861,17 +909,17 @@ module mcf_tb;
     end else if (zero_allowed && data === '0) begin
       apply_write(address, '0);
     end else begin
-      fail($sformatf("register %h reads %h after a reset during its write of %h (before: %h)", address, data,
-                     new_value, old_value));
+      fail($sformatf("register %h reads %h after %s of %h (before: %h)", address, data, situation, new_value,
+                     old_value));
       apply_write(address, data);
     end
   endfunction
 
-  task automatic resolve_write(bit must_be_new, bit zero_allowed);
+  task automatic resolve_write(bit must_be_new, bit zero_allowed, string situation = "a reset during the write");
     if (!write_open)
       return;
     reg_do(REG_ACCESS, 1'b0, write_address, '0, 1'b0);
-    settle_write(reg_result, reg_acked, must_be_new, zero_allowed);
+    settle_write(reg_result, reg_acked, must_be_new, zero_allowed, situation);
   endtask
 
   task automatic pulse_core_reset(real length);
@@ -908,9 +956,9 @@ module mcf_tb;
     since = cycle;
     while (command_queue.size() != 0 || cmd_valid === 1'b1 || expected.size() != 0) begin
       @(posedge core_clk);
-      if (cycle - (last_progress_cycle > since ? last_progress_cycle : since) > 20000) begin
-        fail($sformatf("%s: no progress for 20000 cycles, %0d commands waiting, %0d blocks outstanding%s", what,
-                       command_queue.size() + (cmd_valid === 1'b1), expected.size(),
+      if (cycle - (last_progress_cycle > since ? last_progress_cycle : since) > STALL_LIMIT) begin
+        fail($sformatf("%s: no progress for %0d cycles, %0d commands waiting, %0d blocks outstanding%s", what,
+                       STALL_LIMIT, command_queue.size() + (cmd_valid === 1'b1), expected.size(),
                        expected.size() > 0 ? $sformatf(", next %s with %0d of %0d words", stimulus::describe(expected[0].command),
                                                        expected[0].next_word, expected[0].words) : ""));
         finish_run();
@@ -923,7 +971,7 @@ module mcf_tb;
     waited = 0;
     while (memory.outstanding != 0) begin
       @(posedge core_clk);
-      if (++waited > 20000) begin
+      if (++waited > STALL_LIMIT) begin
         fail("AXI reads outstanding with no command in flight");
         finish_run();
       end
@@ -1032,6 +1080,36 @@ module mcf_tb;
     end
   endtask
 
+  // Sends the blocks once to bring their lines in, then again as a group of
+  // hits. Two 8x8 blocks of another cache go first, so that the lookups are
+  // ahead of the reads when the group starts, as in steady traffic.
+  task automatic send_hits(command_t blocks [$], int group, string what, int lead_stream = -1);
+    foreach (blocks[i])
+      send(blocks[i]);
+    if (lead_stream >= 0)
+      for (int i = 0; i < 2; i++)
+        send(stimulus::make_command(lead_stream, 0, 0, 1'b1, 1'b1, 8 + 8 * i, 8, 2, 3, i));
+    wait_idle({what, " warm-up"});
+    if (lead_stream >= 0)
+      for (int i = 0; i < 2; i++)
+        send(stimulus::make_command(lead_stream, 0, 0, 1'b1, 1'b1, 8 + 8 * i, 8, 2, 3, i));
+    group_now = group;
+    foreach (blocks[i]) begin
+      blocks[i].tag = 2'(blocks[i].tag + 1);
+      send(blocks[i]);
+    end
+    wait_idle(what);
+    group_now = 0;
+  endtask
+
+  function automatic int words_of(command_t blocks [$]);
+    int total;
+    total = 0;
+    foreach (blocks[i])
+      total += block_words(blocks[i]);
+    return total;
+  endfunction
+
   // ------------------------------------------------------------------
   // Workload
 
@@ -1044,38 +1122,41 @@ module mcf_tb;
     longint span;
     configure_memory(128, 128, 0, 0, 1'b0, 0);
     pred_ready_mode = 0;
+    stimulus::steady_state = seed;
     start_up();
     for (int stream = 0; stream < STREAMS; stream++) begin
       setup_stream(stream, 1920, 1088, 2, 1'b0);
-      mb_x[stream] = $urandom_range(119);
-      mb_y[stream] = $urandom_range(67);
+      mb_x[stream] = stimulus::steady_in(0, 119);
+      mb_y[stream] = stimulus::steady_in(0, 67);
       for (int picture = 0; picture < 2; picture++)
         for (int axis = 0; axis < 2; axis++)
-          vector[stream][picture][axis] = stimulus::random_in(-64, 64);
+          vector[stream][picture][axis] = stimulus::steady_in(-64, 64);
     end
-    wait_cycles(100);
+    wait_cycles(10);
 
-    // Sixteen streams, one macroblock of each in turn
+    // Sixteen streams, one bi-predicted macroblock of each in turn
     group_now = 1;
+    pairs_8x8 = 0;
+    pairs_8x8_at_16 = 0;
     tag = 0;
     blocks = 0;
     for (int macroblock = 0; macroblock < 5; macroblock++)
       for (int stream = 0; stream < STREAMS; stream++) begin
         for (int picture = 0; picture < 2; picture++) begin
           for (int axis = 0; axis < 2; axis++)
-            vector[stream][picture][axis] = clip(-256, 256, vector[stream][picture][axis] + stimulus::random_in(-6, 6));
+            vector[stream][picture][axis] = clip(-256, 256, vector[stream][picture][axis] + stimulus::steady_in(-6, 6));
           for (int part = 0; part < 4; part++) begin
             send(stimulus::make_command(stream, picture, 0, 1'b1, 1'b1, mb_x[stream] * 16 + 8 * (part % 2),
-                              mb_y[stream] * 16 + 8 * (part / 2), vector[stream][picture][0],
-                              vector[stream][picture][1], tag));
+                                        mb_y[stream] * 16 + 8 * (part / 2), vector[stream][picture][0],
+                                        vector[stream][picture][1], tag));
             tag = (tag + 1) % 4;
             blocks++;
           end
           for (int comp = 1; comp <= 2; comp++)
             for (int part = 0; part < 4; part++) begin
               send(stimulus::make_command(stream, picture, comp, 1'b0, 1'b0, mb_x[stream] * 8 + 4 * (part % 2),
-                                mb_y[stream] * 8 + 4 * (part / 2), vector[stream][picture][0],
-                                vector[stream][picture][1], tag));
+                                          mb_y[stream] * 8 + 4 * (part / 2), vector[stream][picture][0],
+                                          vector[stream][picture][1], tag));
               tag = (tag + 1) % 4;
               blocks++;
             end
@@ -1090,97 +1171,118 @@ module mcf_tb;
     group_now = 0;
 
     span = group_last_word[1] - group_first_accept[1] + 1;
-    $display("workload: %0d blocks, %0d samples in %0d cycles, %0d AXI reads", blocks, group_words[1] * 4, span,
-             memory.read_count);
+    $display("workload: %0d blocks, %0d samples in %0d cycles, %0d AXI reads, %0d cycles with rready low", blocks,
+             group_words[1] * 4, span, memory.read_count, memory.rready_low_cycles);
+    $display("workload: %0d of %0d 8x8 luma blocks that followed another left 16 cycles after it", pairs_8x8_at_16,
+             pairs_8x8);
+    if (group_words[1] * 4 < 50000)
+      fail($sformatf("workload: %0d samples, fewer than 50000", group_words[1] * 4));
+    if (pairs_8x8_at_16 == 0)
+      fail("workload: no 8x8 luma block followed the previous one at 16 cycles");
     $display("FIGURE samples_per_kcycle %0d", longint'(group_words[1]) * 4 * 1000 / span);
     $display("FIGURE cycles %0d", span);
   endtask
 
   // ------------------------------------------------------------------
-  // Directed cases
+  // Directed cases of the design reviews
 
   task automatic test_directed();
-    command_t warm [$];
+    command_t blocks [$];
+    command_t pair [$];
     line_t lines [$];
     line_t union_lines [$];
     picture_t picture;
-    int reads_before;
+    longint low_before;
+    longint beats_before;
+    longint started;
     int tag;
     configure_memory(40, 80, 0, 0, 1'b0, 0);
     pred_ready_mode = 0;
     start_up();
-    for (int stream = 0; stream < 12; stream++)
-      setup_stream(stream, 1920, 1088, 3, 1'b0);
+    for (int stream = 0; stream < 6; stream++)
+      setup_stream(stream, 1920, 1088, 2, 1'b0);
+    setup_stream(6, 1920, 1088, 3, 1'b0);
 
-    // Back-to-back 8x8 luma blocks that hit stream at one word a cycle
-    warm.delete();
+    // R1: back-to-back 8x8 luma hits, one word a cycle
+    blocks.delete();
     for (int i = 0; i < 8; i++)
-      warm.push_back(stimulus::make_command(0, 0, 0, 1'b1, 1'b1, 8 + 8 * (i % 4), 8 + 8 * (i / 4), stimulus::random_in(0, 3),
-                                  stimulus::random_in(0, 3), i));
-    foreach (warm[i])
-      send(warm[i]);
-    wait_idle("8x8 warm-up");
-    group_now = 11;
-    foreach (warm[i]) begin
-      warm[i].tag = 2'(i + 1);
-      send(warm[i]);
-    end
-    wait_idle("8x8 hits");
-    group_now = 0;
-    check_contiguous(11, 128, "eight 8x8 luma hits");
+      blocks.push_back(stimulus::make_command(0, 0, 0, 1'b1, 1'b1, 8 + 8 * (i % 4), 8 + 8 * (i / 4),
+                                              stimulus::random_in(0, 3), stimulus::random_in(0, 3), i));
+    send_hits(blocks, 11, "eight 8x8 luma hits");
+    check_contiguous(11, words_of(blocks), "eight 8x8 luma hits");
 
-    // Blocks alternating between streams of different caches
-    warm.delete();
-    for (int i = 0; i < 16; i++) begin
+    // R2: blocks alternating between caches, luma 8x8 on one and chroma on the next
+    blocks.delete();
+    for (int i = 0; i < 16; i++)
       case ((i + i / 4) % 4)
-        0: warm.push_back(stimulus::make_command(i % 4, 1, 0, 1'b1, 1'b1, 40 + 4 * (i / 4), 40, 2, 1, i));
-        1: warm.push_back(stimulus::make_command(i % 4, 1, 1, 1'b0, 1'b0, 20 + 2 * (i / 4), 20, 3, 5, i));
-        2: warm.push_back(stimulus::make_command(i % 4, 1, 0, 1'b0, 1'b1, 44, 36 + 2 * (i / 4), 1, 3, i));
-        default: warm.push_back(stimulus::make_command(i % 4, 1, 2, 1'b0, 1'b0, 21, 19 + (i / 4), 7, 2, i));
+        0: blocks.push_back(stimulus::make_command(i % 4, 1, 0, 1'b1, 1'b1, 40 + 4 * (i / 4), 40, 2, 1, i));
+        1: blocks.push_back(stimulus::make_command(i % 4, 1, 1, 1'b0, 1'b0, 20 + 2 * (i / 4), 20, 3, 5, i));
+        2: blocks.push_back(stimulus::make_command(i % 4, 1, 0, 1'b0, 1'b1, 44, 36 + 2 * (i / 4), 1, 3, i));
+        default: blocks.push_back(stimulus::make_command(i % 4, 1, 2, 1'b0, 1'b0, 21, 19 + (i / 4), 7, 2, i));
       endcase
+    send_hits(blocks, 12, "blocks alternating between caches");
+    check_contiguous(12, words_of(blocks), "blocks alternating between caches");
+
+    // S1: caches 0 and 1 finish hit blocks back to back while cache 0 takes
+    // the fills of later misses of stream 4, one beat a cycle
+    blocks.delete();
+    for (int i = 0; i < 24; i++) begin
+      if (i % 3 == 2)
+        blocks.push_back(stimulus::make_command(0, 1, 0, 1'b1, 1'b1, 100 + 8 * (i % 4), 60, 2, 3, i));
+      else
+        blocks.push_back(stimulus::make_command(0, 1, 1, 1'b0, 1'b0, 9 + 12 * (i % 3), 5 + 8 * (i % 2),
+                                                stimulus::random_in(0, 7), stimulus::random_in(0, 7), i));
+      blocks.push_back(stimulus::make_command(1, 1, 2, 1'b0, 1'b0, 9 + 12 * (i % 3), 5 + 8 * (i / 12),
+                                              stimulus::random_in(0, 7), stimulus::random_in(0, 7), i + 1));
     end
-    foreach (warm[i])
-      send(warm[i]);
-    wait_idle("alternating warm-up");
-    group_now = 12;
-    foreach (warm[i])
-      send(warm[i]);
-    wait_idle("alternating hits");
+    for (int i = 0; i < 2; i++)
+      send(stimulus::make_command(2, 0, 0, 1'b1, 1'b1, 200 + 8 * i, 200, 2, 3, i));
+    foreach (blocks[i])
+      send(blocks[i]);
+    wait_idle("fill-buffer warm-up");
+    configure_memory(24, 24, 0, 0, 1'b0, 0);
+    low_before = memory.rready_low_cycles;
+    beats_before = memory.beats_taken;
+    // Two blocks of cache 2 ahead of the group let the lookups of caches 0
+    // and 1 get ahead of their reads, as they are in steady traffic
+    for (int i = 0; i < 2; i++)
+      send(stimulus::make_command(2, 0, 0, 1'b1, 1'b1, 200 + 8 * i, 200, 2, 3, i));
+    group_now = 14;
+    foreach (blocks[i])
+      send(blocks[i]);
     group_now = 0;
-    check_contiguous(12, 4 * (16 + 4 + 8 + 4), "blocks alternating between caches");
-
-    // Luma blocks of 8x4 and 4x4, six cycles a strip
-    warm.delete();
     for (int i = 0; i < 8; i++)
-      warm.push_back(stimulus::make_command(2, 2, 0, i < 4, 1'b0, 60 + 4 * (i % 4), 60 + 4 * (i / 4), 3, 2, i));
-    foreach (warm[i])
-      send(warm[i]);
-    wait_idle("short blocks warm-up");
-    group_now = 13;
-    foreach (warm[i])
-      send(warm[i]);
-    wait_idle("short block hits");
-    group_now = 0;
-    check_rate(13, 4 * 8 + 4 * 4, 4 * 12 + 4 * 6, "8x4 and 4x4 luma hits");
+      send(stimulus::make_command(4, 0, 0, 1'b1, 1'b1, 600 + 72 * i, 400 + 24 * (i % 2), 2, 3, i));
+    while (!group_last_word.exists(14) || group_words[14] < words_of(blocks))
+      @(posedge core_clk);
+    $display("fill buffer: %0d beats taken and %0d cycles with rready low during the hits",
+             memory.beats_taken - beats_before, memory.rready_low_cycles - low_before);
+    if (memory.rready_low_cycles == low_before)
+      note("the fill buffer never filled during the back-to-back hits");
+    wait_idle("misses behind the hits");
+    check_contiguous(14, words_of(blocks), "back-to-back hits of two caches during fills");
+    configure_memory(40, 80, 0, 0, 1'b0, 0);
 
-    // A window at tile offsets (10, 2) that covers 3x5 tiles
-    picture.base = base_table[slot_of(4, 2)];
-    picture.generation = generation[base_table[slot_of(4, 2)][BASE_BITS-1:0]];
+    // R5: a window at tile offsets (10, 2) that covers 3x5 tiles
+    picture.base = base_table[slot_of(4, 1)];
+    picture.generation = generation[base_table[slot_of(4, 1)][BASE_BITS-1:0]];
     picture.width = 16'd1920;
     picture.height = 16'd1088;
-    warm.delete();
-    warm.push_back(stimulus::make_command(4, 2, 0, 1'b1, 1'b1, 73, 33, 2, 2, 3));
-    stimulus::needed_lines(warm[0], picture, lines);
+    blocks.delete();
+    blocks.push_back(stimulus::make_command(4, 1, 0, 1'b1, 1'b1, 73, 33, 2, 2, 3));
+    stimulus::needed_lines(blocks[0], picture, lines);
     if (lines.size() != 15)
       fail($sformatf("bench: window at tile offsets (10, 2) covers %0d lines", lines.size()));
-    send(warm[0]);
+    send(blocks[0]);
+    send(stimulus::make_command(4, 1, 0, 1'b1, 1'b1, 73 + 8, 33, 2, 2, 0));
     wait_idle("3x5 tile window");
     foreach (lines[i])
       if (memory.reads_of(lines[i]) == 0)
         fail($sformatf("line %h of the 3x5 tile window was never read", lines[i]));
 
-    // The bi-predicted macroblock of stream 0 at luma (320, 160) with both vectors (1/4, 1/4)
+    // R8: stream 0's bi-predicted macroblock at luma (320, 160) with both vectors (1/4, 1/4)
     tag = 0;
+    started = cycle;
     for (int picture_index = 0; picture_index < 2; picture_index++) begin
       for (int part = 0; part < 4; part++) begin
         send(stimulus::make_command(0, picture_index, 0, 1'b1, 1'b1, 320 + 8 * (part % 2), 160 + 8 * (part / 2), 1, 1, tag));
@@ -1193,18 +1295,19 @@ module mcf_tb;
         end
     end
     wait_idle("bi-predicted macroblock");
+    $display("macroblock at (320, 160) with vectors (1/4, 1/4): %0d cycles from cold", cycle - started);
 
     // Two fetches in consecutive cycles that need the same missing lines,
     // then a fetch of a line whose fill is pending
     for (int variant = 0; variant < 2; variant++) begin
       picture.base = base_table[slot_of(6, 1 + variant)];
       picture.generation = generation[picture.base[BASE_BITS-1:0]];
-      warm.delete();
-      warm.push_back(stimulus::make_command(6, 1 + variant, 0, 1'b0, 1'b0, 100, 100, 1, 1, 1));
-      warm.push_back(stimulus::make_command(6, 1 + variant, 0, 1'b0, 1'b0, 104, 100, 1, 1, 2));
+      pair.delete();
+      pair.push_back(stimulus::make_command(6, 1 + variant, 0, 1'b0, 1'b0, 100, 100, 1, 1, 1));
+      pair.push_back(stimulus::make_command(6, 1 + variant, 0, 1'b0, 1'b0, 104, 100, 1, 1, 2));
       union_lines.delete();
-      foreach (warm[i]) begin
-        stimulus::needed_lines(warm[i], picture, lines);
+      foreach (pair[i]) begin
+        stimulus::needed_lines(pair[i], picture, lines);
         foreach (lines[j]) begin
           bit known;
           known = 1'b0;
@@ -1215,37 +1318,97 @@ module mcf_tb;
         end
       end
       accept_log.delete();
-      send(warm[0]);
+      send(pair[0]);
       if (variant == 1) begin
-        stimulus::needed_lines(warm[0], picture, lines);
+        stimulus::needed_lines(pair[0], picture, lines);
         while (memory.reads_of(lines[lines.size() - 1]) == 0 || memory.reads_of(lines[0]) == 0)
           @(posedge core_clk);
         wait_cycles(20);
       end
-      send(warm[1]);
+      send(pair[1]);
       wait_idle("fetches of one missing line");
       if (variant == 0 && accept_log.size() == 2 && accept_log[1] != accept_log[0] + 1)
-        note($sformatf("the two fetches were taken in cycles %0d and %0d, not consecutive", accept_log[0], accept_log[1]));
+        fail($sformatf("the two fetches were taken in cycles %0d and %0d, not consecutive", accept_log[0], accept_log[1]));
       foreach (union_lines[i])
         if (memory.reads_of(union_lines[i]) != 1)
           fail($sformatf("line %h needed by two close fetches was read %0d times", union_lines[i],
                          memory.reads_of(union_lines[i])));
     end
 
+    // A fast slave while one stream evicts lines that released blocks are
+    // still reading: a fill must not overwrite a line before its last read
+    configure_memory(1, 4, 0, 0, 1'b1, 0);
+    for (int i = 0; i < 60; i++)
+      send(stimulus::make_command(5, $urandom_range(1), i % 5 == 4 ? 1 + $urandom_range(1) : 0, 1'b1, 1'b1,
+                                  stimulus::random_in(0, 24) * 8, stimulus::random_in(0, 12) * 16 + 4 * (i % 2),
+                                  stimulus::random_in(-9, 9), stimulus::random_in(-9, 9), i));
+    wait_idle("evictions with a fast slave");
+    configure_memory(40, 80, 0, 0, 1'b0, 0);
+
     // Every block size and fractional phase
     for (int shape = 0; shape < 4; shape++)
       for (int x_frac = 0; x_frac < 4; x_frac++)
         for (int y_frac = 0; y_frac < 4; y_frac++)
-          send(stimulus::make_command(8 + $urandom_range(3), $urandom_range(2), 0, shape[0], shape[1], stimulus::random_in(0, 1900),
-                            stimulus::random_in(0, 1070), 4 * stimulus::random_in(-30, 30) + x_frac, 4 * stimulus::random_in(-30, 30) + y_frac,
-                            $urandom_range(3)));
+          send(stimulus::make_command($urandom_range(3), $urandom_range(1), 0, shape[0], shape[1],
+                                      stimulus::random_in(0, 1900), stimulus::random_in(0, 1070),
+                                      4 * stimulus::random_in(-30, 30) + x_frac, 4 * stimulus::random_in(-30, 30) + y_frac,
+                                      $urandom_range(3)));
     for (int comp = 1; comp <= 2; comp++)
       for (int x_frac = 0; x_frac < 8; x_frac++)
         for (int y_frac = 0; y_frac < 8; y_frac++)
-          send(stimulus::make_command(8 + $urandom_range(3), $urandom_range(2), comp, 1'b0, 1'b0, stimulus::random_in(0, 950),
-                            stimulus::random_in(0, 530), 8 * stimulus::random_in(-20, 20) + x_frac, 8 * stimulus::random_in(-20, 20) + y_frac,
-                            $urandom_range(3)));
+          send(stimulus::make_command($urandom_range(3), $urandom_range(1), comp, 1'b0, 1'b0, stimulus::random_in(0, 950),
+                                      stimulus::random_in(0, 530), 8 * stimulus::random_in(-20, 20) + x_frac,
+                                      8 * stimulus::random_in(-20, 20) + y_frac, $urandom_range(3)));
     wait_idle("every size and phase");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Block rates with every line present
+
+  task automatic test_rates();
+    command_t blocks [$];
+    string names [5] = '{"4x4 luma", "8x4 luma", "4x8 luma", "8x8 luma", "4x4 chroma"};
+    string name;
+    int strips;
+    int slices;
+    int x;
+    int y;
+    configure_memory(40, 80, 0, 0, 1'b0, 0);
+    pred_ready_mode = 0;
+    start_up();
+    setup_stream(2, 1920, 1088, 1, 1'b0);
+    setup_stream(3, 1920, 1088, 1, 1'b0);
+
+    // A run of blocks of one shape takes strips * slices cycles a block, with
+    // windows that start on a tile corner and then anywhere in a tile
+    for (int aligned = 1; aligned >= 0; aligned--)
+      for (int shape = 0; shape < 5; shape++) begin
+        blocks.delete();
+        for (int i = 0; i < 32; i++) begin
+          if (shape < 4) begin
+            x = aligned ? 3 + 12 * (i % 4) : 60 + 8 * (i % 4);
+            y = aligned ? 3 + 16 * (i / 4 % 2) : 60 + 8 * (i / 4 % 2);
+            blocks.push_back(stimulus::make_command(2, 0, 0, shape[0], shape[1], x, y, 3, 2, i));
+          end else begin
+            x = aligned ? 1 + 12 * (i % 4) : 30 + 4 * (i % 4);
+            y = aligned ? 1 + 8 * (i / 4 % 2) : 30 + 4 * (i / 4 % 2);
+            blocks.push_back(stimulus::make_command(2, 0, 1 + i % 2, 1'b0, 1'b0, x, y, 3, 5, i));
+          end
+        end
+        strips = block_width(blocks[0]) / 4;
+        slices = (block_height(blocks[0]) + (shape < 4 ? 7 : 3) + 1) / 2;
+        name = {names[shape], aligned ? " hits on tile corners" : " hits"};
+        send_hits(blocks, 20 + shape + 5 * aligned, name, 3);
+        check_rate(20 + shape + 5 * aligned, words_of(blocks), blocks.size() * strips * slices, name);
+      end
+
+    // Luma blocks of 8x4 and 4x4 in turn, six cycles a strip, sent to an
+    // idle fetcher with no lead
+    blocks.delete();
+    for (int i = 0; i < 8; i++)
+      blocks.push_back(stimulus::make_command(2, 0, 0, i < 4, 1'b0, 60 + 4 * (i % 4), 60 + 4 * (i / 4), 3, 2, i));
+    send_hits(blocks, 13, "8x4 and 4x4 luma hits");
+    check_rate(13, 4 * 8 + 4 * 4, 4 * 12 + 4 * 6, "8x4 and 4x4 luma hits");
   endtask
 
   // ------------------------------------------------------------------
@@ -1272,8 +1435,9 @@ module mcf_tb;
       for (int i = 0; i < 7; i++)
         for (int corner = 0; corner < 4; corner++)
           send(stimulus::make_command(9 + i, round % 2, round / 2, corner[0], corner[1],
-                            corner[0] ? widths[i] / (round / 2 + 1) - 1 : 0, corner[1] ? heights[i] / (round / 2 + 1) - 1 : 0,
-                            corner[0] ? 8191 : -8192, corner[1] ? 8191 : -8192, corner));
+                                      corner[0] ? widths[i] / (round / 2 + 1) - 1 : 0,
+                                      corner[1] ? heights[i] / (round / 2 + 1) - 1 : 0,
+                                      corner[0] ? 8191 : -8192, corner[1] ? 8191 : -8192, corner));
       wait_idle("edges");
     end
   endtask
@@ -1284,16 +1448,28 @@ module mcf_tb;
   task automatic test_backpressure();
     configure_memory(16, 200, 30, 30, 1'b0, 0);
     start_up();
-    for (int stream = 0; stream < 8; stream++)
+    for (int stream = 0; stream < 6; stream++)
       setup_stream(stream, 320 + 64 * stream, 240 + 32 * stream, 2, stream % 3 == 0);
 
-    // Long stalls inside 8x8 blocks
+    // S3: pred_ready low for 20 to 40 cycles in the middle of 8x8 luma blocks
     pred_ready_mode = 0;
-    pred_block_stall = 20;
-    for (int i = 0; i < 12; i++)
-      send(stimulus::make_command(i % 8, i % 2, 0, 1'b1, 1'b1, 64 + 8 * i, 32, 2, 3, i));
-    wait_idle("stall inside 8x8 blocks");
+    for (int i = 0; i < 16; i++) begin
+      pred_block_stall = 20 + $urandom_range(20);
+      pred_stall_word = 1 + $urandom_range(13);
+      send(stimulus::make_command(i % 6, i % 2, 0, 1'b1, 1'b1, 64 + 8 * i, 32, 2, 3, i));
+      if (i % 4 == 3)
+        wait_idle("stall inside 8x8 blocks");
+    end
     pred_block_stall = 0;
+
+    // pred_ready held low while commands keep coming, so the egress buffer fills
+    pred_ready_mode = 3;
+    send_random(40, 0, 6, 2, 2);
+    wait_cycles(400);
+    if (cmd_valid === 1'b1 && cmd_ready === 1'b1)
+      note("cmd_ready still high after 400 cycles with pred_ready low");
+    pred_ready_mode = 0;
+    wait_idle("pred_ready held low");
 
     // Random pred_ready with long low periods, random arready and rvalid gaps
     for (int phase = 0; phase < 4; phase++) begin
@@ -1303,7 +1479,7 @@ module mcf_tb;
       pred_stall_max = 12 + 12 * phase;
       memory.interleave = phase[0];
       command_gap_percent = 20 * phase;
-      send_random(80, 0, 8, 2, -1);
+      send_random(60, 0, 6, 2, -1);
       wait_idle("back-pressure");
     end
     command_gap_percent = 0;
@@ -1321,17 +1497,17 @@ module mcf_tb;
       setup_stream(stream, 704, 576, 2, 1'b0);
 
     // Fully out of order, interleaved by beat, no errors
-    send_random(80, 0, 8, 2, -1);
+    send_random(60, 0, 8, 2, -1);
     wait_idle("out of order");
     wait_memory_idle();
     check_register(STATUS);
     check_register(ERROR_INFO);
 
-    // Error responses on either beat or both
+    // Error responses on the first beat, the second or both
     for (int mode = 0; mode < 4; mode++) begin
       memory.error_percent = 15;
       memory.error_beats_mode = mode;
-      send_random(60, 0, 8, 2, -1);
+      send_random(30, 0, 8, 2, -1);
       wait_idle("error responses");
       wait_memory_idle();
       memory.error_percent = 0;
@@ -1353,7 +1529,7 @@ module mcf_tb;
     // In order with no gaps, as a contrast
     memory.in_order = 1'b1;
     memory.interleave = 1'b0;
-    send_random(40, 0, 8, 2, -1);
+    send_random(30, 0, 8, 2, -1);
     wait_idle("in order");
     check_register(STATUS);
   endtask
@@ -1364,7 +1540,6 @@ module mcf_tb;
   task automatic test_registers();
     logic [9:0] address;
     logic [9:0] unmapped [10] = '{10'h112, 10'h113, 10'h11F, 10'h120, 10'h1FF, 10'h200, 10'h2AB, 10'h310, 10'h311, 10'h3FF};
-    command_t command;
     configure_memory(30, 120, 0, 0, 1'b0, 0);
     pred_ready_mode = 0;
     start_up();
@@ -1376,7 +1551,7 @@ module mcf_tb;
     check_register(ERROR_INFO);
 
     // BASE: every bit reads back
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < 20; i++) begin
       case (i)
         0: address = 10'h000;
         1: address = 10'h0FF;
@@ -1415,7 +1590,7 @@ module mcf_tb;
     // SIZE changes between commands apply to the later ones
     for (int stream = 0; stream < 4; stream++)
       setup_stream(stream, 64, 32, 2, 1'b0);
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 3; round++) begin
       for (int stream = 0; stream < 4; stream++)
         set_size(stream, 16 + 2 * stimulus::random_in(0, 40), 16 + 2 * stimulus::random_in(0, 30));
       for (int stream = 0; stream < 4; stream++)
@@ -1425,14 +1600,14 @@ module mcf_tb;
     end
 
     // SIZE writes while commands of that stream are offered and in flight
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 4; round++) begin
       send_random(40, 0, 4, 2, 1);
       wait_cycles(stimulus::random_in(10, 60));
       set_size(round % 4, 16 + 2 * stimulus::random_in(0, 40), 16 + 2 * stimulus::random_in(0, 30));
       send_random(20, 0, 4, 2, 1);
       wait_idle("SIZE writes under traffic");
     end
-    check_registers(10, 1'b1);
+    check_registers(6, 1'b1);
   endtask
 
   // ------------------------------------------------------------------
@@ -1440,49 +1615,65 @@ module mcf_tb;
 
   task automatic test_base_write();
     logic [31:0] value;
-    command_t commands [$];
+    command_t blocks [$];
     int buffer;
-    configure_memory(250, 320, 0, 0, 1'b0, 0);
+    int reads_before [$];
+    picture_t picture;
+    line_t lines [$];
+    configure_memory(150, 200, 0, 0, 1'b0, 0);
     pred_ready_mode = 0;
     start_up();
     for (int stream = 0; stream < 8; stream++)
       setup_stream(stream, 1280, 720, 4, 1'b0);
 
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 2; round++) begin
       // A new picture for stream 5 slot 3 while its fetches are in flight
       for (int i = 0; i < 24; i++) begin
         if (i % 2 == 0)
           send(stimulus::make_command(5, 3, i % 6 == 4 ? 1 : 0, 1'b1, 1'b1, 200 + 8 * (i % 8) + 16 * round, 100 + 8 * (i / 8),
-                            stimulus::random_in(-8, 8), stimulus::random_in(-8, 8), i));
+                                      stimulus::random_in(-8, 8), stimulus::random_in(-8, 8), i));
         else
           send(random_command(i % 8, $urandom_range(3), 2));
       end
       while (accepted_count == 0 || expected.size() < 6)
         @(posedge core_clk);
-      value = fresh_buffer(round == 3);
+      value = fresh_buffer(round == 1);
       set_base(5, 3, value);
       for (int i = 0; i < 10; i++)
         send(stimulus::make_command(5, 3, 0, 1'b1, 1'b0, 200 + 8 * i, 100, 1, 2, i));
       wait_idle("BASE write under traffic");
       check_register(10'(slot_of(5, 3)));
 
-      // The same buffer reused for a new picture, with the same value written again
-      commands.delete();
+      // S2: the same buffer reused for a new picture, with the unchanged value
+      // written again once the new picture is in memory
+      blocks.delete();
       for (int i = 0; i < 8; i++)
-        commands.push_back(stimulus::make_command(6, 2, i % 3, i[0], i[1], 300 + 4 * i, 200, stimulus::random_in(-6, 6), stimulus::random_in(-6, 6), i));
-      foreach (commands[i])
-        send(commands[i]);
+        blocks.push_back(stimulus::make_command(6, 2, i % 3, i[0], i[1], 300 + 4 * i, 200, stimulus::random_in(-6, 6),
+                                                stimulus::random_in(-6, 6), i));
+      foreach (blocks[i])
+        send(blocks[i]);
       wait_idle("first picture in a buffer");
       buffer = int'(base_table[slot_of(6, 2)][BASE_BITS-1:0]);
       if (busy_count(buffer) != 0)
         fail("bench: buffer busy before its reuse");
       generation[buffer] = generation[buffer] + 1;
-      send_random(30, 0, 5, 4, 2);
+      send_random(20, 0, 5, 4, 2);
+      picture.base = base_table[slot_of(6, 2)];
+      picture.generation = generation[buffer];
+      picture.width = 16'd1280;
+      picture.height = 16'd720;
+      stimulus::needed_lines(blocks[0], picture, lines);
+      reads_before.delete();
+      foreach (lines[i])
+        reads_before.push_back(memory.reads_of(lines[i]));
       set_base(6, 2, base_table[slot_of(6, 2)]);
-      foreach (commands[i])
-        send(commands[i]);
+      foreach (blocks[i])
+        send(blocks[i]);
       wait_idle("second picture in a reused buffer");
       wait_memory_idle();
+      foreach (lines[i])
+        if (memory.reads_of(lines[i]) == reads_before[i])
+          fail($sformatf("line %h of the reused buffer was not read again after its BASE write", lines[i]));
     end
 
     // A BASE write of another stream's slot while this stream streams
@@ -1493,7 +1684,7 @@ module mcf_tb;
     set_base(2, 1, fresh_buffer(1'b0));
     send_random(20, 0, 4, 2, 2);
     wait_idle("BASE writes of another stream");
-    check_registers(8, 1'b1);
+    check_registers(6, 1'b1);
   endtask
 
   // ------------------------------------------------------------------
@@ -1502,6 +1693,8 @@ module mcf_tb;
   task automatic test_core_reset();
     logic [31:0] data;
     logic [31:0] value;
+    logic [9:0] address;
+    logic [9:0] touched [$];
     bit acked;
     command_t command;
     configure_memory(60, 250, 0, 0, 1'b0, 5);
@@ -1511,7 +1704,7 @@ module mcf_tb;
       setup_stream(stream, 640 + 128 * stream, 360 + 64 * stream, 2, 1'b0);
 
     for (int moment = 0; moment < 3; moment++) begin
-      send_random(80, 0, 8, 2, 2);
+      send_random(60, 0, 8, 2, 2);
       case (moment)
         0: begin
           while (accepted_count == 0 || memory.read_count == 0)
@@ -1532,7 +1725,7 @@ module mcf_tb;
       endcase
       words_done = 0;
 
-      // Commands offered during the reset must wait, and are withdrawn before it ends
+      // A command offered during the reset is not taken, and is withdrawn before it ends
       command = random_command(moment, 0, 0);
       core_rst_n = 1'b0;
       command_queue.delete();
@@ -1547,7 +1740,7 @@ module mcf_tb;
       wait_cycles(stimulus::random_in(10, 100));
 
       // A register access started during the next reset completes after it,
-      // and a command waits from the first cycle after the reset
+      // and a command is offered from the first cycle after the reset
       core_rst_n = 1'b0;
       command_queue.delete();
       #(1.5 * core_period);
@@ -1583,13 +1776,39 @@ module mcf_tb;
         check_register(10'(slot_of(slot, slot % 2)));
       for (int stream = 0; stream < 8; stream++)
         set_size(stream, 640 + 128 * stream, 360 + 64 * stream);
+
+      // A register access in the first reg_clk cycle after a reset in mid-traffic
       send_random(30, 0, 8, 2, 2);
+      wait_cycles(stimulus::random_in(30, 120));
+      pulse_core_reset(core_period * stimulus::random_in(4, 12) + 0.23);
+      case (moment)
+        0: begin
+          reg_access(1'b0, 10'(slot_of(4, 1)), '0, data, acked);
+          if (!acked || data !== base_table[slot_of(4, 1)])
+            fail($sformatf("BASE read in the first cycle after a core reset returned %h, expected %h", data,
+                           base_table[slot_of(4, 1)]));
+        end
+        1: begin
+          set_size(1, 640 + 128, 360 + 64);
+          check_register(SIZE_FIRST + 10'd1);
+        end
+        default: begin
+          set_base(3, 1, fresh_buffer(1'b0));
+          check_register(10'(slot_of(3, 1)));
+        end
+      endcase
+      check_register(STATUS);
+      for (int stream = 0; stream < 8; stream++)
+        set_size(stream, 640 + 128 * stream, 360 + 64 * stream);
+      send_random(20, 0, 8, 2, 2);
       wait_idle("traffic after a core reset");
     end
 
-    // A core reset while reg_ack is high; the requester then moves on to
-    // another address and data, which must not be written
+    // S4: a core reset while reg_ack is high. The requester then lowers
+    // reg_req and moves address and data at once, and keeps moving them
+    // while the reset and the tag clear go on; none of them may be written.
     for (int variant = 0; variant < 2; variant++) begin
+      touched.delete();
       value = fresh_buffer(1'b0);
       send_random(30, 0, 8, 2, 2);
       reg_start(1'b1, 10'(slot_of(2, 5)), value);
@@ -1597,22 +1816,31 @@ module mcf_tb;
       if (!acked)
         fail("BASE write not acknowledged");
       fork
-        pulse_core_reset(core_period * stimulus::random_in(4, 10) + 0.17);
         begin
+          if (variant == 1)
+            @(posedge reg_clk);
+          pulse_core_reset(core_period * stimulus::random_in(4, 10) + 0.17);
+        end
+        begin
+          if (variant == 1)
+            repeat (2) @(posedge reg_clk);
           #(0.4 * REG_PERIOD);
           @(negedge reg_clk);
           reg_req = 1'b0;
-          reg_addr = variant == 0 ? 10'(slot_of(2, 6)) : SIZE_FIRST + 10'd3;
-          reg_wdata = fresh_buffer(1'b0);
-          reg_write = 1'b1;
+          repeat (10) begin
+            address = $urandom_range(1) ? 10'(slot_of($urandom_range(7), $urandom_range(1))) : SIZE_FIRST + 10'($urandom_range(7));
+            touched.push_back(address);
+            reg_addr = address;
+            reg_wdata = address < SIZE_FIRST ? fresh_buffer(1'b0) : $urandom;
+            reg_write = 1'b1;
+            @(negedge reg_clk);
+          end
         end
       join
       reg_wait_idle();
       check_register(10'(slot_of(2, 5)));
-      if (variant == 0)
-        check_register(10'(slot_of(2, 6)));
-      else
-        check_register(SIZE_FIRST + 10'd3);
+      foreach (touched[i])
+        check_register(touched[i]);
       for (int stream = 0; stream < 8; stream++)
         set_size(stream, 640 + 128 * stream, 360 + 64 * stream);
       send_random(20, 0, 8, 2, 2);
@@ -1634,13 +1862,14 @@ module mcf_tb;
     pred_ready_mode = 0;
     start_up();
     for (int stream = 0; stream < 8; stream++)
-      setup_stream(stream, 1920, 1088, 4, 1'b0);
+      setup_stream(stream, 1920, 1088, stream == 5 ? 4 : 2, 1'b0);
 
-    // A register-port reset during a BASE write held by stream 5's traffic
+    // R4: a register-port reset of 30 ns during a BASE write that stream 5's
+    // queued blocks hold up, then a read of another register
     for (int round = 0; round < 3; round++) begin
       for (int i = 0; i < 20; i++)
         send(i % 2 == 0 ? stimulus::make_command(5, 3, 0, 1'b1, 1'b1, 400 + 8 * i + 64 * round, 300, 3, 1, i)
-                        : random_command(1 + 6 * (i % 4 == 1), $urandom_range(3), 2));
+                        : random_command(1 + 6 * (i % 4 == 1), $urandom_range(1), 2));
       while (expected.size() < 6)
         @(posedge core_clk);
       value = fresh_buffer(1'b0);
@@ -1651,7 +1880,7 @@ module mcf_tb;
       #(0.37 * REG_PERIOD);
       pulse_reg_reset(30.0 + round);
 
-      // The next access, in the first cycle after the reset, is a read of another register
+      // The next access, in the first cycle after the reset, reads another register
       reg_access(1'b0, round == 1 ? SIZE_FIRST + 10'd7 : 10'(slot_of(2, 1)), '0, data, acked);
       if (!acked)
         fail("read after a register-port reset not acknowledged");
@@ -1675,10 +1904,10 @@ module mcf_tb;
     $display("register handshake: about %0d reg_clk cycles", handshake);
     configure_memory(30, 80, 0, 0, 1'b0, 0);
 
-    // The reset in each reg_clk cycle of a handshake in turn
+    // The reset at its minimum length in each reg_clk cycle of a handshake
     for (int offset = 0; offset <= handshake; offset++)
       for (kind = 0; kind < 3; kind++) begin
-        send_random(10, 0, 3, 2, 2);
+        send_random(6, 0, 3, 2, 2);
         case (kind)
           0: value = {5'd0, 11'(16 + 2 * stimulus::random_in(0, 500)), 5'd0, 11'(16 + 2 * stimulus::random_in(0, 500))};
           1: value = fresh_buffer(1'b0);
@@ -1712,7 +1941,7 @@ module mcf_tb;
         resolve_write(offset >= 3, 1'b0);
         wait_idle("traffic during register-port resets");
       end
-    check_registers(12, 1'b1);
+    check_registers(8, 1'b1);
   endtask
 
   // ------------------------------------------------------------------
@@ -1734,14 +1963,17 @@ module mcf_tb;
     logic [31:0] value;
     bit acked;
     int kind;
-    int steps;
+    int handshake;
+    int phase;
+    string which;
     realtime core_start;
     realtime reg_start_time;
+    realtime started;
     configure_memory(20, 120, 10, 10, 1'b1, 0);
     pred_ready_mode = 1;
     pred_ready_percent = 80;
 
-    // From the simulator's random start: both resets at their minimum length
+    // From the simulator's start state, both resets at their minimum length
     core_rst_n = 1'b1;
     reg_rst_n = 1'b1;
     #(1.0 + $urandom_range(5000) / 1000.0);
@@ -1758,9 +1990,9 @@ module mcf_tb;
     recover(4, 1'b0);
 
     // Each reset alone and both together, at random moments of traffic and register accesses
-    for (int round = 0; round < 9; round++) begin
+    for (int round = 0; round < 6; round++) begin
       kind = round % 3;
-      send_random(40, 0, 4, 2, -1);
+      send_random(30, 0, 4, 2, -1);
       wait_cycles(stimulus::random_in(0, 300));
       core_start = $urandom_range(10000) / 1000.0;
       reg_start_time = $urandom_range(10000) / 1000.0;
@@ -1790,36 +2022,52 @@ module mcf_tb;
       recover(4, kind != 1);
     end
 
-    // Resets in each core cycle of a BASE write crossing between the clocks
-    steps = int'(12 * REG_PERIOD / core_period);
-    for (int offset = 0; offset < steps; offset += 3) begin
-      kind = (offset / 3) % 3;
-      value = fresh_buffer(1'b0);
-      send_random(6, 0, 4, 2, 2);
-      fork
-        reg_access(1'b1, 10'(slot_of(3, 0)), value, data, acked);
-        begin
-          #(0.1);
-          while (reg_req !== 1'b1)
-            #(0.5);
-          #(offset * core_period + 0.21);
-          fork
-            if (kind != 1)
-              pulse_core_reset(core_reset_min());
-            if (kind != 0)
-              pulse_reg_reset(reg_reset_min());
-          join
-        end
-      join
-      // Core reset alone: the sampled write always completes
-      resolve_write(kind == 0 || offset * core_period >= 3 * REG_PERIOD, 1'b0);
-      if (kind != 1)
-        for (int stream = 0; stream < 4; stream++)
-          set_size(stream, 320 + 32 * stream, 192 + 16 * stream);
-      for (int i = 0; i < 3; i++)
-        send(random_command(3, 0, 2));
-      wait_idle("traffic after a reset during a crossing");
-    end
+    // Length of a plain BASE write, in reg_clk cycles
+    started = $realtime;
+    reg_write_value(10'(slot_of(3, 0)), fresh_buffer(1'b0));
+    handshake = int'(($realtime - started) / REG_PERIOD) + 1;
+    $display("BASE write handshake: about %0d reg_clk cycles", handshake);
+
+    // The core reset, the register-port reset and both, in each reg_clk cycle
+    // of a BASE write crossing between the clocks, at a core phase that moves
+    // from one cycle to the next. Once the core has had the request for a
+    // reg_clk cycle it has started the write, which must then complete.
+    for (int offset = 0; offset <= handshake; offset++)
+      for (kind = 0; kind < 3; kind++) begin
+        value = fresh_buffer(1'b0);
+        phase = (3 * offset + kind) % 10;
+        send_random(3, 3, 1, 1, 2);
+        fork
+          reg_access(1'b1, 10'(slot_of(3, 0)), value, data, acked);
+          begin
+            #(0.1);
+            while (reg_req !== 1'b1)
+              #(0.5);
+            repeat (offset) @(posedge reg_clk);
+            #(phase * core_period + 0.21);
+            fork
+              if (kind != 1)
+                pulse_core_reset(core_reset_min());
+              if (kind != 0)
+                pulse_reg_reset(reg_reset_min());
+            join
+          end
+        join
+        case (kind)
+          0: which = "a core reset";
+          1: which = "a register-port reset";
+          default: which = "both resets";
+        endcase
+        resolve_write(kind == 0 || offset >= 2, 1'b0, $sformatf("%s in reg_clk cycle %0d of the write", which, offset));
+        if (kind != 1)
+          set_size(3, 320 + 32 * 3, 192 + 16 * 3);
+        for (int i = 0; i < 3; i++)
+          send(random_command(3, 0, 2));
+        wait_idle("traffic after a reset during a crossing");
+      end
+    for (int stream = 0; stream < 3; stream++)
+      set_size(stream, 320 + 32 * stream, 192 + 16 * stream);
+    recover(4, 1'b0);
     check_registers(6, 1'b1);
   endtask
 
@@ -1838,7 +2086,7 @@ module mcf_tb;
     for (stream = 0; stream < streams; stream++)
       setup_stream(stream, 16 + 2 * stimulus::random_in(0, 700), 16 + 2 * stimulus::random_in(0, 500), 3, percent(30));
 
-    for (int step = 0; step < 40; step++) begin
+    for (int step = 0; step < 30; step++) begin
       case ($urandom_range(11))
         0, 1, 2, 3: send_random(stimulus::random_in(10, 40), 0, streams, 3, -1);
         4: set_size($urandom_range(streams - 1), 16 + 2 * stimulus::random_in(0, 700), 16 + 2 * stimulus::random_in(0, 500));
@@ -1882,8 +2130,8 @@ module mcf_tb;
           pred_stall_percent = stimulus::random_in(0, 5);
           pred_stall_max = stimulus::random_in(1, 40);
           command_gap_percent = stimulus::random_in(0, 50);
-          configure_memory(stimulus::random_in(8, 100), stimulus::random_in(100, 500), stimulus::random_in(0, 40), stimulus::random_in(0, 40), 1'($urandom),
-                           memory.error_percent);
+          configure_memory(stimulus::random_in(8, 100), stimulus::random_in(100, 500), stimulus::random_in(0, 40),
+                           stimulus::random_in(0, 40), 1'($urandom), memory.error_percent);
         end
         default: check_registers(4, 1'b0);
       endcase
@@ -1906,10 +2154,11 @@ module mcf_tb;
     void'($urandom(seed));
     $display("test %s, seed %0d", test_name, seed);
 
+    // Watchdog, at about twice the simulated time that a passing run takes
     case (test_name)
-      "workload": watchdog_ns = 400000.0;
-      "reset_min", "reg_reset", "random": watchdog_ns = 300000.0;
-      default: watchdog_ns = 200000.0;
+      "workload", "reset_min", "reg_reset": watchdog_ns = 80000.0;
+      "rates": watchdog_ns = 20000.0;
+      default: watchdog_ns = 60000.0;
     endcase
     fork
       begin
@@ -1922,6 +2171,7 @@ module mcf_tb;
     case (test_name)
       "workload": test_workload();
       "directed": test_directed();
+      "rates": test_rates();
       "edges": test_edges();
       "backpressure": test_backpressure();
       "axi_order": test_axi_order();

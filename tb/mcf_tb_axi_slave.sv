@@ -2,7 +2,6 @@
 `timescale 1ns/1ps
 
 module mcf_tb_axi_slave
-  import mcf_pkg::*;
   import mcf_bench_pkg::*;
 (
   input  logic clk,
@@ -45,6 +44,8 @@ module mcf_tb_axi_slave
   int last_error_burst_id = -1;
   int outstanding = 0;
   int protocol_errors = 0;
+  longint beats_taken = 0;
+  longint rready_low_cycles = 0;
 
   // Reads by ID
   bit busy [IDS];
@@ -147,7 +148,8 @@ module mcf_tb_axi_slave
     busy[id] = 1'b1;
     read_line[id] = line;
     read_contents[id] = generation[line_base(line)];
-    due[id] = cycle + latency;
+    // The first beat is taken at the edge latency cycles after the address
+    due[id] = cycle + latency - 1;
     serial[id] = next_serial++;
     beats_sent[id] = 0;
     burst_error[id] = 1'b0;
@@ -240,8 +242,12 @@ module mcf_tb_axi_slave
         waiting_burst = arburst;
 
         // Data channel
-        if (presenting && rready === 1'b1)
+        if (presenting && rready === 1'b1) begin
           finish_beat();
+          beats_taken++;
+        end else if (presenting) begin
+          rready_low_cycles++;
+        end
         if (!presenting && !percent(rvalid_gap_percent)) begin
           chosen = choose_beat();
           if (chosen >= 0) begin
