@@ -261,15 +261,26 @@ at the same index holds what the reads need (40 bits). With the way array and
 the line counts, this unit carries about 3,300 flops, and it is the one most
 likely to exceed its estimate.
 
-A line is locked while a queued block still has to read it or while its fill is
-pending. Each of the 256 lines has a four-bit count of queued users. The lookup
-adds one user a tile, and the reads take a block's users off after its last
-slice. The victim is the next unlocked way after a per-set round-robin pointer.
+A line is locked while a queued block that has not been granted needs it,
+which covers the time its fill is pending. Each of the 256 lines has a four-bit
+count of users. The lookup adds one user a tile, and the grant takes the
+block's users off again, two tiles a cycle. A granted block is always read, so
+its lines need no lock from then on, and a lookup that waits for a way gets it
+about 20 cycles sooner than at the end of the reads. The block still reads its
+lines for up to GRANT_TO_SLICE + 16 cycles after the grant, though, and a miss
+allocated in that time may have chosen one of them as its victim. The miss
+entry therefore notes the released blocks that are still being read when it is
+allocated, and the fill buffer holds the entry's beats until the last
+line-memory read of those blocks. With an AXI latency of 128 cycles no beat
+ever waits for this, but it keeps a fast slave from overwriting a line before
+it is read.
+
+The victim is the next unlocked way after a per-set round-robin pointer.
 When every way of a set is locked, or no miss entry is free, that stream's
 lookup waits, and the other streams of the cache go on, because no two streams
 share a set. The wait always ends. A window has at most two tiles in one set
 (four tile rows and two tile columns apart), and the locks in a stream's sets
-belong to its older blocks, which are read in order and release them.
+belong to its older blocks, which are granted in order and release them.
 
 Miss table
 ~~~~~~~~~~

@@ -96,6 +96,7 @@ module mcf_cache
   logic [ENTRY_BITS-1:0] alloc_waiter;
   logic [MISS_ENTRY_BITS-1:0] arrival_entry;
   logic [LINE_BITS-1:0] arrival_line;
+  logic [1:0] arrival_held;
   logic written_valid;
   logic [MISS_ENTRY_BITS-1:0] written_entry;
   logic written_last;
@@ -111,6 +112,8 @@ module mcf_cache
   logic [2:0] release_count;
   logic release_push;
   release_word_t release_word;
+  logic [1:0] fence;
+  logic [1:0] fence_clear;
 
   // Stalled lookups try again after a lock release or a fill write, which may
   // free a miss entry. The event is taken a cycle late, which loses none,
@@ -215,12 +218,15 @@ module mcf_cache
     .alloc_address(alloc_address),
     .alloc_line(alloc_line),
     .alloc_waiter(alloc_waiter),
+    .fence(fence),
+    .fence_clear(fence_clear),
     .miss_valid(miss_valid),
     .miss_ready(miss_ready),
     .miss_line(miss_line),
     .miss_entry(miss_entry),
     .arrival_entry(arrival_entry),
     .arrival_line(arrival_line),
+    .arrival_held(arrival_held),
     .written_valid(written_valid),
     .written_entry(written_entry),
     .written_last(written_last),
@@ -240,6 +246,8 @@ module mcf_cache
     .fill_data(fill_data),
     .arrival_entry(arrival_entry),
     .arrival_line(arrival_line),
+    .arrival_held(arrival_held),
+    .fence_clear(fence_clear),
     .next_busy(next_busy),
     .write_valid(write_valid),
     .write_parity(write_parity),
@@ -267,6 +275,8 @@ module mcf_cache
     .release_count(release_count),
     .release_push(release_push),
     .release_word(release_word),
+    .fence(fence),
+    .fence_clear(fence_clear),
     .next_busy(next_busy),
     .write_valid(write_valid),
     .write_parity(write_parity),

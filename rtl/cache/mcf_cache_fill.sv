@@ -16,9 +16,12 @@ module mcf_cache_fill
   input  logic fill_last,
   input  logic [FILL_BITS-1:0] fill_data,
 
-  // Where the beat's line lives, from the miss table
+  // Where the beat's line lives, from the miss table, and the released
+  // blocks that may still read the line's previous contents
   output logic [MISS_ENTRY_BITS-1:0] arrival_entry,
   input  logic [LINE_BITS-1:0] arrival_line,
+  input  logic [1:0] arrival_held,
+  input  logic [1:0] fence_clear,
 
   // Bank groups that the reads use in the next cycle, indexed {row parity, column parity}
   input  logic [GROUPS-1:0] next_busy,
@@ -41,6 +44,7 @@ module mcf_cache_fill
   logic [MISS_ENTRY_BITS-1:0] slot_entry [FILL_SLOTS];
   logic [FILL_SLOTS-1:0] slot_last;
   logic [FILL_SLOTS-1:0] slot_parity;
+  logic [1:0] slot_held [FILL_SLOTS];
   logic [GROUP_ADDR_BITS-1:0] slot_address [FILL_SLOTS];
   logic [FILL_BITS-1:0] slot_data [FILL_SLOTS];
 
@@ -71,7 +75,7 @@ module mcf_cache_fill
 
   always_comb begin
     for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      eligible[slot] = valid[slot] && !draining[slot]
+      eligible[slot] = valid[slot] && !draining[slot] && slot_held[slot] == 2'b00
                     && !next_busy[{1'b0, slot_parity[slot]}] && !next_busy[{1'b1, slot_parity[slot]}];
     end
     preferred = (|(eligible & after_last)) ? eligible & after_last : eligible;
@@ -138,6 +142,16 @@ module mcf_cache_fill
   for (genvar slot = 0; slot < FILL_SLOTS; slot++) begin : g_slot
     logic slot_clock;
     logic [FILL_BITS-1:0] data_stored;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_held[slot] <= 2'b00;
+      end else if (arriving[slot]) begin
+        slot_held[slot] <= arrival_held;
+      end else begin
+        slot_held[slot] <= slot_held[slot] & ~fence_clear;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (arriving[slot]) begin

@@ -20,6 +20,10 @@ module mcf_cache_miss
   input  logic [LINE_BITS-1:0] alloc_line,
   input  logic [ENTRY_BITS-1:0] alloc_waiter,
 
+  // Released blocks that are still being read
+  input  logic [1:0] fence,
+  input  logic [1:0] fence_clear,
+
   // Line requests
   output logic miss_valid,
   input  logic miss_ready,
@@ -29,6 +33,7 @@ module mcf_cache_miss
   // Fill beats
   input  logic [MISS_ENTRY_BITS-1:0] arrival_entry,
   output logic [LINE_BITS-1:0] arrival_line,
+  output logic [1:0] arrival_held,
   input  logic written_valid,
   input  logic [MISS_ENTRY_BITS-1:0] written_entry,
   input  logic written_last,
@@ -58,6 +63,10 @@ module mcf_cache_miss
   logic [MISS_ENTRY_BITS-1:0] request_head;
   logic [MISS_ENTRY_BITS-1:0] request_tail;
   logic [MISS_ENTRY_BITS:0] request_count;
+
+  // An entry allocated while a released block is still being read may have
+  // taken one of that block's lines, so its beats wait for the block's last read
+  logic [1:0] held [MISS_ENTRIES];
 
   // The lookup asks for room a cycle before it allocates, so it is told
   // whether one entry is left besides the one allocated now. The entry itself
@@ -123,6 +132,18 @@ module mcf_cache_miss
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
       request_order[request_tail] <= alloc_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      if (!rst_n) begin
+        held[entry] <= 2'b00;
+      end else if (allocating[entry]) begin
+        held[entry] <= fence & ~fence_clear;
+      end else begin
+        held[entry] <= held[entry] & ~fence_clear;
+      end
     end
   end
 
@@ -196,6 +217,7 @@ module mcf_cache_miss
   end
 
   assign arrival_line = line[arrival_entry];
+  assign arrival_held = held[arrival_entry] & ~fence_clear;
 
   always_comb begin
     query_waiting = 1'b0;

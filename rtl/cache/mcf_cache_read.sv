@@ -25,10 +25,13 @@ module mcf_cache_read
   output logic [ENTRY_BITS-1:0] waiter,
   input  logic waiting,
 
-  // Lock release of read blocks
+  // Lock release of granted blocks, and the blocks whose reads are still to
+  // come after their release
   input  logic [2:0] release_count,
   output logic release_push,
   output release_word_t release_word,
+  output logic [1:0] fence,
+  output logic [1:0] fence_clear,
 
   // Fill writes
   output logic [GROUPS-1:0] next_busy,
@@ -182,8 +185,7 @@ module mcf_cache_read
     if (!rst_n) begin
       slice_ready <= 1'b0;
     end else begin
-      slice_ready <= staged_valid && !waiting && !slice_grant
-                  && release_count + 3'(block_active) < 3'(RELEASE_DEPTH);
+      slice_ready <= staged_valid && !waiting && !slice_grant && release_count < 3'(RELEASE_DEPTH);
     end
   end
 
@@ -305,17 +307,19 @@ module mcf_cache_read
     end
   end
 
-  // Lock release goes with the last slice
+  // Lock release goes with the grant, since a granted block is always read.
+  // Its lines can then be chosen as victims while it is still being read, so
+  // the fills of misses allocated before its last read wait for that read.
   always_comb begin
-    release_push = block_active && last_slice;
-    release_word.ways = block_ways;
-    release_word.row_span = block_row_span;
-    release_word.column_span = block_column_span;
-    release_word.tile_y_low = block_word.tile_y_low;
-    release_word.tile_x_low = block_word.tile_x_low;
-    release_word.picture_low = block_word.picture_low;
-    release_word.comp = block_word.comp;
-    release_word.stream = block_word.stream;
+    release_push = slice_grant;
+    release_word.ways = staged_ways;
+    release_word.row_span = staged_row_span;
+    release_word.column_span = staged_column_span;
+    release_word.tile_y_low = staged_word.tile_y_low;
+    release_word.tile_x_low = staged_word.tile_x_low;
+    release_word.picture_low = staged_word.picture_low;
+    release_word.comp = staged_word.comp;
+    release_word.stream = staged_word.stream;
   end
 
   // Bank groups of the slice, indexed {row parity, column parity}
@@ -367,6 +371,7 @@ module mcf_cache_read
   slice_info_t block_info;
   logic s1_valid;
   logic s1_first;
+  logic s1_last;
   logic [SLICE_INFO_BITS-1:0] s1_info;
   logic [1:0] s1_row_parity;
   columns_t s1_columns;
@@ -394,6 +399,7 @@ module mcf_cache_read
   always_ff @(posedge clk) begin
     if (block_active) begin
       s1_first <= slice_index == '0 && !strip_index;
+      s1_last <= last_slice;
       s1_info <= block_info;
       s1_row_parity <= {same_row ? block_rows[0][0] : block_rows[1][0], block_rows[0][0]};
       s1_columns.parity <= strip.parity;
@@ -401,6 +407,27 @@ module mcf_cache_read
       s1_columns.edge_index <= strip.edge_index;
       s1_columns.clamp <= strip.clamp;
       s1_address <= group_address;
+    end
+  end
+
+  // Released blocks still reading, two at most because the next grant of
+  // this cache comes no earlier than the previous block's last slice
+  logic grant_slot;
+  logic done_slot;
+  logic read_done;
+
+  assign read_done = s1_valid && s1_last;
+  assign fence_clear = read_done ? 2'(1) << done_slot : 2'b00;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fence <= 2'b00;
+      grant_slot <= 1'b0;
+      done_slot <= 1'b0;
+    end else begin
+      fence <= (fence | (slice_grant ? 2'(1) << grant_slot : 2'b00)) & ~fence_clear;
+      grant_slot <= grant_slot ^ slice_grant;
+      done_slot <= done_slot ^ read_done;
     end
   end
 
