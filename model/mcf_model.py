@@ -409,6 +409,7 @@ class Cache:
         self.queue = deque()
         self.pending = {stream: deque() for stream in range(4)}
         self.turn = 0
+        self.write_back = None
         self.free_entries = MISS_ENTRIES
         self.requests = deque()
         self.fill_buffer = []
@@ -548,6 +549,8 @@ class CycleModel:
 
     def lookup(self, cache, cycle):
         """One tile a cycle; a stream whose tile cannot go on waits, the others go on."""
+        if cache.write_back == cycle:
+            return
         for step in range(4):
             stream = (cache.turn + step) % 4
             queue = cache.pending[stream]
@@ -584,6 +587,7 @@ class CycleModel:
                 way.late = block.stall_reason
                 cache.free_entries -= 1
                 cache.requests.append((way, cycle))
+                cache.write_back = cycle + 1
                 self.stats["misses"] += 1
             elif not way.present:
                 self.stats["merges"] += 1
@@ -644,8 +648,13 @@ class CycleModel:
         count = len(self.blocks) // 24
         busy = sum(block.slices for block in self.blocks)
         lines = 0
+        crowded = 0
         for first in range(0, len(self.blocks), 24):
-            lines += len({b.key(t) for b in self.blocks[first:first + 24] for t in b.tiles})
+            group = {(b.set_index(t), b.key(t)) for b in self.blocks[first:first + 24] for t in b.tiles}
+            lines += len(group)
+            per_set = [index for index, _ in group]
+            if max(per_set.count(index) for index in per_set) > WAYS:
+                crowded += 1
         print(f"workload: seed {seed}, {macroblocks} macroblocks a stream, {len(self.blocks)} blocks, "
               f"{self.samples} samples in {self.cycles} cycles")
         print(f"FIGURE samples_per_kcycle {self.samples * 1000 // self.cycles}")
@@ -653,6 +662,7 @@ class CycleModel:
         print(f"lines a macroblock {lines / count:.1f}, tile lookups a macroblock {s['lookups'] / count:.1f}")
         print(f"misses a macroblock {s['misses'] / count:.1f} (merges {s['merges'] / count:.1f}, "
               f"hits {s['hits'] / count:.1f}), R beats {s['beats']}")
+        print(f"macroblocks with more than {WAYS} lines in one set: {crowded} of {count}")
         print(f"lookups stalled on a locked set: {s['set_full_tiles']} tiles, {s['set_full_cycles']} stream-cycles")
         print(f"lookups stalled on the miss table: {s['entry_tiles']} tiles, {s['entry_cycles']} stream-cycles")
         print(f"fill beats held by reads: {s['fill_waits']} beat-cycles, R channel held by fill room: "
