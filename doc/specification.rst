@@ -287,10 +287,25 @@ Miss table
 
 The miss table has 16 entries, one for each line being fetched, and the AXI ID
 of a read is ``{cache, entry}``. An entry sends one request and is freed once
-both of its beats are in the line memory. Lookup, merge and allocate act as one
-step, so two fetches in consecutive cycles that need the same missing line see
-each other. The second merges into the first's entry and no second read is
-issued. A fetch that finds a line whose fill is pending waits for that fill.
+both of its beats are in the line memory. The tags serve as the table's
+directory. A line whose fill is pending already has its tag, so a later fetch
+of it hits, merges into the entry and issues no second read. A fetch that
+finds a line whose fill is pending waits for that fill.
+
+The lookup takes three cycles: the tag read, the compare and the tag and lock
+write. Lookup, merge and allocate all happen in the compare cycle, and the
+entry is taken at its end. The tag write of the lookup one step ahead comes
+after our tag read, so its new tag, its lock and its round-robin step are
+bypassed into our compare. Two fetches in consecutive cycles that need the
+same missing line therefore see each other, and the second merges into the
+first's entry. The lock count of the lookup two steps ahead also changes after
+our read and is bypassed too. A hit stalls on a line with 13 users or more,
+which leaves room in the four-bit count for the two lookups whose users it
+cannot see yet.
+
+An entry names the first block that missed. A block that merged into it is a
+younger block of the same stream and is read after that one, so a block is
+ready once no entry names it.
 
 Invalidation and reset
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -94,6 +94,7 @@ module mcf_cache
   logic [LINE_ADDR_BITS-1:0] alloc_address;
   logic [LINE_BITS-1:0] alloc_line;
   logic [ENTRY_BITS-1:0] alloc_waiter;
+  logic add_fresh;
   logic [MISS_ENTRY_BITS-1:0] arrival_entry;
   logic [LINE_BITS-1:0] arrival_line;
   logic [1:0] arrival_held;
@@ -184,6 +185,7 @@ module mcf_cache
     .alloc_address(alloc_address),
     .alloc_line(alloc_line),
     .alloc_waiter(alloc_waiter),
+    .add_fresh(add_fresh),
     .retry(retry),
     .inv_valid(inv_valid),
     .inv_stream(inv_stream),
@@ -200,7 +202,7 @@ module mcf_cache
     .add_valid(add_valid),
     .add_set(add_set),
     .add_way(add_way),
-    .add_fresh(alloc_valid),
+    .add_fresh(add_fresh),
     .remove_valid(remove_valid),
     .remove_line(remove_line),
     .query_set(query_set),

@@ -1,10 +1,13 @@
 // Tag lookup of the stream cache, one tile a cycle. Each stream has a context
 // that walks its oldest descriptor not yet looked up, tile by tile. The tags of
-// the four ways are read in one cycle and compared in the next, and the third
-// commits a lock on the line, and on a miss a new tag and a miss entry. A tile whose set has no unlocked way (or no free miss entry)
-// rewinds its context, which waits for a lock release or a finished fill while
-// the other streams go on. The same unit clears the tags after reset and
-// invalidates a picture's lines.
+// the four ways are read in one cycle, and in the next the tile is compared,
+// merged with a line being fetched or given a victim and a miss entry. The
+// lookup one cycle ahead is bypassed into that compare, so back-to-back tiles
+// see each other. The third cycle writes the new tag and the line's lock. A
+// tile whose set has no unlocked way (or no free miss entry) rewinds its
+// context, which waits for a lock release or a finished fill while the other
+// streams go on. The same unit clears the tags after reset and invalidates a
+// picture's lines.
 module mcf_cache_lookup
   import mcf_pkg::*;
   import mcf_cache_pkg::*;
@@ -32,12 +35,13 @@ module mcf_cache_lookup
   input  logic [WAYS-1:0] query_locked,
   input  logic [WAYS-1:0] query_full,
 
-  // Miss table
+  // Miss table, and the allocation seen by the locks a cycle later
   input  logic free_valid,
   output logic alloc_valid,
   output logic [LINE_ADDR_BITS-1:0] alloc_address,
   output logic [LINE_BITS-1:0] alloc_line,
   output logic [ENTRY_BITS-1:0] alloc_waiter,
+  output logic add_fresh,
 
   // A lock was released or a miss entry freed in the cycle before
   input  logic retry,
@@ -125,6 +129,10 @@ module mcf_cache_lookup
   logic [3:0] c_tile;
   logic c_last;
 
+  logic d_valid;
+  logic [SET_BITS-1:0] d_set;
+  logic [WAY_BITS-1:0] d_way;
+
   logic [WAY_BITS-1:0] next_victim [SETS];
 
   // Context at its last tile
@@ -149,7 +157,6 @@ module mcf_cache_lookup
   // Retake of a tile, a cycle after its compare
   logic r_valid;
   logic [1:0] r_stream;
-  logic r_stall;
   position_t retaken;
   position_t moved [4];
 
@@ -186,7 +193,7 @@ module mcf_cache_lookup
       active = loading || (context_state[stream] == CONTEXT_ACTIVE && !(c_valid && c_last && c_stream == 2'(stream)));
       issued = !loading && (context_issued[stream] || (issue && issue_stream == 2'(stream) && context_last[stream]));
       if (r_valid && r_stream == 2'(stream)) begin
-        stalled = r_stall && !retry;
+        stalled = !retry;
       end else begin
         stalled = !loading && context_stalled[stream] && !retry;
       end
@@ -240,10 +247,11 @@ module mcf_cache_lookup
     issue_last = context_last[issue_stream];
   end
 
-  // Compare: tags of the four ways against the tile. A lookup ahead may commit
-  // to the same set after our read, so such a tile is replayed. Neighbouring
-  // tiles of one window and windows of other streams never share a set, so
-  // this is rare.
+  // Compare: tags of the four ways against the tile, with the lookup one
+  // cycle ahead bypassed. Its tag write happens now, after our read, so its
+  // way takes its new tag here. A merge is a hit on a line whose fill is
+  // pending, and needs nothing of the miss table, because the entry already
+  // names an older block of the stream.
   tag_t way_tag [WAYS];
   logic [WAYS-1:0] way_hit;
   logic [WAYS-1:0] way_valid;
@@ -256,7 +264,6 @@ module mcf_cache_lookup
   logic victim_found;
   logic [WAY_BITS-1:0] victim;
   logic b_stall;
-  logic b_replay;
   logic b_retake;
   logic b_commit;
   logic b_alloc;
@@ -265,16 +272,28 @@ module mcf_cache_lookup
   logic [WAYS-1:0] b_way_select;
 
   // Lock counts and the victim pointer are read with the tag. Releases between
-  // read and compare only make the result cautious, and a commit to the same
-  // set by a lookup still in flight replays this one.
+  // read and compare only make the result cautious. The locks added by the two
+  // lookups ahead land after our read, so both are bypassed, and the full
+  // limit leaves room for them.
+  logic c_same;
+  logic c_fresh;
+  logic d_same;
+  logic c_tag_match;
+
   assign query_set = issue_set;
 
   always_comb begin
+    c_same = c_valid && c_set == b_set;
+    c_fresh = c_same && c_alloc;
+    d_same = d_valid && d_set == b_set;
+    c_tag_match = c_tag == b_tag;
     for (int way = 0; way < WAYS; way++) begin
+      logic rewritten;
+      rewritten = c_fresh && c_way == WAY_BITS'(way);
       way_tag[way] = tag_t'(tag_read_data[way][TAG_BITS-1:0]);
-      way_valid[way] = way_tag[way].valid;
-      way_hit[way] = way_tag[way] == b_tag;
-      way_locked[way] = b_locked[way];
+      way_valid[way] = way_tag[way].valid || rewritten;
+      way_hit[way] = rewritten ? c_tag_match : way_tag[way] == b_tag;
+      way_locked[way] = b_locked[way] || (c_same && c_way == WAY_BITS'(way)) || (d_same && d_way == WAY_BITS'(way));
       way_full[way] = b_full[way];
     end
 
@@ -289,7 +308,7 @@ module mcf_cache_lookup
     // Victim: the lowest empty unlocked way, else the first unlocked way from
     // the set's round-robin pointer. The pointer is written at the set's first
     // allocation, so it may be unknown only while the set has an empty way.
-    round_robin = b_round_robin;
+    round_robin = c_fresh ? c_way + 1'b1 : b_round_robin;
     unlocked_empty = ~way_locked & ~way_valid;
     victim_found = !(&way_locked);
     victim = '0;
@@ -307,8 +326,8 @@ module mcf_cache_lookup
     // A hit stalls only on a full lock count, a miss on a set without an
     // unlocked way or on a full miss table
     b_stall = (|(way_hit & way_full)) || (!hit && (!victim_found || !free_valid));
-    b_retake = b_valid && (b_stall || b_replay);
-    b_commit = b_valid && !b_stall && !b_replay;
+    b_retake = b_valid && b_stall;
+    b_commit = b_valid && !b_stall;
     b_alloc = b_commit && !hit;
     b_way = hit ? hit_way : victim;
 
@@ -322,15 +341,20 @@ module mcf_cache_lookup
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
-      b_replay <= 1'b0;
       c_valid <= 1'b0;
       c_alloc <= 1'b0;
+      d_valid <= 1'b0;
     end else begin
       b_valid <= issue && !(b_retake && b_stream == issue_stream);
-      b_replay <= issue && ((b_valid && issue_set == b_set) || (c_valid && issue_set == c_set));
       c_valid <= b_commit;
       c_alloc <= b_alloc;
+      d_valid <= c_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    d_set <= c_set;
+    d_way <= c_way;
   end
 
   always_ff @(posedge clk) begin
@@ -364,12 +388,13 @@ module mcf_cache_lookup
     end
   end
 
-  // Commit
+  // The miss entry is taken in the compare cycle, the lock and the tag a cycle later
+  assign alloc_valid = b_alloc;
+  assign alloc_address = b_address;
+  assign alloc_line = {b_set, b_way};
+  assign alloc_waiter = b_entry;
   assign add_valid = c_valid;
-  assign alloc_valid = c_alloc;
-  assign alloc_address = c_address;
-  assign alloc_line = {c_set, c_way};
-  assign alloc_waiter = c_entry;
+  assign add_fresh = c_alloc;
 
   always_comb begin
     done_valid = c_valid && c_last;
@@ -413,7 +438,7 @@ module mcf_cache_lookup
         end
         if (r_valid && r_stream == 2'(stream)) begin
           context_issued[stream] <= 1'b0;
-          context_stalled[stream] <= r_stall && !retry;
+          context_stalled[stream] <= !retry;
         end else if (retry) begin
           context_stalled[stream] <= 1'b0;
         end
@@ -437,7 +462,6 @@ module mcf_cache_lookup
 
   always_ff @(posedge clk) begin
     r_stream <= b_stream;
-    r_stall <= !b_replay;
     retaken.column <= b_column;
     retaken.row <= b_row;
     retaken.tile_x <= b_tile_x;

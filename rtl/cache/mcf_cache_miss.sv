@@ -1,7 +1,7 @@
 // Miss table: one entry for each line being fetched, indexed as the AXI ID's
-// low bits. The lookup allocates an entry in the cycle after it found the
-// miss, and a later lookup of the same line hits its tag and merges. An entry
-// sends one request and is freed once both fill beats are in the line memory.
+// low bits. The lookup allocates an entry in the cycle it finds the miss, and
+// a later lookup of the same line hits its tag and merges. An entry sends one
+// request and is freed once both fill beats are in the line memory.
 // Each entry names the block that missed first. Later users of the line are
 // younger blocks of the same stream and are read after it, so a block can be
 // read as soon as no entry names it.
@@ -68,13 +68,17 @@ module mcf_cache_miss
   // taken one of that block's lines, so its beats wait for the block's last read
   logic [1:0] held [MISS_ENTRIES];
 
-  // The lookup asks for room a cycle before it allocates, so it is told
-  // whether one entry is left besides the one allocated now. The entry itself
-  // is the lowest free one at allocation.
+  // The entry is the lowest free one. Its line, waiter and request address are
+  // written whether or not the lookup allocates, which keeps the compare off
+  // their enables.
   logic [MISS_ENTRY_BITS:0] free_count;
   logic [MISS_ENTRY_BITS-1:0] alloc_index;
+  logic any_free;
+  logic request_room;
 
-  assign free_valid = free_count > (MISS_ENTRY_BITS+1)'(alloc_valid);
+  assign free_valid = free_count != '0;
+  assign any_free = !(&valid);
+  assign request_room = request_count != (MISS_ENTRY_BITS+1)'(MISS_ENTRIES);
 
   always_comb begin
     alloc_index = '0;
@@ -130,7 +134,7 @@ module mcf_cache_miss
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_valid) begin
+    if (request_room) begin
       request_order[request_tail] <= alloc_index;
     end
   end
@@ -174,7 +178,7 @@ module mcf_cache_miss
   end
 
   always_ff @(posedge clk) begin
-    if (alloc_valid) begin
+    if (any_free) begin
       line[alloc_index] <= alloc_line;
       waiter[alloc_index] <= alloc_waiter;
     end
@@ -187,7 +191,7 @@ module mcf_cache_miss
 
     mcf_clock_gate u_gate (
       .clk(clk),
-      .enable(alloc_valid && request_tail == MISS_ENTRY_BITS'(slot)),
+      .enable(request_room && request_tail == MISS_ENTRY_BITS'(slot)),
       .test_enable(scan_en),
       .gated_clk(address_clock)
     );

@@ -22,9 +22,11 @@ package mcf_cache_pkg;
   localparam int TILES = TILE_COLUMNS * TILE_ROWS;
   localparam int WAYS_FIELD_BITS = TILES * WAY_BITS;
 
-  // A lookup that would take a line past this many queued users stalls
+  // A lookup that would take a line past this many queued users stalls. Two
+  // lookups in flight may add theirs unseen, so the limit stays two below the
+  // count's top.
   localparam int LOCK_BITS = 4;
-  localparam int LOCK_LIMIT = 14;
+  localparam int LOCK_LIMIT = 13;
 
   // Fill buffer: FILL_SKID slots stay free for beats already on their way
   localparam int FILL_SLOTS = 8;
