@@ -9,7 +9,7 @@ MURPHI_MODELS = mcf_messages mcf_pipeline
 
 .PHONY: model model-self-test model-workload $(MURPHI_MODELS:%=model-%)
 
-model: model-self-test model-workload $(MURPHI_MODELS:%=model-%)
+model: model-self-test model-workload $(MURPHI_MODELS:%=model-%) model-counterexamples
 
 model-self-test:
 	python3 model/mcf_model.py --self-test
@@ -31,3 +31,39 @@ $(MURPHI_MODELS:%=model-%): model-%: model/murphi/%.m
 	echo "$* took $$(( $$(date +%s) - start )) s"; \
 	if [ $$status -eq 124 ]; then echo "$* ran past $(MODEL_LIMIT) s"; fi; \
 	test $$status -eq 0 && grep -q 'No error found' $(MODEL_BUILD)/$*.log
+
+# Each rule turned off in turn must give its counterexample
+MODEL_VARIANTS = \
+    mcf_messages:INVALIDATE_WAITS_FOR_QUEUE:a_looked-up_way_holds_its_line \
+    mcf_messages:INVALIDATE_SAME_VALUE:data_of_an_old_picture_delivered \
+    mcf_messages:AXI_RESET_WITH_CORE:fill_beat_for_an_entry_with_no_read \
+    mcf_messages:MISS_USES_DESCRIPTOR_BASE:data_of_another_line_delivered \
+    mcf_pipeline:TAG_BYPASS:read_returns_another_line \
+    mcf_pipeline:TAG_BYPASS,MISS_TABLE_SAME_CYCLE:one_miss_entry_per_line \
+    mcf_pipeline:RELEASE_AFTER_LAST_SLICE:a_locked_line_is_evicted \
+    mcf_pipeline:LOCK_LIMIT:lock_count_overflow
+
+.PHONY: model-counterexamples
+
+model-counterexamples:
+	@command -v $(RUMUR) > /dev/null || { echo "rumur is not installed (Debian package rumur)"; exit 1; }
+	@mkdir -p $(MODEL_BUILD)/variants
+	@failed=0; \
+	for variant in $(MODEL_VARIANTS); do \
+	    model=$${variant%%:*}; rest=$${variant#*:}; rules=$${rest%%:*}; expected=$$(echo $${rest#*:} | tr _ ' '); \
+	    name=$$model-$$(echo $$rules | tr , -); edit=""; \
+	    for rule in $$(echo $$rules | tr , ' '); do \
+	        if [ $$rule = LOCK_LIMIT ]; then edit="$$edit -e s/LOCK_LIMIT:.*;/LOCK_LIMIT:QUEUE-1;/"; \
+	        else edit="$$edit -e s/$$rule:.*true;/$$rule:false;/"; fi; \
+	    done; \
+	    sed $$edit model/murphi/$$model.m > $(MODEL_BUILD)/variants/$$name.m; \
+	    $(RUMUR) --quiet --threads $(THREADS) --output $(MODEL_BUILD)/variants/$$name.c $(MODEL_BUILD)/variants/$$name.m && \
+	    $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/variants/$$name $(MODEL_BUILD)/variants/$$name.c -lpthread && \
+	    timeout $(MODEL_LIMIT) $(MODEL_BUILD)/variants/$$name > $(MODEL_BUILD)/variants/$$name.log 2>&1; \
+	    if grep -q "$$expected" $(MODEL_BUILD)/variants/$$name.log; then \
+	        echo "PASS $$name: $$expected"; \
+	    else \
+	        echo "FAIL $$name: no \"$$expected\""; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	test $$failed -eq 0
