@@ -12,12 +12,17 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Setup repair at the 1.0 GHz period
+# Setup repair at 960 MHz, then at the 1.0 GHz period
 # The second revision may change only 4% of the cells, so the placed netlist is
-# repaired for 1.0 GHz already. SLVT stays barred until after the clock tree.
-read_constraints $fast_period
-estimate_parasitics -placement
-repair_timing -setup
+# repaired for 1.0 GHz already. A first pass at the base period comes before it,
+# because the repair gives up early on paths that miss by more than a tenth of
+# the period, which left the top's window arithmetic 120 ps short. SLVT stays
+# barred until after the clock tree.
+foreach period [list $base_period $fast_period] {
+  read_constraints $period
+  estimate_parasitics -placement
+  repair_timing -setup
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose
