@@ -320,11 +320,138 @@ reset each cache clears its 64 sets in 64 cycles before the top raises
 Protocol models
 ~~~~~~~~~~~~~~~
 
-The miss, fill, lock and eviction rules are model-checked before the cache RTL
-is final, at one set of two ways, two miss entries and a queue of two. One
-model covers the messages between scheduler, cache, miss table and AXI port,
-and a second the cache pipeline cycle by cycle. The findings of both models,
-and the choices made in writing them, will be entered here once they have run.
+The miss, fill, lock and eviction rules are model-checked in Murphi, with two
+models in ``model/murphi/`` that ``make model`` runs in Rumur. Both cover one
+stream of one cache at one set of two ways, two miss entries and a queue of
+two, the smallest size at which two blocks compete for a way, an entry and a
+line.
+
+``mcf_messages.m`` has a rule for each message between the decoder, the
+register port, the scheduler, the cache's queue and lookup, the miss table,
+the AXI port and the crossbar, and a message that the receiving state does not
+expect is an error. Its environment sends commands of two picture slots,
+returns beats out of order between IDs and with error responses, writes
+``BASE`` with the same or another buffer, rewrites a picture in its buffer and
+resets the core once. ``mcf_pipeline.m`` fires one rule a clock cycle and holds
+every table of the cache: the tag read, the compare with the miss-table search
+and allocation, the tag write-back and its bypass, presence bits, lock counts,
+the fill buffer behind the reads, ``slice_ready``, and the read sequencer slice
+by slice. In each cycle its environment chooses whether a descriptor arrives,
+an AR is taken, an R beat comes and a block is granted.
+
+Both models check that:
+
+- a line has at most one miss entry and one way, and a pending way has exactly
+  one entry,
+- a way becomes a victim only when no queued or granted block still has to
+  read it and no fill is pending for it, and every lock count equals the users
+  that the queue shows,
+- every word read for a block holds that block's line and, in the message
+  model, the memory's current data for it, or error data with
+  ``STATUS.axi_error`` set,
+- blocks leave in command order,
+- from every state the queue can drain (a liveness property), besides the
+  checker's own deadlock check.
+
+============= ======================================== ========== =========== =====
+Model         Size                                     States     Rules fired Time
+============= ======================================== ========== =========== =====
+messages      2 ways, 2 entries, queue 2, descriptor   1,017,984  4,156,664   79 s
+              link 1, fill buffer 1 beat, 2 slots, 2
+              buffers, 3 lines, one core reset
+pipeline      2 ways, 2 entries, queue 2, fill buffer  11,273     380,472     21 s
+              1 beat, 3 lines, 2 slices a block
+============= ======================================== ========== =========== =====
+
+The figures are from ``make model`` with Rumur 2025.02.02 on four threads. Both
+models find no error. Writing them showed four rules that the sections above do
+not state, and the design needs each of them:
+
+- The four-bit lock count holds 15 users, but a line can have a user in each of
+  the 32 queue entries and in the block being read. A lookup must wait while
+  its line's count is full, as it waits for a way. The wait ends, because the
+  users are older blocks of the same stream. With a count narrower than its
+  users the pipeline model reports the overflow, after which a line could be
+  evicted under queued blocks. The models size the count for their users and
+  leave this wait out.
+- The bypass from an allocation to the next compare must carry the victim
+  way's new tag, not only the new line. Otherwise a lookup in the next cycle of
+  the line just evicted hits the stale tag it read a cycle earlier, and its
+  block later reads the new line's data.
+- The tag memories are single-port, so writing a new tag takes the port for a
+  cycle and no tag read issues then. The lookup does one tile a cycle on hits
+  and loses a cycle on each miss (about 46 a macroblock, which the workload
+  model includes). The bypass covers the one lookup whose tags were read before
+  the write.
+- Lookups and reads of queued blocks go on while an invalidation waits. The
+  cache waits until it holds no descriptor, and a first draft of the message
+  model that stopped the lookup at ``inv_valid`` deadlocked with a block in the
+  queue.
+
+We also had to decide the following, and the models hold the design to it:
+
+- The top sends ``inv_valid`` only after the last descriptor taken before the
+  ``BASE`` write has reached the cache. The base-address table takes the new
+  value when the write is taken, since no command is taken until it is
+  acknowledged.
+- A miss takes its line address from its descriptor's base, never from the
+  table.
+- A victim may be any unlocked way, which covers every position of the
+  round-robin pointer.
+- Data of an error response fills the line like OKAY, and later blocks that
+  hit the line read it without a new error. The message model stops errors
+  once one is recorded, since the flag then stays set.
+- Software rewrites a buffer only when no fetch of its old picture is in
+  flight, and writes every ``BASE`` entry that points at the buffer before that
+  entry's next fetch. Two slots may point at one buffer.
+- Lock counts drop at the end of the cycle of a block's last slice, the
+  earliest safe point.
+- In the pipeline model a block has two slices (one a beat) and its first
+  slice follows the grant by one cycle. A fill beat waits in every cycle with a
+  slice read, because all lines of one set share a column parity and so use
+  the same bank groups.
+
+The models leave out other streams and sets. No two streams share a set, and
+the miss table and AXI IDs that the streams of a cache share are given whole
+to the one stream modelled. They also leave out the crossbar between caches,
+the egress buffer and the filter, ``fill_ready`` and its skid, the register-port
+reset, picture sizes and edge clamping, and line contents beyond their line,
+buffer and picture version. The pipeline model has no invalidation, reset or
+picture change, and the message model has no cycle timing.
+
+Each rule was also turned off once, and the counterexample found is a test of
+the testbench. ``make model-counterexamples`` repeats them.
+
+=============================== ================================ ==================================================
+Rule turned off                 Counterexample                   Test
+=============================== ================================ ==================================================
+invalidation waits for the      A queued block's line is cleared A fetch, then at once a ``BASE`` write of its entry
+queue to drain                  before the block is read         with an unchanged value. The fetch returns the old
+                                                                 picture, and the write is acknowledged after it.
+``BASE`` write of an unchanged  A fetch after the write returns  Fetch a picture, rewrite its buffer, write the same
+value invalidates               the old picture                  ``BASE`` value, fetch again. The new picture
+                                                                 returns.
+interconnect reset with the     A beat from before the reset     Core reset with reads outstanding, then fetches
+core                            fills an entry allocated after   whose misses reuse the same IDs. Each returns its
+                                it                               own line.
+miss address from the           A queued fetch reads the buffer  A two-line fetch whose lines miss, and a ``BASE``
+descriptor's base               of a later ``BASE`` write        write of its entry to another buffer in the next
+                                                                 cycle. The fetch returns the old picture.
+tag bypass of the victim way    A lookup hits a line evicted the Fill a set's four ways and let them unlock. A fetch
+                                cycle before and reads the new   that evicts one line, and in the next cycle a fetch
+                                line's data                      of the same stream that needs the evicted line. The
+                                                                 second returns the evicted line's samples after a
+                                                                 second read of it.
+tag bypass and same-cycle miss  Two entries and two reads for    Two fetches in consecutive cycles that need one
+table                           one line                         missing line. One AXI read.
+locks held to the last slice    A lookup evicts a line of a      While an 8x8 luma block is read, a fetch of the
+                                block being read                 same stream needs a new line in a set whose other
+                                                                 ways are locked. It waits for the last slice, and
+                                                                 both return correct samples.
+lock count as wide as its       The count overflows              Twenty blocks of one stream that all need one line,
+users                                                            queued while its fill is pending or the grants are
+                                                                 held by ``pred_ready``. All return correct samples.
+=============================== ================================ ==================================================
 
 
 Clocks, resets and modes
@@ -491,8 +618,8 @@ A bi-predicted macroblock of the workload is two pictures of four 8x8 luma
 and eight 4x4 chroma blocks, 768 samples in 192 filter cycles. At the target
 it may take 245 cycles, which leaves 53 cycles (22%) for misses and set
 conflicts. From cold caches it reads about 62 lines, 124 R beats in those 245
-cycles, about half of the R channel. The stall term from the reference model's
-trace of the workload will be entered here.
+cycles, about half of the R channel. The stall term that the cycle model finds
+for this workload is derived below.
 
 The workload run measures this. It sends sixteen interleaved streams of 16x16
 macroblocks in raster order from cold caches, each macroblock bi-predicted as
@@ -502,6 +629,71 @@ out of order between IDs, and ``pred_ready`` stays high. The figure is the
 count of output samples per 1,000 cycles from the first command to the last
 sample, over at least 50,000 samples, and the run prints it as
 ``FIGURE samples_per_kcycle N``.
+
+The stall term comes from the cycle model in ``model/mcf_model.py``, run as
+``python3 model/mcf_model.py --workload --seed 1`` (``make model`` runs it
+too). It draws the workload as the workload run does: pictures of 1920x1088 in
+two slots a stream, each stream starting at a random macroblock, vectors drawn
+within 64 quarter samples of zero that move by up to 6 a macroblock and stay
+within 256, and five macroblocks of each stream in turn, which is 1,920 blocks
+and 61,440 samples. It then steps the path of this specification one cycle at
+a time. The scheduler takes one command a cycle into the order FIFO and sends
+one descriptor a cycle to its cache's queue. Each cache looks up one tile a
+cycle and loses the next cycle to each tag write-back, takes victims by the
+round-robin pointer among unlocked ways, and has 16 miss entries. The AXI
+master sends one AR a cycle, data returns 128 cycles after it at one beat a
+cycle, and a beat waits in the fill buffer while reads use its bank groups.
+Grants follow command order with the slice spacing and the egress
+reservation. The model has no pipeline stages beyond these, and the scheduler
+and lookup delays in it (4 and 2 cycles) are estimates.
+
+=============================================== ===============
+Figure                                          Seed 1
+=============================================== ===============
+lines of a macroblock                           61.9
+tile lookups of a macroblock                    136.1
+misses, merges into a pending fill, hits        46.0, 50.1, 39.9
+macroblocks with over four lines in one set     74 of 80
+lookups that waited for an unlocked way         124
+lookups that waited for a miss entry            299
+cycles a macroblock                             321.4
+samples per 1,000 cycles                        2,389
+=============================================== ===============
+
+Every cycle in which the crossbar could have granted the next block but did
+not is counted against what held that block.
+
+=============================================== =====================
+Cause of a lost filter cycle                    Cycles a macroblock
+=============================================== =====================
+fill of a line whose lookup waited for a way    64.8
+fill of a line whose lookup waited for an entry 31.8
+fill latency not covered by the lookahead       30.6
+first block from cold caches                    2.0
+total                                           129.2
+=============================================== =====================
+
+The stall term is therefore about 129 cycles a macroblock against the 53 that
+the target leaves, and the specified design runs at about 2,390 samples per
+1,000 cycles, 76% of the target. Seeds 2 and 3 give 2,408 and 2,344. The
+largest part is the set conflict of finding R8, which the folded index does
+not remove, because it comes from capacity. A macroblock needs 62 lines, and a
+stream has 64 ways, all of which the lookup has to lock at once when it runs a
+whole macroblock ahead. Even folded, some set of 74 of the 80 macroblocks needs
+five to eight of them. The lookup of the second picture's first luma block
+then waits until the first picture's blocks are read, so its misses start at
+most 96 filter cycles (the first picture's twelve blocks) before it is due,
+against a round trip of about 135. Half of all lost cycles are lost just
+before that block. The second part is the miss table. A cache's 46 misses a macroblock
+pass through 16 entries held about 135 cycles each, in three rounds, so the
+last misses of a macroblock start late even when its sets have room.
+
+With the same seed the model gives 3,692 with eight ways a stream, 3,486 with
+the AXI latency cut to one cycle, and 2,631 with 32 miss entries. A deeper
+order FIFO makes it worse (1,854 at 128 blocks), because the lookahead then
+holds two macroblocks of one cache, whose misses take each other's entries.
+The target therefore needs a change of the architecture, which goes through
+the design review again.
 
 ``FILTER_COLUMNS`` stays 4. At 3 an 8x8 block takes strips of 3, 3 and 2
 columns (24 cycles) and the workload runs at 2.4 samples a cycle, under the
