@@ -356,11 +356,11 @@ Both models check that:
 ============= ======================================== ========== =========== =====
 Model         Size                                     States     Rules fired Time
 ============= ======================================== ========== =========== =====
-messages      2 ways, 2 entries, queue 2, descriptor   1,017,984  4,156,664   79 s
+messages      2 ways, 2 entries, queue 2, descriptor   1,017,984  4,156,664   76 s
               link 1, fill buffer 1 beat, 2 slots, 2
               buffers, 3 lines, one core reset
-pipeline      2 ways, 2 entries, queue 2, fill buffer  11,273     380,472     21 s
-              1 beat, 3 lines, 2 slices a block
+pipeline      2 ways, 2 entries, queue 2, fill buffer  12,491     756,208     54 s
+              2 beats, 3 lines, 2 slices a block
 ============= ======================================== ========== =========== =====
 
 The figures are from ``make model`` with Rumur 2025.02.02 on four threads. Both
@@ -407,9 +407,9 @@ We also had to decide the following, and the models hold the design to it:
 - Lock counts drop at the end of the cycle of a block's last slice, the
   earliest safe point.
 - In the pipeline model a block has two slices (one a beat) and its first
-  slice follows the grant by one cycle. A fill beat waits in every cycle with a
-  slice read, because all lines of one set share a column parity and so use
-  the same bank groups.
+  slice follows the grant by one cycle. Waiting beats are written in any order.
+  A beat waits in every cycle with a slice read, because all lines of one set
+  share a column parity and so use the same bank groups.
 
 The models leave out other streams and sets. No two streams share a set, and
 the miss table and AXI IDs that the streams of a cache share are given whole

@@ -7,6 +7,7 @@ const
   LINES: 3;
   KINDS: 5;
   SLICES: 2;
+  FILL_SLOTS: 2;
 
   -- Users of a line: the queued blocks and the one being read
   LOCK_LIMIT: QUEUE + 1;
@@ -88,7 +89,7 @@ var
   -- Miss table, interconnect and fill buffer
   entries: array [entry_t] of entry_record_t;
   reads: array [entry_t] of read_t;
-  fill: fill_t;
+  fill: array [0..FILL_SLOTS-1] of fill_t;
 
   -- Read sequencer
   slice_ready: boolean;
@@ -216,7 +217,8 @@ end;
 
 function idle(): boolean;
 begin
-  return queue_count = 0 & !reading & !compare_valid & !write_valid & !fill.full
+  return queue_count = 0 & !reading & !compare_valid & !write_valid
+       & forall slot: 0..FILL_SLOTS-1 do !fill[slot].full end
        & forall entry: entry_t do entries[entry].state = Free end;
 end;
 
@@ -250,9 +252,11 @@ begin
     reads[entry].busy := false;
     undefine reads[entry].sent;
   end;
-  fill.full := false;
-  undefine fill.entry;
-  undefine fill.beat;
+  for slot: 0..FILL_SLOTS-1 do
+    fill[slot].full := false;
+    undefine fill[slot].entry;
+    undefine fill[slot].beat;
+  end;
   slice_ready := false;
   reading := false;
   undefine read_block;
@@ -260,15 +264,16 @@ begin
 end;
 
 -- One clock cycle. The parameters are the environment's choices in the cycle
--- (a descriptor, an AR handshake, an R beat, a grant) and the free entry and
--- unlocked way that a miss takes.
+-- (a descriptor, an AR handshake, an R beat, a grant), the free entry and
+-- unlocked way that a miss takes, and the waiting beat that is written.
 ruleset arrive: 0..KINDS; request: entry_t; accept: boolean; beat_entry: entry_t; beat: boolean;
-        grant: boolean; victim: way_t; entry: entry_t do
+        grant: boolean; victim: way_t; entry: entry_t; drain: 0..FILL_SLOTS-1 do
   rule "cycle"
     -- a miss takes a valid pairing whenever one exists
     (compare_misses() & any_allocation() -> can_allocate(victim, entry))
     & (accept -> entries[request].state = Requested)
-    & (beat -> reads[beat_entry].busy & !fill.full)
+    & (beat -> reads[beat_entry].busy & exists slot: 0..FILL_SLOTS-1 do !fill[slot].full end)
+    & (!reading & (exists slot: 0..FILL_SLOTS-1 do fill[slot].full end) -> fill[drain].full)
     & (grant -> slice_ready & (!reading | read_slice = SLICES - 1))
     & (arrive < KINDS -> queue_count < QUEUE)
   ==>
@@ -281,6 +286,7 @@ ruleset arrive: 0..KINDS; request: entry_t; accept: boolean; beat_entry: entry_t
     port_busy: boolean;
     slice_read: boolean;
     position: count_t;
+    free_slot: 0..FILL_SLOTS;
   begin
     -- Compare: tag hit, merge into a pending entry, allocate, or wait
     commit := false;
@@ -376,26 +382,32 @@ ruleset arrive: 0..KINDS; request: entry_t; accept: boolean; beat_entry: entry_t
     end;
 
     -- Fill write of one beat into bank groups that no read uses
-    if fill.full & !slice_read then
-      alias waiting: entries[fill.entry] do
+    if fill[drain].full & !slice_read then
+      alias waiting: entries[fill[drain].entry] do
         assert waiting.state = Issued "fill beat for an entry with no read";
-        line_memory[waiting.way][fill.beat] := waiting.line;
-        waiting.beats[fill.beat] := true;
+        line_memory[waiting.way][fill[drain].beat] := waiting.line;
+        waiting.beats[fill[drain].beat] := true;
         if waiting.beats[0] & waiting.beats[1] then
           present[waiting.way] := true;
           clear_entry(waiting);
         end;
       end;
-      fill.full := false;
-      undefine fill.entry;
-      undefine fill.beat;
+      fill[drain].full := false;
+      undefine fill[drain].entry;
+      undefine fill[drain].beat;
     end;
 
     -- R beat into the fill buffer, beats of one read in order
     if beat then
-      fill.full := true;
-      fill.entry := beat_entry;
-      fill.beat := reads[beat_entry].sent;
+      free_slot := FILL_SLOTS;
+      for candidate: 0..FILL_SLOTS-1 do
+        if !fill[candidate].full & free_slot = FILL_SLOTS then
+          free_slot := candidate;
+        end;
+      end;
+      fill[free_slot].full := true;
+      fill[free_slot].entry := beat_entry;
+      fill[free_slot].beat := reads[beat_entry].sent;
       if reads[beat_entry].sent = 1 then
         reads[beat_entry].busy := false;
         undefine reads[beat_entry].sent;
