@@ -417,7 +417,11 @@ to the one stream modelled. They also leave out the crossbar between caches,
 the egress buffer and the filter, ``fill_ready`` and its skid, the register-port
 reset, picture sizes and edge clamping, and line contents beyond their line,
 buffer and picture version. The pipeline model has no invalidation, reset or
-picture change, and the message model has no cycle timing.
+picture change, and the message model has no cycle timing. The first message
+model, with a fill buffer of two beats and software writing both slots, ran
+past five minutes and was cut to the size in the table. Software now writes
+and rewrites only slot 0 and its buffer, slot 1 keeps its buffer and has
+blocks of one tile, and beats wait in the fill buffer one at a time.
 
 Each rule was also turned off once, and the counterexample found is a test of
 the testbench. ``make model-counterexamples`` repeats them.
