@@ -15,11 +15,12 @@ detailed_placement
 # Setup repair at 960 MHz, then at the 1.0 GHz period
 # The second revision may change only 4% of the cells, so the placed netlist is
 # repaired for 1.0 GHz already. A first pass at the base period comes before it,
-# because the repair gives up early on paths that miss by more than a tenth of
-# the period, which left the top's window arithmetic 120 ps short. SLVT stays
-# barred until after the clock tree.
+# because the repair spends little on paths that miss by more than a tenth of the
+# period. Both passes time the functional mode: with scan_en free, its paths to
+# the reset gates of u_cache3 missed by 440 ps at the core period, and the repair
+# of the top stopped there. SLVT stays barred until after the clock tree.
 foreach period [list $base_period $fast_period] {
-  read_constraints $period
+  read_constraints $period func
   estimate_parasitics -placement
   repair_timing -setup
 }
