@@ -36,7 +36,7 @@ $(MURPHI_MODELS:%=model-%): model-%: model/murphi/%.m
 MODEL_VARIANTS = \
     mcf_messages:INVALIDATE_WAITS_FOR_QUEUE:a_looked-up_way_holds_its_line \
     mcf_messages:INVALIDATE_SAME_VALUE:data_of_an_old_picture_delivered \
-    mcf_messages:AXI_RESET_WITH_CORE:fill_beat_for_an_entry_with_no_read \
+    mcf_messages:AXI_RESET_WITH_CORE:beat_for_an_entry_with_no_read \
     mcf_messages:MISS_USES_DESCRIPTOR_BASE:data_of_another_line_delivered \
     mcf_pipeline:TAG_BYPASS:read_returns_another_line \
     mcf_pipeline:TAG_BYPASS,MISS_TABLE_SAME_CYCLE:one_miss_entry_per_line \

@@ -130,11 +130,6 @@ var
   -- Interconnect
   reads: array [entry_t] of read_t;
 
-function has_tile(shape: shape_t; tile: tile_t): boolean;
-begin
-  return (tile = 0 & shape != 2) | (tile = 1 & shape != 1);
-end;
-
 function tile_count(shape: shape_t): tiles_t;
 begin
   if shape = 3 then
@@ -205,11 +200,6 @@ begin
     end;
   end;
   return count;
-end;
-
-procedure clear_block(var block: block_t);
-begin
-  undefine block;
 end;
 
 procedure clear_entry(var entry: entry_record_t);
@@ -499,6 +489,9 @@ ruleset entry: entry_t; failed: boolean do
     reads[entry].busy & fill_count < FILL_SLOTS & !(failed & axi_error)
   ==>
   begin
+    if entries[entry].state != Issued then
+      error "R beat for an entry with no read";
+    end;
     alias beat: fill_buffer[fill_count] do
       beat.entry := entry;
       beat.beat := reads[entry].sent;
