@@ -397,6 +397,7 @@ class Way:
     def __init__(self):
         self.key = None
         self.present = False
+        self.filled = None
         self.users = 0
         self.entry = None
         self.late = None
@@ -415,7 +416,7 @@ class Cache:
         self.fill_buffer = []
         self.arriving = 0
         self.reads = {}
-        self.blocked = {}
+        self.releases = {}
 
 
 class CycleModel:
@@ -521,7 +522,7 @@ class CycleModel:
                         for k, parities in enumerate(block.slice_parities):
                             cache.reads.setdefault(cycle + GRANT_TO_READ + k, set()).update(parities)
                         release = cycle + GRANT_TO_READ + block.slices
-                        cache.blocked.setdefault(release, []).append(block)
+                        cache.releases.setdefault(release, []).append(block)
                         for offset in block.word_offsets:
                             egress[cycle + offset] = egress.get(cycle + offset, 0) + 1
                         reserved += block.words
@@ -534,7 +535,7 @@ class CycleModel:
 
             # Lock release after the last slice, words leaving at the port
             for cache in caches:
-                for block in cache.blocked.pop(cycle, []):
+                for block in cache.releases.pop(cycle, []):
                     for way in block.ways:
                         way.users -= 1
                 cache.reads.pop(cycle, None)
