@@ -330,6 +330,9 @@ module mcf_tb;
     return {17'($urandom), buffer[BASE_BITS-1:0]};
   endfunction
 
+  // Caches that have been sent commands for each buffer
+  logic [3:0] buffer_caches [int];
+
   function automatic int busy_count(int buffer);
     return busy_buffers.exists(buffer) ? busy_buffers[buffer] : 0;
   endfunction
@@ -437,8 +440,11 @@ module mcf_tb;
         picture.height = 16'(sizes[s][26:16]);
         block.add_candidate(picture, base_new[b] | size_new[s]);
       end
-    foreach (block.buffers[i])
+    foreach (block.buffers[i]) begin
       busy_buffers[block.buffers[i]] = busy_count(block.buffers[i]) + 1;
+      buffer_caches[block.buffers[i]] = (buffer_caches.exists(block.buffers[i]) ? buffer_caches[block.buffers[i]] : 4'b0) |
+                                        4'(1 << command.stream[1:0]);
+    end
     if (block.structure_only) begin
       structure_only_blocks++;
       note($sformatf("command taken while its SIZE was not valid, checked for word count, tag and last only: %s",
@@ -599,11 +605,27 @@ module mcf_tb;
   assert property (address_held)
     else fail("read address changed or withdrawn before arready");
 
+  // A read is for a buffer that a command of the ID's cache named, and never
+  // for the fourth plane of a buffer
+  always @(posedge core_clk)
+    if (core_rst_n === 1'b1 && core_reset_done && m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1) begin
+      int buffer;
+      int cache;
+      buffer = int'(m_axi_araddr[AXI_ADDR_BITS-1 -: BASE_BITS]);
+      cache = int'(m_axi_arid[AXI_ID_BITS-1 -: 2]);
+      if (m_axi_araddr[AXI_ADDR_BITS-1-BASE_BITS -: 2] == 2'd3)
+        fail($sformatf("read of %h in the fourth plane of a buffer", m_axi_araddr));
+      if (!buffer_caches.exists(buffer) || !buffer_caches[buffer][cache])
+        fail($sformatf("read of %h with ID %0d, for a buffer that no command of cache %0d named", m_axi_araddr,
+                       m_axi_arid, cache));
+    end
+
   // Register port: acknowledge only a raised request, and hold it and the read data until the request falls
   logic ack_before = 1'b0;
   logic req_before = 1'b0;
   logic [31:0] rdata_before = '0;
   bit access_is_read = 1'b0;
+  logic [9:0] access_address = '0;
 
   always @(posedge reg_clk) begin
     if (reg_rst_n !== 1'b1) begin
@@ -633,8 +655,11 @@ module mcf_tb;
   assert property (@(posedge reg_clk) disable iff (!reg_reset_done) !$isunknown(reg_ack))
     else fail("reg_ack unknown");
 
-  assert property (@(posedge reg_clk) disable iff (!reg_reset_done) reg_ack && access_is_read |-> !$isunknown(reg_rdata))
-    else fail($sformatf("reg_rdata unknown during the acknowledge of a read: %h", reg_rdata));
+  // The base-address SRAM holds unknown values until software writes it
+  assert property (@(posedge reg_clk) disable iff (!reg_reset_done)
+                   reg_ack && access_is_read && !(access_address < SIZE_FIRST && !base_set[access_address])
+                   |-> !$isunknown(reg_rdata))
+    else fail($sformatf("reg_rdata unknown during the acknowledge of a read of %h: %h", access_address, reg_rdata));
 
   // cmd_ready samples while a BASE write is open, for the check that it stays
   // low from the take of the write to its acknowledge
@@ -681,7 +706,8 @@ module mcf_tb;
       @(posedge reg_clk);
       waited++;
       if (waited > REG_WAIT_LIMIT) begin
-        fail("reg_ack does not fall");
+        fail($sformatf("reg_ack does not fall: reg_req %b, waiting since %0.3f ns", reg_req,
+                       $realtime - waited * REG_PERIOD));
         finish_run();
       end
     end
@@ -691,6 +717,7 @@ module mcf_tb;
     if (write_open && write)
       fail("bench started a register write with an earlier write unresolved");
     access_is_read = !write;
+    access_address = address;
     request_time = $realtime;
     ready_high_times.delete();
     skip_ready_check = (request_time - reg_release_time < 200.0) || (request_time - core_release_time < 200.0) ||
@@ -787,8 +814,11 @@ module mcf_tb;
 
     // Request
     if (op.kind == REG_ACCESS || op.kind == REG_START || op.kind == REG_CHECK) begin
-      reg_wait_idle();
-      @(negedge reg_clk);
+      // The requester is reset with the port, so it never raises reg_req in a reset
+      do begin
+        reg_wait_idle();
+        @(negedge reg_clk);
+      end while (reg_rst_n !== 1'b1);
       open_request(op.write, op.address, op.data);
       reg_write = op.write;
       reg_addr = op.address;
