@@ -249,6 +249,10 @@ Queue, lookup and locks
 
 Descriptors enter the prefetch queue (32 entries) in arrival order. The lookup
 takes each stream's descriptors in order, one tile a cycle, ahead of the reads.
+Each stream has two descriptor slots, and the next descriptor is loaded while
+the current one is looked up, so the next window's first tile follows the last
+tile of the current one in the next cycle. A run of 4x4 luma hits, whose
+windows have six tiles and six slices, then keeps the filter busy.
 For each tile it either finds the line, or chooses a victim way, writes the new
 tag and allocates a miss entry. The way is written into a flop array beside the
 queue, so the reads need no second tag access. A luma window touches at most 3

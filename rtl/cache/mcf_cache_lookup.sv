@@ -1,5 +1,6 @@
-// Tag lookup of the stream cache, one tile a cycle. Each stream has a context
-// that walks its oldest descriptor not yet looked up, tile by tile. The tags of
+// Tag lookup of the stream cache, one tile a cycle. Each stream walks its
+// oldest descriptor not yet looked up, tile by tile, and holds the next one in
+// a second slot, so windows follow each other without a gap. The tags of
 // the four ways are read in one cycle, and in the next the tile is compared,
 // merged with a line being fetched or given a victim and a miss entry. The
 // lookup one cycle ahead is bypassed into that compare, so back-to-back tiles
@@ -60,7 +61,7 @@ module mcf_cache_lookup
   typedef struct packed {
     logic [2:0] row_span;
     logic [1:0] column_span;
-    logic [2:0] tile_y_low;
+    logic [TILE_Y_BITS-1:0] tile_y;
     logic [TILE_X_BITS-1:0] tile_x;
     logic [BASE_BITS-1:0] base;
     logic [1:0] comp;
@@ -73,18 +74,28 @@ module mcf_cache_lookup
     CONTEXT_ACTIVE
   } context_state_t;
 
-  // Contexts
-  context_state_t context_state [4];
-  logic [ENTRY_BITS-1:0] context_entry [4];
-  context_word_t context_word [4];
-  logic [1:0] context_column [4];
-  logic [2:0] context_row [4];
-  logic [TILE_X_BITS-1:0] context_tile_x [4];
-  logic [TILE_Y_BITS-1:0] context_tile_y [4];
-  logic [SET_BITS-1:0] context_set [4];
-  logic [3:0] context_issued;
+  // Position of a tile in its window
+  typedef struct packed {
+    logic [1:0] column;
+    logic [2:0] row;
+    logic [TILE_X_BITS-1:0] tile_x;
+    logic [TILE_Y_BITS-1:0] tile_y;
+    logic [SET_BITS-1:0] set;
+  } position_t;
+
+  // Each stream has two descriptor slots, so the next descriptor is loaded
+  // while the current one is looked up and its first tile follows the current
+  // one's last tile in the next cycle. The tile position is shared, since only
+  // the slot named by current issues tiles.
+  context_state_t slot_state [4][2];
+  logic [ENTRY_BITS-1:0] slot_entry [4][2];
+  context_word_t slot_word [4][2];
+  logic [WAYS_FIELD_BITS-1:0] slot_ways [4][2];
+  logic [1:0] slot_issued [4];
+  logic [3:0] current;
+  logic [3:0] loading_slot;
   logic [3:0] context_stalled;
-  logic [WAYS_FIELD_BITS-1:0] context_ways [4];
+  position_t position [4];
 
   // Tag memories
   logic [WAYS-1:0] tag_enable;
@@ -103,15 +114,14 @@ module mcf_cache_lookup
 
   // Pipeline registers
   logic b_valid;
+  logic b_squashed;
   logic [1:0] b_stream;
+  logic b_slot;
   logic [ENTRY_BITS-1:0] b_entry;
   logic [SET_BITS-1:0] b_set;
   tag_t b_tag;
   logic [LINE_ADDR_BITS-1:0] b_address;
-  logic [1:0] b_column;
-  logic [2:0] b_row;
-  logic [TILE_X_BITS-1:0] b_tile_x;
-  logic [TILE_Y_BITS-1:0] b_tile_y;
+  position_t b_position;
   logic [WAYS-1:0] b_locked;
   logic [WAYS-1:0] b_full;
   logic [WAY_BITS-1:0] b_round_robin;
@@ -121,6 +131,7 @@ module mcf_cache_lookup
   logic c_valid;
   logic c_alloc;
   logic [1:0] c_stream;
+  logic c_slot;
   logic [ENTRY_BITS-1:0] c_entry;
   logic [SET_BITS-1:0] c_set;
   logic [WAY_BITS-1:0] c_way;
@@ -135,28 +146,31 @@ module mcf_cache_lookup
 
   logic [WAY_BITS-1:0] next_victim [SETS];
 
-  // Context at its last tile
+  // Descriptor of the issuing slot, and the start of the other slot's window
+  context_word_t active_word [4];
+  context_word_t other_word [4];
+  position_t other_start [4];
   logic [3:0] context_last;
 
   always_comb begin
     for (int stream = 0; stream < 4; stream++) begin
-      context_last[stream] = context_column[stream] == context_word[stream].column_span
-                          && context_row[stream] == context_word[stream].row_span;
+      active_word[stream] = slot_word[stream][current[stream]];
+      other_word[stream] = slot_word[stream][!current[stream]];
+      context_last[stream] = position[stream].column == active_word[stream].column_span
+                          && position[stream].row == active_word[stream].row_span;
+      other_start[stream].column = '0;
+      other_start[stream].row = '0;
+      other_start[stream].tile_x = other_word[stream].tile_x;
+      other_start[stream].tile_y = other_word[stream].tile_y;
+      other_start[stream].set = set_index(2'(stream), other_word[stream].tile_x[1:0], other_word[stream].tile_y[2:0],
+                                          other_word[stream].comp, other_word[stream].picture[0]);
     end
   end
-
-  // Position of a tile in its window
-  typedef struct packed {
-    logic [1:0] column;
-    logic [2:0] row;
-    logic [TILE_X_BITS-1:0] tile_x;
-    logic [TILE_Y_BITS-1:0] tile_y;
-    logic [SET_BITS-1:0] set;
-  } position_t;
 
   // Retake of a tile, a cycle after its compare
   logic r_valid;
   logic [1:0] r_stream;
+  logic r_slot;
   position_t retaken;
   position_t moved [4];
 
@@ -177,25 +191,34 @@ module mcf_cache_lookup
 
   always_comb begin
     for (int stream = 0; stream < 4; stream++) begin
-      ready_to_issue[stream] = context_state[stream] == CONTEXT_ACTIVE && !context_issued[stream] && !context_stalled[stream];
+      ready_to_issue[stream] = slot_state[stream][current[stream]] == CONTEXT_ACTIVE
+                            && !slot_issued[stream][current[stream]] && !context_stalled[stream];
     end
     issue = candidate_valid && ready_to_issue[candidate] && port_free && !(r_valid && r_stream == candidate);
     issue_stream = candidate;
   end
 
+  // Next cycle's slot and whether it will have a tile to issue
   always_comb begin
     for (int stream = 0; stream < 4; stream++) begin
+      logic retaking;
+      logic switching;
+      logic slot;
       logic loading;
       logic active;
       logic issued;
       logic stalled;
-      loading = load_valid && load_stream == 2'(stream);
-      active = loading || (context_state[stream] == CONTEXT_ACTIVE && !(c_valid && c_last && c_stream == 2'(stream)));
-      issued = !loading && (context_issued[stream] || (issue && issue_stream == 2'(stream) && context_last[stream]));
-      if (r_valid && r_stream == 2'(stream)) begin
+      retaking = r_valid && r_stream == 2'(stream);
+      switching = issue && issue_stream == 2'(stream) && context_last[stream];
+      slot = retaking ? r_slot : current[stream] ^ switching;
+      loading = load_valid && load_stream == 2'(stream) && loading_slot[stream] == slot;
+      active = loading || (slot_state[stream][slot] == CONTEXT_ACTIVE
+                           && !(c_valid && c_last && c_stream == 2'(stream) && c_slot == slot));
+      issued = !loading && !retaking && (slot_issued[stream][slot] || (switching && slot == current[stream]));
+      if (retaking) begin
         stalled = !retry;
       end else begin
-        stalled = !loading && context_stalled[stream] && !retry;
+        stalled = context_stalled[stream] && !retry;
       end
       expected_ready[stream] = active && !issued && !stalled;
     end
@@ -219,31 +242,21 @@ module mcf_cache_lookup
     end
   end
 
-  logic [BASE_BITS-1:0] issue_base;
-  logic [1:0] issue_comp;
-  logic [3:0] issue_picture;
-  logic [1:0] issue_column;
-  logic [2:0] issue_row;
-  logic [TILE_X_BITS-1:0] issue_tile_x;
-  logic [TILE_Y_BITS-1:0] issue_tile_y;
+  context_word_t issue_word;
+  position_t issue_position;
   logic [SET_BITS-1:0] issue_set;
   tag_t issue_tag;
   logic issue_last;
 
   always_comb begin
-    issue_base = context_word[issue_stream].base;
-    issue_comp = context_word[issue_stream].comp;
-    issue_picture = context_word[issue_stream].picture;
-    issue_column = context_column[issue_stream];
-    issue_row = context_row[issue_stream];
-    issue_tile_x = context_tile_x[issue_stream];
-    issue_tile_y = context_tile_y[issue_stream];
-    issue_set = context_set[issue_stream];
+    issue_word = active_word[issue_stream];
+    issue_position = position[issue_stream];
+    issue_set = issue_position.set;
     issue_tag.valid = 1'b1;
-    issue_tag.picture = issue_picture;
-    issue_tag.comp = issue_comp;
-    issue_tag.tile_y_high = issue_tile_y[TILE_Y_BITS-1:2];
-    issue_tag.tile_x_high = issue_tile_x[TILE_X_BITS-1:2];
+    issue_tag.picture = issue_word.picture;
+    issue_tag.comp = issue_word.comp;
+    issue_tag.tile_y_high = issue_position.tile_y[TILE_Y_BITS-1:2];
+    issue_tag.tile_x_high = issue_position.tile_x[TILE_X_BITS-1:2];
     issue_last = context_last[issue_stream];
   end
 
@@ -341,11 +354,13 @@ module mcf_cache_lookup
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_valid <= 1'b0;
+      b_squashed <= 1'b0;
       c_valid <= 1'b0;
       c_alloc <= 1'b0;
       d_valid <= 1'b0;
     end else begin
       b_valid <= issue && !(b_retake && b_stream == issue_stream);
+      b_squashed <= issue && b_retake && b_stream == issue_stream;
       c_valid <= b_commit;
       c_alloc <= b_alloc;
       d_valid <= c_valid;
@@ -360,22 +375,21 @@ module mcf_cache_lookup
   always_ff @(posedge clk) begin
     if (issue) begin
       b_stream <= issue_stream;
-      b_entry <= context_entry[issue_stream];
+      b_slot <= current[issue_stream];
+      b_entry <= slot_entry[issue_stream][current[issue_stream]];
       b_set <= issue_set;
       b_tag <= issue_tag;
-      b_address <= {issue_base, issue_comp, issue_tile_y, issue_tile_x};
-      b_column <= issue_column;
-      b_row <= issue_row;
+      b_address <= {issue_word.base, issue_word.comp, issue_position.tile_y, issue_position.tile_x};
+      b_position <= issue_position;
       b_locked <= query_locked;
       b_full <= query_full;
       b_round_robin <= next_victim[issue_set];
-      b_tile_x <= issue_tile_x;
-      b_tile_y <= issue_tile_y;
-      b_tile <= 4'(issue_row * 3 + 3'(issue_column));
+      b_tile <= 4'(issue_position.row * 3 + 3'(issue_position.column));
       b_last <= issue_last;
     end
     if (b_commit) begin
       c_stream <= b_stream;
+      c_slot <= b_slot;
       c_entry <= b_entry;
       c_set <= b_set;
       c_way <= b_way;
@@ -396,17 +410,20 @@ module mcf_cache_lookup
   assign add_valid = c_valid;
   assign add_fresh = c_alloc;
 
+  context_word_t done_context;
+
   always_comb begin
+    done_context = slot_word[c_stream][c_slot];
     done_valid = c_valid && c_last;
     done_entry = c_entry;
-    done_word.ways = context_ways[c_stream];
+    done_word.ways = slot_ways[c_stream][c_slot];
     done_word.ways[c_tile * WAY_BITS +: WAY_BITS] = c_way;
-    done_word.row_span = context_word[c_stream].row_span;
-    done_word.column_span = context_word[c_stream].column_span;
-    done_word.tile_y_low = context_word[c_stream].tile_y_low;
-    done_word.tile_x_low = context_word[c_stream].tile_x[1:0];
-    done_word.picture_low = context_word[c_stream].picture[0];
-    done_word.comp = context_word[c_stream].comp;
+    done_word.row_span = done_context.row_span;
+    done_word.column_span = done_context.column_span;
+    done_word.tile_y_low = done_context.tile_y[2:0];
+    done_word.tile_x_low = done_context.tile_x[1:0];
+    done_word.picture_low = done_context.picture[0];
+    done_word.comp = done_context.comp;
   end
 
   always_ff @(posedge clk) begin
@@ -415,43 +432,10 @@ module mcf_cache_lookup
     end
   end
 
-  // Context state
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      context_issued <= '0;
-      context_stalled <= '0;
-      for (int stream = 0; stream < 4; stream++) begin
-        context_state[stream] <= CONTEXT_IDLE;
-      end
-    end else begin
-      for (int stream = 0; stream < 4; stream++) begin
-        if (load_start && load_start_stream == 2'(stream)) begin
-          context_state[stream] <= CONTEXT_LOADING;
-        end
-        if (load_valid && load_stream == 2'(stream)) begin
-          context_state[stream] <= CONTEXT_ACTIVE;
-          context_issued[stream] <= 1'b0;
-          context_stalled[stream] <= 1'b0;
-        end
-        if (issue && issue_stream == 2'(stream) && context_last[stream]) begin
-          context_issued[stream] <= 1'b1;
-        end
-        if (r_valid && r_stream == 2'(stream)) begin
-          context_issued[stream] <= 1'b0;
-          context_stalled[stream] <= !retry;
-        end else if (retry) begin
-          context_stalled[stream] <= 1'b0;
-        end
-        if (c_valid && c_last && c_stream == 2'(stream)) begin
-          context_state[stream] <= CONTEXT_IDLE;
-        end
-      end
-    end
-  end
-
-  // Tile position of each context. A tile that stalls or replays rewinds its
-  // context from registers a cycle after the compare, and the context issues
-  // nothing in that cycle. A retake never meets a load.
+  // Retake: a tile that stalls rewinds its stream from registers a cycle after
+  // the compare, and the stream issues nothing in that cycle. The tile issued
+  // in the cycle of the stall was dropped. When it was the younger slot's first
+  // tile, that slot starts again after the older one's last tile.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
@@ -462,39 +446,85 @@ module mcf_cache_lookup
 
   always_ff @(posedge clk) begin
     r_stream <= b_stream;
-    retaken.column <= b_column;
-    retaken.row <= b_row;
-    retaken.tile_x <= b_tile_x;
-    retaken.tile_y <= b_tile_y;
-    retaken.set <= b_set;
+    r_slot <= b_slot;
+    retaken <= b_position;
   end
 
+  // Slot state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      current <= '0;
+      loading_slot <= '0;
+      context_stalled <= '0;
+      for (int stream = 0; stream < 4; stream++) begin
+        slot_issued[stream] <= 2'b00;
+        slot_state[stream][0] <= CONTEXT_IDLE;
+        slot_state[stream][1] <= CONTEXT_IDLE;
+      end
+    end else begin
+      for (int stream = 0; stream < 4; stream++) begin
+        logic target;
+        target = (slot_state[stream][current[stream]] == CONTEXT_IDLE) ? current[stream] : !current[stream];
+        if (load_start && load_start_stream == 2'(stream)) begin
+          slot_state[stream][target] <= CONTEXT_LOADING;
+          loading_slot[stream] <= target;
+        end
+        if (load_valid && load_stream == 2'(stream)) begin
+          slot_state[stream][loading_slot[stream]] <= CONTEXT_ACTIVE;
+          slot_issued[stream][loading_slot[stream]] <= 1'b0;
+        end
+        if (issue && issue_stream == 2'(stream) && context_last[stream]) begin
+          slot_issued[stream][current[stream]] <= 1'b1;
+          current[stream] <= !current[stream];
+        end
+        if (r_valid && r_stream == 2'(stream)) begin
+          current[stream] <= r_slot;
+          slot_issued[stream][r_slot] <= 1'b0;
+          if (b_squashed && b_slot != r_slot) begin
+            slot_issued[stream][b_slot] <= 1'b0;
+          end
+          context_stalled[stream] <= !retry;
+        end else if (retry) begin
+          context_stalled[stream] <= 1'b0;
+        end
+        if (c_valid && c_last && c_stream == 2'(stream)) begin
+          slot_state[stream][c_slot] <= CONTEXT_IDLE;
+        end
+      end
+    end
+  end
+
+  // Tile position: the next tile of the window, the start of the other slot's
+  // window after the last tile, or a loaded window's start when the stream
+  // waits for it
   always_comb begin
     for (int stream = 0; stream < 4; stream++) begin
-      moved[stream].column = context_column[stream];
-      moved[stream].row = context_row[stream];
-      moved[stream].tile_x = context_tile_x[stream];
-      moved[stream].tile_y = context_tile_y[stream];
-      moved[stream].set = context_set[stream];
-      if (load_valid && load_stream == 2'(stream)) begin
-        moved[stream].column = '0;
-        moved[stream].row = '0;
-        moved[stream].tile_x = load_word.tile_x;
-        moved[stream].tile_y = load_word.tile_y;
-        moved[stream].set = set_index(2'(stream), load_word.tile_x[1:0], load_word.tile_y[2:0], load_word.comp, load_word.picture[0]);
+      position_t loaded_start;
+      logic loading;
+      loading = load_valid && load_stream == 2'(stream);
+      loaded_start.column = '0;
+      loaded_start.row = '0;
+      loaded_start.tile_x = load_word.tile_x;
+      loaded_start.tile_y = load_word.tile_y;
+      loaded_start.set = set_index(2'(stream), load_word.tile_x[1:0], load_word.tile_y[2:0], load_word.comp, load_word.picture[0]);
+      moved[stream] = position[stream];
+      if (loading && loading_slot[stream] == current[stream]) begin
+        moved[stream] = loaded_start;
       end else if (issue && issue_stream == 2'(stream)) begin
-        if (context_column[stream] == context_word[stream].column_span) begin
+        if (context_last[stream]) begin
+          moved[stream] = loading ? loaded_start : other_start[stream];
+        end else if (position[stream].column == active_word[stream].column_span) begin
           moved[stream].column = '0;
-          moved[stream].row = context_row[stream] + 1'b1;
-          moved[stream].tile_x = context_word[stream].tile_x;
-          moved[stream].tile_y = context_tile_y[stream] + 1'b1;
-          moved[stream].set = set_index(2'(stream), context_word[stream].tile_x[1:0], context_tile_y[stream][2:0] + 3'd1,
-                                        context_word[stream].comp, context_word[stream].picture[0]);
+          moved[stream].row = position[stream].row + 1'b1;
+          moved[stream].tile_x = active_word[stream].tile_x;
+          moved[stream].tile_y = position[stream].tile_y + 1'b1;
+          moved[stream].set = set_index(2'(stream), active_word[stream].tile_x[1:0], position[stream].tile_y[2:0] + 3'd1,
+                                        active_word[stream].comp, active_word[stream].picture[0]);
         end else begin
-          moved[stream].column = context_column[stream] + 1'b1;
-          moved[stream].tile_x = context_tile_x[stream] + 1'b1;
-          moved[stream].set = set_index(2'(stream), context_tile_x[stream][1:0] + 2'd1, context_tile_y[stream][2:0],
-                                        context_word[stream].comp, context_word[stream].picture[0]);
+          moved[stream].column = position[stream].column + 1'b1;
+          moved[stream].tile_x = position[stream].tile_x + 1'b1;
+          moved[stream].set = set_index(2'(stream), position[stream].tile_x[1:0] + 2'd1, position[stream].tile_y[2:0],
+                                        active_word[stream].comp, active_word[stream].picture[0]);
         end
       end
     end
@@ -502,43 +532,45 @@ module mcf_cache_lookup
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < 4; stream++) begin
-      position_t next;
-      next = (r_valid && r_stream == 2'(stream)) ? retaken : moved[stream];
-      context_column[stream] <= next.column;
-      context_row[stream] <= next.row;
-      context_tile_x[stream] <= next.tile_x;
-      context_tile_y[stream] <= next.tile_y;
-      context_set[stream] <= next.set;
+      position[stream] <= (r_valid && r_stream == 2'(stream)) ? retaken : moved[stream];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < 4; stream++) begin
       if (load_valid && load_stream == 2'(stream)) begin
-        context_entry[stream] <= load_entry;
-        context_word[stream].row_span <= load_word.row_span;
-        context_word[stream].column_span <= load_word.column_span;
-        context_word[stream].tile_y_low <= load_word.tile_y[2:0];
-        context_word[stream].tile_x <= load_word.tile_x;
-        context_word[stream].base <= load_word.base;
-        context_word[stream].comp <= load_word.comp;
-        context_word[stream].picture <= load_word.picture;
+        slot_entry[stream][loading_slot[stream]] <= load_entry;
+        slot_word[stream][loading_slot[stream]].row_span <= load_word.row_span;
+        slot_word[stream][loading_slot[stream]].column_span <= load_word.column_span;
+        slot_word[stream][loading_slot[stream]].tile_y <= load_word.tile_y;
+        slot_word[stream][loading_slot[stream]].tile_x <= load_word.tile_x;
+        slot_word[stream][loading_slot[stream]].base <= load_word.base;
+        slot_word[stream][loading_slot[stream]].comp <= load_word.comp;
+        slot_word[stream][loading_slot[stream]].picture <= load_word.picture;
       end
       if (c_valid && c_stream == 2'(stream)) begin
-        context_ways[stream][c_tile * WAY_BITS +: WAY_BITS] <= c_way;
+        slot_ways[stream][c_slot][c_tile * WAY_BITS +: WAY_BITS] <= c_way;
       end
     end
   end
 
   always_comb begin
     for (int stream = 0; stream < 4; stream++) begin
-      load_want[stream] = context_state[stream] == CONTEXT_IDLE && !clear_active && !inv_active;
+      load_want[stream] = (slot_state[stream][0] == CONTEXT_IDLE || slot_state[stream][1] == CONTEXT_IDLE)
+                       && !clear_active && !inv_active;
     end
   end
 
-  assign busy = b_valid || c_valid || r_valid
-             || context_state[0] != CONTEXT_IDLE || context_state[1] != CONTEXT_IDLE
-             || context_state[2] != CONTEXT_IDLE || context_state[3] != CONTEXT_IDLE;
+  logic [7:0] slot_busy;
+
+  always_comb begin
+    for (int stream = 0; stream < 4; stream++) begin
+      slot_busy[2 * stream] = slot_state[stream][0] != CONTEXT_IDLE;
+      slot_busy[2 * stream + 1] = slot_state[stream][1] != CONTEXT_IDLE;
+    end
+  end
+
+  assign busy = b_valid || c_valid || r_valid || slot_busy != '0;
 
   // Tag clear after reset, then invalidations: read a set, clear the matching ways
   always_ff @(posedge clk) begin
