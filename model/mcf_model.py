@@ -342,6 +342,7 @@ GRANT_TO_READ = 3
 READ_TO_WORD = 12
 EGRESS_ROOM = 33
 LOCK_MAX = 15
+HIT_STALL_USERS = 13
 
 
 class Block:
@@ -389,8 +390,8 @@ class Block:
 
     def set_index(self, tile):
         tx, ty = tile
-        return ((self.stream >> 2) << 4 | (((ty & 3) ^ self.comp) << 2)
-                | ((((tx >> 1) & 1) ^ (self.picture & 1)) << 1) | (tx & 1))
+        fold = ((tx >> 1) ^ (ty >> 2) ^ self.picture ^ (self.comp >> 1)) & 1
+        return (self.stream >> 2) << 4 | (ty & 3) << 2 | fold << 1 | (tx & 1)
 
 
 class Way:
@@ -398,6 +399,7 @@ class Way:
         self.key = None
         self.present = False
         self.filled = None
+        self.hold = None
         self.users = 0
         self.entry = None
         self.late = None
@@ -417,6 +419,7 @@ class Cache:
         self.arriving = 0
         self.reads = {}
         self.releases = {}
+        self.last_read = -1
 
 
 class CycleModel:
@@ -437,7 +440,7 @@ class CycleModel:
         self.caches = [Cache() for _ in range(4)]
         self.stats = {"lookups": 0, "hits": 0, "merges": 0, "misses": 0, "set_full_cycles": 0,
                       "entry_cycles": 0, "set_full_tiles": 0, "entry_tiles": 0, "beats": 0,
-                      "fill_waits": 0, "rready_low": 0, "lost": {}}
+                      "fill_waits": 0, "hold_waits": 0, "users_cycles": 0, "rready_low": 0, "lost": {}}
 
     def run(self):
         caches = self.caches
@@ -521,8 +524,9 @@ class CycleModel:
                         cache.queue.remove(block)
                         for k, parities in enumerate(block.slice_parities):
                             cache.reads.setdefault(cycle + GRANT_TO_READ + k, set()).update(parities)
-                        release = cycle + GRANT_TO_READ + block.slices
-                        cache.releases.setdefault(release, []).append(block)
+                        for number, way in enumerate(block.ways):
+                            cache.releases.setdefault(cycle + number // 2, []).append(way)
+                        cache.last_read = max(cache.last_read, cycle + GRANT_TO_READ + block.slices - 1)
                         for offset in block.word_offsets:
                             egress[cycle + offset] = egress.get(cycle + offset, 0) + 1
                         reserved += block.words
@@ -533,11 +537,10 @@ class CycleModel:
                         lost = self.stats["lost"]
                         lost[reason] = lost.get(reason, 0) + 1
 
-            # Lock release after the last slice, words leaving at the port
+            # Locks taken off from the grant on, words leaving at the port
             for cache in caches:
-                for block in cache.releases.pop(cycle, []):
-                    for way in block.ways:
-                        way.users -= 1
+                for way in cache.releases.pop(cycle, []):
+                    way.users -= 1
                 cache.reads.pop(cycle, None)
             if cycle in egress:
                 count = egress.pop(cycle)
@@ -563,6 +566,9 @@ class CycleModel:
             index = block.set_index(tile)
             ways = cache.ways[index]
             way = next((w for w in ways if w.key == key), None)
+            if way is not None and way.users >= HIT_STALL_USERS:
+                self.stats["users_cycles"] += 1
+                continue
             if way is None:
                 victim = None
                 for offset in range(WAYS):
@@ -587,6 +593,7 @@ class CycleModel:
                 way.key, way.present = key, False
                 way.late = block.stall_reason
                 cache.free_entries -= 1
+                way.hold = cache.last_read if cache.last_read >= cycle else None
                 cache.requests.append((way, cycle))
                 cache.write_back = cycle + 1
                 self.stats["misses"] += 1
@@ -614,6 +621,9 @@ class CycleModel:
             way = beat[3]
             if (way.key[3] & 1) in busy:
                 self.stats["fill_waits"] += 1
+                continue
+            if way.hold is not None and way.hold >= cycle:
+                self.stats["hold_waits"] += 1
                 continue
             cache.fill_buffer.remove(beat)
             way.entry = (way.entry or 0) + 1
@@ -666,8 +676,9 @@ class CycleModel:
         print(f"macroblocks with more than {WAYS} lines in one set: {crowded} of {count}")
         print(f"lookups stalled on a locked set: {s['set_full_tiles']} tiles, {s['set_full_cycles']} stream-cycles")
         print(f"lookups stalled on the miss table: {s['entry_tiles']} tiles, {s['entry_cycles']} stream-cycles")
-        print(f"fill beats held by reads: {s['fill_waits']} beat-cycles, R channel held by fill room: "
-              f"{s['rready_low']} cycles")
+        print(f"fill beats held by reads: {s['fill_waits']} beat-cycles, by reads of released lines: "
+              f"{s['hold_waits']}, R channel held by fill room: {s['rready_low']} cycles")
+        print(f"hits held by a full lock count: {s['users_cycles']} stream-cycles")
         print("filter cycles lost before a grant:")
         for reason, value in sorted(s["lost"].items(), key=lambda item: -item[1]):
             print(f"  {reason:36} {value:7} ({value / count:.1f} a macroblock)")
