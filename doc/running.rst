@@ -89,6 +89,23 @@ cache is handed to CI as ``build/mcf_cache/placed.def`` and its netlist as
 ``build/mcf_cache/placed.v``; ``PLACED_DEF_mcf_cache`` and
 ``PLACED_NETLIST_mcf_cache`` move them.
 
+``make place-LEVEL`` runs the floorplan, power grid, scan swap, global
+placement, scan stitch and detailed placement, each stage in a session of its
+own, with its log in ``build/LEVEL/logs``. ``make place-mcf_top`` places both
+partitions first and writes their abstracts and timing models at the slow,
+typical and fast corners. Setup is repaired after detailed placement, first at
+960 MHz and then at 1.0 GHz, in ``func`` and without SLVT. The slack at both
+periods is printed at the end of ``detail_place.log``, and the worst paths are
+in ``build/LEVEL/reports``.
+
+A stage stops with an error when a constraint matches nothing, when an
+endpoint is unconstrained (before the stitch, scan inputs aside), when a
+macro is not fixed, lies off the manufacturing grid or outside the die or on
+another macro, and when a supply pin of a cell or macro is on no net.
+``make congestion-LEVEL`` global-routes a placed level without keeping the
+routes, ``make picture-LEVEL`` draws ``doc/images/LEVEL.png`` from its DEF,
+and ``make check-floorplan-LEVEL`` holds it to the floorplan and scan targets.
+
 CI
 --
 

@@ -2,14 +2,30 @@ Runs
 ====
 
 Each row is one run of the flow, and the record named in its first column
-tells what it decided. The slack of a synthesis run is the synthesis tool's
-estimate of the layout at 960 MHz. It has no TNS or hold of its own, and the
-SRAMs are timed by their typical-only views, so every synthesis figure is an
-estimate. Areas are standard cells plus macros.
+tells what it decided. Slack is setup at 960 MHz and the slow corner. The
+slack of a synthesis run is the synthesis tool's estimate of the layout, with
+no TNS or hold of its own. A placement run is timed with ideal clocks and
+placement wire estimates, and its hold is at the slow corner before any hold
+repair. The SRAMs are timed by their typical-only views and the top by its
+partitions' abstracts, so every figure here is an estimate. Overflow is that
+of a global route of the placed level. Areas are standard cells plus SRAM
+macros, without the partitions at the top.
 
-========================= ============= ========= ======== ======== ========= ======== === =============
-Record                    Level         Stage     WNS (ps) TNS (ps) Hold (ps) Overflow DRC Area (um2)
-========================= ============= ========= ======== ======== ========= ======== === =============
-``synth_mcf_top_1.rst``   ``mcf_top``   synthesis +5       n/a      n/a       n/a      n/a 2,289 + 344
-``synth_mcf_cache_1.rst`` ``mcf_cache`` synthesis +3       n/a      n/a       n/a      n/a 4,628 + 5,887
-========================= ============= ========= ======== ======== ========= ======== === =============
+==========================  =======  =========================  =========  ========  ========  =========  ========  ===  =============
+Record                      Commit   Level                      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
+==========================  =======  =========================  =========  ========  ========  =========  ========  ===  =============
+``synth_mcf_top_1.rst``     a975726  ``mcf_top``                synthesis  +5        n/a       n/a        n/a       n/a  2,289 + 344
+``synth_mcf_cache_1.rst``   a975726  ``mcf_cache``              synthesis  +3        n/a       n/a        n/a       n/a  4,628 + 5,887
+``synth_mcf_filter_1.rst``  267df4a  ``mcf_filter``             synthesis  +2        n/a       n/a        n/a       n/a  2,064
+``synth_columns.rst``       267df4a  ``mcf_filter``, 3 columns  synthesis  0         n/a       n/a        n/a       n/a  1,572
+``synth_columns.rst``       267df4a  ``mcf_filter``, 5 columns  synthesis  0         n/a       n/a        n/a       n/a  2,560
+``synth_columns.rst``       267df4a  ``mcf_top``, 3 columns     synthesis  +5        n/a       n/a        n/a       n/a  2,119 + 344
+``synth_columns.rst``       267df4a  ``mcf_top``, 5 columns     synthesis  +3        n/a       n/a        n/a       n/a  2,497 + 344
+``place_1.rst``             267df4a  ``mcf_cache``              placement  +57       0         not run    0         n/a  5,121 + 6,071
+``place_1.rst``             267df4a  ``mcf_filter``             placement  -39       -885      not run    not run   n/a  2,294
+``place_1.rst``             267df4a  ``mcf_top``                placement  -324      -4,692    not run    not run   n/a  3,236 + 351
+``place_2.rst``             5358b4a  ``mcf_top``                placement  -125      -968      +3         0         n/a  3,196 + 351
+``place_2.rst``             76706df  ``mcf_cache``              placement  +93       0         -1         0         n/a  5,198 + 6,071
+``place_2.rst``             76706df  ``mcf_filter``             placement  +31       0         -7         0         n/a  2,346
+``place_2.rst``             76706df  ``mcf_top``                placement  +71       0         -1         0         n/a  3,170 + 351
+==========================  =======  =========================  =========  ========  ========  =========  ========  ===  =============
