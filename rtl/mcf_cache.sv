@@ -117,17 +117,11 @@ module mcf_cache
   logic [1:0] fence_clear;
 
   // Stalled lookups try again after a lock release or a fill write, which may
-  // free a miss entry. The event is taken a cycle late, which loses none,
-  // because a stall found in that cycle already saw its effect.
+  // free a miss entry. Both come from registers, and the counts they change
+  // are seen by a tag read in the next cycle.
   logic retry;
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      retry <= 1'b0;
-    end else begin
-      retry <= (|remove_valid) || written_valid;
-    end
-  end
+  assign retry = (|remove_valid) || written_valid;
 
   // An invalidation starts only when no block, miss or fill is left
   assign quiet = queue_empty && !reading && release_count == '0 && remove_valid == '0 && miss_empty && fill_empty;

@@ -44,7 +44,7 @@ module mcf_cache_lookup
   output logic [ENTRY_BITS-1:0] alloc_waiter,
   output logic add_fresh,
 
-  // A lock was released or a miss entry freed in the cycle before
+  // A lock is released or a miss entry freed in this cycle
   input  logic retry,
 
   // Invalidation and the tag clear after reset
@@ -167,7 +167,11 @@ module mcf_cache_lookup
     end
   end
 
-  // Retake of a tile, a cycle after its compare
+  // Retake of a tile, a cycle after its compare. Its lock counts were read
+  // two cycles before, so a release in either of those cycles ends its stall
+  // as well.
+  logic [1:0] retry_history;
+  logic retry_seen;
   logic r_valid;
   logic [1:0] r_stream;
   logic r_slot;
@@ -216,7 +220,7 @@ module mcf_cache_lookup
                            && !(c_valid && c_last && c_stream == 2'(stream) && c_slot == slot));
       issued = !loading && !retaking && (slot_issued[stream][slot] || (switching && slot == current[stream]));
       if (retaking) begin
-        stalled = !retry;
+        stalled = !retry && !retry_seen;
       end else begin
         stalled = context_stalled[stream] && !retry;
       end
@@ -445,6 +449,16 @@ module mcf_cache_lookup
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_history <= 2'b00;
+    end else begin
+      retry_history <= {retry_history[0], retry};
+    end
+  end
+
+  assign retry_seen = |retry_history;
+
+  always_ff @(posedge clk) begin
     r_stream <= b_stream;
     r_slot <= b_slot;
     retaken <= b_position;
@@ -483,7 +497,7 @@ module mcf_cache_lookup
           if (b_squashed && b_slot != r_slot) begin
             slot_issued[stream][b_slot] <= 1'b0;
           end
-          context_stalled[stream] <= !retry;
+          context_stalled[stream] <= !retry && !retry_seen;
         end else if (retry) begin
           context_stalled[stream] <= 1'b0;
         end

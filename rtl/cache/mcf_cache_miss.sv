@@ -57,6 +57,8 @@ module mcf_cache_miss
   logic [MISS_ENTRIES-1:0] issuing;
   logic issue;
   logic [MISS_ENTRY_BITS-1:0] issue_index;
+  logic output_free;
+  logic direct;
 
   // Entries waiting to send their request, oldest first
   logic [MISS_ENTRY_BITS-1:0] request_order [MISS_ENTRIES];
@@ -111,13 +113,19 @@ module mcf_cache_miss
     end
   end
 
-  // Request to send next
+  // Request to send next. An allocation that finds no request waiting goes
+  // to the request register in the same cycle.
   always_comb begin
-    issue = request_count != '0 && (!miss_valid || miss_ready);
+    output_free = !miss_valid || miss_ready;
+    issue = request_count != '0 && output_free;
+    direct = alloc_valid && request_count == '0 && output_free;
     issue_index = request_order[request_head];
     issuing = '0;
     if (issue) begin
       issuing[issue_index] = 1'b1;
+    end
+    if (direct) begin
+      issuing[alloc_index] = 1'b1;
     end
   end
 
@@ -128,8 +136,8 @@ module mcf_cache_miss
       request_count <= '0;
     end else begin
       request_head <= request_head + MISS_ENTRY_BITS'(issue);
-      request_tail <= request_tail + MISS_ENTRY_BITS'(alloc_valid);
-      request_count <= request_count + (MISS_ENTRY_BITS+1)'(alloc_valid) - (MISS_ENTRY_BITS+1)'(issue);
+      request_tail <= request_tail + MISS_ENTRY_BITS'(alloc_valid && !direct);
+      request_count <= request_count + (MISS_ENTRY_BITS+1)'(alloc_valid && !direct) - (MISS_ENTRY_BITS+1)'(issue);
     end
   end
 
@@ -208,25 +216,26 @@ module mcf_cache_miss
     if (!rst_n) begin
       miss_valid <= 1'b0;
       miss_entry <= '0;
-    end else if (!miss_valid || miss_ready) begin
-      miss_valid <= issue;
-      miss_entry <= issue_index;
+    end else if (output_free) begin
+      miss_valid <= issue || direct;
+      miss_entry <= (request_count != '0) ? issue_index : alloc_index;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      miss_line <= request_address[request_head];
+    if (output_free) begin
+      miss_line <= (request_count != '0) ? request_address[request_head] : alloc_address;
     end
   end
 
   assign arrival_line = line[arrival_entry];
   assign arrival_held = held[arrival_entry] & ~fence_clear;
 
+  // An entry whose last beat is being written no longer holds its block back
   always_comb begin
     query_waiting = 1'b0;
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-      if (valid[entry] && waiter[entry] == query_waiter) begin
+      if (valid[entry] && !releasing[entry] && waiter[entry] == query_waiter) begin
         query_waiting = 1'b1;
       end
     end

@@ -1,6 +1,7 @@
-// Lock release: a block that has been read hands its line list over, and its
-// lines lose one user each, two tiles a cycle, which is never slower than the
-// block's own reads.
+// Lock release: a granted block hands its line list over, and its lines lose
+// one user each, two tiles a cycle, which is never slower than the block's own
+// reads. A block that finds the queue empty starts its walk in the cycle it
+// arrives.
 module mcf_cache_release
   import mcf_cache_pkg::*;
 (
@@ -24,12 +25,14 @@ module mcf_cache_release
   logic pop;
 
   release_word_t current;
+  logic walking;
   logic second_pair;
   logic [2:0] row;
 
   logic [WAY_BITS*16-1:0] padded_ways;
 
-  assign current = fifo[read_pointer];
+  assign current = (count == '0) ? push_word : fifo[read_pointer];
+  assign walking = count != '0 || push;
   assign padded_ways = {(WAY_BITS*16-WAYS_FIELD_BITS)'(0), current.ways};
 
   always_ff @(posedge clk) begin
@@ -49,7 +52,7 @@ module mcf_cache_release
       write_pointer <= write_pointer + 2'(push);
       read_pointer <= read_pointer + 2'(pop);
       count <= count + 3'(push) - 3'(pop);
-      if (count != '0) begin
+      if (walking) begin
         if (!second_pair && current.column_span == 2'd2) begin
           second_pair <= 1'b1;
         end else begin
@@ -61,7 +64,7 @@ module mcf_cache_release
   end
 
   always_comb begin
-    pop = count != '0 && row == current.row_span && (second_pair || current.column_span != 2'd2);
+    pop = walking && row == current.row_span && (second_pair || current.column_span != 2'd2);
     for (int port = 0; port < 2; port++) begin
       logic [1:0] column;
       logic [3:0] tile;
@@ -70,7 +73,7 @@ module mcf_cache_release
       tile = 4'(row * 3 + 3'(column));
       set = set_index(current.stream, current.tile_x_low + column, current.tile_y_low + row, current.comp, current.picture_low);
       next_line[port] = {set, padded_ways[tile * WAY_BITS +: WAY_BITS]};
-      next_valid[port] = count != '0 && column <= current.column_span && !(second_pair && port == 1);
+      next_valid[port] = walking && column <= current.column_span && !(second_pair && port == 1);
     end
   end
 
