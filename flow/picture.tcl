@@ -17,12 +17,15 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # Macros and pins over the density of the standard cells, which are too small to draw
+# Macro blockages stay hidden, since the abstracts' full-area obstructions were drawn
+# in some tiles of the image and not in others.
 gui::show {
   gui::set_display_controls "Layers/*" visible false
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/*" visible false
   gui::set_display_controls "Instances/Macro" visible true
-  gui::set_display_controls "Misc/Instances/names" visible false
+  gui::set_display_controls "Misc/Instances/*" visible false
+  gui::set_display_controls "Blockages/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Heat Maps/Placement Density" visible true
   gui::set_heatmap Placement GridX $::env(PICTURE_GRID)
