@@ -282,7 +282,10 @@ it is read.
 The victim is the next unlocked way after a per-set round-robin pointer.
 When every way of a set is locked, or no miss entry is free, that stream's
 lookup waits, and the other streams of the cache go on, because no two streams
-share a set. The wait always ends. A window has at most two tiles in one set
+share a set. A miss that waits for a way still has its line read at once, in
+the cache's one early miss entry. The entry gets the way when the tile is
+taken again and finds one, and until then its beats wait in the fill buffer,
+where two of the eight places are enough for them. The wait always ends. A window has at most two tiles in one set
 (four tile rows and two tile columns apart), and the locks in a stream's sets
 belong to its older blocks, which are granted in order and release them.
 

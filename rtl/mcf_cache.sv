@@ -98,6 +98,13 @@ module mcf_cache
   logic [MISS_ENTRY_BITS-1:0] arrival_entry;
   logic [LINE_BITS-1:0] arrival_line;
   logic [1:0] arrival_held;
+  logic arrival_placed;
+  logic alloc_early;
+  logic place_valid;
+  logic placing;
+  logic [MISS_ENTRY_BITS-1:0] placing_entry;
+  logic [LINE_BITS-1:0] placing_line;
+  logic [1:0] placing_held;
   logic written_valid;
   logic [MISS_ENTRY_BITS-1:0] written_entry;
   logic written_last;
@@ -176,6 +183,8 @@ module mcf_cache
     .query_full(query_full),
     .free_valid(free_valid),
     .alloc_valid(alloc_valid),
+    .alloc_early(alloc_early),
+    .place_valid(place_valid),
     .alloc_address(alloc_address),
     .alloc_line(alloc_line),
     .alloc_waiter(alloc_waiter),
@@ -211,6 +220,8 @@ module mcf_cache
     .scan_en(scan_en),
     .free_valid(free_valid),
     .alloc_valid(alloc_valid),
+    .alloc_early(alloc_early),
+    .place_valid(place_valid),
     .alloc_address(alloc_address),
     .alloc_line(alloc_line),
     .alloc_waiter(alloc_waiter),
@@ -223,6 +234,11 @@ module mcf_cache
     .arrival_entry(arrival_entry),
     .arrival_line(arrival_line),
     .arrival_held(arrival_held),
+    .arrival_placed(arrival_placed),
+    .placing(placing),
+    .placing_entry(placing_entry),
+    .placing_line(placing_line),
+    .placing_held(placing_held),
     .written_valid(written_valid),
     .written_entry(written_entry),
     .written_last(written_last),
@@ -243,7 +259,12 @@ module mcf_cache
     .arrival_entry(arrival_entry),
     .arrival_line(arrival_line),
     .arrival_held(arrival_held),
+    .arrival_placed(arrival_placed),
     .fence_clear(fence_clear),
+    .placing(placing),
+    .placing_entry(placing_entry),
+    .placing_line(placing_line),
+    .placing_held(placing_held),
     .next_busy(next_busy),
     .write_valid(write_valid),
     .write_parity(write_parity),

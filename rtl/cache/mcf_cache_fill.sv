@@ -21,7 +21,14 @@ module mcf_cache_fill
   output logic [MISS_ENTRY_BITS-1:0] arrival_entry,
   input  logic [LINE_BITS-1:0] arrival_line,
   input  logic [1:0] arrival_held,
+  input  logic arrival_placed,
   input  logic [1:0] fence_clear,
+
+  // Way of an early entry, whose beats wait here until it is known
+  input  logic placing,
+  input  logic [MISS_ENTRY_BITS-1:0] placing_entry,
+  input  logic [LINE_BITS-1:0] placing_line,
+  input  logic [1:0] placing_held,
 
   // Bank groups that the reads use in the next cycle, indexed {row parity, column parity}
   input  logic [GROUPS-1:0] next_busy,
@@ -45,6 +52,7 @@ module mcf_cache_fill
   logic [FILL_SLOTS-1:0] slot_last;
   logic [FILL_SLOTS-1:0] slot_parity;
   logic [1:0] slot_held [FILL_SLOTS];
+  logic [FILL_SLOTS-1:0] slot_placed;
   logic [GROUP_ADDR_BITS-1:0] slot_address [FILL_SLOTS];
   logic [FILL_BITS-1:0] slot_data [FILL_SLOTS];
 
@@ -75,7 +83,7 @@ module mcf_cache_fill
 
   always_comb begin
     for (int slot = 0; slot < FILL_SLOTS; slot++) begin
-      eligible[slot] = valid[slot] && !draining[slot] && slot_held[slot] == 2'b00
+      eligible[slot] = valid[slot] && !draining[slot] && slot_placed[slot] && slot_held[slot] == 2'b00
                     && !next_busy[{1'b0, slot_parity[slot]}] && !next_busy[{1'b1, slot_parity[slot]}];
     end
     preferred = (|(eligible & after_last)) ? eligible & after_last : eligible;
@@ -143,11 +151,20 @@ module mcf_cache_fill
     logic slot_clock;
     logic [FILL_BITS-1:0] data_stored;
 
+    logic placed_now;
+
+    assign placed_now = placing && valid[slot] && !slot_placed[slot] && slot_entry[slot] == placing_entry;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_held[slot] <= 2'b00;
+        slot_placed[slot] <= 1'b0;
       end else if (arriving[slot]) begin
         slot_held[slot] <= arrival_held;
+        slot_placed[slot] <= arrival_placed;
+      end else if (placed_now) begin
+        slot_held[slot] <= placing_held & ~fence_clear;
+        slot_placed[slot] <= 1'b1;
       end else begin
         slot_held[slot] <= slot_held[slot] & ~fence_clear;
       end
@@ -159,6 +176,9 @@ module mcf_cache_fill
         slot_last[slot] <= fill_last;
         slot_parity[slot] <= arrival_line[WAY_BITS];
         slot_address[slot] <= {arrival_line[LINE_BITS-1:WAY_BITS+1], arrival_line[WAY_BITS-1:0], fill_last};
+      end else if (placed_now) begin
+        slot_parity[slot] <= placing_line[WAY_BITS];
+        slot_address[slot] <= {placing_line[LINE_BITS-1:WAY_BITS+1], placing_line[WAY_BITS-1:0], slot_last[slot]};
       end
     end
 

@@ -36,9 +36,12 @@ module mcf_cache_lookup
   input  logic [WAYS-1:0] query_locked,
   input  logic [WAYS-1:0] query_full,
 
-  // Miss table, and the allocation seen by the locks a cycle later
+  // Miss table, and the allocation seen by the locks a cycle later. An early
+  // entry is read before its line has a way, and placement gives it the way.
   input  logic free_valid,
   output logic alloc_valid,
+  output logic alloc_early,
+  output logic place_valid,
   output logic [LINE_ADDR_BITS-1:0] alloc_address,
   output logic [LINE_BITS-1:0] alloc_line,
   output logic [ENTRY_BITS-1:0] alloc_waiter,
@@ -284,6 +287,11 @@ module mcf_cache_lookup
   logic b_retake;
   logic b_commit;
   logic b_alloc;
+  logic b_place;
+  logic b_early;
+  logic early_valid;
+  logic early_match;
+  logic [LINE_ADDR_BITS-1:0] early_address;
   logic [WAY_BITS-1:0] b_way;
   logic [SETS-1:0] b_set_select;
   logic [WAYS-1:0] b_way_select;
@@ -342,10 +350,12 @@ module mcf_cache_lookup
 
     // A hit stalls only on a full lock count, a miss on a set without an
     // unlocked way or on a full miss table
-    b_stall = (|(way_hit & way_full)) || (!hit && (!victim_found || !free_valid));
+    b_place = early_valid && early_match;
+    b_stall = (|(way_hit & way_full)) || (!hit && (!victim_found || (!free_valid && !b_place)));
     b_retake = b_valid && b_stall;
     b_commit = b_valid && !b_stall;
     b_alloc = b_commit && !hit;
+    b_early = b_valid && !hit && !victim_found && free_valid && !early_valid;
     b_way = hit ? hit_way : victim;
 
     // The lock counts take the line decoded, so the decode is registered here
@@ -406,8 +416,34 @@ module mcf_cache_lookup
     end
   end
 
+  // A miss in a set whose ways are all locked stalls as before, but the cache's
+  // one early entry reads its line at once. The beats wait in the fill buffer
+  // until the tile is taken again, finds a way and places the entry.
+  logic [1:0] early_stream;
+
+  assign early_match = b_stream == early_stream && b_address == early_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_valid <= 1'b0;
+    end else if (b_early) begin
+      early_valid <= 1'b1;
+    end else if (b_alloc && b_place) begin
+      early_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_early) begin
+      early_stream <= b_stream;
+      early_address <= b_address;
+    end
+  end
+
   // The miss entry is taken in the compare cycle, the lock and the tag a cycle later
-  assign alloc_valid = b_alloc;
+  assign alloc_valid = (b_alloc && !b_place) || b_early;
+  assign alloc_early = b_early;
+  assign place_valid = b_alloc && b_place;
   assign alloc_address = b_address;
   assign alloc_line = {b_set, b_way};
   assign alloc_waiter = b_entry;

@@ -13,9 +13,12 @@ module mcf_cache_miss
   input  logic rst_n,
   input  logic scan_en,
 
-  // Allocation by the lookup
+  // Allocation by the lookup. An early entry gets its line's way later, when
+  // the lookup places it.
   output logic free_valid,
   input  logic alloc_valid,
+  input  logic alloc_early,
+  input  logic place_valid,
   input  logic [LINE_ADDR_BITS-1:0] alloc_address,
   input  logic [LINE_BITS-1:0] alloc_line,
   input  logic [ENTRY_BITS-1:0] alloc_waiter,
@@ -34,6 +37,13 @@ module mcf_cache_miss
   input  logic [MISS_ENTRY_BITS-1:0] arrival_entry,
   output logic [LINE_BITS-1:0] arrival_line,
   output logic [1:0] arrival_held,
+  output logic arrival_placed,
+
+  // Placement of the early entry, a cycle late, for the beats that wait for it
+  output logic placing,
+  output logic [MISS_ENTRY_BITS-1:0] placing_entry,
+  output logic [LINE_BITS-1:0] placing_line,
+  output logic [1:0] placing_held,
   input  logic written_valid,
   input  logic [MISS_ENTRY_BITS-1:0] written_entry,
   input  logic written_last,
@@ -48,6 +58,8 @@ module mcf_cache_miss
   logic [MISS_ENTRIES-1:0] pending;
   logic [MISS_ENTRIES-1:0] first_written;
   logic [MISS_ENTRIES-1:0] second_written;
+  logic [MISS_ENTRIES-1:0] placed;
+  logic [MISS_ENTRY_BITS-1:0] early_entry;
   logic [LINE_BITS-1:0] line [MISS_ENTRIES];
   logic [ENTRY_BITS-1:0] waiter [MISS_ENTRIES];
   logic [LINE_ADDR_BITS-1:0] request_address [MISS_ENTRIES];
@@ -151,12 +163,37 @@ module mcf_cache_miss
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
       if (!rst_n) begin
         held[entry] <= 2'b00;
+        placed[entry] <= 1'b0;
       end else if (allocating[entry]) begin
         held[entry] <= fence & ~fence_clear;
+        placed[entry] <= !alloc_early;
+      end else if (place_valid && early_entry == MISS_ENTRY_BITS'(entry)) begin
+        held[entry] <= fence & ~fence_clear;
+        placed[entry] <= 1'b1;
       end else begin
         held[entry] <= held[entry] & ~fence_clear;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid && alloc_early) begin
+      early_entry <= alloc_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      placing <= 1'b0;
+    end else begin
+      placing <= place_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    placing_entry <= early_entry;
+    placing_line <= alloc_line;
+    placing_held <= fence & ~fence_clear;
   end
 
   // Entry state
@@ -189,6 +226,9 @@ module mcf_cache_miss
     if (any_free) begin
       line[alloc_index] <= alloc_line;
       waiter[alloc_index] <= alloc_waiter;
+    end
+    if (place_valid) begin
+      line[early_entry] <= alloc_line;
     end
   end
 
@@ -230,6 +270,7 @@ module mcf_cache_miss
 
   assign arrival_line = line[arrival_entry];
   assign arrival_held = held[arrival_entry] & ~fence_clear;
+  assign arrival_placed = placed[arrival_entry];
 
   // An entry whose last beat is being written no longer holds its block back
   always_comb begin
