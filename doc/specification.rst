@@ -282,10 +282,20 @@ it is read.
 The victim is the next unlocked way after a per-set round-robin pointer.
 When every way of a set is locked, or no miss entry is free, that stream's
 lookup waits, and the other streams of the cache go on, because no two streams
-share a set. A miss that waits for a way still has its line read at once, in
-the cache's one early miss entry. The entry gets the way when the tile is
-taken again and finds one, and until then its beats wait in the fill buffer,
-where two of the eight places are enough for them. The wait always ends. A window has at most two tiles in one set
+share a set.
+
+A miss that finds every way of its set locked is deferred rather than waited
+for, once a cache and while a miss entry is free. The entry is taken at once,
+so the line's read goes out, and the stream goes on with its next tiles and
+blocks. Those of its tiles that fall into the deferred tile's set wait, though,
+hits included, because they could lock the way that it needs, and no younger
+block is granted before it. The deferred tile is looked up again after each
+lock release and goes ahead of the contexts. When it finds a way it takes the
+early entry, the tag and the lock, and its block is done. Until then the
+entry's beats wait in the fill buffer, where two of the eight places are
+enough for them. The macroblock's later misses are thus sent a whole
+macroblock ahead instead of after the wait, which raised the workload from
+3,163 to 3,262 samples per 1,000 cycles. The wait always ends. A window has at most two tiles in one set
 (four tile rows and two tile columns apart), and the locks in a stream's sets
 belong to its older blocks, which are granted in order and release them.
 

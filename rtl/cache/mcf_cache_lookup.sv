@@ -5,10 +5,11 @@
 // merged with a line being fetched or given a victim and a miss entry. The
 // lookup one cycle ahead is bypassed into that compare, so back-to-back tiles
 // see each other. The third cycle writes the new tag and the line's lock. A
-// tile whose set has no unlocked way (or no free miss entry) rewinds its
-// context, which waits for a lock release or a finished fill while the other
-// streams go on. The same unit clears the tags after reset and invalidates a
-// picture's lines.
+// tile whose set has no unlocked way is set aside with its line already being
+// read, once a cache. Otherwise a tile that cannot commit rewinds its context,
+// which waits for a lock release or a finished fill while the other streams
+// go on. The same unit clears the tags after reset and invalidates a picture's
+// lines.
 module mcf_cache_lookup
   import mcf_pkg::*;
   import mcf_cache_pkg::*;
@@ -118,6 +119,7 @@ module mcf_cache_lookup
   // Pipeline registers
   logic b_valid;
   logic b_squashed;
+  logic b_deferred;
   logic [1:0] b_stream;
   logic b_slot;
   logic [ENTRY_BITS-1:0] b_entry;
@@ -133,6 +135,8 @@ module mcf_cache_lookup
 
   logic c_valid;
   logic c_alloc;
+  logic c_defer;
+  logic c_deferred;
   logic [1:0] c_stream;
   logic c_slot;
   logic [ENTRY_BITS-1:0] c_entry;
@@ -175,6 +179,8 @@ module mcf_cache_lookup
   // as well.
   logic [1:0] retry_history;
   logic retry_seen;
+  logic placed;
+  logic wake;
   logic r_valid;
   logic [1:0] r_stream;
   logic r_slot;
@@ -194,14 +200,36 @@ module mcf_cache_lookup
   logic [1:0] issue_stream;
   logic port_free;
 
+  // A miss in a set whose ways are all locked is deferred: the cache's one
+  // early miss entry reads its line at once, and the stream goes on with its
+  // next tiles, except those in the same set, which would take the way it
+  // waits for. The deferred tile is taken again after each lock release and
+  // goes first. Its block is done once it finds a way.
+  logic deferred_valid;
+  logic deferred_pending;
+  logic deferred_done;
+  logic [1:0] deferred_stream;
+  logic deferred_slot;
+  logic [ENTRY_BITS-1:0] deferred_entry;
+  logic [SET_BITS-1:0] deferred_set;
+  tag_t deferred_tag;
+  logic [LINE_ADDR_BITS-1:0] deferred_address;
+  logic [3:0] deferred_tile;
+  found_word_t deferred_word;
+  logic deferred_issue;
+  logic any_issue;
+
   assign port_free = !c_alloc && !clear_active && !inv_active;
+  assign deferred_issue = deferred_valid && deferred_pending && port_free && !(b_valid && b_deferred);
+  assign any_issue = issue || deferred_issue;
 
   always_comb begin
     for (int stream = 0; stream < 4; stream++) begin
       ready_to_issue[stream] = slot_state[stream][current[stream]] == CONTEXT_ACTIVE
                             && !slot_issued[stream][current[stream]] && !context_stalled[stream];
     end
-    issue = candidate_valid && ready_to_issue[candidate] && port_free && !(r_valid && r_stream == candidate);
+    issue = candidate_valid && ready_to_issue[candidate] && port_free && !deferred_issue
+         && !(r_valid && r_stream == candidate);
     issue_stream = candidate;
   end
 
@@ -223,9 +251,9 @@ module mcf_cache_lookup
                            && !(c_valid && c_last && c_stream == 2'(stream) && c_slot == slot));
       issued = !loading && !retaking && (slot_issued[stream][slot] || (switching && slot == current[stream]));
       if (retaking) begin
-        stalled = !retry && !retry_seen;
+        stalled = !wake && !retry_seen;
       end else begin
-        stalled = context_stalled[stream] && !retry;
+        stalled = context_stalled[stream] && !wake;
       end
       expected_ready[stream] = active && !issued && !stalled;
     end
@@ -258,7 +286,7 @@ module mcf_cache_lookup
   always_comb begin
     issue_word = active_word[issue_stream];
     issue_position = position[issue_stream];
-    issue_set = issue_position.set;
+    issue_set = deferred_issue ? deferred_set : issue_position.set;
     issue_tag.valid = 1'b1;
     issue_tag.picture = issue_word.picture;
     issue_tag.comp = issue_word.comp;
@@ -287,11 +315,8 @@ module mcf_cache_lookup
   logic b_retake;
   logic b_commit;
   logic b_alloc;
-  logic b_place;
-  logic b_early;
-  logic early_valid;
-  logic early_match;
-  logic [LINE_ADDR_BITS-1:0] early_address;
+  logic b_blocked;
+  logic b_defer;
   logic [WAY_BITS-1:0] b_way;
   logic [SETS-1:0] b_set_select;
   logic [WAYS-1:0] b_way_select;
@@ -308,7 +333,7 @@ module mcf_cache_lookup
   assign query_set = issue_set;
 
   always_comb begin
-    c_same = c_valid && c_set == b_set;
+    c_same = c_valid && !c_defer && c_set == b_set;
     c_fresh = c_same && c_alloc;
     d_same = d_valid && d_set == b_set;
     c_tag_match = c_tag == b_tag;
@@ -349,13 +374,15 @@ module mcf_cache_lookup
     end
 
     // A hit stalls only on a full lock count, a miss on a set without an
-    // unlocked way or on a full miss table
-    b_place = early_valid && early_match;
-    b_stall = (|(way_hit & way_full)) || (!hit && (!victim_found || (!free_valid && !b_place)));
-    b_retake = b_valid && b_stall;
-    b_commit = b_valid && !b_stall;
-    b_alloc = b_commit && !hit;
-    b_early = b_valid && !hit && !victim_found && free_valid && !early_valid;
+    // unlocked way or on a full miss table, and any tile of the deferred
+    // tile's stream and set stalls. A deferred tile that stalls again only
+    // waits, and one that finds a way takes the early entry.
+    b_blocked = deferred_valid && !b_deferred && b_stream == deferred_stream && b_set == deferred_set;
+    b_stall = b_blocked || (|(way_hit & way_full)) || (!hit && (!victim_found || (!free_valid && !b_deferred)));
+    b_defer = b_valid && !b_deferred && !b_blocked && !hit && !victim_found && free_valid && !deferred_valid;
+    b_retake = b_valid && b_stall && !b_deferred && !b_defer;
+    b_commit = b_valid && (!b_stall || b_defer);
+    b_alloc = b_commit && !hit && !b_defer;
     b_way = hit ? hit_way : victim;
 
     // The lock counts take the line decoded, so the decode is registered here
@@ -369,15 +396,21 @@ module mcf_cache_lookup
     if (!rst_n) begin
       b_valid <= 1'b0;
       b_squashed <= 1'b0;
+      b_deferred <= 1'b0;
       c_valid <= 1'b0;
       c_alloc <= 1'b0;
+      c_defer <= 1'b0;
+      c_deferred <= 1'b0;
       d_valid <= 1'b0;
     end else begin
-      b_valid <= issue && !(b_retake && b_stream == issue_stream);
+      b_valid <= (issue && !(b_retake && b_stream == issue_stream)) || deferred_issue;
       b_squashed <= issue && b_retake && b_stream == issue_stream;
+      b_deferred <= deferred_issue;
       c_valid <= b_commit;
       c_alloc <= b_alloc;
-      d_valid <= c_valid;
+      c_defer <= b_defer;
+      c_deferred <= b_commit && b_deferred;
+      d_valid <= c_valid && !c_defer;
     end
   end
 
@@ -387,7 +420,19 @@ module mcf_cache_lookup
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
+    if (deferred_issue) begin
+      b_stream <= deferred_stream;
+      b_slot <= deferred_slot;
+      b_entry <= deferred_entry;
+      b_set <= deferred_set;
+      b_tag <= deferred_tag;
+      b_address <= deferred_address;
+      b_locked <= query_locked;
+      b_full <= query_full;
+      b_round_robin <= next_victim[issue_set];
+      b_tile <= deferred_tile;
+      b_last <= 1'b0;
+    end else if (issue) begin
       b_stream <= issue_stream;
       b_slot <= current[issue_stream];
       b_entry <= slot_entry[issue_stream][current[issue_stream]];
@@ -416,54 +461,86 @@ module mcf_cache_lookup
     end
   end
 
-  // A miss in a set whose ways are all locked stalls as before, but the cache's
-  // one early entry reads its line at once. The beats wait in the fill buffer
-  // until the tile is taken again, finds a way and places the entry.
-  logic [1:0] early_stream;
-
-  assign early_match = b_stream == early_stream && b_address == early_address;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      early_valid <= 1'b0;
-    end else if (b_early) begin
-      early_valid <= 1'b1;
-    end else if (b_alloc && b_place) begin
-      early_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (b_early) begin
-      early_stream <= b_stream;
-      early_address <= b_address;
-    end
-  end
-
   // The miss entry is taken in the compare cycle, the lock and the tag a cycle later
-  assign alloc_valid = (b_alloc && !b_place) || b_early;
-  assign alloc_early = b_early;
-  assign place_valid = b_alloc && b_place;
+  assign alloc_valid = (b_alloc && !b_deferred) || b_defer;
+  assign alloc_early = b_defer;
+  assign place_valid = b_alloc && b_deferred;
   assign alloc_address = b_address;
   assign alloc_line = {b_set, b_way};
   assign alloc_waiter = b_entry;
-  assign add_valid = c_valid;
+  assign add_valid = c_valid && !c_defer;
   assign add_fresh = c_alloc;
 
+  // A block is done with its last tile, or with its deferred tile when that
+  // comes later
   context_word_t done_context;
+  found_word_t slot_done_word;
 
   always_comb begin
     done_context = slot_word[c_stream][c_slot];
-    done_valid = c_valid && c_last;
+    slot_done_word.ways = slot_ways[c_stream][c_slot];
+    slot_done_word.ways[c_tile * WAY_BITS +: WAY_BITS] = c_way;
+    slot_done_word.row_span = done_context.row_span;
+    slot_done_word.column_span = done_context.column_span;
+    slot_done_word.tile_y_low = done_context.tile_y[2:0];
+    slot_done_word.tile_x_low = done_context.tile_x[1:0];
+    slot_done_word.picture_low = done_context.picture[0];
+    slot_done_word.comp = done_context.comp;
+    done_valid = c_valid && ((c_last && !block_deferred) || (c_deferred && deferred_done));
     done_entry = c_entry;
-    done_word.ways = slot_ways[c_stream][c_slot];
-    done_word.ways[c_tile * WAY_BITS +: WAY_BITS] = c_way;
-    done_word.row_span = done_context.row_span;
-    done_word.column_span = done_context.column_span;
-    done_word.tile_y_low = done_context.tile_y[2:0];
-    done_word.tile_x_low = done_context.tile_x[1:0];
-    done_word.picture_low = done_context.picture[0];
-    done_word.comp = done_context.comp;
+    done_word = slot_done_word;
+    if (c_deferred && deferred_done) begin
+      done_word = deferred_word;
+      done_word.ways[c_tile * WAY_BITS +: WAY_BITS] = c_way;
+    end
+  end
+
+  // Deferred tile record. Its placement also wakes the tiles that waited on
+  // its set.
+  logic block_deferred;
+
+  assign block_deferred = deferred_valid && deferred_entry == c_entry && !c_deferred;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      deferred_valid <= 1'b0;
+      deferred_pending <= 1'b0;
+      deferred_done <= 1'b0;
+      placed <= 1'b0;
+    end else begin
+      placed <= b_commit && b_deferred;
+      if (b_defer) begin
+        deferred_valid <= 1'b1;
+        deferred_done <= 1'b0;
+      end else if (b_commit && b_deferred) begin
+        deferred_valid <= 1'b0;
+      end
+      if (b_defer || (b_valid && b_deferred)) begin
+        deferred_pending <= retry || retry_history[0];
+      end else if (deferred_issue) begin
+        deferred_pending <= retry;
+      end else if (retry) begin
+        deferred_pending <= 1'b1;
+      end
+      if (c_valid && c_last && block_deferred) begin
+        deferred_done <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_defer) begin
+      deferred_stream <= b_stream;
+      deferred_slot <= b_slot;
+      deferred_entry <= b_entry;
+      deferred_set <= b_set;
+      deferred_tag <= b_tag;
+      deferred_address <= b_address;
+      deferred_tile <= b_tile;
+    end
+    if (c_valid && c_last && block_deferred) begin
+      deferred_word <= slot_done_word;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -488,10 +565,11 @@ module mcf_cache_lookup
     if (!rst_n) begin
       retry_history <= 2'b00;
     end else begin
-      retry_history <= {retry_history[0], retry};
+      retry_history <= {retry_history[0], wake};
     end
   end
 
+  assign wake = retry || placed;
   assign retry_seen = |retry_history;
 
   always_ff @(posedge clk) begin
@@ -533,8 +611,8 @@ module mcf_cache_lookup
           if (b_squashed && b_slot != r_slot) begin
             slot_issued[stream][b_slot] <= 1'b0;
           end
-          context_stalled[stream] <= !retry && !retry_seen;
-        end else if (retry) begin
+          context_stalled[stream] <= !wake && !retry_seen;
+        end else if (wake) begin
           context_stalled[stream] <= 1'b0;
         end
         if (c_valid && c_last && c_stream == 2'(stream)) begin
@@ -598,7 +676,7 @@ module mcf_cache_lookup
         slot_word[stream][loading_slot[stream]].comp <= load_word.comp;
         slot_word[stream][loading_slot[stream]].picture <= load_word.picture;
       end
-      if (c_valid && c_stream == 2'(stream)) begin
+      if (c_valid && !c_defer && !(c_deferred && deferred_done) && c_stream == 2'(stream)) begin
         slot_ways[stream][c_slot][c_tile * WAY_BITS +: WAY_BITS] <= c_way;
       end
     end
@@ -620,7 +698,7 @@ module mcf_cache_lookup
     end
   end
 
-  assign busy = b_valid || c_valid || r_valid || slot_busy != '0;
+  assign busy = b_valid || c_valid || r_valid || deferred_valid || slot_busy != '0;
 
   // Tag clear after reset, then invalidations: read a set, clear the matching ways
   always_ff @(posedge clk) begin
@@ -692,7 +770,7 @@ module mcf_cache_lookup
       tag_enable[c_way] = 1'b1;
       tag_write[c_way] = 1'b1;
       tag_write_data = c_tag;
-    end else if (issue) begin
+    end else if (any_issue) begin
       tag_enable = '1;
     end
   end
