@@ -29,4 +29,6 @@ Record                      Commit   Level                      Stage      WNS (
 ``place_2.rst``             76706df  ``mcf_filter``             placement  +31       0         -7         0         n/a  2,346
 ``place_2.rst``             76706df  ``mcf_top``                placement  +71       0         -1         0         n/a  3,170 + 351
 ``ci_1.rst``                fec2649  ``mcf_cache``              placement  +86       0         +19        not run   n/a  5,541 + 6,071
+``place_3.rst``             d60ccd7  ``mcf_cache``              placement  +85       0         -2         0         n/a  5,584 + 6,071
+``place_3.rst``             d60ccd7  ``mcf_top``                placement  +67       0         +1         0         n/a  3,196 + 351
 ==========================  =======  =========================  =========  ========  ========  =========  ========  ===  =============
