@@ -37,8 +37,9 @@ set grid_upper_layers {M7 M8 M9}
 set scan_chains {{reg_clk 0} {core_clk 1}}
 
 # Placement
-# The band is about a tenth full. A low density target lets the timing-driven
-# placer stretch the buses to the eastern caches instead of packing the logic
-# beside the west pins.
+# The band is about a tenth full. A low density target spreads its logic, which
+# eases the crowding of wires just above the partitions' pins (3.3% of the die
+# over what detailed routing can fill, against 4.1% at 0.60). Setup still meets
+# 1.0 GHz, though with 30 ps less to spare than at 0.60.
 set place_density 0.35
 set route_layers M2-M7
