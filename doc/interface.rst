@@ -213,7 +213,14 @@ Reset           Minimum length             Effect
 A register access that meets a core reset is completed after the core reset
 ends and the tags are cleared, from the copy sampled at its start. If the core
 had already performed it, it is performed again, which leaves the same state.
-Both clocks run during a reset.
+
+When both resets meet one access, neither side keeps it: the core forgets what
+it had started and the register port forgets the request. The access is then
+dropped unless the core had already performed it, so a ``BASE`` or ``SIZE``
+entry that was being written holds either its old or its new value, and a
+``BASE`` write may have invalidated the picture's lines without changing the
+entry. Software repeats the access after both resets. Both clocks run during a
+reset.
 
 Where requests meet
 -------------------
