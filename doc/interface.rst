@@ -216,10 +216,10 @@ had already performed it, it is performed again, which leaves the same state.
 
 When both resets meet one access, neither side keeps it: the core forgets what
 it had started and the register port forgets the request. The access is then
-dropped unless the core had already performed it, so a ``BASE`` or ``SIZE``
-entry that was being written holds either its old or its new value, and a
-``BASE`` write may have invalidated the picture's lines without changing the
-entry. Software repeats the access after both resets. Both clocks run during a
+dropped unless the core had already performed it, so a ``BASE`` entry that
+was being written holds either its old or its new value, and the write may have
+invalidated the picture's lines without changing the entry. ``SIZE`` is cleared
+by the core reset as always. Software repeats the access after both resets. Both clocks run during a
 reset.
 
 Where requests meet
