@@ -2061,7 +2061,8 @@ module mcf_tb;
     // The core reset, the register-port reset and both, in each reg_clk cycle
     // of a BASE write crossing between the clocks, at a core phase that moves
     // from one cycle to the next. Once the core has had the request for a
-    // reg_clk cycle it has started the write, which must then complete.
+    // reg_clk cycle it has started the write, which must then complete after
+    // either reset alone. Both resets drop it unless it was already performed.
     for (int offset = 0; offset <= handshake; offset++)
       for (kind = 0; kind < 3; kind++) begin
         value = fresh_buffer(1'b0);
@@ -2088,7 +2089,8 @@ module mcf_tb;
           1: which = "a register-port reset";
           default: which = "both resets";
         endcase
-        resolve_write(kind == 0 || offset >= 2, 1'b0, $sformatf("%s in reg_clk cycle %0d of the write", which, offset));
+        resolve_write(kind == 0 || (kind == 1 && offset >= 2), 1'b0,
+                      $sformatf("%s in reg_clk cycle %0d of the write", which, offset));
         if (kind != 1)
           set_size(3, 320 + 32 * 3, 192 + 16 * 3);
         for (int i = 0; i < 3; i++)
