@@ -47,3 +47,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The top's SRAM, which the top-level bench around this partition needs
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
