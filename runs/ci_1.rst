@@ -2,7 +2,7 @@ CI steps and their times
 ========================
 
 We ran ``make ci THREADS=4`` at commit ``fec2649`` in a clean clone, with
-``CI=true``, no standard input and the shared folder beside it, as CI does.
+``CI=true`` and no standard input, as CI does.
 The whole run took 9 min 7 s, under the 20 minutes that CI aims at. Eight
 steps passed and the three bench steps failed, on faults outside the layout
 flow.
