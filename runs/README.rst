@@ -31,4 +31,6 @@ Record                      Commit   Level                      Stage      WNS (
 ``ci_1.rst``                fec2649  ``mcf_cache``              placement  +86       0         +19        not run   n/a  5,541 + 6,071
 ``place_3.rst``             d60ccd7  ``mcf_cache``              placement  +85       0         -2         0         n/a  5,584 + 6,071
 ``place_3.rst``             d60ccd7  ``mcf_top``                placement  +67       0         +1         0         n/a  3,196 + 351
+``place_3.rst``             d1e24b8  ``mcf_cache``              placement  +102      0         -1         0         n/a  5,661 + 6,071
+``place_3.rst``             d1e24b8  ``mcf_top``                placement  +84       0         +4         0         n/a  3,194 + 351
 ==========================  =======  =========================  =========  ========  ========  =========  ========  ===  =============

@@ -41,3 +41,25 @@ along the partitions' pins, as before.
 on the placed cache and top passed their constraint, exception and tap
 checks. The filter was not rerun through the early check, since its netlist
 and layout are those of ``76706df``.
+
+Rerun at d1e24b8
+----------------
+
+The cache's RTL changed once more (``37b19bd``, misses of fully locked sets
+deferred), and we placed the cache and the top again at ``d1e24b8``. The
+filter was left as it was.
+
+============= ======== ======== ======== ======== ==== =========== ======
+Level         WNS (ps) TNS (ps) WNS (ps) TNS (ps) Hold Synthesized Placed
+              960 MHz  960 MHz  1.0 GHz  1.0 GHz  (ps) cells       cells
+============= ======== ======== ======== ======== ==== =========== ======
+``mcf_cache`` +102     0        +89      0        -1   31,503      33,465
+``mcf_top``   +84      0        +42      0        +4   12,625      17,446
+============= ======== ======== ======== ======== ==== =========== ======
+
+The cache's die is now 130.410 x 177.120 um (core 128.250 x 174.960 um, 52.3%
+used), and the top's 588.204 x 234.630 um, 2.51:1. The cache's tightest
+routing spot is at 101%, over 0.1% of the die, and the top's share over 100%
+is 3.4%. Both levels passed the floorplan check, and the early sign-off run on
+the placed cache passed.
+
