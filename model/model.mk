@@ -38,9 +38,12 @@ MODEL_VARIANTS = \
     mcf_messages:INVALIDATE_SAME_VALUE:data_of_an_old_picture_delivered \
     mcf_messages:AXI_RESET_WITH_CORE:beat_for_an_entry_with_no_read \
     mcf_messages:MISS_USES_DESCRIPTOR_BASE:data_of_another_line_delivered \
-    mcf_pipeline:TAG_BYPASS:read_returns_another_line \
-    mcf_pipeline:TAG_BYPASS,MISS_TABLE_SAME_CYCLE:one_miss_entry_per_line \
-    mcf_pipeline:RELEASE_AFTER_LAST_SLICE:a_locked_line_is_evicted \
+    mcf_messages:FILL_HOLD:data_of_another_line_delivered \
+    mcf_pipeline:TAG_BYPASS:one_miss_entry_per_line \
+    mcf_pipeline:VICTIM_BYPASS:a_looked-up_way_holds_its_line \
+    mcf_pipeline:LOCK_BYPASS:a_locked_line_is_evicted \
+    mcf_pipeline:SECOND_LOCK_BYPASS:a_locked_line_is_evicted \
+    mcf_pipeline:FILL_HOLD:read_returns_another_line \
     mcf_pipeline:LOCK_LIMIT:lock_count_overflow
 
 .PHONY: model-counterexamples
@@ -51,12 +54,18 @@ model-counterexamples:
 	@failed=0; \
 	for variant in $(MODEL_VARIANTS); do \
 	    model=$${variant%%:*}; rest=$${variant#*:}; rules=$${rest%%:*}; expected=$$(echo $${rest#*:} | tr _ ' '); \
-	    name=$$model-$$(echo $$rules | tr , -); edit=""; \
+	    name=$$model-$$(echo $$rules | tr , -); \
+	    cp model/murphi/$$model.m $(MODEL_BUILD)/variants/$$name.m; \
 	    for rule in $$(echo $$rules | tr , ' '); do \
-	        if [ $$rule = LOCK_LIMIT ]; then edit="$$edit -e s/LOCK_LIMIT:.*;/LOCK_LIMIT:QUEUE-1;/"; \
-	        else edit="$$edit -e s/$$rule:.*true;/$$rule:false;/"; fi; \
+	        if [ $$rule = LOCK_LIMIT ]; then \
+	            sed -i "s/^\( *LOCK_LIMIT:\) QUEUE;/\1 QUEUE - 1;/" $(MODEL_BUILD)/variants/$$name.m; \
+	        else \
+	            sed -i "s/^\( *$$rule:\) true;/\1 false;/" $(MODEL_BUILD)/variants/$$name.m; \
+	        fi; \
 	    done; \
-	    sed $$edit model/murphi/$$model.m > $(MODEL_BUILD)/variants/$$name.m; \
+	    if cmp -s model/murphi/$$model.m $(MODEL_BUILD)/variants/$$name.m; then \
+	        echo "FAIL $$name: the rule was not found"; failed=$$((failed + 1)); continue; \
+	    fi; \
 	    $(RUMUR) --quiet --threads $(THREADS) --output $(MODEL_BUILD)/variants/$$name.c $(MODEL_BUILD)/variants/$$name.m && \
 	    $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/variants/$$name $(MODEL_BUILD)/variants/$$name.c -lpthread && \
 	    timeout $(MODEL_LIMIT) $(MODEL_BUILD)/variants/$$name > $(MODEL_BUILD)/variants/$$name.log 2>&1; \

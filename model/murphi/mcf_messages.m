@@ -9,8 +9,8 @@ const
   BUFFERS: 2;
   TILES: 2;
 
-  -- Blocks between the scheduler and the egress: the descriptor link and the queue
-  IN_FLIGHT: QUEUE + 1;
+  -- Blocks between the scheduler and the egress, on the descriptor link or in the queue
+  IN_FLIGHT: QUEUE;
 
   -- Rules under check. Turning one off gives the counterexample that the
   -- specification lists with it.
@@ -18,6 +18,7 @@ const
   INVALIDATE_SAME_VALUE: true;
   AXI_RESET_WITH_CORE: true;
   MISS_USES_DESCRIPTOR_BASE: true;
+  FILL_HOLD: true;
 
 type
   way_t: scalarset(WAYS);
@@ -71,6 +72,9 @@ type
     tile: tile_t;
     buffer: buffer_t;
     way: way_t;
+    waiter: sequence_t;
+    hold: boolean;
+    written: array [beat_t] of boolean;
   end;
 
   read_t: record
@@ -167,29 +171,28 @@ begin
        & forall entry: entry_t do entries[entry].state = Free end;
 end;
 
-function block_present(position: position_t): boolean;
+-- A block is ready once its lookup is done and no entry names it
+function block_ready(position: position_t): boolean;
 begin
-  if queue[position].looked != tile_count(queue[position].shape) then
-    return false;
-  end;
-  for n: tile_t do
-    if n < tile_count(queue[position].shape) then
-      if tags[queue[position].ways[nth_tile(queue[position].shape, n)]].state != Present then
-        return false;
-      end;
-    end;
-  end;
-  return true;
+  return queue[position].looked = tile_count(queue[position].shape)
+       & forall entry: entry_t do
+           entries[entry].state = Free | entries[entry].waiter != queue[position].sequence
+         end;
 end;
 
--- Queued users of a way, counted from the queue itself
+function block_reading(): boolean;
+begin
+  return queue_count > 0 & queue[0].reading;
+end;
+
+-- Users of a way, counted from the queued blocks not yet granted
 function users(way: way_t): count_t;
 var
   count: count_t;
 begin
   count := 0;
   for position: position_t do
-    if position < queue_count then
+    if position < queue_count & !queue[position].reading then
       for n: tile_t do
         if n < queue[position].looked then
           if queue[position].ways[nth_tile(queue[position].shape, n)] = way then
@@ -431,7 +434,6 @@ ruleset way: way_t; entry: entry_t do
         tags[way].state := Pending;
         tags[way].slot := block.slot;
         tags[way].tile := tile;
-        undefine line_memory[way];
         entries[entry].state := Requested;
         entries[entry].slot := block.slot;
         entries[entry].tile := tile;
@@ -441,6 +443,10 @@ ruleset way: way_t; entry: entry_t do
           entries[entry].buffer := base[block.slot];
         end;
         entries[entry].way := way;
+        entries[entry].waiter := block.sequence;
+        entries[entry].hold := block_reading();
+        entries[entry].written[0] := false;
+        entries[entry].written[1] := false;
       end;
       assert locks[way] < QUEUE "lock count overflow";
       locks[way] := locks[way] + 1;
@@ -516,11 +522,12 @@ ruleset entry: entry_t; failed: boolean do
   end;
 end;
 
--- Fill buffer to line memory, any waiting beat first. The entry is freed and
--- the line present once both beats are written.
+-- Fill buffer to line memory, any waiting beat first, but not while a granted
+-- block may still read the line that the entry replaces. The entry is freed
+-- and the line present once both beats are written.
 ruleset slot: 0..FILL_SLOTS-1 do
   rule "fill written"
-    slot < fill_count
+    slot < fill_count & !(FILL_HOLD & entries[fill_buffer[slot].entry].hold)
   ==>
   var
     way: way_t;
@@ -534,7 +541,8 @@ ruleset slot: 0..FILL_SLOTS-1 do
         error "fill beat for a way that no longer waits for it";
       end;
       line_memory[way][beat.beat] := beat.data;
-      if !isundefined(line_memory[way][1 - beat.beat].failed) then
+      entry.written[beat.beat] := true;
+      if entry.written[1 - beat.beat] then
         tags[way].state := Present;
         clear_entry(entry);
       end;
@@ -549,16 +557,22 @@ ruleset slot: 0..FILL_SLOTS-1 do
   end;
 end;
 
--- Cache to crossbar: the oldest unread block is granted once its lines are in
+-- Cache to crossbar: the oldest block is granted once it is ready, and the
+-- grant takes its users off
 
 rule "grant"
-  queue_count > 0 & !queue[0].reading & block_present(0)
+  queue_count > 0 & !queue[0].reading & block_ready(0)
 ==>
 begin
   queue[0].reading := true;
+  for n: tile_t do
+    if n < tile_count(queue[0].shape) then
+      locks[queue[0].ways[nth_tile(queue[0].shape, n)]] := locks[queue[0].ways[nth_tile(queue[0].shape, n)]] - 1;
+    end;
+  end;
 end;
 
--- The block's slices, checked against memory, then its locks go
+-- The block's slices, checked against memory
 rule "slices read"
   queue_count > 0 & queue[0].reading
 ==>
@@ -574,10 +588,9 @@ begin
       if n < tile_count(block.shape) then
         tile := nth_tile(block.shape, n);
         way := block.ways[tile];
-        assert tags[way].state = Present & tags[way].slot = block.slot & tags[way].tile = tile
-          "a read way does not hold its line";
         for beat: beat_t do
           alias data: line_memory[way][beat] do
+            assert !isundefined(data.failed) "read of a line never filled";
             if data.failed then
               assert axi_error "error data delivered with no error recorded";
             else
@@ -586,7 +599,6 @@ begin
             end;
           end;
         end;
-        locks[way] := locks[way] - 1;
       end;
     end;
   end;
@@ -604,6 +616,12 @@ begin
   end;
   if descriptor.full then
     descriptor.block.sequence := descriptor.block.sequence - 1;
+  end;
+  for entry: entry_t do
+    if entries[entry].state != Free then
+      entries[entry].hold := false;
+      entries[entry].waiter := entries[entry].waiter - 1;
+    end;
   end;
   in_flight := in_flight - 1;
 end;
@@ -679,6 +697,7 @@ invariant "lock counts match the queue"
 invariant "a looked-up way holds its line"
   forall position: position_t do
     position >= queue_count
+    | queue[position].reading
     | forall n: tile_t do
         n >= queue[position].looked
         | (tags[queue[position].ways[nth_tile(queue[position].shape, n)]].state != Invalid

@@ -6,17 +6,20 @@ const
   QUEUE: 2;
   LINES: 3;
   KINDS: 5;
-  SLICES: 2;
-  FILL_SLOTS: 2;
+  SLICES: 4;
+  GRANT_TO_READ: 3;
+  FILL_SLOTS: 1;
 
-  -- Users of a line: the queued blocks and the one being read
-  LOCK_LIMIT: QUEUE + 1;
+  -- Users of a line are its queued blocks that have not been granted
+  LOCK_LIMIT: QUEUE;
 
   -- Rules under check. Turning one off gives the counterexample that the
   -- specification lists with it.
   TAG_BYPASS: true;
-  MISS_TABLE_SAME_CYCLE: true;
-  RELEASE_AFTER_LAST_SLICE: true;
+  VICTIM_BYPASS: true;
+  LOCK_BYPASS: true;
+  SECOND_LOCK_BYPASS: true;
+  FILL_HOLD: true;
 
 type
   way_t: scalarset(WAYS);
@@ -30,7 +33,10 @@ type
   tiles_t: 0..2;
   beat_t: 0..1;
   slice_t: 0..SLICES-1;
+  wait_t: 0..GRANT_TO_READ;
   sequence_t: 0..QUEUE;
+  fill_slot_t: 0..FILL_SLOTS-1;
+  users_t: 0..2 * QUEUE;
 
   tag_t: record
     valid: boolean;
@@ -51,6 +57,8 @@ type
     state: entry_state_t;
     line: line_t;
     way: way_t;
+    waiter: sequence_t;
+    hold: boolean;
     beats: array [beat_t] of boolean;
   end;
 
@@ -71,33 +79,45 @@ var
   queue_count: count_t;
   arrived: 0..QUEUE+1;
 
-  -- Lookup stages: tag read, compare with miss table, tag write-back
+  -- Compare stage: the tile and the tags and lock counts read for it
   compare_valid: boolean;
   compare_position: position_t;
   compare_index: index_t;
   compare_tags: array [way_t] of tag_t;
+  compare_locks: array [way_t] of lock_t;
+
+  -- Write stage: the lock of the lookup one step ahead, and its tag on a miss
   write_valid: boolean;
+  write_new: boolean;
   write_way: way_t;
   write_line: line_t;
 
-  -- Tags, presence, locks and line memory
+  -- Lock written in the cycle before, after the tags of the compare were read
+  written_valid: boolean;
+  written_way: way_t;
+
+  -- Tags, locks and line memory
   tags: array [way_t] of tag_t;
-  present: array [way_t] of boolean;
   locks: array [way_t] of lock_t;
   line_memory: array [way_t] of array [beat_t] of line_t;
 
   -- Miss table, interconnect and fill buffer
   entries: array [entry_t] of entry_record_t;
   reads: array [entry_t] of read_t;
-  fill: array [0..FILL_SLOTS-1] of fill_t;
+  fill: array [fill_slot_t] of fill_t;
 
   -- Read sequencer
   slice_ready: boolean;
   reading: boolean;
   read_block: block_t;
+  read_wait: wait_t;
   read_slice: slice_t;
 
--- Kinds 0 to 2 read one line each, kind 3 lines 0 and 1, kind 4 lines 1 and 2
+-- Kinds 0 to 2 read one line each, kind 3 lines 0 and 1, kind 4 lines 1 and 2.
+-- A block of one line reads its two beats in slices 0 and 1. A block of two
+-- lines in the set reads them in slices 0 and 1 and in slice 3, as a window
+-- does whose two tiles in one set are four tile rows apart, and in slice 2 it
+-- reads only other sets.
 function tile_count(kind: kind_t): tiles_t;
 begin
   if kind >= 3 then
@@ -114,24 +134,38 @@ begin
   return kind - 3 + index;
 end;
 
+function slice_reads(kind: kind_t; slice: slice_t; index: index_t): boolean;
+begin
+  if index = 0 then
+    return slice < 2;
+  end;
+  return kind >= 3 & slice = 3;
+end;
+
+function slice_beat(slice: slice_t): beat_t;
+begin
+  if slice = 1 then
+    return 1;
+  end;
+  return 0;
+end;
+
 function compare_line(): line_t;
 begin
   return kind_line(queue[compare_position].kind, compare_index);
 end;
 
--- Tag compare of the block at the compare stage. The tag being written this
--- cycle was not yet in the RAM when the block's tags were read.
-function bypassed(way: way_t): boolean;
-begin
-  return TAG_BYPASS & write_valid & write_way = way;
-end;
-
+-- Tag compare. The tag write of the lookup one step ahead comes after our
+-- read, so its new tag replaces the victim's old one.
 function seen_hit(way: way_t): boolean;
+var
+  old_hit: boolean;
 begin
-  if bypassed(way) then
-    return write_line = compare_line();
+  old_hit := compare_tags[way].valid & compare_tags[way].line = compare_line();
+  if TAG_BYPASS & write_valid & write_new & write_way = way then
+    return write_line = compare_line() | (!VICTIM_BYPASS & old_hit);
   end;
-  return compare_tags[way].valid & compare_tags[way].line = compare_line();
+  return old_hit;
 end;
 
 function tag_hit(): boolean;
@@ -139,29 +173,28 @@ begin
   return exists way: way_t do seen_hit(way) end;
 end;
 
--- Miss table search. Without the same-cycle update an entry allocated in
--- the cycle before is not yet visible.
-function table_hit(): boolean;
+-- Lock counts as read with the tags, with the locks of the two lookups ahead,
+-- which land after the read. Releases in between only make the count cautious.
+function seen_locked(way: way_t): boolean;
 begin
-  return exists entry: entry_t do
-    entries[entry].state != Free & entries[entry].line = compare_line()
-    & (MISS_TABLE_SAME_CYCLE | !(write_valid & write_way = entries[entry].way))
-  end;
-end;
-
-function compare_misses(): boolean;
-begin
-  return compare_valid & !tag_hit() & !table_hit();
+  return compare_locks[way] > 0
+       | (LOCK_BYPASS & write_valid & write_way = way)
+       | (SECOND_LOCK_BYPASS & written_valid & written_way = way);
 end;
 
 function can_allocate(way: way_t; entry: entry_t): boolean;
 begin
-  return locks[way] = 0 & entries[entry].state = Free;
+  return !seen_locked(way) & entries[entry].state = Free;
 end;
 
 function any_allocation(): boolean;
 begin
   return exists way: way_t do exists entry: entry_t do can_allocate(way, entry) end end;
+end;
+
+function compare_misses(): boolean;
+begin
+  return compare_valid & !tag_hit();
 end;
 
 -- Oldest block with a tile left to read the tags for
@@ -175,25 +208,30 @@ begin
   return QUEUE;
 end;
 
+-- A block is ready once its lookup is done and no entry names it
 function block_ready(position: position_t): boolean;
 begin
-  if queue[position].looked != tile_count(queue[position].kind) then
-    return false;
-  end;
-  for index: index_t do
-    if index < tile_count(queue[position].kind) then
-      if !present[queue[position].ways[index]] then
-        return false;
-      end;
-    end;
-  end;
-  return true;
+  return queue[position].looked = tile_count(queue[position].kind)
+       & forall entry: entry_t do
+           entries[entry].state = Free | entries[entry].waiter != queue[position].sequence
+         end;
 end;
 
--- Users of a way, counted from the queue and the read sequencer
-function users(way: way_t): lock_t;
+function slice_now(): boolean;
+begin
+  return reading & read_wait = 0
+       & exists index: index_t do slice_reads(read_block.kind, read_slice, index) end;
+end;
+
+function fill_writable(slot: fill_slot_t): boolean;
+begin
+  return fill[slot].full & !slice_now() & !(FILL_HOLD & entries[fill[slot].entry].hold);
+end;
+
+-- Users of a way, counted from the queue
+function users(way: way_t): users_t;
 var
-  count: lock_t;
+  count: users_t;
 begin
   count := 0;
   for position: position_t do
@@ -205,20 +243,13 @@ begin
       end;
     end;
   end;
-  if reading then
-    for index: index_t do
-      if index < tile_count(read_block.kind) & read_block.ways[index] = way then
-        count := count + 1;
-      end;
-    end;
-  end;
   return count;
 end;
 
 function idle(): boolean;
 begin
   return queue_count = 0 & !reading & !compare_valid & !write_valid
-       & forall slot: 0..FILL_SLOTS-1 do !fill[slot].full end
+       & forall slot: fill_slot_t do !fill[slot].full end
        & forall entry: entry_t do entries[entry].state = Free end;
 end;
 
@@ -237,13 +268,16 @@ begin
   undefine compare_position;
   undefine compare_index;
   undefine compare_tags;
+  undefine compare_locks;
   write_valid := false;
+  undefine write_new;
   undefine write_way;
   undefine write_line;
+  written_valid := false;
+  undefine written_way;
   for way: way_t do
     tags[way].valid := false;
     undefine tags[way].line;
-    present[way] := false;
     locks[way] := 0;
   end;
   undefine line_memory;
@@ -252,7 +286,7 @@ begin
     reads[entry].busy := false;
     undefine reads[entry].sent;
   end;
-  for slot: 0..FILL_SLOTS-1 do
+  for slot: fill_slot_t do
     fill[slot].full := false;
     undefine fill[slot].entry;
     undefine fill[slot].beat;
@@ -260,6 +294,7 @@ begin
   slice_ready := false;
   reading := false;
   undefine read_block;
+  undefine read_wait;
   undefine read_slice;
 end;
 
@@ -267,14 +302,17 @@ end;
 -- (a descriptor, an AR handshake, an R beat, a grant), the free entry and
 -- unlocked way that a miss takes, and the waiting beat that is written.
 ruleset arrive: 0..KINDS; request: entry_t; accept: boolean; beat_entry: entry_t; beat: boolean;
-        grant: boolean; victim: way_t; entry: entry_t; drain: 0..FILL_SLOTS-1 do
+        grant: boolean; victim: way_t; entry: entry_t; drain: fill_slot_t do
   rule "cycle"
-    -- a miss takes a valid pairing whenever one exists
     (compare_misses() & any_allocation() -> can_allocate(victim, entry))
     & (accept -> entries[request].state = Requested)
-    & (beat -> reads[beat_entry].busy & exists slot: 0..FILL_SLOTS-1 do !fill[slot].full end)
-    & (!reading & (exists slot: 0..FILL_SLOTS-1 do fill[slot].full end) -> fill[drain].full)
-    & (grant -> slice_ready & (!reading | read_slice = SLICES - 1))
+    & (beat -> reads[beat_entry].busy & exists slot: fill_slot_t do !fill[slot].full end)
+    & ((exists slot: fill_slot_t do fill_writable(slot) end) -> fill_writable(drain))
+    -- choices that the cycle does not use take one value
+    & (!accept -> request = entry)
+    & (!beat -> beat_entry = entry)
+    & (!(exists slot: fill_slot_t do fill_writable(slot) end) -> drain = 0)
+    & (grant -> slice_ready & (!reading | (read_wait = 0 & read_slice = SLICES - 1)))
     & (arrive < KINDS -> queue_count < QUEUE)
   ==>
   var
@@ -283,12 +321,12 @@ ruleset arrive: 0..KINDS; request: entry_t; accept: boolean; beat_entry: entry_t
     way: way_t;
     line: line_t;
     issue: boolean;
-    port_busy: boolean;
-    slice_read: boolean;
     position: count_t;
+    read_tags: array [way_t] of tag_t;
+    read_locks: array [way_t] of lock_t;
     free_slot: 0..FILL_SLOTS;
   begin
-    -- Compare: tag hit, merge into a pending entry, allocate, or wait
+    -- Compare: hit or merge, allocate, or wait
     commit := false;
     allocate := false;
     if compare_valid then
@@ -300,13 +338,6 @@ ruleset arrive: 0..KINDS; request: entry_t; accept: boolean; beat_entry: entry_t
           end;
         end;
         commit := true;
-      elsif table_hit() then
-        for candidate: entry_t do
-          if entries[candidate].state != Free & entries[candidate].line = line then
-            way := entries[candidate].way;
-          end;
-        end;
-        commit := true;
       elsif any_allocation() then
         way := victim;
         commit := true;
@@ -314,18 +345,18 @@ ruleset arrive: 0..KINDS; request: entry_t; accept: boolean; beat_entry: entry_t
       end;
     end;
 
-    -- Tag read of the next tile, unless the write-back holds the port or the
-    -- compare is waiting, which rewinds its block
-    port_busy := write_valid;
+    -- Tag read of the next tile, unless a tag write holds the port or the
+    -- compare waits, which rewinds its block
     position := issue_position();
-    issue := !port_busy & position < QUEUE & !(compare_valid & !commit);
+    issue := !(write_valid & write_new) & position < QUEUE & !(compare_valid & !commit);
+    read_tags := tags;
+    read_locks := locks;
 
     -- Slice of the block being read, checked against its lines
-    slice_read := reading;
-    if reading then
+    if slice_now() then
       for index: index_t do
-        if index < tile_count(read_block.kind) then
-          alias word: line_memory[read_block.ways[index]][read_slice] do
+        if slice_reads(read_block.kind, read_slice, index) then
+          alias word: line_memory[read_block.ways[index]][slice_beat(read_slice)] do
             assert !isundefined(word) "read of a line never filled";
             assert word = kind_line(read_block.kind, index) "read returns another line";
           end;
@@ -333,33 +364,43 @@ ruleset arrive: 0..KINDS; request: entry_t; accept: boolean; beat_entry: entry_t
       end;
     end;
 
-    -- Tag write-back
+    -- Write stage: lock, and tag on a miss
+    written_valid := write_valid;
+    undefine written_way;
     if write_valid then
-      tags[write_way].valid := true;
-      tags[write_way].line := write_line;
-      write_valid := false;
-      undefine write_way;
-      undefine write_line;
+      written_way := write_way;
+      assert locks[write_way] < LOCK_LIMIT "lock count overflow";
+      locks[write_way] := locks[write_way] + 1;
+      if write_new then
+        tags[write_way].valid := true;
+        tags[write_way].line := write_line;
+      end;
     end;
+    write_valid := false;
+    undefine write_new;
+    undefine write_way;
+    undefine write_line;
 
-    -- Commit of the compared tile
+    -- Commit of the compared tile; the entry is taken at the end of the cycle
     if compare_valid then
       alias block: queue[compare_position] do
         if commit then
           if allocate then
             assert users(way) = 0 "a locked line is evicted";
-            present[way] := false;
+            assert forall other: entry_t do entries[other].state = Free | entries[other].way != way end
+              "a line whose fill is pending is evicted";
             entries[entry].state := Requested;
             entries[entry].line := line;
             entries[entry].way := way;
+            entries[entry].waiter := block.sequence;
+            entries[entry].hold := reading;
             entries[entry].beats[0] := false;
             entries[entry].beats[1] := false;
-            write_valid := true;
-            write_way := way;
-            write_line := line;
           end;
-          assert locks[way] < LOCK_LIMIT "lock count overflow";
-          locks[way] := locks[way] + 1;
+          write_valid := true;
+          write_new := allocate;
+          write_way := way;
+          write_line := line;
           block.ways[compare_index] := way;
           block.looked := block.looked + 1;
         else
@@ -370,25 +411,27 @@ ruleset arrive: 0..KINDS; request: entry_t; accept: boolean; beat_entry: entry_t
       undefine compare_position;
       undefine compare_index;
       undefine compare_tags;
+      undefine compare_locks;
     end;
 
-    -- Tag read
+    -- Tag and lock read
     if issue then
       compare_valid := true;
       compare_position := position;
       compare_index := queue[position].issued;
-      compare_tags := tags;
+      compare_tags := read_tags;
+      compare_locks := read_locks;
       queue[position].issued := queue[position].issued + 1;
     end;
 
-    -- Fill write of one beat into bank groups that no read uses
-    if fill[drain].full & !slice_read then
+    -- Fill write of one beat, unless reads use its bank groups or a released
+    -- block may still read the line it replaces
+    if fill_writable(drain) then
       alias waiting: entries[fill[drain].entry] do
         assert waiting.state = Issued "fill beat for an entry with no read";
         line_memory[waiting.way][fill[drain].beat] := waiting.line;
         waiting.beats[fill[drain].beat] := true;
         if waiting.beats[0] & waiting.beats[1] then
-          present[waiting.way] := true;
           clear_entry(waiting);
         end;
       end;
@@ -400,7 +443,7 @@ ruleset arrive: 0..KINDS; request: entry_t; accept: boolean; beat_entry: entry_t
     -- R beat into the fill buffer, beats of one read in order
     if beat then
       free_slot := FILL_SLOTS;
-      for candidate: 0..FILL_SLOTS-1 do
+      for candidate: fill_slot_t do
         if !fill[candidate].full & free_slot = FILL_SLOTS then
           free_slot := candidate;
         end;
@@ -424,41 +467,42 @@ ruleset arrive: 0..KINDS; request: entry_t; accept: boolean; beat_entry: entry_t
       reads[request].sent := 0;
     end;
 
-    -- Read sequencer: the last slice takes the block's users off
-    if reading then
+    -- Read sequencer; after the last slice no entry waits for this block's reads
+    if reading & read_wait > 0 then
+      read_wait := read_wait - 1;
+    elsif reading then
       if read_slice = SLICES - 1 then
-        if RELEASE_AFTER_LAST_SLICE then
-          for index: index_t do
-            if index < tile_count(read_block.kind) then
-              locks[read_block.ways[index]] := locks[read_block.ways[index]] - 1;
-            end;
-          end;
-        end;
         assert read_block.sequence = 0 "blocks leave out of command order";
         for slot: position_t do
           if slot < queue_count then
             queue[slot].sequence := queue[slot].sequence - 1;
           end;
         end;
+        for other: entry_t do
+          if entries[other].state != Free then
+            entries[other].hold := false;
+            entries[other].waiter := entries[other].waiter - 1;
+          end;
+        end;
         arrived := arrived - 1;
         reading := false;
         undefine read_block;
+        undefine read_wait;
         undefine read_slice;
       else
         read_slice := read_slice + 1;
       end;
     end;
 
-    -- Grant of the oldest block, whose queue entry is freed
+    -- Grant of the oldest block, which frees its queue entry and its locks
     if grant then
       reading := true;
       read_block := queue[0];
+      read_wait := GRANT_TO_READ - 1;
       read_slice := 0;
-      if !RELEASE_AFTER_LAST_SLICE then
-        for index: index_t do
-          if index < tile_count(read_block.kind) then
-            locks[read_block.ways[index]] := locks[read_block.ways[index]] - 1;
-          end;
+      for index: index_t do
+        if index < tile_count(read_block.kind) then
+          locks[read_block.ways[index]] := locks[read_block.ways[index]] - 1;
         end;
       end;
       for slot: position_t do
@@ -499,7 +543,7 @@ invariant "one miss entry per line"
     end
   end;
 
-invariant "a pending line has its own way"
+invariant "one miss entry per way"
   forall first: entry_t do
     forall second: entry_t do
       first = second | entries[first].state = Free | entries[second].state = Free
@@ -508,10 +552,32 @@ invariant "a pending line has its own way"
   end;
 
 invariant "lock counts match the users"
-  (RELEASE_AFTER_LAST_SLICE -> forall way: way_t do locks[way] = users(way) end);
+  forall way: way_t do
+    locks[way] + (write_valid & write_way = way ? 1 : 0) = users(way)
+  end;
 
-invariant "a present line is in the tags"
-  forall way: way_t do !present[way] | (tags[way].valid & !(write_valid & write_way = way)) end;
+function way_holds(way: way_t; line: line_t): boolean;
+begin
+  if write_valid & write_new & write_way = way then
+    return write_line = line;
+  end;
+  return tags[way].valid & tags[way].line = line;
+end;
+
+invariant "a looked-up way holds its line"
+  forall position: position_t do
+    position >= queue_count
+    | forall index: index_t do
+        index >= queue[position].looked
+        | way_holds(queue[position].ways[index], kind_line(queue[position].kind, index))
+      end
+  end;
+
+invariant "a pending line has its tag"
+  forall entry: entry_t do
+    entries[entry].state = Free
+    | way_holds(entries[entry].way, entries[entry].line)
+  end;
 
 -- Deadlock: every state can drain
 
