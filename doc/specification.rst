@@ -111,12 +111,14 @@ Pipeline and latency
 The reconstruction pipeline downstream is scheduled on a bound of 13 cycles
 from a line-memory read to the filtered sample at ``pred_data``, with
 ``pred_ready`` high. For a prediction sample the read that counts is the read
-of the last window row that the sample needs. The stages are:
+of the last window row that the sample needs, and a row is read in the cycle
+in which its address is at the line-memory macros. The stages are:
 
 ==================================================== ====== ========
 Stage                                                Level  Cycles
 ==================================================== ====== ========
-SRAM read into registers beside the macros           cache  1
+Line-memory read                                     cache  1
+SRAM output into registers beside the macros         cache  1
 Alignment into the slice output register             cache  1
 Crossbar into its register above the filter          top    1
 Filter input register                                filter 1
@@ -124,16 +126,17 @@ Horizontal filter                                    filter 2
 Wait in the intermediate store                       filter 0 to 3
 Vertical filter, round and clip                      filter 2
 Egress output register                               top    1
-Total                                                       9 to 12
+Total                                                       10 to 13
 ==================================================== ====== ========
 
 Every partition output is registered, and the egress buffer is bypassed when
 it is empty, so the table is the whole path. As an example take an 8x8 luma
 block granted in cycle 0. Its slices are read in cycles 3 to 18, slice k of
 strip 0 carrying window rows 2k and 2k+1. Output row 0 needs rows 0 to 7, the
-last of them read in cycle 6, and reaches ``pred_data`` in cycle 15, 9 cycles
+last of them read in cycle 6, and reaches ``pred_data`` in cycle 16, 10 cycles
 later. Output row 7 needs rows 7 to 14, read last in cycle 10, and appears in
-cycle 22, 12 cycles later. The second strip follows 8 cycles behind.
+cycle 23, 13 cycles later. The second strip follows 8 cycles behind. The last
+two rows of every strip meet the bound exactly, so no stage may gain a cycle.
 
 
 Grants and reservations
@@ -177,10 +180,19 @@ Assertions in the RTL hold these rules on every run of the testbench:
   that start GRANT_TO_SLICE cycles after its grant, and in no other cycle, and
   no two caches send a slice in the same cycle.
 - Filter output schedule. Row r of a strip leaves the filter FILTER_DELAY + r
-  cycles after the strip's first slice entered it, and while ``pred_ready`` is
-  high each sample is on ``pred_data`` at most 13 cycles after the read of the
-  last window row it needs.
-- Store occupancy. The intermediate store holds at most 16 rows.
+  cycles after the strip's first slice entered it.
+- Store occupancy. The intermediate store holds at most 16 rows, and no row is
+  read before it is written or written again before its last read.
+- Egress room. The reserved words never exceed the buffer and the output
+  register, and no filter word meets a full buffer.
+- Latency bound, in three parts that each level checks for itself. A slice
+  leaves its cache exactly 3 cycles after its line-memory read and is at the
+  filter input in the next cycle. With ``pred_ready`` high and the egress
+  buffer empty, a filter word is on ``pred_data`` in the next cycle and the
+  buffer stays empty. With the filter's schedule, row r of a strip, whose last
+  window row r + T - 1 comes in slice (r + T - 1) / 2 rounded down, is on
+  ``pred_data`` 3 + 1 + FILTER_DELAY + r + 1 - (r + T - 1) / 2 cycles after
+  that slice's read, which is at most 13 for r up to T - 1.
 
 
 Stream cache

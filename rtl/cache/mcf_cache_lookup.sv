@@ -473,7 +473,11 @@ module mcf_cache_lookup
 
   // A block is done with its last tile, or with its deferred tile when that
   // comes later
+  logic block_deferred;
   context_word_t done_context;
+
+  assign block_deferred = deferred_valid && deferred_entry == c_entry && !c_deferred;
+
   found_word_t slot_done_word;
 
   always_comb begin
@@ -497,10 +501,6 @@ module mcf_cache_lookup
 
   // Deferred tile record. Its placement also wakes the tiles that waited on
   // its set.
-  logic block_deferred;
-
-  assign block_deferred = deferred_valid && deferred_entry == c_entry && !c_deferred;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       deferred_valid <= 1'b0;

@@ -543,4 +543,14 @@ module mcf_cache_read
     else $error("fill write meets a read");
 `endif
 
+  // Latency bound, cache part: a slice leaves exactly READ_TO_SLICE cycles
+  // after its line-memory read, the cycle in which its address is at the macros
+  localparam int READ_TO_SLICE = 3;
+
+  assert property (@(posedge clk) disable iff (!rst_n) slice_valid == $past(s1_valid, READ_TO_SLICE))
+    else $error("slice not %0d cycles after its line-memory read", READ_TO_SLICE);
+
+  assert property (@(posedge clk) disable iff (!rst_n) slice_valid |-> slice_first == $past(s1_first, READ_TO_SLICE))
+    else $error("first slice not %0d cycles after its line-memory read", READ_TO_SLICE);
+
 endmodule

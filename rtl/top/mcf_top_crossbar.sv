@@ -208,4 +208,12 @@ module mcf_top_crossbar
   end
 `endif
 
+  // Latency bound, top part at the filter input: a cache's slice is at the
+  // filter in the next cycle
+  assert property (@(posedge clk) disable iff (!rst_n) any_slice |=> filter_valid)
+    else $error("slice held in the crossbar");
+
+  assert property (@(posedge clk) disable iff (!rst_n) filter_valid |-> $past(any_slice))
+    else $error("filter slice without a cache slice the cycle before");
+
 endmodule

@@ -88,4 +88,14 @@ module mcf_top_egress
   end
 `endif
 
+  // Latency bound, top part at the output: with the buffer empty and
+  // pred_ready high, a filter word is on pred_data in the next cycle, and the
+  // buffer stays empty
+  assert property (@(posedge clk) disable iff (!rst_n)
+    filter_valid && !buffer_valid && pred_ready |=> pred_valid && pred_data == $past(filter_data))
+    else $error("filter word not passed straight to pred_data");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !buffer_valid && pred_ready |=> !buffer_valid)
+    else $error("prediction buffer filled while pred_ready was high");
+
 endmodule
