@@ -377,6 +377,7 @@ class Block:
         self.word_offsets = [READ_TO_WORD + GRANT_TO_READ + self.strip_slices * strip + row
                              for strip in range(self.strips) for row in range(h)]
         self.looked = 0
+        self.open = 0
         self.stalled = None
         self.stall_reason = None
         self.ways = []
@@ -394,14 +395,19 @@ class Block:
         return (self.stream >> 2) << 4 | (ty & 3) << 2 | fold << 1 | (tx & 1)
 
 
+class Entry:
+    def __init__(self, hold):
+        self.way = None
+        self.hold = hold
+        self.written = 0
+
+
 class Way:
     def __init__(self):
         self.key = None
         self.present = False
         self.filled = None
-        self.hold = None
         self.users = 0
-        self.entry = None
         self.late = None
 
 
@@ -420,6 +426,9 @@ class Cache:
         self.reads = {}
         self.releases = {}
         self.last_read = -1
+        self.last_release = -1
+        self.deferred = None
+        self.deferred_tried = 0
 
 
 class CycleModel:
@@ -440,7 +449,7 @@ class CycleModel:
         self.caches = [Cache() for _ in range(4)]
         self.stats = {"lookups": 0, "hits": 0, "merges": 0, "misses": 0, "set_full_cycles": 0,
                       "entry_cycles": 0, "set_full_tiles": 0, "entry_tiles": 0, "beats": 0,
-                      "fill_waits": 0, "hold_waits": 0, "users_cycles": 0, "rready_low": 0, "lost": {}}
+                      "fill_waits": 0, "hold_waits": 0, "users_cycles": 0, "deferred": 0, "deferred_cycles": 0, "rready_low": 0, "lost": {}}
 
     def run(self):
         caches = self.caches
@@ -484,9 +493,9 @@ class CycleModel:
             for step in range(4):
                 cache = caches[(cycle + step) % 4]
                 if cache.requests and cache.requests[0][1] < cycle:
-                    way, _ = cache.requests.popleft()
+                    entry, _ = cache.requests.popleft()
                     for beat in range(2):
-                        r_queue.append((cycle + AXI_LATENCY + beat, serial, (cycle + step) % 4, way, beat))
+                        r_queue.append((cycle + AXI_LATENCY + beat, serial, (cycle + step) % 4, entry, beat))
                         serial += 1
                     break
 
@@ -541,6 +550,7 @@ class CycleModel:
             for cache in caches:
                 for way in cache.releases.pop(cycle, []):
                     way.users -= 1
+                    cache.last_release = cycle
                 cache.reads.pop(cycle, None)
             if cycle in egress:
                 count = egress.pop(cycle)
@@ -552,8 +562,12 @@ class CycleModel:
         self.samples = total_words * FILTER_COLUMNS
 
     def lookup(self, cache, cycle):
-        """One tile a cycle; a stream whose tile cannot go on waits, the others go on."""
+        """One tile a cycle; a tile that cannot go on waits, or is deferred once a cache."""
         if cache.write_back == cycle:
+            return
+        if cache.deferred and cache.last_release >= cache.deferred_tried:
+            cache.deferred_tried = cycle
+            self.place(cache, cycle)
             return
         for step in range(4):
             stream = (cache.turn + step) % 4
@@ -564,18 +578,28 @@ class CycleModel:
             tile = block.tiles[block.looked]
             key = block.key(tile)
             index = block.set_index(tile)
+            if cache.deferred and cache.deferred[0].stream == block.stream and cache.deferred[3] == index:
+                self.stats["deferred_cycles"] += 1
+                continue
             ways = cache.ways[index]
             way = next((w for w in ways if w.key == key), None)
             if way is not None and way.users >= HIT_STALL_USERS:
                 self.stats["users_cycles"] += 1
                 continue
             if way is None:
-                victim = None
-                for offset in range(WAYS):
-                    candidate = ways[(cache.pointer[index] + offset) % WAYS]
-                    if candidate.users == 0:
-                        victim = (cache.pointer[index] + offset) % WAYS
-                        break
+                victim = self.victim(cache, index)
+                if victim is None and cache.deferred is None and cache.free_entries > 0:
+                    entry = Entry(cache.last_read if cache.last_read >= cycle else None)
+                    cache.free_entries -= 1
+                    cache.requests.append((entry, cycle))
+                    cache.deferred = (block, tile, key, index, entry)
+                    cache.deferred_tried = cycle + 1
+                    block.open += 1
+                    self.stats["deferred"] += 1
+                    self.stats["misses"] += 1
+                    self.advance(block, queue, cycle)
+                    cache.turn = (stream + 1) % 4
+                    return
                 reason = None
                 if victim is None:
                     reason = "set_full"
@@ -593,8 +617,9 @@ class CycleModel:
                 way.key, way.present = key, False
                 way.late = block.stall_reason
                 cache.free_entries -= 1
-                way.hold = cache.last_read if cache.last_read >= cycle else None
-                cache.requests.append((way, cycle))
+                entry = Entry(cache.last_read if cache.last_read >= cycle else None)
+                entry.way = way
+                cache.requests.append((entry, cycle))
                 cache.write_back = cycle + 1
                 self.stats["misses"] += 1
             elif not way.present:
@@ -604,31 +629,62 @@ class CycleModel:
             assert way.users < LOCK_MAX, "lock count overflow"
             way.users += 1
             block.ways.append(way)
-            block.looked += 1
             block.stall_reason = None
-            self.stats["lookups"] += 1
-            block.stall_reason = None
-            if block.looked == len(block.tiles):
-                block.looked_up = cycle
-                queue.popleft()
+            self.advance(block, queue, cycle)
             cache.turn = (stream + 1) % 4
             return
+
+    def victim(self, cache, index):
+        ways = cache.ways[index]
+        for offset in range(WAYS):
+            if ways[(cache.pointer[index] + offset) % WAYS].users == 0:
+                return (cache.pointer[index] + offset) % WAYS
+        return None
+
+    def advance(self, block, queue, cycle):
+        block.looked += 1
+        self.stats["lookups"] += 1
+        if block.looked == len(block.tiles):
+            queue.popleft()
+            if block.open == 0:
+                block.looked_up = cycle
+
+    def place(self, cache, cycle):
+        """The deferred tile takes a way once one is unlocked, and its early entry with it."""
+        block, tile, key, index, entry = cache.deferred
+        victim = self.victim(cache, index)
+        if victim is None:
+            return False
+        way = cache.ways[index][victim]
+        cache.pointer[index] = (victim + 1) % WAYS
+        way.key, way.present, way.late = key, False, "set_full"
+        way.users += 1
+        entry.way = way
+        block.ways.append(way)
+        block.open -= 1
+        if block.open == 0 and block.looked == len(block.tiles):
+            block.looked_up = cycle
+        cache.deferred = None
+        cache.write_back = cycle + 1
+        return True
 
     def fill(self, cache, cycle):
         """One beat a cycle into the line memory, into bank groups that no read uses."""
         busy = cache.reads.get(cycle, set())
         for beat in cache.fill_buffer:
-            way = beat[3]
+            entry = beat[3]
+            way = entry.way
+            if way is None:
+                continue
             if (way.key[3] & 1) in busy:
                 self.stats["fill_waits"] += 1
                 continue
-            if way.hold is not None and way.hold >= cycle:
+            if entry.hold is not None and entry.hold >= cycle:
                 self.stats["hold_waits"] += 1
                 continue
             cache.fill_buffer.remove(beat)
-            way.entry = (way.entry or 0) + 1
-            if way.entry == 2:
-                way.entry = None
+            entry.written += 1
+            if entry.written == 2:
                 way.present = True
                 way.filled = cycle
                 cache.free_entries += 1
@@ -639,7 +695,7 @@ class CycleModel:
         if block.dispatched is None:
             return "not yet at its cache"
         if block.looked_up is None or block.looked_up >= cycle:
-            reason = block.stall_reason
+            reason = "set_full" if block.open else block.stall_reason
             if reason == "set_full":
                 return "lookup waits for an unlocked way"
             if reason == "entry":
@@ -674,6 +730,8 @@ class CycleModel:
         print(f"misses a macroblock {s['misses'] / count:.1f} (merges {s['merges'] / count:.1f}, "
               f"hits {s['hits'] / count:.1f}), R beats {s['beats']}")
         print(f"macroblocks with more than {WAYS} lines in one set: {crowded} of {count}")
+        print(f"misses deferred in a locked set: {s['deferred']}, tiles held behind them: "
+              f"{s['deferred_cycles']} stream-cycles")
         print(f"lookups stalled on a locked set: {s['set_full_tiles']} tiles, {s['set_full_cycles']} stream-cycles")
         print(f"lookups stalled on the miss table: {s['entry_tiles']} tiles, {s['entry_cycles']} stream-cycles")
         print(f"fill beats held by reads: {s['fill_waits']} beat-cycles, by reads of released lines: "
