@@ -143,7 +143,6 @@ module mcf_cache_lookup
   logic [SET_BITS-1:0] c_set;
   logic [WAY_BITS-1:0] c_way;
   tag_t c_tag;
-  logic [LINE_ADDR_BITS-1:0] c_address;
   logic [3:0] c_tile;
   logic c_last;
 
@@ -170,7 +169,7 @@ module mcf_cache_lookup
       other_start[stream].tile_x = other_word[stream].tile_x;
       other_start[stream].tile_y = other_word[stream].tile_y;
       other_start[stream].set = set_index(2'(stream), other_word[stream].tile_x[1:0], other_word[stream].tile_y[2:0],
-                                          other_word[stream].comp, other_word[stream].picture[0]);
+                                          other_word[stream].comp[1], other_word[stream].picture[0]);
     end
   end
 
@@ -277,19 +276,23 @@ module mcf_cache_lookup
     end
   end
 
-  context_word_t issue_word;
+  logic [BASE_BITS-1:0] issue_base;
+  logic [1:0] issue_comp;
+  logic [3:0] issue_picture;
   position_t issue_position;
   logic [SET_BITS-1:0] issue_set;
   tag_t issue_tag;
   logic issue_last;
 
   always_comb begin
-    issue_word = active_word[issue_stream];
+    issue_base = active_word[issue_stream].base;
+    issue_comp = active_word[issue_stream].comp;
+    issue_picture = active_word[issue_stream].picture;
     issue_position = position[issue_stream];
     issue_set = deferred_issue ? deferred_set : issue_position.set;
     issue_tag.valid = 1'b1;
-    issue_tag.picture = issue_word.picture;
-    issue_tag.comp = issue_word.comp;
+    issue_tag.picture = issue_picture;
+    issue_tag.comp = issue_comp;
     issue_tag.tile_y_high = issue_position.tile_y[TILE_Y_BITS-1:2];
     issue_tag.tile_x_high = issue_position.tile_x[TILE_X_BITS-1:2];
     issue_last = context_last[issue_stream];
@@ -438,7 +441,7 @@ module mcf_cache_lookup
       b_entry <= slot_entry[issue_stream][current[issue_stream]];
       b_set <= issue_set;
       b_tag <= issue_tag;
-      b_address <= {issue_word.base, issue_word.comp, issue_position.tile_y, issue_position.tile_x};
+      b_address <= {issue_base, issue_comp, issue_position.tile_y, issue_position.tile_x};
       b_position <= issue_position;
       b_locked <= query_locked;
       b_full <= query_full;
@@ -453,7 +456,6 @@ module mcf_cache_lookup
       c_set <= b_set;
       c_way <= b_way;
       c_tag <= b_tag;
-      c_address <= b_address;
       c_tile <= b_tile;
       c_last <= b_last;
       add_set <= b_set_select;
@@ -474,22 +476,20 @@ module mcf_cache_lookup
   // A block is done with its last tile, or with its deferred tile when that
   // comes later
   logic block_deferred;
-  context_word_t done_context;
 
   assign block_deferred = deferred_valid && deferred_entry == c_entry && !c_deferred;
 
   found_word_t slot_done_word;
 
   always_comb begin
-    done_context = slot_word[c_stream][c_slot];
     slot_done_word.ways = slot_ways[c_stream][c_slot];
     slot_done_word.ways[c_tile * WAY_BITS +: WAY_BITS] = c_way;
-    slot_done_word.row_span = done_context.row_span;
-    slot_done_word.column_span = done_context.column_span;
-    slot_done_word.tile_y_low = done_context.tile_y[2:0];
-    slot_done_word.tile_x_low = done_context.tile_x[1:0];
-    slot_done_word.picture_low = done_context.picture[0];
-    slot_done_word.comp = done_context.comp;
+    slot_done_word.row_span = slot_word[c_stream][c_slot].row_span;
+    slot_done_word.column_span = slot_word[c_stream][c_slot].column_span;
+    slot_done_word.tile_y_low = slot_word[c_stream][c_slot].tile_y[2:0];
+    slot_done_word.tile_x_low = slot_word[c_stream][c_slot].tile_x[1:0];
+    slot_done_word.picture_low = slot_word[c_stream][c_slot].picture[0];
+    slot_done_word.comp = slot_word[c_stream][c_slot].comp;
     done_valid = c_valid && ((c_last && !block_deferred) || (c_deferred && deferred_done));
     done_entry = c_entry;
     done_word = slot_done_word;
@@ -634,7 +634,7 @@ module mcf_cache_lookup
       loaded_start.row = '0;
       loaded_start.tile_x = load_word.tile_x;
       loaded_start.tile_y = load_word.tile_y;
-      loaded_start.set = set_index(2'(stream), load_word.tile_x[1:0], load_word.tile_y[2:0], load_word.comp, load_word.picture[0]);
+      loaded_start.set = set_index(2'(stream), load_word.tile_x[1:0], load_word.tile_y[2:0], load_word.comp[1], load_word.picture[0]);
       moved[stream] = position[stream];
       if (loading && loading_slot[stream] == current[stream]) begin
         moved[stream] = loaded_start;
@@ -647,12 +647,12 @@ module mcf_cache_lookup
           moved[stream].tile_x = active_word[stream].tile_x;
           moved[stream].tile_y = position[stream].tile_y + 1'b1;
           moved[stream].set = set_index(2'(stream), active_word[stream].tile_x[1:0], position[stream].tile_y[2:0] + 3'd1,
-                                        active_word[stream].comp, active_word[stream].picture[0]);
+                                        active_word[stream].comp[1], active_word[stream].picture[0]);
         end else begin
           moved[stream].column = position[stream].column + 1'b1;
           moved[stream].tile_x = position[stream].tile_x + 1'b1;
           moved[stream].set = set_index(2'(stream), position[stream].tile_x[1:0] + 2'd1, position[stream].tile_y[2:0],
-                                        active_word[stream].comp, active_word[stream].picture[0]);
+                                        active_word[stream].comp[1], active_word[stream].picture[0]);
         end
       end
     end

@@ -132,10 +132,10 @@ package mcf_cache_pkg;
     input logic [1:0] stream,
     input logic [1:0] tile_x_low,
     input logic [2:0] tile_y_low,
-    input logic [1:0] comp,
+    input logic comp_high,
     input logic picture_low
   );
-    return {stream, tile_y_low[1:0], tile_x_low[1] ^ tile_y_low[2] ^ picture_low ^ comp[1], tile_x_low[0]};
+    return {stream, tile_y_low[1:0], tile_x_low[1] ^ tile_y_low[2] ^ picture_low ^ comp_high, tile_x_low[0]};
   endfunction
 
   // Window size in samples: block plus 7 (luma) or 3 (chroma)

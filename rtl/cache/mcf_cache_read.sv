@@ -195,8 +195,6 @@ module mcf_cache_read
   logic [WAYS_FIELD_BITS-1:0] block_ways;
   strip_t block_strip [2];
   logic [4:0] block_rows [2];
-  logic [1:0] block_column_span;
-  logic [2:0] block_row_span;
   logic [2:0] slice_index;
   logic strip_index;
   logic [2:0] slices_per_strip;
@@ -210,8 +208,6 @@ module mcf_cache_read
       block_word <= staged_word;
       block_ways <= staged_ways;
       block_strip <= staged_strip;
-      block_column_span <= staged_column_span;
-      block_row_span <= staged_row_span;
     end
   end
 
@@ -358,7 +354,7 @@ module mcf_cache_read
       tile_column_offset = tile_offset[column_parity];
       tile = 4'(tile_row * 3 + 3'(tile_column_offset));
       set_high = (SET_BITS-1)'(set_index(block_word.stream, block_word.tile_x_low + tile_column_offset,
-                                         block_word.tile_y_low + tile_row, block_word.comp, block_word.picture_low) >> 1);
+                                         block_word.tile_y_low + tile_row, block_word.comp[1], block_word.picture_low) >> 1);
       way = padded_ways[tile * WAY_BITS +: WAY_BITS];
       group_address[group] = {set_high, way, block_rows[which_row][1]};
       group_read[group] = slice_groups[group];

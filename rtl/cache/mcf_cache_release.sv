@@ -71,7 +71,7 @@ module mcf_cache_release
       logic [SET_BITS-1:0] set;
       column = second_pair ? 2'd2 : 2'(port);
       tile = 4'(row * 3 + 3'(column));
-      set = set_index(current.stream, current.tile_x_low + column, current.tile_y_low + row, current.comp, current.picture_low);
+      set = set_index(current.stream, current.tile_x_low + column, current.tile_y_low + row, current.comp[1], current.picture_low);
       next_line[port] = {set, padded_ways[tile * WAY_BITS +: WAY_BITS]};
       next_valid[port] = walking && column <= current.column_span && !(second_pair && port == 1);
     end
