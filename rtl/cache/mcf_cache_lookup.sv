@@ -145,6 +145,8 @@ module mcf_cache_lookup
   tag_t c_tag;
   logic [3:0] c_tile;
   logic c_last;
+  logic c_block_deferred;
+  found_word_t c_found;
 
   logic d_valid;
   logic [SET_BITS-1:0] d_set;
@@ -232,29 +234,34 @@ module mcf_cache_lookup
     issue_stream = candidate;
   end
 
-  // Next cycle's slot and whether it will have a tile to issue
+  // Next cycle's slot and whether it will have a tile to issue. Each slot's
+  // part is worked out from registers, and the issue of a last tile only
+  // picks between them.
   always_comb begin
     for (int stream = 0; stream < 4; stream++) begin
       logic retaking;
       logic switching;
-      logic slot;
-      logic loading;
-      logic active;
-      logic issued;
+      logic [1:0] active;
+      logic [1:0] fresh;
+      logic ready;
       logic stalled;
       retaking = r_valid && r_stream == 2'(stream);
       switching = issue && issue_stream == 2'(stream) && context_last[stream];
-      slot = retaking ? r_slot : current[stream] ^ switching;
-      loading = load_valid && load_stream == 2'(stream) && loading_slot[stream] == slot;
-      active = loading || (slot_state[stream][slot] == CONTEXT_ACTIVE
-                           && !(c_valid && c_last && c_stream == 2'(stream) && c_slot == slot));
-      issued = !loading && !retaking && (slot_issued[stream][slot] || (switching && slot == current[stream]));
+      for (int slot = 0; slot < 2; slot++) begin
+        logic loading;
+        loading = load_valid && load_stream == 2'(stream) && loading_slot[stream] == 1'(slot);
+        active[slot] = loading || (slot_state[stream][slot] == CONTEXT_ACTIVE
+                                   && !(c_valid && c_last && c_stream == 2'(stream) && c_slot == 1'(slot)));
+        fresh[slot] = active[slot] && (loading || !slot_issued[stream][slot]);
+      end
       if (retaking) begin
+        ready = active[r_slot];
         stalled = !wake && !retry_seen;
       end else begin
+        ready = switching ? fresh[!current[stream]] : fresh[current[stream]];
         stalled = context_stalled[stream] && !wake;
       end
-      expected_ready[stream] = active && !issued && !stalled;
+      expected_ready[stream] = ready && !stalled;
     end
     next_candidate_valid = 1'b0;
     next_candidate = candidate;
@@ -458,6 +465,7 @@ module mcf_cache_lookup
       c_tag <= b_tag;
       c_tile <= b_tile;
       c_last <= b_last;
+      c_block_deferred <= (deferred_valid && deferred_entry == b_entry && !b_deferred) || b_defer;
       add_set <= b_set_select;
       add_way <= b_way_select;
     end
@@ -475,22 +483,36 @@ module mcf_cache_lookup
 
   // A block is done with its last tile, or with its deferred tile when that
   // comes later
-  logic block_deferred;
+  logic b_merge;
+  found_word_t b_found;
 
-  assign block_deferred = deferred_valid && deferred_entry == c_entry && !c_deferred;
 
   found_word_t slot_done_word;
 
+  // The block's word is selected in the compare cycle, with the way that the
+  // tile ahead writes in the same cycle
   always_comb begin
-    slot_done_word.ways = slot_ways[c_stream][c_slot];
+    b_merge = c_valid && !c_defer && !(c_deferred && deferred_done) && c_stream == b_stream && c_slot == b_slot;
+    b_found.ways = slot_ways[b_stream][b_slot];
+    if (b_merge) begin
+      b_found.ways[c_tile * WAY_BITS +: WAY_BITS] = c_way;
+    end
+    b_found.row_span = slot_word[b_stream][b_slot].row_span;
+    b_found.column_span = slot_word[b_stream][b_slot].column_span;
+    b_found.tile_y_low = slot_word[b_stream][b_slot].tile_y[2:0];
+    b_found.tile_x_low = slot_word[b_stream][b_slot].tile_x[1:0];
+    b_found.picture_low = slot_word[b_stream][b_slot].picture[0];
+    b_found.comp = slot_word[b_stream][b_slot].comp;
+  end
+
+  always_ff @(posedge clk) begin
+    c_found <= b_found;
+  end
+
+  always_comb begin
+    slot_done_word = c_found;
     slot_done_word.ways[c_tile * WAY_BITS +: WAY_BITS] = c_way;
-    slot_done_word.row_span = slot_word[c_stream][c_slot].row_span;
-    slot_done_word.column_span = slot_word[c_stream][c_slot].column_span;
-    slot_done_word.tile_y_low = slot_word[c_stream][c_slot].tile_y[2:0];
-    slot_done_word.tile_x_low = slot_word[c_stream][c_slot].tile_x[1:0];
-    slot_done_word.picture_low = slot_word[c_stream][c_slot].picture[0];
-    slot_done_word.comp = slot_word[c_stream][c_slot].comp;
-    done_valid = c_valid && ((c_last && !block_deferred) || (c_deferred && deferred_done));
+    done_valid = c_valid && ((c_last && !c_block_deferred) || (c_deferred && deferred_done));
     done_entry = c_entry;
     done_word = slot_done_word;
     if (c_deferred && deferred_done) begin
@@ -522,7 +544,7 @@ module mcf_cache_lookup
       end else if (retry) begin
         deferred_pending <= 1'b1;
       end
-      if (c_valid && c_last && block_deferred) begin
+      if (c_valid && c_last && c_block_deferred) begin
         deferred_done <= 1'b1;
       end
     end
@@ -538,7 +560,7 @@ module mcf_cache_lookup
       deferred_address <= b_address;
       deferred_tile <= b_tile;
     end
-    if (c_valid && c_last && block_deferred) begin
+    if (c_valid && c_last && c_block_deferred) begin
       deferred_word <= slot_done_word;
     end
   end
