@@ -32,7 +32,7 @@ $(MURPHI_MODELS:%=model-%): model-%: model/murphi/%.m
 	if [ $$status -eq 124 ]; then echo "$* ran past $(MODEL_LIMIT) s"; fi; \
 	test $$status -eq 0 && grep -q 'No error found' $(MODEL_BUILD)/$*.log
 
-# Each rule turned off in turn must give its counterexample
+# Each rule turned off, or a table cut below its need, must give its counterexample
 MODEL_VARIANTS = \
     mcf_messages:INVALIDATE_WAITS_FOR_QUEUE:a_looked-up_way_holds_its_line \
     mcf_messages:INVALIDATE_SAME_VALUE:data_of_an_old_picture_delivered \
@@ -44,6 +44,9 @@ MODEL_VARIANTS = \
     mcf_pipeline:LOCK_BYPASS:a_locked_line_is_evicted \
     mcf_pipeline:SECOND_LOCK_BYPASS:a_locked_line_is_evicted \
     mcf_pipeline:FILL_HOLD:read_returns_another_line \
+    mcf_pipeline:PLACE_HOLD:read_returns_another_line \
+    mcf_pipeline:RELEASE_DURING_READ:liveness_property \
+    mcf_pipeline:FILL_SLOTS:liveness_property \
     mcf_pipeline:LOCK_LIMIT:lock_count_overflow
 
 .PHONY: model-counterexamples
@@ -59,6 +62,8 @@ model-counterexamples:
 	    for rule in $$(echo $$rules | tr , ' '); do \
 	        if [ $$rule = LOCK_LIMIT ]; then \
 	            sed -i "s/^\( *LOCK_LIMIT:\) QUEUE;/\1 QUEUE - 1;/" $(MODEL_BUILD)/variants/$$name.m; \
+	        elif [ $$rule = FILL_SLOTS ]; then \
+	            sed -i "s/^\( *FILL_SLOTS:\) 3;/\1 2;/" $(MODEL_BUILD)/variants/$$name.m; \
 	        else \
 	            sed -i "s/^\( *$$rule:\) true;/\1 false;/" $(MODEL_BUILD)/variants/$$name.m; \
 	        fi; \

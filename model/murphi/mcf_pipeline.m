@@ -1,4 +1,4 @@
--- Stream cache pipeline, one rule firing a clock cycle, at one set of one stream
+-- Stream cache pipeline, cycle by cycle, at one set of one stream
 
 const
   WAYS: 2;
@@ -8,7 +8,7 @@ const
   KINDS: 5;
   SLICES: 4;
   GRANT_TO_READ: 3;
-  FILL_SLOTS: 1;
+  FILL_SLOTS: 3;
 
   -- Users of a line are its queued blocks that have not been granted
   LOCK_LIMIT: QUEUE;
@@ -20,6 +20,9 @@ const
   LOCK_BYPASS: true;
   SECOND_LOCK_BYPASS: true;
   FILL_HOLD: true;
+  PLACE_HOLD: true;
+  DEFER: true;
+  RELEASE_DURING_READ: true;
 
 type
   way_t: scalarset(WAYS);
@@ -57,6 +60,7 @@ type
     state: entry_state_t;
     line: line_t;
     way: way_t;
+    placed: boolean;
     waiter: sequence_t;
     hold: boolean;
     beats: array [beat_t] of boolean;
@@ -79,8 +83,30 @@ var
   queue_count: count_t;
   arrived: 0..QUEUE+1;
 
+  -- The environment's inputs of the coming cycle
+  inputs_taken: boolean;
+  input_arrive: 0..KINDS;
+  input_accept: boolean;
+  input_request: entry_t;
+  input_beat: boolean;
+  input_beat_entry: entry_t;
+  input_grant: boolean;
+
+  -- A miss deferred in a locked set, with its early entry, and whether a lock
+  -- was released since it last looked for a way
+  deferred: boolean;
+  deferred_position: position_t;
+  deferred_index: index_t;
+  deferred_entry: entry_t;
+  deferred_retry: boolean;
+
+  -- A grant in the cycle before, whose release came after the tag read of the
+  -- tile now at the compare
+  released: boolean;
+
   -- Compare stage: the tile and the tags and lock counts read for it
   compare_valid: boolean;
+  compare_retry: boolean;
   compare_position: position_t;
   compare_index: index_t;
   compare_tags: array [way_t] of tag_t;
@@ -182,24 +208,41 @@ begin
        | (SECOND_LOCK_BYPASS & written_valid & written_way = way);
 end;
 
-function can_allocate(way: way_t; entry: entry_t): boolean;
+function any_unlocked(): boolean;
 begin
-  return !seen_locked(way) & entries[entry].state = Free;
+  return exists way: way_t do !seen_locked(way) end;
 end;
 
-function any_allocation(): boolean;
+function any_free(): boolean;
 begin
-  return exists way: way_t do exists entry: entry_t do can_allocate(way, entry) end end;
+  return exists entry: entry_t do entries[entry].state = Free end;
 end;
 
-function compare_misses(): boolean;
+-- What the compare does: a hit, a miss that takes a way and an entry, a
+-- deferred tile that takes its way, a miss deferred with an early entry, or a
+-- wait
+function compare_allocates(): boolean;
 begin
-  return compare_valid & !tag_hit();
+  return compare_valid & !compare_retry & !tag_hit() & any_unlocked() & any_free();
 end;
 
--- Oldest block with a tile left to read the tags for
+function compare_places(): boolean;
+begin
+  return compare_valid & compare_retry & any_unlocked();
+end;
+
+function compare_defers(): boolean;
+begin
+  return DEFER & compare_valid & !compare_retry & !tag_hit() & !any_unlocked() & !deferred & any_free();
+end;
+
+-- Oldest block with a tile left to read the tags for. While a tile is
+-- deferred the stream's tiles in its set wait, and here all tiles are in it.
 function issue_position(): count_t;
 begin
+  if deferred then
+    return QUEUE;
+  end;
   for position: position_t do
     if position < queue_count & queue[position].issued < tile_count(queue[position].kind) then
       return position;
@@ -223,9 +266,17 @@ begin
        & exists index: index_t do slice_reads(read_block.kind, read_slice, index) end;
 end;
 
+-- A beat is written once its entry has a way, when no read uses its bank
+-- groups and no released block may still read the line it replaces
 function fill_writable(slot: fill_slot_t): boolean;
 begin
-  return fill[slot].full & !slice_now() & !(FILL_HOLD & entries[fill[slot].entry].hold);
+  return fill[slot].full & entries[fill[slot].entry].placed & !slice_now()
+       & !(FILL_HOLD & entries[fill[slot].entry].hold);
+end;
+
+function any_writable(): boolean;
+begin
+  return exists slot: fill_slot_t do fill_writable(slot) end;
 end;
 
 -- Users of a way, counted from the queue
@@ -248,7 +299,7 @@ end;
 
 function idle(): boolean;
 begin
-  return queue_count = 0 & !reading & !compare_valid & !write_valid
+  return queue_count = 0 & !reading & !compare_valid & !write_valid & !deferred
        & forall slot: fill_slot_t do !fill[slot].full end
        & forall entry: entry_t do entries[entry].state = Free end;
 end;
@@ -259,12 +310,31 @@ begin
   entry.state := Free;
 end;
 
+procedure clear_inputs();
+begin
+  inputs_taken := false;
+  undefine input_arrive;
+  undefine input_accept;
+  undefine input_request;
+  undefine input_beat;
+  undefine input_beat_entry;
+  undefine input_grant;
+end;
+
 startstate
 begin
   undefine queue;
   queue_count := 0;
   arrived := 0;
+  clear_inputs();
+  deferred := false;
+  undefine deferred_position;
+  undefine deferred_index;
+  undefine deferred_entry;
+  undefine deferred_retry;
+  released := false;
   compare_valid := false;
+  undefine compare_retry;
   undefine compare_position;
   undefine compare_index;
   undefine compare_tags;
@@ -298,57 +368,83 @@ begin
   undefine read_slice;
 end;
 
--- One clock cycle. The parameters are the environment's choices in the cycle
--- (a descriptor, an AR handshake, an R beat, a grant), the free entry and
--- unlocked way that a miss takes, and the waiting beat that is written.
-ruleset arrive: 0..KINDS; request: entry_t; accept: boolean; beat_entry: entry_t; beat: boolean;
-        grant: boolean; victim: way_t; entry: entry_t; drain: fill_slot_t do
-  rule "cycle"
-    (compare_misses() & any_allocation() -> can_allocate(victim, entry))
+-- Each cycle takes two steps. The first takes the environment's inputs: a
+-- descriptor, an AR handshake, an R beat and a grant.
+ruleset arrive: 0..KINDS; accept: boolean; request: entry_t; beat: boolean; beat_entry: entry_t;
+        grant: boolean do
+  rule "inputs"
+    !inputs_taken
     & (accept -> entries[request].state = Requested)
     & (beat -> reads[beat_entry].busy & exists slot: fill_slot_t do !fill[slot].full end)
-    & ((exists slot: fill_slot_t do fill_writable(slot) end) -> fill_writable(drain))
-    -- choices that the cycle does not use take one value
-    & (!accept -> request = entry)
-    & (!beat -> beat_entry = entry)
-    & (!(exists slot: fill_slot_t do fill_writable(slot) end) -> drain = 0)
     & (grant -> slice_ready & (!reading | (read_wait = 0 & read_slice = SLICES - 1)))
     & (arrive < KINDS -> queue_count < QUEUE)
+    & (!accept -> request = beat_entry)
+  ==>
+  begin
+    inputs_taken := true;
+    input_arrive := arrive;
+    input_accept := accept;
+    input_beat := beat;
+    input_grant := grant;
+    if accept then
+      input_request := request;
+    end;
+    if beat then
+      input_beat_entry := beat_entry;
+    end;
+  end;
+end;
+
+-- The second is the clock edge, with the free entry and unlocked way that a
+-- miss takes, and the waiting beat that is written
+ruleset victim: way_t; entry: entry_t; drain: fill_slot_t do
+  rule "cycle"
+    inputs_taken
+    & ((compare_allocates() | compare_places()) -> !seen_locked(victim))
+    & ((compare_allocates() | compare_defers()) -> entries[entry].state = Free)
+    & (any_writable() -> fill_writable(drain))
+    & (!any_writable() -> drain = 0)
   ==>
   var
-    commit: boolean;
+    hit: boolean;
     allocate: boolean;
+    place: boolean;
+    defer: boolean;
     way: way_t;
     line: line_t;
     issue: boolean;
+    retry: boolean;
     position: count_t;
     read_tags: array [way_t] of tag_t;
     read_locks: array [way_t] of lock_t;
     free_slot: 0..FILL_SLOTS;
   begin
-    -- Compare: hit or merge, allocate, or wait
-    commit := false;
-    allocate := false;
+    -- Compare
+    hit := compare_valid & !compare_retry & tag_hit();
+    allocate := compare_allocates();
+    place := compare_places();
+    defer := compare_defers();
     if compare_valid then
       line := compare_line();
-      if tag_hit() then
-        for candidate: way_t do
-          if seen_hit(candidate) then
-            way := candidate;
-          end;
+    end;
+    if hit then
+      for candidate: way_t do
+        if seen_hit(candidate) then
+          way := candidate;
         end;
-        commit := true;
-      elsif any_allocation() then
-        way := victim;
-        commit := true;
-        allocate := true;
       end;
+    elsif allocate | place then
+      way := victim;
     end;
 
-    -- Tag read of the next tile, unless a tag write holds the port or the
-    -- compare waits, which rewinds its block
+    -- Tag read: the deferred tile goes first after a release, then the
+    -- oldest tile left. A tag write holds the port, and a compare that waits
+    -- rewinds its block.
     position := issue_position();
-    issue := !(write_valid & write_new) & position < QUEUE & !(compare_valid & !commit);
+    retry := deferred & deferred_retry & !place;
+    issue := !(write_valid & write_new)
+           & !(compare_valid & !compare_retry & !hit & !allocate)
+           & (retry | position < QUEUE);
     read_tags := tags;
     read_locks := locks;
 
@@ -381,51 +477,89 @@ ruleset arrive: 0..KINDS; request: entry_t; accept: boolean; beat_entry: entry_t
     undefine write_way;
     undefine write_line;
 
-    -- Commit of the compared tile; the entry is taken at the end of the cycle
-    if compare_valid then
-      alias block: queue[compare_position] do
-        if commit then
-          if allocate then
-            assert users(way) = 0 "a locked line is evicted";
-            assert forall other: entry_t do entries[other].state = Free | entries[other].way != way end
-              "a line whose fill is pending is evicted";
-            entries[entry].state := Requested;
-            entries[entry].line := line;
-            entries[entry].way := way;
-            entries[entry].waiter := block.sequence;
-            entries[entry].hold := reading;
-            entries[entry].beats[0] := false;
-            entries[entry].beats[1] := false;
-          end;
-          write_valid := true;
-          write_new := allocate;
-          write_way := way;
-          write_line := line;
-          block.ways[compare_index] := way;
-          block.looked := block.looked + 1;
-        else
-          block.issued := block.looked;
+    -- Commit of the compared tile; an entry is taken at the end of the cycle
+    if allocate | place then
+      assert users(way) = 0 "a locked line is evicted";
+      assert forall other: entry_t do
+               entries[other].state = Free | !entries[other].placed | entries[other].way != way
+             end "a line whose fill is pending is evicted";
+    end;
+    if allocate then
+      entries[entry].state := Requested;
+      entries[entry].line := line;
+      entries[entry].way := way;
+      entries[entry].placed := true;
+      entries[entry].waiter := queue[compare_position].sequence;
+      entries[entry].hold := reading;
+      entries[entry].beats[0] := false;
+      entries[entry].beats[1] := false;
+    end;
+    if place then
+      alias early: entries[deferred_entry] do
+        early.way := way;
+        early.placed := true;
+        if PLACE_HOLD then
+          early.hold := early.hold | reading;
         end;
       end;
-      compare_valid := false;
-      undefine compare_position;
-      undefine compare_index;
-      undefine compare_tags;
-      undefine compare_locks;
+      deferred := false;
+      undefine deferred_position;
+      undefine deferred_index;
+      undefine deferred_entry;
+      undefine deferred_retry;
     end;
+    if defer then
+      entries[entry].state := Requested;
+      entries[entry].line := line;
+      entries[entry].placed := false;
+      entries[entry].waiter := queue[compare_position].sequence;
+      entries[entry].hold := reading;
+      entries[entry].beats[0] := false;
+      entries[entry].beats[1] := false;
+      deferred := true;
+      deferred_position := compare_position;
+      deferred_index := compare_index;
+      deferred_entry := entry;
+      deferred_retry := RELEASE_DURING_READ & released;
+    end;
+    if compare_valid & compare_retry & !place then
+      deferred_retry := RELEASE_DURING_READ & released;
+    end;
+    if hit | allocate | place then
+      write_valid := true;
+      write_new := allocate | place;
+      write_way := way;
+      write_line := line;
+      queue[compare_position].ways[compare_index] := way;
+      queue[compare_position].looked := queue[compare_position].looked + 1;
+    elsif compare_valid & !compare_retry & !defer then
+      queue[compare_position].issued := queue[compare_position].looked;
+    end;
+    compare_valid := false;
+    undefine compare_retry;
+    undefine compare_position;
+    undefine compare_index;
+    undefine compare_tags;
+    undefine compare_locks;
 
     -- Tag and lock read
     if issue then
       compare_valid := true;
-      compare_position := position;
-      compare_index := queue[position].issued;
       compare_tags := read_tags;
       compare_locks := read_locks;
-      queue[position].issued := queue[position].issued + 1;
+      compare_retry := retry;
+      if retry then
+        compare_position := deferred_position;
+        compare_index := deferred_index;
+        deferred_retry := false;
+      else
+        compare_position := position;
+        compare_index := queue[position].issued;
+        queue[position].issued := queue[position].issued + 1;
+      end;
     end;
 
-    -- Fill write of one beat, unless reads use its bank groups or a released
-    -- block may still read the line it replaces
+    -- Fill write of one beat
     if fill_writable(drain) then
       alias waiting: entries[fill[drain].entry] do
         assert waiting.state = Issued "fill beat for an entry with no read";
@@ -441,7 +575,7 @@ ruleset arrive: 0..KINDS; request: entry_t; accept: boolean; beat_entry: entry_t
     end;
 
     -- R beat into the fill buffer, beats of one read in order
-    if beat then
+    if input_beat then
       free_slot := FILL_SLOTS;
       for candidate: fill_slot_t do
         if !fill[candidate].full & free_slot = FILL_SLOTS then
@@ -449,22 +583,22 @@ ruleset arrive: 0..KINDS; request: entry_t; accept: boolean; beat_entry: entry_t
         end;
       end;
       fill[free_slot].full := true;
-      fill[free_slot].entry := beat_entry;
-      fill[free_slot].beat := reads[beat_entry].sent;
-      if reads[beat_entry].sent = 1 then
-        reads[beat_entry].busy := false;
-        undefine reads[beat_entry].sent;
+      fill[free_slot].entry := input_beat_entry;
+      fill[free_slot].beat := reads[input_beat_entry].sent;
+      if reads[input_beat_entry].sent = 1 then
+        reads[input_beat_entry].busy := false;
+        undefine reads[input_beat_entry].sent;
       else
-        reads[beat_entry].sent := 1;
+        reads[input_beat_entry].sent := 1;
       end;
     end;
 
     -- AR handshake of a waiting request
-    if accept then
-      assert !reads[request].busy "second read outstanding on one AXI ID";
-      entries[request].state := Issued;
-      reads[request].busy := true;
-      reads[request].sent := 0;
+    if input_accept then
+      assert !reads[input_request].busy "second read outstanding on one AXI ID";
+      entries[input_request].state := Issued;
+      reads[input_request].busy := true;
+      reads[input_request].sent := 0;
     end;
 
     -- Read sequencer; after the last slice no entry waits for this block's reads
@@ -494,8 +628,9 @@ ruleset arrive: 0..KINDS; request: entry_t; accept: boolean; beat_entry: entry_t
       end;
     end;
 
-    -- Grant of the oldest block, which frees its queue entry and its locks
-    if grant then
+    -- Grant of the oldest block, which frees its queue entry and its locks,
+    -- after which a deferred tile looks for a way again
+    if input_grant then
       reading := true;
       read_block := queue[0];
       read_wait := GRANT_TO_READ - 1;
@@ -515,11 +650,15 @@ ruleset arrive: 0..KINDS; request: entry_t; accept: boolean; beat_entry: entry_t
       if compare_valid then
         compare_position := compare_position - 1;
       end;
+      if deferred then
+        deferred_position := deferred_position - 1;
+        deferred_retry := true;
+      end;
     end;
 
     -- Descriptor into the queue
-    if arrive < KINDS then
-      queue[queue_count].kind := arrive;
+    if input_arrive < KINDS then
+      queue[queue_count].kind := input_arrive;
       queue[queue_count].sequence := arrived;
       queue[queue_count].issued := 0;
       queue[queue_count].looked := 0;
@@ -529,11 +668,21 @@ ruleset arrive: 0..KINDS; request: entry_t; accept: boolean; beat_entry: entry_t
     end;
 
     -- slice_ready for the next cycle
-    slice_ready := !grant & queue_count > 0 & block_ready(0);
+    slice_ready := !input_grant & queue_count > 0 & block_ready(0);
+    released := input_grant;
+    clear_inputs();
   end;
 end;
 
 -- Ownership
+
+function way_holds(way: way_t; line: line_t): boolean;
+begin
+  if write_valid & write_new & write_way = way then
+    return write_line = line;
+  end;
+  return tags[way].valid & tags[way].line = line;
+end;
 
 invariant "one miss entry per line"
   forall first: entry_t do
@@ -547,6 +696,7 @@ invariant "one miss entry per way"
   forall first: entry_t do
     forall second: entry_t do
       first = second | entries[first].state = Free | entries[second].state = Free
+      | !entries[first].placed | !entries[second].placed
       | entries[first].way != entries[second].way
     end
   end;
@@ -555,14 +705,6 @@ invariant "lock counts match the users"
   forall way: way_t do
     locks[way] + (write_valid & write_way = way ? 1 : 0) = users(way)
   end;
-
-function way_holds(way: way_t; line: line_t): boolean;
-begin
-  if write_valid & write_new & write_way = way then
-    return write_line = line;
-  end;
-  return tags[way].valid & tags[way].line = line;
-end;
 
 invariant "a looked-up way holds its line"
   forall position: position_t do
@@ -575,7 +717,7 @@ invariant "a looked-up way holds its line"
 
 invariant "a pending line has its tag"
   forall entry: entry_t do
-    entries[entry].state = Free
+    entries[entry].state = Free | !entries[entry].placed
     | way_holds(entries[entry].way, entries[entry].line)
   end;
 
