@@ -361,20 +361,22 @@ the AXI port and the crossbar, and a message that the receiving state does not
 expect is an error. Its environment sends commands of two picture slots,
 returns beats out of order between IDs and with error responses, writes
 ``BASE`` with the same or another buffer, rewrites a picture in its buffer and
-resets the core once. ``mcf_pipeline.m`` fires one rule a clock cycle and holds
-every table of the cache: the tag read, the compare with the miss-table search
-and allocation, the tag write-back and its bypass, presence bits, lock counts,
-the fill buffer behind the reads, ``slice_ready``, and the read sequencer slice
-by slice. In each cycle its environment chooses whether a descriptor arrives,
-an AR is taken, an R beat comes and a block is granted.
+resets the core once. ``mcf_pipeline.m`` steps the cache one clock cycle at a
+time and holds every table: the tag and lock read, the compare with merge,
+allocation and deferral, the tag and lock write and the bypasses of the two
+lookups ahead, the early entry and its deferred tile, the fill buffer behind
+the reads and the hold of released lines, ``slice_ready`` from the miss
+entries, and the read sequencer slice by slice. In each cycle its environment
+chooses whether a descriptor arrives, an AR is taken, an R beat comes and a
+block is granted.
 
 Both models check that:
 
 - a line has at most one miss entry and one way, and a pending way has exactly
   one entry,
-- a way becomes a victim only when no queued or granted block still has to
-  read it and no fill is pending for it, and every lock count equals the users
-  that the queue shows,
+- a way becomes a victim only when no queued block that is not yet granted
+  needs it and no fill is pending for it, and every lock count equals the
+  users that the queue shows,
 - every word read for a block holds that block's line and, in the message
   model, the memory's current data for it, or error data with
   ``STATUS.axi_error`` set,
@@ -385,33 +387,35 @@ Both models check that:
 ============= ======================================== ========== =========== =====
 Model         Size                                     States     Rules fired Time
 ============= ======================================== ========== =========== =====
-messages      2 ways, 2 entries, queue 2, descriptor   1,017,984  4,156,664   76 s
-              link 1, fill buffer 1 beat, 2 slots, 2
+messages      2 ways, 2 entries, queue 2, 2 blocks in  1,649,672  6,482,052   114 s
+              flight, fill buffer 1 beat, 2 slots, 2
               buffers, 3 lines, one core reset
-pipeline      2 ways, 2 entries, queue 2, fill buffer  12,491     756,208     54 s
-              2 beats, 3 lines, 2 slices a block
+pipeline      2 ways, 2 entries, queue 2, fill buffer  305,258    1,337,184   52 s
+              3 beats, 3 lines, 4 slices a block, 3
+              cycles from grant to the first read
 ============= ======================================== ========== =========== =====
 
 The figures are from ``make model`` with Rumur 2025.02.02 on four threads. Both
-models find no error. Writing them showed four rules that the sections above do
-not state, and the design needs each of them:
+models find no error in the design as this specification describes it, with
+the rules below. Writing them showed five rules that the sections above do not
+state, and the design needs each of them:
 
-- The four-bit lock count holds 15 users, but a line can have a user in each of
-  the 32 queue entries and in the block being read. A lookup must wait while
-  its line's count is full, as it waits for a way. The wait ends, because the
-  users are older blocks of the same stream. With a count narrower than its
-  users the pipeline model reports the overflow, after which a line could be
-  evicted under queued blocks. The models size the count for their users and
-  leave this wait out.
-- The bypass from an allocation to the next compare must carry the victim
-  way's new tag, not only the new line. Otherwise a lookup in the next cycle of
-  the line just evicted hits the stale tag it read a cycle earlier, and its
-  block later reads the new line's data.
-- The tag memories are single-port, so writing a new tag takes the port for a
-  cycle and no tag read issues then. The lookup does one tile a cycle on hits
-  and loses a cycle on each miss (about 46 a macroblock, which the workload
-  model includes). The bypass covers the one lookup whose tags were read before
-  the write.
+- A deferred tile must also count the lock releases that came between its own
+  tag read and its compare, as a lookup that waits does. Otherwise a release in
+  those two cycles is lost, and when it was the last one that the set will see,
+  the tile never looks again. The pipeline model then cannot drain.
+- The early entry must note the released blocks that are still being read when
+  its tile takes a way, not only when the entry is taken. Its beats have
+  usually arrived by then, and the way that it takes was often released by the
+  grant just before, so they would overwrite a line that the granted block has
+  still to read.
+- The fill buffer must keep room for the other entries' beats beside the early
+  entry's two. With no room left the model deadlocks, because the locks that
+  the deferred tile waits for belong to blocks whose fills are then stuck.
+- The tag memories are single-port, so a tag write takes the port for a cycle
+  and no tag read issues then. The lookup does one tile a cycle on hits and
+  loses a cycle on each miss (about 43 a macroblock, which the workload model
+  includes).
 - Lookups and reads of queued blocks go on while an invalidation waits. The
   cache waits until it holds no descriptor, and a first draft of the message
   model that stopped the lookup at ``inv_valid`` deadlocked with a block in the
@@ -433,58 +437,81 @@ We also had to decide the following, and the models hold the design to it:
 - Software rewrites a buffer only when no fetch of its old picture is in
   flight, and writes every ``BASE`` entry that points at the buffer before that
   entry's next fetch. Two slots may point at one buffer.
-- Lock counts drop at the end of the cycle of a block's last slice, the
-  earliest safe point.
-- In the pipeline model a block has two slices (one a beat) and its first
-  slice follows the grant by one cycle. Waiting beats are written in any order.
-  A beat waits in every cycle with a slice read, because all lines of one set
-  share a column parity and so use the same bank groups.
+- A fill beat waits in every cycle in which a slice reads a line of the set,
+  because all lines of one set share a column parity and so use the same bank
+  groups. The slice of a two-line block that reads only other sets leaves the
+  groups free, as a window does whose two tiles in one set are four tile rows
+  apart, and that is where a fill could overwrite a released line.
+- In the pipeline model a block has four slices, read from the third cycle
+  after its grant, and the lock counts are sized for their users. The 13-user
+  stall of the miss table is therefore not modelled, and a count narrower than
+  its users overflows.
 
 The models leave out other streams and sets. No two streams share a set, and
 the miss table and AXI IDs that the streams of a cache share are given whole
-to the one stream modelled. They also leave out the crossbar between caches,
-the egress buffer and the filter, ``fill_ready`` and its skid, the register-port
-reset, picture sizes and edge clamping, and line contents beyond their line,
-buffer and picture version. The pipeline model has no invalidation, reset or
-picture change, and the message model has no cycle timing. The first message
-model, with a fill buffer of two beats and software writing both slots, ran
+to the one stream modelled. In the pipeline model every tile is in the
+deferred tile's set, so all of them wait while it is deferred, and the stream's
+tiles of other sets, which go on, are not modelled. The models also leave out
+the crossbar between caches, the egress buffer and the filter, ``fill_ready``
+and its skid, the register-port reset, picture sizes and edge clamping, and
+line contents beyond their line, buffer and picture version. The pipeline
+model has no invalidation, reset or picture change, and the message model has
+no cycle timing and no deferral. The first message model, with a fill buffer
+of two beats, three blocks in flight and software writing both slots, ran
 past five minutes and was cut to the size in the table. Software now writes
-and rewrites only slot 0 and its buffer, slot 1 keeps its buffer and has
-blocks of one tile, and beats wait in the fill buffer one at a time.
+and rewrites only slot 0 and its buffer, and slot 1 keeps its buffer and has
+blocks of one tile.
 
-Each rule was also turned off once, and the counterexample found is a test of
-the testbench. ``make model-counterexamples`` repeats them.
+Each rule was also turned off once, and each table cut below its need, and the
+counterexample found is a test of the testbench. ``make
+model-counterexamples`` repeats them.
 
-=============================== ================================ ==================================================
-Rule turned off                 Counterexample                   Test
-=============================== ================================ ==================================================
-invalidation waits for the      A queued block's line is cleared A fetch, then at once a ``BASE`` write of its entry
-queue to drain                  before the block is read         with an unchanged value. The fetch returns the old
-                                                                 picture, and the write is acknowledged after it.
-``BASE`` write of an unchanged  A fetch after the write returns  Fetch a picture, rewrite its buffer, write the same
-value invalidates               the old picture                  ``BASE`` value, fetch again. The new picture
-                                                                 returns.
-interconnect reset with the     A beat from before the reset     Core reset with reads outstanding, then fetches
-core                            fills an entry allocated after   whose misses reuse the same IDs. Each returns its
-                                it                               own line.
-miss address from the           A queued fetch reads the buffer  A two-line fetch whose lines miss, and a ``BASE``
-descriptor's base               of a later ``BASE`` write        write of its entry to another buffer in the next
-                                                                 cycle. The fetch returns the old picture.
-tag bypass of the victim way    A lookup hits a line evicted the Fill a set's four ways and let them unlock. A fetch
-                                cycle before and reads the new   that evicts one line, and in the next cycle a fetch
-                                line's data                      of the same stream that needs the evicted line. The
-                                                                 second returns the evicted line's samples after a
-                                                                 second read of it.
-tag bypass and same-cycle miss  Two entries and two reads for    Two fetches in consecutive cycles that need one
-table                           one line                         missing line. One AXI read.
-locks held to the last slice    A lookup evicts a line of a      While an 8x8 luma block is read, a fetch of the
-                                block being read                 same stream needs a new line in a set whose other
-                                                                 ways are locked. It waits for the last slice, and
-                                                                 both return correct samples.
-lock count as wide as its       The count overflows              Twenty blocks of one stream that all need one line,
-users                                                            queued while its fill is pending or the grants are
-                                                                 held by ``pred_ready``. All return correct samples.
-=============================== ================================ ==================================================
+================================ ================================ ==================================================
+Rule turned off                  Counterexample                   Test
+================================ ================================ ==================================================
+invalidation waits for the       A queued block's line is cleared A fetch, then at once a ``BASE`` write of its entry
+queue to drain                   before the block is read         with an unchanged value. The fetch returns the old
+                                                                  picture, and the write is acknowledged after it.
+``BASE`` write of an unchanged   A fetch after the write returns  Fetch a picture, rewrite its buffer, write the same
+value invalidates                the old picture                  ``BASE`` value, fetch again. The new picture
+                                                                  returns.
+interconnect reset with the core A beat from before the reset     Core reset with reads outstanding, then fetches
+                                 arrives for an entry freed by it whose misses reuse the same IDs. Each returns its
+                                                                  own line.
+miss address from the            A queued fetch reads the buffer  A two-line fetch whose lines miss, and a ``BASE``
+descriptor's base                of a later ``BASE`` write        write of its entry to another buffer in the next
+                                                                  cycle. The fetch returns the old picture.
+fill beats held for released     A granted block reads a line     A slave with its shortest latency. A block is
+blocks (both models)             that a younger block's fill has  granted, and a younger block of the stream misses
+                                 overwritten                      in a set where only the granted block's ways are
+                                                                  unlocked. Both return correct samples.
+tag bypass                       Two entries and two reads for    Two fetches in consecutive cycles that need one
+                                 one line                         missing line. One AXI read.
+new tag replaces the victim's    A lookup hits the line evicted   Fill a set's four ways and let their blocks be
+old one                          the cycle before                 granted. Two blocks back to back, the first ending
+                                                                  on a fifth line of the set and the second starting
+                                                                  on the line that it evicts. The second reads that
+                                                                  line again and returns its samples.
+lock bypass, one step ahead      A lookup evicts the line that    Back to back in one set, a miss into its last
+                                 the lookup ahead just took       unlocked way and then a miss of another line. The
+                                                                  second waits or is deferred, and both return
+                                                                  correct samples.
+lock bypass, two steps ahead     A lookup evicts a line that the  Back to back in one set, a hit on an unlocked
+                                 lookup two ahead hit             line, any tile, and a miss. The miss does not
+                                                                  take the hit's way.
+release counted during the       The deferred tile never looks    A miss deferred in the cycle after the grant that
+deferred tile's own read         again, and the stream stops      releases the set's last older lock. The stream
+                                                                  goes on, and its block returns correct samples.
+early entry notes the blocks     The early entry's waiting beats  A deferred miss whose way is freed by a grant. The
+read when it takes its way       overwrite a line just released   granted block returns correct samples while the
+                                 and not yet read                 deferred line's beats are already in the buffer.
+room for other beats beside the  The fill buffer fills with the   A deferred miss whose beats arrive early, while
+early entry's                    early beats, and nothing drains  older blocks still wait for their own fills. All
+                                                                  blocks complete.
+lock count as wide as its users  The count overflows              Twenty blocks of one stream that all need one line,
+                                                                  queued while its fill is pending or the grants are
+                                                                  held by ``pred_ready``. All return correct samples.
+================================ ================================ ==================================================
 
 
 Clocks, resets and modes
@@ -672,25 +699,28 @@ within 256, and five macroblocks of each stream in turn, which is 1,920 blocks
 and 61,440 samples. It then steps the path of this specification one cycle at
 a time. The scheduler takes one command a cycle into the order FIFO and sends
 one descriptor a cycle to its cache's queue. Each cache looks up one tile a
-cycle and loses the next cycle to each tag write-back, takes victims by the
-round-robin pointer among unlocked ways, and has 16 miss entries. The AXI
-master sends one AR a cycle, data returns 128 cycles after it at one beat a
-cycle, and a beat waits in the fill buffer while reads use its bank groups.
-Grants follow command order with the slice spacing and the egress
-reservation. The model has no pipeline stages beyond these, and the scheduler
-and lookup delays in it (4 and 2 cycles) are estimates.
+cycle and loses the next cycle to each tag write, takes victims by the
+round-robin pointer among unlocked ways, holds a hit at 13 users, and defers
+one miss in a locked set with an early entry. It has 16 miss entries, and the
+grant takes a block's users off two tiles a cycle. The AXI master sends one AR
+a cycle, data returns 128 cycles after it at one beat a cycle, and a beat
+waits in the fill buffer while reads use its bank groups or its entry has no
+way yet. Grants follow command order with the slice spacing and the egress
+reservation. The model has no pipeline stages beyond these, and its scheduler
+and lookup delays (4 and 2 cycles) are estimates, so it reads a little high.
 
 =============================================== ===============
 Figure                                          Seed 1
 =============================================== ===============
 lines of a macroblock                           61.9
 tile lookups of a macroblock                    136.1
-misses, merges into a pending fill, hits        46.0, 50.1, 39.9
-macroblocks with over four lines in one set     74 of 80
-lookups that waited for an unlocked way         124
-lookups that waited for a miss entry            299
-cycles a macroblock                             321.4
-samples per 1,000 cycles                        2,389
+misses, merges into a pending fill, hits        43.4, 47.6, 45.0
+macroblocks with over four lines in one set     67 of 80
+misses deferred in a locked set                 128
+lookups that waited for an unlocked way         82
+lookups that waited for a miss entry            397
+cycles a macroblock                             232.6
+samples per 1,000 cycles                        3,301
 =============================================== ===============
 
 Every cycle in which the crossbar could have granted the next block but did
@@ -699,34 +729,29 @@ not is counted against what held that block.
 =============================================== =====================
 Cause of a lost filter cycle                    Cycles a macroblock
 =============================================== =====================
-fill of a line whose lookup waited for a way    64.8
-fill of a line whose lookup waited for an entry 31.8
-fill latency not covered by the lookahead       30.6
+fill latency not covered by the lookahead       16.5
+fill of a line whose lookup waited for a way    11.9
+fill of a line whose lookup waited for an entry 10.1
 first block from cold caches                    2.0
-total                                           129.2
+total                                           40.5
 =============================================== =====================
 
-The stall term is therefore about 129 cycles a macroblock against the 53 that
-the target leaves, and the specified design runs at about 2,390 samples per
-1,000 cycles, 76% of the target. Seeds 2 and 3 give 2,408 and 2,344. The
-largest part is the set conflict of finding R8, which the folded index does
-not remove, because it comes from capacity. A macroblock needs 62 lines, and a
-stream has 64 ways, all of which the lookup has to lock at once when it runs a
-whole macroblock ahead. Even folded, some set of 74 of the 80 macroblocks needs
-five to eight of them. The lookup of the second picture's first luma block
-then waits until the first picture's blocks are read, so its misses start at
-most 96 filter cycles (the first picture's twelve blocks) before it is due,
-against a round trip of about 135. Half of all lost cycles are lost just
-before that block. The second part is the miss table. A cache's 46 misses a macroblock
-pass through 16 entries held about 135 cycles each, in three rounds, so the
-last misses of a macroblock start late even when its sets have room.
+The stall term is therefore about 41 cycles a macroblock against the 53 that
+the target leaves, and the model gives 3,301 samples per 1,000 cycles, 5% above
+the target and close to the 3,262 that the workload run gives on the RTL.
+Seeds 2 to 6 give 3,236 to 3,453. Set conflicts are still the largest cause. A
+macroblock needs 62 lines and its stream has 64 ways, so 67 of the 80
+macroblocks have a set that needs more than four, and a lookup there waits
+until an older block of the same macroblock is granted. The fold, the release
+at the grant and the deferred miss shorten that wait. With the first index and
+locks held to the last slice the same model lost 65 cycles a macroblock to it
+and gave 2,389. The miss table comes next, with 43 misses a macroblock through
+16 entries held about 135 cycles each.
 
-With the same seed the model gives 3,692 with eight ways a stream, 3,486 with
-the AXI latency cut to one cycle, and 2,631 with 32 miss entries. A deeper
-order FIFO makes it worse (1,854 at 128 blocks), because the lookahead then
+With the same seed the model gives 3,692 with eight ways a stream, 3,727 with
+the AXI latency cut to one cycle, and 3,439 with 32 miss entries. A deeper
+order FIFO makes it worse (2,427 at 128 blocks), because the lookahead then
 holds two macroblocks of one cache, whose misses take each other's entries.
-The target therefore needs a change of the architecture, which goes through
-the design review again.
 
 ``FILTER_COLUMNS`` stays 4. At 3 an 8x8 block takes strips of 3, 3 and 2
 columns (24 cycles) and the workload runs at 2.4 samples a cycle, under the
