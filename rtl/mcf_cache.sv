@@ -325,7 +325,19 @@ module mcf_cache
   assign scan_in_unused = scan_in;
 
 `ifndef SYNTHESIS
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) inv_done |-> locks_free && !lookup_busy)
+  // The checks start with the first reset, because the state before it is
+  // arbitrary
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on) inv_done |-> locks_free && !lookup_busy)
     else $error("invalidation ended with lines still locked");
 `endif
 

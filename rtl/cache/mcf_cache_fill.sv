@@ -199,7 +199,19 @@ module mcf_cache_fill
   assign empty = !(|valid);
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) fill_valid |-> !(&valid))
+  // The checks start with the first reset, because the state before it is
+  // arbitrary
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) fill_valid |-> !(&valid))
     else $error("fill buffer overflow");
 `endif
 

@@ -27,6 +27,20 @@ module mcf_cache_locks
   logic [LINES-1:0] locked;
   logic [LINES-1:0] full;
 
+`ifndef SYNTHESIS
+  // The checks start with the first reset, because the state before it is
+  // arbitrary
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+`endif
+
   for (genvar line = 0; line < LINES; line++) begin : g_line
     logic add;
     logic remove;
@@ -50,18 +64,18 @@ module mcf_cache_locks
 
 `ifndef SYNTHESIS
     // One block holds each of its lines once
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       !(remove_valid[0] && remove_valid[1] && remove_line[0] == LINE_BITS'(line) && remove_line[1] == LINE_BITS'(line)))
       else $error("line %0d released twice in one cycle", line);
 
-    assert property (@(posedge clk) disable iff (!rst_n) remove && !add |-> count[line] != '0)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) remove && !add |-> count[line] != '0)
       else $error("lock count of line %0d underflows", line);
 
-    assert property (@(posedge clk) disable iff (!rst_n) add && !remove |-> count[line] != '1)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) add && !remove |-> count[line] != '1)
       else $error("lock count of line %0d overflows", line);
 
     // A victim has no queued users and no fill on its way
-    assert property (@(posedge clk) disable iff (!rst_n) add && add_fresh |-> count[line] == '0 && !remove)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on) add && add_fresh |-> count[line] == '0 && !remove)
       else $error("line %0d evicted while locked", line);
 `endif
   end

@@ -809,7 +809,19 @@ module mcf_cache_lookup
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) b_valid && hit |-> $onehot(way_hit))
+  // The checks start with the first reset, because the state before it is
+  // arbitrary
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) b_valid && hit |-> $onehot(way_hit))
     else $error("tile hits two ways");
 `endif
 

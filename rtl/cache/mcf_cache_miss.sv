@@ -285,14 +285,26 @@ module mcf_cache_miss
   assign empty = !(|valid);
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) alloc_valid |-> !(&valid))
+  // The checks start with the first reset, because the state before it is
+  // arbitrary
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) alloc_valid |-> !(&valid))
     else $error("miss entry allocated with the table full");
 
-  assert property (@(posedge clk) disable iff (!rst_n) free_count == (MISS_ENTRY_BITS+1)'($countones(~valid)))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) free_count == (MISS_ENTRY_BITS+1)'($countones(~valid)))
     else $error("free miss entries miscounted");
 
   // A beat is written once, for an entry whose request has left
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     written_valid |-> valid[written_entry] && !pending[written_entry]
       && !(written_last ? second_written[written_entry] : first_written[written_entry]))
     else $error("unexpected fill beat for miss entry %0d", written_entry);

@@ -362,10 +362,22 @@ module mcf_cache_queue
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) accept |-> input_count < 2'd2)
+  // The checks start with the first reset, because the state before it is
+  // arbitrary
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) accept |-> input_count < 2'd2)
     else $error("descriptor input buffer overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n) fetch_take |-> fetch_valid)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) fetch_take |-> fetch_valid)
     else $error("fetch of an entry whose lookup is not done");
 `endif
 

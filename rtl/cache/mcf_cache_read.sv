@@ -517,36 +517,50 @@ module mcf_cache_read
   );
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) slice_grant |-> slice_ready)
+  // The checks start with the first reset, because the state before it is
+  // arbitrary
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) slice_grant |-> slice_ready)
     else $error("grant without slice_ready");
 
   // A granted block is read in consecutive cycles, so its slices leave without a gap
-  assert property (@(posedge clk) disable iff (!rst_n) block_active && !last_slice |=> block_active)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) block_active && !last_slice |=> block_active)
     else $error("read stalled inside a block");
 
-  assert property (@(posedge clk) disable iff (!rst_n) slice_valid && !slice_first |-> $past(slice_valid))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $past(checks_on) && slice_valid && !slice_first |-> $past(slice_valid))
     else $error("gap between the slices of a block");
 
-  assert property (@(posedge clk) disable iff (!rst_n) slice_grant |-> !block_active || last_slice)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) slice_grant |-> !block_active || last_slice)
     else $error("grant while a block is still being read");
 
   // The groups worked out a cycle ahead are those of the slice
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     slice_groups == (block_active ? groups_used(block_rows[0], block_rows[1], strip.parity, strip.right) : '0))
     else $error("bank groups of the slice worked out wrongly");
 
-  assert property (@(posedge clk) disable iff (!rst_n) write_valid |-> !read_busy[{1'b0, write_parity}] && !read_busy[{1'b1, write_parity}])
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) write_valid |-> !read_busy[{1'b0, write_parity}] && !read_busy[{1'b1, write_parity}])
     else $error("fill write meets a read");
-`endif
 
   // Latency bound, cache part: a slice leaves exactly READ_TO_SLICE cycles
   // after its line-memory read, the cycle in which its address is at the macros
   localparam int READ_TO_SLICE = 3;
 
-  assert property (@(posedge clk) disable iff (!rst_n) slice_valid == $past(s1_valid, READ_TO_SLICE))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    $past(checks_on, READ_TO_SLICE) |-> slice_valid == $past(s1_valid, READ_TO_SLICE))
     else $error("slice not %0d cycles after its line-memory read", READ_TO_SLICE);
 
-  assert property (@(posedge clk) disable iff (!rst_n) slice_valid |-> slice_first == $past(s1_first, READ_TO_SLICE))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    $past(checks_on, READ_TO_SLICE) && slice_valid |-> slice_first == $past(s1_first, READ_TO_SLICE))
     else $error("first slice not %0d cycles after its line-memory read", READ_TO_SLICE);
+`endif
 
 endmodule

@@ -91,7 +91,19 @@ module mcf_cache_release
   end
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> count < 3'(RELEASE_DEPTH) || pop)
+  // The checks start with the first reset, because the state before it is
+  // arbitrary
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) push |-> count < 3'(RELEASE_DEPTH) || pop)
     else $error("release queue overflow");
 `endif
 

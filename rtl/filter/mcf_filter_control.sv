@@ -208,9 +208,21 @@ module mcf_filter_control
   end
 
 `ifndef SYNTHESIS
+  // The checks start with the first reset, because the state before it is
+  // arbitrary
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Slice protocol
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_on) begin
       if (input_valid && input_first) begin
         assert (!in_block) else $error("filter: new block before the last one ended");
       end
@@ -282,9 +294,9 @@ module mcf_filter_control
       live <= '0;
       occupancy <= 0;
     end else begin
-      assert (read_missing == '0) else $error("filter: store row read before it was written");
-      assert (write_overlap == '0) else $error("filter: store row overwritten before its last use");
-      assert (occupancy_next <= 16) else $error("filter: store holds %0d rows", occupancy_next);
+      assert (!checks_on || read_missing == '0) else $error("filter: store row read before it was written");
+      assert (!checks_on || write_overlap == '0) else $error("filter: store row overwritten before its last use");
+      assert (!checks_on || occupancy_next <= 16) else $error("filter: store holds %0d rows", occupancy_next);
       live <= live_next;
       occupancy <= occupancy_next;
     end
@@ -302,10 +314,10 @@ module mcf_filter_control
     end else begin
       cycle <= cycle + 1;
       if (expected.size() != 0 && expected[0] == cycle) begin
-        assert (pred_valid) else $error("filter: row due at cycle %0d missing", cycle);
+        assert (!checks_on || pred_valid) else $error("filter: row due at cycle %0d missing", cycle);
         void'(expected.pop_front());
       end else begin
-        assert (!pred_valid) else $error("filter: row out of schedule at cycle %0d", cycle);
+        assert (!checks_on || !pred_valid) else $error("filter: row out of schedule at cycle %0d", cycle);
       end
       if (strip_start) begin
         for (int row = 0; row < (input_info.height8 && !input_info.chroma ? 8 : 4); row++) begin

@@ -153,6 +153,18 @@ module mcf_top_crossbar
   end
 
 `ifndef SYNTHESIS
+  // The checks start with the first reset, because the state before it is
+  // arbitrary
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Slice timing check: a granted block's N slices arrive GRANT_TO_SLICE cycles
   // after slice_grant, in consecutive cycles, and no other slice is seen.
   logic [GRANT_TO_SLICE:0] expect_start;
@@ -193,7 +205,7 @@ module mcf_top_crossbar
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert ($onehot0(slice_valid))
         else $error("slices of two caches in one cycle: %b", slice_valid);
       assert (slice_valid == expect_valid)
@@ -206,14 +218,14 @@ module mcf_top_crossbar
         else $error("egress reservation overrun");
     end
   end
-`endif
 
   // Latency bound, top part at the filter input: a cache's slice is at the
   // filter in the next cycle
-  assert property (@(posedge clk) disable iff (!rst_n) any_slice |=> filter_valid)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) any_slice |=> filter_valid)
     else $error("slice held in the crossbar");
 
-  assert property (@(posedge clk) disable iff (!rst_n) filter_valid |-> $past(any_slice))
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $past(checks_on) && filter_valid |-> $past(any_slice))
     else $error("filter slice without a cache slice the cycle before");
+`endif
 
 endmodule

@@ -80,22 +80,34 @@ module mcf_top_egress
   assign word_sent = pred_valid && pred_ready;
 
 `ifndef SYNTHESIS
+  // The checks start with the first reset, because the state before it is
+  // arbitrary
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(buffer_push && buffer_full && !buffer_pop))
         else $error("filter word lost: prediction buffer full");
     end
   end
-`endif
 
   // Latency bound, top part at the output: with the buffer empty and
   // pred_ready high, a filter word is on pred_data in the next cycle, and the
   // buffer stays empty
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     filter_valid && !buffer_valid && pred_ready |=> pred_valid && pred_data == $past(filter_data))
     else $error("filter word not passed straight to pred_data");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !buffer_valid && pred_ready |=> !buffer_valid)
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !buffer_valid && pred_ready |=> !buffer_valid)
     else $error("prediction buffer filled while pred_ready was high");
+`endif
 
 endmodule

@@ -68,8 +68,20 @@ module mcf_top_fifo #(
   assign full = count == COUNT_BITS'(DEPTH);
 
 `ifndef SYNTHESIS
+  // The checks start with the first reset, because the state before it is
+  // arbitrary
+  bit checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(push && full && !pop)) else $error("push into a full FIFO");
       assert (!(pop && !head_valid)) else $error("pop from an empty FIFO");
     end
