@@ -39,6 +39,11 @@ module mcf_cache_locks
       checks_on <= 1'b1;
     end
   end
+
+  // One block holds each of its lines once
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+    !(remove_valid == 2'b11 && remove_line[0] == remove_line[1]))
+    else $error("line %0d released twice in one cycle", remove_line[0]);
 `endif
 
   for (genvar line = 0; line < LINES; line++) begin : g_line
@@ -63,11 +68,6 @@ module mcf_cache_locks
     assign full[line] = count[line] >= LOCK_BITS'(LOCK_LIMIT);
 
 `ifndef SYNTHESIS
-    // One block holds each of its lines once
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
-      !(remove_valid[0] && remove_valid[1] && remove_line[0] == LINE_BITS'(line) && remove_line[1] == LINE_BITS'(line)))
-      else $error("line %0d released twice in one cycle", line);
-
     assert property (@(posedge clk) disable iff (!rst_n || !checks_on) remove && !add |-> count[line] != '0)
       else $error("lock count of line %0d underflows", line);
 
