@@ -494,8 +494,10 @@ module mcf_cache_lookup
   always_comb begin
     b_merge = c_valid && !c_defer && !(c_deferred && deferred_done) && c_stream == b_stream && c_slot == b_slot;
     b_found.ways = slot_ways[b_stream][b_slot];
-    if (b_merge) begin
-      b_found.ways[c_tile * WAY_BITS +: WAY_BITS] = c_way;
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (b_merge && c_tile == 4'(tile)) begin
+        b_found.ways[tile * WAY_BITS +: WAY_BITS] = c_way;
+      end
     end
     b_found.row_span = slot_word[b_stream][b_slot].row_span;
     b_found.column_span = slot_word[b_stream][b_slot].column_span;
@@ -511,13 +513,21 @@ module mcf_cache_lookup
 
   always_comb begin
     slot_done_word = c_found;
-    slot_done_word.ways[c_tile * WAY_BITS +: WAY_BITS] = c_way;
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (c_tile == 4'(tile)) begin
+        slot_done_word.ways[tile * WAY_BITS +: WAY_BITS] = c_way;
+      end
+    end
     done_valid = c_valid && ((c_last && !c_block_deferred) || (c_deferred && deferred_done));
     done_entry = c_entry;
     done_word = slot_done_word;
     if (c_deferred && deferred_done) begin
       done_word = deferred_word;
-      done_word.ways[c_tile * WAY_BITS +: WAY_BITS] = c_way;
+      for (int tile = 0; tile < TILES; tile++) begin
+        if (c_tile == 4'(tile)) begin
+          done_word.ways[tile * WAY_BITS +: WAY_BITS] = c_way;
+        end
+      end
     end
   end
 
@@ -699,7 +709,11 @@ module mcf_cache_lookup
         slot_word[stream][loading_slot[stream]].picture <= load_word.picture;
       end
       if (c_valid && !c_defer && !(c_deferred && deferred_done) && c_stream == 2'(stream)) begin
-        slot_ways[stream][c_slot][c_tile * WAY_BITS +: WAY_BITS] <= c_way;
+        for (int tile = 0; tile < TILES; tile++) begin
+          if (c_tile == 4'(tile)) begin
+            slot_ways[stream][c_slot][tile * WAY_BITS +: WAY_BITS] <= c_way;
+          end
+        end
       end
     end
   end
