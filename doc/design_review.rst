@@ -10,8 +10,10 @@ Nothing was simulated or laid out for the review. Findings R1 to R14 come from
 that review, and S1 to S4 from a second review of the plan with its first fixes
 in place. Each fix below is part of the specification.
 
-The last column names the test or run that covers each case. None of them has
-been run yet, and their results will go into the run records.
+The last column names the test or run that covers each case. The bench runs
+and the first synthesis and placement runs named there have been made, and
+their results are in the run records. Findings whose cover is a later layout
+or sign-off run (routing, IR drop, flat timing) have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -157,8 +159,8 @@ been run yet, and their results will go into the run records.
      - serious
      - Reads of a granted block are never stalled. Fill beats wait in the fill
        buffer, whose fullness holds ``m_axi_rready`` low through
-       ``fill_ready``. The next grant comes at least N cycles after the
-       previous one.
+       ``fill_ready``. The next grant comes no sooner than the previous
+       block's slice count in cycles after the previous grant.
      - Crossbar slice timing assertion. Directed sequences that alternate
        between caches. ``backpressure`` run.
    * - S2
