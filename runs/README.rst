@@ -33,4 +33,7 @@ Record                      Commit   Level                      Stage      WNS (
 ``place_3.rst``             d60ccd7  ``mcf_top``                placement  +67       0         +1         0         n/a  3,196 + 351
 ``place_3.rst``             d1e24b8  ``mcf_cache``              placement  +102      0         -1         0         n/a  5,661 + 6,071
 ``place_3.rst``             d1e24b8  ``mcf_top``                placement  +84       0         +4         0         n/a  3,194 + 351
+``place_4.rst``             17548a6  ``mcf_cache``              placement  +92       0         -1         0         n/a  5,687 + 6,071
+``place_4.rst``             17548a6  ``mcf_filter``             placement  +31       0         -7         0         n/a  2,346
+``place_4.rst``             17548a6  ``mcf_top``                placement  +88       0         +5         0         n/a  3,215 + 351
 ==========================  =======  =========================  =========  ========  ========  =========  ========  ===  =============
