@@ -13,6 +13,8 @@ CORE_PERIOD ?= 1041.7
 FAST_PERIOD ?= 1000
 
 # Kit views at the slow corner; SLVT is left to timing repair
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR = $(PLATFORM_DIR)/lef
