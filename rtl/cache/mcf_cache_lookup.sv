@@ -491,13 +491,27 @@ module mcf_cache_lookup
 
   // The block's word is selected in the compare cycle, with the way that the
   // tile ahead writes in the same cycle
+  // A way put into a window's way list. The tile is matched against each
+  // constant position, because a part-select write at a variable position is
+  // read differently by some tools.
+  function automatic logic [WAYS_FIELD_BITS-1:0] with_way(
+    input logic [WAYS_FIELD_BITS-1:0] ways,
+    input logic [3:0] tile,
+    input logic [WAY_BITS-1:0] way
+  );
+    for (int index = 0; index < TILES; index++) begin
+      if (tile == 4'(index)) begin
+        ways[index * WAY_BITS +: WAY_BITS] = way;
+      end
+    end
+    return ways;
+  endfunction
+
   always_comb begin
     b_merge = c_valid && !c_defer && !(c_deferred && deferred_done) && c_stream == b_stream && c_slot == b_slot;
     b_found.ways = slot_ways[b_stream][b_slot];
-    for (int tile = 0; tile < TILES; tile++) begin
-      if (b_merge && c_tile == 4'(tile)) begin
-        b_found.ways[tile * WAY_BITS +: WAY_BITS] = c_way;
-      end
+    if (b_merge) begin
+      b_found.ways = with_way(b_found.ways, c_tile, c_way);
     end
     b_found.row_span = slot_word[b_stream][b_slot].row_span;
     b_found.column_span = slot_word[b_stream][b_slot].column_span;
@@ -513,21 +527,13 @@ module mcf_cache_lookup
 
   always_comb begin
     slot_done_word = c_found;
-    for (int tile = 0; tile < TILES; tile++) begin
-      if (c_tile == 4'(tile)) begin
-        slot_done_word.ways[tile * WAY_BITS +: WAY_BITS] = c_way;
-      end
-    end
+    slot_done_word.ways = with_way(c_found.ways, c_tile, c_way);
     done_valid = c_valid && ((c_last && !c_block_deferred) || (c_deferred && deferred_done));
     done_entry = c_entry;
     done_word = slot_done_word;
     if (c_deferred && deferred_done) begin
       done_word = deferred_word;
-      for (int tile = 0; tile < TILES; tile++) begin
-        if (c_tile == 4'(tile)) begin
-          done_word.ways[tile * WAY_BITS +: WAY_BITS] = c_way;
-        end
-      end
+      done_word.ways = with_way(deferred_word.ways, c_tile, c_way);
     end
   end
 
@@ -709,11 +715,7 @@ module mcf_cache_lookup
         slot_word[stream][loading_slot[stream]].picture <= load_word.picture;
       end
       if (c_valid && !c_defer && !(c_deferred && deferred_done) && c_stream == 2'(stream)) begin
-        for (int tile = 0; tile < TILES; tile++) begin
-          if (c_tile == 4'(tile)) begin
-            slot_ways[stream][c_slot][tile * WAY_BITS +: WAY_BITS] <= c_way;
-          end
-        end
+        slot_ways[stream][c_slot] <= with_way(slot_ways[stream][c_slot], c_tile, c_way);
       end
     end
   end
