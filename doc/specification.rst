@@ -261,14 +261,14 @@ Queue, lookup and locks
 
 Descriptors enter the prefetch queue (32 entries) in arrival order. The lookup
 takes each stream's descriptors in order, one tile a cycle, ahead of the reads.
-Each stream has two descriptor slots, and the next descriptor is loaded while
-the current one is looked up, so the next window's first tile follows the last
-tile of the current one in the next cycle. A run of 4x4 luma hits, whose
-windows have six tiles and six slices, then keeps the filter busy.
 For each tile it either finds the line, or chooses a victim way, writes the new
 tag and allocates a miss entry. The way is written into a flop array beside the
 queue, so the reads need no second tag access. A luma window touches at most 3
-by 5 tiles, so the array holds 15 ways (30 bits) an entry.
+by 5 tiles, so the array holds 15 ways (30 bits) an entry. Each stream has two
+descriptor slots, and the next descriptor is loaded while the current one is
+looked up, so the next window's first tile follows the last tile of the
+current one in the next cycle. A run of 4x4 luma hits, whose windows have six
+tiles and six slices, then keeps the filter busy.
 
 A descriptor (71 bits) does not fit one 46-bit word of the 32x46 queue memory.
 The memory therefore holds what the lookup needs (base, picture, component,
@@ -294,22 +294,22 @@ it is read.
 The victim is the next unlocked way after a per-set round-robin pointer.
 When every way of a set is locked, or no miss entry is free, that stream's
 lookup waits, and the other streams of the cache go on, because no two streams
-share a set.
-
-A miss that finds every way of its set locked is deferred rather than waited
-for, once a cache and while a miss entry is free. The entry is taken at once,
-so the line's read goes out, and the stream goes on with its next tiles and
-blocks. Those of its tiles that fall into the deferred tile's set wait, though,
-hits included, because they could lock the way that it needs, and no younger
-block is granted before it. The deferred tile is looked up again after each
-lock release and goes ahead of the contexts. When it finds a way it takes the
-early entry, the tag and the lock, and its block is done. Until then the
-entry's beats wait in the fill buffer, where two of the eight places are
-enough for them. The macroblock's later misses are thus sent a whole
-macroblock ahead instead of after the wait, which raised the workload from
-3,163 to 3,262 samples per 1,000 cycles. The wait always ends. A window has at most two tiles in one set
+share a set. The wait always ends. A window has at most two tiles in one set
 (four tile rows and two tile columns apart), and the locks in a stream's sets
 belong to its older blocks, which are granted in order and release them.
+
+A miss that finds every way of its set locked is deferred instead, if no other
+tile of the cache is deferred and a miss entry is free. Its early entry is taken
+at once, so the line's read goes out, and the stream goes on with its next
+tiles and blocks. Those of its tiles that fall into the deferred tile's set
+wait, though, hits included, because they could lock the way that it needs,
+and no younger block is granted before it. The deferred tile is looked up again
+after each lock release and goes ahead of the contexts. When it finds a way it
+gives the early entry its line, takes the tag and the lock, and its block is
+done. Until then the entry's beats wait in the fill buffer, where two of the
+eight places are enough for them. The macroblock's later misses are thus sent
+a whole macroblock ahead instead of after the wait, which raised the workload
+from 3,163 to 3,262 samples per 1,000 cycles.
 
 Miss table
 ~~~~~~~~~~
