@@ -354,8 +354,27 @@ module mcf_tb;
   longint last_progress_cycle = 0;
   int group_now = 0;
 
+  // Longest span of cmd_ready low while a BASE write is open, counted in the
+  // driver's own cycle numbers. With no other traffic it runs from the take
+  // of the write to its acknowledge.
+  longint low_since = -1;
+  longint longest_low_first = 0;
+  longint longest_low_last = -1;
+
   always @(posedge core_clk) begin
     bit taken;
+    if (write_open && write_address < SIZE_FIRST && core_rst_n === 1'b1) begin
+      if (cmd_ready === 1'b0) begin
+        if (low_since < 0)
+          low_since = cycle;
+        if (cycle - low_since > longest_low_last - longest_low_first) begin
+          longest_low_first = low_since;
+          longest_low_last = cycle;
+        end
+      end else begin
+        low_since = -1;
+      end
+    end
     taken = core_rst_n === 1'b1 && cmd_valid === 1'b1 && cmd_ready === 1'b1;
     if (taken)
       accept_command(offered);
@@ -387,6 +406,8 @@ module mcf_tb;
   longint group_first_accept [int];
   longint group_first_word [int];
   longint group_last_word [int];
+  realtime group_last_time [int];
+  int resolution_at [longint];
   int group_words [int];
   int structure_only_blocks = 0;
 
@@ -512,11 +533,13 @@ module mcf_tb;
       group_words[block.group] = 0;
     end
     group_last_word[block.group] = cycle;
+    group_last_time[block.group] = $realtime;
     group_words[block.group]++;
 
     if (block.next_word == block.words) begin
       if (block.window != 0 && !block.failed && !block.structure_only) begin
         verdict = block.resolution();
+        resolution_at[block.accept_cycle] = verdict;
         if (verdict == 1)
           window_new_seen[block.window] = 1'b1;
         if (verdict == 2 && window_new_seen.exists(block.window))
@@ -720,6 +743,9 @@ module mcf_tb;
     access_address = address;
     request_time = $realtime;
     ready_high_times.delete();
+    low_since = -1;
+    longest_low_first = 0;
+    longest_low_last = -1;
     skip_ready_check = (request_time - reg_release_time < 200.0) || (request_time - core_release_time < 200.0) ||
                        core_rst_n !== 1'b1;
     if (write && address < STATUS) begin
@@ -1085,6 +1111,7 @@ module mcf_tb;
     memory.in_order = 1'b0;
     memory.error_percent = error_percent;
     memory.error_beats_mode = 0;
+    memory.line_latency.delete();
   endtask
 
   task automatic send_random(int count, int first_stream, int streams, int pictures, int style);
@@ -1374,8 +1401,10 @@ module mcf_tb;
                                   stimulus::random_in(-9, 9), stimulus::random_in(-9, 9), i));
     wait_idle("evictions with a fast slave");
     configure_memory(40, 80, 0, 0, 1'b0, 0);
+  endtask
 
-    // Every block size and fractional phase
+  // Every block size and fractional phase
+  task automatic test_phases();
     for (int shape = 0; shape < 4; shape++)
       for (int x_frac = 0; x_frac < 4; x_frac++)
         for (int y_frac = 0; y_frac < 4; y_frac++)
@@ -1390,6 +1419,227 @@ module mcf_tb;
                                       stimulus::random_in(0, 530), 8 * stimulus::random_in(-20, 20) + x_frac,
                                       8 * stimulus::random_in(-20, 20) + y_frac, $urandom_range(3)));
     wait_idle("every size and phase");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Lock, eviction and fill cases of the protocol models
+
+  // A Cb block whose 7x7 window starts at the corner of tile (tile_x,
+  // tile_y), so that it reads that tile and the one below it. With picture
+  // 0 or 2, tiles at tile_x 1, 5, 9 and so on of tile row 8 share one set,
+  // and those of row 9 another.
+  function automatic command_t chroma_at(int stream, int picture, int tile_x, int tile_y, int tag);
+    return stimulus::make_command(stream, picture, 1, 1'b0, 1'b0, 12 * tile_x + 1, 4 * tile_y + 1, 3, 5, tag);
+  endfunction
+
+  // An 8x8 luma block whose window starts one column into tile tile_x, so
+  // that its first strip reads only that tile column and its second strip
+  // reads column tile_x + 1 as well
+  function automatic command_t luma_split_at(int stream, int picture, int tile_x, int tile_y, int tag);
+    return stimulus::make_command(stream, picture, 0, 1'b1, 1'b1, 12 * tile_x + 4, 4 * tile_y + 3, 1, 2, tag);
+  endfunction
+
+  function automatic line_t chroma_line(int stream, int picture, int tile_x, int tile_y);
+    return make_line(base_table[slot_of(stream, picture)][BASE_BITS-1:0], 1, tile_y, tile_x);
+  endfunction
+
+  // Two 8x8 blocks of stream 1 fill the egress reservation while pred_ready
+  // is low, so no later block is granted and every later lock stays
+  task automatic hold_grants();
+    pred_ready_mode = 3;
+    for (int i = 0; i < 2; i++)
+      send(stimulus::make_command(1, 0, 0, 1'b1, 1'b1, 640 + 8 * i, 640, 2, 3, i));
+  endtask
+
+  task automatic release_grants(int after);
+    while (command_queue.size() != 0 || cmd_valid === 1'b1)
+      @(posedge core_clk);
+    wait_cycles(after);
+    pred_ready_mode = 0;
+  endtask
+
+  task automatic send_after(command_t command, int gap);
+    while (command_queue.size() != 0 || cmd_valid === 1'b1)
+      @(posedge core_clk);
+    wait_cycles(gap);
+    send(command);
+  endtask
+
+  task automatic test_sets();
+    int row_tiles [4] = '{1, 5, 9, 13};
+    int other_tiles [4] = '{33, 37, 41, 45};
+    int column;
+    int waited;
+    int missing;
+    line_t line;
+    line_t lines [$];
+    for (int stream = 7; stream < 16; stream++)
+      setup_stream(stream, 1920, 1088, 1, 1'b0);
+
+    // Every way of every set is used and granted, and afterwards each set
+    // of two streams at a time takes four new lines while the grants are
+    // held. One set of each of the two streams gets a fifth line, whose miss
+    // is deferred and read at once. A way whose lock was not released would
+    // leave a second miss in its cache without a way, and that read would
+    // not go out.
+    for (int stream = 0; stream < 16; stream++)
+      for (int i = 0; i < 8; i++)
+        send(stimulus::make_command(stream, 0, 0, 1'b1, 1'b1, 1203 + 24 * (i % 2), 803 + 16 * (i / 2), 1, 2, i));
+    wait_idle("every way of every set");
+    for (int pair = 0; pair < 8; pair++) begin
+      hold_grants();
+      lines.delete();
+      for (int stream = 2 * pair; stream < 2 * pair + 2; stream++) begin
+        for (int i = 0; i < 8; i++)
+          send(stimulus::make_command(stream, 0, 0, 1'b1, 1'b1, 1203 + 24 * (i % 2), 867 + 16 * (i / 2), 1, 2, i));
+        send(stimulus::make_command(stream, 0, 0, 1'b0, 1'b0, 1203, 924, 1, 2, 0));
+        for (int tile_y = 216; tile_y < 233; tile_y++)
+          for (int tile_x = 100; tile_x < (tile_y < 232 ? 104 : 101); tile_x++)
+            lines.push_back(make_line(base_table[slot_of(stream, 0)][BASE_BITS-1:0], 0, tile_y, tile_x));
+      end
+      waited = 0;
+      missing = lines.size();
+      while (missing > 0 && waited < 1500) begin
+        wait_cycles(20);
+        waited += 20;
+        missing = 0;
+        foreach (lines[i])
+          missing += memory.reads_of(lines[i]) == 0;
+      end
+      if (missing > 0)
+        fail($sformatf("%0d of %0d lines not read %0d cycles after their blocks were queued with every way of their sets unlocked",
+                       missing, lines.size(), waited));
+      pred_ready_mode = 0;
+      wait_idle("four new lines in every set");
+    end
+
+    // One line that queued blocks keep needing while grants release it and
+    // misses in its set evict the other ways
+    for (int round = 0; round < 2; round++) begin
+      configure_memory(round == 0 ? 1 : 20, round == 0 ? 4 : 40, 0, 0, 1'b1, 0);
+      for (int i = 0; i < 15; i++) begin
+        send(chroma_at(6, 0, 5, 30 + 20 * round, 3 * i));
+        send(chroma_at(6, 0, 9 + 4 * i, 30 + 20 * round, 3 * i + 1));
+        send(chroma_at(6, 0, 5, 30 + 20 * round, 3 * i + 2));
+      end
+      wait_idle("a line kept locked while its set is evicted");
+    end
+    configure_memory(40, 80, 0, 0, 1'b0, 0);
+    for (int stream = 2; stream < 6; stream++)
+      set_base(stream, 2, fresh_buffer(1'b0));
+
+    // A block evicts a line of a set whose four ways were all granted, and
+    // the next block starts on a line of that set. Each of streams 12 to 15
+    // takes another of the four lines, and both lookup orders of a window
+    // are covered: the first pair ends and starts going down the tile rows,
+    // the second going up.
+    for (int order = 0; order < 2; order++) begin
+      hold_grants();
+      for (int stream = 12; stream < 16; stream++)
+        for (int i = 0; i < 4; i++)
+          send(chroma_at(stream, 0, order == 0 ? row_tiles[i] : other_tiles[i], 8, i));
+      release_grants(120);
+      wait_idle("four lines of a set granted");
+      for (int stream = 12; stream < 16; stream++) begin
+        send(chroma_at(stream, 0, order == 0 ? 17 : 49, order == 0 ? 7 : 8, 0));
+        send(chroma_at(stream, 0, order == 0 ? row_tiles[stream - 12] : other_tiles[stream - 12], order == 0 ? 8 : 7, 1));
+      end
+      wait_idle("a block on the line that the block before it evicted");
+    end
+
+    // Three ways of a set locked by held blocks, then back to back a miss
+    // into the last unlocked way and a miss of another line of the set. The
+    // pairs meet in row 9 going down and in row 8 going up.
+    for (int order = 0; order < 2; order++) begin
+      column = order == 0 ? 1 : 0;
+      hold_grants();
+      for (int i = 1; i < 4; i++)
+        send(chroma_at(7, 0, 4 * i + column, 8, i));
+      send(chroma_at(7, 0, 16 + column, 8, 0));
+      send(chroma_at(7, 0, 20 + column, order == 0 ? 9 : 7, 1));
+      release_grants(150);
+      wait_idle("two misses into the last unlocked way of a set");
+    end
+
+    // A hit on an unlocked line, the window's other tile, then a miss in the
+    // hit's set, with the grants held until the miss has filled. Each of
+    // streams 8 to 11 hits another of the four lines.
+    hold_grants();
+    for (int stream = 8; stream < 12; stream++)
+      for (int i = 0; i < 4; i++)
+        send(chroma_at(stream, 0, row_tiles[i], 8, i));
+    release_grants(120);
+    wait_idle("four unlocked lines of a set");
+    hold_grants();
+    for (int stream = 8; stream < 12; stream++) begin
+      send(chroma_at(stream, 0, row_tiles[stream - 8], 8, 2));
+      send(chroma_at(stream, 0, 17, 8, 3));
+    end
+    release_grants(200);
+    wait_idle("a miss two lookups after a hit in its set");
+
+    // A fast slave while a younger block misses into the way that a grant
+    // has just released. The granted 8x8 block reads that way only in its
+    // second strip, so a fill written during its first strip would be read
+    // back. The younger block comes at a growing distance, so that its miss
+    // is looked up before, during and after the release and is deferred in
+    // some cases, and in the last four its beats are already buffered when
+    // the held grant frees the way.
+    configure_memory(1, 2, 0, 0, 1'b1, 0);
+    for (int trial = 0; trial < 16; trial++) begin
+      hold_grants();
+      send(luma_split_at(0, 0, 0, 8, 0));
+      for (int i = 1; i < 4; i++)
+        send(chroma_at(0, 0, row_tiles[i], 8, i));
+      release_grants(60);
+      wait_idle("lines of a granted block and three held ones");
+      if (trial >= 12)
+        hold_grants();
+      send(luma_split_at(0, 0, 0, 8, 0));
+      for (int i = 1; i < 4; i++)
+        send(chroma_at(0, 0, row_tiles[i], 8, i));
+      send_after(chroma_at(0, 0, 17 + 4 * trial, 8, 0), trial < 12 ? trial : 0);
+      if (trial >= 12)
+        release_grants(60);
+      wait_idle("a younger miss into a just-released way");
+    end
+    configure_memory(40, 80, 0, 0, 1'b0, 0);
+
+    // A deferred miss whose beats return at once, while the blocks that hold
+    // its set and one of another stream still wait for their fills
+    for (int round = 0; round < 2; round++) begin
+      configure_memory(250, 300, 0, 0, 1'b1, 0);
+      for (int row = 8; row < 10; row++) begin
+        line = chroma_line(2, 2, 17 + 4 * round, row);
+        memory.line_latency[line] = 2 + 18 * round;
+      end
+      send(chroma_at(10, 0, 3 + 4 * round, 20, 0));
+      for (int i = 0; i < 4; i++)
+        send(chroma_at(2, 2, row_tiles[i] + 32 * round, 8, i));
+      send(chroma_at(2, 2, 17 + 4 * round, 8, 0));
+      wait_idle("early beats of a deferred miss");
+    end
+    configure_memory(40, 80, 0, 0, 1'b0, 0);
+
+    // Twenty blocks of one stream that all need the same two lines, queued
+    // while the fill is pending and then while the grants are held
+    for (int row = 8; row < 10; row++)
+      memory.line_latency[chroma_line(3, 2, 5, row)] = 300;
+    for (int i = 0; i < 20; i++)
+      send(stimulus::make_command(3, 2, 1, 1'b0, 1'b0, 61 + i % 5, 33 + (i / 5) % 2, 1 + i % 7, 1 + i % 5, i));
+    wait_idle("twenty blocks on a pending line");
+    for (int row = 8; row < 10; row++)
+      if (memory.reads_of(chroma_line(3, 2, 5, row)) != 1)
+        fail($sformatf("line %h that twenty blocks need was read %0d times", chroma_line(3, 2, 5, row),
+                       memory.reads_of(chroma_line(3, 2, 5, row))));
+    configure_memory(40, 80, 0, 0, 1'b0, 0);
+    send(chroma_at(5, 2, 5, 8, 0));
+    wait_idle("a line for twenty held blocks");
+    hold_grants();
+    for (int i = 0; i < 20; i++)
+      send(stimulus::make_command(5, 2, 1, 1'b0, 1'b0, 61 + i % 5, 33 + (i / 5) % 2, 1 + i % 7, 1 + i % 5, i));
+    release_grants(150);
+    wait_idle("twenty blocks on one line behind held grants");
   endtask
 
   // ------------------------------------------------------------------
@@ -1645,9 +1895,15 @@ module mcf_tb;
 
   task automatic test_base_write();
     logic [31:0] value;
+    logic [31:0] data;
+    bit acked;
     command_t blocks [$];
+    command_t command;
     int buffer;
     int reads_before [$];
+    int verdict;
+    int next_cycle_cases;
+    longint accepted;
     picture_t picture;
     line_t lines [$];
     configure_memory(150, 200, 0, 0, 1'b0, 0);
@@ -1706,6 +1962,79 @@ module mcf_tb;
           fail($sformatf("line %h of the reused buffer was not read again after its BASE write", lines[i]));
     end
 
+    // A fetch that misses, then at once a BASE write of its entry with the
+    // same value. The fetch returns the picture, the write is acknowledged
+    // after the fetch's last word, and the next fetch reads the lines again.
+    for (int delay = 0; delay < 3; delay++) begin
+      command = stimulus::make_command(7, 1, 0, 1'b1, 1'b1, 400 + 40 * delay, 300, 1, 2, delay);
+      group_now = 30 + delay;
+      send(command);
+      group_now = 0;
+      wait_cycles(12 * delay);
+      reg_start(1'b1, 10'(slot_of(7, 1)), base_table[slot_of(7, 1)]);
+      reg_wait_ack(data, acked);
+      reg_end(1'b0);
+      if (!acked)
+        fail("BASE write after a fetch of its entry not acknowledged");
+      else if (!group_last_time.exists(30 + delay) || ack_time < group_last_time[30 + delay])
+        fail($sformatf("BASE write acknowledged at %0.3f ns, before the last word of the fetch taken just before it",
+                       ack_time));
+      wait_idle("fetch before a same-value BASE write");
+      picture.base = base_table[slot_of(7, 1)];
+      picture.generation = generation[picture.base[BASE_BITS-1:0]];
+      picture.width = 16'd1280;
+      picture.height = 16'd720;
+      stimulus::needed_lines(command, picture, lines);
+      reads_before.delete();
+      foreach (lines[i])
+        reads_before.push_back(memory.reads_of(lines[i]));
+      send(command);
+      wait_idle("fetch after a same-value BASE write");
+      foreach (lines[i])
+        if (memory.reads_of(lines[i]) == reads_before[i])
+          fail($sformatf("line %h was not read again after a same-value BASE write", lines[i]));
+    end
+
+    // A two-line fetch that misses, offered in each core cycle around the
+    // take of a BASE write of its entry to another buffer. A fetch taken
+    // before cmd_ready falls for the write returns the old picture, and one
+    // taken after it the new one. Note that reg_ack can rise some cycles
+    // before cmd_ready does, and a fetch taken after the acknowledge is
+    // checked against the new value alone.
+    // The second half sends three such fetches back to back, so that some
+    // are still on their way to the caches when the write is taken.
+    next_cycle_cases = 0;
+    for (int offset = 0; offset < 32; offset++) begin
+      value = fresh_buffer(1'b0);
+      accept_log.delete();
+      fork
+        reg_access(1'b1, 10'(slot_of(7, 2)), value, data, acked);
+        begin
+          while (reg_req !== 1'b1)
+            @(posedge core_clk);
+          wait_cycles(offset % 16);
+          for (int i = 0; i <= 2 * (offset / 16); i++)
+            send(chroma_at(7, 2, 1 + 2 * (offset % 16), 40 + 3 * i + 9 * (offset / 16), i));
+        end
+      join
+      wait_idle("fetch against a BASE write of its entry");
+      foreach (accept_log[i]) begin
+        accepted = accept_log[i];
+        verdict = resolution_at.exists(accepted) ? resolution_at[accepted] : 0;
+        if (accepted < longest_low_first && verdict != 2)
+          fail($sformatf("fetch taken in cycle %0d, before cmd_ready fell in cycle %0d for a BASE write of its entry, did not return the old picture",
+                         accepted, longest_low_first));
+        if (accepted > longest_low_last && resolution_at.exists(accepted) && verdict != 1)
+          fail($sformatf("fetch taken in cycle %0d, after a BASE write of its entry (cmd_ready low in cycles %0d to %0d), did not return the new picture",
+                         accepted, longest_low_first, longest_low_last));
+        if (accepted == longest_low_first - 1)
+          next_cycle_cases++;
+      end
+    end
+    $display("fetches taken in the cycle before the BASE write of their entry: %0d", next_cycle_cases);
+    if (next_cycle_cases == 0)
+      fail("bench: no fetch was taken in the cycle before the BASE write of its entry");
+
     // A BASE write of another stream's slot while this stream streams
     for (int i = 0; i < 30; i++)
       send(random_command(1, $urandom_range(3), 2));
@@ -1720,7 +2049,16 @@ module mcf_tb;
   // ------------------------------------------------------------------
   // Core reset
 
+  bit cut_ids [int];
+  bit reissued_ids [int];
+  bit watch_ids = 1'b0;
+
+  always @(posedge core_clk)
+    if (watch_ids && core_rst_n === 1'b1 && m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1)
+      reissued_ids[int'(m_axi_arid)] = 1'b1;
+
   task automatic test_core_reset();
+    int reused;
     logic [31:0] data;
     logic [31:0] value;
     logic [9:0] address;
@@ -1876,6 +2214,61 @@ module mcf_tb;
       send_random(20, 0, 8, 2, 2);
       wait_idle("traffic after a reset during an acknowledge");
     end
+
+    // A core reset while reg_ack is high, with reg_req held through the
+    // reset and the tag clear. reg_ack stays high and reg_rdata stable until
+    // reg_req falls, and no second acknowledge follows.
+    for (int variant = 0; variant < 2; variant++) begin
+      value = fresh_buffer(1'b0);
+      if (variant == 0)
+        reg_start(1'b1, 10'(slot_of(2, 6)), value);
+      else
+        reg_start(1'b0, SIZE_FIRST + 10'd3, '0);
+      reg_wait_ack(data, acked);
+      if (!acked)
+        fail("register access before a core reset not acknowledged");
+      if (variant == 1 && data !== size_table[3])
+        fail($sformatf("SIZE 3 reads %h, expected %h", data, size_table[3]));
+      wait_cycles(stimulus::random_in(0, 12));
+      pulse_core_reset(core_period * stimulus::random_in(4, 10) + 0.37);
+      wait_cycles(TAG_CLEAR_CYCLES + 80);
+      if (reg_ack !== 1'b1)
+        fail("reg_ack fell during a core reset while reg_req was held high");
+      reg_end(1'b1);
+      check_register(10'(slot_of(2, 6)));
+      check_register(SIZE_FIRST + 10'd3);
+      for (int stream = 0; stream < 8; stream++)
+        set_size(stream, 640 + 128 * stream, 360 + 64 * stream);
+    end
+
+    // A core reset with reads outstanding, then fetches whose misses reuse
+    // the IDs of those reads. Each returns its own line.
+    configure_memory(200, 300, 0, 0, 1'b1, 0);
+    for (int stream = 0; stream < 4; stream++)
+      for (int i = 0; i < 3; i++)
+        send(stimulus::make_command(stream, 0, 0, 1'b1, 1'b1, 96 + 64 * i, 64 + 32 * stream, 1, 1, i));
+    wait_cycles(80);
+    cut_ids.delete();
+    for (int id = 0; id < 64; id++)
+      if (memory.busy[id])
+        cut_ids[id] = 1'b1;
+    pulse_core_reset(core_reset_min() + 0.3);
+    for (int stream = 0; stream < 8; stream++)
+      set_size(stream, 640 + 128 * stream, 360 + 64 * stream);
+    reissued_ids.delete();
+    watch_ids = 1'b1;
+    for (int stream = 0; stream < 4; stream++)
+      for (int i = 0; i < 3; i++)
+        send(stimulus::make_command(stream, 0, 0, 1'b1, 1'b1, 120 + 64 * i, 200 + 32 * stream, 2, 3, i));
+    wait_idle("fetches that reuse the IDs of reads cut by a core reset");
+    watch_ids = 1'b0;
+    reused = 0;
+    foreach (cut_ids[id])
+      if (reissued_ids.exists(id))
+        reused++;
+    $display("core reset with %0d reads outstanding: %0d of their IDs reused by later misses", cut_ids.size(), reused);
+    if (cut_ids.size() == 0 || reused == 0)
+      fail($sformatf("bench: %0d reads outstanding at the core reset, %0d of their IDs reused", cut_ids.size(), reused));
   endtask
 
   // ------------------------------------------------------------------
@@ -2202,7 +2595,11 @@ module mcf_tb;
 
     case (test_name)
       "workload": test_workload();
-      "directed": test_directed();
+      "directed": begin
+        test_directed();
+        test_sets();
+        test_phases();
+      end
       "rates": test_rates();
       "edges": test_edges();
       "backpressure": test_backpressure();

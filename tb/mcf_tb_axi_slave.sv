@@ -34,6 +34,7 @@ module mcf_tb_axi_slave
   bit in_order = 1'b0;
   int error_percent = 0;
   int error_beats_mode = 0;   // 0 any, 1 first beat, 2 second beat, 3 both beats
+  int line_latency [line_t];  // lines that answer after their own latency
 
   // Counts for the bench
   int read_count = 0;
@@ -145,6 +146,8 @@ module mcf_tb_axi_slave
     if (line_pending.exists(line))
       protocol_error($sformatf("line %h read again while its read is outstanding", line));
     latency = latency_min + ((latency_max > latency_min) ? $urandom_range(latency_max - latency_min) : 0);
+    if (line_latency.exists(line))
+      latency = line_latency[line];
     busy[id] = 1'b1;
     read_line[id] = line;
     read_contents[id] = generation[line_base(line)];
