@@ -1599,8 +1599,11 @@ module mcf_tb;
       for (int i = 1; i < 4; i++)
         send(chroma_at(0, 0, row_tiles[i], 8, i));
       send_after(chroma_at(0, 0, 17 + 4 * trial, 8, 0), trial < 12 ? trial : 0);
-      if (trial >= 12)
+      if (trial >= 12) begin
         release_grants(60);
+        if (memory.reads_of(chroma_line(0, 0, 17 + 4 * trial, 8)) + memory.reads_of(chroma_line(0, 0, 17 + 4 * trial, 9)) == 0)
+          fail("a miss in a set locked by held blocks was neither deferred with its read sent nor given a way");
+      end
       wait_idle("a younger miss into a just-released way");
     end
     configure_memory(40, 80, 0, 0, 1'b0, 0);
@@ -1617,6 +1620,9 @@ module mcf_tb;
       for (int i = 0; i < 4; i++)
         send(chroma_at(2, 2, row_tiles[i] + 32 * round, 8, i));
       send(chroma_at(2, 2, 17 + 4 * round, 8, 0));
+      wait_cycles(120);
+      if (memory.reads_of(chroma_line(2, 2, 17 + 4 * round, 8)) + memory.reads_of(chroma_line(2, 2, 17 + 4 * round, 9)) == 0)
+        fail("a miss in a set whose ways wait for their fills was not deferred with its read sent");
       wait_idle("early beats of a deferred miss");
     end
     configure_memory(40, 80, 0, 0, 1'b0, 0);
