@@ -83,8 +83,8 @@ one to three cycles, where beats held for a released block and beats that wait
 for a deferred tile both occur. The ``reset_min`` run fails before and after,
 on a ``BASE`` write that meets both resets at once, which these changes do not
 touch. The design as the mutants check reads it, flattened and simulated with
-unknown values made unique, failed every run at ``267df4a`` because a
-part-select written at a variable position in the lookup was read differently
-there. After ``7849d03`` it passes every run but ``reset_min``, with the same
+unknown values made unique, failed its runs before ``7849d03`` (``directed``,
+``edges`` and ``workload`` were tried), because a part-select written at a
+variable position in the lookup was read differently there. After ``7849d03`` it passes every run but ``reset_min``, with the same
 workload figure of 3,262. No gate-level simulation, equivalence check or
 layout was run on the new RTL.
