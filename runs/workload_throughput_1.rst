@@ -80,9 +80,11 @@ Not checked
 The changes were run in every testbench run of the design description, in
 seeds 2 to 9 of ``random``, and in a copy of the workload with an AXI latency of
 one to three cycles, where beats held for a released block and beats that wait
-for a deferred tile both occur. The ``reset_min`` run fails before and after,
-on a ``BASE`` write that meets both resets at once, which these changes do not
-touch. The design as the mutants check reads it, flattened and simulated with
+for a deferred tile both occur. With the testbench of ``fb8c253`` the
+``reset_min`` run fails before and after, on a ``BASE`` write that meets both
+resets at once, which these changes do not touch. With the testbench of
+``72a4635`` all twelve runs pass at ``e468d65``, and the workload, whose
+macroblocks that testbench changed, gives 3,290. The design as the mutants check reads it, flattened and simulated with
 unknown values made unique, failed its runs before ``7849d03`` (``directed``,
 ``edges`` and ``workload`` were tried), because a part-select written at a
 variable position in the lookup was read differently there. After ``7849d03`` it passes every run but ``reset_min``, with the same
