@@ -62,7 +62,7 @@ PLACED_DEF_mcf_cache ?= $(BUILD)/mcf_cache/placed.def
 include tools/tools.mk
 
 .PHONY: all synth bench early eqcheck signoff model ci versions clean \
-    $(LEVELS:%=synth-%) $(LEVELS:%=eqcheck-%) $(LEVELS:%=early-%) $(LEVELS:%=bench-%) $(LEVELS:%=signoff-%)
+    $(LEVELS:%=mutants-%) $(LEVELS:%=synth-%) $(LEVELS:%=eqcheck-%) $(LEVELS:%=early-%) $(LEVELS:%=bench-%) $(LEVELS:%=signoff-%)
 
 all: synth
 
@@ -101,6 +101,10 @@ bench: $(LEVELS:%=bench-%)
 $(LEVELS:%=bench-%): bench-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_$*
 
+# The same with the mutants, which repeat the runs many times
+$(LEVELS:%=mutants-%): mutants-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(BENCH_CHECKS),mutants --out $(BUILD)/signoff_$*_mutants
+
 # Full sign-off, partitions first. It fails until every level has been laid out.
 signoff: $(PARTITIONS:%=signoff-%) signoff-mcf_top
 
@@ -120,7 +124,7 @@ endif
 -include flow/physical.mk
 
 # CI: every step runs, and the last line counts them
-CI_STEPS ?= $(LEVELS:%=bench-%) synth-mcf_cache place-mcf_cache eqcheck-placed-mcf_cache \
+CI_STEPS ?= mutants-mcf_top $(PARTITIONS:%=bench-%) synth-mcf_cache place-mcf_cache eqcheck-placed-mcf_cache \
     early-placed-mcf_cache early-mcf_filter early-mcf_top check-floorplan-mcf_cache check-floorplan-bad
 
 ci:

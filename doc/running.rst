@@ -19,6 +19,7 @@ Target                               Action                                     
 ``make eqcheck-LEVEL``               proves the netlist equal to the RTL         ``build/LEVEL/equiv/``
 ``make early-LEVEL``                 constraints of both modes on the netlist    ``build/signoff/LEVEL.early/``
 ``make bench-LEVEL``, ``make bench`` design description and bench on the RTL     ``build/signoff_LEVEL/``
+``make mutants-LEVEL``               the same with the mutants                   ``build/signoff_LEVEL_mutants/``
 ``make model``                       the reference model's own checks            see ``model/``
 ``make floorplan``, ``place``, ...   layout steps                                see ``flow/``
 ``make signoff``                     whole sign-off of every level               ``build/signoff/LEVEL/``
@@ -115,7 +116,10 @@ step below even when an earlier one fails, keeps each step's log in
 ``build/ci/``, and ends with a line ``N passed, N failed``. It exits non-zero
 on any failure. It takes about 20 minutes.
 
-#. Lock, design and bench of each level on the RTL.
+#. Lock, design, bench and mutants of the top on the RTL, and lock, design and
+   bench of each partition. The top's mutants are drawn over every module of
+   the design, the partitions' included, so the partitions' own draws are left
+   to their whole sign-off runs.
 #. Synthesis of ``mcf_cache``, and its layout through global placement, which
    fails on an unconstrained endpoint, a constraint that matches nothing, an
    illegal macro or an unconnected supply.
