@@ -489,8 +489,6 @@ module mcf_cache_lookup
 
   found_word_t slot_done_word;
 
-  // The block's word is selected in the compare cycle, with the way that the
-  // tile ahead writes in the same cycle
   // A way put into a window's way list. The tile is matched against each
   // constant position, because a part-select write at a variable position is
   // read differently by some tools.
@@ -507,6 +505,8 @@ module mcf_cache_lookup
     return ways;
   endfunction
 
+  // The block's word is selected in the compare cycle, with the way that the
+  // tile ahead writes in the same cycle
   always_comb begin
     b_merge = c_valid && !c_defer && !(c_deferred && deferred_done) && c_stream == b_stream && c_slot == b_slot;
     b_found.ways = slot_ways[b_stream][b_slot];
