@@ -1471,10 +1471,14 @@ module mcf_tb;
     int column;
     int waited;
     int missing;
-    line_t line;
     line_t lines [$];
     for (int stream = 7; stream < 16; stream++)
       setup_stream(stream, 1920, 1088, 1, 1'b0);
+    for (int stream = 0; stream < 8; stream++) begin
+      if (stream < 4)
+        set_base(stream, 2, fresh_buffer(1'b0));
+      set_base(stream, 3, fresh_buffer(1'b0));
+    end
 
     // Every way of every set is used and granted, and afterwards each set
     // of two streams at a time takes four new lines while the grants are
@@ -1513,20 +1517,20 @@ module mcf_tb;
       wait_idle("four new lines in every set");
     end
 
-    // One line that queued blocks keep needing while grants release it and
-    // misses in its set evict the other ways
+    // In each cache, one line that queued blocks keep needing while grants
+    // release it and misses in its set evict the other ways. Lookups add
+    // users of the line in the cycles in which grants take them off.
     for (int round = 0; round < 2; round++) begin
       configure_memory(round == 0 ? 1 : 20, round == 0 ? 4 : 40, 0, 0, 1'b1, 0);
-      for (int i = 0; i < 15; i++) begin
-        send(chroma_at(6, 0, 5, 30 + 20 * round, 3 * i));
-        send(chroma_at(6, 0, 9 + 4 * i, 30 + 20 * round, 3 * i + 1));
-        send(chroma_at(6, 0, 5, 30 + 20 * round, 3 * i + 2));
-      end
+      for (int i = 0; i < 15; i++)
+        for (int stream = 4; stream < 8; stream++) begin
+          send(chroma_at(stream, 0, 5, 30 + 20 * round, 3 * i));
+          send(chroma_at(stream, 0, 9 + 4 * i, 30 + 20 * round, 3 * i + 1));
+          send(chroma_at(stream, 0, 5, 30 + 20 * round, 3 * i + 2));
+        end
       wait_idle("a line kept locked while its set is evicted");
     end
     configure_memory(40, 80, 0, 0, 1'b0, 0);
-    for (int stream = 2; stream < 6; stream++)
-      set_base(stream, 2, fresh_buffer(1'b0));
 
     // A block evicts a line of a set whose four ways were all granted, and
     // the next block starts on a line of that set. Each of streams 12 to 15
@@ -1548,15 +1552,18 @@ module mcf_tb;
     end
 
     // Three ways of a set locked by held blocks, then back to back a miss
-    // into the last unlocked way and a miss of another line of the set. The
-    // pairs meet in row 9 going down and in row 8 going up.
+    // into the last unlocked way and a miss of another line of the set, in
+    // streams 4 to 7. The pairs meet in row 9 going down and in row 8 going
+    // up.
     for (int order = 0; order < 2; order++) begin
       column = order == 0 ? 1 : 0;
       hold_grants();
-      for (int i = 1; i < 4; i++)
-        send(chroma_at(7, 0, 4 * i + column, 8, i));
-      send(chroma_at(7, 0, 16 + column, 8, 0));
-      send(chroma_at(7, 0, 20 + column, order == 0 ? 9 : 7, 1));
+      for (int stream = 4; stream < 8; stream++) begin
+        for (int i = 1; i < 4; i++)
+          send(chroma_at(stream, 0, 4 * i + column, 8, i));
+        send(chroma_at(stream, 0, 16 + column, 8, 0));
+        send(chroma_at(stream, 0, 20 + column, order == 0 ? 9 : 7, 1));
+      end
       release_grants(150);
       wait_idle("two misses into the last unlocked way of a set");
     end
@@ -1579,73 +1586,89 @@ module mcf_tb;
     wait_idle("a miss two lookups after a hit in its set");
 
     // A fast slave while a younger block misses into the way that a grant
-    // has just released. The granted 8x8 block reads that way only in its
-    // second strip, so a fill written during its first strip would be read
-    // back. The younger block comes at a growing distance, so that its miss
-    // is looked up before, during and after the release and is deferred in
-    // some cases, and in the last four its beats are already buffered when
-    // the held grant frees the way.
+    // has just released, in streams 0 to 3. The granted 8x8 block reads that
+    // way only in its second strip, so a fill written during its first strip
+    // would be read back. The younger block comes at a growing distance, so
+    // that its miss is looked up before, during and after the release and is
+    // deferred in some cases, and in the last four its beats are already
+    // buffered when the held grant frees the way.
     configure_memory(1, 2, 0, 0, 1'b1, 0);
     for (int trial = 0; trial < 16; trial++) begin
       hold_grants();
-      send(luma_split_at(0, 0, 0, 8, 0));
-      for (int i = 1; i < 4; i++)
-        send(chroma_at(0, 0, row_tiles[i], 8, i));
+      for (int stream = 0; stream < 4; stream++) begin
+        send(luma_split_at(stream, 0, 0, 8, 0));
+        for (int i = 1; i < 4; i++)
+          send(chroma_at(stream, 0, row_tiles[i], 8, i));
+      end
       release_grants(60);
       wait_idle("lines of a granted block and three held ones");
       if (trial >= 12)
         hold_grants();
-      send(luma_split_at(0, 0, 0, 8, 0));
-      for (int i = 1; i < 4; i++)
-        send(chroma_at(0, 0, row_tiles[i], 8, i));
-      send_after(chroma_at(0, 0, 17 + 4 * trial, 8, 0), trial < 12 ? trial : 0);
+      for (int stream = 0; stream < 4; stream++) begin
+        send(luma_split_at(stream, 0, 0, 8, 0));
+        for (int i = 1; i < 4; i++)
+          send(chroma_at(stream, 0, row_tiles[i], 8, i));
+      end
+      for (int stream = 0; stream < 4; stream++)
+        send_after(chroma_at(stream, 0, 17 + 4 * trial, 8, 0), stream == 0 && trial < 12 ? trial : 0);
       if (trial >= 12) begin
         release_grants(60);
-        if (memory.reads_of(chroma_line(0, 0, 17 + 4 * trial, 8)) + memory.reads_of(chroma_line(0, 0, 17 + 4 * trial, 9)) == 0)
-          fail("a miss in a set locked by held blocks was neither deferred with its read sent nor given a way");
+        for (int stream = 0; stream < 4; stream++)
+          if (memory.reads_of(chroma_line(stream, 0, 17 + 4 * trial, 8)) +
+              memory.reads_of(chroma_line(stream, 0, 17 + 4 * trial, 9)) == 0)
+            fail("a miss in a set locked by held blocks was neither deferred with its read sent nor given a way");
       end
       wait_idle("a younger miss into a just-released way");
     end
-    configure_memory(40, 80, 0, 0, 1'b0, 0);
 
     // A deferred miss whose beats return at once, while the blocks that hold
-    // its set and one of another stream still wait for their fills
+    // its set and one of another stream of its cache still wait for their
+    // fills
     for (int round = 0; round < 2; round++) begin
       configure_memory(250, 300, 0, 0, 1'b1, 0);
-      for (int row = 8; row < 10; row++) begin
-        line = chroma_line(2, 2, 17 + 4 * round, row);
-        memory.line_latency[line] = 2 + 18 * round;
+      for (int stream = 0; stream < 4; stream++)
+        for (int row = 8; row < 10; row++)
+          memory.line_latency[chroma_line(stream, 2, 17 + 4 * round, row)] = 2 + 18 * round;
+      for (int stream = 0; stream < 4; stream++) begin
+        send(chroma_at(8 + stream, 0, 3 + 4 * round, 20, 0));
+        for (int i = 0; i < 4; i++)
+          send(chroma_at(stream, 2, row_tiles[i] + 32 * round, 8, i));
+        send(chroma_at(stream, 2, 17 + 4 * round, 8, 0));
       end
-      send(chroma_at(10, 0, 3 + 4 * round, 20, 0));
-      for (int i = 0; i < 4; i++)
-        send(chroma_at(2, 2, row_tiles[i] + 32 * round, 8, i));
-      send(chroma_at(2, 2, 17 + 4 * round, 8, 0));
       wait_cycles(120);
-      if (memory.reads_of(chroma_line(2, 2, 17 + 4 * round, 8)) + memory.reads_of(chroma_line(2, 2, 17 + 4 * round, 9)) == 0)
-        fail("a miss in a set whose ways wait for their fills was not deferred with its read sent");
+      for (int stream = 0; stream < 4; stream++)
+        if (memory.reads_of(chroma_line(stream, 2, 17 + 4 * round, 8)) +
+            memory.reads_of(chroma_line(stream, 2, 17 + 4 * round, 9)) == 0)
+          fail("a miss in a set whose ways wait for their fills was not deferred with its read sent");
       wait_idle("early beats of a deferred miss");
     end
-    configure_memory(40, 80, 0, 0, 1'b0, 0);
 
     // Twenty blocks of one stream that all need the same two lines, queued
-    // while the fill is pending and then while the grants are held
-    for (int row = 8; row < 10; row++)
-      memory.line_latency[chroma_line(3, 2, 5, row)] = 300;
-    for (int i = 0; i < 20; i++)
-      send(stimulus::make_command(3, 2, 1, 1'b0, 1'b0, 61 + i % 5, 33 + (i / 5) % 2, 1 + i % 7, 1 + i % 5, i));
-    wait_idle("twenty blocks on a pending line");
-    for (int row = 8; row < 10; row++)
-      if (memory.reads_of(chroma_line(3, 2, 5, row)) != 1)
-        fail($sformatf("line %h that twenty blocks need was read %0d times", chroma_line(3, 2, 5, row),
-                       memory.reads_of(chroma_line(3, 2, 5, row))));
+    // while the fill is pending, in streams 0 to 3, and then while the
+    // grants are held, in streams 4 to 7 one at a time
     configure_memory(40, 80, 0, 0, 1'b0, 0);
-    send(chroma_at(5, 2, 5, 8, 0));
-    wait_idle("a line for twenty held blocks");
-    hold_grants();
+    for (int stream = 0; stream < 4; stream++)
+      for (int row = 8; row < 10; row++)
+        memory.line_latency[chroma_line(stream, 3, 5, row)] = 300;
     for (int i = 0; i < 20; i++)
-      send(stimulus::make_command(5, 2, 1, 1'b0, 1'b0, 61 + i % 5, 33 + (i / 5) % 2, 1 + i % 7, 1 + i % 5, i));
-    release_grants(150);
-    wait_idle("twenty blocks on one line behind held grants");
+      for (int stream = 0; stream < 4; stream++)
+        send(stimulus::make_command(stream, 3, 1, 1'b0, 1'b0, 61 + i % 5, 33 + (i / 5) % 2, 1 + i % 7, 1 + i % 5, i));
+    wait_idle("twenty blocks on a pending line");
+    for (int stream = 0; stream < 4; stream++)
+      for (int row = 8; row < 10; row++)
+        if (memory.reads_of(chroma_line(stream, 3, 5, row)) != 1)
+          fail($sformatf("line %h that twenty blocks need was read %0d times", chroma_line(stream, 3, 5, row),
+                         memory.reads_of(chroma_line(stream, 3, 5, row))));
+    configure_memory(40, 80, 0, 0, 1'b0, 0);
+    for (int stream = 4; stream < 8; stream++) begin
+      send(chroma_at(stream, 3, 5, 8, 0));
+      wait_idle("a line for twenty held blocks");
+      hold_grants();
+      for (int i = 0; i < 20; i++)
+        send(stimulus::make_command(stream, 3, 1, 1'b0, 1'b0, 61 + i % 5, 33 + (i / 5) % 2, 1 + i % 7, 1 + i % 5, i));
+      release_grants(100);
+      wait_idle("twenty blocks on one line behind held grants");
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1825,6 +1848,9 @@ module mcf_tb;
 
   task automatic test_registers();
     logic [9:0] address;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit acked;
     logic [9:0] unmapped [10] = '{10'h112, 10'h113, 10'h11F, 10'h120, 10'h1FF, 10'h200, 10'h2AB, 10'h310, 10'h311, 10'h3FF};
     configure_memory(30, 120, 0, 0, 1'b0, 0);
     pred_ready_mode = 0;
@@ -1893,6 +1919,32 @@ module mcf_tb;
       send_random(20, 0, 4, 2, 1);
       wait_idle("SIZE writes under traffic");
     end
+
+    // A slow requester keeps reg_req high for a while after the acknowledge,
+    // while commands run. reg_ack and reg_rdata hold until reg_req falls.
+    for (int i = 0; i < 6; i++) begin
+      send_random(10, 0, 4, 2, 1);
+      value = i % 3 == 0 ? {5'd0, 11'(16 + 2 * stimulus::random_in(0, 30)), 5'd0, 11'(16 + 2 * stimulus::random_in(0, 40))}
+                         : fresh_buffer(1'b0);
+      case (i % 3)
+        0: reg_start(1'b1, SIZE_FIRST + 10'd9, value);
+        1: reg_start(1'b1, 10'(slot_of(9, 4)), value);
+        default: reg_start(1'b0, i < 3 ? SIZE_FIRST + 10'd9 : 10'(slot_of(9, 4)), '0);
+      endcase
+      reg_wait_ack(data, acked);
+      if (!acked)
+        fail("register access of a slow requester not acknowledged");
+      else if (i % 3 == 2 && data !== (i < 3 ? size_table[9] : base_table[slot_of(9, 4)]))
+        fail($sformatf("read of a slow requester returned %h", data));
+      repeat (stimulus::random_in(5, 40))
+        @(posedge reg_clk);
+      if (reg_ack !== 1'b1)
+        fail("reg_ack fell while a slow requester held reg_req high");
+      reg_end(1'b1);
+      wait_idle("commands beside a slow requester");
+    end
+    check_register(SIZE_FIRST + 10'd9);
+    check_register(10'(slot_of(9, 4)));
     check_registers(6, 1'b1);
   endtask
 
