@@ -812,7 +812,7 @@ Measured figures
 ----------------
 
 The figures below come from synthesis and placement of every level at commit
-``17548a6`` (run record *Placement at the end of the trial netlist*). The
+``f174823`` (run record *Placement of the trial netlist's last RTL*). The
 slack is that of placement with ideal clocks and placement wire estimates,
 with the SRAMs timed by their typical-only views derated by 10% and the top
 timed against its partitions' abstracts, so every slack here is an estimate.
@@ -822,14 +822,14 @@ Clock trees, routing and drop have not been run yet.
 Level           Cells at  Cells    SLVT  Outline (um)        Utilization  WNS / TNS (ps) WNS / TNS (ps)
                 synthesis placed                                          at 1.0417 ns   at 1.0 ns
 =============== ========= ======== ===== =================== ============ ============== ==============
-``mcf_cache``   31,802    33,629   0%    130.788 x 177.120   52.2%        +91.5 / 0      +49.8 / 0
+``mcf_cache``   31,597    33,532   0%    130.734 x 177.120   52.2%        +93.3 / 0      +66.1 / 0
 ``mcf_filter``  14,139    15,340   0%    46.548 x 94.770     57.1%        +30.6 / 0      -11.1 / -132
-``mcf_top``     12,631    17,845   0%    589.716 x 234.630   band, 11.4%  +88.0 / 0      +51.1 / 0
+``mcf_top``     12,631    17,613   0%    589.500 x 234.630   band, 11.4%  +74.9 / 0      +33.2 / 0
 =============== ========= ======== ===== =================== ============ ============== ==============
 
-The four channels between the partitions are 4.43 um wide, and the top is
-2.51:1. The block comes to 4 x 33,629 + 15,340 + 17,845 = 167,701 placed
-cells. That is well above the 108,000 of the first estimate, because a stream
+The four channels between the partitions are 4.34 to 4.43 um wide, and the
+top is 2.51:1. The block comes to 4 x 33,532 + 15,340 + 17,613 = 167,081
+placed cells. That is well above the 108,000 of the first estimate, because a stream
 cache has 1.8 times its planned 18,000 cells (its lock counts, the queue's
 side array, the fill buffer and the two descriptor slots a stream are larger
 than the estimate allowed for), while the filter has 0.6 times its planned

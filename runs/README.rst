@@ -36,4 +36,7 @@ Record                      Commit   Level                      Stage      WNS (
 ``place_4.rst``             17548a6  ``mcf_cache``              placement  +92       0         -1         0         n/a  5,687 + 6,071
 ``place_4.rst``             17548a6  ``mcf_filter``             placement  +31       0         -7         0         n/a  2,346
 ``place_4.rst``             17548a6  ``mcf_top``                placement  +88       0         +5         0         n/a  3,215 + 351
+``place_5.rst``             f174823  ``mcf_cache``              placement  +93       0         -2         0         n/a  5,672 + 6,071
+``place_5.rst``             f174823  ``mcf_filter``             placement  +31       0         -7         0         n/a  2,346
+``place_5.rst``             f174823  ``mcf_top``                placement  +75       0         0          0         n/a  3,197 + 351
 ==========================  =======  =========================  =========  ========  ========  =========  ========  ===  =============
