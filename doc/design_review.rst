@@ -8,7 +8,11 @@ floorplan, timing budgets, clock and power plans, and the design's own
 hazards), recomputed its budgets, and reported only faults they could show.
 Nothing was simulated or laid out for the review. Findings R1 to R14 come from
 that review, and S1 to S4 from a second review of the plan with its first fixes
-in place. Each fix below is part of the specification.
+in place. C1 to C4 come from a review of the stream cache's changes made during
+implementation (the set-index fold, lock release at the grant, the miss table's
+bypasses, two descriptor slots and deferred misses), made the same way from the
+requirements and the specification alone. Each fix below is part of the
+specification.
 
 The last column names the test or run that covers each case. The bench runs
 and the first synthesis and placement runs named there have been made, and
@@ -188,3 +192,52 @@ or sign-off run (routing, IR drop, flat timing) have not been run yet.
        reset clears, loaded only when a new request starts. The core reads
        only that copy.
      - ``core_reset`` run.
+   * - C1
+     - A cache looks up one tile a cycle, hits included, so a run of blocks
+       from one cache takes at least as many cycles a block as its windows
+       have tiles. A 4x4 chroma window spans up to six tiles against four
+       slices, a 4x4 luma window up to eight against six, and a 4x8 luma
+       window up to ten against eight, so the rates that the interface gave
+       for every block fail on such runs.
+     - moderate
+     - The interface states its rates for blocks spread over the caches and
+       gives the one-cache bound. The specification's six-tile example is
+       corrected. No change to the lookup, since the workload spreads its
+       streams over the four caches and meets its target.
+     - Not yet a test: a run of one cache's 4x4 chroma hits at a six-tile
+       alignment, held to six cycles a block, is to join the ``rates`` run.
+   * - C2
+     - Block B's tile T1 is deferred, and its tile T2 in the same set waits. If
+       a younger block's tile in that set were looked up before T2, it would
+       allocate the miss entry of a line that T2 then merges into, so no entry
+       would name B and B could be granted before its line is present.
+     - moderate
+     - Already handled: a waiting tile rewinds its stream, so a stream's tiles
+       are looked up in order and no younger tile of the stream passes T2.
+       The specification now says so, and that B is done only when its last
+       tile has found its line.
+     - Pipeline model (in-order lookups) and the deferred-miss sequences of
+       the ``directed`` run. The case's exact sequence, with grants held back
+       by ``pred_ready`` until both tiles wait, is not yet a test.
+   * - C3
+     - A miss allocated between a block's grant and its first line-memory
+       read could pick a line that the block still has to read. If the miss
+       entry noted only blocks whose reads had started, a fast slave's beats
+       would overwrite the line first.
+     - moderate
+     - Already handled: the list of blocks still being read starts in the
+       cycle after the grant and ends with the block's last line-memory read,
+       and is taken both when the entry is allocated and when a deferred tile
+       takes its way. The specification now says so.
+     - Pipeline model (fill beats held while a released line may still be
+       read) and the early-beat and released-way sequences of the
+       ``directed`` run with a fast slave. A miss allocated in the two
+       cycles after an 8x8 grant at column offset 0 is not yet a test.
+   * - C4
+     - The specification gave two workload figures for the first set index
+       (2,357 and 2,389) without saying what each came from.
+     - minor
+     - The first is the RTL's workload run and the second the reference
+       model's cycle model, which the text now names.
+     - None needed.
+

@@ -248,6 +248,10 @@ Throughput and latency
 
 With every line present the fetcher returns four samples a cycle on 8x8 and
 4x8 luma and on 4x4 chroma blocks, and 8/3 samples a cycle on 8x4 and 4x4
-luma blocks, whose 11 window rows take six cycles a strip. When ``pred_ready``
+luma blocks, whose 11 window rows take six cycles a strip. These rates hold
+for blocks spread over the caches (``stream[1:0]``). A cache looks up one
+12x4 tile of a window a cycle, so a run of blocks of one cache takes at least
+as many cycles a block as its windows span tiles: up to six for 4x4 chroma,
+eight for 4x4 luma and ten for 4x8 luma. When ``pred_ready``
 is high, a prediction sample is at ``pred_data`` at most 13 cycles after the
 line-memory read of the last reference row that it needs.

@@ -215,8 +215,8 @@ tall luma window contains, into different sets. ``comp[1]`` separates Cr from
 Cb, whose tiles have the same coordinates, and ``picture[0]`` separates the two
 references when their vectors are equal. We do not fold into ``tile_x[0]``,
 because it selects the bank group. This index gave the workload 2,855 samples
-per 1,000 cycles, where ``{stream[3:2], tile_y[1:0] ^ comp[1:0], tile_x[1] ^
-picture[0], tile_x[0]}`` gave 2,357.
+per 1,000 cycles in the workload run on the RTL, where ``{stream[3:2],
+tile_y[1:0] ^ comp[1:0], tile_x[1] ^ picture[0], tile_x[0]}`` gave 2,357.
 
 Each way's tags are one 64x28 SRAM, and the four are read in parallel. A tag
 holds the valid bit, the picture slot, the component and the tile coordinates
@@ -267,8 +267,10 @@ queue, so the reads need no second tag access. A luma window touches at most 3
 by 5 tiles, so the array holds 15 ways (30 bits) an entry. Each stream has two
 descriptor slots, and the next descriptor is loaded while the current one is
 looked up, so the next window's first tile follows the last tile of the
-current one in the next cycle. A run of 4x4 luma hits, whose windows have six
-tiles and six slices, then keeps the filter busy.
+current one in the next cycle. A window that has no more tiles than slices
+then keeps the filter busy. A window with more, such as a 4x4 chroma window of
+six tiles against four slices, sets the pace of a run of blocks from one
+cache, as *Interface of the reference fetcher* states under throughput.
 
 A descriptor (71 bits) does not fit one 46-bit word of the 32x46 queue memory.
 The memory therefore holds what the lookup needs (base, picture, component,
@@ -287,7 +289,8 @@ lines for up to GRANT_TO_SLICE + 16 cycles after the grant, though, and a miss
 allocated in that time may have chosen one of them as its victim. The miss
 entry therefore notes the released blocks that are still being read when it is
 allocated, and the fill buffer holds the entry's beats until the last
-line-memory read of those blocks. With an AXI latency of 128 cycles no beat
+line-memory read of those blocks. A block counts as being read from the cycle
+after its grant, before its first read, until its last line-memory read. With an AXI latency of 128 cycles no beat
 ever waits for this, but it keeps a fast slave from overwriting a line before
 it is read.
 
@@ -303,10 +306,12 @@ tile of the cache is deferred and a miss entry is free. Its early entry is taken
 at once, so the line's read goes out, and the stream goes on with its next
 tiles and blocks. Those of its tiles that fall into the deferred tile's set
 wait, though, hits included, because they could lock the way that it needs,
-and no younger block is granted before it. The deferred tile is looked up again
+and no younger block is granted before it. A waiting tile rewinds its stream,
+so the stream's later tiles are not looked up before it, and a stream's tiles
+are always looked up in order. The deferred tile is looked up again
 after each lock release and goes ahead of the contexts. When it finds a way it
-gives the early entry its line, takes the tag and the lock, and its block is
-done. Until then the entry's beats wait in the fill buffer, where two of the
+gives the early entry its line and takes the tag and the lock, and its block
+is done once its last tile has also found its line. Until then the entry's beats wait in the fill buffer, where two of the
 eight places are enough for them. The macroblock's later misses are thus sent
 a whole macroblock ahead instead of after the wait, which raised the workload
 from 3,163 to 3,262 samples per 1,000 cycles.
@@ -745,7 +750,7 @@ macroblocks have a set that needs more than four, and a lookup there waits
 until an older block of the same macroblock is granted. The fold, the release
 at the grant and the deferred miss shorten that wait. With the first index and
 locks held to the last slice the same model lost 65 cycles a macroblock to it
-and gave 2,389. The miss table comes next, with 43 misses a macroblock through
+and gave 2,389, where the RTL's workload run gave 2,357. The miss table comes next, with 43 misses a macroblock through
 16 entries held about 135 cycles each.
 
 With the same seed the model gives 3,692 with eight ways a stream, 3,727 with
