@@ -1486,6 +1486,7 @@ module mcf_tb;
     // is deferred and read at once. A way whose lock was not released would
     // leave a second miss in its cache without a way, and that read would
     // not go out.
+    configure_memory(8, 16, 0, 0, 1'b1, 0);
     for (int stream = 0; stream < 16; stream++)
       for (int i = 0; i < 8; i++)
         send(stimulus::make_command(stream, 0, 0, 1'b1, 1'b1, 1203 + 24 * (i % 2), 803 + 16 * (i / 2), 1, 2, i));
@@ -1516,6 +1517,7 @@ module mcf_tb;
       pred_ready_mode = 0;
       wait_idle("four new lines in every set");
     end
+    configure_memory(40, 80, 0, 0, 1'b0, 0);
 
     // In each cache, one line that queued blocks keep needing while grants
     // release it and misses in its set evict the other ways. Lookups add
@@ -1590,28 +1592,42 @@ module mcf_tb;
     // way only in its second strip, so a fill written during its first strip
     // would be read back. The younger block comes at a growing distance, so
     // that its miss is looked up before, during and after the release and is
-    // deferred in some cases, and in the last four its beats are already
-    // buffered when the held grant frees the way.
+    // deferred in some cases. In trials 12 to 15 its beats are already
+    // buffered when the held grant frees the way. In the last eight a miss
+    // of streams 4 to 7 holds each cache's deferral, so the younger block
+    // waits and misses in the cycles right after the release.
+    // The set keeps the three held lines from one trial to the next, and
+    // the granted block fetches its line again each time.
     configure_memory(1, 2, 0, 0, 1'b1, 0);
-    for (int trial = 0; trial < 16; trial++) begin
-      hold_grants();
-      for (int stream = 0; stream < 4; stream++) begin
-        send(luma_split_at(stream, 0, 0, 8, 0));
-        for (int i = 1; i < 4; i++)
-          send(chroma_at(stream, 0, row_tiles[i], 8, i));
-      end
-      release_grants(60);
-      wait_idle("lines of a granted block and three held ones");
-      if (trial >= 12)
+    hold_grants();
+    for (int stream = 0; stream < 4; stream++) begin
+      send(luma_split_at(stream, 0, 0, 8, 0));
+      for (int i = 1; i < 4; i++)
+        send(chroma_at(stream, 0, row_tiles[i], 8, i));
+    end
+    release_grants(60);
+    wait_idle("lines of a granted block and three held ones");
+    for (int trial = 0; trial < 24; trial++) begin
+      configure_memory(1, 2, 0, 0, 1'b1, 0);
+      if (trial >= 12 && trial < 16)
         hold_grants();
       for (int stream = 0; stream < 4; stream++) begin
         send(luma_split_at(stream, 0, 0, 8, 0));
         for (int i = 1; i < 4; i++)
           send(chroma_at(stream, 0, row_tiles[i], 8, i));
       end
+      if (trial >= 16)
+        for (int stream = 4; stream < 8; stream++) begin
+          for (int row = 40 + 8 * (trial - 16); row < 42 + 8 * (trial - 16); row++)
+            for (int i = 0; i < 5; i++)
+              memory.line_latency[chroma_line(stream, 3, 4 * i + 1, row)] = 100;
+          for (int i = 0; i < 5; i++)
+            send(chroma_at(stream, 3, 4 * i + 1, 40 + 8 * (trial - 16), i));
+        end
       for (int stream = 0; stream < 4; stream++)
-        send_after(chroma_at(stream, 0, 17 + 4 * trial, 8, 0), stream == 0 && trial < 12 ? trial : 0);
-      if (trial >= 12) begin
+        send_after(chroma_at(stream, 0, trial < 16 ? 17 + 4 * trial : 4 * trial - 47, trial < 16 ? 8 : 16, 0),
+                   stream == 0 && trial < 12 ? trial : 0);
+      if (trial >= 12 && trial < 16) begin
         release_grants(60);
         for (int stream = 0; stream < 4; stream++)
           if (memory.reads_of(chroma_line(stream, 0, 17 + 4 * trial, 8)) +
