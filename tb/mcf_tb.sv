@@ -1466,6 +1466,7 @@ module mcf_tb;
   endtask
 
   task automatic test_sets();
+    command_t partners [$];
     int row_tiles [4] = '{1, 5, 9, 13};
     int other_tiles [4] = '{33, 37, 41, 45};
     int column;
@@ -1479,27 +1480,72 @@ module mcf_tb;
         set_base(stream, 2, fresh_buffer(1'b0));
       set_base(stream, 3, fresh_buffer(1'b0));
     end
+    for (int picture = 1; picture < 16; picture *= 2)
+      set_base(13, picture, fresh_buffer(1'b0));
 
-    // Every way of every set is used and granted, and afterwards each set
-    // of two streams at a time takes four new lines while the grants are
-    // held. One set of each of the two streams gets a fifth line, whose miss
-    // is deferred and read at once. A way whose lock was not released would
-    // leave a second miss in its cache without a way, and that read would
-    // not go out.
+    // Lines of one set that differ from a first line in one tag field each:
+    // a bit of either tile coordinate above the set index, a picture bit, the
+    // component, and tile_x[1] together with tile_y[2], picture[0] or
+    // comp[1]. Each is fetched right after the first line, so that a compare
+    // that missed the bit would hit the first line instead.
+    partners.delete();
+    for (int bit_index = 2; bit_index < 8; bit_index++)
+      partners.push_back(stimulus::make_command(13, 0, 0, 1'b0, 1'b0, 12 * (16 ^ (1 << bit_index)) + 3, 35, 1, 2, 1));
+    for (int bit_index = 3; bit_index < 9; bit_index++)
+      partners.push_back(stimulus::make_command(13, 0, 0, 1'b0, 1'b0, 195, 4 * (8 ^ (1 << bit_index)) + 3, 1, 2, 1));
+    partners.push_back(stimulus::make_command(13, 0, 0, 1'b0, 1'b0, 12 * 18 + 3, 4 * 12 + 3, 1, 2, 1));
+    partners.push_back(stimulus::make_command(13, 1, 0, 1'b0, 1'b0, 12 * 18 + 3, 35, 1, 2, 1));
+    for (int picture = 2; picture < 16; picture *= 2)
+      partners.push_back(stimulus::make_command(13, picture, 0, 1'b0, 1'b0, 195, 35, 1, 2, 1));
+    partners.push_back(chroma_at(13, 0, 16, 8, 1));
+    partners.push_back(stimulus::make_command(13, 0, 2, 1'b0, 1'b0, 12 * 18 + 1, 33, 3, 5, 1));
+    for (int round = 0; round < 2; round++)
+      foreach (partners[i]) begin
+        send(stimulus::make_command(13, 0, 0, 1'b0, 1'b0, 195, 35, 1, 2, 0));
+        send(partners[i]);
+      end
+    wait_idle("lines that differ in one tag field");
+
+    // In each cache, one line that queued blocks keep needing while grants
+    // release it and misses in its set evict the other ways. Lookups add
+    // users of the line in the cycles in which grants take them off.
+    for (int round = 0; round < 2; round++) begin
+      configure_memory(round == 0 ? 1 : 20, round == 0 ? 4 : 40, 0, 0, 1'b1, 0);
+      for (int i = 0; i < 15; i++)
+        for (int stream = 4; stream < 8; stream++) begin
+          send(chroma_at(stream, 0, 5, 30 + 20 * round, 3 * i));
+          send(chroma_at(stream, 0, 9 + 4 * i, 30 + 20 * round, 3 * i + 1));
+          send(chroma_at(stream, 0, 5, 30 + 20 * round, 3 * i + 2));
+        end
+      wait_idle("a line kept locked while its set is evicted");
+    end
+    configure_memory(40, 80, 0, 0, 1'b0, 0);
+
+    // Every way of every set is used and granted twice, by windows whose
+    // tiles fall on the other release port the second time, and afterwards
+    // each set of two streams at a time takes four new lines while the
+    // grants are held. One set of each of the two streams gets a fifth line,
+    // whose miss is deferred and read at once. A way whose lock was not
+    // released would leave a second miss in its cache without a way, and
+    // that read would not go out.
     configure_memory(8, 16, 0, 0, 1'b1, 0);
     for (int stream = 0; stream < 16; stream++)
       for (int i = 0; i < 8; i++)
         send(stimulus::make_command(stream, 0, 0, 1'b1, 1'b1, 1203 + 24 * (i % 2), 803 + 16 * (i / 2), 1, 2, i));
     wait_idle("every way of every set");
+    for (int stream = 0; stream < 16; stream++)
+      for (int i = 0; i < 15; i++)
+        send(stimulus::make_command(stream, 0, 0, 1'b1, 1'b1, 1191 + 24 * (i % 3), 799 + 16 * (i / 3), 1, 2, i));
+    wait_idle("every way of every set on the other release port");
     for (int pair = 0; pair < 8; pair++) begin
       hold_grants();
       lines.delete();
       for (int stream = 2 * pair; stream < 2 * pair + 2; stream++) begin
         for (int i = 0; i < 8; i++)
-          send(stimulus::make_command(stream, 0, 0, 1'b1, 1'b1, 1203 + 24 * (i % 2), 867 + 16 * (i / 2), 1, 2, i));
-        send(stimulus::make_command(stream, 0, 0, 1'b0, 1'b0, 1203, 924, 1, 2, 0));
-        for (int tile_y = 216; tile_y < 233; tile_y++)
-          for (int tile_x = 100; tile_x < (tile_y < 232 ? 104 : 101); tile_x++)
+          send(stimulus::make_command(stream, 0, 0, 1'b1, 1'b1, 1203 + 24 * (i % 2), 883 + 16 * (i / 2), 1, 2, i));
+        send(stimulus::make_command(stream, 0, 0, 1'b0, 1'b0, 1203, 940, 1, 2, 0));
+        for (int tile_y = 220; tile_y < 237; tile_y++)
+          for (int tile_x = 100; tile_x < (tile_y < 236 ? 104 : 101); tile_x++)
             lines.push_back(make_line(base_table[slot_of(stream, 0)][BASE_BITS-1:0], 0, tile_y, tile_x));
       end
       waited = 0;
@@ -1519,20 +1565,6 @@ module mcf_tb;
     end
     configure_memory(40, 80, 0, 0, 1'b0, 0);
 
-    // In each cache, one line that queued blocks keep needing while grants
-    // release it and misses in its set evict the other ways. Lookups add
-    // users of the line in the cycles in which grants take them off.
-    for (int round = 0; round < 2; round++) begin
-      configure_memory(round == 0 ? 1 : 20, round == 0 ? 4 : 40, 0, 0, 1'b1, 0);
-      for (int i = 0; i < 15; i++)
-        for (int stream = 4; stream < 8; stream++) begin
-          send(chroma_at(stream, 0, 5, 30 + 20 * round, 3 * i));
-          send(chroma_at(stream, 0, 9 + 4 * i, 30 + 20 * round, 3 * i + 1));
-          send(chroma_at(stream, 0, 5, 30 + 20 * round, 3 * i + 2));
-        end
-      wait_idle("a line kept locked while its set is evicted");
-    end
-    configure_memory(40, 80, 0, 0, 1'b0, 0);
 
     // A block evicts a line of a set whose four ways were all granted, and
     // the next block starts on a line of that set. Each of streams 12 to 15
@@ -1850,6 +1882,19 @@ module mcf_tb;
       check_register(STATUS);
       check_register(ERROR_INFO);
     end
+
+    // The four streams of each cache in turn, block by block, with late fills
+    // out of order, so that every cache's queue holds descriptors of all its
+    // streams
+    for (int stream = 8; stream < 16; stream++)
+      setup_stream(stream, 704, 576, 1, 1'b0);
+    configure_memory(100, 300, 0, 0, 1'b1, 0);
+    for (int round = 0; round < 10; round++)
+      for (int stream = 0; stream < 16; stream++)
+        send(random_command(stream, stream < 8 ? $urandom_range(1) : 0, 2));
+    wait_idle("four streams of each cache in turn");
+    wait_memory_idle();
+    configure_memory(10, 600, 10, 10, 1'b1, 0);
 
     // In order with no gaps, as a contrast
     memory.in_order = 1'b1;
@@ -2655,6 +2700,7 @@ module mcf_tb;
 
     // Watchdog, at about twice the simulated time that a passing run takes
     case (test_name)
+      "directed": watchdog_ns = 100000.0;
       "workload", "reset_min", "reg_reset": watchdog_ns = 80000.0;
       "rates": watchdog_ns = 20000.0;
       default: watchdog_ns = 60000.0;
