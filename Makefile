@@ -61,8 +61,8 @@ PLACED_DEF_mcf_cache ?= $(BUILD)/mcf_cache/placed.def
 
 include tools/tools.mk
 
-.PHONY: all synth bench early eqcheck signoff model ci versions clean \
-    $(LEVELS:%=mutants-%) $(LEVELS:%=synth-%) $(LEVELS:%=eqcheck-%) $(LEVELS:%=early-%) $(LEVELS:%=bench-%) $(LEVELS:%=signoff-%)
+.PHONY: all synth bench early equiv signoff model ci versions clean \
+    $(LEVELS:%=mutants-%) $(LEVELS:%=synth-%) $(LEVELS:%=equiv-%) $(LEVELS:%=early-%) $(LEVELS:%=bench-%) $(LEVELS:%=signoff-%)
 
 all: synth
 
@@ -76,12 +76,12 @@ $(BUILD)/%/synth.v: $$(RTL_$$*) $$(call design_json,$$*) constraints/%.sdc $(SYN
 	$(call run_synthesis,$*)
 
 # Equivalence of the synthesized netlist, or of NETLIST=... with the RTL
-eqcheck: $(LEVELS:%=eqcheck-%)
+equiv: $(LEVELS:%=equiv-%)
 
-$(LEVELS:%=eqcheck-%): eqcheck-%: $(BUILD)/%/synth.v
+$(LEVELS:%=equiv-%): equiv-%: $(BUILD)/%/synth.v
 	$(call run_equivalence,$*,$(or $(NETLIST),$(BUILD)/$*/synth.v),$(BUILD)/$*/equiv,$(BUILD)/$*/stages,$(if $(NETLIST),$(LAYOUT_ONLY_CELLS)))
 
-eqcheck-placed-mcf_cache: $(PLACED_NETLIST_mcf_cache)
+equiv-placed-mcf_cache: $(PLACED_NETLIST_mcf_cache)
 	$(call run_equivalence,mcf_cache,$<,$(BUILD)/mcf_cache/equiv_placed,$(BUILD)/mcf_cache/stages,$(LAYOUT_ONLY_CELLS))
 
 # Constraints and taps before routing, on the synthesized netlist or on EARLY=...
@@ -124,7 +124,7 @@ endif
 -include flow/physical.mk
 
 # CI: every step runs, and the last line counts them
-CI_STEPS ?= mutants-mcf_top $(PARTITIONS:%=bench-%) synth-mcf_cache place-mcf_cache eqcheck-placed-mcf_cache \
+CI_STEPS ?= mutants-mcf_top $(PARTITIONS:%=bench-%) synth-mcf_cache place-mcf_cache equiv-placed-mcf_cache \
     early-placed-mcf_cache early-mcf_filter early-mcf_top check-floorplan-mcf_cache check-floorplan-bad
 
 ci:

@@ -108,7 +108,7 @@ set_output_delay {*}$reg_edge -max [expr {$scan_share * $reg_period}] [get_ports
 set_output_delay {*}$reg_edge -min 0 [get_ports {scan_out[0]}]
 # In func the scan inputs reach no flop, since scan_en is low, and the tester does not
 # sample the scan outputs. The equivalence check of each level's stitched netlist with
-# scan_en held at 0 and the scan outputs left out proves the first (make eqcheck-LEVEL
+# scan_en held at 0 and the scan outputs left out proves the first (make equiv-LEVEL
 # NETLIST=build/LEVEL/placed.v). Their setup is timed in shift alone, where the chains run
 # from the west edge through the eastern caches and back at 100 MHz. Hold stays
 # checked in both modes.

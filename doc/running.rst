@@ -16,7 +16,7 @@ Target                               Action                                     
 ==================================== =========================================== ===============================
 ``make synth-LEVEL``                 synthesis at the slow corner, 960 MHz       ``build/LEVEL/synth.v``,
                                                                                  ``cells.txt``, ``timing.txt``
-``make eqcheck-LEVEL``               proves the netlist equal to the RTL         ``build/LEVEL/equiv/``
+``make equiv-LEVEL``                 proves the netlist equal to the RTL         ``build/LEVEL/equiv/``
 ``make early-LEVEL``                 constraints of both modes on the netlist    ``build/signoff/LEVEL.early/``
 ``make bench-LEVEL``, ``make bench`` design description and bench on the RTL     ``build/signoff_LEVEL/``
 ``make mutants-LEVEL``               the same with the mutants                   ``build/signoff_LEVEL_mutants/``
@@ -58,7 +58,7 @@ into the view's arcs.
 Equivalence
 -----------
 
-``make eqcheck-LEVEL`` proves ``build/LEVEL/synth.v`` against the RTL with
+``make equiv-LEVEL`` proves ``build/LEVEL/synth.v`` against the RTL with
 ``scan_en`` held at 0 and the scan outputs left out. ``NETLIST=file`` proves
 another netlist of that level instead, such as one written after scan
 stitching, and then ignores the cells with no function that layout adds. The

@@ -18,7 +18,7 @@ Step                          Result Time  Note
                                            configuration names no SRAM
 ``synth-mcf_cache``           pass   9 s
 ``place-mcf_cache``           pass   32 s  through detailed placement and repair
-``eqcheck-placed-mcf_cache``  pass   14 s  equivalent, scan_en held at 0
+``equiv-placed-mcf_cache``    pass   14 s  equivalent, scan_en held at 0
 ``early-placed-mcf_cache``    pass   233 s
 ``early-mcf_filter``          pass   60 s  on the synthesized netlist
 ``early-mcf_top``             pass   79 s  on the synthesized netlist

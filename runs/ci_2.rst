@@ -9,7 +9,7 @@ We ran ``make ci THREADS=4`` at commit ``4a3902a`` in a clean clone with
     PASS bench-mcf_filter (71 s)
     PASS synth-mcf_cache (10 s)
     PASS place-mcf_cache (26 s)
-    PASS eqcheck-placed-mcf_cache (12 s)
+    PASS equiv-placed-mcf_cache (12 s)
     PASS early-placed-mcf_cache (184 s)
     PASS early-mcf_filter (47 s)
     PASS early-mcf_top (84 s)

@@ -48,7 +48,7 @@ ends without overflow, but 3.5% of its area is above what detailed routing can
 fill, just above the partitions' pins (tightest 117% at 339.7, 187.0 um). This
 is the risk for the first detailed routing.
 
-``make eqcheck-LEVEL NETLIST=build/LEVEL/placed.v`` proved the placed and
+``make equiv-LEVEL NETLIST=build/LEVEL/placed.v`` proved the placed and
 stitched netlists of the top and the filter equal to the RTL, with
 ``scan_en`` held at 0 and the scan outputs left out (about 10 s each). CI
 proves the placed cache in the same way. These proofs also stand behind the

@@ -42,5 +42,5 @@ registers' clock, as sign-off does, and that path was rebuilt to meet.
 
 At 1.0 GHz the register paths lose 41.7 ps, about -39 ps at worst before
 layout. Hold and the real clock tree are not judged here. The netlist was
-proved equal to the RTL with ``make eqcheck-mcf_cache``, and the early
+proved equal to the RTL with ``make equiv-mcf_cache``, and the early
 sign-off run held its constraints to the limits in both modes.

@@ -37,4 +37,4 @@ The synthesis report's own slack (-672 ps) comes from nets of up to 128 loads
 that it leaves unbuffered, such as the order FIFO's write data, and is not a
 timing figure. Hold, the partitions' paths and the real clock tree are not
 judged here. The netlist was proved equal to the RTL with ``make
-eqcheck-mcf_top``, and the early sign-off run on it passed its constraints.
+equiv-mcf_top``, and the early sign-off run on it passed its constraints.
