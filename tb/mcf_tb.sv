@@ -1432,11 +1432,11 @@ module mcf_tb;
     return stimulus::make_command(stream, picture, 1, 1'b0, 1'b0, 12 * tile_x + 1, 4 * tile_y + 1, 3, 5, tag);
   endfunction
 
-  // An 8x8 luma block whose window starts one column into tile tile_x, so
-  // that its first strip reads only that tile column and its second strip
-  // reads column tile_x + 1 as well
-  function automatic command_t luma_split_at(int stream, int picture, int tile_x, int tile_y, int tag);
-    return stimulus::make_command(stream, picture, 0, 1'b1, 1'b1, 12 * tile_x + 4, 4 * tile_y + 3, 1, 2, tag);
+  // An 8x8 luma block whose window starts in column 0 or 1 of tile tile_x,
+  // so that its first strip reads only that tile column and its second
+  // strip reads column tile_x + 1 as well
+  function automatic command_t luma_split_at(int stream, int picture, int tile_x, int tile_y, int column, int tag);
+    return stimulus::make_command(stream, picture, 0, 1'b1, 1'b1, 12 * tile_x + column + 3, 4 * tile_y + 3, 1, 2, tag);
   endfunction
 
   function automatic line_t chroma_line(int stream, int picture, int tile_x, int tile_y);
@@ -1472,6 +1472,7 @@ module mcf_tb;
     int column;
     int waited;
     int missing;
+    line_t line;
     line_t lines [$];
     for (int stream = 7; stream < 16; stream++)
       setup_stream(stream, 1920, 1088, 1, 1'b0);
@@ -1627,13 +1628,15 @@ module mcf_tb;
     // deferred in some cases. In trials 12 to 15 its beats are already
     // buffered when the held grant frees the way. In the last eight a miss
     // of streams 4 to 7 holds each cache's deferral, so the younger block
-    // waits and misses in the cycles right after the release.
+    // waits and misses in the cycles right after the release, before the
+    // granted block's first read, and half of these grant a window at column
+    // offset 0.
     // The set keeps the three held lines from one trial to the next, and
     // the granted block fetches its line again each time.
     configure_memory(1, 2, 0, 0, 1'b1, 0);
     hold_grants();
     for (int stream = 0; stream < 4; stream++) begin
-      send(luma_split_at(stream, 0, 0, 8, 0));
+      send(luma_split_at(stream, 0, 0, 8, 1, 0));
       for (int i = 1; i < 4; i++)
         send(chroma_at(stream, 0, row_tiles[i], 8, i));
     end
@@ -1644,7 +1647,7 @@ module mcf_tb;
       if (trial >= 12 && trial < 16)
         hold_grants();
       for (int stream = 0; stream < 4; stream++) begin
-        send(luma_split_at(stream, 0, 0, 8, 0));
+        send(luma_split_at(stream, 0, 0, 8, trial >= 16 && trial % 2 == 0 ? 0 : 1, 0));
         for (int i = 1; i < 4; i++)
           send(chroma_at(stream, 0, row_tiles[i], 8, i));
       end
@@ -1717,6 +1720,33 @@ module mcf_tb;
       release_grants(100);
       wait_idle("twenty blocks on one line behind held grants");
     end
+
+    // An 8x8 block with two tiles in one set, (0, 8) and (2, 12), finds it
+    // locked by held blocks: the first tile is deferred and the second
+    // waits. A younger block of the stream needs the second tile's line and
+    // must not be looked up before it, so that line is not read while the
+    // grants are held.
+    hold_grants();
+    for (int stream = 0; stream < 4; stream++) begin
+      for (int i = 1; i < 5; i++)
+        send(chroma_at(stream, 2, 4 * i, 16, i));
+      send(stimulus::make_command(stream, 2, 0, 1'b1, 1'b1, 13, 37, 1, 2, 0));
+      send(stimulus::make_command(stream, 2, 0, 1'b0, 1'b0, 27, 51, 1, 2, 1));
+    end
+    while (command_queue.size() != 0 || cmd_valid === 1'b1)
+      @(posedge core_clk);
+    wait_cycles(150);
+    for (int stream = 0; stream < 4; stream++) begin
+      line = make_line(base_table[slot_of(stream, 2)][BASE_BITS-1:0], 0, 8, 0);
+      if (memory.reads_of(line) == 0)
+        fail($sformatf("stream %0d: the first tile of a block in a set locked by held blocks was not deferred with its read sent",
+                       stream));
+      line = make_line(base_table[slot_of(stream, 2)][BASE_BITS-1:0], 0, 12, 2);
+      if (memory.reads_of(line) != 0)
+        fail($sformatf("stream %0d: line %h of a waiting tile was read while the tile still waited for a way", stream, line));
+    end
+    pred_ready_mode = 0;
+    wait_idle("a younger block on the line of a waiting tile");
   endtask
 
   // ------------------------------------------------------------------
@@ -1766,6 +1796,14 @@ module mcf_tb;
       blocks.push_back(stimulus::make_command(2, 0, 0, i < 4, 1'b0, 60 + 4 * (i % 4), 60 + 4 * (i / 4), 3, 2, i));
     send_hits(blocks, 13, "8x4 and 4x4 luma hits");
     check_rate(13, 4 * 8 + 4 * 4, 4 * 12 + 4 * 6, "8x4 and 4x4 luma hits");
+
+    // 4x4 chroma hits of one cache whose windows span two tile columns and
+    // three tile rows take six cycles a block, one for each tile
+    blocks.delete();
+    for (int i = 0; i < 32; i++)
+      blocks.push_back(stimulus::make_command(2, 0, 1, 1'b0, 1'b0, 12 * (4 + 4 * (i % 4)) + 7, 43, 3, 5, i));
+    send_hits(blocks, 30, "4x4 chroma hits of six tiles");
+    check_rate(30, 4 * 32, 6 * 32, "4x4 chroma hits of six tiles");
   endtask
 
   // ------------------------------------------------------------------
