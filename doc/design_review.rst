@@ -204,8 +204,8 @@ or sign-off run (routing, IR drop, flat timing) have not been run yet.
        gives the one-cache bound. The specification's six-tile example is
        corrected. No change to the lookup, since the workload spreads its
        streams over the four caches and meets its target.
-     - Not yet a test: a run of one cache's 4x4 chroma hits at a six-tile
-       alignment, held to six cycles a block, is to join the ``rates`` run.
+     - ``rates`` run: one cache's six-tile 4x4 chroma hits, held to six
+       cycles a block.
    * - C2
      - Block B's tile T1 is deferred, and its tile T2 in the same set waits. If
        a younger block's tile in that set were looked up before T2, it would
@@ -216,9 +216,9 @@ or sign-off run (routing, IR drop, flat timing) have not been run yet.
        are looked up in order and no younger tile of the stream passes T2.
        The specification now says so, and that B is done only when its last
        tile has found its line.
-     - Pipeline model (in-order lookups) and the deferred-miss sequences of
-       the ``directed`` run. The case's exact sequence, with grants held back
-       by ``pred_ready`` until both tiles wait, is not yet a test.
+     - Pipeline model (in-order lookups). ``directed`` run: a deferred and a
+       waiting tile of one block whose line a younger block needs, with the
+       grants held back.
    * - C3
      - A miss allocated between a block's grant and its first line-memory
        read could pick a line that the block still has to read. If the miss
@@ -230,9 +230,8 @@ or sign-off run (routing, IR drop, flat timing) have not been run yet.
        and is taken both when the entry is allocated and when a deferred tile
        takes its way. The specification now says so.
      - Pipeline model (fill beats held while a released line may still be
-       read) and the early-beat and released-way sequences of the
-       ``directed`` run with a fast slave. A miss allocated in the two
-       cycles after an 8x8 grant at column offset 0 is not yet a test.
+       read). ``directed`` run: released-way trials with a fast slave whose
+       granted 8x8 window starts at column offset 0.
    * - C4
      - The specification gave two workload figures for the first set index
        (2,357 and 2,389) without saying what each came from.
