@@ -1507,6 +1507,17 @@ module mcf_tb;
       end
     wait_idle("lines that differ in one tag field");
 
+    // One cache at a time, a run of hits on two lines with the grants
+    // flowing. The lookup adds a user every two cycles while the grants take
+    // one off every four, so adds and releases of a line meet in one cycle.
+    for (int stream = 4; stream < 8; stream++) begin
+      send(stimulus::make_command(stream, 0, 1, 1'b0, 1'b0, 109, 161, 1, 1, 0));
+      wait_idle("two lines for a run of hits");
+      for (int i = 0; i < 24; i++)
+        send(stimulus::make_command(stream, 0, 1, 1'b0, 1'b0, 109 + i % 5, 161 + (i / 5) % 2, 1 + i % 7, 1 + i % 5, i));
+      wait_idle("hits on one line while the grants release it");
+    end
+
     // In each cache, one line that queued blocks keep needing while grants
     // release it and misses in its set evict the other ways. Lookups add
     // users of the line in the cycles in which grants take them off.
