@@ -1634,50 +1634,42 @@ module mcf_tb;
     // A fast slave while a younger block misses into the way that a grant
     // has just released, in streams 0 to 3. The granted 8x8 block reads that
     // way only in its second strip, so a fill written during its first strip
-    // would be read back. The younger block comes at a growing distance, so
-    // that its miss is looked up before, during and after the release and is
-    // deferred in some cases. In trials 12 to 15 its beats are already
-    // buffered when the held grant frees the way. In the last eight a miss
-    // of streams 4 to 7 holds each cache's deferral, so the younger block
-    // waits and misses in the cycles right after the release, before the
-    // granted block's first read, and half of these grant a window at column
-    // offset 0.
-    // The set keeps the three held lines from one trial to the next, and
-    // the granted block fetches its line again each time.
+    // would be read back. Each stream sends an 8x8 hit of another cache,
+    // which puts the grant 16 cycles after it, then the granted block, the
+    // three held ones and, at a growing distance, the younger block. Its
+    // miss is looked up before, during and after the release: before it the
+    // set is full and the miss is deferred, after it the miss takes the
+    // released way in the cycles before the granted block's first read. The
+    // granted window starts at column offset 0 in even trials and 1 in odd
+    // ones. In the last four the grants are held, so the deferred miss's
+    // beats are already buffered when the grant frees the way. The set keeps
+    // the three held lines from one trial to the next, and the granted block
+    // fetches its line again each time.
     configure_memory(1, 2, 0, 0, 1'b1, 0);
     hold_grants();
     for (int stream = 0; stream < 4; stream++) begin
+      send(stimulus::make_command(12 + (stream + 1) % 4, 0, 0, 1'b1, 1'b1, 603, 603, 1, 2, 0));
       send(luma_split_at(stream, 0, 0, 8, 1, 0));
       for (int i = 1; i < 4; i++)
         send(chroma_at(stream, 0, row_tiles[i], 8, i));
     end
     release_grants(60);
     wait_idle("lines of a granted block and three held ones");
-    for (int trial = 0; trial < 24; trial++) begin
-      configure_memory(1, 2, 0, 0, 1'b1, 0);
-      if (trial >= 12 && trial < 16)
+    for (int trial = 0; trial < 20; trial++) begin
+      if (trial >= 16)
         hold_grants();
       for (int stream = 0; stream < 4; stream++) begin
-        send(luma_split_at(stream, 0, 0, 8, trial >= 16 && trial % 2 == 0 ? 0 : 1, 0));
+        send(stimulus::make_command(12 + (stream + 1) % 4, 0, 0, 1'b1, 1'b1, 603, 603, 1, 2, 0));
+        send(luma_split_at(stream, 0, 0, 8, trial % 2, 0));
         for (int i = 1; i < 4; i++)
           send(chroma_at(stream, 0, row_tiles[i], 8, i));
+        send_after(chroma_at(stream, 0, 17 + 4 * (trial % 15), trial < 15 ? 8 : 16, 0), trial < 16 ? trial : 0);
       end
-      if (trial >= 16)
-        for (int stream = 4; stream < 8; stream++) begin
-          for (int row = 40 + 8 * (trial - 16); row < 42 + 8 * (trial - 16); row++)
-            for (int i = 0; i < 5; i++)
-              memory.line_latency[chroma_line(stream, 3, 4 * i + 1, row)] = 100;
-          for (int i = 0; i < 5; i++)
-            send(chroma_at(stream, 3, 4 * i + 1, 40 + 8 * (trial - 16), i));
-        end
-      for (int stream = 0; stream < 4; stream++)
-        send_after(chroma_at(stream, 0, trial < 16 ? 17 + 4 * trial : 4 * trial - 47, trial < 16 ? 8 : 16, 0),
-                   stream == 0 && trial < 12 ? trial : 0);
-      if (trial >= 12 && trial < 16) begin
+      if (trial >= 16) begin
         release_grants(60);
         for (int stream = 0; stream < 4; stream++)
-          if (memory.reads_of(chroma_line(stream, 0, 17 + 4 * trial, 8)) +
-              memory.reads_of(chroma_line(stream, 0, 17 + 4 * trial, 9)) == 0)
+          if (memory.reads_of(chroma_line(stream, 0, 17 + 4 * (trial % 15), 16)) +
+              memory.reads_of(chroma_line(stream, 0, 17 + 4 * (trial % 15), 17)) == 0)
             fail("a miss in a set locked by held blocks was neither deferred with its read sent nor given a way");
       end
       wait_idle("a younger miss into a just-released way");
