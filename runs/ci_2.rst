@@ -35,3 +35,9 @@ listed by the check as::
 
 Each survivor still needs a better test. The partitions' own mutant draws are
 not part of CI, and coverage was not run.
+
+The same CI ran again at ``5fb751d``, after the bench gained the review cases
+C1 to C3 and the protocol models' counterexamples: 11 passed, 0 failed, in
+33 min 58 s (mutants 1,411 s), with the same mutant score, the same five
+survivors and the same workload figure of 3,290. The bench's twelve runs took
+33.9 s of simulation together, under the 40 s limit.
