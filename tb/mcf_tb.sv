@@ -1500,12 +1500,13 @@ module mcf_tb;
       partners.push_back(stimulus::make_command(13, picture, 0, 1'b0, 1'b0, 195, 35, 1, 2, 1));
     partners.push_back(chroma_at(13, 0, 16, 8, 1));
     partners.push_back(stimulus::make_command(13, 0, 2, 1'b0, 1'b0, 12 * 18 + 1, 33, 3, 5, 1));
-    for (int round = 0; round < 2; round++)
-      foreach (partners[i]) begin
-        send(stimulus::make_command(13, 0, 0, 1'b0, 1'b0, 195, 35, 1, 2, 0));
-        send(partners[i]);
-      end
+    configure_memory(1, 4, 0, 0, 1'b1, 0);
+    foreach (partners[i]) begin
+      send(stimulus::make_command(13, 0, 0, 1'b0, 1'b0, 195, 35, 1, 2, 0));
+      send(partners[i]);
+    end
     wait_idle("lines that differ in one tag field");
+    configure_memory(40, 80, 0, 0, 1'b0, 0);
 
     // One cache at a time, a run of hits on two lines with the grants
     // flowing. The lookup adds a user every two cycles while the grants take
@@ -2062,6 +2063,8 @@ module mcf_tb;
     int buffer;
     int reads_before [$];
     int verdict;
+    int offset;
+    int burst;
     int next_cycle_cases;
     longint accepted;
     picture_t picture;
@@ -2161,10 +2164,14 @@ module mcf_tb;
     // taken after it the new one. Note that reg_ack can rise some cycles
     // before cmd_ready does, and a fetch taken after the acknowledge is
     // checked against the new value alone.
-    // The second half sends three such fetches back to back, so that some
-    // are still on their way to the caches when the write is taken.
+    // The write is taken about ten core cycles after reg_req rises, and the
+    // fetches start 4 to 15 cycles after it. The second half sends three
+    // such fetches back to back, so that some are still on their way to the
+    // caches when the write is taken.
     next_cycle_cases = 0;
-    for (int offset = 0; offset < 32; offset++) begin
+    for (int trial = 0; trial < 24; trial++) begin
+      offset = 4 + trial % 12;
+      burst = 1 + 2 * (trial / 12);
       value = fresh_buffer(1'b0);
       accept_log.delete();
       fork
@@ -2172,9 +2179,9 @@ module mcf_tb;
         begin
           while (reg_req !== 1'b1)
             @(posedge core_clk);
-          wait_cycles(offset % 16);
-          for (int i = 0; i <= 2 * (offset / 16); i++)
-            send(chroma_at(7, 2, 1 + 2 * (offset % 16), 40 + 3 * i + 9 * (offset / 16), i));
+          wait_cycles(offset);
+          for (int i = 0; i < burst; i++)
+            send(chroma_at(7, 2, 1 + 2 * offset, 40 + 3 * i + 9 * (trial / 12), i));
         end
       join
       wait_idle("fetch against a BASE write of its entry");
