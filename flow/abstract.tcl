@@ -1,12 +1,21 @@
-# Views of a placed partition for the top: abstract LEF and a timing model of one corner
+# Views of a partition for the top: abstract LEF and a timing model of one corner
 # Each corner takes a session of its own, or every model gets the slow clock to
 # output. The clock port's driver stays out, or it counts into every arc.
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 6_detail_place
+set view_stage $::env(VIEW_STAGE)
+load_stage $view_stage
 set ::env(SDC_NO_DRIVERS) 1
+if {$view_stage eq "10_final"} {
+  set ::clock_tree_built 1
+}
 read_constraints $base_period func
-estimate_parasitics -placement
+if {$view_stage eq "10_final"} {
+  set_propagated_clock [all_clocks]
+  read_spef $build/final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
 

@@ -46,19 +46,5 @@ foreach period [list $base_period $fast_period] {
 }
 report_worst_slack -min
 
-# Cells by threshold voltage
-set block [ord::get_db_block]
-set cells 0
-set slvt 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
-    continue
-  }
-  incr cells
-  if {[string match *_ASAP7_75t_SL [$master getName]]} {
-    incr slvt
-  }
-}
-puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
+report_slvt_share
 report_design_area

@@ -18,10 +18,38 @@ set channel_width 4.32
 set core_margin 1.08
 
 # Cells that layout never adds
-# SLVT is kept for timing repair behind the clock tree, so that its share stays low.
+# SLVT is kept for the speed-grade ECO, so that its share stays low.
 set dont_use_cells *_ASAP7_75t_SL
 if {[info exists ::env(DONT_USE)]} {
   lappend dont_use_cells {*}$::env(DONT_USE)
+}
+
+# Clock tree
+# Port registers must lie within 30 ps of the mean arrival, and clock pins within
+# 60 ps of slew at the typical corner, which is about 45 ps at the slow one.
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_max_skew 30
+set clock_max_slew 45
+
+# Repair behind the tree
+# SLVT stays barred in the base revision, so that the speed-grade ECO has the
+# share below its cap to spend. Under the sign-off aim the repair's hold slack
+# already allows for switching neighbours, so the margin only covers the few
+# picoseconds that a partition loses when it is timed flat with the top. Hold is
+# repaired in each mode on its own, because with scan_en free its paths to every
+# scan mux and clock gate are timed at the core period.
+set dont_use_after_tree $dont_use_cells
+set setup_margin 5
+set hold_margin 3
+set hold_buffer_percent 40
+
+# Routing and fill
+# Only plain fillers go in after routing, because decap cells can break spacing to
+# the wires around them. Each threshold voltage needs its own fillers.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
 
 # Tap cells

@@ -35,11 +35,15 @@ if {$channel < $min_row_width + 2 * $macro_row_halo} {
 set column_x [list $core_left [expr {$core_left + $macro_width + $channel}] \
   [expr {$core_left + 2 * $macro_width + $channel}] [expr {$core_right - $macro_width}]]
 set column_orientation {MY R0 MY R0}
+
+# The upper macro's lowest pins lie 48 nm above its edge, so abutted macros leave
+# no legal way into them past the lower one's obstruction. Two rows part them.
+set stack_gap 0.54
 foreach group $line_memory_columns x $column_x orientation $column_orientation {
   set y $core_bottom
   foreach inst [dict get $groups $group] {
     place_fixed $inst $x $y $orientation
-    set y [expr {$y + $macro_height}]
+    set y [expr {$y + $macro_height + $stack_gap}]
   }
   puts [format "bank group %s: column at x %.2f, %s" $group $x $orientation]
 }

@@ -1,6 +1,11 @@
 # Floorplan, power grid, scan and placement of every level, included by the Makefile
 
-PHYS_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place
+PHYS_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route detail_route final
+# Stages behind the tree repair hold, so they load both corners
+ROUTE_CORNERS = CORNERS="slow fast"
+# Partition views for the top come from the final database; a trial of the top
+# can take them from placement with VIEW_STAGE=6_detail_place
+VIEW_STAGE ?= 10_final
 PHYS_FLOW := flow/setup.tcl flow/hierarchy.tcl
 PICTURE_TOOL ?= openroad
 PICTURE_WIDTH_mcf_top = 1000
@@ -11,7 +16,7 @@ PICTURE_GRID_mcf_cache = 4
 PICTURE_GRID_mcf_filter = 4
 PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$p/$p.lef $(foreach corner,slow typical fast,$(BUILD)/$p/$p_$(corner).lib))
 
-.PHONY: $(LEVELS:%=floorplan-%) $(LEVELS:%=place-%) $(LEVELS:%=picture-%) $(LEVELS:%=congestion-%) \
+.PHONY: $(LEVELS:%=views-%) $(LEVELS:%=floorplan-%) $(LEVELS:%=place-%) $(LEVELS:%=cts-%) $(LEVELS:%=route-%) $(LEVELS:%=final-%) $(LEVELS:%=picture-%) $(LEVELS:%=congestion-%) \
     $(LEVELS:%=check-floorplan-%) $(PARTITIONS:%=abstract-%) check-floorplan check-floorplan-bad pictures
 
 # $(call phys_run,LEVEL,SCRIPT,LOG,VARIABLES): one stage in a session of its own
@@ -28,7 +33,8 @@ endef
 # Databases of every stage are kept for the next runs and for inspection
 .PRECIOUS: $(BUILD)/%/synth.v $(BUILD)/%/1_floorplan.odb $(BUILD)/%/2_pdn.odb $(BUILD)/%/3_scan.odb \
     $(BUILD)/%/4_global_place.odb $(BUILD)/%/5_scan_stitch.odb $(BUILD)/%/6_detail_place.odb \
-    $(BUILD)/%/placed.def $(BUILD)/%/placed.v
+    $(BUILD)/%/placed.def $(BUILD)/%/placed.v $(BUILD)/%/7_cts.odb $(BUILD)/%/8_global_route.odb \
+    $(BUILD)/%/9_route.odb $(BUILD)/%/10_final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef
 
 # Stages
 $(BUILD)/%/1_floorplan.odb: $(BUILD)/%/synth.v flow/floorplan.tcl flow/%.tcl flow/outline_partition.tcl \
@@ -51,28 +57,57 @@ $(BUILD)/%/6_detail_place.odb $(BUILD)/%/placed.def $(BUILD)/%/placed.v: $(BUILD
     flow/detail_place.tcl constraints/%.sdc
 	$(call phys_run,$*,detail_place,detail_place)
 
+$(BUILD)/%/7_cts.odb: $(BUILD)/%/6_detail_place.odb flow/cts.tcl
+	$(call phys_run,$*,cts,cts,$(ROUTE_CORNERS))
+
+$(BUILD)/%/8_global_route.odb: $(BUILD)/%/7_cts.odb flow/global_route.tcl
+	$(call phys_run,$*,global_route,global_route,$(ROUTE_CORNERS))
+
+$(BUILD)/%/9_route.odb: $(BUILD)/%/8_global_route.odb flow/detail_route.tcl
+	$(call phys_run,$*,detail_route,detail_route,$(ROUTE_CORNERS))
+
+$(BUILD)/%/10_final.odb $(BUILD)/%/final.def $(BUILD)/%/final.v $(BUILD)/%/final.spef &: $(BUILD)/%/9_route.odb flow/final.tcl
+	$(call phys_run,$*,final,final,$(ROUTE_CORNERS))
+
 # The top is placed with the partitions' abstracts and timing models
 $(BUILD)/mcf_top/1_floorplan.odb: $(PARTITION_VIEWS)
 
 # Partition views, one corner a session
 define partition_views
-$(BUILD)/$1/$1.lef $(BUILD)/$1/$1_slow.lib &: $(BUILD)/$1/6_detail_place.odb flow/abstract.tcl
-	$$(call phys_run,$1,abstract,abstract_slow,CORNER=slow)
+$(BUILD)/$1/$1.lef $(BUILD)/$1/$1_slow.lib &: $(BUILD)/$1/$(VIEW_STAGE).odb flow/abstract.tcl
+	$$(call phys_run,$1,abstract,abstract_slow,CORNER=slow VIEW_STAGE=$(VIEW_STAGE))
 
-$(BUILD)/$1/$1_typical.lib: $(BUILD)/$1/6_detail_place.odb flow/abstract.tcl
-	$$(call phys_run,$1,abstract,abstract_typical,CORNER=typical)
+$(BUILD)/$1/$1_typical.lib: $(BUILD)/$1/$(VIEW_STAGE).odb flow/abstract.tcl
+	$$(call phys_run,$1,abstract,abstract_typical,CORNER=typical VIEW_STAGE=$(VIEW_STAGE))
 
-$(BUILD)/$1/$1_fast.lib: $(BUILD)/$1/6_detail_place.odb flow/abstract.tcl
-	$$(call phys_run,$1,abstract,abstract_fast,CORNER=fast)
+$(BUILD)/$1/$1_fast.lib: $(BUILD)/$1/$(VIEW_STAGE).odb flow/abstract.tcl
+	$$(call phys_run,$1,abstract,abstract_fast,CORNER=fast VIEW_STAGE=$(VIEW_STAGE))
 
 abstract-$1: $(BUILD)/$1/$1.lef $(BUILD)/$1/$1_typical.lib $(BUILD)/$1/$1_fast.lib
 endef
-$(foreach p,$(PARTITIONS),$(eval $(call partition_views,$p)))
+$(foreach level,$(LEVELS),$(eval $(call partition_views,$(level))))
+
+# Hand-off views of a level: GDS, abstract, Liberty for each corner, netlist, parasitics and constraints
+define handoff_views
+views-$1: $(BUILD)/$1/final.gds $(BUILD)/$1/$1.lef $(BUILD)/$1/$1_typical.lib $(BUILD)/$1/$1_fast.lib
+	@mkdir -p $(BUILD)/views/$1
+	@for file in final.gds $1.lef $1_slow.lib $1_typical.lib $1_fast.lib final.v final.spef; do \
+	    cp $(BUILD)/$1/$$$$file $(BUILD)/views/$1/; done
+	@cp constraints/$1.sdc $(BUILD)/views/$1/$1.sdc
+	@ls -l $(BUILD)/views/$1
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 
 
 $(LEVELS:%=floorplan-%): floorplan-%: $(BUILD)/%/3_scan.odb
 
 $(LEVELS:%=place-%): place-%: $(BUILD)/%/placed.def
+
+$(LEVELS:%=cts-%): cts-%: $(BUILD)/%/7_cts.odb
+
+$(LEVELS:%=route-%): route-%: $(BUILD)/%/9_route.odb
+
+$(LEVELS:%=final-%): final-%: $(BUILD)/%/final.def
 
 # Congestion of the placed design by a global route, which is not kept
 $(LEVELS:%=congestion-%): congestion-%: $(BUILD)/%/6_detail_place.odb flow/congestion.tcl

@@ -4,6 +4,7 @@ set level $::env(LEVEL)
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set flow_dir [file dirname [file normalize [info script]]]
+set extraction_rules $platform/rcx_patterns.rules
 set base_period $::env(CORE_PERIOD)
 set fast_period $::env(FAST_PERIOD)
 set corner slow
@@ -17,22 +18,39 @@ source $flow_dir/$level.tcl
 # Runs repeat only with a fixed thread count
 set_thread_count $::env(THREADS)
 
-# Liberty of one corner
+# Liberty of one corner, or of several where a stage repairs hold
 # The SRAMs have typical views only, so every corner reads the same file and the
 # constraints derate them.
-set corner_tag [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_2*.lib*] {
-      read_liberty $file
+proc read_corner_libraries {corner {tag {}}} {
+  global platform build partitions
+  set options [expr {$tag eq "" ? {} : [list -corner $tag]}]
+  set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_2*.lib*] {
+        read_liberty {*}$options $file
+      }
     }
   }
+  foreach master $::env(MACROS) {
+    read_liberty {*}$options $platform/lib/NLDM/$master.lib
+  }
+  foreach partition $partitions {
+    read_liberty {*}$options [file dirname $build]/$partition/${partition}_$corner.lib
+  }
 }
-foreach master $::env(MACROS) {
-  read_liberty $platform/lib/NLDM/$master.lib
+
+set corners [list $corner]
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
 }
-foreach partition $partitions {
-  read_liberty [file dirname $build]/$partition/${partition}_$corner.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach name $corners {
+    read_corner_libraries $name $name
+  }
+} else {
+  read_corner_libraries $corner
 }
 
 # Netlist of the first stage
@@ -70,6 +88,11 @@ proc save_stage {name} {
 proc read_constraints {period {mode flow}} {
   global level platform
   set ::env(CORE_PERIOD) $period
+  if {$mode eq "shift"} {
+    set ::env(SIGNOFF_MODE) shift
+  } else {
+    unset -nocomplain ::env(SIGNOFF_MODE)
+  }
   utl::redirectStringBegin
   set failed [catch {read_sdc constraints/$level.sdc} message]
   set report [utl::redirectStringEnd]
@@ -204,4 +227,21 @@ proc insts_of {master_name} {
 proc place_fixed {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
+}
+
+# Share of SLVT cells among the standard cells, taps and fill aside
+proc report_slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
 }

@@ -1,0 +1,66 @@
+# Clock tree, then setup and hold repair on propagated clocks at both corners
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 6_detail_place
+set_dont_use $dont_use_after_tree
+set_routing_layers -signal $route_layers
+
+# Tree
+# The tree is routed on M5 and M6 mostly, so it is estimated with M5's resistance
+# rather than the platform's average. Skew is bounded, because the tree builder
+# otherwise spends it on data paths, and port registers must stay near the mean.
+read_constraints $base_period func
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+set ::clock_tree_built 1
+
+# Port budgets now count from the tree's mean arrival, so the constraints are read again
+read_constraints $base_period func
+set_wire_rc -clock -layer M5
+set_signoff_aim
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# Setup at 960 MHz and at the 1.0 GHz period, functional mode
+foreach period [list $base_period $fast_period] {
+  read_constraints $period func
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin
+}
+
+# Hold in the functional mode, then on the scan paths in the shift mode
+foreach mode {func shift} {
+  read_constraints $base_period $mode
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
+detailed_placement
+check_placement -verbose
+check_supply_pins
+save_stage 7_cts
+
+# Reports at both corners
+file mkdir $build/reports
+foreach period [list $base_period $fast_period] {
+  read_constraints $period func
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "period $period ps"
+  report_worst_slack -max
+  report_tns
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} > $build/reports/cts_paths_$period.txt
+}
+foreach mode {func shift} {
+  read_constraints $base_period $mode
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  puts "hold, $mode mode"
+  report_worst_slack -min
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/reports/cts_hold_$mode.txt
+}
+report_slvt_share

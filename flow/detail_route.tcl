@@ -1,0 +1,11 @@
+# Detailed route
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 8_global_route
+set_routing_layers -signal $route_layers
+read_constraints $base_period func
+
+file mkdir $build/reports
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
+puts "router markers left: [finish_route]"
+save_stage 9_route
