@@ -10,6 +10,13 @@ PNR_OPTIONS = -exit -no_init -no_splash -threads $(THREADS)
 SIM = poppy
 SIM_RUN = $(SIM) sim
 
+# Netlists run with zero delay, from the kit's cell models read as libraries
+SIM_THREADS ?= 2
+SIM_GATE_OPTIONS = -nospecify --threads $(SIM_THREADS)
+SIM_TOP = --top
+SIM_DEFINE = -D
+SIM_LIBRARY = -v
+
 EQUIV = eqcheck
 EQUIV_SCRIPT = tools/equiv.tcl
 EQUIV_BUDGET ?= 1800
