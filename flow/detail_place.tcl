@@ -5,9 +5,12 @@ load_stage 5_scan_stitch
 set_dont_use $dont_use_cells
 set_routing_layers -signal $route_layers
 
-# Electrical repair
+# Port buffers, then electrical repair
+# Sign-off wants a buffer between every port and the logic behind it. The
+# constraints leave scan_en free here, so it gets one too.
 read_constraints $base_period
 check_endpoints
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement
