@@ -67,38 +67,40 @@ def main():
             result(False, f"{corner} {options.top}: no partition clock pin found")
             continue
 
+        # Without a tree at every level the arrivals are not comparable, so the
+        # figures are shown and the comparison fails.
+        compared = all(table["tree"] for table in tables.values())
+        if not compared:
+            result(False, f"{corner}: the levels are compared once every level has a clock tree")
+
         # Every arrival counts from the top's clock port. A partition's own registers
         # are timed from its clock pin, so the top's arrival at that pin is added.
-        everyone = {}
         for name, (master, pin_arrival) in sorted(top["clock_pins"].items()):
-            own = [arrival for _, _, arrival in tables[master]["registers"]]
-            facing = [arrival for instance, _, arrival in top["registers"] if instance == name]
+            from_pin = [arrival for _, _, arrival in tables[master]["registers"]]
+            own = {register: pin_arrival + arrival for _, register, arrival in tables[master]["registers"]}
+            facing = {register: arrival for instance, register, arrival in top["registers"] if instance == name}
             if not own or not facing:
                 result(False, f"{corner} {name}: {len(own)} partition and {len(facing)} top port registers")
                 continue
-            inside = [pin_arrival + arrival for arrival in own]
-            for _, register, arrival in tables[master]["registers"]:
-                everyone[f"{name}/{register}"] = pin_arrival + arrival
-            for instance, register, arrival in top["registers"]:
-                if instance == name:
-                    everyone[register] = arrival
-            inside_mean = statistics.fmean(inside)
-            facing_mean = statistics.fmean(facing)
+            inside_mean = statistics.fmean(own.values())
+            facing_mean = statistics.fmean(facing.values())
             print(f"  {name} ({master}): clock pin {pin_arrival:.1f} ps, {len(own)} partition port registers "
-                  f"{min(own):.1f} to {max(own):.1f} ps from the pin, {len(facing)} top registers "
-                  f"{min(facing):.1f} to {max(facing):.1f} ps")
+                  f"{min(from_pin):.1f} to {max(from_pin):.1f} ps from the pin, {len(facing)} top registers "
+                  f"{min(facing.values()):.1f} to {max(facing.values()):.1f} ps")
+            if not compared:
+                continue
             difference = inside_mean - facing_mean
             result(abs(difference) <= bound,
                    f"{corner} {name}: insertion delay {inside_mean:.1f} ps at the partition's port registers "
                    f"against {facing_mean:.1f} ps at the top's, {difference:+.1f} ps (at most {bound:.1f})")
-
-        if everyone:
-            mean = statistics.fmean(everyone.values())
-            worst = max(everyone, key=lambda name: abs(everyone[name] - mean))
-            deviation = everyone[worst] - mean
+            both = {f"{name}/{register}": arrival for register, arrival in own.items()}
+            both.update(facing)
+            mean = statistics.fmean(both.values())
+            worst = max(both, key=lambda register: abs(both[register] - mean))
+            deviation = both[worst] - mean
             result(abs(deviation) <= bound,
-                   f"{corner}: {len(everyone)} port registers of all levels within {bound:.1f} ps of their mean "
-                   f"{mean:.1f} ps, the farthest {worst} at {deviation:+.1f} ps")
+                   f"{corner} {name}: {len(both)} port registers of both levels within {bound:.1f} ps of their "
+                   f"mean {mean:.1f} ps, the farthest {worst} at {deviation:+.1f} ps")
 
     print(f"check_port_skew: {passed} passed, {failed} failed")
     return 1 if failed or passed == 0 else 0
