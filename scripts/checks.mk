@@ -1,0 +1,118 @@
+# Checks of the targets that sign-off does not measure: SLVT share, port-register
+# clocks across the levels and the split of the static IR drop. Included by the Makefile.
+
+CHECKS_DIR ?= $(BUILD)/checks
+CHECK_CORNERS ?= slow typical fast
+CHECK_CLOCK = core_clk
+
+# Layout of a level: the routed DEF, else the clock-tree database, else the placed one.
+# LAYOUT_LEVEL=... names another, such as an ECO database.
+layout_of = $(or $(LAYOUT_$1),$(firstword $(wildcard $(BUILD)/$1/final.def $(BUILD)/$1/7_cts.odb $(BUILD)/$1/6_detail_place.odb)))
+layout_env = $(if $(filter %.def,$2),CHECK_DEF=$2 CHECK_LEFS="$(call check_lefs,$1)",CHECK_DB=$2)
+
+# Liberty of one corner, read as the flow reads it, with the partitions' views at the top
+corner_tag = $(if $(filter slow,$1),SS,$(if $(filter fast,$1),FF,TT))
+cell_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT, \
+    $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(call corner_tag,$1)_nldm_2*.lib*)))
+level_libs = $(call cell_libs,$2) $(MACRO_LIBS_$1) \
+    $(if $(filter mcf_top,$1),$(foreach p,$(PARTITIONS),$(BUILD)/$p/$p_$2.lib))
+
+# Parasitics of a routed level, extracted with the kit's one set of rules for every corner
+spef_of = $(if $(filter %final.def,$(call layout_of,$1)),$(wildcard $(BUILD)/$1/final.spef))
+
+.PHONY: check-slvt $(LEVELS:%=check-slvt-%) check-slvt-bad check-port-skew check-port-skew-bad \
+    check-ir-split check-ir-split-bad checks checks-bad
+
+checks: check-slvt check-port-skew check-ir-split
+checks-bad: check-slvt-bad check-port-skew-bad check-ir-split-bad
+
+# $(call expect_failure,LOG,WHAT,MESSAGES): after a check's status, it must have failed with each message
+expect_failure = if [ $$status -eq 0 ]; then echo "$2 passed the check"; exit 1; fi; \
+    for message in $3; do \
+        grep -q "^FAIL .*$$message" $1 || { echo "no failure for: $$message"; exit 1; }; \
+    done; \
+    echo "$2 failed the check as it must"
+
+# SLVT share of every level
+check-slvt: $(LEVELS:%=check-slvt-%)
+
+$(LEVELS:%=check-slvt-%): check-slvt-%:
+	@mkdir -p $(CHECKS_DIR)
+	@test -n "$(call layout_of,$*)" || { echo "FAIL $*: no layout in $(BUILD)/$*"; exit 1; }
+	@CHECK_LEVEL=$* $(call layout_env,$*,$(call layout_of,$*)) \
+	$(PNR) $(PNR_OPTIONS) scripts/check_slvt.tcl > $(CHECKS_DIR)/slvt_$*.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL)" $(CHECKS_DIR)/slvt_$*.log || tail -5 $(CHECKS_DIR)/slvt_$*.log; exit $$status
+
+SLVT_BAD = tests/cases/slvt_bad
+
+check-slvt-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_LEVEL=slvt_bad CHECK_DEF=$(SLVT_BAD)/cells.def CHECK_LEFS="$(PHYS_LEFS)" \
+	$(PNR) $(PNR_OPTIONS) scripts/check_slvt.tcl > $(CHECKS_DIR)/slvt_bad.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL)" $(CHECKS_DIR)/slvt_bad.log; \
+	$(call expect_failure,$(CHECKS_DIR)/slvt_bad.log,the faulty level,"SLVT 3 of 11")
+
+# Clock arrival at the port registers of one level at one corner, in a session of its own.
+# A session that fails leaves no table, and the check then fails on it.
+# $(call port_clocks,LEVEL,CORNER,LAYOUT ENV,LIBS,SDC,SPEF,PARTITIONS,TABLE)
+define port_clocks
+	@mkdir -p $(dir $8)
+	@rm -f $8
+	@CHECK_LEVEL=$1 CHECK_CORNER=$2 $3 CHECK_LIBS="$4" CHECK_SDC="$5" CHECK_SPEF="$6" CHECK_PARTITIONS="$7" \
+	CHECK_RC=$(WIRE_RC) CHECK_PERIOD=$(FAST_PERIOD) CHECK_CLOCK=$(CHECK_CLOCK) CHECK_OUT="$8" \
+	$(PNR) $(PNR_OPTIONS) scripts/port_clocks.tcl > $(basename $8).log 2>&1 \
+	    && tail -1 $(basename $8).log || { tail -5 $(basename $8).log; rm -f $8; }
+endef
+
+.PHONY: checks-rerun
+checks-rerun:
+
+# Tables are named LEVEL.CORNER.tsv
+table_level = $(basename $*)
+table_corner = $(subst .,,$(suffix $*))
+table_layout = $(call layout_env,$(table_level),$(call layout_of,$(table_level)))
+table_libs = $(call level_libs,$(table_level),$(table_corner))
+table_spef = $(call spef_of,$(table_level),$(table_corner))
+table_partitions = $(if $(filter mcf_top,$(table_level)),$(PARTITIONS))
+PORT_TABLES = $(foreach corner,$(CHECK_CORNERS),$(foreach level,$(LEVELS),$(CHECKS_DIR)/port_clocks/$(level).$(corner).tsv))
+
+$(CHECKS_DIR)/port_clocks/%.tsv: checks-rerun
+	$(call port_clocks,$(table_level),$(table_corner),$(table_layout),$(table_libs),constraints/$(table_level).sdc,$(table_spef),$(table_partitions),$@)
+
+# The clock tree is frozen across the raise, so the bound follows the 1.0 GHz period.
+check-port-skew: $(PORT_TABLES)
+	@python3 scripts/check_port_skew.py --dir $(CHECKS_DIR)/port_clocks --top mcf_top --partitions $(PARTITIONS) \
+	    --corners $(CHECK_CORNERS) --period $(FAST_PERIOD)
+
+# A faulty partition and its top at the slow corner
+PORT_SKEW_BAD = tests/cases/port_skew_bad
+BAD_TABLES = $(CHECKS_DIR)/port_skew_bad
+BAD_PART_LAYOUT = CHECK_DEF=$(PORT_SKEW_BAD)/skew_part.def CHECK_LEFS="$(PHYS_LEFS)"
+BAD_TOP_LAYOUT = CHECK_DEF=$(PORT_SKEW_BAD)/skew_top.def CHECK_LEFS="$(PHYS_LEFS) $(PORT_SKEW_BAD)/skew_part.lef"
+
+$(BAD_TABLES)/skew_part.slow.tsv: checks-rerun
+	$(call port_clocks,skew_part,slow,$(BAD_PART_LAYOUT),$(call cell_libs,slow),$(PORT_SKEW_BAD)/skew.sdc,,,$@)
+
+$(BAD_TABLES)/skew_top.slow.tsv: checks-rerun
+	$(call port_clocks,skew_top,slow,$(BAD_TOP_LAYOUT),$(call cell_libs,slow) $(PORT_SKEW_BAD)/skew_part.lib,$(PORT_SKEW_BAD)/skew.sdc,,skew_part,$@)
+
+check-port-skew-bad: $(BAD_TABLES)/skew_part.slow.tsv $(BAD_TABLES)/skew_top.slow.tsv
+	@python3 scripts/check_port_skew.py --dir $(BAD_TABLES) --top skew_top --partitions skew_part \
+	    --corners slow --period $(FAST_PERIOD) > $(BAD_TABLES)/check.txt; status=$$?; \
+	cat $(BAD_TABLES)/check.txt; \
+	$(call expect_failure,$(BAD_TABLES)/check.txt,the faulty partition,"u_part: insertion delay" "u_part: 4 port registers of both levels")
+
+# Static IR drop of each partition and the top together, from the sign-off reports
+IR_REPORTS ?= $(BUILD)/signoff
+
+check-ir-split:
+	@python3 scripts/check_ir_split.py --reports $(IR_REPORTS) --top mcf_top --partitions $(PARTITIONS)
+
+IR_SPLIT_BAD = tests/cases/ir_split_bad
+
+check-ir-split-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/check_ir_split.py --reports $(IR_SPLIT_BAD) --top mcf_top --partitions $(PARTITIONS) \
+	    > $(CHECKS_DIR)/ir_split_bad.txt; status=$$?; \
+	cat $(CHECKS_DIR)/ir_split_bad.txt; \
+	$(call expect_failure,$(CHECKS_DIR)/ir_split_bad.txt,the faulty reports,"mcf_cache: the sign-off run left" "mcf_filter 0.500% and mcf_top 2.600%")
