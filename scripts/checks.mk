@@ -21,10 +21,10 @@ level_libs = $(call cell_libs,$2) $(MACRO_LIBS_$1) \
 spef_of = $(if $(filter %final.def,$(call layout_of,$1)),$(wildcard $(BUILD)/$1/final.spef))
 
 .PHONY: check-slvt $(LEVELS:%=check-slvt-%) check-slvt-bad check-port-skew check-port-skew-bad \
-    check-ir-split check-ir-split-bad checks checks-bad
+    check-ir-split check-ir-split-bad check-channels-bad checks checks-bad
 
 checks: check-slvt check-port-skew check-ir-split
-checks-bad: check-slvt-bad check-port-skew-bad check-ir-split-bad
+checks-bad: check-slvt-bad check-channels-bad check-port-skew-bad check-ir-split-bad
 
 # $(call expect_failure,LOG,WHAT,MESSAGES): after a check's status, it must have failed with each message
 expect_failure = if [ $$status -eq 0 ]; then echo "$2 passed the check"; exit 1; fi; \
@@ -51,6 +51,19 @@ check-slvt-bad:
 	$(PNR) $(PNR_OPTIONS) scripts/check_slvt.tcl > $(CHECKS_DIR)/slvt_bad.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL)" $(CHECKS_DIR)/slvt_bad.log; \
 	$(call expect_failure,$(CHECKS_DIR)/slvt_bad.log,the faulty level,"SLVT 3 of 11")
+
+# Channels of the top, which the floorplan check measures, on a faulty row whose
+# second channel is 12 um wide and the others 4.32 um
+CHANNELS_BAD = tests/cases/channels_bad
+
+check-channels-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_LEVEL=mcf_top CHECK_DEF=$(CHANNELS_BAD)/mcf_top.def CHECK_LEFS="$(PHYS_LEFS) $(CHANNELS_BAD)/partitions.lef" \
+	CHECK_SETTINGS="flow/hierarchy.tcl flow/mcf_top.tcl" \
+	$(PNR) $(PNR_OPTIONS) scripts/check_floorplan.tcl > $(CHECKS_DIR)/channels_bad.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL) channel" $(CHECKS_DIR)/channels_bad.log; \
+	grep -q "^PASS channel u_cache0 to u_cache1: 4.32 um" $(CHECKS_DIR)/channels_bad.log || { echo "the 4.32 um channel failed"; exit 1; }; \
+	$(call expect_failure,$(CHECKS_DIR)/channels_bad.log,the faulty row,"channel u_cache1 to u_filter: 12.00 um")
 
 # Clock arrival at the port registers of one level at one corner, in a session of its own.
 # A session that fails leaves no table, and the check then fails on it.
