@@ -3,10 +3,10 @@
 GATELEVEL_BUILD ?= $(BUILD)/gatelevel
 
 # Netlists: routed where the flow has written one, else placed
-routed_or_placed = $(if $(wildcard $(BUILD)/$1/final.v),$(BUILD)/$1/final.v,$(BUILD)/$1/placed.v)
-NETLIST_mcf_cache ?= $(call routed_or_placed,mcf_cache)
-NETLIST_mcf_filter ?= $(call routed_or_placed,mcf_filter)
-NETLIST_mcf_top ?= $(call routed_or_placed,mcf_top)
+gate_netlist_of = $(if $(wildcard $(BUILD)/$1/final.v),$(BUILD)/$1/final.v,$(BUILD)/$1/placed.v)
+NETLIST_mcf_cache ?= $(call gate_netlist_of,mcf_cache)
+NETLIST_mcf_filter ?= $(call gate_netlist_of,mcf_filter)
+NETLIST_mcf_top ?= $(call gate_netlist_of,mcf_top)
 CHAINS_mcf_cache ?= $(dir $(NETLIST_mcf_cache))scan_chains.txt
 CHAINS_mcf_filter ?= $(dir $(NETLIST_mcf_filter))scan_chains.txt
 CHAINS_mcf_top ?= $(dir $(NETLIST_mcf_top))scan_chains.txt
@@ -28,15 +28,15 @@ CHAIN_PORTS_mcf_top = 0 $(CHAINS_mcf_top) 2 $(CHAINS_mcf_cache) 4 $(CHAINS_mcf_c
 # The kit has functional models of the RVT cells only, so the LVT and SLVT ones are
 # copies with the cell names changed. The repository's clock gate model is left out,
 # because the netlists use the kit's cell of the same name.
-CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
-CELL_MODELS = $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v \
+GATE_CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
+GATE_CELL_MODELS = $(addprefix $(GATE_CELL_MODEL_DIR)/,asap7sc7p5t_AO_RVT_TT_201020.v \
     asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
     asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
 GATELEVEL_CELLS = $(foreach vt,R L SL,$(GATELEVEL_BUILD)/cells/asap7_$(vt).v)
-SRAM_MODELS = models/fakeram_256x64.sv models/fakeram7_64x28.sv models/fakeregfile_32x46.sv \
+GATE_SRAM_MODELS = models/fakeram_256x64.sv models/fakeram7_64x28.sv models/fakeregfile_32x46.sv \
     models/fakeram7_256x32.sv
 
-$(GATELEVEL_BUILD)/cells/asap7_%.v: $(CELL_MODELS)
+$(GATELEVEL_BUILD)/cells/asap7_%.v: $(GATE_CELL_MODELS)
 	@mkdir -p $(dir $@)
 	@cat $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
@@ -55,14 +55,14 @@ define gate_sim
 for netlist in $3; do test -f $$netlist || { echo "no netlist $$netlist"; exit 1; }; done; \
 	echo "$2 on $3, log in $5"; \
 	$(SIM_RUN) $(SIM_GATE_OPTIONS) $(SIM_TOP) $2 $(SIM_DEFINE) LEVEL_$1 \
-	    $(foreach file,$(GATELEVEL_CELLS),$(SIM_LIBRARY) $(file)) $(SRAM_MODELS) $3 \
+	    $(foreach file,$(GATELEVEL_CELLS),$(SIM_LIBRARY) $(file)) $(GATE_SRAM_MODELS) $3 \
 	    tb/gatelevel/$2.sv $4 > $5 2>&1; \
 	status=$$?; \
 	grep -E "^(chain [0-9]+: [0-9]+ flops|scan shift:|[a-z_]+: (known|unknown)|at the end:|reset check:)" $5
 endef
 
-# $(call expect_failure,LOG,EXPECTED): the faulty netlist must fail, and for the expected reason
-define expect_failure
+# $(call gate_expect_failure,LOG,EXPECTED): the faulty netlist must fail, and for the expected reason
+define gate_expect_failure
 if [ $$status -eq 0 ]; then echo "the faulty netlist passed"; exit 1; fi; \
 	while read -r line; do \
 	    grep -qE "$$line" $1 || { echo "no line matching: $$line"; exit 1; }; \
@@ -90,7 +90,7 @@ scan-bad: $(GATELEVEL_CELLS)
 	    $(CHAINS_mcf_filter) $(GATELEVEL_BUILD)/scan_bad/mcf_filter.v || exit 1; \
 	lengths=$$(tclsh tb/gatelevel/chain_lengths.tcl $(CHAIN_PORTS_mcf_filter)) || exit 1; \
 	$(call gate_sim,mcf_filter,scan_tb,$(GATELEVEL_BUILD)/scan_bad/mcf_filter.v,$$lengths,$(GATELEVEL_BUILD)/scan_bad/scan.log); \
-	$(call expect_failure,$(GATELEVEL_BUILD)/scan_bad/scan.log,$(SCAN_BAD)/expect.txt)
+	$(call gate_expect_failure,$(GATELEVEL_BUILD)/scan_bad/scan.log,$(SCAN_BAD)/expect.txt)
 
 # One reset pin taken off the reset tree
 xcheck-bad: $(GATELEVEL_CELLS)
@@ -98,4 +98,4 @@ xcheck-bad: $(GATELEVEL_CELLS)
 	@tclsh tb/gatelevel/netlist_fault.tcl $(XCHECK_BAD)/fault.tcl $(NETLIST_mcf_filter) \
 	    $(CHAINS_mcf_filter) $(GATELEVEL_BUILD)/xcheck_bad/mcf_filter.v || exit 1; \
 	$(call gate_sim,mcf_filter,reset_tb,$(GATELEVEL_BUILD)/xcheck_bad/mcf_filter.v,,$(GATELEVEL_BUILD)/xcheck_bad/reset.log); \
-	$(call expect_failure,$(GATELEVEL_BUILD)/xcheck_bad/reset.log,$(XCHECK_BAD)/expect.txt)
+	$(call gate_expect_failure,$(GATELEVEL_BUILD)/xcheck_bad/reset.log,$(XCHECK_BAD)/expect.txt)
