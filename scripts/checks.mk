@@ -7,18 +7,18 @@ CHECK_CLOCK = core_clk
 
 # Layout of a level: the routed DEF, else the clock-tree database, else the placed one.
 # LAYOUT_LEVEL=... names another, such as an ECO database.
-layout_of = $(or $(LAYOUT_$1),$(firstword $(wildcard $(BUILD)/$1/final.def $(BUILD)/$1/7_cts.odb $(BUILD)/$1/6_detail_place.odb)))
-layout_env = $(if $(filter %.def,$2),CHECK_DEF=$2 CHECK_LEFS="$(call check_lefs,$1)",CHECK_DB=$2)
+checks_layout = $(or $(LAYOUT_$1),$(firstword $(wildcard $(BUILD)/$1/final.def $(BUILD)/$1/7_cts.odb $(BUILD)/$1/6_detail_place.odb)))
+checks_layout_env = $(if $(filter %.def,$2),CHECK_DEF=$2 CHECK_LEFS="$(call check_lefs,$1)",CHECK_DB=$2)
 
 # Liberty of one corner, read as the flow reads it, with the partitions' views at the top
-corner_tag = $(if $(filter slow,$1),SS,$(if $(filter fast,$1),FF,TT))
-cell_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT, \
-    $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(call corner_tag,$1)_nldm_2*.lib*)))
-level_libs = $(call cell_libs,$2) $(MACRO_LIBS_$1) \
+checks_corner_tag = $(if $(filter slow,$1),SS,$(if $(filter fast,$1),FF,TT))
+checks_cell_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT, \
+    $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(call checks_corner_tag,$1)_nldm_2*.lib*)))
+checks_level_libs = $(call checks_cell_libs,$2) $(MACRO_LIBS_$1) \
     $(if $(filter mcf_top,$1),$(foreach p,$(PARTITIONS),$(BUILD)/$p/$p_$2.lib))
 
 # Parasitics of a routed level, extracted with the kit's one set of rules for every corner
-spef_of = $(if $(filter %final.def,$(call layout_of,$1)),$(wildcard $(BUILD)/$1/final.spef))
+checks_spef = $(if $(filter %final.def,$(call checks_layout,$1)),$(wildcard $(BUILD)/$1/final.spef))
 
 .PHONY: check-slvt $(LEVELS:%=check-slvt-%) check-slvt-bad check-port-skew check-port-skew-bad \
     check-ir-split check-ir-split-bad check-channels-bad checks checks-bad
@@ -26,8 +26,8 @@ spef_of = $(if $(filter %final.def,$(call layout_of,$1)),$(wildcard $(BUILD)/$1/
 checks: check-slvt check-port-skew check-ir-split
 checks-bad: check-slvt-bad check-channels-bad check-port-skew-bad check-ir-split-bad
 
-# $(call expect_failure,LOG,WHAT,MESSAGES): after a check's status, it must have failed with each message
-expect_failure = if [ $$status -eq 0 ]; then echo "$2 passed the check"; exit 1; fi; \
+# $(call checks_expect_failure,LOG,WHAT,MESSAGES): after a check's status, it must have failed with each message
+checks_expect_failure = if [ $$status -eq 0 ]; then echo "$2 passed the check"; exit 1; fi; \
     for message in $3; do \
         grep -q "^FAIL .*$$message" $1 || { echo "no failure for: $$message"; exit 1; }; \
     done; \
@@ -38,8 +38,8 @@ check-slvt: $(LEVELS:%=check-slvt-%)
 
 $(LEVELS:%=check-slvt-%): check-slvt-%:
 	@mkdir -p $(CHECKS_DIR)
-	@test -n "$(call layout_of,$*)" || { echo "FAIL $*: no layout in $(BUILD)/$*"; exit 1; }
-	@CHECK_LEVEL=$* $(call layout_env,$*,$(call layout_of,$*)) \
+	@test -n "$(call checks_layout,$*)" || { echo "FAIL $*: no layout in $(BUILD)/$*"; exit 1; }
+	@CHECK_LEVEL=$* $(call checks_layout_env,$*,$(call checks_layout,$*)) \
 	$(PNR) $(PNR_OPTIONS) scripts/check_slvt.tcl > $(CHECKS_DIR)/slvt_$*.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL)" $(CHECKS_DIR)/slvt_$*.log || tail -5 $(CHECKS_DIR)/slvt_$*.log; exit $$status
 
@@ -50,7 +50,7 @@ check-slvt-bad:
 	@CHECK_LEVEL=slvt_bad CHECK_DEF=$(SLVT_BAD)/cells.def CHECK_LEFS="$(PHYS_LEFS)" \
 	$(PNR) $(PNR_OPTIONS) scripts/check_slvt.tcl > $(CHECKS_DIR)/slvt_bad.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL)" $(CHECKS_DIR)/slvt_bad.log; \
-	$(call expect_failure,$(CHECKS_DIR)/slvt_bad.log,the faulty level,"SLVT 3 of 11")
+	$(call checks_expect_failure,$(CHECKS_DIR)/slvt_bad.log,the faulty level,"SLVT 3 of 11")
 
 # Channels of the top, which the floorplan check measures, on a faulty row whose
 # second channel is 12 um wide and the others 4.32 um
@@ -63,12 +63,12 @@ check-channels-bad:
 	$(PNR) $(PNR_OPTIONS) scripts/check_floorplan.tcl > $(CHECKS_DIR)/channels_bad.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL) channel" $(CHECKS_DIR)/channels_bad.log; \
 	grep -q "^PASS channel u_cache0 to u_cache1: 4.32 um" $(CHECKS_DIR)/channels_bad.log || { echo "the 4.32 um channel failed"; exit 1; }; \
-	$(call expect_failure,$(CHECKS_DIR)/channels_bad.log,the faulty row,"channel u_cache1 to u_filter: 12.00 um")
+	$(call checks_expect_failure,$(CHECKS_DIR)/channels_bad.log,the faulty row,"channel u_cache1 to u_filter: 12.00 um")
 
 # Clock arrival at the port registers of one level at one corner, in a session of its own.
 # A session that fails leaves no table, and the check then fails on it.
-# $(call port_clocks,LEVEL,CORNER,LAYOUT ENV,LIBS,SDC,SPEF,PARTITIONS,TABLE)
-define port_clocks
+# $(call checks_port_clocks,LEVEL,CORNER,LAYOUT ENV,LIBS,SDC,SPEF,PARTITIONS,TABLE)
+define checks_port_clocks
 	@mkdir -p $(dir $8)
 	@rm -f $8
 	@CHECK_LEVEL=$1 CHECK_CORNER=$2 $3 CHECK_LIBS="$4" CHECK_SDC="$5" CHECK_SPEF="$6" CHECK_PARTITIONS="$7" \
@@ -83,14 +83,14 @@ checks-rerun:
 # Tables are named LEVEL.CORNER.tsv
 table_level = $(basename $*)
 table_corner = $(subst .,,$(suffix $*))
-table_layout = $(call layout_env,$(table_level),$(call layout_of,$(table_level)))
-table_libs = $(call level_libs,$(table_level),$(table_corner))
-table_spef = $(call spef_of,$(table_level),$(table_corner))
+table_layout = $(call checks_layout_env,$(table_level),$(call checks_layout,$(table_level)))
+table_libs = $(call checks_level_libs,$(table_level),$(table_corner))
+table_spef = $(call checks_spef,$(table_level),$(table_corner))
 table_partitions = $(if $(filter mcf_top,$(table_level)),$(PARTITIONS))
 PORT_TABLES = $(foreach corner,$(CHECK_CORNERS),$(foreach level,$(LEVELS),$(CHECKS_DIR)/port_clocks/$(level).$(corner).tsv))
 
 $(CHECKS_DIR)/port_clocks/%.tsv: checks-rerun
-	$(call port_clocks,$(table_level),$(table_corner),$(table_layout),$(table_libs),constraints/$(table_level).sdc,$(table_spef),$(table_partitions),$@)
+	$(call checks_port_clocks,$(table_level),$(table_corner),$(table_layout),$(table_libs),constraints/$(table_level).sdc,$(table_spef),$(table_partitions),$@)
 
 # The clock tree is frozen across the raise, so the bound follows the 1.0 GHz period.
 check-port-skew: $(PORT_TABLES)
@@ -104,16 +104,16 @@ BAD_PART_LAYOUT = CHECK_DEF=$(PORT_SKEW_BAD)/skew_part.def CHECK_LEFS="$(PHYS_LE
 BAD_TOP_LAYOUT = CHECK_DEF=$(PORT_SKEW_BAD)/skew_top.def CHECK_LEFS="$(PHYS_LEFS) $(PORT_SKEW_BAD)/skew_part.lef"
 
 $(BAD_TABLES)/skew_part.slow.tsv: checks-rerun
-	$(call port_clocks,skew_part,slow,$(BAD_PART_LAYOUT),$(call cell_libs,slow),$(PORT_SKEW_BAD)/skew.sdc,,,$@)
+	$(call checks_port_clocks,skew_part,slow,$(BAD_PART_LAYOUT),$(call checks_cell_libs,slow),$(PORT_SKEW_BAD)/skew.sdc,,,$@)
 
 $(BAD_TABLES)/skew_top.slow.tsv: checks-rerun
-	$(call port_clocks,skew_top,slow,$(BAD_TOP_LAYOUT),$(call cell_libs,slow) $(PORT_SKEW_BAD)/skew_part.lib,$(PORT_SKEW_BAD)/skew.sdc,,skew_part,$@)
+	$(call checks_port_clocks,skew_top,slow,$(BAD_TOP_LAYOUT),$(call checks_cell_libs,slow) $(PORT_SKEW_BAD)/skew_part.lib,$(PORT_SKEW_BAD)/skew.sdc,,skew_part,$@)
 
 check-port-skew-bad: $(BAD_TABLES)/skew_part.slow.tsv $(BAD_TABLES)/skew_top.slow.tsv
 	@python3 scripts/check_port_skew.py --dir $(BAD_TABLES) --top skew_top --partitions skew_part \
 	    --corners slow --period $(FAST_PERIOD) > $(BAD_TABLES)/check.txt; status=$$?; \
 	cat $(BAD_TABLES)/check.txt; \
-	$(call expect_failure,$(BAD_TABLES)/check.txt,the faulty partition,"u_part: insertion delay" "u_part: 4 port registers of both levels")
+	$(call checks_expect_failure,$(BAD_TABLES)/check.txt,the faulty partition,"u_part: insertion delay" "u_part: 4 port registers of both levels")
 
 # Static IR drop of each partition and the top together, from the sign-off reports
 IR_REPORTS ?= $(BUILD)/signoff
@@ -128,4 +128,4 @@ check-ir-split-bad:
 	@python3 scripts/check_ir_split.py --reports $(IR_SPLIT_BAD) --top mcf_top --partitions $(PARTITIONS) \
 	    > $(CHECKS_DIR)/ir_split_bad.txt; status=$$?; \
 	cat $(CHECKS_DIR)/ir_split_bad.txt; \
-	$(call expect_failure,$(CHECKS_DIR)/ir_split_bad.txt,the faulty reports,"mcf_cache: the sign-off run left" "mcf_filter 0.500% and mcf_top 2.600%")
+	$(call checks_expect_failure,$(CHECKS_DIR)/ir_split_bad.txt,the faulty reports,"mcf_cache: the sign-off run left" "mcf_filter 0.500% and mcf_top 2.600%")
