@@ -12,7 +12,7 @@ SIM_RUN = $(SIM) sim
 
 # Netlists run with zero delay, from the kit's cell models read as libraries
 SIM_THREADS ?= 2
-SIM_GATE_OPTIONS = -nospecify --threads $(SIM_THREADS)
+SIM_GATE_OPTIONS = -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 SIM_TOP = --top
 SIM_DEFINE = -D
 SIM_LIBRARY = -v
