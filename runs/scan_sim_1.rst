@@ -4,8 +4,10 @@ Scan shift and reset simulation of the netlists
 Every scan chain of every level shifts its pattern through in exactly as many
 cycles as the flow's chain list gives, and no control output is unknown after
 the resets. Both checks were run with the testbenches and make targets of commit
-``81097a8`` (``tb/gatelevel.mk``), on copies of the netlists in ``build/``, taken
-so that the running flow could not change them in the middle of a run. The
+``920a729`` (``make gatelevel`` from ``tb/gatelevel.mk``), on copies of the
+netlists in ``build/``, taken so that the running flow could not change them in
+the middle of a run. The same results came at ``81097a8`` with the placed
+netlists. The
 simulator runs the netlists with zero delay from the kit's RVT cell models (the
 LVT and SLVT ones are renamed copies) and the SRAM models in ``models/``, in
 four states, from an unknown start.
@@ -20,15 +22,16 @@ mcf_cache  ``final.v`` (routed)     ``00f3a0bb1e9f07a8934f2278ca989e59``
 mcf_cache  ``placed.v``             ``0bfb94b974bb7df70f4ec3afe6cf35d4``
 mcf_filter ``final.v`` (routed)     ``bc743b6e0999d248d94d1985e2e69ccb``
 mcf_filter ``placed.v``             ``46e7a8cfe1d318ae01f8338ef30e494a``
+mcf_top    ``final.v`` (routed)     ``def4b9c0edd016cfafdd87573d6fd86f``
 mcf_top    ``placed.v``             ``17b49bd9ed385c3fbddd25a303c52111``
 ========== ======================== ===================================
 
-The partitions' netlists come from a flow run whose routing scripts were not
-yet committed, so no commit rebuilds them exactly. The top had no routed
-netlist, and its placed one is older than the partitions' (it was placed with
-their earlier abstracts). Its ports are the same, so the top was simulated with
-each partition's routed and placed netlist in turn. The chain lists of placed
-and routed netlists of one partition are the same file.
+The netlists come from a flow run whose routing scripts were not yet
+committed, so no commit rebuilds them exactly. The top's placed netlist is an
+older one, placed with the partitions' earlier abstracts, and it was simulated
+with the partitions' placed and routed netlists, whose ports are the same. The
+top's routed netlist was simulated with the partitions' routed ones. A level's
+placed and routed netlists share one chain list.
 
 Scan shift
 ----------
@@ -53,9 +56,11 @@ Port  Chain                 Flops in list  First bit out after       Result
 11    u_filter chain 1      940            940                       pass
 ===== ===================== ============== ========================= ======
 
-The partitions alone gave the same lengths on their own ports (4,150 and 4,150
-for ``mcf_cache``, 941 and 940 for ``mcf_filter``). The top's run takes 5,371
-cycles, and each level compiles and runs in under 10 seconds on two threads.
+The table holds for the routed top and for the placed top with either set of
+partition netlists. The partitions alone gave the same lengths on their own
+ports (4,150 and 4,150 for ``mcf_cache``, 941 and 940 for ``mcf_filter``). The
+top's run takes 5,371 cycles, and each level compiles and runs in under 10
+seconds on two threads.
 
 Reset
 -----
@@ -79,15 +84,16 @@ mcf_cache  ``desc_ready``, ``miss_valid``, ``fill_ready``,   1, 0, 1,    pass
 mcf_filter ``pred_valid``                                    0           pass
 ========== ================================================= =========== ======
 
-``cmd_ready`` and ``desc_ready`` are high at the end because the caches had
-cleared their tags. Data outputs and the fields that a valid qualifies (for
-example ``pred_last``, ``pred_tag``, ``slice_first``, ``slice_info`` and
-``m_axi_arid``) were not checked.
+The routed and placed netlists gave the same results. ``cmd_ready`` and
+``desc_ready`` are high at the end because the caches had cleared their tags.
+Data outputs and the fields that a valid qualifies (for example ``pred_last``,
+``pred_tag``, ``slice_first``, ``slice_info`` and ``m_axi_arid``) were not
+checked.
 
 Faulty netlists
 ---------------
 
-Both checks were run on faulty copies of the filter's routed netlist, which
+Both checks were run on faulty copies of the filter's netlist, which
 ``make scan-bad`` and ``make xcheck-bad`` make from the test cases in
 ``tests/cases/scan_link_cut`` and ``tests/cases/scan_reset_cut``. Each target
 passes only when the run fails with the lines in the case's ``expect.txt``::
@@ -114,5 +120,5 @@ The runs have no delays or timing checks, so shift timing and hold on the
 chains are left to static timing. Only shift is simulated, not capture. The
 reset check starts from an unknown state with idle inputs. Resets alone, in
 mid-traffic and from a random start state are covered by the RTL testbench and
-were not repeated here. The top's routed netlist was not yet written, so
-``make scan-mcf_top`` and ``make xcheck-mcf_top`` must be run again when it is.
+were not repeated here. The netlists of the ECO rounds have not been simulated
+yet.
