@@ -6,11 +6,10 @@ cycles as the flow's chain list gives, and no control output is unknown after
 the resets. Both checks were run with the testbenches and make targets of commit
 ``920a729`` (``make gatelevel`` from ``tb/gatelevel.mk``), on copies of the
 netlists in ``build/``, taken so that the running flow could not change them in
-the middle of a run. The same results came at ``81097a8`` with the placed
-netlists. The
-simulator runs the netlists with zero delay from the kit's RVT cell models (the
-LVT and SLVT ones are renamed copies) and the SRAM models in ``models/``, in
-four states, from an unknown start.
+the middle of a run. The placed netlists gave the same results at
+``81097a8``. The simulator runs the netlists with zero delay from the kit's RVT
+cell models (the LVT and SLVT ones are renamed copies) and the SRAM models in
+``models/``, in four states, from an unknown start.
 
 Netlists
 --------
