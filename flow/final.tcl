@@ -1,6 +1,9 @@
 # Repair on extracted wires, fill, and the final database, netlist and parasitics
 
 source [file join [file dirname [info script]] setup.tcl]
+
+# Behind the tree, port budgets count from its mean arrival and clocks are propagated
+set ::clock_tree_built 1
 load_stage 9_route
 set_dont_use $dont_use_after_tree
 set_routing_layers -signal $route_layers

@@ -162,3 +162,29 @@ check-floorplan-bad:
 	    grep -q "^FAIL .*$$fault" $(BUILD)/floorplan_bad/check.txt || { echo "no failure for: $$fault"; exit 1; }; \
 	done; \
 	echo "the faulty floorplan failed the check as it must"
+
+# Flat timing of the top with its partitions' netlists and parasitics, each mode and corner in a session of its own
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+
+.PHONY: flat-timing flat-timing-bad $(FLAT_RUNS:%=flat-%)
+
+flat-timing: $(FLAT_RUNS:%=flat-%)
+
+# $(call flat_run,MODE,CORNER,LOG,VARIABLES)
+define flat_run
+	@mkdir -p $(BUILD)/flat
+	@BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) MACROS="$(sort $(foreach l,$(LEVELS),$(MACROS_$l)))" \
+	FLAT_MODE=$1 FLAT_CORNER=$2 $4 $(PNR) $(PNR_OPTIONS) scripts/flat_timing.tcl > $3 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL)" $3; exit $$status
+endef
+
+$(FLAT_RUNS:%=flat-%): flat-%: $(LEVELS:%=$(BUILD)/%/final.spef) scripts/flat_timing.tcl constraints/mcf_top.sdc
+	$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(BUILD)/flat/$*.log)
+
+# A period cut to 600 ps must fail
+flat-timing-bad: $(LEVELS:%=$(BUILD)/%/final.spef)
+	@if $(MAKE) --no-print-directory flat-func_slow-cut; then echo "flat timing passed a 600 ps period"; exit 1; fi; \
+	echo "flat timing failed the 600 ps period as it must"
+
+flat-func_slow-cut:
+	$(call flat_run,func,slow,$(BUILD)/flat/func_slow_cut.log,CORE_PERIOD=600)
