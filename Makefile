@@ -105,13 +105,27 @@ $(LEVELS:%=bench-%): bench-%:
 $(LEVELS:%=mutants-%): mutants-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(BENCH_CHECKS),mutants --out $(BUILD)/signoff_$*_mutants
 
-# Full sign-off, partitions first. It fails until every level has been laid out.
-signoff: $(PARTITIONS:%=signoff-%) signoff-mcf_top
+# Full sign-off: every level built to GDS, partitions first, then the project's own checks.
+# Every step runs, and the last line counts them.
+SIGNOFF_STEPS ?= $(PARTITIONS:%=signoff-%) signoff-mcf_top $(LEVELS:%=views-%) checks check-floorplan \
+    flat-timing gatelevel checks-bad flat-timing-bad check-gds-bad
 
-$(LEVELS:%=signoff-%): signoff-%:
+signoff:
+	@mkdir -p $(BUILD)/signoff_steps
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff_steps/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -25 $(BUILD)/signoff_steps/$$step.log; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(LEVELS:%=signoff-%): signoff-%: $(BUILD)/%/final.gds
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
-
-signoff-mcf_top: $(PARTITIONS:%=signoff-%)
 
 # Reference model and layout steps, from their own makefiles
 ifneq ($(wildcard model/model.mk),)
@@ -122,10 +136,14 @@ model:
 endif
 
 -include flow/physical.mk
+include flow/gds.mk
+include scripts/checks.mk
+include tb/gatelevel.mk
 
 # CI: every step runs, and the last line counts them
 CI_STEPS ?= mutants-mcf_top $(PARTITIONS:%=bench-%) synth-mcf_cache place-mcf_cache equiv-placed-mcf_cache \
-    early-placed-mcf_cache early-mcf_filter early-mcf_top check-floorplan-mcf_cache check-floorplan-bad
+    early-placed-mcf_cache early-mcf_filter early-mcf_top check-floorplan-mcf_cache check-floorplan-bad \
+    scan-mcf_cache xcheck-mcf_cache gatelevel-bad checks-bad check-gds-bad
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -114,12 +114,12 @@ $(LEVELS:%=congestion-%): congestion-%: $(BUILD)/%/6_detail_place.odb flow/conge
 	$(call phys_run,$*,congestion,congestion)
 	@grep -E "GRT-9038|GRT-9011|^Total" $(BUILD)/$*/logs/congestion.log
 
-# Layout pictures, generated from the placed DEF and committed
+# Layout pictures, generated from the routed DEF and committed
 pictures: $(LEVELS:%=picture-%)
 
 $(LEVELS:%=picture-%): picture-%: doc/images/%.png
 
-doc/images/%.png: $(BUILD)/%/placed.def flow/picture.tcl
+doc/images/%.png: $(BUILD)/%/final.def flow/picture.tcl
 	@mkdir -p doc/images
 	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS_$*)" PICTURE_DEF=$< PICTURE_PNG=$@ \
 	PICTURE_LEFS="$(if $(filter mcf_top,$*),$(foreach p,$(PARTITIONS),$(BUILD)/$p/$p.lef))" \

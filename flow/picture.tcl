@@ -1,4 +1,4 @@
-# Picture of a placed level, from its DEF
+# Picture of a routed level, from its DEF
 
 set level $::env(LEVEL)
 set platform $::env(PLATFORM_DIR)
@@ -16,20 +16,21 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Macros and pins over the density of the standard cells, which are too small to draw
-# Macro blockages stay hidden, since the abstracts' full-area obstructions were drawn
-# in some tiles of the image and not in others.
+# Macros and the wires of M4 and above over the standard cells, which are too small
+# to draw one by one. Macro blockages stay hidden, since the abstracts' full-area
+# obstructions were drawn in some tiles of the image and not in others.
 gui::show {
   gui::set_display_controls "Layers/*" visible false
-  gui::set_display_controls "Nets/*" visible false
+  foreach layer {M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/*" visible false
   gui::set_display_controls "Instances/Macro" visible true
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Blockages/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
-  gui::set_heatmap Placement GridX $::env(PICTURE_GRID)
-  gui::set_heatmap Placement GridY $::env(PICTURE_GRID)
-  gui::set_heatmap Placement rebuild
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 } false
