@@ -33,14 +33,23 @@ foreach master $::env(MACROS) {
 foreach level [concat $partitions mcf_top] {
   read_verilog $build/$level/final.v
 }
-link_design mcf_top
+link_design -hier mcf_top
 set ::clock_tree_built 1
 read_sdc constraints/mcf_top.sdc
 set_propagated_clock [all_clocks]
 read_spef $build/mcf_top/final.spef
-foreach inst [get_cells -filter "ref_name =~ mcf_*"] {
-  set master [get_property $inst ref_name]
-  read_spef -path [get_full_name $inst] $build/$master/final.spef
+# Partition instances, from the top's netlist
+set file [open $build/mcf_top/final.v]
+set netlist [read $file]
+close $file
+set annotated 0
+foreach {match master inst} [regexp -all -inline -line {^\s*(mcf_cache|mcf_filter)\s+(\S+)\s*\(} $netlist] {
+  read_spef -path $inst $build/$master/final.spef
+  incr annotated
+}
+if {$annotated != 5} {
+  puts "FAIL parasitics of $annotated partition instances read, 5 expected"
+  exit 1
 }
 
 # Slack
