@@ -191,8 +191,17 @@ module mcf_top_registers
     end
   end
 
-  assign inv_stream = access_address[7:6];
-  assign inv_picture = access_address[3:0];
+  // Stream and picture are loaded with inv_valid, so that the caches see core_clk
+  // registers rather than the register port's held copy at the far end of the band.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inv_stream <= 2'd0;
+      inv_picture <= 4'd0;
+    end else if (state_next == INVALIDATE) begin
+      inv_stream <= access_address[7:6];
+      inv_picture <= access_address[3:0];
+    end
+  end
 
   // Status and error record
   logic axi_error;
