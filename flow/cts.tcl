@@ -36,7 +36,7 @@ foreach mode {func shift} {
   read_constraints $base_period $mode
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
 }
 detailed_placement
 check_placement -verbose

@@ -23,7 +23,7 @@ foreach period [list $base_period $fast_period] {
 foreach mode {func shift} {
   read_constraints $base_period $mode
   estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count
 }
 detailed_placement
 check_placement -verbose
