@@ -22,8 +22,11 @@ def fail(message):
 
 
 def section(text, name):
-    match = re.search(rf"^\s*{name}\s+\d+\s*;(.*?)^\s*END\s+{name}\b", text, re.S | re.M)
-    return match.group(1) if match else ""
+    start = re.search(rf"^\s*{name}\s+\d+\s*;", text, re.M)
+    if not start:
+        return ""
+    end = re.compile(rf"^\s*END\s+{name}\b", re.M).search(text, start.end())
+    return text[start.end():end.start() if end else len(text)]
 
 
 def read_def(path):
@@ -66,44 +69,37 @@ def read_lefs(paths):
 def count_def_vias(text):
     """Via placements in the routed nets, by the DEF's grammar: a via name follows a point, and DO n BY m repeats it.
     A via that no LEF or VIAS section defines is counted too, so that its loss shows."""
-    keywords = {"NEW", "+", ";", "RECT", "VIRTUAL"}
+    via = re.compile(r"\)\s+(?:MASK\s+\S+\s+)?([^\s()+;]+)(?:\s+DO\s+(\d+)\s+BY\s+(\d+))?")
     count = 0
     for name in ("SPECIALNETS", "NETS"):
-        tokens = re.findall(r"\([^)]*\)|[^\s()]+", section(text, name))
-        position = 0
-        while position < len(tokens):
-            token = tokens[position]
-            position += 1
-            if not token.startswith("("):
+        for match in via.finditer(section(text, name)):
+            if match.group(1) in ("NEW", "RECT", "VIRTUAL"):
                 continue
-            if tokens[position:position + 1] == ["MASK"]:
-                position += 2
-            if position >= len(tokens) or tokens[position].startswith("(") or tokens[position] in keywords:
-                continue
-            position += 1
-            if tokens[position:position + 1] == ["DO"]:
-                count += int(tokens[position + 1]) * int(tokens[position + 3])
-                position += 4
-            else:
-                count += 1
+            count += int(match.group(2)) * int(match.group(3)) if match.group(2) else 1
     return count
 
 
-def placements(cell, rename):
-    return collections.Counter((rename.get(instance.cell.name, instance.cell.name), str(instance.cplx_trans),
-                                str(instance.a), str(instance.b), instance.na, instance.nb) for instance in cell.each_inst())
+def placements(cell):
+    found = collections.Counter()
+    for instance in cell.each_inst():
+        trans = instance.trans
+        key = (instance.cell.name, trans.rot, trans.disp.x, trans.disp.y)
+        if instance.is_complex():
+            key += (str(instance.cplx_trans),)
+        if instance.is_regular_array():
+            key += (str(instance.a), str(instance.b), instance.na, instance.nb)
+        found[key] += 1
+    return found
 
 
-def same_cell(first, second, rename=None, known=None):
-    """Whether two cells, in two layouts, hold the same shapes, labels and placements, through their hierarchy.
-    A child of the first that is named as a key of rename stands for the child of the second named by its value."""
-    rename = rename or {}
+def same_cell(first, second, known=None):
+    """Whether two cells, in two layouts, hold the same shapes, labels and placements, through their hierarchy."""
     known = {} if known is None else known
     key = (first.name, second.name)
     if key in known:
         return known[key]
     layers = {(info.layer, info.datatype) for cell in (first, second) for info in cell.layout().layer_infos()}
-    same = placements(first, rename) == placements(second, {})
+    same = placements(first) == placements(second)
     for layer, datatype in layers if same else ():
         indexes = [cell.layout().find_layer(layer, datatype) for cell in (first, second)]
         shapes = [cell.shapes(index) if index is not None else db.Shapes() for cell, index in zip((first, second), indexes)]
@@ -111,9 +107,9 @@ def same_cell(first, second, rename=None, known=None):
         if texts[0] != texts[1] or not (db.Region(shapes[0]) ^ db.Region(shapes[1])).is_empty():
             same = False
             break
-    for instance in first.each_inst() if same else ():
-        name = instance.cell.name
-        if not same_cell(instance.cell, second.layout().cell(rename.get(name, name)), rename, known):
+    for child in first.each_child_cell() if same else ():
+        cell = first.layout().cell(child)
+        if not same_cell(cell, second.layout().cell(cell.name), known):
             same = False
             break
     known[key] = same
@@ -188,9 +184,9 @@ def main():
     # Cell layouts
     merge = db.LoadLayoutOptions()
     merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
-    source_of, renamed_from = {}, {}
+    source_of, libraries = {}, {}
     for path in args.gds:
-        library = db.Layout()
+        library = libraries[path] = db.Layout()
         library.read(path)
         if abs(library.dbu - layout.dbu) > 1e-9:
             fail(f"{path} has a unit of {library.dbu} um, the kit's is {layout.dbu} um")
@@ -208,7 +204,6 @@ def main():
             suffix = tops[0].name if len(tops) == 1 else os.path.splitext(os.path.basename(path))[0]
             for name in renamed:
                 library.rename_cell(library.cell(name).cell_index(), f"{name}_{suffix}")
-                renamed_from[f"{name}_{suffix}"] = name
             handle, copy = tempfile.mkstemp(suffix=".gds")
             os.close(handle)
             library.write(copy)
@@ -301,11 +296,9 @@ def main():
     check(not empty, "every cell but the black boxes has a layout" + (f"; empty: {' '.join(empty[:5])}" if empty else ""))
 
     unlike = []
-    for path in args.gds:
-        library = db.Layout()
-        library.read(path)
+    for path, library in libraries.items():
         unlike += [name for name, source in source_of.items()
-                   if source == path and not same_cell(result.cell(name), library.cell(name), renamed_from)]
+                   if source == path and not same_cell(result.cell(name), library.cell(name))]
     check(not unlike, f"cells drawn as in their source, {len(source_of)} compared" + (f"; unlike: {' '.join(unlike[:5])}" if unlike else ""))
 
     # A hardened level's GDS carries its die outline, which must be its abstract's box
