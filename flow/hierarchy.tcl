@@ -26,9 +26,11 @@ if {[info exists ::env(DONT_USE)]} {
 
 # Clock tree
 # Port registers must lie within 30 ps of the mean arrival, and clock pins within
-# 60 ps of slew at the typical corner, which is about 45 ps at the slow one.
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# 60 ps of slew at the typical corner, which is about 45 ps at the slow one. LVT
+# buffers took the cache's insertion delay from about 350 to 210 ps, which halved
+# its hold buffers and shortens the top's tree, which is balanced against it.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_max_skew 30
 set clock_max_slew 45
 

@@ -40,4 +40,6 @@ Record                      Commit   Level                      Stage      WNS (
 ``place_5.rst``             f174823  ``mcf_filter``             placement  +31       0         -7         0         n/a  2,346
 ``place_5.rst``             f174823  ``mcf_top``                placement  +75       0         0          0         n/a  3,197 + 351
 ``ci_2.rst``                4a3902a  ``mcf_cache``              placement  +93       0         -2         not run   n/a  5,672 + 6,071
+``route_1.rst``             0f45aee  ``mcf_cache``              final      +34       0         +10        0         0    6,623 + 6,071
+``route_1.rst``             0f45aee  ``mcf_filter``             final      +37       0         +12        0         0    2,584
 ==========================  =======  =========================  =========  ========  ========  =========  ========  ===  =============
