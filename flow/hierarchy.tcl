@@ -43,6 +43,7 @@ set dont_use_after_tree $dont_use_cells
 set setup_margin 5
 set hold_margin 3
 set hold_buffer_percent 40
+set signoff_aim_options {}
 
 # Routing and fill
 # Only plain fillers go in after routing, because decap cells can break spacing to
