@@ -49,4 +49,7 @@ set route_layers M2-M7
 # band's buses it doubled their delay (the reg_clk crossing into u_cache3 read
 # -739 ps after routing, where sign-off measured -57 ps), so repair chased paths that
 # were not late. Crosstalk is left out of the aim at the top for that reason.
-set signoff_aim_options {-coupling 1}
+# Without it the aim picks a data factor of 0.94, which read the routed top 20 ps
+# better than sign-off did. The 1.04 that it takes for the SRAM's slew marks came
+# within 3 ps.
+set signoff_aim_options {-coupling 1 -share 1.04}

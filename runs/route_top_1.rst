@@ -40,9 +40,12 @@ did not set the miss.
 Fix
 ---
 
-The top now sets the aim with ``-coupling 1`` (``signoff_aim_options`` in
-``flow/mcf_top.tcl``). The aim's other terms stay, and the partitions keep the
-full aim because their option list is empty.
+The top now sets the aim with ``-coupling 1 -share 1.04``
+(``signoff_aim_options`` in ``flow/mcf_top.tcl``). The aim's other terms stay,
+and the partitions keep the full aim because their option list is empty. With
+``-coupling 1`` alone the aim takes a data factor of 0.94, and the routed top
+read 20 ps better in the flow than in sign-off. The factor of 1.04 that the aim
+had chosen before, for the SRAM's slew marks, brought the two within 3 ps.
 
 Figures
 -------
@@ -58,14 +61,27 @@ Global, ``0f45aee``     -1,159 / -1.22M    -1,238 / -1.51M    -53.2      34,593
 Global, with the fix    -88 / -1,117       -129 / -4,340      +4.9       24,872
 Final, ``0f45aee``      -739 / -166,620    -787 / -232,511    +9.2       35,262
 Final, with the fix     +33 / 0            +7 / 0             +8.5       25,127
+Tree, factor 1.04       +11 / 0            -31 / -207         +7.0       20,994
+Global, factor 1.04     -188 / -7,372      -230 / -19,449     +6.0       26,115
+Final, factor 1.04      +36 / 0            -6 / -7            +8.3       26,280
 ======================  =================  =================  =========  ========
 
-Hold buffers fell from 17,742 to 6,812 over the three stages. Routing left no
-router markers and no open wires.
+Hold buffers fell from 17,742 to 6,812 over the three stages with
+``-coupling 1`` alone, and to 6,897 with the factor of 1.04. Routing left no
+router markers and no open wires in either run.
 
-Sign-off's slack check on the routed top with the fix gave +13 ps of setup in
-the functional mode at the slow corner and +8.5 ps of hold at the fast one
-(at ``0f45aee`` it gave -302 ps of setup and +14 ps of hold). The flow
-read 20 ps more setup slack than sign-off, so the aim is now slightly
-optimistic at the top. The partitions were not rerun, and the other sign-off
-checks were not run on this layout.
+Sign-off's slack check, at 960 MHz:
+
+=====================  ==========  =========
+Routed top             Setup (ps)  Hold (ps)
+=====================  ==========  =========
+``0f45aee``            -302        +14
+``-coupling 1``        +13         +8.5
+``-coupling 1``, 1.04  +33         +8.3
+=====================  ==========  =========
+
+On the ``-coupling 1`` layout the clocks check passed (16 items) and the
+electrical check failed only on ``reg_rst_n``, which reaches the reset
+synchronizers with no buffer, as it did at ``0f45aee``. The 1.0 GHz period was
+not signed off, the partitions were not rerun, and the other sign-off checks
+were not run on these layouts.
