@@ -80,7 +80,7 @@ Routed top             Setup (ps)  Hold (ps)
 ``-coupling 1``, 1.04  +33         +8.3
 =====================  ==========  =========
 
-On the ``-coupling 1`` layout the clocks check passed (16 items) and the
+On both layouts with the fix the clocks check passed (16 items) and the
 electrical check failed only on ``reg_rst_n``, which reaches the reset
 synchronizers with no buffer, as it did at ``0f45aee``. The 1.0 GHz period was
 not signed off, the partitions were not rerun, and the other sign-off checks
