@@ -11,6 +11,27 @@ set_routing_layers -signal $route_layers
 read_constraints $base_period
 check_endpoints
 buffer_ports -inputs -outputs
+
+# buffer_ports passes by inputs that reach only asynchronous reset pins, such as
+# reg_rst_n, so those get a buffer by hand, kept from later repairs.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [string match *clk [$bterm getName]]} {
+    continue
+  }
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {$unbuffered} {
+    set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+      -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    puts "port buffer on [$bterm getName]"
+  }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -45,7 +45,15 @@ set dont_use_after_tree $dont_use_cells
 set setup_margin 5
 set hold_margin 3
 set hold_buffer_percent 40
-set signoff_aim_options {}
+
+# The router's sign-off aim prices switching neighbours on every long wire. On the
+# top's buses it doubled their delay (the reg_clk crossing into u_cache3 read -739 ps
+# after routing, where sign-off measured -57 ps), and in the cache it read setup
+# 75 ps worse than sign-off, so repair chased paths that were not late and padded
+# hold that was met. Crosstalk is left out of the aim for that reason. Without it the
+# aim picks a data factor of 0.94, which read the routed top 20 ps better than
+# sign-off did. The 1.04 that it takes for the SRAMs' slew marks came within 3 ps.
+set signoff_aim_options {-coupling 1 -share 1.04}
 
 # Routing and fill
 # Only plain fillers go in after routing, because decap cells can break spacing to

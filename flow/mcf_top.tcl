@@ -44,12 +44,3 @@ set scan_chains {{reg_clk 0} {core_clk 1}}
 set place_density 0.35
 set route_layers M2-M7
 
-# Repair behind the tree
-# The router's sign-off aim prices switching neighbours on every long wire. On the
-# band's buses it doubled their delay (the reg_clk crossing into u_cache3 read
-# -739 ps after routing, where sign-off measured -57 ps), so repair chased paths that
-# were not late. Crosstalk is left out of the aim at the top for that reason.
-# Without it the aim picks a data factor of 0.94, which read the routed top 20 ps
-# better than sign-off did. The 1.04 that it takes for the SRAM's slew marks came
-# within 3 ps.
-set signoff_aim_options {-coupling 1 -share 1.04}

@@ -34,13 +34,15 @@ if {"M7" in $grid_upper_layers} {
 # SRAMs: supply pins on M4, joined by M5 straps of their own up to the core's M6
 # The core's M5 pitch left the tag and queue macros, which are 6 um wide or tall,
 # one or two straps each, and sign-off read 10.6 mV of drop at the queue macro.
+# Straps at 1.08 um took that to 4.5 mV, and almost double width with its two-cut
+# vias is meant to take it under the partition's 3.5 mV.
 set srams [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   expr {[$master isBlock] && [string match fake* [$master getName]] ? [$master getName] : [continue]}
 }]]
 if {[llength $srams]} {
   define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE -halo $macro_row_halo
-  add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+  add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.096 -pitch 1.08 -offset 0.3
   add_pdn_connect -grid sram -layers {M4 M5}
   add_pdn_connect -grid sram -layers {M5 M6}
 }

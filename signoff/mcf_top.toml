@@ -98,3 +98,16 @@ reason = "read data holds while done is shown, and reg_rdata loads it only once 
 what = "constant_output"
 names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
 reason = "every read is one line of two 32-byte beats in an INCR burst, so these fields are constants"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rdata[240]", "m_axi_rdata[241]", "m_axi_rdata[242]", "m_axi_rdata[243]", "m_axi_rdata[244]", "m_axi_rdata[245]", "m_axi_rdata[246]", "m_axi_rdata[247]", "m_axi_rdata[248]", "m_axi_rdata[249]", "m_axi_rdata[250]", "m_axi_rdata[251]", "m_axi_rdata[252]", "m_axi_rdata[253]", "m_axi_rdata[254]", "m_axi_rdata[255]", "m_axi_rresp[0]"]
+reason = "a beat carries two 120-bit tile rows in bits 239 to 0, and rresp[0] only tells EXOKAY from OKAY and DECERR from SLVERR, which the fetcher treats alike, as the interface document states"
+
+# Scan inputs of the partitions
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_cache*.scan_in", "u_filter.scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in the functional mode, so the partitions' scan inputs reach only scan muxes that do not select them; the shift mode times them against their clock"
