@@ -273,6 +273,7 @@ module mcf_tb;
   endfunction
 
   function automatic void core_reset_model();
+    cache_commands = '{0, 0, 0, 0};
     for (int stream = 0; stream < STREAMS; stream++)
       size_table[stream] = '0;
     memory.clear_error_counts();
@@ -350,6 +351,7 @@ module mcf_tb;
   bit offer_in_reset = 1'b0;
   int command_gap_percent = 0;
   int accepted_count = 0;
+  int cache_commands [4] = '{0, 0, 0, 0};
   longint accept_log [$];
   longint last_progress_cycle = 0;
   int group_now = 0;
@@ -474,6 +476,7 @@ module mcf_tb;
 
     expected.push_back(block);
     accepted_count++;
+    cache_commands[command.stream[1:0]]++;
     accept_log.push_back(cycle);
     last_progress_cycle = cycle;
     if (!group_first_accept.exists(block.group))
@@ -1508,15 +1511,26 @@ module mcf_tb;
     wait_idle("lines that differ in one tag field");
     configure_memory(40, 80, 0, 0, 1'b0, 0);
 
-    // One cache at a time, a run of hits on two lines with the grants
-    // flowing. The lookup adds a user every two cycles while the grants take
-    // one off every four, so adds and releases of a line meet in one cycle.
-    for (int stream = 4; stream < 8; stream++) begin
-      send(stimulus::make_command(stream, 0, 1, 1'b0, 1'b0, 109, 161, 1, 1, 0));
-      wait_idle("two lines for a run of hits");
-      for (int i = 0; i < 24; i++)
-        send(stimulus::make_command(stream, 0, 1, 1'b0, 1'b0, 109 + i % 5, 161 + (i / 5) % 2, 1 + i % 7, 1 + i % 5, i));
-      wait_idle("hits on one line while the grants release it");
+    // One stream at a time, a run of hits on each of the four lines of one
+    // set with the grants flowing. Each block has three tiles and the first
+    // is on the line. The run has more users than a count may hold, so hits
+    // wait for the grants' releases, and adds and releases of the line meet
+    // in one cycle. Each line is then hit once more, which stalls if the
+    // meetings left its count wrong. Streams 0 and 4 put these lines in two
+    // sets of cache 0.
+    for (int stream = 0; stream < 8; stream += 4) begin
+      for (int line = 0; line < 4; line++)
+        send(chroma_at(stream, 0, 2 + 4 * line, 3, line));
+      wait_idle("four lines of one set for runs of hits");
+      for (int line = 0; line < 4; line++) begin
+        for (int i = 0; i < 18; i++)
+          send(stimulus::make_command(stream, 0, 1, 1'b0, 1'b0, 12 * (2 + 4 * line) + 1 + i % 5, 15, 1 + i % 7, 1 + i % 5,
+                                      i));
+        wait_idle("hits on one line while the grants release it");
+      end
+      for (int line = 0; line < 4; line++)
+        send(chroma_at(stream, 0, 2 + 4 * line, 3, line));
+      wait_idle("a hit on each line after its runs");
     end
 
     // In each cache, one line that queued blocks keep needing while grants
@@ -1643,9 +1657,13 @@ module mcf_tb;
     // released way in the cycles before the granted block's first read. The
     // granted window starts at column offset 0 in even trials and 1 in odd
     // ones. In the last four the grants are held, so the deferred miss's
-    // beats are already buffered when the grant frees the way. The set keeps
-    // the three held lines from one trial to the next, and the granted block
-    // fetches its line again each time.
+    // beats are already buffered when the grant frees the way, and the
+    // granted block fetches its line again in the trial. In the others the
+    // granted block and the held ones fetch their lines on their own first,
+    // and a block of another stream of the cache with five misses whose
+    // fills take 40 cycles follows the granted one. The younger miss then
+    // finds the first five miss entries taken and uses one in the middle of
+    // the table.
     configure_memory(1, 2, 0, 0, 1'b1, 0);
     hold_grants();
     for (int stream = 0; stream < 4; stream++) begin
@@ -1659,9 +1677,23 @@ module mcf_tb;
     for (int trial = 0; trial < 20; trial++) begin
       if (trial >= 16)
         hold_grants();
+      if (trial < 16) begin
+        for (int stream = 0; stream < 4; stream++) begin
+          send(luma_split_at(stream, 0, 0, 8, trial % 2, 0));
+          for (int i = 1; i < 4; i++)
+            send(chroma_at(stream, 0, row_tiles[i], 8, i));
+        end
+        wait_idle("lines of the granted block");
+      end
       for (int stream = 0; stream < 4; stream++) begin
         send(stimulus::make_command(12 + (stream + 1) % 4, 0, 0, 1'b1, 1'b1, 603, 603, 1, 2, 0));
         send(luma_split_at(stream, 0, 0, 8, trial % 2, 0));
+        if (trial < 16) begin
+          for (int row = 0; row < 5; row++)
+            memory.line_latency[chroma_line(8 + stream, 0, 40 + trial, 5 * trial + row)] = 40;
+          send(chroma_at(8 + stream, 0, 40 + trial, 5 * trial, 0));
+          send(stimulus::make_command(8 + stream, 0, 1, 1'b0, 1'b0, 12 * (40 + trial) + 1, 4 * (5 * trial + 2) + 3, 3, 5, 0));
+        end
         for (int i = 1; i < 4; i++)
           send(chroma_at(stream, 0, row_tiles[i], 8, i));
         send_after(chroma_at(stream, 0, 17 + 4 * (trial % 15), trial < 15 ? 8 : 16, 0), trial < 16 ? trial : 0);
@@ -1723,6 +1755,8 @@ module mcf_tb;
         send(stimulus::make_command(stream, 3, 1, 1'b0, 1'b0, 61 + i % 5, 33 + (i / 5) % 2, 1 + i % 7, 1 + i % 5, i));
       release_grants(100);
       wait_idle("twenty blocks on one line behind held grants");
+      send(chroma_at(stream, 3, 5, 8, 1));
+      wait_idle("a block on the line after its twenty users have been granted");
     end
 
     // An 8x8 block with two tiles in one set, (0, 8) and (2, 12), finds it
@@ -1883,6 +1917,36 @@ module mcf_tb;
     end
     command_gap_percent = 0;
     pred_ready_mode = 0;
+    queue_wrap();
+  endtask
+
+  // With pred_ready low, cache 0 queues 32 blocks, which fill its queue from
+  // the oldest entry round to the entry below it. The last four are the
+  // first blocks of one stream, so that stream's oldest descriptor lies
+  // below the oldest entry of the queue. Each round puts that stream's
+  // blocks at another place in the queue.
+  task automatic queue_wrap();
+    int oldest [4] = '{4, 12, 20, 28};
+    int late [4] = '{1, 0, 3, 2};
+    int filler;
+    configure_memory(4, 12, 0, 0, 1'b1, 0);
+    for (int stream = 8; stream < 16; stream += 4)
+      setup_stream(stream, 320, 240, 1, 1'b0);
+    for (int round = 0; round < 4; round++) begin
+      filler = (oldest[round] - cache_commands[0]) & 31;
+      repeat (filler)
+        send(random_command(0, 0, 2));
+      wait_idle("blocks that move the queue's oldest entry");
+      pred_ready_mode = 3;
+      for (int i = 0; i < 2; i++)
+        send(stimulus::make_command(1, 0, 0, 1'b1, 1'b1, 64 + 8 * i, 64, 2, 3, i));
+      for (int i = 0; i < 28; i++)
+        send(random_command(4 * ((late[round] + 1 + i % 3) % 4), 0, 2));
+      for (int i = 0; i < 4; i++)
+        send(random_command(4 * late[round], 0, 2));
+      release_grants(60);
+      wait_idle("a stream whose blocks lie below the queue's oldest entry");
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -1965,14 +2029,15 @@ module mcf_tb;
     check_register(STATUS);
     check_register(ERROR_INFO);
 
-    // BASE: every bit reads back
+    // BASE: every bit reads back. The entries that the unmapped addresses
+    // below would reach without their top bits are among those written.
     for (int i = 0; i < 20; i++) begin
       case (i)
         0: address = 10'h000;
         1: address = 10'h0FF;
         2: address = 10'h00F;
         3: address = 10'h0F0;
-        default: address = 10'($urandom_range(255));
+        default: address = i < 14 ? {2'b00, unmapped[i - 4][7:0]} : 10'($urandom_range(255));
       endcase
       reg_write_value(address, i < 4 ? (i[0] ? 32'hFFFF_FFFF : 32'h0000_0000) : $urandom);
       check_register(address);
@@ -1995,11 +2060,11 @@ module mcf_tb;
       reg_write_value(unmapped[i], $urandom | 32'h0001_0001);
       check_register(unmapped[i]);
     end
-    for (int slot = 0; slot < 16; slot++)
-      check_register(10'(slot));
+    foreach (unmapped[i])
+      if (unmapped[i][9:8] != 2'b00)
+        check_register({2'b00, unmapped[i][7:0]});
     for (int stream = 0; stream < STREAMS; stream++)
       check_register(SIZE_FIRST + 10'(stream));
-    check_register(10'h0AB);
     check_register(STATUS);
 
     // SIZE changes between commands apply to the later ones
@@ -2210,6 +2275,29 @@ module mcf_tb;
     set_base(2, 1, fresh_buffer(1'b0));
     send_random(20, 0, 4, 2, 2);
     wait_idle("BASE writes of another stream");
+
+    // With pred_ready low, 73 blocks of streams 1 to 3 fill the egress
+    // reservation and the order FIFO, so two fetches of stream 0 taken after
+    // them wait in the command buffer while cache 0 has nothing to do. A
+    // BASE write of their entry to another buffer follows. The fetches were
+    // taken before the write and must return the old picture.
+    configure_memory(4, 8, 0, 0, 1'b1, 0);
+    pred_ready_mode = 3;
+    for (int i = 0; i < 73; i++)
+      send(chroma_at(1 + i % 3, 0, 2 * (i / 3), 60, i));
+    for (int i = 0; i < 2; i++)
+      send(chroma_at(0, 0, 5 + 2 * i, 30, i));
+    for (int waited = 0; waited < 300 && (command_queue.size() != 0 || cmd_valid === 1'b1); waited++)
+      @(posedge core_clk);
+    wait_cycles(20);
+    reg_start(1'b1, 10'(slot_of(0, 0)), fresh_buffer(1'b0));
+    wait_cycles(300);
+    pred_ready_mode = 0;
+    reg_wait_ack(data, acked);
+    reg_end(1'b0);
+    if (!acked)
+      fail("BASE write behind a waiting fetch of its entry not acknowledged");
+    wait_idle("a fetch in the command buffer during a BASE write of its entry");
     check_registers(6, 1'b1);
   endtask
 
