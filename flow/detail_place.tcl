@@ -12,26 +12,26 @@ read_constraints $base_period
 check_endpoints
 buffer_ports -inputs -outputs
 
-# buffer_ports passes by inputs that reach only asynchronous reset pins, such as
-# reg_rst_n, so those get a buffer by hand, kept from later repairs.
+# Reset ports reach only asynchronous reset pins, and later repairs take the buffer
+# off such a net (reg_rst_n ended up driving its synchronizers straight). Their
+# buffers are kept from the repairs.
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [string match *clk [$bterm getName]]} {
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![string match *rst_n [$bterm getName]]} {
     continue
   }
-  set unbuffered 0
-  foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set unbuffered 1
-    }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set buffer [[[lindex $loads 0] getInst] getName]
+  } else {
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+      -buffer_name port_buffer -net_name port_net
+    set buffer [[[lindex [$net getITerms] 0] getInst] getName]
   }
-  if {$unbuffered} {
-    set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
-      -buffer_name port_buffer -net_name port_net]
-    set_dont_touch $buffer
-    puts "port buffer on [$bterm getName]"
-  }
+  set_dont_touch [get_cells $buffer]
+  puts "port buffer on [$bterm getName] kept"
 }
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
