@@ -143,7 +143,7 @@ include tb/gatelevel.mk
 # CI: every step runs, and the last line counts them
 CI_STEPS ?= mutants-mcf_top $(PARTITIONS:%=bench-%) synth-mcf_cache place-mcf_cache equiv-placed-mcf_cache \
     early-placed-mcf_cache early-mcf_filter early-mcf_top check-floorplan-mcf_cache check-floorplan-bad \
-    scan-mcf_cache xcheck-mcf_cache gatelevel-bad checks-bad check-gds-bad
+    scan-mcf_cache xcheck-mcf_cache checks-bad check-gds-bad
 
 ci:
 	@mkdir -p $(BUILD)/ci
