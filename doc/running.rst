@@ -21,8 +21,12 @@ Target                               Action                                     
 ``make bench-LEVEL``, ``make bench`` design description and bench on the RTL     ``build/signoff_LEVEL/``
 ``make mutants-LEVEL``               the same with the mutants                   ``build/signoff_LEVEL_mutants/``
 ``make model``                       the reference model's own checks            see ``model/``
-``make floorplan``, ``place``, ...   layout steps                                see ``flow/``
-``make signoff``                     whole sign-off of every level               ``build/signoff/LEVEL/``
+``make place-LEVEL``, ``final-LEVEL`` layout steps, to placement or to the end    ``build/LEVEL/``
+``make views-LEVEL``                 hand-off views of a routed level            ``build/views/LEVEL/``
+``make flat-timing``                 the top timed flat with its partitions      ``build/flat/``
+``make gatelevel``                   scan shift and reset runs on the netlists   ``build/gatelevel/``
+``make checks``                      the project's own layout checks             ``build/checks/``
+``make signoff``                     every level to GDS, sign-off and checks     ``build/signoff/LEVEL/``
 ``make ci``                          the CI run                                  ``build/ci/``
 ==================================== =========================================== ===============================
 
@@ -74,11 +78,15 @@ holds each level's constraints to the specification's limits on its
 synthesized netlist, and ``EARLY=file`` points a level's run at a placed DEF
 instead.
 
-``make signoff`` runs the whole sign-off of both partitions and then of the
-top, one level at a time. It needs every level's layout (``final.def`` and
-``final.gds``) and the partitions' LEF and Liberty views under ``build/``, so
-it fails until all of them have been built. Each level takes tens of minutes,
-and open items are listed in ``signoff/pending``.
+``make signoff`` builds every level to GDS, runs the whole sign-off of both
+partitions and then of the top, one level at a time, writes the hand-off views
+and then runs the project's own checks: SLVT share, port-register clocks across
+the levels, the split of the drop budget, the floorplan check, flat timing in
+both modes at the slow and fast corners, the scan shift and reset runs on every
+level's netlist, and the faulty cases that each of these must fail. Like CI it
+runs every step, keeps each log in ``build/signoff_steps/`` and ends with
+``N passed, N failed``. A partition takes 20 to 30 minutes, and open items are
+listed in ``signoff/pending``.
 
 Layout
 ------
@@ -98,6 +106,18 @@ typical and fast corners. Setup is repaired after detailed placement, first at
 960 MHz and then at 1.0 GHz, in ``func`` and without SLVT. The slack at both
 periods is printed at the end of ``detail_place.log``, and the worst paths are
 in ``build/LEVEL/reports``.
+
+``make final-LEVEL`` goes on from placement with the clock tree, global
+route, detailed route and the final stage, which repairs timing on extracted
+wires, adds fill and writes ``final.def``, ``final.v`` and ``final.spef``.
+Every stage behind the tree loads the slow and fast corners, times propagated
+clocks and repairs setup at both periods in ``func`` and hold in ``func`` and
+``shift`` apart. ``make gds-LEVEL`` merges the cells' and partitions' layouts
+into ``final.gds``, and ``make views-LEVEL`` collects the GDS, the abstract,
+Liberty for each corner (each written in a session of its own, from the
+constraints without the driving cell), the netlist, the parasitics and the
+constraints. The top is placed with its partitions' views from their final
+databases, so ``make final-mcf_top`` routes both partitions first.
 
 A stage stops with an error when a constraint matches nothing, when an
 endpoint is unconstrained (before the stitch, scan inputs aside), when a
@@ -126,4 +146,7 @@ on any failure. It takes about 20 minutes.
 #. Equivalence of the placed cache's netlist with the RTL.
 #. The early sign-off run on the placed cache and on the other two levels'
    synthesized netlists.
-#. The floorplan check.
+#. The floorplan check, and its faulty case.
+#. The scan shift and reset runs on the placed cache's netlist.
+#. The faulty cases of the SLVT, channel, port-clock, drop-split and GDS
+   checks.
