@@ -12,28 +12,49 @@ read_constraints $base_period
 check_endpoints
 buffer_ports -inputs -outputs
 
-# Reset ports reach only asynchronous reset pins, and later repairs take the buffer
-# off such a net (reg_rst_n ended up driving its synchronizers straight). Their
-# buffers are kept from the repairs.
+# The buffer at every port is kept from later repairs, because they took some off
+# (reg_rst_n at the top and fill_valid at the cache ended up with none). buffer_ports
+# passes by inputs that reach only asynchronous reset pins, so a port without one
+# gets it here.
+proc port_buffer {net direction} {
+  if {$direction eq "OUTPUT"} {
+    set drivers [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+    set candidates $drivers
+  } else {
+    set candidates [$net getITerms]
+  }
+  if {[llength $candidates] == 1} {
+    set inst [[lindex $candidates 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![string match *rst_n [$bterm getName]]} {
+  set direction [$bterm getIoType]
+  if {$direction ni {INPUT OUTPUT} || $net eq "NULL" || [string match *clk [$bterm getName]]} {
     continue
   }
-  set loads [$net getITerms]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set buffer [[[lindex $loads 0] getInst] getName]
-  } else {
+  set buffer [port_buffer $net $direction]
+  if {$buffer eq ""} {
     insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R \
       -buffer_name port_buffer -net_name port_net
-    set buffer [[[lindex [$net getITerms] 0] getInst] getName]
+    set buffer [port_buffer $net $direction]
+    puts "port buffer added on [$bterm getName]"
+  }
+  if {$buffer eq ""} {
+    error "no buffer at port [$bterm getName]"
   }
   set_dont_touch [get_cells $buffer]
-  puts "port buffer on [$bterm getName] kept"
 }
 
+# The slew margin covers what the tree, hold buffers and routing add on nets that
+# the later stages see as constant, such as scan_en, whose slew sign-off still reads
+# (0.3204 ns at the cache's scan muxes against 0.32).
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20
 detailed_placement
 
 # Setup repair at 960 MHz, then at the 1.0 GHz period
