@@ -1941,9 +1941,9 @@ module mcf_tb;
       for (int i = 0; i < 2; i++)
         send(stimulus::make_command(1, 0, 0, 1'b1, 1'b1, 64 + 8 * i, 64, 2, 3, i));
       for (int i = 0; i < 28; i++)
-        send(random_command(4 * ((late[round] + 1 + i % 3) % 4), 0, 2));
+        send(chroma_at(4 * ((late[round] + 1 + i % 3) % 4), 0, i / 3, 2 * round, i));
       for (int i = 0; i < 4; i++)
-        send(random_command(4 * late[round], 0, 2));
+        send(chroma_at(4 * late[round], 0, i, 2 * round, i));
       release_grants(60);
       wait_idle("a stream whose blocks lie below the queue's oldest entry");
     end
