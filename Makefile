@@ -139,9 +139,10 @@ endif
 include flow/gds.mk
 include scripts/checks.mk
 include tb/gatelevel.mk
+include tb/bench.mk
 
 # CI: every step runs, and the last line counts them
-CI_STEPS ?= mutants-mcf_top $(PARTITIONS:%=bench-%) synth-mcf_cache place-mcf_cache equiv-placed-mcf_cache \
+CI_STEPS ?= function-mcf_top $(PARTITIONS:%=coverage-%) synth-mcf_cache place-mcf_cache equiv-placed-mcf_cache \
     early-placed-mcf_cache early-mcf_filter early-mcf_top check-floorplan-mcf_cache check-floorplan-bad \
     scan-mcf_cache xcheck-mcf_cache checks-bad check-gds-bad
 

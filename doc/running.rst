@@ -134,10 +134,11 @@ CI
 an empty ``HOME``, ``CI=true`` and no standard input. ``make ci`` runs every
 step below even when an earlier one fails, keeps each step's log in
 ``build/ci/``, and ends with a line ``N passed, N failed``. It exits non-zero
-on any failure. It takes about 20 minutes.
+on any failure. It takes about 40 minutes, against the 20 that it aims at.
 
-#. Lock, design, bench and mutants of the top on the RTL, and lock, design and
-   bench of each partition. The top's mutants are drawn over every module of
+#. Lock, design, bench, coverage and mutants of the top on the RTL, in one
+   run so that its bench runs once, and lock, design, bench and coverage of
+   each partition. The top's mutants are drawn over every module of
    the design, the partitions' included, so the partitions' own draws are left
    to their whole sign-off runs.
 #. Synthesis of ``mcf_cache``, and its layout through global placement, which
