@@ -48,14 +48,9 @@ if {[llength $srams]} {
 }
 
 # Partitions: supply pins on M6, joined by the M7 straps that cross them
-# The core grid's vias between M7, M8 and M9 stop at the band, so over the
-# partitions they are placed by this grid. Without them every partition's current
-# ran up M7 to the band, and sign-off read 34% of drop at u_cache0.
 if {[llength $partitions]} {
   define_pdn_grid -name partition -macro -cells $partitions -voltage_domains CORE -halo 0
   add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
-  add_pdn_connect -grid partition -layers {M7 M8}
-  add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch {0.114 0.114}
 }
 
 pdngen
