@@ -21,7 +21,8 @@ Target                               Action                                     
 ``make bench-LEVEL``, ``make bench`` design description and bench on the RTL     ``build/signoff_LEVEL/``
 ``make mutants-LEVEL``               the same with the mutants                   ``build/signoff_LEVEL_mutants/``
 ``make model``                       the reference model's own checks            see ``model/``
-``make place-LEVEL``, ``final-LEVEL`` layout steps, to placement or to the end    ``build/LEVEL/``
+``make place-LEVEL``                 layout to placement, or to the end with     ``build/LEVEL/``
+                                     ``make final-LEVEL``
 ``make views-LEVEL``                 hand-off views of a routed level            ``build/views/LEVEL/``
 ``make flat-timing``                 the top timed flat with its partitions      ``build/flat/``
 ``make gatelevel``                   scan shift and reset runs on the netlists   ``build/gatelevel/``

@@ -816,30 +816,31 @@ finding R10. The macro powers used for the analysis are 2.0 mW (256x64),
 Measured figures
 ----------------
 
-The figures below come from synthesis and placement of every level at commit
-``f174823`` (run record *Placement of the trial netlist's last RTL*). The
-slack is that of placement with ideal clocks and placement wire estimates,
-with the SRAMs timed by their typical-only views derated by 10% and the top
-timed against its partitions' abstracts, so every slack here is an estimate.
-Clock trees, routing and drop have not been run yet.
+The figures below come from the first whole sign-off run of every level at
+960 MHz (run record *First full sign-off runs*), on the layouts of commit
+``1ecbe08`` (the filter's of ``07f4243``). Setup is at the slow corner in the
+functional mode and hold the worst of both modes and corners. The SRAMs are
+timed by their typical-only views, so paths through them are estimates. The
+cell counts at synthesis are those of commit ``1129e15``.
 
-=============== ========= ======== ===== =================== ============ ============== ==============
-Level           Cells at  Cells    SLVT  Outline (um)        Utilization  WNS / TNS (ps) WNS / TNS (ps)
-                synthesis placed                                          at 1.0417 ns   at 1.0 ns
-=============== ========= ======== ===== =================== ============ ============== ==============
-``mcf_cache``   31,597    33,532   0%    130.734 x 177.120   52.2%        +93.3 / 0      +66.1 / 0
-``mcf_filter``  14,139    15,340   0%    46.548 x 94.770     57.1%        +30.6 / 0      -11.1 / -132
-``mcf_top``     12,631    17,613   0%    589.500 x 234.630   band, 11.4%  +74.9 / 0      +33.2 / 0
-=============== ========= ======== ===== =================== ============ ============== ==============
+=============== ========= ======== ===== =================== ============ ========== ==========
+Level           Cells at  Cells    SLVT  Outline (um)        Utilization  Setup (ps) Hold (ps)
+                synthesis placed
+=============== ========= ======== ===== =================== ============ ========== ==========
+``mcf_cache``   31,584    36,478   0%    130.734 x 177.120   53.6%        +96.7      +6.0
+``mcf_filter``  14,139    16,863   0%    46.548 x 94.770     61.6%        +66.1      +8.7
+``mcf_top``     12,716    22,237   0%    589.500 x 234.630   band         +44.1      +6.1  
+=============== ========= ======== ===== =================== ============ ========== ==========
 
 The four channels between the partitions are 4.34 to 4.43 um wide, and the
-top is 2.51:1. The block comes to 4 x 33,532 + 15,340 + 17,613 = 167,081
+top is 2.51:1. The block comes to 4 x 36,478 + 16,863 + 22,237 = 185,012
 placed cells. That is well above the 108,000 of the first estimate, because a stream
 cache has 1.8 times its planned 18,000 cells (its lock counts, the queue's
 side array, the fill buffer and the two descriptor slots a stream are larger
 than the estimate allowed for), while the filter has 0.6 times its planned
 24,000. The planned sizes in *Data flow* are the first estimates and are kept
-there for reference. The filter's worst path at 1.0 GHz runs from the
-control's read pointer through the store's read multiplexer into the vertical
-carry-save tree. It is left to the timing ECO, since a register there would
-add a cycle to the latency bound, which is met exactly.
+there for reference. The cache's placed cells
+include 2,090 hold buffers. The filter's worst path at 1.0 GHz runs from
+the control's read pointer through the store's read multiplexer into the
+vertical carry-save tree. It is left to the timing ECO, since a register there
+would add a cycle to the latency bound, which is met exactly.

@@ -9,7 +9,9 @@ placement wire estimates, and its hold is at the slow corner before any hold
 repair. The SRAMs are timed by their typical-only views and the top by its
 partitions' abstracts, so every figure here is an estimate. Overflow is that
 of a global route of the placed level. Areas are standard cells plus SRAM
-macros, without the partitions at the top.
+macros, without the partitions at the top. A final row is the router's own
+timing of the routed level, and a sign-off row the sign-off command's, with
+hold the worst of both modes and corners and DRC the deck's judged markers.
 
 ==========================  =======  =========================  =========  ========  ========  =========  ========  ===  =============
 Record                      Commit   Level                      Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC  Area (um2)
@@ -42,4 +44,8 @@ Record                      Commit   Level                      Stage      WNS (
 ``ci_2.rst``                4a3902a  ``mcf_cache``              placement  +93       0         -2         not run   n/a  5,672 + 6,071
 ``route_1.rst``             0f45aee  ``mcf_cache``              final      +34       0         +10        0         0    6,623 + 6,071
 ``route_1.rst``             0f45aee  ``mcf_filter``             final      +37       0         +12        0         0    2,584
+``route_top_1.rst``         4f3f2b3  ``mcf_top``                final      +36       0         +8         0         0    n/a
+``signoff_1.rst``           07f4243  ``mcf_filter``             sign-off   +66       0         +9         0         0    2,507
+``signoff_1.rst``           1ecbe08  ``mcf_cache``              sign-off   +97       0         +6         0         0    5,889 + 6,071
+``signoff_1.rst``           1ecbe08  ``mcf_top``                sign-off   +44       0         +6         0         5e3  3,660 + 351
 ==========================  =======  =========================  =========  ========  ========  =========  ========  ===  =============

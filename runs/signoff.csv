@@ -1,0 +1,44 @@
+name,figure,value
+mcf_cache,bench_cycles,18670
+mcf_cache,bench_samples_per_kcycle,3290
+mcf_cache,cell_area_um2,5889.31
+mcf_cache,core_area_um2,22495.3
+mcf_cache,die_area_um2,23155.6
+mcf_cache,excepted_endpoints,0
+mcf_cache,exceptions,2
+mcf_cache,hold_slack_ns,0.006015
+mcf_cache,period_ns,1.0417
+mcf_cache,power_mw,66.2977
+mcf_cache,setup_slack_ns,0.096729
+mcf_cache,synth_cells,31584
+mcf_cache,timed_endpoints,35322
+mcf_cache,wire_length_um,273350
+mcf_filter,bench_cycles,18670
+mcf_filter,bench_samples_per_kcycle,3290
+mcf_filter,cell_area_um2,2506.51
+mcf_filter,core_area_um2,4110.77
+mcf_filter,die_area_um2,4411.35
+mcf_filter,excepted_endpoints,0
+mcf_filter,exceptions,2
+mcf_filter,hold_slack_ns,0.008663
+mcf_filter,period_ns,1.0417
+mcf_filter,power_mw,5.1644
+mcf_filter,setup_slack_ns,0.06614
+mcf_filter,synth_cells,14139
+mcf_filter,timed_endpoints,7630
+mcf_filter,wire_length_um,86187.1
+mcf_top,bench_cycles,18670
+mcf_top,bench_samples_per_kcycle,3290
+mcf_top,cell_area_um2,3660.27
+mcf_top,core_area_um2,31238.7
+mcf_top,die_area_um2,138314
+mcf_top,excepted_endpoints,2036
+mcf_top,exceptions,12
+mcf_top,hold_slack_ns,0.006142
+mcf_top,max_delays_ns,11.0417
+mcf_top,period_ns,1.0417
+mcf_top,power_mw,281.067
+mcf_top,setup_slack_ns,0.044105
+mcf_top,synth_cells,12716
+mcf_top,timed_endpoints,24457
+mcf_top,wire_length_um,490230
