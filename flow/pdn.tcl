@@ -47,10 +47,17 @@ if {[llength $srams]} {
   add_pdn_connect -grid sram -layers {M5 M6}
 }
 
-# Partitions: supply pins on M6, joined by the M7 straps that cross them
+# Partitions: supply pins on M6, joined by the M7 straps that cross them. The
+# core grid's M8 straps lie only in the band, so over a partition M7 and M9 ran
+# side by side with no via between them and each partition drew its current up
+# M7 into the band (33.9% static drop at the caches). Each partition gets M8
+# straps of its own, joined to the core grid's M7 and M9 straps above it.
 if {[llength $partitions]} {
   define_pdn_grid -name partition -macro -cells $partitions -voltage_domains CORE -halo 0
+  add_pdn_stripe -grid partition -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
   add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid partition -layers {M7 M8}
+  add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch {0.114 0.114}
 }
 
 pdngen
