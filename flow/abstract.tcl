@@ -17,6 +17,11 @@ if {$view_stage eq "10_final"} {
   estimate_parasitics -placement
 }
 
+# The view times the partition as sign-off does. The sign-off aim that repair
+# works under adds 4% to late data, which put the filter's minimum period at
+# 1,048 ps in the slow view, while its own sign-off run met 1,000 ps.
+set_signoff_aim -off
+
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
 
 # The top may route over a partition only above its routing layers
