@@ -142,20 +142,40 @@ include tb/gatelevel.mk
 include tb/bench.mk
 
 # CI: every step runs, and the last line counts them
-CI_STEPS ?= function-mcf_top $(PARTITIONS:%=coverage-%) synth-mcf_cache place-mcf_cache equiv-placed-mcf_cache \
+# The top's bench, coverage and mutants take longest, so they run beside the
+# other steps on threads of their own, and the others run in turn.
+CI_SIDE_STEPS ?= function-mcf_top
+CI_SIDE_THREADS ?= 8
+CI_STEPS ?= $(PARTITIONS:%=coverage-%) synth-mcf_cache place-mcf_cache equiv-placed-mcf_cache \
     early-placed-mcf_cache early-mcf_filter early-mcf_top check-floorplan-mcf_cache check-floorplan-bad \
     scan-mcf_cache xcheck-mcf_cache checks-bad check-gds-bad
 
+# $(call ci_step,STEP,MAKE OPTIONS): runs one step and prints its result line
+ci_step = start=$$(date +%s); \
+    if $(MAKE) --no-print-directory $1 $2 > $(BUILD)/ci/$1.log 2>&1; then \
+        echo "PASS $1 ($$(( $$(date +%s) - start )) s)"; \
+    else \
+        echo "FAIL $1 ($$(( $$(date +%s) - start )) s)"; \
+    fi
+
 ci:
 	@mkdir -p $(BUILD)/ci
-	@passed=0; failed=0; \
+	@rm -f $(BUILD)/ci/*.result
+	@for step in $(CI_SIDE_STEPS); do \
+	    ( $(call ci_step,$$step,THREADS=$(CI_SIDE_THREADS)) ) > $(BUILD)/ci/$$step.result & \
+	done; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
-	        passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
-	    else \
-	        failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -25 $(BUILD)/ci/$$step.log; \
-	    fi; \
+	    $(call ci_step,$$step,) > $(BUILD)/ci/$$step.result; \
+	    cat $(BUILD)/ci/$$step.result; \
+	    if grep -q "^PASS" $(BUILD)/ci/$$step.result; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); tail -25 $(BUILD)/ci/$$step.log; fi; \
+	done; \
+	wait; \
+	for step in $(CI_SIDE_STEPS); do \
+	    cat $(BUILD)/ci/$$step.result; \
+	    if grep -q "^PASS" $(BUILD)/ci/$$step.result; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); tail -25 $(BUILD)/ci/$$step.log; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
