@@ -21,11 +21,21 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Top: M7 over the partitions down to their M6 pins, M8 and M9 for the bumps, all
 # out to the die's edges since the core is only the band
+# The bumps are 16 um pads on a 50 um pitch for each rail. M8 and M9 straps of
+# each net at 10.8 um leave no pad without a crossing of its rail under it,
+# wherever the bump grid falls. At 21.6 um a quarter of the pads had no strap
+# under them, and the current ran along M9 (0.4 ohm a square) to the next M8
+# strap, which read 4.1% of drop at the caches. The drop check draws a
+# partition's current from the middle of each of its M6 pins, so current runs
+# along the pin (1.3 ohm/um) from the nearest M7 strap, and with M7 at 10.8 um
+# and then 5.4 um that run held 8 to 9 mV of the worst drop. M7 straps of each
+# net at 2.7 um keep it short, at a cost of M7 tracks that the top barely uses
+# (0.5% at global route).
 # Vias at the default pitch break the cut spacing of V6 and the wire rules of V8.
 if {"M7" in $grid_upper_layers} {
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0 -extend_to_boundary
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0 -extend_to_boundary
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0 -extend_to_boundary
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0 -extend_to_boundary
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0 -extend_to_boundary
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -54,7 +64,7 @@ if {[llength $srams]} {
 # straps of its own, joined to the core grid's M7 and M9 straps above it.
 if {[llength $partitions]} {
   define_pdn_grid -name partition -macro -cells $partitions -voltage_domains CORE -halo 0
-  add_pdn_stripe -grid partition -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
+  add_pdn_stripe -grid partition -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 4.0
   add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
   add_pdn_connect -grid partition -layers {M7 M8}
   add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch {0.114 0.114}

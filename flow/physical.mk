@@ -17,7 +17,7 @@ PICTURE_GRID_mcf_filter = 4
 PARTITION_VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$p/$p.lef $(foreach corner,slow typical fast,$(BUILD)/$p/$p_$(corner).lib))
 
 .PHONY: $(LEVELS:%=views-%) $(LEVELS:%=floorplan-%) $(LEVELS:%=place-%) $(LEVELS:%=cts-%) $(LEVELS:%=route-%) $(LEVELS:%=final-%) $(LEVELS:%=picture-%) $(LEVELS:%=congestion-%) \
-    $(LEVELS:%=check-floorplan-%) $(PARTITIONS:%=abstract-%) check-floorplan check-floorplan-bad pictures
+    $(LEVELS:%=check-floorplan-%) $(PARTITIONS:%=abstract-%) check-floorplan check-floorplan-bad pictures bump-sources
 
 # $(call phys_run,LEVEL,SCRIPT,LOG,VARIABLES): one stage in a session of its own
 define phys_run
@@ -188,3 +188,8 @@ flat-timing-bad: $(LEVELS:%=$(BUILD)/%/final.spef)
 
 flat-func_slow-cut:
 	$(call flat_run,func,slow,$(BUILD)/flat/func_slow_cut.log,CORE_PERIOD=600)
+
+# Feed points of the top's supply bumps for sign-off's drop check, written from the
+# routed top and committed with the sign-off configuration
+bump-sources: $(BUILD)/mcf_top/final.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $< --out signoff/mcf_top.sources.toml

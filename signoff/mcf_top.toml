@@ -1,5 +1,5 @@
 # Fetcher top level, with the partitions hardened
-include = "signoff/mcf_top.limits.toml"
+include = ["signoff/mcf_top.limits.toml", "signoff/mcf_top.sources.toml"]
 design = "design.json"
 
 [files]
