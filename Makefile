@@ -105,10 +105,13 @@ $(LEVELS:%=bench-%): bench-%:
 $(LEVELS:%=mutants-%): mutants-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(BENCH_CHECKS),mutants --out $(BUILD)/signoff_$*_mutants
 
-# Full sign-off: every level built to GDS, partitions first, then the project's own checks.
+# Full sign-off: every level built to GDS, partitions first, then the project's own checks,
+# then the 1.0 GHz revision's ECO rounds and their sign-off.
 # Every step runs, and the last line counts them.
 SIGNOFF_STEPS ?= $(PARTITIONS:%=signoff-%) signoff-mcf_top $(LEVELS:%=views-%) checks check-floorplan \
-    flat-timing gatelevel checks-bad flat-timing-bad check-gds-bad
+    flat-timing gatelevel checks-bad flat-timing-bad check-gds-bad \
+    $(PARTITIONS:%=signoff-eco-%) signoff-eco-mcf_top $(LEVELS:%=views-eco-%) flat-timing-eco check-eco-changes check-eco-slvt \
+    check-eco-changes-bad
 
 signoff:
 	@mkdir -p $(BUILD)/signoff_steps
@@ -140,6 +143,7 @@ include flow/gds.mk
 include scripts/checks.mk
 include tb/gatelevel.mk
 include tb/bench.mk
+include eco/eco.mk
 
 # CI: every step runs, and the last line counts them
 # The top's bench, coverage and mutants take longest, so they run beside the
@@ -148,7 +152,7 @@ CI_SIDE_STEPS ?= function-mcf_top
 CI_SIDE_THREADS ?= 8
 CI_STEPS ?= $(PARTITIONS:%=coverage-%) synth-mcf_cache place-mcf_cache equiv-placed-mcf_cache \
     early-placed-mcf_cache early-mcf_filter early-mcf_top check-floorplan-mcf_cache check-floorplan-bad \
-    scan-mcf_cache xcheck-mcf_cache checks-bad check-gds-bad
+    scan-mcf_cache xcheck-mcf_cache checks-bad check-eco-changes-bad check-gds-bad
 
 # $(call ci_step,STEP,MAKE OPTIONS): runs one step and prints its result line
 ci_step = start=$$(date +%s); \

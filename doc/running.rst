@@ -28,6 +28,8 @@ Target                               Action                                     
 ``make gatelevel``                   scan shift and reset runs on the netlists   ``build/gatelevel/``
 ``make checks``                      the project's own layout checks             ``build/checks/``
 ``make signoff``                     every level to GDS, sign-off and checks     ``build/signoff/LEVEL/``
+``make eco-LEVEL``                   the 1.0 GHz revision's ECO rounds           ``build/eco/LEVEL/``
+``make signoff-eco-LEVEL``           sign-off of the 1.0 GHz revision            ``build/signoff/LEVEL_eco/``
 ``make ci``                          the CI run                                  ``build/ci/``
 ==================================== =========================================== ===============================
 
@@ -135,7 +137,9 @@ CI
 an empty ``HOME``, ``CI=true`` and no standard input. ``make ci`` runs every
 step below even when an earlier one fails, keeps each step's log in
 ``build/ci/``, and ends with a line ``N passed, N failed``. It exits non-zero
-on any failure. It takes about 40 minutes, against the 20 that it aims at.
+on any failure. The top's bench, coverage and mutants take longest, so they
+run beside the other steps on eight threads of their own
+(``CI_SIDE_THREADS``), while the other steps run in turn on ``THREADS``.
 
 #. Lock, design, bench, coverage and mutants of the top on the RTL, in one
    run so that its bench runs once, and lock, design, bench and coverage of
@@ -150,5 +154,28 @@ on any failure. It takes about 40 minutes, against the 20 that it aims at.
    synthesized netlists.
 #. The floorplan check, and its faulty case.
 #. The scan shift and reset runs on the placed cache's netlist.
-#. The faulty cases of the SLVT, channel, port-clock, drop-split and GDS
-   checks.
+#. The faulty cases of the SLVT, channel, port-clock, drop-split,
+   nested-pin, ECO-change and GDS checks.
+
+ECO revision
+------------
+
+The 1.0 GHz revision is reached by timing ECO rounds on the routed databases
+of the base revision, which make builds and the rounds never change. ``make
+eco-LEVEL`` runs ``eco/round.tcl`` on ``build/LEVEL/10_final.odb`` and writes
+each round's database, DEF, netlist and parasitics to ``build/eco/LEVEL/``,
+where the last round becomes ``final.def`` and ``final.gds``.
+``ECO_ROUNDS_LEVEL`` sets the number of rounds (one, unless set), each
+starting from the one before. A round repairs setup at 1.0 GHz in ``func``
+and hold in both modes, on extracted wires, with SLVT allowed. The partitions
+go first, and the top's rounds read the partitions' timing views written from
+their ECO databases, one corner a session.
+
+``make signoff-eco-LEVEL`` signs off a level's ECO database with
+``signoff/LEVEL_eco.toml``, which has the base revision's limits, the period
+of 1.0 ns and a ``[frozen]`` table against the base revision. ``make
+check-eco-changes`` counts the standard cells that the rounds added, removed,
+resized, swapped to another threshold voltage or moved, which may be 4% of
+each level's at most, and ``make check-eco-slvt`` holds the ECO databases to
+the SLVT cap. ``make views-eco-LEVEL`` collects the revision's hand-off
+views in ``build/views/eco/LEVEL/``.

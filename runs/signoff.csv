@@ -13,6 +13,20 @@ mcf_cache,setup_slack_ns,0.096729
 mcf_cache,synth_cells,31584
 mcf_cache,timed_endpoints,35322
 mcf_cache,wire_length_um,273350
+mcf_cache_eco,bench_cycles,18670
+mcf_cache_eco,bench_samples_per_kcycle,3290
+mcf_cache_eco,cell_area_um2,5889.31
+mcf_cache_eco,core_area_um2,22495.3
+mcf_cache_eco,die_area_um2,23155.6
+mcf_cache_eco,excepted_endpoints,0
+mcf_cache_eco,exceptions,2
+mcf_cache_eco,hold_slack_ns,0.006015
+mcf_cache_eco,period_ns,1
+mcf_cache_eco,power_mw,68.2134
+mcf_cache_eco,setup_slack_ns,0.080666
+mcf_cache_eco,synth_cells,31584
+mcf_cache_eco,timed_endpoints,35322
+mcf_cache_eco,wire_length_um,273350
 mcf_filter,bench_cycles,18670
 mcf_filter,bench_samples_per_kcycle,3290
 mcf_filter,cell_area_um2,2506.51
@@ -27,6 +41,20 @@ mcf_filter,setup_slack_ns,0.06614
 mcf_filter,synth_cells,14139
 mcf_filter,timed_endpoints,7630
 mcf_filter,wire_length_um,86187.1
+mcf_filter_eco,bench_cycles,18670
+mcf_filter_eco,bench_samples_per_kcycle,3290
+mcf_filter_eco,cell_area_um2,2515.3
+mcf_filter_eco,core_area_um2,4110.77
+mcf_filter_eco,die_area_um2,4411.35
+mcf_filter_eco,excepted_endpoints,0
+mcf_filter_eco,exceptions,2
+mcf_filter_eco,hold_slack_ns,0.00932
+mcf_filter_eco,period_ns,1
+mcf_filter_eco,power_mw,5.49862
+mcf_filter_eco,setup_slack_ns,0.018005
+mcf_filter_eco,synth_cells,14139
+mcf_filter_eco,timed_endpoints,7630
+mcf_filter_eco,wire_length_um,86951.9
 mcf_top,bench_cycles,18670
 mcf_top,bench_samples_per_kcycle,3290
 mcf_top,cell_area_um2,3660.27

@@ -1,0 +1,71 @@
+# Stream-cache partition, 1.0 GHz revision: timing ECO rounds on the routed base database
+include = "signoff/mcf_cache.limits.toml"
+design = "designs/mcf_cache.json"
+
+[files]
+synth = "build/mcf_cache/synth.v"
+def = "build/eco/mcf_cache/final.def"
+gds = "build/eco/mcf_cache/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcf_cache.sdc"]
+vars = { CORE_PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcf_cache.sdc"]
+
+# The rounds changed no cell, so the ECO's layout is the base's, byte for byte,
+# and the start is the base's routed netlist, which sign-off can compare with it.
+# Pins, outline and placement are held by make check-eco-changes.
+[frozen]
+start = "build/mcf_cache/final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "the 1.0 GHz revision changes no cell of the base revision"
+
+[[goal]]
+figure = "period_ns"
+max = 1.0
+
+# The workload runs at the revision's period, so that its power is that of 1.0 GHz
+[power]
+workload = "test=workload +period_ns=1.0"
+
+# Port budgets chosen for the partition, derived in its constraints
+[[timing.port]]
+name = "*"
+input_pct = [0, 30]
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# The kit ships no model or a wrong one for some of these, so ours stand in.
+[[macro]]
+name = "fakeram_256x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib" }
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["models/fakeregfile_32x46.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The top's SRAM, which the top-level bench around this partition needs
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]

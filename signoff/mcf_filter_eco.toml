@@ -1,0 +1,64 @@
+# Filter-array partition, 1.0 GHz revision: timing ECO rounds on the routed base database
+include = "signoff/mcf_filter.limits.toml"
+design = "designs/mcf_filter.json"
+
+[files]
+synth = "build/mcf_filter/synth.v"
+def = "build/eco/mcf_filter/final.def"
+gds = "build/eco/mcf_filter/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mcf_filter.sdc"]
+vars = { CORE_PERIOD = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mcf_filter.sdc"]
+
+# The rounds changed no cell, so the ECO's layout is the base's, byte for byte,
+# and the start is the base's routed netlist, which sign-off can compare with it.
+# Pins, outline and placement are held by make check-eco-changes.
+[frozen]
+start = "build/mcf_filter/final.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "the 1.0 GHz revision changes no cell of the base revision"
+
+[[goal]]
+figure = "period_ns"
+max = 1.0
+
+# The workload runs at the revision's period, so that its power is that of 1.0 GHz
+[power]
+workload = "test=workload +period_ns=1.0"
+
+# Port budgets chosen for the partition, derived in its constraints
+[[timing.port]]
+name = "*"
+input_pct = [0, 30]
+output_pct = [0, 70]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# SRAMs of the other levels, which the top-level bench around this partition needs
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
