@@ -20,9 +20,11 @@ def level_drop(path):
     check = report.get("checks", {}).get("ir")
     if check is None:
         return None, "the sign-off report has no ir check"
+    # A check's own figures hold the value with its record, the report's the number
     figures = dict(report.get("figures", {}))
-    figures.update(check.get("figures", {}))
-    if "ir_drop_pct" not in figures:
+    figures.update({name: figure.get("value") if isinstance(figure, dict) else figure
+                    for name, figure in check.get("figures", {}).items()})
+    if not isinstance(figures.get("ir_drop_pct"), (int, float)):
         return None, f"the ir check ({check.get('status')}) gave no ir_drop_pct"
     return float(figures["ir_drop_pct"]), f"ir check {check.get('status')}, verdict {report.get('verdict')}"
 
