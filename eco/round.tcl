@@ -27,11 +27,9 @@ remove_fillers
 # the shift mode, whose scan paths the functional mode does not time.
 foreach {period mode} [list $fast_period func $base_period shift] {
   read_constraints $period $mode
-  set_signoff_aim -off
-  repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] \
-    -setup_margin $eco_setup_margin -hold_margin $hold_margin \
-    -hold_args [list -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count] \
-    -route_args [list -output_drc $build/reports/round_${round}_drc.rpt]
+  signoff_aim_off
+  repair_extracted $extraction_rules $eco_setup_margin $hold_margin $hold_buffer_percent \
+    $build/reports/round_${round}_drc.rpt
 }
 
 # Fill
@@ -52,7 +50,7 @@ write_spef $build/round_$round.spef
 
 # Reports
 read_constraints $fast_period func
-set_signoff_aim -off
+signoff_aim_off
 read_spef $build/round_$round.spef
 puts "round $round, period $fast_period ps"
 report_worst_slack -max
@@ -61,7 +59,7 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} > $build/reports/round_${round}_paths.txt
 foreach mode {func shift} {
   read_constraints [expr {$mode eq "func" ? $fast_period : $base_period}] $mode
-  set_signoff_aim -off
+  signoff_aim_off
   read_spef $build/round_$round.spef
   puts "hold, $mode mode"
   report_worst_slack -min

@@ -20,7 +20,7 @@ if {$view_stage eq "10_final"} {
 # The view times the partition as sign-off does. The sign-off aim that repair
 # works under adds 4% to late data, which put the filter's minimum period at
 # 1,048 ps in the slow view, while its own sign-off run met 1,000 ps.
-set_signoff_aim -off
+signoff_aim_off
 
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
 

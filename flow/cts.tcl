@@ -18,7 +18,7 @@ set ::clock_tree_built 1
 # Port budgets now count from the tree's mean arrival, so the constraints are read again
 read_constraints $base_period func
 set_wire_rc -clock -layer M5
-set_signoff_aim {*}$signoff_aim_options
+signoff_aim $aim_late_data_factor $aim_crosstalk
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency

@@ -13,10 +13,8 @@ set_routing_layers -signal $route_layers
 # little left to change. The shift mode's rounds then repair hold on the scan paths.
 foreach {period mode} [list $fast_period func $base_period shift] {
   read_constraints $period $mode
-  repair_routed_timing -extract_args [list -ext_model_file $extraction_rules] \
-    -setup_margin $setup_margin -hold_margin $hold_margin \
-    -hold_args [list -max_buffer_percent $hold_buffer_percent -warn_on_max_buffer_count] \
-    -route_args [list -output_drc $build/reports/final_drc.rpt]
+  repair_extracted $extraction_rules $setup_margin $hold_margin $hold_buffer_percent \
+    $build/reports/final_drc.rpt
 }
 
 # Fill

@@ -53,7 +53,8 @@ set hold_buffer_percent 40
 # hold that was met. Crosstalk is left out of the aim for that reason. Without it the
 # aim picks a data factor of 0.94, which read the routed top 20 ps better than
 # sign-off did. The 1.04 that it takes for the SRAMs' slew marks came within 3 ps.
-set signoff_aim_options {-coupling 1 -share 1.04}
+set aim_late_data_factor 1.04
+set aim_crosstalk 0
 
 # Routing and fill
 # Only plain fillers go in after routing, because decap cells can break spacing to

@@ -6,7 +6,7 @@ ROUTE_CORNERS = CORNERS="slow fast"
 # Partition views for the top come from the final database; a trial of the top
 # can take them from placement with VIEW_STAGE=6_detail_place
 VIEW_STAGE ?= 10_final
-PHYS_FLOW := flow/setup.tcl flow/hierarchy.tcl
+PHYS_FLOW := flow/setup.tcl flow/hierarchy.tcl tools/router.tcl
 PICTURE_TOOL ?= openroad
 PICTURE_WIDTH_mcf_top = 1000
 PICTURE_WIDTH_mcf_cache = 400

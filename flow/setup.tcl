@@ -13,6 +13,7 @@ if {[info exists ::env(CORNER)]} {
 }
 
 source $flow_dir/hierarchy.tcl
+source [file join [file dirname $flow_dir] tools router.tcl]
 source $flow_dir/$level.tcl
 
 # Runs repeat only with a fixed thread count
