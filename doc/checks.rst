@@ -19,6 +19,9 @@ Port-register clocks across     50 ps at every corner            ``check-port-sk
 the levels                                                                                    ``check_port_skew.py``
 Static IR drop of a partition   3% of the supply                 ``check-ir-split``           ``check_ir_split.py``
 and the top together
+DRC markers on the SRAMs inside stands in for sign-off's rule     ``check-nested-pins``        ``check_nested_pins.py``
+the partitions, at the top      M4.W.3 at the top
+Cells changed by the ECO rounds 4% of a level's standard cells   ``check-eco-changes``        ``check_eco_changes.py``
 =============================== ================================ ============================ =========================
 
 Each check takes the latest layout of a level: ``final.def`` with
@@ -70,6 +73,30 @@ the top, and sign-off holds each level to its share. The check reads
 plus the top's to stay within 3%. A level whose report is missing, or whose
 run left the ir check out, fails.
 
+Markers on nested SRAM pins
+---------------------------
+
+Sign-off draws a black-box SRAM as its LEF pins and leaves out the deck's
+markers that lie on them, but only for SRAMs that the level's own DEF places.
+Inside a partition's GDS the SRAMs have no layout, so at the top the M4
+enclosures of the SRAM grid's supply vias, which have the pins' 96 nm height,
+read as M4.W.3 (an M4 width that is an even multiple of the minimum), while
+the cache's own run passes the same shapes. The check reads the markers of the
+top's run (``build/signoff/mcf_top/drc/violations.txt``), places the LEF pins
+of every SRAM of each partition's DEF through the partition instance into the
+top, and requires each marker of the named rules (``NESTED_RULES``, M4.W.3) to
+lie on a pin of its layer. It stands in for the rule while that item is
+pending with a ``tool:`` reason.
+
+ECO changes
+-----------
+
+The check compares the standard cells of a level's ECO DEF with those of its
+base revision's, by instance name. A cell counts as changed when it was added
+or removed, when its master changed (a new size or another threshold voltage)
+or when it moved or turned. Taps, fill and decap are left out. The changes over
+all rounds may be 4% of the base's standard cells at most.
+
 Faulty cases
 ------------
 
@@ -84,32 +111,38 @@ Case                  Fault                                        Failure requi
                       ten buffers down the partition's tree
 ``ir_split_bad``      filter 0.5% and top 2.6%, and a cache report insufficient sum, and the cache's ir
                       from a run that left ir out                  check left out
+``nested_pins_bad``   two M4.W.3 markers at a flipped partition's  ``1 of 2 markers off``
+                      mirrored tag SRAM, one on its VDD pin and
+                      one beyond the pin's end
+``eco_changes_bad``   of 20 cells one resized, one swapped to      ``changed 5 of 20``
+                      SLVT, one moved, one removed and one added
 ===================== ============================================ ===========================================
 
 Results
 -------
 
-The figures below come from the checks run on the partitions' ``final.def``
-with their extracted parasitics and on the top's ``7_cts.odb`` with placement
-wire estimates, so the top's arrivals are estimates until it is routed. The
-SRAMs are timed by their typical views at every corner. The IR split has not
-run, because no level has a full sign-off report yet, and it fails until they
-do.
+The figures below come from the checks run on every level's ``final.def``
+with its extracted parasitics, at commit ``f2a235c`` (``runs/signoff_2.rst``).
+The SRAMs are timed by their typical views at every corner.
 
 ======== ========================= ========================== ===================
 Corner   Top's arrival at the      Partition's insertion      Farthest register
          clock pins (ps)           delay less the top's (ps)  from the mean (ps)
 ======== ========================= ========================== ===================
-slow     342 to 359 caches,        -21.1 to -3.9 caches,      +26.3
-         462 filter                -5.5 filter
-typical  244 to 254 caches,        -21.6 to -11.4 caches,     +29.7
-         331 filter                -2.7 filter
-fast     188 to 196 caches,        -20.6 to -12.9 caches,     +30.0
-         255 filter                -0.1 filter
+slow     387.3 caches,             +3.3 to +15.3 caches,      -21.6
+         383.8 filter              +14.6 filter
+typical  286.7 caches,             -0.8 to +12.5 caches,      -18.9
+         279.4 filter              +18.2 filter
+fast     231.1 to 231.2 caches,    -1.6 to +13.3 caches,      -21.3
+         221.7 filter              +21.2 filter
 ======== ========================= ========================== ===================
 
-Every comparison passes against the 50 ps bound. The farthest register is
-``u_axi_master.fill_data[2]`` at ``u_cache1`` in every corner.
+Every comparison passes against the 50 ps bound. The farthest registers are
+the crossbar's (``u_crossbar.reserved_words[0]`` and ``filter_data``) at the
+caches.
 
-SLVT is at 0% on every level (42,829 standard cells of the cache's
-``final.def``, 16,907 of the filter's and 25,062 of the top's ``7_cts.odb``).
+SLVT is at 0% on every level of the base revision (36,478 standard cells of
+the cache's ``final.def``, 17,049 of the filter's and 24,172 of the top's).
+The ECO databases of the 1.0 GHz revision hold one SLVT cell, at the top
+(``make check-eco-slvt``), and the rounds changed 0, 0 and 14 cells of the
+cache, the filter and the top (``make check-eco-changes``, ``runs/eco_1.rst``).

@@ -581,7 +581,12 @@ Partitions route M1 to M6 and bring their supply pins out on M6. The top
 routes signals up to M7 and its grid uses M8 and M9, joined to the partitions'
 M6 pins through M7. The block is fed from supply bumps of 16 um on a 50 um
 pitch for each rail, each modelled as several feed points across its pad on
-the M9 straps.
+the M9 straps. The M8 and M9 straps of each rail lie 10.8 um apart, so that a
+crossing of its rail lies under every pad wherever the package puts the bump
+grid, and the M7 straps of each rail lie 2.7 um apart over the partitions'
+M6 pins. Over each partition the top's M8 straps belong to a grid of the
+partition's own, because the top's core, and with it its core grid, is only
+the band.
 
 ``core_clk`` enters at the north edge and runs along the band as a trunk,
 which drives each partition's clock pin at the middle of its north edge. Each
@@ -816,31 +821,33 @@ finding R10. The macro powers used for the analysis are 2.0 mW (256x64),
 Measured figures
 ----------------
 
-The figures below come from the first whole sign-off run of every level at
-960 MHz (run record *First full sign-off runs*), on the layouts of commit
-``1ecbe08`` (the filter's of ``07f4243``). Setup is at the slow corner in the
-functional mode and hold the worst of both modes and corners. The SRAMs are
-timed by their typical-only views, so paths through them are estimates. The
-cell counts at synthesis are those of commit ``1129e15``.
+The figures below come from the second whole sign-off pass of every level at
+960 MHz (run record *Second sign-off pass*), on layouts built from the flow of
+commit ``f2a235c``, and from the sign-off runs of the 1.0 GHz revision's ECO
+databases (run record *First ECO round of the 1.0 GHz revision*). Setup is at
+the slow corner in the functional mode and hold the worst of both modes and
+corners. The SRAMs are timed by their typical-only views, so paths through
+them are estimates. The cell counts at synthesis are those of commit
+``1129e15``.
 
-=============== ========= ======== ===== =================== ============ ========== ==========
-Level           Cells at  Cells    SLVT  Outline (um)        Utilization  Setup (ps) Hold (ps)
-                synthesis placed
-=============== ========= ======== ===== =================== ============ ========== ==========
-``mcf_cache``   31,584    36,478   0%    130.734 x 177.120   53.6%        +96.7      +6.0
-``mcf_filter``  14,139    16,863   0%    46.548 x 94.770     61.6%        +66.1      +8.7
-``mcf_top``     12,716    22,237   0%    589.500 x 234.630   band         +44.1      +6.1  
-=============== ========= ======== ===== =================== ============ ========== ==========
+=============== ========= ======== ===== =================== ============ ========== ========== ==========
+Level           Cells at  Cells    SLVT  Outline (um)        Utilization  Setup at   Setup at   Hold (ps)
+                synthesis placed                             placed       960 MHz    1.0 GHz
+=============== ========= ======== ===== =================== ============ ========== ========== ==========
+``mcf_cache``   31,584    36,478   0%    130.734 x 177.120   52.4%        +96.7      +80.7      +6.0
+``mcf_filter``  14,139    17,049   0%    46.548 x 94.770     57.5%        +59.7      +18.0      +9.3
+``mcf_top``     12,716    24,172   0%    589.500 x 234.630   band         +45.7      +10.7      +10.0
+=============== ========= ======== ===== =================== ============ ========== ========== ==========
 
 The four channels between the partitions are 4.34 to 4.43 um wide, and the
-top is 2.51:1. The block comes to 4 x 36,478 + 16,863 + 22,237 = 185,012
-placed cells. That is well above the 108,000 of the first estimate, because a stream
+top is 2.51:1. The block comes to 4 x 36,478 + 17,049 + 24,172 = 187,133
+placed cells, of which sign-off counts 153,155 as logic cells. That is well above the 108,000 of the first estimate, because a stream
 cache has 1.8 times its planned 18,000 cells (its lock counts, the queue's
 side array, the fill buffer and the two descriptor slots a stream are larger
 than the estimate allowed for), while the filter has 0.6 times its planned
 24,000. The planned sizes in *Data flow* are the first estimates and are kept
 there for reference. The cache's placed cells
-include 2,090 hold buffers. The filter's worst path at 1.0 GHz runs from
-the control's read pointer through the store's read multiplexer into the
-vertical carry-save tree. It is left to the timing ECO, since a register there
-would add a cycle to the latency bound, which is met exactly.
+include 2,090 hold buffers. The base flow already repairs setup at the
+1.0 GHz period in its final stage, without SLVT, so the first ECO round changed
+no cell of either partition and 14 of the top's (one swap to SLVT, four
+resized cells and nine hold buffers).

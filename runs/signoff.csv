@@ -57,16 +57,31 @@ mcf_filter_eco,timed_endpoints,7630
 mcf_filter_eco,wire_length_um,86951.9
 mcf_top,bench_cycles,18670
 mcf_top,bench_samples_per_kcycle,3290
-mcf_top,cell_area_um2,3660.27
+mcf_top,cell_area_um2,3843.93
 mcf_top,core_area_um2,31238.7
 mcf_top,die_area_um2,138314
 mcf_top,excepted_endpoints,2036
 mcf_top,exceptions,12
-mcf_top,hold_slack_ns,0.006142
+mcf_top,hold_slack_ns,0.009993
 mcf_top,max_delays_ns,11.0417
 mcf_top,period_ns,1.0417
-mcf_top,power_mw,281.067
-mcf_top,setup_slack_ns,0.044105
+mcf_top,power_mw,289.312
+mcf_top,setup_slack_ns,0.04565
 mcf_top,synth_cells,12716
 mcf_top,timed_endpoints,24457
-mcf_top,wire_length_um,490230
+mcf_top,wire_length_um,495682
+mcf_top_eco,bench_cycles,18670
+mcf_top_eco,bench_samples_per_kcycle,3290
+mcf_top_eco,cell_area_um2,3844.7
+mcf_top_eco,core_area_um2,31238.7
+mcf_top_eco,die_area_um2,138314
+mcf_top_eco,excepted_endpoints,2036
+mcf_top_eco,exceptions,12
+mcf_top_eco,hold_slack_ns,0.009993
+mcf_top_eco,max_delays_ns,11
+mcf_top_eco,period_ns,1
+mcf_top_eco,power_mw,289.725
+mcf_top_eco,setup_slack_ns,0.010736
+mcf_top_eco,synth_cells,12716
+mcf_top_eco,timed_endpoints,24457
+mcf_top_eco,wire_length_um,495687
