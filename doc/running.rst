@@ -30,6 +30,7 @@ Target                               Action                                     
 ``make signoff``                     every level to GDS, sign-off and checks     ``build/signoff/LEVEL/``
 ``make eco-LEVEL``                   the 1.0 GHz revision's ECO rounds           ``build/eco/LEVEL/``
 ``make signoff-eco-LEVEL``           sign-off of the 1.0 GHz revision            ``build/signoff/LEVEL_eco/``
+``make bump-sources``                the top's bump feed points for sign-off     ``signoff/mcf_top.sources.toml``
 ``make ci``                          the CI run                                  ``build/ci/``
 ==================================== =========================================== ===============================
 
@@ -88,8 +89,15 @@ the levels, the split of the drop budget, the floorplan check, flat timing in
 both modes at the slow and fast corners, the scan shift and reset runs on every
 level's netlist, and the faulty cases that each of these must fail. Like CI it
 runs every step, keeps each log in ``build/signoff_steps/`` and ends with
-``N passed, N failed``. A partition takes 20 to 30 minutes, and open items are
-listed in ``signoff/pending``.
+``N passed, N failed``. It then goes on to the 1.0 GHz revision: the ECO
+rounds, their sign-off, views and flat timing, and the change and SLVT checks
+of the ECO databases. A partition's sign-off takes 20 to 30 minutes and the
+top's about 50, and open items are listed in ``signoff/pending``.
+
+The top's sign-off feeds its grid from the bumps in
+``signoff/mcf_top.sources.toml``, which ``make bump-sources`` writes from the
+routed top's M9 straps and which is committed. After a change of the top's
+grid it must be written again, or the feed points miss the straps.
 
 Layout
 ------
