@@ -12,8 +12,9 @@ Sign-off before the round
 
 The base flow already repairs setup at the 1.0 GHz period in its final stage,
 without SLVT, so we first timed the base databases at 1.0 GHz with ``--only
-slack`` of the ECO configurations. Both partitions met it (setup +18.0 ps for
-the filter, +80.7 ps for the cache, at the slow corner). The top, on the views
+slack`` of the ECO configurations. The filter met it with setup +18.0 ps at
+the slow corner. The cache was not timed so before its round, and its whole
+ECO run, on a database byte for byte equal to the base's, read +80.7 ps. The top, on the views
 of the time, missed by 8.4 ps on one path and failed the filter's minimum
 period, which *Second sign-off pass* traces to the views and mends. On the
 mended views the top then read +32.6 ps, on a layout that was later routed
