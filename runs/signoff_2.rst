@@ -34,8 +34,9 @@ and M7 at 2.7 um (``f2a235c``)                     1.906%      2.365%      whole
 The first mend gave each partition M8 straps of its own in its macro grid,
 joined to the core grid's M7 and M9 above it (``034d9fc``). A run of only the
 drop check on that layout read 0.58%, but it ran before the cache's own run
-had written its power, and took the partitions as drawing nothing. The whole
-run, with 66.3 mW in each cache, read 2.79%.
+had written its power, and its worst point was the top's own SRAM, so it most
+likely took the partitions as drawing nothing. The whole run, made after the
+cache's run (66.3 mW), read 2.79% in the middle of ``u_cache3``.
 
 That run fed the grid at the pin shapes that pdngen draws where each M9 strap
 meets the die's edge. The specification feeds the block from 16 um bumps on a
