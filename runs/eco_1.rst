@@ -86,8 +86,14 @@ the bench ``+period_ns=1.0`` for the workload.
 
 The top's run fails one item, the same M4.W.3 rule as the base revision's,
 with the same 5,874 markers in the same places. Its verdict is FAIL rather
-than OPEN because the pending row then named ``mcf_top`` alone; the row now
-reads ``mcf_top*`` and covers both configurations, which was not run again.
+than OPEN because the pending row then named ``mcf_top`` alone. The row now
+reads ``mcf_top*``, and a run of ``--only drc`` under it read the item as
+open:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 2034 s
+           fail rule/M4.W.3: 5874 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (16.68, 154.25) in mcf_top, ... [open: tool: ...]
 ``check_nested_pins.py`` on this run's markers and the ECO databases:
 
 .. code-block:: text
