@@ -94,7 +94,8 @@ open:
 
    OPEN  drc          3 of 4 items passed, 2034 s
            fail rule/M4.W.3: 5874 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (16.68, 154.25) in mcf_top, ... [open: tool: ...]
-``check_nested_pins.py`` on this run's markers and the ECO databases:
+
+``check_nested_pins.py`` on the whole run's markers and the ECO databases:
 
 .. code-block:: text
 
