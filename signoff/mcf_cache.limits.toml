@@ -32,3 +32,9 @@ uncertainty_ns = [0.008, 0.3]
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram7_64x28 = 0.6
 macro_mw.fakeregfile_32x46 = 0.7
+
+# outline at the specification's 52% utilization, frozen at RTL freeze: 130.734 x 177.120 um = 23,156 um2
+[[goal]]
+figure = "die_area_um2"
+min = 22900
+max = 23400

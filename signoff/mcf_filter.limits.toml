@@ -26,3 +26,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# outline at the specification's 58% utilization, frozen at RTL freeze: 46.548 x 94.770 um = 4,411 um2
+[[goal]]
+figure = "die_area_um2"
+min = 4360
+max = 4460

@@ -96,3 +96,9 @@ macro_mw.fakeram7_256x32 = 1.2
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 3134
+
+# outline about 2.5:1 around the partitions at their utilizations, frozen at RTL freeze: 589.500 x 234.630 um = 138,314 um2
+[[goal]]
+figure = "die_area_um2"
+min = 136900
+max = 139700
