@@ -50,6 +50,111 @@ set srams [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   expr {[$master isBlock] && [string match fake* [$master getName]] ? [$master getName] : [continue]}
 }]]
+# The grid commands draw each M4-M5 via's M4 to the full height of the pin it
+# lands on, 96 nm, with -fixed_vias VIA45, -max_rows 1, -min_width_layers M4 and
+# -cut_pitch alike. The deck's M4.W.3 forbids an M4 width that is an even
+# multiple of 24 nm, and only the SRAM's own pin, which sign-off draws from its
+# LEF at the level that places it, covers these shapes: inside a partition's GDS
+# at the top nothing does. So each such via is drawn again as single-cut VIA45s,
+# whose M4 is 24 nm tall: two rows inside the pin and, across the 216 nm strap,
+# three columns 86 nm apart, which keeps 40 nm between their M4 ends (M4.S.2)
+# and 62 nm between cuts.
+proc redraw_sram_supply_vias {masters report} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set via45 [$tech findVia VIA45]
+  set cut_layer [$tech findLayer V4]
+  set pitch_x 86
+  set half_m4_x 23
+  set half_m5_x 12
+  # M4 pin boxes of the SRAMs' supply pins, by net
+  set pins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} continue
+    set transform [$inst getTransform]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[[$geometry getTechLayer] getName] ne "M4"} continue
+          set box [$geometry getBox]
+          $transform apply $box
+          dict lappend pins [$net getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+        }
+      }
+    }
+  }
+  set old_count [dict create]
+  set new_count [dict create]
+  set via_count [dict create]
+  foreach net_name [dict keys $pins] {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        set cut_box ""
+        set m4_box ""
+        foreach shape [$sbox getViaBoxes] {
+          set layer [[$shape getTechLayer] getName]
+          if {$layer eq "V4"} { set cut_box $shape }
+          if {$layer eq "M4"} { set m4_box $shape }
+        }
+        if {$cut_box eq "" || $m4_box eq ""} continue
+        set x0 [$m4_box xMin]; set y0 [$m4_box yMin]; set x1 [$m4_box xMax]; set y1 [$m4_box yMax]
+        set pin ""
+        foreach candidate [dict get $pins $net_name] {
+          lassign $candidate px0 py0 px1 py1
+          if {$x0 >= $px0 && $x1 <= $px1 && $y0 >= $py0 && $y1 <= $py1} { set pin $candidate; break }
+        }
+        if {$pin eq ""} continue
+        lassign $pin px0 py0 px1 py1 owner
+        set old_cuts [llength [lmap shape [$sbox getViaBoxes] {
+          expr {[[$shape getTechLayer] getName] eq "V4" ? 1 : [continue]}
+        }]]
+        # rows: 24 nm M4 flush with the box's ends, two where their cuts keep 33 nm apart
+        set height [expr {$y1 - $y0}]
+        set rows [expr {$height >= 81 ? [list [expr {$y0 + 12}] [expr {$y1 - 12}]] : [list [expr {($y0 + $y1) / 2}]]}]
+        # columns: centred on the strap, cuts and M5 inside it, M4 inside the pin
+        set centre [expr {($x0 + $x1) / 2}]
+        set columns [list]
+        foreach k {-1 0 1} {
+          set x [expr {$centre + $k * $pitch_x}]
+          if {$x - $half_m5_x >= $x0 && $x + $half_m5_x <= $x1 && $x - $half_m4_x >= $px0 && $x + $half_m4_x <= $px1} {
+            lappend columns $x
+          }
+        }
+        if {![llength $columns]} {
+          error "no room for a VIA45 on $owner at ($x0 $y0 $x1 $y1)"
+        }
+        set shape_type [$sbox getWireShapeType]
+        odb::dbSBox_destroy $sbox
+        foreach y $rows {
+          foreach x $columns {
+            odb::dbSBox_create $swire $via45 $x $y $shape_type
+          }
+        }
+        dict incr old_count $owner $old_cuts
+        dict incr new_count $owner [expr {[llength $rows] * [llength $columns]}]
+        dict incr via_count $owner
+      }
+    }
+  }
+  file mkdir [file dirname $report]
+  set out [open $report w]
+  puts $out "# M4-M5 supply vias on each SRAM: pin crossings, V4 cuts as the grid commands drew them, V4 cuts redrawn as VIA45 (flow/pdn.tcl)"
+  set total_old 0
+  set total_new 0
+  foreach inst [lsort [dict keys $via_count]] {
+    puts $out [format "%-48s %5d %6d %6d" $inst [dict get $via_count $inst] [dict get $old_count $inst] [dict get $new_count $inst]]
+    incr total_old [dict get $old_count $inst]
+    incr total_new [dict get $new_count $inst]
+  }
+  puts $out [format "%-48s %5s %6d %6d" total "" $total_old $total_new]
+  close $out
+  puts "SRAM supply vias: $total_old cuts drawn by the grid commands, $total_new VIA45 cuts in their place"
+}
+
 if {[llength $srams]} {
   define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE -halo $macro_row_halo
   add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.096 -pitch 1.08 -offset 0.3
@@ -71,6 +176,9 @@ if {[llength $partitions]} {
 }
 
 pdngen
+if {[llength $srams]} {
+  redraw_sram_supply_vias $srams $build/reports/sram_supply_vias.txt
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
