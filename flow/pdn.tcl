@@ -58,7 +58,8 @@ set srams [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {
 # at the top nothing does. So each such via is drawn again as single-cut VIA45s,
 # whose M4 is 24 nm tall: two rows inside the pin and, across the 216 nm strap,
 # three columns 86 nm apart, which keeps 40 nm between their M4 ends (M4.S.2)
-# and 62 nm between cuts.
+# and 62 nm between cuts. A VIA45's M5 is 46 nm tall, so where a strap ends on
+# the pin only the row that keeps it on the strap is drawn (M5 is rectangles only).
 proc redraw_sram_supply_vias {masters report} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -67,6 +68,7 @@ proc redraw_sram_supply_vias {masters report} {
   set pitch_x 86
   set half_m4_x 23
   set half_m5_x 12
+  set half_m5_y 23
   # M4 pin boxes of the SRAMs' supply pins, by net
   set pins [dict create]
   foreach inst [$block getInsts] {
@@ -90,6 +92,14 @@ proc redraw_sram_supply_vias {masters report} {
   set via_count [dict create]
   foreach net_name [dict keys $pins] {
     set net [$block findNet $net_name]
+    set straps [list]
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M5"} {
+          lappend straps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
     foreach swire [$net getSWires] {
       foreach sbox [$swire getWires] {
         if {![$sbox isVia]} continue
@@ -112,9 +122,27 @@ proc redraw_sram_supply_vias {masters report} {
         set old_cuts [llength [lmap shape [$sbox getViaBoxes] {
           expr {[[$shape getTechLayer] getName] eq "V4" ? 1 : [continue]}
         }]]
-        # rows: 24 nm M4 flush with the box's ends, two where their cuts keep 33 nm apart
-        set height [expr {$y1 - $y0}]
-        set rows [expr {$height >= 81 ? [list [expr {$y0 + 12}] [expr {$y1 - 12}]] : [list [expr {($y0 + $y1) / 2}]]}]
+        # rows: 24 nm M4 flush with the pin's edges, where the cut's M5 stays on the strap
+        set strap ""
+        foreach candidate $straps {
+          lassign $candidate sx0 sy0 sx1 sy1
+          if {$sx0 <= $x0 && $sx1 >= $x1 && $sy0 <= $y1 && $sy1 >= $y0} { set strap $candidate; break }
+        }
+        if {$strap eq ""} {
+          error "no M5 strap under the via on $owner at ($x0 $y0 $x1 $y1)"
+        }
+        lassign $strap sx0 sy0 sx1 sy1
+        set rows [list]
+        foreach y [list [expr {$y0 + 12}] [expr {$y1 - 12}]] {
+          if {$y - $half_m5_y >= $sy0 && $y + $half_m5_y <= $sy1} { lappend rows $y }
+        }
+        if {![llength $rows]} {
+          set y [expr {($y0 + $y1) / 2}]
+          if {$y - $half_m5_y >= $sy0 && $y + $half_m5_y <= $sy1 && $y - 12 >= $y0 && $y + 12 <= $y1} { lappend rows $y }
+        }
+        if {![llength $rows]} {
+          error "no room for a VIA45 row on $owner at ($x0 $y0 $x1 $y1)"
+        }
         # columns: centred on the strap, cuts and M5 inside it, M4 inside the pin
         set centre [expr {($x0 + $x1) / 2}]
         set columns [list]
