@@ -127,8 +127,13 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Whole sign-off runs may take more cores than the layout stages, whose thread
+# count stays pinned so that they repeat; SIGNOFF_OPTIONS can add --record or --release.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_OPTIONS ?=
+
 $(LEVELS:%=signoff-%): signoff-%: $(BUILD)/%/final.gds
-	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 # Reference model and layout steps, from their own makefiles
 ifneq ($(wildcard model/model.mk),)

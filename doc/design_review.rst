@@ -1,23 +1,22 @@
 Design review of the architecture
 =================================
 
-Before design work started, the architecture plan was reviewed by reviewers
-who had no part in it and were given only the requirements and the plan. They
-worked concrete cases through it by hand (area and pin counts against the
-floorplan, timing budgets, clock and power plans, and the design's own
-hazards), recomputed its budgets, and reported only faults they could show.
-Nothing was simulated or laid out for the review. Findings R1 to R14 come from
-that review, and S1 to S4 from a second review of the plan with its first fixes
-in place. C1 to C4 come from a review of the stream cache's changes made during
-implementation (the set-index fold, lock release at the grant, the miss table's
-bypasses, two descriptor slots and deferred misses), made the same way from the
-requirements and the specification alone. Each fix below is part of the
-specification.
+Before design work started, the architecture plan was read against the
+requirements alone, to find the faults that a concrete case could show. Cases
+were worked through it by hand (area and pin counts against the floorplan,
+timing budgets, clock and power plans, and the design's own hazards), its
+budgets were recomputed, and only faults with a failing case were kept.
+Nothing was simulated or laid out for this. Findings R1 to R14 come from that
+reading, and S1 to S4 from a second reading of the plan with its first fixes
+in place. C1 to C4 come from a reading of the stream cache's changes made
+during implementation (the set-index fold, lock release at the grant, the miss
+table's bypasses, two descriptor slots and deferred misses), done the same way
+from the requirements and the specification alone. Each fix below is part of
+the specification.
 
-The last column names the test or run that covers each case. The bench runs
-and the first synthesis and placement runs named there have been made, and
-their results are in the run records. Findings whose cover is a later layout
-or sign-off run (routing, IR drop, flat timing) have not been run yet.
+The last column names the test or run that covers each case. Every bench run,
+synthesis, layout and sign-off run named there has been made, and its results
+are in the run records.
 
 .. list-table::
    :header-rows: 1

@@ -77,8 +77,8 @@ Filter control                filter phase decode, strip sequencing, tag and las
                                      marking
 ============================= ====== ================================================== ======
 
-Measured counts of each unit will be entered in this table after the first
-synthesis.
+These are the first estimates. The counts of the first synthesis, and the plan
+corrected from them, are given in *Measured figures*.
 
 
 Slices, strips and the filter
@@ -653,7 +653,8 @@ for the aligner. The top's width is four caches, the filter and four channels
 of 10 um (546 um) plus an edge margin, and its height is the row, the band and
 the margins (216 um), which gives 2.57:1. After the first synthesis the areas
 are measured and the outlines recomputed from the utilization targets. The
-measured outlines will be entered here.
+outlines frozen at RTL freeze are 130.734 x 177.120 um for a cache, 46.548 x
+94.770 um for the filter and 589.500 x 234.630 um (2.51:1) for the top.
 
 Pins
 ~~~~
@@ -800,9 +801,7 @@ after the raise. We aim under 15% at 960 MHz. The ECO rounds may add, resize,
 swap or move at most 4% of each level's standard cells in all, so even if all
 of them were swaps to SLVT the share would stay at 19% or less. At the planned
 sizes the ECO allows 720 changes in a cache, 960 in the filter and 480 in the
-top.
-The measured counts and SLVT shares will be entered here after the first
-placement.
+top. The measured counts and SLVT shares are given in *Measured figures*.
 
 IR drop
 ~~~~~~~

@@ -85,7 +85,7 @@ views-eco-$1: $(ECO_BUILD)/$1/final.gds $(ECO_BUILD)/$1/$1.lef $(ECO_BUILD)/$1/$
 	@ls -l $(BUILD)/views/eco/$1
 
 signoff-eco-$1: $(ECO_BUILD)/$1/final.gds
-	$(SIGNOFF) run signoff/$1_eco.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/$1_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 # Cells added, removed, resized or moved against the base database
 check-eco-changes-$1: $(ECO_BUILD)/$1/final.def
