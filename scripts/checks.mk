@@ -21,10 +21,12 @@ checks_level_libs = $(call checks_cell_libs,$2) $(MACRO_LIBS_$1) \
 checks_spef = $(if $(filter %final.def,$(call checks_layout,$1)),$(wildcard $(BUILD)/$1/final.spef))
 
 .PHONY: check-slvt $(LEVELS:%=check-slvt-%) check-slvt-bad check-port-skew check-port-skew-bad \
-    check-ir-split check-ir-split-bad check-channels-bad check-nested-pins check-nested-pins-bad checks checks-bad
+    check-ir-split check-ir-split-bad check-channels-bad check-nested-pins check-nested-pins-bad checks checks-bad \
+    check-sdc-standalone-bad
 
 checks: check-slvt check-port-skew check-ir-split check-nested-pins
-checks-bad: check-slvt-bad check-channels-bad check-port-skew-bad check-ir-split-bad check-nested-pins-bad
+checks-bad: check-slvt-bad check-channels-bad check-port-skew-bad check-ir-split-bad check-nested-pins-bad \
+    check-sdc-standalone-bad
 
 # $(call checks_expect_failure,LOG,WHAT,MESSAGES): after a check's status, it must have failed with each message
 checks_expect_failure = if [ $$status -eq 0 ]; then echo "$2 passed the check"; exit 1; fi; \
@@ -149,3 +151,15 @@ check-nested-pins-bad:
 	    --sram-lef $(LEF_DIR)/fakeram7_64x28.lef --rule M4.W.3 > $(CHECKS_DIR)/nested_pins_bad.txt; status=$$?; \
 	cat $(CHECKS_DIR)/nested_pins_bad.txt; \
 	$(call checks_expect_failure,$(CHECKS_DIR)/nested_pins_bad.txt,the faulty markers,"M4.W.3: 1 of 2 markers off")
+
+# A handed SDC that reads the environment, sources the sign-off helper, runs
+# programs and reads files, beside lines that name pins with a dollar in braces
+SDC_STANDALONE_BAD = tests/cases/sdc_standalone_bad
+
+check-sdc-standalone-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/check_sdc_standalone.py $(SDC_STANDALONE_BAD)/mcf_filter_func_slow.sdc \
+	    > $(CHECKS_DIR)/sdc_standalone_bad.txt; status=$$?; \
+	cat $(CHECKS_DIR)/sdc_standalone_bad.txt; \
+	$(call checks_expect_failure,$(CHECKS_DIR)/sdc_standalone_bad.txt,the faulty SDC,"3: reads an environment variable" \
+	    "5: sources a file" "7: runs a program" "8: opens a file" "9: lists files" "10: reads the file system" "11: reads a variable")
