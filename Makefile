@@ -106,12 +106,12 @@ $(LEVELS:%=mutants-%): mutants-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS) --only $(BENCH_CHECKS),mutants --out $(BUILD)/signoff_$*_mutants
 
 # Full sign-off: every level built to GDS, partitions first, then the project's own checks,
-# then the 1.0 GHz revision's ECO rounds and their sign-off.
+# then the 1.0 GHz revision's ECO rounds and their sign-off, and the hand-off of both.
 # Every step runs, and the last line counts them.
 SIGNOFF_STEPS ?= $(PARTITIONS:%=signoff-%) signoff-mcf_top $(LEVELS:%=views-%) checks check-floorplan \
     flat-timing gatelevel checks-bad flat-timing-bad check-gds-bad \
     $(PARTITIONS:%=signoff-eco-%) signoff-eco-mcf_top $(LEVELS:%=views-eco-%) flat-timing-eco check-eco-changes check-eco-slvt \
-    check-eco-changes-bad
+    check-eco-changes-bad handoff check-handoff-timing
 
 signoff:
 	@mkdir -p $(BUILD)/signoff_steps
@@ -149,6 +149,7 @@ include scripts/checks.mk
 include tb/gatelevel.mk
 include tb/bench.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # CI: every step runs, and the last line counts them
 # The top's bench, coverage and mutants take longest, so they run beside the
