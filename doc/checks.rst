@@ -22,6 +22,10 @@ and the top together
 DRC markers on the SRAMs inside stands in for sign-off's rule     ``check-nested-pins``        ``check_nested_pins.py``
 the partitions, at the top      M4.W.3 at the top
 Cells changed by the ECO rounds 4% of a level's standard cells   ``check-eco-changes``        ``check_eco_changes.py``
+Handed SDC stands alone         no variable, environment, file   ``check-handoff-sdc``        ``check_sdc_standalone.py``
+                                or other command
+Handed SDC and SPEF against     sign-off's slack, within the     ``check-handoff-timing``     ``handoff_timing.tcl`` and
+sign-off                        gap between the timers                                        ``check_handoff_timing.py``
 =============================== ================================ ============================ =========================
 
 Each check takes the latest layout of a level: ``final.def`` with
@@ -97,26 +101,69 @@ or removed, when its master changed (a new size or another threshold voltage)
 or when it moved or turned. Taps, fill and decap are left out. The changes over
 all rounds may be 4% of the base's standard cells at most.
 
+Handed SDC
+----------
+
+A handed SDC must time the block without the repository, the sign-off
+installation or any variable set. The check reads each file as Tcl words and
+accepts only SDC commands, with object queries (``get_pins`` and the like,
+``list``, ``all_inputs``) in brackets. Anything else fails with its line: a
+variable or ``::env`` read, ``source``, ``open``, ``exec``, ``glob``, ``file``,
+``read`` and every other command. A dollar inside braces is part of a name, as
+in the flops ``...$_DFF_P_``, and passes. ``make handoff`` runs the check on
+every SDC that it writes.
+
+Hand-off timing
+---------------
+
+The SDC of each level, mode and corner is written in a router session that
+reads the level's constraints as sign-off reads them. The check then shows
+three things for both revisions.
+
+- The same session's timing, and a second session on the handed netlist with
+  the written SDC, agree to 0.001 ps in worst slack and TNS for setup and hold,
+  in the parasitic annotation and in the slack of each path that sign-off
+  named.
+- The written SDC holds the same lines as the constraints that sign-off's run
+  applied (its ``effective.sdc``), times taken to ns, but for the register that
+  port budgets count from. The two timers pick different registers near the
+  mean arrival.
+- Each path that sign-off named for setup, output setup, recovery, hold and
+  output hold, and the run's worst setup and hold of each mode and corner, lie
+  within the gap between the timers of sign-off's figure. That gap is 1 ps on
+  a path between registers. A path to or from a port counts from the
+  reference register, whose early arrival with reconvergence credit the router
+  takes for setup where sign-off's timer takes the late one, so there it is
+  that register's spread between early and late arrival plus 1 ps.
+
+A figure or report line that the check cannot read fails it. Sign-off's own
+copies of the kit's sequential Liberty are read from its run folder, so that
+both timers see the same cells.
+
 Faulty cases
 ------------
 
-===================== ============================================ ===========================================
-Case                  Fault                                        Failure required
-===================== ============================================ ===========================================
-``slvt_bad``          3 SLVT among 11 standard cells (27%). With   ``SLVT 3 of 11``
-                      its 5 taps and fill counted it would pass.
-``channels_bad``      12 um between ``u_cache1`` and the filter,   ``channel u_cache1 to u_filter``, while the
-                      4.32 um elsewhere                            4.32 um channels pass
-``port_skew_bad``     the register that captures ``data_in`` is    insertion delay and spread of ``u_part``
-                      ten buffers down the partition's tree
-``ir_split_bad``      filter 0.5% and top 2.6%, and a cache report insufficient sum, and the cache's ir
-                      from a run that left ir out                  check left out
-``nested_pins_bad``   two M4.W.3 markers at a flipped partition's  ``1 of 2 markers off``
-                      mirrored tag SRAM, one on its VDD pin and
-                      one beyond the pin's end
-``eco_changes_bad``   of 20 cells one resized, one swapped to      ``changed 5 of 20``
-                      SLVT, one moved, one removed and one added
-===================== ============================================ ===========================================
+====================== ============================================ ===========================================
+Case                   Fault                                        Failure required
+====================== ============================================ ===========================================
+``slvt_bad``           3 SLVT among 11 standard cells (27%). With   ``SLVT 3 of 11``
+                       its 5 taps and fill counted it would pass.
+``channels_bad``       12 um between ``u_cache1`` and the filter,   ``channel u_cache1 to u_filter``, while the
+                       4.32 um elsewhere                            4.32 um channels pass
+``port_skew_bad``      the register that captures ``data_in`` is    insertion delay and spread of ``u_part``
+                       ten buffers down the partition's tree
+``ir_split_bad``       filter 0.5% and top 2.6%, and a cache report insufficient sum, and the cache's ir
+                       from a run that left ir out                  check left out
+``nested_pins_bad``    two M4.W.3 markers at a flipped partition's  ``1 of 2 markers off``
+                       mirrored tag SRAM, one on its VDD pin and
+                       one beyond the pin's end
+``eco_changes_bad``    of 20 cells one resized, one swapped to      ``changed 5 of 20``
+                       SLVT, one moved, one removed and one added
+``sdc_standalone_bad`` a handed SDC that reads ``::env`` and a      a failure on each of those seven lines
+                       variable, sources the sign-off helper, and
+                       runs ``exec``, ``open``, ``glob`` and
+                       ``file``
+====================== ============================================ ===========================================
 
 Results
 -------

@@ -5,16 +5,124 @@ The reference fetcher is delivered as one hard block, ``mcf_top``, with its
 four stream caches and its filter already placed inside. It connects to the
 decoder front end (commands), the reconstruction pipeline (predictions), an
 adjacent interconnect stop (AXI4 reads) and the register bus (a 100 MHz
-request/acknowledge port). The first estimate of its outline is 555 x 216 um.
-All functional pins except the register port are on the north edge, in the
-order of the neighbouring blocks. The register port, ``reg_clk``,
-``reg_rst_n`` and the scan ports are on the west edge. The block routes
-signals up to M7, and M8 and M9 carry its power grid, which is fed from
-supply bumps of 16 um on a 50 um pitch for each rail.
+request/acknowledge port). The routed block is 589.500 x 234.630 um. All
+functional pins except the register port are on the north edge, in the order
+of the neighbouring blocks. The register port, ``reg_clk``, ``reg_rst_n`` and
+the scan ports are on the west edge. The block routes signals up to M7, and M8
+and M9 carry its power grid, which is fed from supply bumps.
 
-Port behaviour, formats and registers are specified in *Interface of the
-reference fetcher*. This document covers what chip integration has to provide
-and what it gets.
+Two revisions are delivered from one floorplan. The base revision closes at
+960 MHz, and the 1.0 GHz revision is the base's routed database after timing
+ECO rounds. Port behaviour, formats and registers are specified in *Interface
+of the reference fetcher*. This document covers what chip integration gets and
+what it has to provide.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions, ``build/handoff/960mhz/``
+and ``build/handoff/1ghz/``, with one folder for each level. The partitions'
+views are there so that each can be checked on its own, while the SoC places
+only ``mcf_top``. Nothing under ``build`` is committed. The target reads the
+routed layouts and the sign-off runs that judged them, and starts neither a
+layout stage nor a sign-off run, so both must exist first.
+
+=============================== ====================================================
+File (in ``LEVEL/``)            Contents
+=============================== ====================================================
+``LEVEL.gds``                   layout, with the partitions merged into the top's.
+                                The SRAMs are empty cells, since the kit has no
+                                layout for them
+``LEVEL.lef``                   abstract, with the routing layers of the level
+                                blocked over its whole area
+``LEVEL_slow.lib``,             timing model at the SS, TT and FF corners, each
+``_typical.lib``, ``_fast.lib`` written in a session of its own on extracted wires
+``LEVEL.v``                     routed netlist with scan, taps, fill and decap
+``LEVEL_sim.v``                 the same without taps, fill and decap, for simulation
+``LEVEL_slow.spef`` and so on   the parasitics that sign-off extracted and timed for
+                                each corner
+``LEVEL_MODE_CORNER.sdc``       constraints of ``func`` and ``shift`` at each corner,
+                                with every value resolved
+``LEVEL_scan.txt``              scan chains, traced through the routed netlist
+``LEVEL_pins.txt``              every pin shape with its edge, layer and centre
+=============================== ====================================================
+
+Each revision's ``manifest.txt`` lists every file with its size and sha256,
+the commit that it was built from (and any file changed in the tree), and for
+each level the sign-off run that judged it, with that run's verdict. It fails
+unless the run's recorded hashes of the DEF and GDS equal those of the handed
+layout. The 1.0 GHz folder also holds the ECO scripts (``eco/``), which the
+manifest lists. ``make check-handoff-timing`` adds ``timing.txt`` beside it.
+
+The SPEF files are sign-off's own, copied from its run. ASAP7 has one set of
+extraction rules, so the three corners' files are the same, and each is handed
+under its corner's name.
+
+The SDC files are written by the router from ``constraints/LEVEL.sdc``, read as
+sign-off reads it, with the mode, the corner and the revision's period set.
+They read no variable and no other file, and they hold the port budgets,
+uncertainty, derates, drivers, loads, case analysis and exceptions as numbers,
+in ps and fF. Every port budget counts from the clock arrival at one register
+near the mean of the tree (``-reference_pin``), so the files expect propagated
+clocks, the parasitics read after the constraints, and on-chip variation
+analysis. That register is chosen at each corner, which is why each corner has
+a file, and the three files of a mode differ in that name alone. The router
+and sign-off's timer choose different registers, whose arrivals lie within a
+fraction of a picosecond of each other. The check behind these files and the
+gap between the two timers are in *Checks of the layout targets*, under
+Hand-off timing, and in the run record *First hand-off of both revisions*.
+
+
+Sign-off status
+---------------
+
+Each level of each revision has had one whole sign-off run on the layout that
+is handed. Setup and hold figures of these runs are in the specification,
+under Measured figures.
+
+=============== ===================================== =====================================
+Level           960 MHz (*Second sign-off pass*)      1.0 GHz (*First ECO round of the
+                                                      1.0 GHz revision*)
+=============== ===================================== =====================================
+``mcf_cache``   SIGNOFF PASS                          SIGNOFF PASS
+``mcf_filter``  SIGNOFF PASS                          SIGNOFF PASS
+``mcf_top``     SIGNOFF OPEN, DRC rule M4.W.3         SIGNOFF FAIL on DRC rule M4.W.3,
+                pending                               which an ``--only drc`` run under
+                                                      the widened pending row reads as
+                                                      open
+=============== ===================================== =====================================
+
+The top's one open item is a fault of the sign-off command rather than of the
+layout. Its 5,874 markers all lie on the M4 supply pins of SRAMs inside the
+caches, which the command draws and excuses only at the cache's own level,
+where the same shapes pass. ``make check-nested-pins`` stands in for the rule.
+The 1.0 GHz top has not had a whole run under the widened row, so its recorded
+verdict stays FAIL.
+
+
+Pins
+----
+
+The pins and their order are the same in both revisions, shape for shape
+(``make check-handoff-pins`` compares the two revisions' pin files). The
+centres of the north pins are on M5 at y = 234.588 um and those of the west
+pins on M4 at x = 0.042 um, as the run of *First hand-off of both revisions*
+read them. Each bus runs least significant bit first, west to east on the north edge and
+south to north on the west edge. ``LEVEL_pins.txt`` gives every shape.
+
+=================== ======= ====== =========================
+Group               Edge    Pins   Span (um)
+=================== ======= ====== =========================
+``cmd_*``           north   66     x 60.49 to 124.86
+``m_axi_ar*``       north   61     x 143.05 to 175.16
+``m_axi_r*``        north   267    x 178.24 to 260.27
+``core_clk``        north   1      x 274.33
+``core_rst_n``      north   1      x 276.64
+``pred_*``          north   69     x 280.86 to 315.71
+``reg_*``           west    79     y 184.04 to 217.93
+``scan_*``          west    25     y 218.36 to 228.78
+=================== ======= ====== =========================
 
 
 Clocks
@@ -28,12 +136,33 @@ Clock           ``func``     ``shift``      Notes
 ``reg_clk``     100 MHz      100 MHz        Asynchronous to ``core_clk``, any phase.
 =============== ============ ============== ==============================================
 
-The block was timed with 31.25 ps of setup uncertainty and 8 ps of hold
+Both revisions were timed with 31.25 ps of setup uncertainty and 8 ps of hold
 uncertainty on ``core_clk``, which must cover the jitter of the SoC's clock.
-The crossing between the two clocks is handled inside, so the SoC need not
-relate them. Both clocks must run while either reset is asserted, because the
-logic resets synchronously. The insertion delay of ``core_clk`` from the pin
-to the registers will be given here from the routed top.
+31.25 ps is 3% of the base period and is kept at 1.0 GHz, where 3% would be
+30 ps, so the faster revision is timed with the stricter margin. ``reg_clk``
+has 300 ps of setup uncertainty. The crossing between the two clocks is
+handled inside, so the SoC need not relate them. Both clocks must run while
+either reset is asserted, because the logic resets synchronously.
+
+The insertion delays below are for the SoC's clock balancing. Each figure is
+the clock arrival at the registers' clock pins from the port, midway between
+early and late, with the handed parasitics and the 5% derates. The caches'
+and the filter's registers are reached through the top's trunk to each
+partition's clock pin and then the partition's own tree, so their figures add
+the arrival at that pin to the partition's own, timed alone. The SRAMs' clock
+pins hang on the register trees. Both revisions measure alike within 0.1 ps,
+since the ECO rounds left the clock tree as it was. The figures come from
+``make check-handoff-timing`` (run record *First hand-off of both
+revisions*).
+
+======== ============================== ============================== ==================
+Corner   ``core_clk``, top's registers  ``core_clk``, partitions'      ``reg_clk``
+         (ps, mean and range)           registers (ps, range)          (ps, mean)
+======== ============================== ============================== ==================
+slow     361.5 (352.1 to 372.0)         357.5 to 383.6                 118.2
+typical  268.3 (257.7 to 280.2)         261.2 to 287.8                 86.1
+fast     216.4 (204.8 to 230.2)         208.8 to 238.6                 68.4
+======== ============================== ============================== ==================
 
 
 Resets
@@ -49,7 +178,7 @@ Reset           Minimum length                     What it must clear
 ``core_rst_n``  4 ``core_clk`` cycles              the synchronous resets of the core logic
 ``reg_rst_n``   2 ``reg_clk`` cycles plus 3        the port's own registers, and the core's view
                 ``core_clk`` cycles (23.1 ns at    of the request level through its two-flop
-                960 MHz)                           synchronizer
+                960 MHz, 23.0 ns at 1.0 GHz)       synchronizer
 =============== ================================== ==============================================
 
 After ``core_rst_n`` is released the caches clear their tags for 64 cycles,
@@ -61,6 +190,24 @@ has reads outstanding, leaves the fetcher waiting for them.
 
 The base-address table is an SRAM that no reset clears. After power-up it holds
 unknown values until software writes it.
+
+
+Register port across the clocks
+-------------------------------
+
+The register port is a four-phase handshake on ``reg_clk``, as the interface
+specification gives it. Inside, the port samples the request once into
+``reg_clk`` registers that no reset clears, and passes it to ``core_clk`` as a
+level through a two-flop synchronizer. The core answers with its busy and done
+levels, which return through synchronizers of their own and change one at a
+time, and ``reg_ack`` rises once done is seen. The sampled access and the read
+data stay still while the other clock reads them. An access therefore takes a
+few cycles of both clocks, and the requester only has to hold ``reg_req`` and
+the request fields until ``reg_ack`` rises, and start no new request before
+``reg_ack`` falls. The SoC needs no timing relation between ``reg_clk`` and
+``core_clk``. Each direction of the crossing is bounded in the SDC by one
+period of the receiving clock (``set_max_delay -ignore_clock_latency``) with
+no hold check.
 
 
 AXI4 read port
@@ -134,81 +281,148 @@ Scan
 ----
 
 The block has full scan in ``shift`` mode, with ``scan_en`` high and both
-clocks at 100 MHz from their own pins. It has twelve chains, two in each
-partition and two in the top, each clocked by one clock.
+clocks at 100 MHz from their own pins. ``scan_en`` is 0 in ``func``. There are
+twelve chains, two in each partition and two in the top, each clocked by one
+clock. The lengths below were traced through the routed netlists of both
+revisions, which are alike, and match the order that stitching wrote.
 
-============================ ================== ===========
-``scan_in`` / ``scan_out``   Chain              Clock
-============================ ================== ===========
-0                            top                ``reg_clk``
-1                            top                ``core_clk``
-2, 3                         ``u_cache0``       ``core_clk``
-4, 5                         ``u_cache1``       ``core_clk``
-6, 7                         ``u_cache2``       ``core_clk``
-8, 9                         ``u_cache3``       ``core_clk``
-10, 11                       ``u_filter``       ``core_clk``
-============================ ================== ===========
+============================ ================== ============ ======= ==========
+``scan_in`` / ``scan_out``   Chain              Clock        Flops   Inverting
+============================ ================== ============ ======= ==========
+0                            top                ``reg_clk``  82      no
+1                            top                ``core_clk`` 5,201   yes
+2, 3                         ``u_cache0``       ``core_clk`` 4,150   no
+4, 5                         ``u_cache1``       ``core_clk`` 4,150   no
+6, 7                         ``u_cache2``       ``core_clk`` 4,150   no
+8, 9                         ``u_cache3``       ``core_clk`` 4,150   no
+10                           ``u_filter``       ``core_clk`` 941     yes
+11                           ``u_filter``       ``core_clk`` 940     no
+============================ ================== ============ ======= ==========
 
 The kit's scan flops have only an inverted output, so the data inverts from
-flop to flop along a chain. The order and polarity of each chain are read from
-the netlist, and the chain lengths will be entered here after stitching. In
-the RTL the scan outputs are tied low, and only the netlists carry the chains.
+flop to flop, and a chain of an odd number of flops returns the complement of
+what was shifted in. ``LEVEL_scan.txt`` gives each chain's order from
+``scan_in`` on. In the RTL the scan outputs are tied low, and only the
+netlists carry the chains.
 
 Hold both resets high while shifting. The reset synchronizers are not on the
 chains and their outputs are held inactive while ``scan_en`` is high, so
 shifting does not reset the logic. Apply both resets before returning to
-functional use. The SRAM macros are not reached by scan and have no built-in
-self-test.
+functional use.
 
 
-Hand-off views
---------------
+SRAMs
+-----
 
-``make handoff`` builds the views of both revisions from a clean checkout,
-under ``build/handoff/960mhz/`` and ``build/handoff/1ghz/``, one folder for
-each level. Nothing under ``build`` is committed.
+The block holds 53 SRAM macros: the base-address table (256x32) in the top,
+and in each cache four tag SRAMs (64x28), a prefetch queue (32x46) and eight
+line-memory macros (256x64). The kit gives them typical-corner Liberty only,
+so every corner times them with the typical tables, with a cell derate of
+0.90 early and 1.10 late, twice the 5% of the other cells. Paths through them
+are therefore estimates. The kit has no layout for them, so they stay empty
+cells in the GDS and must be filled with the memory compiler's layout at the
+SoC. They are not reached by scan and have no built-in self-test.
 
-======================= ===================================================
-View                    Contents
-======================= ===================================================
-GDS                     ``mcf_top`` with the partitions merged, and each
-                        partition alone
-LEF                     abstract of each level
-Liberty                 timing model of each level at the slow, typical and
-                        fast corners
-Verilog netlist         routed netlist of each level, with scan
-SPEF                    extracted parasitics of each level
-SDC                     constraints of each level for ``func`` and ``shift``
-ECO scripts             the timing ECO rounds of the 1.0 GHz revision, kept
-                        in ``eco/`` of the repository
-======================= ===================================================
+
+Supply
+------
+
+The block has one supply, VDD and VSS, on its M8 and M9 grid. It is fed from
+16 um bumps on a 50 um pitch for each rail. The grid's M8 and M9 straps of
+each rail lie 10.8 um apart, so a crossing of each rail lies under every pad
+wherever the package puts the bump grid. The static drop may be 3% of the
+supply, and since the drops of the levels add it is split as 0.5% for each
+partition and 2.5% for the top. ``make check-ir-split`` requires the worst
+partition and the top together to stay within 3%. The figures below are
+sign-off's, at the typical corner with the workload's power.
+
+=================== ================================ ================================
+Level               960 MHz (*Second sign-off pass*)  1.0 GHz (*First ECO round of the
+                                                      1.0 GHz revision*)
+=================== ================================ ================================
+``mcf_cache``       0.419% (0.5% allowed)            0.433%
+``mcf_filter``      0.375% (0.5% allowed)            0.393%
+``mcf_top``         2.365% (2.5% allowed)            2.365%
+cache and top       2.78% (3% allowed)               not run
+=================== ================================ ================================
+
+The drop split of the 1.0 GHz databases was not run. By the figures above it
+comes to 2.80%.
 
 
 The 1.0 GHz revision
 --------------------
 
-The base revision closes at 960 MHz. The 1.0 GHz revision, for the faster
-speed grade, waits for the customer's approval, so both are delivered. It is
-reached by timing ECO rounds on the routed databases after netlist freeze,
-with no logic change. Floorplan, pins, macros, power grid and clock tree stay
-frozen, so the LEF and the pin positions are the same in both revisions and
-the SoC floorplan does not depend on the choice. The netlist, GDS, SPEF and
-Liberty differ. Across all rounds at most 4% of each level's standard cells
-may be added, resized, swapped to another Vt or moved, and the ECO netlists
-must be proven equivalent to the frozen one. Each round is recorded with its
-WNS, TNS and count of changed instances.
+The 1.0 GHz revision, for the faster speed grade, waits for the customer's
+approval, so both are delivered. It is reached by timing ECO rounds on the
+routed databases after netlist freeze, with no logic change. Floorplan, pins,
+macros, power grid and clock tree stay frozen, so the LEF, the pins and the
+clock insertion delays are those of the base revision and the SoC floorplan
+does not depend on the choice. The netlist, GDS, SPEF, SDC and Liberty differ.
+Across all rounds at most 4% of each level's standard cells may be added,
+resized, swapped to another Vt or moved, and the ECO netlists must be
+equivalent to the frozen one.
+
+ECO scripts
+~~~~~~~~~~~
+
+The rounds are a deliverable of their own, handed in ``eco/`` of the 1.0 GHz
+folder and run from the repository at the manifest's commit. ``eco/round.tcl``
+is one round in the router on a routed database. It takes the fillers out,
+repairs setup at 1.0 GHz in ``func`` and then hold in ``shift`` on extracted
+wires, with the router's timing set to its plain tables and a setup margin of
+10 ps, with SLVT allowed, and then fills, routes and extracts again. ``make
+eco-LEVEL`` runs the rounds of a level on ``build/LEVEL/10_final.odb``, the
+partitions before the top, whose rounds read the views of the partitions' ECO
+databases. ``ECO_ROUNDS_LEVEL`` sets the number of rounds, each starting from
+the one before, and the last becomes the ECO's ``final.def`` and
+``final.gds``. The base database itself is never changed, so ``make`` can
+always rebuild it.
+
+Two checks hold each round to the frozen design. ``make check-eco-changes``
+compares the standard cells of the ECO DEF with the base's by instance name,
+counts every cell added, removed, resized, swapped or moved, and fails above
+4% of the base's. The sign-off configuration of each ECO database
+(``signoff/LEVEL_eco.toml``) has the base's limits, the 1.0 ns period and a
+``[frozen]`` table, in which sign-off compares the ECO database with the
+frozen one item by item and fails on any change. At the top the items are the
+logic, ports, pins and their order, outline, clock tree, placement and the
+M8, V8 and M9 supply layers, against the base's routed DEF. At a partition,
+whose round changed no cell, they are the ports, netlist, clock tree and logic,
+against the base's routed netlist, and ``make check-eco-changes`` holds its
+placement. ``make signoff-eco-LEVEL`` runs it, and each level's first run passed
+every item.
+
+Each round leaves ``round_N.odb``, ``.def``, ``.v`` and ``.spef`` and its log
+in ``build/eco/LEVEL/``. Its WNS, TNS, hold and count of changed cells go into
+a run record in ``runs/``, as *First ECO round of the 1.0 GHz revision* shows
+for the first round, and into the table of runs.
+
+======================== ======================== ======================== ===================
+Level                    Changed cells, round 1   Share of the base (4%    Record
+                                                  at most)
+======================== ======================== ======================== ===================
+``mcf_cache``            0                        0.00%                    *First ECO round of
+                                                                           the 1.0 GHz
+                                                                           revision*
+``mcf_filter``           0                        0.00%                    same
+``mcf_top``              14 (one of them SLVT)    0.06%                    same
+======================== ======================== ======================== ===================
 
 
-Sign-off status
----------------
+Open items
+----------
 
-Sign-off has not been run yet, at any level or for either revision. The
-figures below will be added by their runs.
-
-=============== ================ ================
-Level           960 MHz          1.0 GHz
-=============== ================ ================
-``mcf_cache``   not run          not run
-``mcf_filter``  not run          not run
-``mcf_top``     not run          not run
-=============== ================ ================
+- The top's DRC rule M4.W.3 stands pending in both revisions as a fault of the
+  sign-off command, described under Sign-off status.
+- The 1.0 GHz top has had no whole sign-off run since its pending row was
+  widened, so its recorded verdict is FAIL.
+- The layouts that were handed so far predate the change of the SRAMs'
+  M4 to M5 supply vias. The hand-off must be made again from the layouts that
+  are signed off after it.
+- The drop split of the 1.0 GHz databases has not been run.
+- The SRAMs are timed by typical views with a derate, and have no layout in
+  the GDS.
+- The top's timing models are written with the driving cell of its
+  constraints on every input, the clock port included, since the top's SDC
+  does not leave it out as the partitions' do.

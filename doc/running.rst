@@ -31,6 +31,12 @@ Target                               Action                                     
 ``make eco-LEVEL``                   the 1.0 GHz revision's ECO rounds           ``build/eco/LEVEL/``
 ``make signoff-eco-LEVEL``           sign-off of the 1.0 GHz revision            ``build/signoff/LEVEL_eco/``
 ``make bump-sources``                the top's bump feed points for sign-off     ``signoff/mcf_top.sources.toml``
+``make handoff``                     hand-off of both revisions from the routed  ``build/handoff/960mhz/``,
+                                     layouts and their sign-off runs             ``build/handoff/1ghz/``
+``make check-handoff-timing``        the handed SDC and SPEF timed against       ``timing.txt`` in each
+                                     sign-off's figures                          revision's folder
+``make check-handoff-sdc``           no handed SDC reads a variable or a file    printed
+``make check-handoff-pins``          pins alike in both revisions                printed
 ``make ci``                          the CI run                                  ``build/ci/``
 ==================================== =========================================== ===============================
 
@@ -91,7 +97,8 @@ level's netlist, and the faulty cases that each of these must fail. Like CI it
 runs every step, keeps each log in ``build/signoff_steps/`` and ends with
 ``N passed, N failed``. It then goes on to the 1.0 GHz revision: the ECO
 rounds, their sign-off, views and flat timing, and the change and SLVT checks
-of the ECO databases. A partition's sign-off takes 20 to 30 minutes and the
+of the ECO databases, and ends with the hand-off of both revisions and its
+timing check. A partition's sign-off takes 20 to 30 minutes and the
 top's about 50, and open items are listed in ``signoff/pending``.
 
 The top's sign-off feeds its grid from the bumps in
@@ -163,7 +170,7 @@ run beside the other steps on eight threads of their own
 #. The floorplan check, and its faulty case.
 #. The scan shift and reset runs on the placed cache's netlist.
 #. The faulty cases of the SLVT, channel, port-clock, drop-split,
-   nested-pin, ECO-change and GDS checks.
+   nested-pin, handed-SDC, ECO-change and GDS checks.
 
 ECO revision
 ------------
@@ -187,3 +194,25 @@ resized, swapped to another threshold voltage or moved, which may be 4% of
 each level's at most, and ``make check-eco-slvt`` holds the ECO databases to
 the SLVT cap. ``make views-eco-LEVEL`` collects the revision's hand-off
 views in ``build/views/eco/LEVEL/``.
+
+Hand-off
+--------
+
+``make handoff`` collects each level's views of both revisions from its routed
+layout (``build/LEVEL/`` and ``build/eco/LEVEL/``) and from the sign-off run
+that judged it (``build/signoff/LEVEL/`` and ``build/signoff/LEVEL_eco/``).
+It never starts a sign-off run, and fails where a run is missing or read
+another DEF or GDS than the one handed. The router writes the SDC of each mode
+and corner, the netlist for simulation, the traced scan chains and the pins,
+one session each, with their logs in ``build/handoff_work/``. What the folders
+hold is described in *Integration notes*, under Hand-off views.
+
+``make check-handoff-timing`` times every level, mode and corner again with
+the handed netlist, SDC and SPEF, and writes ``timing.txt`` into each
+revision's folder. The two targets together took 2 minutes with ``-j4
+THREADS=1`` from an empty hand-off folder, and wrote the same files byte for
+byte as the run before. Nothing is written again until a layout or a sign-off
+run changes. On a build folder that is older than the checkout, ``make -o FILE``
+for each routed file (``final.def``, ``final.v``, ``final.gds``, the abstract
+and the three timing models of every level, and ``scan_chains.txt``) keeps the
+layout stages from starting.
