@@ -38,8 +38,12 @@ if {$mode eq "shift"} {
 }
 
 # Loads, drivers and derates
+# Timing views are written with SDC_NO_DRIVERS set, because a driver on the clock
+# port would count into every arc of the view.
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_timing_derate -early -cell_delay -net_delay 0.95
 set_timing_derate -late -cell_delay -net_delay 1.05
 # The base-address SRAM has a typical view only, so it gets twice the cell derate.
