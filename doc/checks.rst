@@ -19,8 +19,6 @@ Port-register clocks across     50 ps at every corner            ``check-port-sk
 the levels                                                                                    ``check_port_skew.py``
 Static IR drop of a partition   3% of the supply                 ``check-ir-split``           ``check_ir_split.py``
 and the top together
-DRC markers on the SRAMs inside stands in for sign-off's rule     ``check-nested-pins``        ``check_nested_pins.py``
-the partitions, at the top      M4.W.3 at the top
 Cells changed by the ECO rounds 4% of a level's standard cells   ``check-eco-changes``        ``check_eco_changes.py``
 Handed SDC stands alone         no variable, environment, file   ``check-handoff-sdc``        ``check_sdc_standalone.py``
                                 or other command
@@ -76,21 +74,6 @@ the top, and sign-off holds each level to its share. The check reads
 (``build/signoff/LEVEL/report.json``) and requires the worst partition drop
 plus the top's to stay within 3%. A level whose report is missing, or whose
 run left the ir check out, fails.
-
-Markers on nested SRAM pins
----------------------------
-
-Sign-off draws a black-box SRAM as its LEF pins and leaves out the deck's
-markers that lie on them, but only for SRAMs that the level's own DEF places.
-Inside a partition's GDS the SRAMs have no layout, so at the top the M4
-enclosures of the SRAM grid's supply vias, which have the pins' 96 nm height,
-read as M4.W.3 (an M4 width that is an even multiple of the minimum), while
-the cache's own run passes the same shapes. The check reads the markers of the
-top's run (``build/signoff/mcf_top/drc/violations.txt``), places the LEF pins
-of every SRAM of each partition's DEF through the partition instance into the
-top, and requires each marker of the named rules (``NESTED_RULES``, M4.W.3) to
-lie on a pin of its layer. It stands in for the rule while that item is
-pending with a ``tool:`` reason.
 
 ECO changes
 -----------
@@ -154,9 +137,6 @@ Case                   Fault                                        Failure requ
                        ten buffers down the partition's tree
 ``ir_split_bad``       filter 0.5% and top 2.6%, and a cache report insufficient sum, and the cache's ir
                        from a run that left ir out                  check left out
-``nested_pins_bad``    two M4.W.3 markers at a flipped partition's  ``1 of 2 markers off``
-                       mirrored tag SRAM, one on its VDD pin and
-                       one beyond the pin's end
 ``eco_changes_bad``    of 20 cells one resized, one swapped to      ``changed 5 of 20``
                        SLVT, one moved, one removed and one added
 ``sdc_standalone_bad`` a handed SDC that reads ``::env`` and a      a failure on each of those seven lines

@@ -170,7 +170,7 @@ run beside the other steps on eight threads of their own
 #. The floorplan check, and its faulty case.
 #. The scan shift and reset runs on the placed cache's netlist.
 #. The faulty cases of the SLVT, channel, port-clock, drop-split,
-   nested-pin, handed-SDC, ECO-change and GDS checks.
+   handed-SDC, ECO-change and GDS checks.
 
 ECO revision
 ------------

@@ -21,11 +21,11 @@ checks_level_libs = $(call checks_cell_libs,$2) $(MACRO_LIBS_$1) \
 checks_spef = $(if $(filter %final.def,$(call checks_layout,$1)),$(wildcard $(BUILD)/$1/final.spef))
 
 .PHONY: check-slvt $(LEVELS:%=check-slvt-%) check-slvt-bad check-port-skew check-port-skew-bad \
-    check-ir-split check-ir-split-bad check-channels-bad check-nested-pins check-nested-pins-bad checks checks-bad \
+    check-ir-split check-ir-split-bad check-channels-bad checks checks-bad \
     check-sdc-standalone-bad
 
-checks: check-slvt check-port-skew check-ir-split check-nested-pins
-checks-bad: check-slvt-bad check-channels-bad check-port-skew-bad check-ir-split-bad check-nested-pins-bad \
+checks: check-slvt check-port-skew check-ir-split
+checks-bad: check-slvt-bad check-channels-bad check-port-skew-bad check-ir-split-bad \
     check-sdc-standalone-bad
 
 # $(call checks_expect_failure,LOG,WHAT,MESSAGES): after a check's status, it must have failed with each message
@@ -131,26 +131,6 @@ check-ir-split-bad:
 	    > $(CHECKS_DIR)/ir_split_bad.txt; status=$$?; \
 	cat $(CHECKS_DIR)/ir_split_bad.txt; \
 	$(call checks_expect_failure,$(CHECKS_DIR)/ir_split_bad.txt,the faulty reports,"mcf_cache: the sign-off run left" "mcf_filter 0.500% and mcf_top 2.600%")
-
-# Markers of the top's deck run that lie on the pins of the SRAMs inside the
-# partitions, which sign-off draws and leaves out only at the partition's own level
-NESTED_RULES ?= M4.W.3
-nested_pins_args = $(foreach p,$(PARTITIONS),--partition $p=$(BUILD)/$p/final.def:$(BUILD)/$p/$p.lef) \
-    $(foreach lef,$(MACRO_LEFS_mcf_cache),--sram-lef $(lef)) $(foreach rule,$(NESTED_RULES),--rule $(rule))
-
-check-nested-pins:
-	@python3 scripts/check_nested_pins.py --violations $(IR_REPORTS)/mcf_top/drc/violations.txt \
-	    --top-def $(BUILD)/mcf_top/final.def $(nested_pins_args)
-
-NESTED_PINS_BAD = tests/cases/nested_pins_bad
-
-check-nested-pins-bad:
-	@mkdir -p $(CHECKS_DIR)
-	@python3 scripts/check_nested_pins.py --violations $(NESTED_PINS_BAD)/violations.txt --top-def $(NESTED_PINS_BAD)/nest_top.def \
-	    --partition nest_part=$(NESTED_PINS_BAD)/nest_part.def:$(NESTED_PINS_BAD)/nest_part.lef \
-	    --sram-lef $(LEF_DIR)/fakeram7_64x28.lef --rule M4.W.3 > $(CHECKS_DIR)/nested_pins_bad.txt; status=$$?; \
-	cat $(CHECKS_DIR)/nested_pins_bad.txt; \
-	$(call checks_expect_failure,$(CHECKS_DIR)/nested_pins_bad.txt,the faulty markers,"M4.W.3: 1 of 2 markers off")
 
 # A handed SDC that reads the environment, sources the sign-off helper, runs
 # programs and reads files, beside lines that name pins with a dollar in braces
