@@ -107,18 +107,23 @@ $(LEVELS:%=mutants-%): mutants-%:
 
 # Full sign-off: every level built to GDS, partitions first, then the project's own checks,
 # then the 1.0 GHz revision's ECO rounds and their sign-off, and the hand-off of both.
-# Every step runs, and the last line counts them.
-SIGNOFF_STEPS ?= $(PARTITIONS:%=signoff-%) signoff-mcf_top $(LEVELS:%=views-%) checks check-floorplan \
+# Every step runs, and the last line counts them. Steps joined by + run side by
+# side, each sign-off run on SIGNOFF_SIDE_JOBS cores: the two partitions fit in
+# memory together, while the top's run takes most of it alone.
+SIGNOFF_STEPS ?= signoff-mcf_cache+signoff-mcf_filter signoff-mcf_top $(LEVELS:%=views-%) checks check-floorplan \
     flat-timing gatelevel checks-bad flat-timing-bad check-gds-bad \
-    $(PARTITIONS:%=signoff-eco-%) signoff-eco-mcf_top $(LEVELS:%=views-eco-%) flat-timing-eco check-eco-changes check-eco-slvt \
-    check-eco-changes-bad handoff check-handoff-timing
+    signoff-eco-mcf_cache+signoff-eco-mcf_filter signoff-eco-mcf_top $(LEVELS:%=views-eco-%) flat-timing-eco \
+    check-eco-changes check-eco-slvt check-eco-changes-bad handoff check-handoff-timing
 
 signoff:
 	@mkdir -p $(BUILD)/signoff_steps
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(BUILD)/signoff_steps/$$step.log 2>&1; then \
+	    targets=$$(echo $$step | tr + ' '); \
+	    side=$$(echo $$targets | wc -w); \
+	    options=$$([ $$side -gt 1 ] && echo "-j$$side SIGNOFF_JOBS=$(SIGNOFF_SIDE_JOBS)"); \
+	    if $(MAKE) --no-print-directory $$options $$targets > $(BUILD)/signoff_steps/$$step.log 2>&1; then \
 	        passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
 	    else \
 	        failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -25 $(BUILD)/signoff_steps/$$step.log; \
@@ -130,6 +135,7 @@ signoff:
 # Whole sign-off runs may take more cores than the layout stages, whose thread
 # count stays pinned so that they repeat; SIGNOFF_OPTIONS can add --record or --release.
 SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_SIDE_JOBS ?= $(shell expr \( $(SIGNOFF_JOBS) + 1 \) / 2)
 SIGNOFF_OPTIONS ?=
 
 $(LEVELS:%=signoff-%): signoff-%: $(BUILD)/%/final.gds
