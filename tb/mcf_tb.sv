@@ -1918,6 +1918,7 @@ module mcf_tb;
     command_gap_percent = 0;
     pred_ready_mode = 0;
     queue_wrap();
+    queue_streams();
   endtask
 
   // With pred_ready low, cache 0 queues 32 blocks, which fill its queue from
@@ -1947,6 +1948,25 @@ module mcf_tb;
       release_grants(60);
       wait_idle("a stream whose blocks lie below the queue's oldest entry");
     end
+  endtask
+
+  // Cache 0's queue is filled five times over, from an even entry, with the
+  // blocks of two of its streams alternating entry by entry. Pass p puts the
+  // cache's stream p + 1 (modulo 4) in the even entries and stream p in the
+  // odd ones, so each stream in turn holds every odd entry just above a block
+  // of another stream, and every even entry just below one, where the pass
+  // before also left another stream's block. A stream whose search skips one
+  // of its entries never looks that block up, and the reads stop there.
+  task automatic queue_streams();
+    int stream;
+    repeat (cache_commands[0] % 2)
+      send(stimulus::make_command(0, 0, 1, 1'b0, 1'b0, 0, 0, 0, 0, 0));
+    for (int pass = 0; pass < 5; pass++)
+      for (int index = 0; index < 32; index++) begin
+        stream = 4 * ((pass + 1 - index % 2) % 4);
+        send(stimulus::make_command(stream, 0, 1, 1'b0, 1'b0, 12 * pass, 4 * (index % 2), 0, 0, index));
+      end
+    wait_idle("two streams alternating entry by entry in cache 0's queue");
   endtask
 
   // ------------------------------------------------------------------
