@@ -385,13 +385,14 @@ counts every cell added, removed, resized, swapped or moved, and fails above
 4% of the base's. The sign-off configuration of each ECO database
 (``signoff/LEVEL_eco.toml``) has the base's limits, the 1.0 ns period and a
 ``[frozen]`` table, in which sign-off compares the ECO database with the
-frozen one item by item and fails on any change. At the top the items are the
-logic, ports, pins and their order, outline, clock tree, placement and the
-M8, V8 and M9 supply layers, against the base's routed DEF. At a partition,
-whose round changed no cell, they are the ports, netlist, clock tree and logic,
-against the base's routed netlist, and ``make check-eco-changes`` holds its
-placement. ``make signoff-eco-LEVEL`` runs it, and each level's first run passed
-every item.
+frozen one item by item and fails on any change. Sign-off refuses a start
+that is byte for byte the ECO's own layout, so where a round changes no cell
+the items are the ports, netlist, clock tree and logic, against the base's
+routed netlist, and ``make check-eco-changes`` holds the placement, pins and
+outline. A round that changes cells would compare with the base's routed DEF
+instead, with the logic, ports, pins and their order, outline, clock tree,
+placement and the M8, V8 and M9 supply layers as items, as the first top round
+did. ``make signoff-eco-LEVEL`` runs the check.
 
 Each round leaves ``round_N.odb``, ``.def``, ``.v`` and ``.spef`` and its log
 in ``build/eco/LEVEL/``. Its WNS, TNS, hold and count of changed cells go into

@@ -89,7 +89,7 @@ synthesized netlist, and ``EARLY=file`` points a level's run at a placed DEF
 instead.
 
 ``make signoff`` builds every level to GDS, runs the whole sign-off of both
-partitions and then of the top, one level at a time, writes the hand-off views
+partitions side by side and then of the top, writes the hand-off views
 and then runs the project's own checks: SLVT share, port-register clocks across
 the levels, the split of the drop budget, the floorplan check, flat timing in
 both modes at the slow and fast corners, the scan shift and reset runs on every
@@ -100,6 +100,20 @@ rounds, their sign-off, views and flat timing, and the change and SLVT checks
 of the ECO databases, and ends with the hand-off of both revisions and its
 timing check. A partition's sign-off takes 20 to 30 minutes and the
 top's about 50, and open items are listed in ``signoff/pending``.
+
+The layout stages keep ``THREADS``, so that a rebuild repeats the layout byte
+for byte, and the layouts of record were built with ``THREADS=7``. The sign-off
+runs take ``SIGNOFF_JOBS`` cores (``THREADS`` when unset), and the two
+partitions' runs, which go side by side, half of them each.
+``SIGNOFF_OPTIONS`` passes options to every sign-off run, such as
+``--record``, which writes the run's figures to ``runs/signoff.csv``, or
+``--release``, which applies the release bars and compares the figures with
+that file. The release run was::
+
+    make signoff THREADS=7 SIGNOFF_JOBS=14 SIGNOFF_OPTIONS=--release
+
+The top's run needs most of the machine's 48 GB at its peak, so nothing else
+heavy should run beside it.
 
 The top's sign-off feeds its grid from the bumps in
 ``signoff/mcf_top.sources.toml``, which ``make bump-sources`` writes from the

@@ -97,6 +97,9 @@ $(foreach level,$(LEVELS),$(eval $(call eco_level,$(level))))
 $(ECO_BUILD)/mcf_top/round_1.odb: $(foreach p,$(PARTITIONS),$(ECO_BUILD)/$p/$p.lef $(ECO_BUILD)/$p/$p_slow.lib $(ECO_BUILD)/$p/$p_fast.lib)
 $(ECO_BUILD)/mcf_top/final.gds: $(foreach p,$(PARTITIONS),$(ECO_BUILD)/$p/final.gds $(ECO_BUILD)/$p/$p.lef)
 
+# Sign-off of the top times the partitions at the typical corner too
+signoff-eco-mcf_top: $(foreach p,$(PARTITIONS),$(ECO_BUILD)/$p/$p_typical.lib)
+
 check-eco-changes: $(LEVELS:%=check-eco-changes-%)
 
 # SLVT share of the ECO databases
