@@ -15,18 +15,18 @@ mcf_cache,timed_endpoints,35322
 mcf_cache,wire_length_um,273858
 mcf_cache_eco,bench_cycles,18670
 mcf_cache_eco,bench_samples_per_kcycle,3290
-mcf_cache_eco,cell_area_um2,5889.31
+mcf_cache_eco,cell_area_um2,5886.73
 mcf_cache_eco,core_area_um2,22495.3
 mcf_cache_eco,die_area_um2,23155.6
 mcf_cache_eco,excepted_endpoints,0
 mcf_cache_eco,exceptions,2
-mcf_cache_eco,hold_slack_ns,0.006015
+mcf_cache_eco,hold_slack_ns,0.006666
 mcf_cache_eco,period_ns,1
-mcf_cache_eco,power_mw,68.2134
-mcf_cache_eco,setup_slack_ns,0.080666
+mcf_cache_eco,power_mw,68.2287
+mcf_cache_eco,setup_slack_ns,0.077751
 mcf_cache_eco,synth_cells,31584
 mcf_cache_eco,timed_endpoints,35322
-mcf_cache_eco,wire_length_um,273350
+mcf_cache_eco,wire_length_um,273858
 mcf_filter,bench_cycles,18670
 mcf_filter,bench_samples_per_kcycle,3290
 mcf_filter,cell_area_um2,2515.3
@@ -72,16 +72,16 @@ mcf_top,timed_endpoints,24457
 mcf_top,wire_length_um,492083
 mcf_top_eco,bench_cycles,18670
 mcf_top_eco,bench_samples_per_kcycle,3290
-mcf_top_eco,cell_area_um2,3844.7
+mcf_top_eco,cell_area_um2,3881.4
 mcf_top_eco,core_area_um2,31238.7
 mcf_top_eco,die_area_um2,138314
 mcf_top_eco,excepted_endpoints,2036
 mcf_top_eco,exceptions,12
-mcf_top_eco,hold_slack_ns,0.009993
+mcf_top_eco,hold_slack_ns,0.011836
 mcf_top_eco,max_delays_ns,11
 mcf_top_eco,period_ns,1
-mcf_top_eco,power_mw,289.725
-mcf_top_eco,setup_slack_ns,0.010736
+mcf_top_eco,power_mw,289.592
+mcf_top_eco,setup_slack_ns,0.025633
 mcf_top_eco,synth_cells,12716
 mcf_top_eco,timed_endpoints,24457
-mcf_top_eco,wire_length_um,495687
+mcf_top_eco,wire_length_um,492083
