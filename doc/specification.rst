@@ -820,33 +820,54 @@ finding R10. The macro powers used for the analysis are 2.0 mW (256x64),
 Measured figures
 ----------------
 
-The figures below come from the second whole sign-off pass of every level at
-960 MHz (run record *Second sign-off pass*), on layouts built from the flow of
-commit ``f2a235c``, and from the sign-off runs of the 1.0 GHz revision's ECO
-databases (run record *First ECO round of the 1.0 GHz revision*). Setup is at
-the slow corner in the functional mode and hold the worst of both modes and
-corners. The SRAMs are timed by their typical-only views, so paths through
-them are estimates. The cell counts at synthesis are those of commit
+The figures below come from the third whole sign-off pass at 960 MHz (run
+record *Third sign-off pass: the SRAMs' supply vias*) and from the sign-off
+runs of the 1.0 GHz revision's ECO databases (run record *Second ECO round of
+the 1.0 GHz revision*), on layouts built from the flow of commit ``e4dcaec``.
+Setup is at the slow corner in the functional mode and hold the worst of both
+modes and corners. The SRAMs are timed by their typical-only views, so paths
+through them are estimates. The cell counts at synthesis are those of commit
 ``1129e15``.
 
-=============== ========= ======== ===== =================== ============ ========== ========== ==========
-Level           Cells at  Cells    SLVT  Outline (um)        Utilization  Setup at   Setup at   Hold (ps)
-                synthesis placed                             placed       960 MHz    1.0 GHz
-=============== ========= ======== ===== =================== ============ ========== ========== ==========
-``mcf_cache``   31,584    36,478   0%    130.734 x 177.120   52.4%        +96.7      +80.7      +6.0
-``mcf_filter``  14,139    17,049   0%    46.548 x 94.770     57.5%        +59.7      +18.0      +9.3
-``mcf_top``     12,716    24,172   0%    589.500 x 234.630   band         +45.7      +10.7      +10.0
-=============== ========= ======== ===== =================== ============ ========== ========== ==========
+=============== ========= ======== ===== =================== ============ ========== ========== ========== ==========
+Level           Cells at  Cells    SLVT  Outline (um)        Utilization  Setup at   Hold at    Setup at   Hold at
+                synthesis placed                             placed       960 MHz    960 MHz    1.0 GHz    1.0 GHz
+=============== ========= ======== ===== =================== ============ ========== ========== ========== ==========
+``mcf_cache``   31,584    36,466   0%    130.734 x 177.120   52.4%        +93.6      +6.7       +77.8      +6.7
+``mcf_filter``  14,139    17,049   0%    46.548 x 94.770     57.5%        +59.7      +9.3       +18.0      +9.3
+``mcf_top``     12,716    25,058   0%    589.500 x 234.630   band         +53.2      +11.8      +25.6      +11.8
+=============== ========= ======== ===== =================== ============ ========== ========== ========== ==========
 
 The four channels between the partitions are 4.34 to 4.43 um wide, and the
-top is 2.51:1. The block comes to 4 x 36,478 + 17,049 + 24,172 = 187,133
-placed cells, of which sign-off counts 153,155 as logic cells. That is well above the 108,000 of the first estimate, because a stream
-cache has 1.8 times its planned 18,000 cells (its lock counts, the queue's
-side array, the fill buffer and the two descriptor slots a stream are larger
-than the estimate allowed for), while the filter has 0.6 times its planned
-24,000. The planned sizes in *Data flow* are the first estimates and are kept
-there for reference. The cache's placed cells
-include 2,090 hold buffers. The base flow already repairs setup at the
-1.0 GHz period in its final stage, without SLVT, so the first ECO round changed
-no cell of either partition and 14 of the top's (one swap to SLVT, four
-resized cells and nine hold buffers).
+top is 2.51:1. Timed flat, with each level's own parasitics, the block has
++35.8 ps of setup at 960 MHz and +12.7 ps at 1.0 GHz, and +7.1 ps of hold.
+
+The first estimate, that of the requirements, is about 108,000 placed cells.
+The first synthesis at four filter columns (commit ``267df4a``, run record
+*Cell counts at three, four and five filter columns*) found a cache at 1.6
+times its estimate and the filter at 0.6 times its own, and the plan was
+corrected to those counts:
+
+=============== ============== ============== ======== ==========
+Level           First          Corrected      Flops    Placed now
+                estimate       plan           there
+=============== ============== ============== ======== ==========
+``mcf_cache``   18,000         28,548         7,696    36,466
+``mcf_filter``  24,000         14,139         1,881    17,049
+``mcf_top``     12,000         12,611         5,281    25,058
+block           about 108,000  140,942        37,946   187,971
+                placed         at synthesis
+=============== ============== ============== ======== ==========
+
+The difference lies in the flops. The first synthesis of the cache (run
+record *First synthesis of mcf_cache*) counted 8,502 of them, of which the
+prefetch queue's way array and descriptor fields hold 2,524, the fill buffer
+2,044, the read sequencer and aligner 1,125, the line locks 1,024 and the miss
+table 855, far more than the estimate allowed for. Layout then adds the clock
+trees, the repair buffers and the hold buffers. The cache's placed cells
+include 2,078 hold buffers, the filter's 886 and the top's 6,045. The planned
+sizes in *Data flow* are the first estimates and are kept there for reference.
+
+The base flow already repairs setup at the 1.0 GHz period in its final stage,
+without SLVT, so the ECO round on these databases changed no cell at any
+level.

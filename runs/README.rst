@@ -54,4 +54,10 @@ Record                      Commit   Level                      Stage      WNS (
 ``eco_1.rst``               2fa95ed  ``mcf_cache``, 1.0 GHz     sign-off   +81       0         +6         0         0       5,889 + 6,071
 ``eco_1.rst``               2fa95ed  ``mcf_filter``, 1.0 GHz    sign-off   +18       0         +9         0         0       2,515
 ``eco_1.rst``               2fa95ed  ``mcf_top``, 1.0 GHz       sign-off   +11       0         +10        0         5,874   3,845 + 351
+``signoff_3.rst``           e4dcaec  ``mcf_cache``              sign-off   +94       0         +7         0         0       5,887 + 6,071
+``signoff_3.rst``           e4dcaec  ``mcf_filter``             sign-off   +60       0         +9         0         0       2,515
+``signoff_3.rst``           e4dcaec  ``mcf_top``                sign-off   +53       0         +12        0         0       3,881 + 351
+``eco_2.rst``               e4dcaec  ``mcf_cache``, 1.0 GHz     sign-off   +78       0         +7         0         0       5,887 + 6,071
+``eco_2.rst``               e4dcaec  ``mcf_filter``, 1.0 GHz    sign-off   +18       0         +9         0         0       2,515
+``eco_2.rst``               e4dcaec  ``mcf_top``, 1.0 GHz       sign-off   +26       0         +12        0         0       3,881 + 351
 ==========================  =======  =========================  =========  ========  ========  =========  ========  ======  =============
