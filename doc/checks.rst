@@ -148,28 +148,17 @@ Case                   Fault                                        Failure requ
 Results
 -------
 
-The figures below come from the checks run on every level's ``final.def``
-with its extracted parasitics, at commit ``f2a235c`` (``runs/signoff_2.rst``).
-The SRAMs are timed by their typical views at every corner.
+The checks were run on every level's ``final.def`` with its extracted
+parasitics in the release run of ``2237c85`` (``runs/release_1.rst``). The
+SRAMs are timed by their typical views at every corner.
 
-======== ========================= ========================== ===================
-Corner   Top's arrival at the      Partition's insertion      Farthest register
-         clock pins (ps)           delay less the top's (ps)  from the mean (ps)
-======== ========================= ========================== ===================
-slow     387.3 caches,             +3.3 to +15.3 caches,      -21.6
-         383.8 filter              +14.6 filter
-typical  286.7 caches,             -0.8 to +12.5 caches,      -18.9
-         279.4 filter              +18.2 filter
-fast     231.1 to 231.2 caches,    -1.6 to +13.3 caches,      -21.3
-         221.7 filter              +21.2 filter
-======== ========================= ========================== ===================
-
-Every comparison passes against the 50 ps bound. The farthest registers are
-the crossbar's (``u_crossbar.reserved_words[0]`` and ``filter_data``) at the
-caches.
-
-SLVT is at 0% on every level of the base revision (36,478 standard cells of
-the cache's ``final.def``, 17,049 of the filter's and 24,172 of the top's).
-The ECO databases of the 1.0 GHz revision hold one SLVT cell, at the top
-(``make check-eco-slvt``), and the rounds changed 0, 0 and 14 cells of the
-cache, the filter and the top (``make check-eco-changes``, ``runs/eco_1.rst``).
+The port-register check passed all 39 comparisons. At the slow corner the
+partitions' insertion delay at their port registers exceeds the top's by
++5.6 to +24.9 ps at the caches and +21.7 ps at the filter, and the farthest
+register lies 42.1 ps from the mean (``u_axi_master.m_axi_rready`` against
+``u_cache0``), within the 50 ps bound. SLVT is at 0% on every level of both
+revisions (36,466 standard cells of the cache, 17,049 of the filter and 25,058
+of the top), and the ECO round changed no cell at any level. The drop split is
+2.78% for the base revision and 2.86% for the 1.0 GHz one. The hand-off timing
+comparison failed one of 114 comparisons at 1.0 GHz, as the run record
+describes.

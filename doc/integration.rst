@@ -77,28 +77,19 @@ Hand-off timing, and in the run record *First hand-off of both revisions*.
 Sign-off status
 ---------------
 
-Each level of each revision has had one whole sign-off run on the layout that
-is handed. Setup and hold figures of these runs are in the specification,
-under Measured figures.
+Each level of each revision has had a whole sign-off run, under the release
+bars, on the layout that is handed, in one ``make signoff`` from a clean
+checkout (run record *Release run of both revisions*). The manifest names
+each run and holds it to the DEF and GDS that it read. Setup and hold figures
+are in the specification, under Measured figures.
 
 =============== ===================================== =====================================
-Level           960 MHz (*Second sign-off pass*)      1.0 GHz (*First ECO round of the
-                                                      1.0 GHz revision*)
+Level           960 MHz                               1.0 GHz
 =============== ===================================== =====================================
 ``mcf_cache``   SIGNOFF PASS                          SIGNOFF PASS
 ``mcf_filter``  SIGNOFF PASS                          SIGNOFF PASS
-``mcf_top``     SIGNOFF OPEN, DRC rule M4.W.3         SIGNOFF FAIL on DRC rule M4.W.3,
-                pending                               which an ``--only drc`` run under
-                                                      the widened pending row reads as
-                                                      open
+``mcf_top``     SIGNOFF PASS                          SIGNOFF PASS
 =============== ===================================== =====================================
-
-The top's one open item is a fault of the sign-off command rather than of the
-layout. Its 5,874 markers all lie on the M4 supply pins of SRAMs inside the
-caches, which the command draws and excuses only at the cache's own level,
-where the same shapes pass. ``make check-nested-pins`` stands in for the rule.
-The 1.0 GHz top has not had a whole run under the widened row, so its recorded
-verdict stays FAIL.
 
 
 Pins
@@ -145,23 +136,22 @@ handled inside, so the SoC need not relate them. Both clocks must run while
 either reset is asserted, because the logic resets synchronously.
 
 The insertion delays below are for the SoC's clock balancing. Each figure is
-the clock arrival at the registers' clock pins from the port, midway between
-early and late, with the handed parasitics and the 5% derates. The caches'
-and the filter's registers are reached through the top's trunk to each
-partition's clock pin and then the partition's own tree, so their figures add
-the arrival at that pin to the partition's own, timed alone. The SRAMs' clock
-pins hang on the register trees. Both revisions measure alike within 0.1 ps,
-since the ECO rounds left the clock tree as it was. The figures come from
-``make check-handoff-timing`` (run record *First hand-off of both
-revisions*).
+the clock arrival from the port, midway between early and late, with the
+handed parasitics and the 5% derates. The caches' and the filter's registers
+are reached through the top's trunk to each partition's clock pin and then the
+partition's own tree, so the table gives the arrival at those pins, and each
+partition's own tree adds its latency from its Liberty view. The SRAMs' clock
+pins hang on the register trees. Both revisions measure alike, since the ECO
+round left the clock tree as it was. The figures come from ``make
+check-handoff-timing`` in the run of *Release run of both revisions*.
 
 ======== ============================== ============================== ==================
 Corner   ``core_clk``, top's registers  ``core_clk``, partitions'      ``reg_clk``
-         (ps, mean and range)           registers (ps, range)          (ps, mean)
+         (ps, mean and range)           clock pins (ps, range)         (ps, mean)
 ======== ============================== ============================== ==================
-slow     361.5 (352.1 to 372.0)         357.5 to 383.6                 118.2
-typical  268.3 (257.7 to 280.2)         261.2 to 287.8                 86.1
-fast     216.4 (204.8 to 230.2)         208.8 to 238.6                 68.4
+slow     344.6 (330.7 to 353.5)         150.5 to 203.1                 112.7
+typical  257.3 (246.2 to 263.3)         114.2 to 153.1                 82.0
+fast     209.2 (198.7 to 216.3)         95.0 to 125.3                  65.1
 ======== ============================== ============================== ==================
 
 
@@ -337,17 +327,19 @@ partition and the top together to stay within 3%. The figures below are
 sign-off's, at the typical corner with the workload's power.
 
 =================== ================================ ================================
-Level               960 MHz (*Second sign-off pass*)  1.0 GHz (*First ECO round of the
-                                                      1.0 GHz revision*)
+Level               960 MHz                          1.0 GHz
 =================== ================================ ================================
-``mcf_cache``       0.419% (0.5% allowed)            0.433%
+``mcf_cache``       0.480% (0.5% allowed)            0.495%
 ``mcf_filter``      0.375% (0.5% allowed)            0.393%
-``mcf_top``         2.365% (2.5% allowed)            2.365%
-cache and top       2.78% (3% allowed)               not run
+``mcf_top``         2.299% (2.5% allowed)            2.365%
+cache and top       2.78% (3% allowed)               2.86%
 =================== ================================ ================================
 
-The drop split of the 1.0 GHz databases was not run. By the figures above it
-comes to 2.80%.
+The figures are those of the run records *Third sign-off pass: the SRAMs'
+supply vias* and *Second ECO round of the 1.0 GHz revision*. The cache's drop
+at 1.0 GHz lies 0.005 points under its share. Its worst point is at a tag
+SRAM, where several straps end on a pin and keep one row of cuts (see the
+first of those records).
 
 
 The 1.0 GHz revision
@@ -396,34 +388,37 @@ did. ``make signoff-eco-LEVEL`` runs the check.
 
 Each round leaves ``round_N.odb``, ``.def``, ``.v`` and ``.spef`` and its log
 in ``build/eco/LEVEL/``. Its WNS, TNS, hold and count of changed cells go into
-a run record in ``runs/``, as *First ECO round of the 1.0 GHz revision* shows
-for the first round, and into the table of runs.
+a run record in ``runs/`` and into the table of runs. On the handed base
+databases one round changed no cell at any level (run record *Second ECO
+round of the 1.0 GHz revision*), because the base flow already repairs setup
+at 1.0 GHz and the round found no path under its margin.
 
 ======================== ======================== ======================== ===================
-Level                    Changed cells, round 1   Share of the base (4%    Record
+Level                    Changed cells, round 1   Share of the base (4%    SLVT share
                                                   at most)
 ======================== ======================== ======================== ===================
-``mcf_cache``            0                        0.00%                    *First ECO round of
-                                                                           the 1.0 GHz
-                                                                           revision*
-``mcf_filter``           0                        0.00%                    same
-``mcf_top``              14 (one of them SLVT)    0.06%                    same
+``mcf_cache``            0                        0.00%                    0%
+``mcf_filter``           0                        0.00%                    0%
+``mcf_top``              0                        0.00%                    0%
 ======================== ======================== ======================== ===================
 
 
 Open items
 ----------
 
-- The top's DRC rule M4.W.3 stands pending in both revisions as a fault of the
-  sign-off command, described under Sign-off status.
-- The 1.0 GHz top has had no whole sign-off run since its pending row was
-  widened, so its recorded verdict is FAIL.
-- The layouts that were handed so far predate the change of the SRAMs'
-  M4 to M5 supply vias. The hand-off must be made again from the layouts that
-  are signed off after it.
-- The drop split of the 1.0 GHz databases has not been run.
+- The design is 187,971 placed cells against the first estimate of 108,000.
+  The corrected plan and its cause are in the specification, under Measured
+  figures.
+- The cache's static drop at 1.0 GHz, 0.495%, leaves almost nothing of its
+  0.5% share.
 - The SRAMs are timed by typical views with a derate, and have no layout in
   the GDS.
-- The top's timing models are written with the driving cell of its
-  constraints on every input, the clock port included, since the top's SDC
-  does not leave it out as the partitions' do.
+- Three mutants of the cache and three of the top survive. They are described
+  in the run records *Mutants of the stream cache and the top after new bench
+  cases* and *Stream-cache mutant 3 and a case for the queue search*, with
+  the reason that no port-level test shows them.
+- The timing check of the hand-off failed one of its 114 comparisons at
+  1.0 GHz: the cache's worst register path in ``func`` at the slow corner
+  reads 76.2 ps in the router against sign-off's 77.8 ps, 1.6 ps apart where
+  the check allows 1 ps between the two timers on register paths. The
+  cause has not been looked into.
