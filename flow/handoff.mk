@@ -8,6 +8,7 @@ HANDOFF_REVISIONS = 960mhz 1ghz
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_ECO_SCRIPTS = eco/eco.mk eco/round.tcl
+STA ?= sta
 
 # $(call handoff_layouts,REVISION), $(call handoff_run,REVISION,LEVEL) and so on
 handoff_layouts = $(if $(filter 1ghz,$1),$(ECO_BUILD),$(BUILD))
@@ -22,7 +23,8 @@ handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$1_$(mode)_%.
 handoff_files = $1.gds $1.lef $(HANDOFF_CORNERS:%=$1_%.lib) $1.v $1_sim.v $1_scan.txt $1_pins.txt \
     $(HANDOFF_CORNERS:%=$1_%.spef) $(call handoff_sdcs,$1)
 
-.PHONY: handoff $(HANDOFF_REVISIONS:%=handoff-%) check-handoff-sdc check-handoff-timing check-handoff-pins
+.PHONY: handoff $(HANDOFF_REVISIONS:%=handoff-%) check-handoff-sdc check-handoff-timing check-handoff-pins \
+    check-handoff-timing-bad
 
 handoff: $(HANDOFF_REVISIONS:%=handoff-%) check-handoff-pins
 
@@ -82,8 +84,8 @@ $(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).paths: $(call handoff_run,$1,$2)/report.
 	@mkdir -p $$(@D)
 	@python3 scripts/check_handoff_timing.py paths --report $$< --mode $(mode) --corner $(corner) --out $$@
 
-# Constraints as sign-off reads them, timed and written out
-$(HANDOFF_DIR)/$1/$2/$2_$(mode)_$(corner).sdc $(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).signoff.tsv &: \
+# Constraints as sign-off reads them, timed and written out by the router
+$(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).router.sdc $(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).signoff.tsv &: \
     $(call handoff_layouts,$1)/$2/final.def $(HANDOFF_DIR)/$1/$2/$2_$(corner).spef constraints/$2.sdc \
     $(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).paths flow/handoff_timing.tcl \
     $(foreach p,$(call handoff_partitions,$2),$(call handoff_layouts,$1)/$p/$p_$(corner).lib $(call handoff_layouts,$1)/$p/$p.lef)
@@ -93,9 +95,15 @@ $(HANDOFF_DIR)/$1/$2/$2_$(mode)_$(corner).sdc $(HANDOFF_WORK)/$1/$2/$(mode)_$(co
 	    HANDOFF_RUN=$(call handoff_run,$1,$2) HANDOFF_DEF=$(call handoff_layouts,$1)/$2/final.def \
 	    HANDOFF_LEFS="$(call handoff_lefs,$1,$2)" HANDOFF_LIBS="$(call handoff_libs,$1,$2,$(corner))" \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/$1/$2/$2_$(corner).spef HANDOFF_SDC=constraints/$2.sdc \
-	    HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$1/$2/$2_$(mode)_$(corner).sdc HANDOFF_PARTITIONS="$(call handoff_partitions,$2)" \
+	    HANDOFF_SDC_OUT=$(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).router.sdc HANDOFF_PARTITIONS="$(call handoff_partitions,$2)" \
 	    HANDOFF_PATHS=$(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).paths \
 	    HANDOFF_FIGURES=$(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).signoff.tsv)
+
+# The handed SDC: the router's, with the reference registers that sign-off chose
+$(HANDOFF_DIR)/$1/$2/$2_$(mode)_$(corner).sdc: $(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).router.sdc \
+    $(call handoff_run,$1,$2)/report.json scripts/handoff_sdc.py
+	@python3 scripts/handoff_sdc.py --written $$< --out $$@ \
+	    --applied $(call handoff_run,$1,$2)/timing/$(mode)/$(call handoff_tag,$(corner))/effective.sdc
 
 # The handed netlist, SDC and parasitics, timed alone
 $(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).handoff.tsv: $(HANDOFF_DIR)/$1/$2/$2.v $(HANDOFF_DIR)/$1/$2/$2_$(corner).spef \
@@ -107,6 +115,17 @@ $(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).handoff.tsv: $(HANDOFF_DIR)/$1/$2/$2.v $
 	    HANDOFF_SDC=$(HANDOFF_DIR)/$1/$2/$2_$(mode)_$(corner).sdc HANDOFF_PARTITIONS="$(call handoff_partitions,$2)" \
 	    HANDOFF_PATHS=$(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).paths \
 	    HANDOFF_FIGURES=$$@)
+
+# The same in OpenSTA, the engine of sign-off's timing check
+$(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).sta.tsv: $(HANDOFF_DIR)/$1/$2/$2.v $(HANDOFF_DIR)/$1/$2/$2_$(corner).spef \
+    $(HANDOFF_DIR)/$1/$2/$2_$(mode)_$(corner).sdc $(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).paths flow/handoff_sta.tcl \
+    $(foreach p,$(call handoff_partitions,$2),$(call handoff_layouts,$1)/$p/$p_$(corner).lib)
+	@LEVEL=$2 HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) HANDOFF_RUN=$(call handoff_run,$1,$2) \
+	    HANDOFF_NETLIST=$(HANDOFF_DIR)/$1/$2/$2.v HANDOFF_LIBS="$(call handoff_libs,$1,$2,$(corner))" \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/$1/$2/$2_$(corner).spef HANDOFF_SDC=$(HANDOFF_DIR)/$1/$2/$2_$(mode)_$(corner).sdc \
+	    HANDOFF_PATHS=$(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).paths HANDOFF_FIGURES=$$@ \
+	    $(STA) -no_splash -exit flow/handoff_sta.tcl > $(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).sta.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).sta.log; exit 1; }
 
 ))
 endef
@@ -151,13 +170,15 @@ endef
 # $(call handoff_run_line,REVISION,LEVEL,MODE,CORNER): one line of the comparison's list
 handoff_run_line = $2 $3 $4 $(call handoff_run,$1,$2) $(HANDOFF_WORK)/$1/$2/$3_$4.signoff.tsv \
     $(HANDOFF_WORK)/$1/$2/$3_$4.handoff.tsv $(HANDOFF_DIR)/$1/$2/$2_$3_$4.sdc \
-    $(call handoff_run,$1,$2)/timing/$3/$(call handoff_tag,$4)/effective.sdc$(handoff_newline)
+    $(call handoff_run,$1,$2)/timing/$3/$(call handoff_tag,$4)/effective.sdc \
+    $(HANDOFF_WORK)/$1/$2/$3_$4.sta.tsv$(handoff_newline)
 handoff_run_lines = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     $(call handoff_run_line,$1,$(level),$(mode),$(corner)))))
 
 define handoff_timing_check
 check-handoff-timing-$1: $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-    $(HANDOFF_WORK)/$1/$(level)/$(mode)_$(corner).signoff.tsv $(HANDOFF_WORK)/$1/$(level)/$(mode)_$(corner).handoff.tsv)))
+    $(HANDOFF_WORK)/$1/$(level)/$(mode)_$(corner).signoff.tsv $(HANDOFF_WORK)/$1/$(level)/$(mode)_$(corner).handoff.tsv \
+    $(HANDOFF_WORK)/$1/$(level)/$(mode)_$(corner).sta.tsv)))
 	$$(file > $(HANDOFF_WORK)/$1/runs.txt,$$(call handoff_run_lines,$1))
 	@python3 scripts/check_handoff_timing.py compare --runs $(HANDOFF_WORK)/$1/runs.txt --out $(HANDOFF_DIR)/$1/timing.txt
 endef
@@ -166,3 +187,18 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_timing_check,$(rev
 .PHONY: $(HANDOFF_REVISIONS:%=check-handoff-timing-%)
 
 check-handoff-timing: $(HANDOFF_REVISIONS:%=check-handoff-timing-%)
+
+# The comparison and the SDC writer fail on a faulty case
+HANDOFF_TIMING_BAD = tests/cases/handoff_timing_bad
+
+check-handoff-timing-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/check_handoff_timing.py compare --runs $(HANDOFF_TIMING_BAD)/runs.txt \
+	    --out $(CHECKS_DIR)/handoff_timing_bad.txt > $(CHECKS_DIR)/handoff_timing_bad.log 2>&1; status=$$?; \
+	$(call checks_expect_failure,$(CHECKS_DIR)/handoff_timing_bad.log,the faulty hand-off timing case,\
+	    "handed.SDC.counts.from" "setup:.OpenSTA.reads" "worst.setup:.OpenSTA.reads")
+	@python3 scripts/handoff_sdc.py --written $(HANDOFF_TIMING_BAD)/two_references.sdc \
+	    --applied $(HANDOFF_TIMING_BAD)/run/applied.sdc --out $(CHECKS_DIR)/two_references.sdc \
+	    > $(CHECKS_DIR)/handoff_sdc_bad.log 2>&1; status=$$?; \
+	$(call checks_expect_failure,$(CHECKS_DIR)/handoff_sdc_bad.log,an SDC with two reference registers for one clock,\
+	    "counts.from.2.reference.pins")

@@ -16,6 +16,10 @@ MIN_KINDS = ("hold", "output_hold", "removal")
 # the router takes for setup, where sign-off's timer takes the late one.
 REGISTER_GAP_PS = 1.0
 ROUNDING_PS = 0.001
+# OpenSTA, the engine of sign-off's timing check, reads the handed files alike: its
+# figures may differ from the report's by the rounding of the report's items, whose
+# slack has five significant digits in ns.
+STA_ROUNDING_PS = 0.1
 
 
 def fail(message):
@@ -118,7 +122,6 @@ def sdc_lines(path, scale):
         found = re.search(r"-reference_pin \[get_pins \{([^}]*)\}\]", line)
         if found:
             references.add(found.group(1))
-            line = line.replace(found.group(0), "-reference_pin REFERENCE")
         words = line.split()
         command = words[0]
         for index, word in enumerate(words):
@@ -139,21 +142,26 @@ def compare(args):
     arrival_rows = []
     with open(args.runs) as file:
         runs = [line.split() for line in file if line.strip()]
-    for level, mode, corner, run, signoff_figures, handoff_figures, sdc, effective in runs:
+    sta_rows = []
+    for level, mode, corner, run, signoff_figures, handoff_figures, sdc, effective, sta_figures in runs:
         tag = CORNER_TAGS[corner]
         report = load_report(f"{run}/report.json")
         items = report_items(report, f"{run}/report.json", mode, tag)
         signoff = read_figures(signoff_figures)
         handoff = read_figures(handoff_figures)
+        sta = read_figures(sta_figures)
 
-        # Written SDC against the constraints as sign-off reads them, in the router
-        same = signoff["worst"].keys() == handoff["worst"].keys() and all(
-            abs(signoff["worst"][name][0] - handoff["worst"][name][0]) <= ROUNDING_PS
-            and abs(signoff["tns"][name] - handoff["tns"][name]) <= ROUNDING_PS for name in ("setup", "hold"))
-        same = same and signoff["path"] == handoff["path"] and signoff["unannotated"] == handoff["unannotated"]
+        # Handed SDC against the constraints as sign-off reads them, in the router. The
+        # handed file counts port budgets from sign-off's reference registers, the
+        # router's session from its own, so only register paths compare here.
+        register_items = [kind for kind, (slack, start, end) in items.items() if "/" in start and "/" in end]
+        same = signoff["unannotated"] == handoff["unannotated"] and all(
+            signoff["path"].get(kind) is not None and handoff["path"].get(kind) is not None
+            and abs(signoff["path"][kind] - handoff["path"][kind]) <= ROUNDING_PS for kind in register_items)
         if not same:
             failed += 1
-            print(f"FAIL {level} {mode} {corner}: the written SDC times otherwise than the constraints read as sign-off reads them")
+            print(f"FAIL {level} {mode} {corner}: the handed SDC times register paths otherwise than "
+                  f"the constraints read as sign-off reads them")
 
         # Written SDC against what sign-off's run applied
         written, written_references = sdc_lines(sdc, 0.001)
@@ -166,8 +174,35 @@ def compare(args):
                   f"from the written SDC, {len(extra)} beyond them")
             for line in (missing + extra)[:5]:
                 print(f"  {line[:160]}")
+        if written_references != applied_references:
+            failed += 1
+            print(f"FAIL {level} {mode} {corner}: the handed SDC counts from {sorted(written_references)}, "
+                  f"sign-off from {sorted(applied_references)}")
         sdc_rows.append((level, mode, corner, len(written), ", ".join(sorted(written_references)),
                          ", ".join(sorted(applied_references))))
+
+        # OpenSTA on the handed netlist, SDC and SPEF against sign-off, item by item and worst against worst
+        if sta["unannotated"] != handoff["unannotated"]:
+            failed += 1
+            print(f"FAIL {level} {mode} {corner}: OpenSTA finds {sta['unannotated']} unannotated drivers, "
+                  f"the router {handoff['unannotated']}")
+        for kind, (slack, start, end) in sorted(items.items()):
+            figure = sta["path"].get(kind)
+            passed = figure is not None and abs(figure - slack) <= STA_ROUNDING_PS
+            if not passed:
+                failed += 1
+                print(f"FAIL {level} {mode} {corner} {kind}: OpenSTA reads {figure} ps, sign-off {slack:.1f} ps")
+            sta_rows.append((level, mode, corner, kind, slack, figure, "PASS" if passed else "FAIL"))
+        for name in ("setup", "hold"):
+            value = report.get("figures", {}).get(f"{name}_slack_{mode}_{tag}_ns")
+            if not isinstance(value, (int, float)):
+                continue
+            figure = sta["worst"][name][0]
+            passed = abs(figure - value * 1000) <= STA_ROUNDING_PS
+            if not passed:
+                failed += 1
+                print(f"FAIL {level} {mode} {corner} worst {name}: OpenSTA reads {figure} ps, sign-off {value * 1000:.1f} ps")
+            sta_rows.append((level, mode, corner, f"worst {name}", value * 1000, figure, "PASS" if passed else "FAIL"))
 
         # Router against sign-off, path by path and worst against worst
         spread = max([late - early for early, late in handoff["reference"].values()], default=0.0)
@@ -212,7 +247,16 @@ def compare(args):
     for level, mode, corner, kind, slack, router, difference, gap, result in rows:
         out.write(f"{level:<11}{mode:<6}{corner:<8}{kind:<15}{slack:>10.1f}{router:>10.1f}"
                   f"{difference:>9.1f}{gap:>9.1f}  {result}\n")
-    out.write("\nWritten SDC against the run's applied constraints\n\n")
+    out.write("\nThe handed files in OpenSTA\n\n"
+              "Slack in ps. OpenSTA, the engine of sign-off's timing check, times the handed\n"
+              f"netlist, SDC and SPEF. Each figure may differ from sign-off's by {STA_ROUNDING_PS:.1f} ps, the\n"
+              "rounding of the report's items.\n\n")
+    out.write(f"{'level':<11}{'mode':<6}{'corner':<8}{'item':<15}{'sign-off':>10}{'OpenSTA':>10}{'diff':>9}  result\n")
+    for level, mode, corner, kind, slack, figure, result in sta_rows:
+        shown = "none" if figure is None else f"{figure:.1f}"
+        difference = "" if figure is None else f"{figure - slack:.2f}"
+        out.write(f"{level:<11}{mode:<6}{corner:<8}{kind:<15}{slack:>10.1f}{shown:>10}{difference:>9}  {result}\n")
+    out.write("\nHanded SDC against the run's applied constraints\n\n")
     for level, mode, corner, count, written, applied in sdc_rows:
         out.write(f"{level} {mode} {corner}: {count} lines, reference {written}"
                   f"{'' if written == applied else f' (sign-off chose {applied})'}\n")
@@ -222,7 +266,7 @@ def compare(args):
     out.close()
     with open(args.out) as file:
         print(file.read(), end="")
-    checked = len(rows)
+    checked = len(rows) + len(sta_rows)
     if failed:
         print(f"FAIL {failed} comparisons failed, see {args.out}")
         sys.exit(1)
@@ -240,7 +284,7 @@ def main():
     both = commands.add_parser("compare")
     both.add_argument("--runs", required=True, help="lines of level, mode, corner, run folder, "
                       "figures as sign-off reads the constraints, figures with the written SDC, "
-                      "written SDC, the run's applied SDC")
+                      "written SDC, the run's applied SDC, figures of the handed files in OpenSTA")
     both.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.command == "paths":

@@ -22,11 +22,11 @@ checks_spef = $(if $(filter %final.def,$(call checks_layout,$1)),$(wildcard $(BU
 
 .PHONY: check-slvt $(LEVELS:%=check-slvt-%) check-slvt-bad check-port-skew check-port-skew-bad \
     check-ir-split check-ir-split-bad check-channels-bad checks checks-bad \
-    check-sdc-standalone-bad
+    check-sdc-standalone-bad check-handoff-timing-bad
 
 checks: check-slvt check-port-skew check-ir-split
 checks-bad: check-slvt-bad check-channels-bad check-port-skew-bad check-ir-split-bad \
-    check-sdc-standalone-bad
+    check-sdc-standalone-bad check-handoff-timing-bad
 
 # $(call checks_expect_failure,LOG,WHAT,MESSAGES): after a check's status, it must have failed with each message
 checks_expect_failure = if [ $$status -eq 0 ]; then echo "$2 passed the check"; exit 1; fi; \

@@ -1,0 +1,2 @@
+create_clock -name core_clk -period 1.000000 [get_ports {core_clk}]
+set_input_delay 0.300000 -clock [get_clocks {core_clk}] -max -add_delay -reference_pin [get_pins {r2/CLK}] [get_ports {in1}]
