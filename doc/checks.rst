@@ -100,28 +100,37 @@ Hand-off timing
 ---------------
 
 The SDC of each level, mode and corner is written in a router session that
-reads the level's constraints as sign-off reads them. The check then shows
-three things for both revisions.
+reads the level's constraints as sign-off reads them. Every port budget counts
+from one register near the mean clock arrival, which the constraints choose in
+the session that reads them, and the two timers choose different registers.
+``scripts/handoff_sdc.py`` therefore puts into the handed SDC the register of
+each clock that the sign-off run applied, and fails when a clock counts from
+more than one. The check then shows four things for both revisions.
 
-- The same session's timing, and a second session on the handed netlist with
-  the written SDC, agree to 0.001 ps in worst slack and TNS for setup and hold,
-  in the parasitic annotation and in the slack of each path that sign-off
-  named.
-- The written SDC holds the same lines as the constraints that sign-off's run
-  applied (its ``effective.sdc``), times taken to ns, but for the register that
-  port budgets count from. The two timers pick different registers near the
-  mean arrival.
-- Each path that sign-off named for setup, output setup, recovery, hold and
-  output hold, and the run's worst setup and hold of each mode and corner, lie
-  within the gap between the timers of sign-off's figure. That gap is 1 ps on
-  a path between registers. A path to or from a port counts from the
-  reference register, whose early arrival with reconvergence credit the router
-  takes for setup where sign-off's timer takes the late one, so there it is
-  that register's spread between early and late arrival plus 1 ps.
+- A second router session on the handed netlist with the handed SDC agrees
+  with the first to 0.001 ps in the slack of each register path that sign-off
+  named, and in the parasitic annotation.
+- The handed SDC holds the same lines as the constraints that sign-off's run
+  applied (its ``effective.sdc``), times taken to ns, reference registers
+  included.
+- In the router, each path that sign-off named for setup, output setup,
+  recovery, hold and output hold, and the run's worst setup and hold of each
+  mode and corner, lie within the gap between the timers of sign-off's figure.
+  That gap is 1 ps on a path between registers. A path to or from a port
+  counts from the reference register, whose early arrival with reconvergence
+  credit the router takes for setup where sign-off's timer takes the late one,
+  so there it is that register's spread between early and late arrival plus
+  1 ps.
+- In OpenSTA (``sta``), the timer of sign-off's timing check, the handed
+  netlist, SDC and SPEF give each of those paths and worst figures within
+  0.1 ps of sign-off's, the rounding of the report's items, with the same
+  count of unannotated drivers as the router.
 
 A figure or report line that the check cannot read fails it. Sign-off's own
 copies of the kit's sequential Liberty are read from its run folder, so that
-both timers see the same cells.
+both timers see the same cells. The run record *Hand-off timing: the gap on
+the cache's register path, and the handed SDC* gives the cause of the one
+router comparison that misses its 1 ps.
 
 Faulty cases
 ------------
@@ -143,6 +152,10 @@ Case                   Fault                                        Failure requ
                        variable, sources the sign-off helper, and
                        runs ``exec``, ``open``, ``glob`` and
                        ``file``
+``handoff_timing_bad`` a handed SDC that counts from another        ``handed SDC counts from`` and both
+                       register than sign-off, OpenSTA figures      ``OpenSTA reads`` lines; and ``counts from
+                       0.6 ps below sign-off's, and an SDC whose    2 reference pins`` from the SDC writer
+                       clock has two reference registers
 ====================== ============================================ ===========================================
 
 Results

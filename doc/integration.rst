@@ -69,9 +69,15 @@ clocks, the parasitics read after the constraints, and on-chip variation
 analysis. That register is chosen at each corner, which is why each corner has
 a file, and the three files of a mode differ in that name alone. The router
 and sign-off's timer choose different registers, whose arrivals lie within a
-fraction of a picosecond of each other. The check behind these files and the
-gap between the two timers are in *Checks of the layout targets*, under
-Hand-off timing, and in the run record *First hand-off of both revisions*.
+fraction of a picosecond of each other, so each handed file names the
+register that the sign-off run chose (``scripts/handoff_sdc.py``) and lists
+both choices in its header. In OpenSTA, the timer of sign-off's timing check,
+the handed netlist, SDC and SPEF give every slack that sign-off reported
+within 0.1 ps. The router's own timer reads register paths up to 1.6 ps
+apart from sign-off's, from its delay calculation. The check behind these
+files is in *Checks of the layout targets*, under Hand-off timing, and in the
+run records *First hand-off of both revisions* and *Hand-off timing: the gap
+on the cache's register path, and the handed SDC*.
 
 
 Sign-off status
@@ -417,8 +423,10 @@ Open items
   in the run records *Mutants of the stream cache and the top after new bench
   cases* and *Stream-cache mutant 3 and a case for the queue search*, with
   the reason that no port-level test shows them.
-- The timing check of the hand-off failed one of its 114 comparisons at
-  1.0 GHz: the cache's worst register path in ``func`` at the slow corner
-  reads 76.2 ps in the router against sign-off's 77.8 ps, 1.6 ps apart where
-  the check allows 1 ps between the two timers on register paths. The
-  cause has not been looked into.
+- The timing check of the hand-off fails one of the router's 114
+  comparisons at 1.0 GHz: the cache's worst register path in ``func`` at the
+  slow corner reads 76.2 ps in the router against sign-off's 77.8 ps, 1.6 ps
+  apart where the check allows 1 ps between the two timers on register paths.
+  The cause is the router's delay calculation, about 0.1 ps a stage over the
+  path's 15 stages and 0.7 ps at one net. OpenSTA reads 77.75 ps on the same
+  handed files.
