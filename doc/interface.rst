@@ -99,6 +99,10 @@ streams, caches, hits and misses. A word is held stable while ``pred_valid``
 is high and ``pred_ready`` low. The fetcher never lowers ``pred_valid``
 before the word is taken.
 
+While ``pred_valid`` is low, ``pred_data`` carries no word and need not equal
+the last one, but it does not change from one cycle to the next, so the idle
+port does not toggle. This holds from the first word after a core reset on.
+
 Reference pictures in memory
 ----------------------------
 

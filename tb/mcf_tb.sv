@@ -628,6 +628,27 @@ module mcf_tb;
   assert property (word_held)
     else fail("prediction word changed or withdrawn before pred_ready");
 
+  // Idle pred_data, from the first word after a core reset on
+  logic [PRED_DATA_BITS-1:0] idle_data = '0;
+  bit idle_before = 1'b0;
+  bit word_since_reset = 1'b0;
+
+  always @(posedge core_clk)
+    if (core_rst_n !== 1'b1) begin
+      word_since_reset = 1'b0;
+      idle_before = 1'b0;
+    end else if (core_reset_done) begin
+      if (pred_valid === 1'b1) begin
+        word_since_reset = 1'b1;
+        idle_before = 1'b0;
+      end else if (word_since_reset) begin
+        if (idle_before && pred_data !== idle_data)
+          fail($sformatf("pred_data changed from %h to %h while pred_valid was low", idle_data, pred_data));
+        idle_data = pred_data;
+        idle_before = 1'b1;
+      end
+    end
+
   assert property (address_held)
     else fail("read address changed or withdrawn before arready");
 
