@@ -419,10 +419,11 @@ Open items
   0.5% share.
 - The SRAMs are timed by typical views with a derate, and have no layout in
   the GDS.
-- Three mutants of the cache and three of the top survive. They are described
-  in the run records *Mutants of the stream cache and the top after new bench
-  cases* and *Stream-cache mutant 3 and a case for the queue search*, with
-  the reason that no port-level test shows them.
+- Three mutants of the cache, three of the top and four of the filter
+  survive. They are described in the run records *Mutants of the stream cache
+  and the top after new bench cases*, *Stream-cache mutant 3 and a case for
+  the queue search* and *Mutants of the filter array*, with the reason that no
+  port-level test shows them.
 - The timing check of the hand-off fails one of the router's 114
   comparisons at 1.0 GHz: the cache's worst register path in ``func`` at the
   slow corner reads 76.2 ps in the router against sign-off's 77.8 ps, 1.6 ps
