@@ -143,4 +143,7 @@ Not run
 The lock check was left out of that run, since the locked limits are not
 beside this working copy. Coverage, the gate-level runs and the four-state simulator were
 not run with the new check. The cache's and the top's benches carry the same
-check, and their bench and mutants checks were not run again.
+check. ``signoff run signoff/mcf_top.toml -j 4 --only design,bench`` passed at
+``a4eff21``, again with a note that its runs took 42 s. The cache's bench
+check, whose runs are the same twelve on the same RTL, and the mutants checks
+of the cache and the top were not run again.
