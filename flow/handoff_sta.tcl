@@ -34,7 +34,9 @@ set sta_gated_clock_checks_enabled 1
 # A load set after the parasitics is timed wrongly until they are read again.
 read_spef $spef
 
-set out [open $::env(HANDOFF_FIGURES) w]
+# Written under another name first, so that a make running beside this one
+# never takes a half-written file for a finished one
+set out [open $::env(HANDOFF_FIGURES).part w]
 puts $out "level\t$level\t$mode\t$corner"
 puts $out "sdc\t$::env(HANDOFF_SDC)"
 puts $out "spef\t$spef"
@@ -95,4 +97,5 @@ foreach line [split [read $file] \n] {
 }
 close $file
 close $out
+file rename -force $::env(HANDOFF_FIGURES).part $::env(HANDOFF_FIGURES)
 puts "figures of $level $mode $corner in $::env(HANDOFF_FIGURES)"

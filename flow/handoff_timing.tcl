@@ -63,7 +63,9 @@ if {[info exists ::env(HANDOFF_SDC_OUT)]} {
 }
 
 # Figures, in ps
-set out [open $::env(HANDOFF_FIGURES) w]
+# Written under another name first, so that a make running beside this one
+# never takes a half-written file for a finished one
+set out [open $::env(HANDOFF_FIGURES).part w]
 puts $out "level\t$level\t$mode\t$corner"
 puts $out "sdc\t$::env(HANDOFF_SDC)"
 puts $out "spef\t$spef"
@@ -165,4 +167,5 @@ if {[info exists references]} {
   }
 }
 close $out
+file rename -force $::env(HANDOFF_FIGURES).part $::env(HANDOFF_FIGURES)
 puts "figures of $level $mode $corner in $::env(HANDOFF_FIGURES)"
