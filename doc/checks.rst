@@ -22,8 +22,10 @@ and the top together
 Cells changed by the ECO rounds 4% of a level's standard cells   ``check-eco-changes``        ``check_eco_changes.py``
 Handed SDC stands alone         no variable, environment, file   ``check-handoff-sdc``        ``check_sdc_standalone.py``
                                 or other command
-Handed SDC and SPEF against     sign-off's slack, within the     ``check-handoff-timing``     ``handoff_timing.tcl`` and
-sign-off                        gap between the timers                                        ``check_handoff_timing.py``
+Handed SDC and SPEF against     sign-off's slack, within the     ``check-handoff-timing``     ``handoff_timing.tcl``,
+sign-off                        gap between the timers, and                                   ``handoff_sta.tcl``,
+                                within 0.1 ps in OpenSTA                                      ``handoff_sdc.py`` and
+                                                                                              ``check_handoff_timing.py``
 =============================== ================================ ============================ =========================
 
 Each check takes the latest layout of a level: ``final.def`` with
@@ -162,7 +164,7 @@ Results
 -------
 
 The checks were run on every level's ``final.def`` with its extracted
-parasitics in the release run of ``2237c85`` (``runs/release_1.rst``). The
+parasitics in the release run of ``3618377`` (``runs/release_1_0.rst``). The
 SRAMs are timed by their typical views at every corner.
 
 The port-register check passed all 39 comparisons. At the slow corner the
@@ -173,5 +175,5 @@ register lies 42.1 ps from the mean (``u_axi_master.m_axi_rready`` against
 revisions (36,466 standard cells of the cache, 17,049 of the filter and 25,058
 of the top), and the ECO round changed no cell at any level. The drop split is
 2.78% for the base revision and 2.86% for the 1.0 GHz one. The hand-off timing
-comparison failed one of 114 comparisons at 1.0 GHz, as the run record
-describes.
+check passed all 228 OpenSTA comparisons within 0.05 ps, and failed one of
+the router's 114 comparisons at 1.0 GHz, as the run record describes.

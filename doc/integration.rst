@@ -85,7 +85,7 @@ Sign-off status
 
 Each level of each revision has had a whole sign-off run, under the release
 bars, on the layout that is handed, in one ``make signoff`` from a clean
-checkout (run record *Release run of both revisions*). The manifest names
+checkout (run record *Release 1.0*). The manifest names
 each run and holds it to the DEF and GDS that it read. Setup and hold figures
 are in the specification, under Measured figures.
 
@@ -149,7 +149,7 @@ partition's own tree, so the table gives the arrival at those pins, and each
 partition's own tree adds its latency from its Liberty view. The SRAMs' clock
 pins hang on the register trees. Both revisions measure alike, since the ECO
 round left the clock tree as it was. The figures come from ``make
-check-handoff-timing`` in the run of *Release run of both revisions*.
+check-handoff-timing`` in the run of *Release 1.0*.
 
 ======== ============================== ============================== ==================
 Corner   ``core_clk``, top's registers  ``core_clk``, partitions'      ``reg_clk``

@@ -66,4 +66,10 @@ Record                      Commit   Level                      Stage      WNS (
 ``release_1.rst``           2237c85  ``mcf_cache``, 1.0 GHz     sign-off   +78       0         +7         0         0       5,887 + 6,071
 ``release_1.rst``           2237c85  ``mcf_filter``, 1.0 GHz    sign-off   +18       0         +9         0         0       2,515
 ``release_1.rst``           2237c85  ``mcf_top``, 1.0 GHz       sign-off   +26       0         +12        0         0       3,881 + 351
+``release_1_0.rst``         3618377  ``mcf_cache``              sign-off   +94       0         +7         0         0       5,887 + 6,071
+``release_1_0.rst``         3618377  ``mcf_filter``             sign-off   +60       0         +9         0         0       2,515
+``release_1_0.rst``         3618377  ``mcf_top``                sign-off   +53       0         +12        0         0       3,881 + 351
+``release_1_0.rst``         3618377  ``mcf_cache``, 1.0 GHz     sign-off   +78       0         +7         0         0       5,887 + 6,071
+``release_1_0.rst``         3618377  ``mcf_filter``, 1.0 GHz    sign-off   +18       0         +9         0         0       2,515
+``release_1_0.rst``         3618377  ``mcf_top``, 1.0 GHz       sign-off   +26       0         +12        0         0       3,881 + 351
 ==========================  =======  =========================  =========  ========  ========  =========  ========  ======  =============

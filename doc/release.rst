@@ -1,0 +1,86 @@
+Release 1.0
+===========
+
+Release 1.0 of the reference fetcher is commit ``3618377``. Its release run
+built every level from synthesis to GDS in a clean checkout with an empty
+build folder, signed off all six configurations under the release bars, and
+wrote the hand-off views of both revisions (run record *Release 1.0*). The
+RTL is that of the freeze at ``1129e15``.
+
+Both revisions share one floorplan, one pin plan and one routed layout. The
+1.0 GHz revision is the base revision's routed database after a timing ECO
+round, and at every level that round found nothing to change, so the two
+revisions hand the same cells and wires. Their netlists, GDS and timing
+models are equal, and so are their parasitics but for the date in the header.
+The constraints differ by the clock period and the port budgets at that
+period.
+
+Base revision, 960 MHz
+----------------------
+
+=============== ============ =========== ========== ======== ==========
+Level           Verdict      Setup (ps)  Hold (ps)  Drop     Power (mW)
+=============== ============ =========== ========== ======== ==========
+``mcf_cache``   SIGNOFF PASS +93.6       +6.7       0.480%   66.3
+``mcf_filter``  SIGNOFF PASS +59.7       +9.3       0.375%   5.2
+``mcf_top``     SIGNOFF PASS +53.2       +11.8      2.299%   281.5
+=============== ============ =========== ========== ======== ==========
+
+Setup is at the slow corner in ``func``, and hold the worst of both modes and
+corners. The drop is each level's own, and the levels together drop 2.78% of
+the supply, within the 3% per rail. Timed flat across the hierarchy, the
+block has +35.8 ps of setup and +7.1 ps of hold.
+
+ECO revision, 1.0 GHz
+---------------------
+
+=============== ============ =========== ========== ======== ==========
+Level           Verdict      Setup (ps)  Hold (ps)  Drop     Power (mW)
+=============== ============ =========== ========== ======== ==========
+``mcf_cache``   SIGNOFF PASS +77.8       +6.7       0.495%   68.2
+``mcf_filter``  SIGNOFF PASS +18.0       +9.3       0.393%   5.5
+``mcf_top``     SIGNOFF PASS +25.6       +11.8      2.365%   289.8
+=============== ============ =========== ========== ======== ==========
+
+The levels together drop 2.86%, and flat timing gives +12.7 ps of setup and
++7.1 ps of hold. The ECO round changed 0 cells at every level, against the 4%
+allowed, and no level uses SLVT cells.
+
+What is handed
+--------------
+
+For each revision and level, ``make handoff`` writes the GDS (the top with its
+partitions merged in), the LEF abstract, Liberty at the slow, typical and fast
+corners, the routed netlist with scan and a copy without physical-only cells,
+sign-off's SPEF for each corner, SDC for ``func`` and ``shift`` at each corner
+with every value resolved, the scan chains and the pin list. The 1.0 GHz
+folder also holds the ECO scripts. A manifest lists each file with its size
+and sha256, the commit, and the sign-off run and verdict that judged each
+layout. *Integration notes* describe the files and what the SoC must provide.
+
+Open in this release
+--------------------
+
+- The hand-off timing check fails one of the router's 114 comparisons at
+  1.0 GHz. The cache's worst register path in ``func`` at the slow corner
+  reads 76.2 ps in the router and 77.8 ps in sign-off, 1.6 ps apart where the
+  check allows 1 ps on register paths. The router's delay calculation limits
+  it, about 0.1 ps a stage over the path's 15 stages and 0.7 ps at one net. In
+  OpenSTA, the timer of sign-off's timing check, the handed files give every
+  sign-off slack within 0.05 ps. In the release run the check also failed once
+  on a figure file that a second make beside it had not finished, and it was
+  run again (run record *Release 1.0*).
+- The cache's static drop at 1.0 GHz is 0.495% against its 0.5% share. The
+  worst point is a tag SRAM whose straps end on its supply pins, where the vias
+  have one row of cuts.
+- The block has 187,971 placed cells against the first estimate of about
+  108,000. The flops set the count, and the specification's corrected plan is
+  140,942 cells at synthesis (*Measured figures* in the specification).
+- The SRAMs are timed by typical views with a derate, have no layout in the
+  GDS, and have no built-in self-test.
+- Mutants that no port-level test shows survive at the cache (10, 21, 28), the
+  filter (10, 92, 100, 103, 107) and the top (24, 97, 106). Every level passes
+  the mutants check's bars. After the release, a bench check that the idle
+  prediction port holds its value catches filter mutant 92, which takes the
+  filter's control mutants from 16 to 17 of 20 (run record *Mutants of the
+  filter array*).
