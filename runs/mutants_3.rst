@@ -145,5 +145,7 @@ beside this working copy. Coverage, the gate-level runs and the four-state simul
 not run with the new check. The cache's and the top's benches carry the same
 check. ``signoff run signoff/mcf_top.toml -j 4 --only design,bench`` passed at
 ``a4eff21``, again with a note that its runs took 42 s. The cache's bench
-check, whose runs are the same twelve on the same RTL, and the mutants checks
-of the cache and the top were not run again.
+check, whose runs are the same twelve on the same RTL, and the cache's mutants
+check were not run again. The top's mutants check ran in ``make ci`` in a
+fresh clone of ``0be92bc``, which carries the new check, and gave the same
+figures as before: 29 of 30 over all modules and 18 of 20 in control logic.
