@@ -155,6 +155,7 @@ include scripts/checks.mk
 include tb/gatelevel.mk
 include tb/bench.mk
 include eco/eco.mk
+include eco/first_error/first_error.mk
 include flow/handoff.mk
 
 # CI: every step runs, and the last line counts them

@@ -172,10 +172,31 @@ Address          Register   Mode Contents
 0x110            STATUS     RW   [0] axi_error: set by an error response, cleared
                                  by writing 1
 0x111            ERROR_INFO RO   [15:0] count of data beats with an error,
-                                 held at 0xFFFF; [21:16] ID of the latest;
-                                 cleared with ``STATUS.axi_error``
+                                 held at 0xFFFF; [21:16] ID of an error beat
+                                 (see below); cleared with ``STATUS.axi_error``
 others                           read as 0, writes ignored
 ================ ========== ==== ==================================================
+
+Which ID ``ERROR_INFO[21:16]`` holds depends on the revision:
+
+=========================================== ===========================================
+Design                                      ``ERROR_INFO[21:16]``
+=========================================== ===========================================
+960 MHz and 1.0 GHz revisions               ID of the latest error beat
+Tops of both with the first-error change    ID of the first error beat after a core
+                                            reset or a ``STATUS.axi_error`` clear
+=========================================== ===========================================
+
+In both, the field reads 0 after a core reset or a clear until an error beat
+arrives, and the count and ``STATUS`` behave alike. With the first-error
+change, later error beats raise the count but leave the ID alone, so software
+reads the root cause of a burst of errors. An error beat in the core cycle of
+a clear wins in both revisions: ``axi_error`` stays set, the count becomes 1,
+and the field takes that beat's ID. Because the clear is written in the
+``reg_clk`` domain, software cannot tell whether a beat that arrives close to
+the clear falls before or after it. A beat before the clear is counted and then
+cleared, so the register reads no error afterwards; a beat with or after the
+clear is the first one recorded.
 
 Bits of ``SIZE``, ``STATUS`` and ``ERROR_INFO`` that the table does not name
 read as 0. Picture width and height must be even and at least 16. A ``SIZE``
