@@ -143,3 +143,30 @@ check-sdc-standalone-bad:
 	cat $(CHECKS_DIR)/sdc_standalone_bad.txt; \
 	$(call checks_expect_failure,$(CHECKS_DIR)/sdc_standalone_bad.txt,the faulty SDC,"3: reads an environment variable" \
 	    "5: sources a file" "7: runs a program" "8: opens a file" "9: lists files" "10: reads the file system" "11: reads a variable")
+
+# Hold buffers of each routed level by the path they sit on, one line a buffer in LEVEL.tsv
+HOLD_BUFFERS_DIR = $(BUILD)/hold_buffers
+
+.PHONY: hold-buffers hold-buffers-bad
+
+hold-buffers: $(LEVELS:%=$(HOLD_BUFFERS_DIR)/%.txt)
+
+$(HOLD_BUFFERS_DIR)/%.txt: checks-rerun
+	@mkdir -p $(HOLD_BUFFERS_DIR)
+	@python3 scripts/hold_buffers.py $(BUILD)/$*/final.v --lef $(call check_lefs,$*) \
+	    --list $(HOLD_BUFFERS_DIR)/$*.tsv > $@.part; status=$$?; \
+	cat $@.part; if [ $$status -eq 0 ]; then mv $@.part $@; else rm -f $@.part; exit $$status; fi
+
+# A hold buffer that drives nothing, and one whose pins cannot be read
+HOLD_BUFFERS_BAD = tests/cases/hold_buffers_bad
+
+hold-buffers-bad:
+	@mkdir -p $(HOLD_BUFFERS_DIR)
+	@python3 scripts/hold_buffers.py $(HOLD_BUFFERS_BAD)/dangling.v --lef $(PHYS_LEFS) \
+	    > $(HOLD_BUFFERS_DIR)/bad_dangling.txt; status=$$?; \
+	cat $(HOLD_BUFFERS_DIR)/bad_dangling.txt; \
+	$(call checks_expect_failure,$(HOLD_BUFFERS_DIR)/bad_dangling.txt,the dangling buffer,"hold4: output net open_0 of hold4 drives nothing")
+	@python3 scripts/hold_buffers.py $(HOLD_BUFFERS_BAD)/unparsed.v --lef $(PHYS_LEFS) \
+	    > $(HOLD_BUFFERS_DIR)/bad_unparsed.txt; status=$$?; \
+	cat $(HOLD_BUFFERS_DIR)/bad_unparsed.txt; \
+	$(call checks_expect_failure,$(HOLD_BUFFERS_DIR)/bad_unparsed.txt,the unreadable buffer,"line 38: malformed pin")
