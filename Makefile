@@ -54,6 +54,9 @@ CLOCKS_mcf_top = core_clk reg_clk
 CLOCKS_mcf_cache = core_clk
 CLOCKS_mcf_filter = core_clk
 
+# Released layouts: the routed databases of each revision with their spare cells
+SPARES_BUILD = $(BUILD)/spares
+
 # Netlists and layouts handed between the steps
 SYNTH_NETLIST = $(BUILD)/$1/synth.v
 PLACED_NETLIST_mcf_cache ?= $(BUILD)/mcf_cache/placed.v
@@ -156,6 +159,7 @@ include tb/gatelevel.mk
 include tb/bench.mk
 include eco/eco.mk
 include eco/first_error/first_error.mk
+-include flow/spares.mk
 include flow/handoff.mk
 
 # CI: every step runs, and the last line counts them
