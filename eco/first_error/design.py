@@ -8,7 +8,6 @@ import os
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--design", required=True, help="frozen design description")
 parser.add_argument("--prefix", required=True, help="folder of the patched copy")
-parser.add_argument("--plusargs", action="append", default=[], help="bench run added to the frozen ones")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -16,9 +15,8 @@ design = json.load(open(args.design))
 prefix = os.path.normpath(args.prefix)
 design["files"] = [os.path.join(prefix, name) for name in design["files"]]
 design["bench"]["files"] = [os.path.join(prefix, name) for name in design["bench"]["files"]]
-design["bench"]["plusargs"] += args.plusargs
 for name in design["files"]:
     if not os.path.exists(name):
         raise SystemExit(f"design.py: {name} is missing from the patched copy")
 json.dump(design, open(args.out, "w"), indent=2)
-print(f"design.py: {len(design['files'])} RTL files and bench {design['bench']['files']} from {prefix}, runs added: {args.plusargs}")
+print(f"design.py: {len(design['files'])} RTL files and bench {design['bench']['files']} from {prefix}")
