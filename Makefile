@@ -56,6 +56,8 @@ CLOCKS_mcf_filter = core_clk
 
 # Released layouts: the routed databases of each revision with their spare cells
 SPARES_BUILD = $(BUILD)/spares
+RELEASE_LAYOUTS = $(SPARES_BUILD)/960mhz
+RELEASE_ECO_LAYOUTS = $(SPARES_BUILD)/1ghz
 
 # Netlists and layouts handed between the steps
 SYNTH_NETLIST = $(BUILD)/$1/synth.v
@@ -113,10 +115,12 @@ $(LEVELS:%=mutants-%): mutants-%:
 # Every step runs, and the last line counts them. Steps joined by + run side by
 # side, each sign-off run on SIGNOFF_SIDE_JOBS cores: the two partitions fit in
 # memory together, while the top's run takes most of it alone.
-SIGNOFF_STEPS ?= signoff-mcf_cache+signoff-mcf_filter signoff-mcf_top $(LEVELS:%=views-%) checks check-floorplan \
-    flat-timing gatelevel checks-bad flat-timing-bad check-gds-bad \
+SIGNOFF_STEPS ?= signoff-mcf_cache+signoff-mcf_filter signoff-mcf_top $(LEVELS:%=views-%) check-spares checks-release \
+    check-floorplan flat-timing gatelevel-release checks-bad flat-timing-bad check-gds-bad check-spares-bad \
     signoff-eco-mcf_cache+signoff-eco-mcf_filter signoff-eco-mcf_top $(LEVELS:%=views-eco-%) flat-timing-eco \
-    check-eco-changes check-eco-slvt check-eco-changes-bad handoff check-handoff-timing
+    check-eco-changes check-eco-slvt check-eco-changes-bad \
+    signoff-first-error signoff-eco-first-error check-metal-only check-metal-only-bad \
+    handoff check-handoff-timing
 
 signoff:
 	@mkdir -p $(BUILD)/signoff_steps
@@ -141,8 +145,22 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_SIDE_JOBS ?= $(shell expr \( $(SIGNOFF_JOBS) + 1 \) / 2)
 SIGNOFF_OPTIONS ?=
 
-$(LEVELS:%=signoff-%): signoff-%: $(BUILD)/%/final.gds
+$(LEVELS:%=signoff-%): signoff-%: $(RELEASE_LAYOUTS)/%/final.gds
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
+
+# The top is timed by its partitions' views at every corner
+signoff-mcf_top: $(foreach p,$(PARTITIONS),$(foreach corner,slow typical fast,$(RELEASE_LAYOUTS)/$p/$p_$(corner).lib))
+
+# Checks of the targets that sign-off does not measure, and the scan and reset
+# simulations, on the released layouts
+.PHONY: checks-release gatelevel-release
+
+checks-release: $(LEVELS:%=$(RELEASE_LAYOUTS)/%/final.def)
+	@$(MAKE) --no-print-directory checks CHECK_LAYOUTS=$(RELEASE_LAYOUTS)
+
+gatelevel-release: $(LEVELS:%=$(RELEASE_LAYOUTS)/%/final.v)
+	@$(MAKE) --no-print-directory gatelevel $(foreach level,$(LEVELS),NETLIST_$(level)=$(RELEASE_LAYOUTS)/$(level)/final.v \
+	    CHAINS_$(level)=$(BUILD)/$(level)/scan_chains.txt)
 
 # Reference model and layout steps, from their own makefiles
 ifneq ($(wildcard model/model.mk),)

@@ -77,18 +77,19 @@ $(ECO_BUILD)/$1/$1_fast.lib: $(ECO_BUILD)/$1/10_final.odb $(ECO_BUILD)/$1/final.
 
 eco-$1: $(ECO_BUILD)/$1/final.gds
 
-views-eco-$1: $(ECO_BUILD)/$1/final.gds $(ECO_BUILD)/$1/$1.lef $(ECO_BUILD)/$1/$1_typical.lib $(ECO_BUILD)/$1/$1_fast.lib
+views-eco-$1: $(RELEASE_ECO_LAYOUTS)/$1/final.gds $(RELEASE_ECO_LAYOUTS)/$1/$1.lef $(RELEASE_ECO_LAYOUTS)/$1/$1_typical.lib \
+    $(RELEASE_ECO_LAYOUTS)/$1/$1_fast.lib
 	@mkdir -p $(BUILD)/views/eco/$1
 	@for file in final.gds $1.lef $1_slow.lib $1_typical.lib $1_fast.lib final.v final.spef; do \
-	    cp $(ECO_BUILD)/$1/$$$$file $(BUILD)/views/eco/$1/; done
+	    cp $(RELEASE_ECO_LAYOUTS)/$1/$$$$file $(BUILD)/views/eco/$1/; done
 	@cp constraints/$1.sdc $(BUILD)/views/eco/$1/$1.sdc
 	@ls -l $(BUILD)/views/eco/$1
 
-signoff-eco-$1: $(ECO_BUILD)/$1/final.gds
+signoff-eco-$1: $(RELEASE_ECO_LAYOUTS)/$1/final.gds
 	$(SIGNOFF) run signoff/$1_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
-# Cells added, removed, resized or moved against the base database
-check-eco-changes-$1: $(ECO_BUILD)/$1/final.def
+# Cells added, removed, resized or moved against the base database, spares included
+check-eco-changes-$1: $(RELEASE_ECO_LAYOUTS)/$1/final.def
 	@python3 scripts/check_eco_changes.py --base $(BUILD)/$1/final.def --eco $$< --share 4
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_level,$(level))))
@@ -97,14 +98,14 @@ $(foreach level,$(LEVELS),$(eval $(call eco_level,$(level))))
 $(ECO_BUILD)/mcf_top/round_1.odb: $(foreach p,$(PARTITIONS),$(ECO_BUILD)/$p/$p.lef $(ECO_BUILD)/$p/$p_slow.lib $(ECO_BUILD)/$p/$p_fast.lib)
 $(ECO_BUILD)/mcf_top/final.gds: $(foreach p,$(PARTITIONS),$(ECO_BUILD)/$p/final.gds $(ECO_BUILD)/$p/$p.lef)
 
-# Sign-off of the top times the partitions at the typical corner too
-signoff-eco-mcf_top: $(foreach p,$(PARTITIONS),$(ECO_BUILD)/$p/$p_typical.lib)
+# Sign-off of the top times the partitions by their released views at every corner
+signoff-eco-mcf_top: $(foreach p,$(PARTITIONS),$(foreach corner,slow typical fast,$(RELEASE_ECO_LAYOUTS)/$p/$p_$(corner).lib))
 
 check-eco-changes: $(LEVELS:%=check-eco-changes-%)
 
-# SLVT share of the ECO databases
-check-eco-slvt:
-	@$(MAKE) --no-print-directory check-slvt $(foreach level,$(LEVELS),LAYOUT_$(level)=$(ECO_BUILD)/$(level)/final.def)
+# SLVT share of the released 1.0 GHz databases
+check-eco-slvt: $(LEVELS:%=$(RELEASE_ECO_LAYOUTS)/%/final.def)
+	@$(MAKE) --no-print-directory check-slvt CHECK_LAYOUTS=$(RELEASE_ECO_LAYOUTS)
 
 # A faulty ECO that changes 5 of 20 cells, which the check must fail at 4%
 ECO_CHANGES_BAD = tests/cases/eco_changes_bad
@@ -115,12 +116,12 @@ check-eco-changes-bad:
 	cat $(BUILD)/eco_changes_bad.txt; \
 	$(call checks_expect_failure,$(BUILD)/eco_changes_bad.txt,the faulty ECO,"changed 5 of 20")
 
-# Flat timing of the ECO databases at 1.0 GHz, each mode and corner in a session of its own
+# Flat timing of the released 1.0 GHz databases, each mode and corner in a session of its own
 ECO_FLAT_RUNS = $(FLAT_RUNS:%=flat-eco-%)
 
 .PHONY: flat-timing-eco $(ECO_FLAT_RUNS)
 
 flat-timing-eco: $(ECO_FLAT_RUNS)
 
-$(ECO_FLAT_RUNS): flat-eco-%: $(LEVELS:%=$(ECO_BUILD)/%/final.spef) scripts/flat_timing.tcl constraints/mcf_top.sdc
-	$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(BUILD)/flat/eco_$*.log,BUILD_DIR=$(ECO_BUILD) CORE_PERIOD=$(FAST_PERIOD))
+$(ECO_FLAT_RUNS): flat-eco-%: $(LEVELS:%=$(RELEASE_ECO_LAYOUTS)/%/final.spef) scripts/flat_timing.tcl constraints/mcf_top.sdc
+	$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(BUILD)/flat/eco_$*.log,BUILD_DIR=$(RELEASE_ECO_LAYOUTS) CORE_PERIOD=$(FAST_PERIOD))

@@ -1,24 +1,32 @@
-# Hand-off of both revisions, included by the Makefile
-# Views come from each level's routed layout, parasitics from the sign-off run that
-# judged it, and the constraints are written out per mode and corner in the router.
+# Hand-off of both revisions and of the top of each with the first-error change,
+# included by the Makefile
+# Views come from each level's routed layout with spares, parasitics from the sign-off
+# run that judged it, and the constraints are written out per mode and corner in the router.
+# A first-error revision holds only the changed top, whose partitions are those of its
+# base revision.
 
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(BUILD)/handoff_work
-HANDOFF_REVISIONS = 960mhz 1ghz
+HANDOFF_REVISIONS = 960mhz 1ghz 960mhz_first_error 1ghz_first_error
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_ECO_SCRIPTS = eco/eco.mk eco/round.tcl
+HANDOFF_FIRST_ERROR_SCRIPTS = $(FE_DIR)/first_error.mk $(FE_DIR)/rtl.patch $(FE_DIR)/eco.tcl
+handoff_scripts = $(if $(findstring first_error,$1),$(HANDOFF_FIRST_ERROR_SCRIPTS),$(if $(filter 1ghz,$1),$(HANDOFF_ECO_SCRIPTS)))
 STA ?= sta
 
-# $(call handoff_layouts,REVISION), $(call handoff_run,REVISION,LEVEL) and so on
-handoff_layouts = $(if $(filter 1ghz,$1),$(ECO_BUILD),$(BUILD))
-handoff_period = $(if $(filter 1ghz,$1),$(FAST_PERIOD),$(CORE_PERIOD))
-handoff_run = $(BUILD)/signoff/$2$(if $(filter 1ghz,$1),_eco)
+# $(call handoff_layouts,REVISION,LEVEL), $(call handoff_run,REVISION,LEVEL) and so on
+handoff_base = $(subst _first_error,,$1)
+handoff_changed = $(and $(findstring first_error,$1),$(filter mcf_top,$2))
+handoff_levels = $(if $(findstring first_error,$1),mcf_top,$(LEVELS))
+handoff_layouts = $(if $(call handoff_changed,$1,$2),$(FE_BUILD)/$(call handoff_base,$1),$(SPARES_BUILD)/$(call handoff_base,$1))
+handoff_period = $(if $(filter 1ghz%,$1),$(FAST_PERIOD),$(CORE_PERIOD))
+handoff_run = $(BUILD)/signoff/$2$(if $(filter 1ghz%,$1),_eco)$(if $(findstring first_error,$1),_first_error)
 handoff_tag = $(if $(filter slow,$1),SS,$(if $(filter fast,$1),FF,TT))
 handoff_partitions = $(if $(filter mcf_top,$1),$(PARTITIONS))
-handoff_lefs = $(PHYS_LEFS) $(MACRO_LEFS_$2) $(foreach p,$(call handoff_partitions,$2),$(call handoff_layouts,$1)/$p/$p.lef)
+handoff_lefs = $(PHYS_LEFS) $(MACRO_LEFS_$2) $(foreach p,$(call handoff_partitions,$2),$(call handoff_layouts,$1,$p)/$p/$p.lef)
 handoff_libs = $(call checks_cell_libs,$3) $(MACRO_LIBS_$2) \
-    $(foreach p,$(call handoff_partitions,$2),$(call handoff_layouts,$1)/$p/$p_$3.lib)
+    $(foreach p,$(call handoff_partitions,$2),$(call handoff_layouts,$1,$p)/$p/$p_$3.lib)
 handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=$1_$(mode)_%.sdc))
 handoff_files = $1.gds $1.lef $(HANDOFF_CORNERS:%=$1_%.lib) $1.v $1_sim.v $1_scan.txt $1_pins.txt \
     $(HANDOFF_CORNERS:%=$1_%.spef) $(call handoff_sdcs,$1)
@@ -42,20 +50,20 @@ endef
 define handoff_level
 HANDOFF_OUT_$1_$2 = $(addprefix $(HANDOFF_DIR)/$1/$2/,$(call handoff_files,$2))
 
-$(HANDOFF_DIR)/$1/$2/$2.gds: $(call handoff_layouts,$1)/$2/final.gds
+$(HANDOFF_DIR)/$1/$2/$2.gds: $(call handoff_layouts,$1,$2)/$2/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$1/$2/$2.v: $(call handoff_layouts,$1)/$2/final.v
+$(HANDOFF_DIR)/$1/$2/$2.v: $(call handoff_layouts,$1,$2)/$2/final.v
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_DIR)/$1/$2/$2.lef: $(call handoff_layouts,$1)/$2/$2.lef
+$(HANDOFF_DIR)/$1/$2/$2.lef: $(call handoff_layouts,$1,$2)/$2/$2.lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
 $(foreach corner,$(HANDOFF_CORNERS),
-$(HANDOFF_DIR)/$1/$2/$2_$(corner).lib: $(call handoff_layouts,$1)/$2/$2_$(corner).lib
+$(HANDOFF_DIR)/$1/$2/$2_$(corner).lib: $(call handoff_layouts,$1,$2)/$2/$2_$(corner).lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
@@ -66,14 +74,14 @@ $(HANDOFF_DIR)/$1/$2/$2_$(corner).spef: $(call handoff_run,$1,$2)/report.json
 
 # Netlist for simulation, scan chains and pins
 $(HANDOFF_DIR)/$1/$2/$2_sim.v $(HANDOFF_DIR)/$1/$2/$2_scan.txt $(HANDOFF_DIR)/$1/$2/$2_pins.txt &: \
-    $(call handoff_layouts,$1)/$2/final.def $(BUILD)/$2/scan_chains.txt flow/handoff_netlist.tcl \
-    $(foreach p,$(call handoff_partitions,$2),$(HANDOFF_DIR)/$1/$p/$p_scan.txt)
+    $(call handoff_layouts,$1,$2)/$2/final.def $(BUILD)/$2/scan_chains.txt flow/handoff_netlist.tcl \
+    $(foreach p,$(call handoff_partitions,$2),$(HANDOFF_DIR)/$(call handoff_base,$1)/$p/$p_scan.txt)
 	@mkdir -p $$(@D)
 	@echo "netlist, scan chains and pins of $2, $1"
 	$$(call handoff_session,handoff_netlist,$(HANDOFF_WORK)/$1/$2/netlist.log,LEVEL=$2 \
-	    HANDOFF_DEF=$(call handoff_layouts,$1)/$2/final.def HANDOFF_LEFS="$(call handoff_lefs,$1,$2)" \
+	    HANDOFF_DEF=$(call handoff_layouts,$1,$2)/$2/final.def HANDOFF_LEFS="$(call handoff_lefs,$1,$2)" \
 	    HANDOFF_LAYOUT_ONLY="$(LAYOUT_ONLY_CELLS)" HANDOFF_CHAINS=$(BUILD)/$2/scan_chains.txt \
-	    HANDOFF_PARTITION_SCAN="$(foreach p,$(call handoff_partitions,$2),$p=$(HANDOFF_DIR)/$1/$p/$p_scan.txt)" \
+	    HANDOFF_PARTITION_SCAN="$(foreach p,$(call handoff_partitions,$2),$p=$(HANDOFF_DIR)/$(call handoff_base,$1)/$p/$p_scan.txt)" \
 	    HANDOFF_SIM_NETLIST=$(HANDOFF_DIR)/$1/$2/$2_sim.v HANDOFF_SCAN=$(HANDOFF_DIR)/$1/$2/$2_scan.txt \
 	    HANDOFF_PINS=$(HANDOFF_DIR)/$1/$2/$2_pins.txt)
 	@grep "^scan chain" $(HANDOFF_WORK)/$1/$2/netlist.log
@@ -86,13 +94,13 @@ $(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).paths: $(call handoff_run,$1,$2)/report.
 
 # Constraints as sign-off reads them, timed and written out by the router
 $(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).router.sdc $(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).signoff.tsv &: \
-    $(call handoff_layouts,$1)/$2/final.def $(HANDOFF_DIR)/$1/$2/$2_$(corner).spef constraints/$2.sdc \
+    $(call handoff_layouts,$1,$2)/$2/final.def $(HANDOFF_DIR)/$1/$2/$2_$(corner).spef constraints/$2.sdc \
     $(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).paths flow/handoff_timing.tcl \
-    $(foreach p,$(call handoff_partitions,$2),$(call handoff_layouts,$1)/$p/$p_$(corner).lib $(call handoff_layouts,$1)/$p/$p.lef)
+    $(foreach p,$(call handoff_partitions,$2),$(call handoff_layouts,$1,$p)/$p/$p_$(corner).lib $(call handoff_layouts,$1,$p)/$p/$p.lef)
 	@echo "constraints of $2, $1, $(mode) at the $(corner) corner"
 	$$(call handoff_session,handoff_timing,$(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).signoff.log,LEVEL=$2 \
 	    HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) HANDOFF_PERIOD=$(call handoff_period,$1) \
-	    HANDOFF_RUN=$(call handoff_run,$1,$2) HANDOFF_DEF=$(call handoff_layouts,$1)/$2/final.def \
+	    HANDOFF_RUN=$(call handoff_run,$1,$2) HANDOFF_DEF=$(call handoff_layouts,$1,$2)/$2/final.def \
 	    HANDOFF_LEFS="$(call handoff_lefs,$1,$2)" HANDOFF_LIBS="$(call handoff_libs,$1,$2,$(corner))" \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/$1/$2/$2_$(corner).spef HANDOFF_SDC=constraints/$2.sdc \
 	    HANDOFF_SDC_OUT=$(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).router.sdc HANDOFF_PARTITIONS="$(call handoff_partitions,$2)" \
@@ -119,7 +127,7 @@ $(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).handoff.tsv: $(HANDOFF_DIR)/$1/$2/$2.v $
 # The same in OpenSTA, the engine of sign-off's timing check
 $(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).sta.tsv: $(HANDOFF_DIR)/$1/$2/$2.v $(HANDOFF_DIR)/$1/$2/$2_$(corner).spef \
     $(HANDOFF_DIR)/$1/$2/$2_$(mode)_$(corner).sdc $(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).paths flow/handoff_sta.tcl \
-    $(foreach p,$(call handoff_partitions,$2),$(call handoff_layouts,$1)/$p/$p_$(corner).lib)
+    $(foreach p,$(call handoff_partitions,$2),$(call handoff_layouts,$1,$p)/$p/$p_$(corner).lib)
 	@LEVEL=$2 HANDOFF_MODE=$(mode) HANDOFF_CORNER=$(corner) HANDOFF_RUN=$(call handoff_run,$1,$2) \
 	    HANDOFF_NETLIST=$(HANDOFF_DIR)/$1/$2/$2.v HANDOFF_LIBS="$(call handoff_libs,$1,$2,$(corner))" \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/$1/$2/$2_$(corner).spef HANDOFF_SDC=$(HANDOFF_DIR)/$1/$2/$2_$(mode)_$(corner).sdc \
@@ -129,19 +137,19 @@ $(HANDOFF_WORK)/$1/$2/$(mode)_$(corner).sta.tsv: $(HANDOFF_DIR)/$1/$2/$2.v $(HAN
 
 ))
 endef
-$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(revision),$(level)))))
+$(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(call handoff_levels,$(revision)),$(eval $(call handoff_level,$(revision),$(level)))))
 
 # $(call handoff_revision,REVISION)
 define handoff_revision
-HANDOFF_OUT_$1 = $(foreach level,$(LEVELS),$(HANDOFF_OUT_$1_$(level)))
+HANDOFF_OUT_$1 = $(foreach level,$(call handoff_levels,$1),$(HANDOFF_OUT_$1_$(level)))
 
-$(HANDOFF_DIR)/$1/manifest.txt: $$(HANDOFF_OUT_$1) $(if $(filter 1ghz,$1),$(HANDOFF_ECO_SCRIPTS)) \
+$(HANDOFF_DIR)/$1/manifest.txt: $$(HANDOFF_OUT_$1) $(call handoff_scripts,$1) \
     scripts/handoff_manifest.py scripts/check_sdc_standalone.py
 	@python3 scripts/check_sdc_standalone.py $$(filter %.sdc,$$(HANDOFF_OUT_$1))
-	$(if $(filter 1ghz,$1),@mkdir -p $(HANDOFF_DIR)/$1/eco && cp $(HANDOFF_ECO_SCRIPTS) $(HANDOFF_DIR)/$1/eco/)
+	$(if $(call handoff_scripts,$1),@mkdir -p $(HANDOFF_DIR)/$1/eco && cp $(call handoff_scripts,$1) $(HANDOFF_DIR)/$1/eco/)
 	@python3 scripts/handoff_manifest.py --revision $1 --period-ps $(call handoff_period,$1) --dir $(HANDOFF_DIR)/$1 \
-	    $(foreach level,$(LEVELS),--level $(level)=$(call handoff_run,$1,$(level)):$(call handoff_layouts,$1)/$(level)/final.def:$(call handoff_layouts,$1)/$(level)/final.gds) \
-	    $(if $(filter 1ghz,$1),--scripts $(HANDOFF_ECO_SCRIPTS)) --out $$@
+	    $(foreach level,$(call handoff_levels,$1),--level $(level)=$(call handoff_run,$1,$(level)):$(call handoff_layouts,$1,$(level))/$(level)/final.def:$(call handoff_layouts,$1,$(level))/$(level)/final.gds) \
+	    $(if $(call handoff_scripts,$1),--scripts $(call handoff_scripts,$1)) --out $$@
 
 handoff-$1: $(HANDOFF_DIR)/$1/manifest.txt
 endef
@@ -151,13 +159,20 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_revision,$(revisio
 check-handoff-sdc:
 	@python3 scripts/check_sdc_standalone.py $(foreach revision,$(HANDOFF_REVISIONS),$(filter %.sdc,$(HANDOFF_OUT_$(revision))))
 
-# Pins and their order are frozen across the raise
-check-handoff-pins: $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(LEVELS),$(HANDOFF_DIR)/$(revision)/$(level)/$(level)_pins.txt))
+# Pins and their order are frozen across the raise and the first-error change
+check-handoff-pins: $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(call handoff_levels,$(revision)),$(HANDOFF_DIR)/$(revision)/$(level)/$(level)_pins.txt))
 	@for level in $(LEVELS); do \
 	    if cmp -s $(HANDOFF_DIR)/960mhz/$$level/$${level}_pins.txt $(HANDOFF_DIR)/1ghz/$$level/$${level}_pins.txt; then \
 	        echo "PASS $$level: $$(grep -vc '^#' $(HANDOFF_DIR)/960mhz/$$level/$${level}_pins.txt) pins alike in both revisions"; \
 	    else \
 	        echo "FAIL $$level: the pins differ between the revisions"; exit 1; \
+	    fi; \
+	done
+	@for revision in 960mhz 1ghz; do \
+	    if cmp -s $(HANDOFF_DIR)/$$revision/mcf_top/mcf_top_pins.txt $(HANDOFF_DIR)/$${revision}_first_error/mcf_top/mcf_top_pins.txt; then \
+	        echo "PASS mcf_top: pins alike with and without the first-error change, $$revision"; \
+	    else \
+	        echo "FAIL mcf_top: the first-error change moved pins, $$revision"; exit 1; \
 	    fi; \
 	done
 
@@ -172,11 +187,11 @@ handoff_run_line = $2 $3 $4 $(call handoff_run,$1,$2) $(HANDOFF_WORK)/$1/$2/$3_$
     $(HANDOFF_WORK)/$1/$2/$3_$4.handoff.tsv $(HANDOFF_DIR)/$1/$2/$2_$3_$4.sdc \
     $(call handoff_run,$1,$2)/timing/$3/$(call handoff_tag,$4)/effective.sdc \
     $(HANDOFF_WORK)/$1/$2/$3_$4.sta.tsv$(handoff_newline)
-handoff_run_lines = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+handoff_run_lines = $(foreach level,$(call handoff_levels,$1),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     $(call handoff_run_line,$1,$(level),$(mode),$(corner)))))
 
 define handoff_timing_check
-check-handoff-timing-$1: $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+check-handoff-timing-$1: $(foreach level,$(call handoff_levels,$1),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
     $(HANDOFF_WORK)/$1/$(level)/$(mode)_$(corner).signoff.tsv $(HANDOFF_WORK)/$1/$(level)/$(mode)_$(corner).handoff.tsv \
     $(HANDOFF_WORK)/$1/$(level)/$(mode)_$(corner).sta.tsv)))
 	$$(file > $(HANDOFF_WORK)/$1/runs.txt,$$(call handoff_run_lines,$1))

@@ -89,10 +89,11 @@ $(foreach level,$(LEVELS),$(eval $(call partition_views,$(level))))
 
 # Hand-off views of a level: GDS, abstract, Liberty for each corner, netlist, parasitics and constraints
 define handoff_views
-views-$1: $(BUILD)/$1/final.gds $(BUILD)/$1/$1.lef $(BUILD)/$1/$1_typical.lib $(BUILD)/$1/$1_fast.lib
+views-$1: $(RELEASE_LAYOUTS)/$1/final.gds $(RELEASE_LAYOUTS)/$1/$1.lef $(RELEASE_LAYOUTS)/$1/$1_typical.lib \
+    $(RELEASE_LAYOUTS)/$1/$1_fast.lib
 	@mkdir -p $(BUILD)/views/$1
 	@for file in final.gds $1.lef $1_slow.lib $1_typical.lib $1_fast.lib final.v final.spef; do \
-	    cp $(BUILD)/$1/$$$$file $(BUILD)/views/$1/; done
+	    cp $(RELEASE_LAYOUTS)/$1/$$$$file $(BUILD)/views/$1/; done
 	@cp constraints/$1.sdc $(BUILD)/views/$1/$1.sdc
 	@ls -l $(BUILD)/views/$1
 endef
@@ -163,7 +164,7 @@ check-floorplan-bad:
 	done; \
 	echo "the faulty floorplan failed the check as it must"
 
-# Flat timing of the top with its partitions' netlists and parasitics, each mode and corner in a session of its own
+# Flat timing of the released top with its partitions' netlists and parasitics, each mode and corner in a session of its own
 FLAT_RUNS := func_slow func_fast shift_slow shift_fast
 
 .PHONY: flat-timing flat-timing-bad $(FLAT_RUNS:%=flat-%)
@@ -178,8 +179,8 @@ define flat_run
 	grep -E "^(PASS|FAIL)" $3; exit $$status
 endef
 
-$(FLAT_RUNS:%=flat-%): flat-%: $(LEVELS:%=$(BUILD)/%/final.spef) scripts/flat_timing.tcl constraints/mcf_top.sdc
-	$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(BUILD)/flat/$*.log)
+$(FLAT_RUNS:%=flat-%): flat-%: $(LEVELS:%=$(RELEASE_LAYOUTS)/%/final.spef) scripts/flat_timing.tcl constraints/mcf_top.sdc
+	$(call flat_run,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(BUILD)/flat/$*.log,BUILD_DIR=$(RELEASE_LAYOUTS))
 
 # A period cut to 600 ps must fail
 flat-timing-bad: $(LEVELS:%=$(BUILD)/%/final.spef)

@@ -7,7 +7,9 @@ CHECK_CLOCK = core_clk
 
 # Layout of a level: the routed DEF, else the clock-tree database, else the placed one.
 # LAYOUT_LEVEL=... names another, such as an ECO database.
-checks_layout = $(or $(LAYOUT_$1),$(firstword $(wildcard $(BUILD)/$1/final.def $(BUILD)/$1/7_cts.odb $(BUILD)/$1/6_detail_place.odb)))
+# CHECK_LAYOUTS=... names the folder of every level's layout, such as the released ones.
+CHECK_LAYOUTS ?= $(BUILD)
+checks_layout = $(or $(LAYOUT_$1),$(firstword $(wildcard $(CHECK_LAYOUTS)/$1/final.def $(CHECK_LAYOUTS)/$1/7_cts.odb $(CHECK_LAYOUTS)/$1/6_detail_place.odb)))
 checks_layout_env = $(if $(filter %.def,$2),CHECK_DEF=$2 CHECK_LEFS="$(call check_lefs,$1)",CHECK_DB=$2)
 
 # Liberty of one corner, read as the flow reads it, with the partitions' views at the top
@@ -15,10 +17,10 @@ checks_corner_tag = $(if $(filter slow,$1),SS,$(if $(filter fast,$1),FF,TT))
 checks_cell_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,RVT LVT SLVT, \
     $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(call checks_corner_tag,$1)_nldm_2*.lib*)))
 checks_level_libs = $(call checks_cell_libs,$2) $(MACRO_LIBS_$1) \
-    $(if $(filter mcf_top,$1),$(foreach p,$(PARTITIONS),$(BUILD)/$p/$p_$2.lib))
+    $(if $(filter mcf_top,$1),$(foreach p,$(PARTITIONS),$(CHECK_LAYOUTS)/$p/$p_$2.lib))
 
 # Parasitics of a routed level, extracted with the kit's one set of rules for every corner
-checks_spef = $(if $(filter %final.def,$(call checks_layout,$1)),$(wildcard $(BUILD)/$1/final.spef))
+checks_spef = $(if $(filter %final.def,$(call checks_layout,$1)),$(wildcard $(dir $(call checks_layout,$1))final.spef))
 
 .PHONY: check-slvt $(LEVELS:%=check-slvt-%) check-slvt-bad check-port-skew check-port-skew-bad \
     check-ir-split check-ir-split-bad check-channels-bad checks checks-bad \
@@ -40,7 +42,7 @@ check-slvt: $(LEVELS:%=check-slvt-%)
 
 $(LEVELS:%=check-slvt-%): check-slvt-%:
 	@mkdir -p $(CHECKS_DIR)
-	@test -n "$(call checks_layout,$*)" || { echo "FAIL $*: no layout in $(BUILD)/$*"; exit 1; }
+	@test -n "$(call checks_layout,$*)" || { echo "FAIL $*: no layout in $(CHECK_LAYOUTS)/$*"; exit 1; }
 	@CHECK_LEVEL=$* $(call checks_layout_env,$*,$(call checks_layout,$*)) \
 	$(PNR) $(PNR_OPTIONS) scripts/check_slvt.tcl > $(CHECKS_DIR)/slvt_$*.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL)" $(CHECKS_DIR)/slvt_$*.log || tail -5 $(CHECKS_DIR)/slvt_$*.log; exit $$status

@@ -4,8 +4,8 @@ design = "designs/mcf_cache.json"
 
 [files]
 synth = "build/mcf_cache/synth.v"
-def = "build/mcf_cache/final.def"
-gds = "build/mcf_cache/final.gds"
+def = "build/spares/960mhz/mcf_cache/final.def"
+gds = "build/spares/960mhz/mcf_cache/final.gds"
 
 [[mode]]
 name = "func"
@@ -16,6 +16,15 @@ name = "shift"
 sdc = ["constraints/mcf_cache.sdc"]
 
 # Port budgets chosen for the partition, derived in its constraints
+# Spares go into free sites of the routed database, with only fill taken out
+# where a group goes, so every other cell, the tree, the pins and the outline
+# stay those of the start.
+[frozen]
+start = "build/mcf_cache/final.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["spare_*_dff"]
+reason = "the spare stage adds spare groups and their tie nets to the routed database and moves nothing, and the clock tree check counts each spare flop as a new sink although its clock pin is tied low"
+
 [[timing.port]]
 name = "*"
 input_pct = [0, 30]

@@ -4,8 +4,8 @@ design = "designs/mcf_filter.json"
 
 [files]
 synth = "build/mcf_filter/synth.v"
-def = "build/eco/mcf_filter/final.def"
-gds = "build/eco/mcf_filter/final.gds"
+def = "build/spares/1ghz/mcf_filter/final.def"
+gds = "build/spares/1ghz/mcf_filter/final.gds"
 
 [[mode]]
 name = "func"
@@ -16,13 +16,14 @@ vars = { CORE_PERIOD = "1000" }
 name = "shift"
 sdc = ["constraints/mcf_filter.sdc"]
 
-# The rounds changed no cell, so the ECO's layout is the base's, byte for byte,
-# and the start is the base's routed netlist, which sign-off can compare with it.
-# Pins, outline and placement are held by make check-eco-changes.
+# Spares go into free sites of the routed database, with only fill taken out
+# where a group goes, so every other cell, the tree, the pins and the outline
+# stay those of the start.
 [frozen]
-start = "build/mcf_filter/final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "the 1.0 GHz revision changes no cell of the base revision"
+start = "build/eco/mcf_filter/final.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["spare_*_dff"]
+reason = "the spare stage adds spare groups and their tie nets to the routed database and moves nothing, and the clock tree check counts each spare flop as a new sink although its clock pin is tied low"
 
 [[goal]]
 figure = "period_ns"

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/mcf_top/synth.v"
-def = "build/mcf_top/final.def"
-gds = "build/mcf_top/final.gds"
+def = "build/spares/960mhz/mcf_top/final.def"
+gds = "build/spares/960mhz/mcf_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -15,18 +15,27 @@ sdc = ["constraints/mcf_top.sdc"]
 name = "shift"
 sdc = ["constraints/mcf_top.sdc"]
 
+# Spares go into free sites of the routed database, with only fill taken out
+# where a group goes, so every other cell, the tree, the pins and the outline
+# stay those of the start.
+[frozen]
+start = "build/mcf_top/final.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["spare_*_dff"]
+reason = "the spare stage adds spare groups and their tie nets to the routed database and moves nothing, and the clock tree check counts each spare flop as a new sink although its clock pin is tied low"
+
 # Hardened partitions, with the views that their own layout writes
 [[macro]]
 name = "mcf_cache"
-lef = "build/mcf_cache/mcf_cache.lef"
-gds = "build/mcf_cache/final.gds"
-lib = { slow = "build/mcf_cache/mcf_cache_slow.lib", typical = "build/mcf_cache/mcf_cache_typical.lib", fast = "build/mcf_cache/mcf_cache_fast.lib" }
+lef = "build/spares/960mhz/mcf_cache/mcf_cache.lef"
+gds = "build/spares/960mhz/mcf_cache/final.gds"
+lib = { slow = "build/spares/960mhz/mcf_cache/mcf_cache_slow.lib", typical = "build/spares/960mhz/mcf_cache/mcf_cache_typical.lib", fast = "build/spares/960mhz/mcf_cache/mcf_cache_fast.lib" }
 
 [[macro]]
 name = "mcf_filter"
-lef = "build/mcf_filter/mcf_filter.lef"
-gds = "build/mcf_filter/final.gds"
-lib = { slow = "build/mcf_filter/mcf_filter_slow.lib", typical = "build/mcf_filter/mcf_filter_typical.lib", fast = "build/mcf_filter/mcf_filter_fast.lib" }
+lef = "build/spares/960mhz/mcf_filter/mcf_filter.lef"
+gds = "build/spares/960mhz/mcf_filter/final.gds"
+lib = { slow = "build/spares/960mhz/mcf_filter/mcf_filter_slow.lib", typical = "build/spares/960mhz/mcf_filter/mcf_filter_typical.lib", fast = "build/spares/960mhz/mcf_filter/mcf_filter_fast.lib" }
 
 # SRAMs, at both levels. The kit ships no model or a wrong one for some of these, so ours stand in.
 [[macro]]

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/mcf_top/synth.v"
-def = "build/eco/mcf_top/final.def"
-gds = "build/eco/mcf_top/final.gds"
+def = "build/spares/1ghz/mcf_top/final.def"
+gds = "build/spares/1ghz/mcf_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -16,13 +16,14 @@ vars = { CORE_PERIOD = "1000" }
 name = "shift"
 sdc = ["constraints/mcf_top.sdc"]
 
-# The round on this base changed no cell, so the ECO's layout is the base's,
-# byte for byte, and the start is the base's routed netlist, which sign-off can
-# compare with it. Pins, outline and placement are held by make check-eco-changes.
+# Spares go into free sites of the routed database, with only fill taken out
+# where a group goes, so every other cell, the tree, the pins and the outline
+# stay those of the start.
 [frozen]
-start = "build/mcf_top/final.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "the 1.0 GHz revision changes no cell of the base revision"
+start = "build/eco/mcf_top/final.def"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+except = ["spare_*_dff"]
+reason = "the spare stage adds spare groups and their tie nets to the routed database and moves nothing, and the clock tree check counts each spare flop as a new sink although its clock pin is tied low"
 
 [[goal]]
 figure = "period_ns"
@@ -35,15 +36,15 @@ workload = "test=workload +period_ns=1.0"
 # Hardened partitions, with the views that their own layout writes
 [[macro]]
 name = "mcf_cache"
-lef = "build/eco/mcf_cache/mcf_cache.lef"
-gds = "build/eco/mcf_cache/final.gds"
-lib = { slow = "build/eco/mcf_cache/mcf_cache_slow.lib", typical = "build/eco/mcf_cache/mcf_cache_typical.lib", fast = "build/eco/mcf_cache/mcf_cache_fast.lib" }
+lef = "build/spares/1ghz/mcf_cache/mcf_cache.lef"
+gds = "build/spares/1ghz/mcf_cache/final.gds"
+lib = { slow = "build/spares/1ghz/mcf_cache/mcf_cache_slow.lib", typical = "build/spares/1ghz/mcf_cache/mcf_cache_typical.lib", fast = "build/spares/1ghz/mcf_cache/mcf_cache_fast.lib" }
 
 [[macro]]
 name = "mcf_filter"
-lef = "build/eco/mcf_filter/mcf_filter.lef"
-gds = "build/eco/mcf_filter/final.gds"
-lib = { slow = "build/eco/mcf_filter/mcf_filter_slow.lib", typical = "build/eco/mcf_filter/mcf_filter_typical.lib", fast = "build/eco/mcf_filter/mcf_filter_fast.lib" }
+lef = "build/spares/1ghz/mcf_filter/mcf_filter.lef"
+gds = "build/spares/1ghz/mcf_filter/final.gds"
+lib = { slow = "build/spares/1ghz/mcf_filter/mcf_filter_slow.lib", typical = "build/spares/1ghz/mcf_filter/mcf_filter_typical.lib", fast = "build/spares/1ghz/mcf_filter/mcf_filter_fast.lib" }
 
 # SRAMs, at both levels. The kit ships no model or a wrong one for some of these, so ours stand in.
 [[macro]]

@@ -167,3 +167,39 @@ $(FE_BUILD)/registers_mutants.toml: signoff/mcf_top_first_error.toml $(FE_DIR)/f
 
 mutants-first-error-registers: $(FE_BUILD)/registers_mutants.toml $(FE_BUILD)/design.json
 	$(SIGNOFF) run $< -j $(THREADS) --only design,bench,mutants --out $(FE_BUILD)/signoff_registers_mutants
+
+# Views of the changed tops for the hand-off, one corner a session as the base
+# flow writes them. The view script reads the partitions' views beside the top,
+# so those of the same revision are copied there.
+define fe_view
+	@echo "view $2 of the first-error top of $1, log in $(FE_BUILD)/$1/mcf_top/logs/abstract_$2.log"
+	@LEVEL=mcf_top BUILD_DIR=$(FE_BUILD)/$1/mcf_top PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	CORE_PERIOD=$(CORE_PERIOD) FAST_PERIOD=$(FAST_PERIOD) MACROS="$(MACROS_mcf_top)" \
+	DONT_USE="$(DONT_USE_CELLS)" CORNER=$2 VIEW_STAGE=10_final \
+	$(PNR) $(PNR_OPTIONS) flow/abstract.tcl > $(FE_BUILD)/$1/mcf_top/logs/abstract_$2.log 2>&1 \
+	    || { tail -30 $(FE_BUILD)/$1/mcf_top/logs/abstract_$2.log; exit 1; }
+endef
+
+define fe_revision_views
+FE_PARTITION_VIEWS_$1 = $(foreach p,$(PARTITIONS),$(FE_BUILD)/$1/$p/$p.lef \
+    $(foreach corner,slow typical fast,$(FE_BUILD)/$1/$p/$p_$(corner).lib))
+
+$(FE_BUILD)/$1/%.lef: $(SPARES_BUILD)/$1/%.lef
+	@mkdir -p $$(@D) && cp $$< $$@
+
+$(FE_BUILD)/$1/%.lib: $(SPARES_BUILD)/$1/%.lib
+	@mkdir -p $$(@D) && cp $$< $$@
+
+$(FE_BUILD)/$1/mcf_top/mcf_top.lef $(FE_BUILD)/$1/mcf_top/mcf_top_slow.lib &: $(FE_BUILD)/$1/mcf_top/10_final.odb \
+    $(FE_BUILD)/$1/mcf_top/final.spef flow/abstract.tcl $$(FE_PARTITION_VIEWS_$1)
+	$$(call fe_view,$1,slow)
+
+$(FE_BUILD)/$1/mcf_top/mcf_top_typical.lib: $(FE_BUILD)/$1/mcf_top/10_final.odb $(FE_BUILD)/$1/mcf_top/final.spef \
+    flow/abstract.tcl $$(FE_PARTITION_VIEWS_$1)
+	$$(call fe_view,$1,typical)
+
+$(FE_BUILD)/$1/mcf_top/mcf_top_fast.lib: $(FE_BUILD)/$1/mcf_top/10_final.odb $(FE_BUILD)/$1/mcf_top/final.spef \
+    flow/abstract.tcl $$(FE_PARTITION_VIEWS_$1)
+	$$(call fe_view,$1,fast)
+endef
+$(foreach revision,$(FE_REVISIONS),$(eval $(call fe_revision_views,$(revision))))
