@@ -11,8 +11,9 @@ reading, and S1 to S4 from a second reading of the plan with its first fixes
 in place. C1 to C4 come from a reading of the stream cache's changes made
 during implementation (the set-index fold, lock release at the grant, the miss
 table's bypasses, two descriptor slots and deferred misses), done the same way
-from the requirements and the specification alone. Each fix below is part of
-the specification.
+from the requirements and the specification alone. R15 to R18 come from a
+reading of the plan for release 1.1 (spare cells and the first metal-only
+change), done the same way. Each fix below is part of the specification.
 
 The last column names the test or run that covers each case. Every bench run,
 synthesis, layout and sign-off run named there has been made, and its results
@@ -238,4 +239,48 @@ are in the run records.
      - The first is the RTL's workload run and the second the reference
        model's cycle model, which the text now names.
      - None needed.
-
+   * - R15
+     - Spares placed before the clock tree would change the placement, tree
+       and routing of every level, so ``make`` could no longer rebuild
+       release 1.0's databases, and the 1.0 GHz rounds and the top's tree
+       would run on other layouts.
+     - serious
+     - The spares are a scripted stage on each routed database
+       (``flow/spares.tcl``), in free sites with only fill taken out, no logic
+       cell moved, the tree untouched and only the tie nets routed, and each
+       spared database has a ``[frozen]`` table on its start. The base flow
+       is unchanged.
+     - ``[frozen]`` check of every sign-off run on the spared databases.
+       ``make check-spares`` (wiring of every other net unchanged). The
+       rebuild of the base databases byte for byte (``runs/release_1_1.rst``).
+   * - R16
+     - A 25 um reach in the top's thin band needs two rows of groups about
+       42 um apart, about 310 cells, 2.6% of the top's cells.
+     - moderate
+     - One row along the middle of the band about 50 um apart, with extra
+       groups at the register block and the AXI master, under 1% of the
+       top's placed cells. The partitions keep the 25 um reach.
+     - Spare counts, shares and reach of every level in
+       ``runs/release_1_1.rst``, from ``reports/spares.txt`` of the stage,
+       which fails at 1%.
+   * - R17
+     - A clear and an error beat in one core cycle cannot be aimed at from the
+       ports, because the clear crosses from ``reg_clk``. A case that aims at
+       it can land a cycle late and pass without meeting the clear, so a
+       mutant that drops ``|| status_clear`` would survive. The plan also
+       stated the meeting only for the count.
+     - moderate
+     - The beat wins the meeting for ``axi_error``, the count and the ID. The
+       bench sweeps the beat from 8 core cycles before the clear to 8 after
+       it, each followed by a second beat, accepts only the two legal results
+       and fails unless both occur in order.
+     - The ``first_error`` case of the patched bench, run inside
+       ``registers``. The mutants of ``mcf_top_registers`` in the patched copy
+       (``make mutants-first-error-registers``), and a hand mutant without
+       ``|| status_clear``, which the case catches.
+   * - R18
+     - The ID after a clear with no new error was not defined.
+     - minor
+     - The field reads 0 after a reset or a clear until the first error
+       beat, as the frozen RTL already clears it.
+     - The ``first_error`` case reads it after a clear with no new error.

@@ -22,7 +22,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both revisions, ``build/handoff/960mhz/``
-and ``build/handoff/1ghz/``, with one folder for each level. The partitions'
+and ``build/handoff/1ghz/``, with one folder for each level, and the top of
+each with the first-error change (see Spare cells and metal-only changes) in
+``build/handoff/960mhz_first_error/`` and ``build/handoff/1ghz_first_error/``.
+Every level is handed with its spare cells. The partitions'
 views are there so that each can be checked on its own, while the SoC places
 only ``mcf_top``. Nothing under ``build`` is committed. The target reads the
 routed layouts and the sign-off runs that judged them, and starts neither a
@@ -407,6 +410,120 @@ Level                    Changed cells, round 1   Share of the base (4%    SLVT 
 ``mcf_filter``           0                        0.00%                    0%
 ``mcf_top``              0                        0.00%                    0%
 ======================== ======================== ======================== ===================
+
+
+Spare cells and metal-only changes
+----------------------------------
+
+Every level carries spare cells from release 1.1 on, so that a late logic fix
+can be made in the metal layers alone. A group holds two NAND2, two NOR2, two
+inverters, an AOI22, an OAI22, a buffer and a flop (``DFFHQNx1``), all RVT at
+the smallest size the flow allows, and one tie-low cell. Every input of the
+group, the flop's data and clock pins included, is tied to that cell's net
+``spare_NNN_tie``, and the outputs are open. The cells are named
+``spare_NNN_ROLE`` (``nand2_0``, ``nor2_1``, ``inv_0``, ``aoi22``, ``oai22``,
+``buf``, ``dff`` and so on) and the tie cell ``spare_NNN_tie_cell``. All are
+dont_touch, and none is on a scan chain.
+
+The groups are added by a stage of their own on each routed database
+(``flow/spares.tcl``, ``make spares``), in both revisions, so that the base
+flow and the 1.0 GHz rounds stay as they were and ``make`` still rebuilds
+release 1.0's databases. The stage places each group in fill near a point of a
+grid found from the rows and macros, takes out only the fill where the group
+goes and fills the gaps again, and routes only the tie nets while every other
+net is held. No logic cell moves, and the clock tree, grid, pins and outline
+are unchanged. In the 1.0 GHz revision the spares are added after the ECO
+rounds, which therefore ran on the base databases as before.
+
+================ ======= ====== =========== =========== ========== ===================
+Level            Groups  Cells  Area (um2)  Share of    Reach (um) Utilization, without
+                                            logic cells            and with spares
+================ ======= ====== =========== =========== ========== ===================
+``mcf_cache``    23      253    26.2        0.69%       24.1       39.12%, 39.29%
+``mcf_filter``   6       66     6.8         0.39%       23.2       61.80%, 61.96%
+``mcf_top``      14      154    15.9        0.61%       36.6       12.93%, 12.98%
+================ ======= ====== =========== =========== ========== ===================
+
+The share is taken of the level's placed logic cells, without fill, taps and
+macros, and the stage fails at 1%. Reach is the largest distance from a row
+site outside the macros to the nearest group. Utilization here is the cells
+other than fill over the area of the rows, which serves every level alike (the
+flow's own figure, 54% for the cache and 62% for the filter, does not change in
+its first two digits). In the partitions the grid's tiles are 35 um wide, so
+that every site lies within about 25 um of a group. The top's logic lies in
+the thin band, so one row of 12 groups runs along the middle of the band about
+49 um apart, with one more group at the centre of ``u_registers`` and one at
+the centre of ``u_axi_master``. Its worst reach, 36.6 um, is at the band's
+east end.
+
+A metal-only fix
+~~~~~~~~~~~~~~~~
+
+A fix on a spared database goes this way, as ``eco/first_error/`` does it:
+
+#. Patch a copy of the frozen RTL and synthesize it with the frozen script.
+   Compare the next-state function of every register with the routed netlist
+   to find the changed registers, and build the new logic of their inputs
+   from the spare functions, with inputs on nets that the routed netlist
+   already has. Prove each reused net and the patched registers against the
+   new synthesis.
+#. Take the nearest free spares, lift each used input pin off its tie net,
+   connect the spares' outputs and move the changed pins to the new nets.
+   Unused inputs of a used cell stay tied.
+#. Route only the changed nets, in a session where every other net is held,
+   and splice their wires into the DEF. Every cell, filler and tap stays in
+   place.
+#. Extract, and sign off with a ``[frozen]`` table on the spared database that
+   keeps ports, pins, pin order, outline, base layers and clock tree, and that
+   lists the metal and via layers the fix changed.
+
+A fix that needs a spare flop must join its clock pin to the nearest leaf net
+of the clock tree, after lifting it off the tie net, and connect its data pin to
+the new logic. The flop then is a new sink of that leaf, which skews the
+leaf's other sinks a little, so the fix's ``[frozen]`` table must list the
+flop under ``except`` for ``clock_tree`` with its reason, and sign-off must
+time the flop's paths, hold included, on the extracted layout. The spare flop
+has no scan multiplexer and no reset, so a register that needs a reset value
+needs logic from the spare gates in front of it, and it stays off the scan
+chains.
+
+The first metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first-error change (``ERROR_INFO[21:16]`` keeps the first error's ID, see
+the interface document) is made this way on the top of both revisions.
+``make first-error`` applies ``eco/first_error/rtl.patch`` to a copy of the
+RTL, synthesizes it, and finds exactly the six ID registers
+(``u_registers.error_latest``) changed. The enable
+``error_valid && (!axi_error || status_clear)`` takes three spare cells, an
+inverter and two NOR2, on nets that already carry ``error_valid``, the
+inverted ``axi_error`` and the ``status_clear`` decode:
+
+============== =================== ====================================
+Gate           Spare               Place (um)
+============== =================== ====================================
+INV            ``spare_002_inv_1`` (124.011, 207.495), 4.9 from its cells
+NOR2           ``spare_001_nor2_1`` (75.654, 207.495), 21.4 from its cells
+NOR2           ``spare_001_nor2_0`` (75.330, 207.495), 14.3 from its cells
+============== =================== ====================================
+
+Seven pins move from ``error_valid`` to the new enable, and nine nets are
+routed again, on M1 to M6 and V1 to V5. No cell is added, removed or moved.
+``make check-metal-only`` compares the DEF with the spared start, and the
+sign-off configurations ``signoff/mcf_top_first_error.toml`` (960 MHz) and
+``signoff/mcf_top_eco_first_error.toml`` (1.0 GHz) judge the result. The
+changed paths end at the six registers, with these worst slacks (ps) before
+and after the change, alike in both revisions:
+
+========= ====== ====== ========= ========
+Period    Check  Corner Before    After
+========= ====== ====== ========= ========
+1041.7 ps setup  slow   403.6     298.2
+1000 ps   setup  slow   361.9     256.5
+1000 ps   setup  fast   669.1     623.1
+both      hold   slow   118.8     118.8
+both      hold   fast   49.0      48.8
+========= ====== ====== ========= ========
 
 
 Open items
