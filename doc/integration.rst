@@ -475,7 +475,8 @@ A fix on a spared database goes this way, as ``eco/first_error/`` does it:
    place.
 #. Extract, and sign off with a ``[frozen]`` table on the spared database that
    keeps ports, pins, pin order, outline, base layers and clock tree, and that
-   lists the metal and via layers the fix changed.
+   names under ``layers`` the metal and via layers above those the fix
+   changed, which sign-off then holds unchanged too.
 
 A fix that needs a spare flop must join its clock pin to the nearest leaf net
 of the clock tree, after lifting it off the tie net, and connect its data pin to

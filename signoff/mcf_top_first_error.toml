@@ -8,11 +8,12 @@ synth = "build/first_error/mcf_top/synth.v"
 def = "build/first_error/960mhz/mcf_top/final.def"
 gds = "build/first_error/960mhz/mcf_top/final.gds"
 
-# Only wires and vias of the changed nets move
+# Only wires and vias of the changed nets move. The change routes nine nets
+# on M1 to M6 and V1 to V5, so the layers above them stay as they were.
 [frozen]
 start = "build/spares/960mhz/mcf_top/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "a metal-only change: spares of the start are connected, and only their nets are routed again"
 
 [[goal]]
