@@ -203,3 +203,28 @@ $(FE_BUILD)/$1/mcf_top/mcf_top_fast.lib: $(FE_BUILD)/$1/mcf_top/10_final.odb $(F
 	$$(call fe_view,$1,fast)
 endef
 $(foreach revision,$(FE_REVISIONS),$(eval $(call fe_revision_views,$(revision))))
+
+# The patched bench on the frozen RTL must fail the first-error case
+FE_FROZEN_SRC = $(FE_BUILD)/frozen_rtl/src
+
+.PHONY: check-first-error-frozen
+
+$(FE_BUILD)/frozen_rtl/design.json: $(FE_FROZEN) $(FE_DIR)/bench.patch $(FE_DIR)/design.py
+	@rm -rf $(FE_FROZEN_SRC) && mkdir -p $(FE_FROZEN_SRC)
+	@cp --parents $(RTL_mcf_top) $(wildcard tb/*.sv) $(FE_FROZEN_SRC)/
+	@patch --batch --forward -p1 -d $(FE_FROZEN_SRC) < $(FE_DIR)/bench.patch
+	@python3 $(FE_DIR)/design.py --design design.json --prefix $(FE_FROZEN_SRC) --out $@.tmp && mv $@.tmp $@
+
+$(FE_BUILD)/frozen_rtl/bench.toml: signoff/mcf_top_first_error.toml
+	@mkdir -p $(@D)
+	@{ echo "# Written by make from $<, with the frozen RTL and the patched bench"; \
+	   sed 's#^design = .*#design = "$(FE_BUILD)/frozen_rtl/design.json"#' $<; } > $@
+
+check-first-error-frozen: $(FE_BUILD)/frozen_rtl/bench.toml $(FE_BUILD)/frozen_rtl/design.json
+	@$(SIGNOFF) run $< -j $(THREADS) --only design,bench --out $(FE_BUILD)/frozen_rtl/run \
+	    > $(FE_BUILD)/frozen_rtl/run.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|SIGNOFF)" $(FE_BUILD)/frozen_rtl/run.log; \
+	if [ $$status -eq 0 ]; then echo "the patched bench passed on the frozen RTL"; exit 1; fi; \
+	grep -h "BENCH FAIL.*offset 0 from a clear" $(FE_BUILD)/frozen_rtl/run/bench/run.test=registers.log | head -1 \
+	    || { echo "no failure of the first-error case"; exit 1; }; \
+	echo "the first-error case failed on the frozen RTL as it must"
