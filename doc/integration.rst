@@ -500,13 +500,13 @@ RTL, synthesizes it, and finds exactly the six ID registers
 inverter and two NOR2, on nets that already carry ``error_valid``, the
 inverted ``axi_error`` and the ``status_clear`` decode:
 
-============== =================== ====================================
-Gate           Spare               Place (um)
-============== =================== ====================================
-INV            ``spare_002_inv_1`` (124.011, 207.495), 4.9 from its cells
-NOR2           ``spare_001_nor2_1`` (75.654, 207.495), 21.4 from its cells
-NOR2           ``spare_001_nor2_0`` (75.330, 207.495), 14.3 from its cells
-============== =================== ====================================
+============== ===================== ========================================
+Gate           Spare                 Place (um), distance from its cells (um)
+============== ===================== ========================================
+INV            ``spare_002_inv_1``   (124.011, 207.495), 4.9
+NOR2           ``spare_001_nor2_1``  (75.654, 207.495), 21.4
+NOR2           ``spare_001_nor2_0``  (75.330, 207.495), 14.3
+============== ===================== ========================================
 
 Seven pins move from ``error_valid`` to the new enable, and nine nets are
 routed again, on M1 to M6 and V1 to V5. No cell is added, removed or moved.
@@ -530,6 +530,16 @@ both      hold   fast   49.0      48.8
 Open items
 ----------
 
+- Release 1.1, with the spare cells and the first-error tops, has no release
+  run and no hand-off manifest yet. Its layouts are signed off one
+  configuration at a time (run record *Spare cells and the first-error
+  change*).
+- The routed levels hold 2,078 (cache), 886 (filter) and 6,045 (top) hold
+  buffers. Most sit on scan hops between flops of different clock gates,
+  which the chains join because they are stitched by place before the tree
+  exists, and behind the partitions' input ports, whose minimum input delay of
+  0 lies well below the real launch at the top (run record *Hold buffers of
+  release 1.0*).
 - The design is 187,971 placed cells against the first estimate of 108,000.
   The corrected plan and its cause are in the specification, under Measured
   figures.

@@ -1,5 +1,52 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds spare cells to every level of both revisions and hands the
+top of each revision with one metal-only change, ``ERROR_INFO[21:16]``
+keeping the ID of the first error after a reset or a clear (*Interface of
+the reference fetcher*,
+Register port). It is not yet released: every configuration has ended in
+SIGNOFF PASS in a whole run of its own (run record *Spare cells and the
+first-error change*), but the release run from a clean checkout, under the
+release bars and with the hand-off, has not been made.
+
+What changed against release 1.0:
+
+- A spare stage on each routed database (``make spares``) adds 23 groups to
+  the cache, 6 to the filter and 14 to the top, 0.69%, 0.39% and 0.61% of
+  their placed logic cells, in fill, with only their tie nets routed. Every
+  other cell, net, pin and the clock tree stay as release 1.0 has them, and
+  ``make`` still rebuilds release 1.0's databases byte for byte. In the
+  1.0 GHz revision the spares count against the 4% of ECO changes.
+- Two more tops, one for each revision, carry the first-error change on three
+  spare cells and nine rerouted nets, with all cells, fill and taps in place
+  and M7 to M9 untouched (``make first-error``). Their RTL and bench are
+  patches in ``eco/first_error/`` on a copy of the frozen sources, so the two
+  revisions keep release 1.0's behaviour.
+- Every sign-off configuration reads the spared layouts, with a ``[frozen]``
+  table on the database it started from, and two new configurations judge
+  the first-error tops.
+
+Open in release 1.1:
+
+- The release run and the hand-off of the spared layouts and of the
+  first-error tops.
+- The mutants drawn in ``mcf_top_registers`` alone keep 9 survivors and catch
+  24 of 30, under the check's bar of 26. Whole-design draws pass their bars.
+- The 960 MHz tops' power and drop were taken with the partitions' power of
+  their 1.0 GHz runs (289.4 mW and 2.365% against release 1.0's 281.5 mW and
+  2.299%), because the two revisions' partition layouts are alike and those
+  runs were the latest.
+- The hold buffers of release 1.0's layouts, 2,078 in the cache, 886 in the
+  filter and 6,045 in the top, are an open area item (run record *Hold
+  buffers of release 1.0*).
+- The items open in release 1.0 below stay open.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of the reference fetcher is commit ``3618377``. Its release run
 built every level from synthesis to GDS in a clean checkout with an empty
@@ -16,7 +63,7 @@ The constraints differ by the clock period and the port budgets at that
 period.
 
 Base revision, 960 MHz
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 =============== ============ =========== ========== ======== ==========
 Level           Verdict      Setup (ps)  Hold (ps)  Drop     Power (mW)
@@ -32,7 +79,7 @@ the supply, within the 3% per rail. Timed flat across the hierarchy, the
 block has +35.8 ps of setup and +7.1 ps of hold.
 
 ECO revision, 1.0 GHz
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 =============== ============ =========== ========== ======== ==========
 Level           Verdict      Setup (ps)  Hold (ps)  Drop     Power (mW)
@@ -47,7 +94,7 @@ The levels together drop 2.86%, and flat timing gives +12.7 ps of setup and
 allowed, and no level uses SLVT cells.
 
 What is handed
---------------
+~~~~~~~~~~~~~~
 
 For each revision and level, ``make handoff`` writes the GDS (the top with its
 partitions merged in), the LEF abstract, Liberty at the slow, typical and fast
@@ -59,7 +106,7 @@ and sha256, the commit, and the sign-off run and verdict that judged each
 layout. *Integration notes* describe the files and what the SoC must provide.
 
 Open in this release
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - The hand-off timing check fails one of the router's 114 comparisons at
   1.0 GHz. The cache's worst register path in ``func`` at the slow corner
