@@ -187,7 +187,7 @@ CI_SIDE_STEPS ?= function-mcf_top
 CI_SIDE_THREADS ?= 8
 CI_STEPS ?= $(PARTITIONS:%=coverage-%) synth-mcf_cache place-mcf_cache equiv-placed-mcf_cache \
     early-placed-mcf_cache early-mcf_filter early-mcf_top check-floorplan-mcf_cache check-floorplan-bad \
-    scan-mcf_cache xcheck-mcf_cache checks-bad check-eco-changes-bad check-gds-bad
+    scan-mcf_cache xcheck-mcf_cache checks-bad check-eco-changes-bad check-gds-bad check-metal-only-bad hold-buffers-bad
 
 # $(call ci_step,STEP,MAKE OPTIONS): runs one step and prints its result line
 ci_step = start=$$(date +%s); \

@@ -30,6 +30,18 @@ Target                               Action                                     
 ``make signoff``                     every level to GDS, sign-off and checks     ``build/signoff/LEVEL/``
 ``make eco-LEVEL``                   the 1.0 GHz revision's ECO rounds           ``build/eco/LEVEL/``
 ``make signoff-eco-LEVEL``           sign-off of the 1.0 GHz revision            ``build/signoff/LEVEL_eco/``
+``make spares``                      spare cells on every routed database of     ``build/spares/960mhz/LEVEL/``,
+                                     both revisions                              ``build/spares/1ghz/LEVEL/``
+``make check-spares``                wires of every other net unchanged, and     ``reports/wiring.txt`` of each
+                                     the spares' share                           spared level
+``make first-error``                 the first-error change on both spared tops  ``build/first_error/REV/mcf_top/``
+``make check-metal-only``            the change keeps every cell and touches     printed
+                                     only its nets
+``make signoff-first-error``,        sign-off of the changed tops                ``build/signoff/mcf_top_first_error/``,
+``make signoff-eco-first-error``                                                 ``.../mcf_top_eco_first_error/``
+``make check-first-error-frozen``    the patched bench fails on the frozen RTL   ``build/first_error/frozen_rtl/``
+``make mutants-first-error-registers`` mutants in ``mcf_top_registers`` alone    ``build/first_error/``
+``make hold-buffers``                hold buffers of the routed levels by class  ``build/hold_buffers/``
 ``make bump-sources``                the top's bump feed points for sign-off     ``signoff/mcf_top.sources.toml``
 ``make handoff``                     hand-off of both revisions from the routed  ``build/handoff/960mhz/``,
                                      layouts and their sign-off runs             ``build/handoff/1ghz/``
@@ -184,7 +196,31 @@ run beside the other steps on eight threads of their own
 #. The floorplan check, and its faulty case.
 #. The scan shift and reset runs on the placed cache's netlist.
 #. The faulty cases of the SLVT, channel, port-clock, drop-split,
-   handed-SDC, ECO-change and GDS checks.
+   handed-SDC, ECO-change, GDS, metal-only and hold-buffer checks.
+
+Spares and the first-error change
+---------------------------------
+
+``make spares`` runs ``flow/spares.tcl`` on the routed database of each level,
+``build/LEVEL/10_final.odb`` for the 960 MHz revision and
+``build/eco/LEVEL/10_final.odb`` for the 1.0 GHz one, in three sessions: the
+groups are placed in fill, their tie nets are routed in a scratch session in
+which every other net is held as special wiring, and the tie wiring is taken
+into the placed database, which is written with its netlist, parasitics, GDS
+and views. The partitions go first, and each top reads the spared views of its
+revision. ``reports/spares.txt`` gives the groups, cells, share, reach and
+utilization, and the stage fails when spares reach 1% of the level's placed
+logic cells. From release 1.1 on, every sign-off run, check and hand-off
+reads these spared layouts.
+
+``make first-error`` applies ``eco/first_error/rtl.patch`` and ``bench.patch``
+to a copy of the top's RTL and bench in ``build/first_error/src``,
+synthesizes it, finds the changed registers and their patch in spare gates
+(``cone.py``), and makes the change on each revision's spared top
+(``eco.tcl``) in three sessions like those of the spare stage. It writes the
+database, DEF, netlist, parasitics and GDS, ``reports/eco.txt`` with the
+spares, pins, nets and layers, and ``reports/changed_paths.txt`` with the
+changed paths before and after at both periods.
 
 ECO revision
 ------------
