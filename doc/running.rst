@@ -11,46 +11,46 @@ is committed. Every run uses four threads unless ``THREADS`` is set.
 In the targets below, ``LEVEL`` is ``mcf_top``, ``mcf_cache`` or
 ``mcf_filter``.
 
-==================================== =========================================== ===============================
-Target                               Action                                      Results
-==================================== =========================================== ===============================
-``make synth-LEVEL``                 synthesis at the slow corner, 960 MHz       ``build/LEVEL/synth.v``,
-                                                                                 ``cells.txt``, ``timing.txt``
-``make equiv-LEVEL``                 proves the netlist equal to the RTL         ``build/LEVEL/equiv/``
-``make early-LEVEL``                 constraints of both modes on the netlist    ``build/signoff/LEVEL.early/``
-``make bench-LEVEL``, ``make bench`` design description and bench on the RTL     ``build/signoff_LEVEL/``
-``make mutants-LEVEL``               the same with the mutants                   ``build/signoff_LEVEL_mutants/``
-``make model``                       the reference model's own checks            see ``model/``
-``make place-LEVEL``                 layout to placement, or to the end with     ``build/LEVEL/``
-                                     ``make final-LEVEL``
-``make views-LEVEL``                 hand-off views of a routed level            ``build/views/LEVEL/``
-``make flat-timing``                 the top timed flat with its partitions      ``build/flat/``
-``make gatelevel``                   scan shift and reset runs on the netlists   ``build/gatelevel/``
-``make checks``                      the project's own layout checks             ``build/checks/``
-``make signoff``                     every level to GDS, sign-off and checks     ``build/signoff/LEVEL/``
-``make eco-LEVEL``                   the 1.0 GHz revision's ECO rounds           ``build/eco/LEVEL/``
-``make signoff-eco-LEVEL``           sign-off of the 1.0 GHz revision            ``build/signoff/LEVEL_eco/``
-``make spares``                      spare cells on every routed database of     ``build/spares/960mhz/LEVEL/``,
-                                     both revisions                              ``build/spares/1ghz/LEVEL/``
-``make check-spares``                wires of every other net unchanged, and     ``reports/wiring.txt`` of each
-                                     the spares' share                           spared level
-``make first-error``                 the first-error change on both spared tops  ``build/first_error/REV/mcf_top/``
-``make check-metal-only``            the change keeps every cell and touches     printed
-                                     only its nets
-``make signoff-first-error``,        sign-off of the changed tops                ``build/signoff/mcf_top_first_error/``,
-``make signoff-eco-first-error``                                                 ``.../mcf_top_eco_first_error/``
-``make check-first-error-frozen``    the patched bench fails on the frozen RTL   ``build/first_error/frozen_rtl/``
-``make mutants-first-error-registers`` mutants in ``mcf_top_registers`` alone    ``build/first_error/``
-``make hold-buffers``                hold buffers of the routed levels by class  ``build/hold_buffers/``
-``make bump-sources``                the top's bump feed points for sign-off     ``signoff/mcf_top.sources.toml``
-``make handoff``                     hand-off of both revisions from the routed  ``build/handoff/960mhz/``,
-                                     layouts and their sign-off runs             ``build/handoff/1ghz/``
-``make check-handoff-timing``        the handed SDC and SPEF timed against       ``timing.txt`` in each
-                                     sign-off's figures                          revision's folder
-``make check-handoff-sdc``           no handed SDC reads a variable or a file    printed
-``make check-handoff-pins``          pins alike in both revisions                printed
-``make ci``                          the CI run                                  ``build/ci/``
-==================================== =========================================== ===============================
+======================================== =========================================== ===============================
+Target                                   Action                                      Results
+======================================== =========================================== ===============================
+``make synth-LEVEL``                     synthesis at the slow corner, 960 MHz       ``build/LEVEL/synth.v``,
+                                                                                     ``cells.txt``, ``timing.txt``
+``make equiv-LEVEL``                     proves the netlist equal to the RTL         ``build/LEVEL/equiv/``
+``make early-LEVEL``                     constraints of both modes on the netlist    ``build/signoff/LEVEL.early/``
+``make bench-LEVEL``, ``make bench``     design description and bench on the RTL     ``build/signoff_LEVEL/``
+``make mutants-LEVEL``                   the same with the mutants                   ``build/signoff_LEVEL_mutants/``
+``make model``                           the reference model's own checks            see ``model/``
+``make place-LEVEL``                     layout to placement, or to the end with     ``build/LEVEL/``
+                                         ``make final-LEVEL``
+``make views-LEVEL``                     hand-off views of a routed level            ``build/views/LEVEL/``
+``make flat-timing``                     the top timed flat with its partitions      ``build/flat/``
+``make gatelevel``                       scan shift and reset runs on the netlists   ``build/gatelevel/``
+``make checks``                          the project's own layout checks             ``build/checks/``
+``make signoff``                         every level to GDS, sign-off and checks     ``build/signoff/LEVEL/``
+``make eco-LEVEL``                       the 1.0 GHz revision's ECO rounds           ``build/eco/LEVEL/``
+``make signoff-eco-LEVEL``               sign-off of the 1.0 GHz revision            ``build/signoff/LEVEL_eco/``
+``make spares``                          spare cells on every routed database of     ``build/spares/960mhz/LEVEL/``,
+                                         both revisions                              ``build/spares/1ghz/LEVEL/``
+``make check-spares``                    wires of every other net unchanged, and     ``reports/wiring.txt`` of each
+                                         the spares' share                           spared level
+``make first-error``                     the first-error change on both spared tops  ``build/first_error/REV/mcf_top/``
+``make check-metal-only``                the change keeps every cell and touches     printed
+                                         only its nets
+``make signoff-first-error``,            sign-off of the changed tops                ``build/signoff/mcf_top_first_error/``,
+``make signoff-eco-first-error``                                                     ``.../mcf_top_eco_first_error/``
+``make check-first-error-frozen``        the patched bench fails on the frozen RTL   ``build/first_error/frozen_rtl/``
+``make mutants-first-error-registers``   mutants in ``mcf_top_registers`` alone      ``build/first_error/``
+``make hold-buffers``                    hold buffers of the routed levels by class  ``build/hold_buffers/``
+``make bump-sources``                    the top's bump feed points for sign-off     ``signoff/mcf_top.sources.toml``
+``make handoff``                         hand-off of both revisions from the routed  ``build/handoff/960mhz/``,
+                                         layouts and their sign-off runs             ``build/handoff/1ghz/``
+``make check-handoff-timing``            the handed SDC and SPEF timed against       ``timing.txt`` in each
+                                         sign-off's figures                          revision's folder
+``make check-handoff-sdc``               no handed SDC reads a variable or a file    printed
+``make check-handoff-pins``              pins alike in both revisions                printed
+``make ci``                              the CI run                                  ``build/ci/``
+======================================== =========================================== ===============================
 
 Synthesis
 ---------
