@@ -85,6 +85,21 @@ mcf_top_eco,setup_slack_ns,0.025633
 mcf_top_eco,synth_cells,12716
 mcf_top_eco,timed_endpoints,24457
 mcf_top_eco,wire_length_um,492083
+mcf_top_eco_first_error,bench_cycles,18670
+mcf_top_eco_first_error,bench_samples_per_kcycle,3290
+mcf_top_eco_first_error,cell_area_um2,3897.32
+mcf_top_eco_first_error,core_area_um2,31238.7
+mcf_top_eco_first_error,die_area_um2,138314
+mcf_top_eco_first_error,excepted_endpoints,2036
+mcf_top_eco_first_error,exceptions,12
+mcf_top_eco_first_error,hold_slack_ns,0.012105
+mcf_top_eco_first_error,max_delays_ns,11
+mcf_top_eco_first_error,period_ns,1
+mcf_top_eco_first_error,power_mw,289.844
+mcf_top_eco_first_error,setup_slack_ns,0.025628
+mcf_top_eco_first_error,synth_cells,12666
+mcf_top_eco_first_error,timed_endpoints,24457
+mcf_top_eco_first_error,wire_length_um,492319
 mcf_top_first_error,bench_cycles,18670
 mcf_top_first_error,bench_samples_per_kcycle,3290
 mcf_top_first_error,cell_area_um2,3897.32

@@ -163,16 +163,19 @@ Configuration               Verdict            Setup  Hold   Drop   Power   Chan
 =========================== ================== ====== ====== ====== ======= ========== ============
 ``mcf_cache``               SIGNOFF PASS (29)  +93.6  +6.7   0.480% 66.3    253 added  ``9f575dc``
 ``mcf_filter``              SIGNOFF PASS (28)  +59.7  +9.3   0.375% 5.2     66 added   ``9f575dc``
-``mcf_top``                 SIGNOFF PASS (30)  +53.2  +11.8  2.365% 289.4   154 added  ``743ceea``
+``mcf_top``                 SIGNOFF PASS (30)  +53.2  +11.8  2.365% 289.4   154 added  ``63df52d``
 ``mcf_top_first_error``     SIGNOFF PASS (30)  +53.2  +12.1  2.365% 289.4   9 nets     ``63df52d``
 ``mcf_cache_eco``           SIGNOFF PASS (29)  +77.8  +6.7   0.495% 68.2    253 added  ``9f575dc``
 ``mcf_filter_eco``          SIGNOFF PASS (28)  +18.0  +9.3   0.393% 5.5     66 added   ``9f575dc``
 ``mcf_top_eco``             pending
-``mcf_top_eco_first_error`` pending
+``mcf_top_eco_first_error`` SIGNOFF PASS (30)  +25.6  +12.1  2.365% 289.8   9 nets     ``743ceea``
 =========================== ================== ====== ====== ====== ======= ========== ============
 
 Slack is in ps. The number after the verdict counts the checks passed, and
-"changes" is what ``[frozen]`` counted against the start. Every ``[frozen]``
+"changes" is what ``[frozen]`` counted against the start. The commit is the
+first that holds every input of the run. The partitions' runs were made from
+the working tree before their configurations were committed, with the same
+content. Every ``[frozen]``
 table passed, with the spare flops as new sinks of the clock tree listed under
 ``except``. The figures of the partitions are those of release 1.0 but for
 small moves of the cache's setup (93.61 to 93.57 ps).
