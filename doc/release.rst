@@ -8,8 +8,8 @@ Release 1.1 adds spare cells to every level of both revisions and hands the
 top of each revision with one metal-only change, ``ERROR_INFO[21:16]``
 keeping the ID of the first error after a reset or a clear (*Interface of
 the reference fetcher*,
-Register port). It is not yet released: six of its eight configurations have ended in
-SIGNOFF PASS in a whole run of their own, the two 1.0 GHz tops are pending (run record *Spare cells and the
+Register port). It is not yet released: all eight of its configurations have ended in
+SIGNOFF PASS in a whole run of their own (run record *Spare cells and the
 first-error change*), but the release run from a clean checkout, under the
 release bars and with the hand-off, has not been made.
 

@@ -11,7 +11,8 @@ HANDOFF_REVISIONS = 960mhz 1ghz 960mhz_first_error 1ghz_first_error
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_ECO_SCRIPTS = eco/eco.mk eco/round.tcl
-HANDOFF_FIRST_ERROR_SCRIPTS = $(FE_DIR)/first_error.mk $(FE_DIR)/rtl.patch $(FE_DIR)/eco.tcl
+HANDOFF_FIRST_ERROR_SCRIPTS = $(addprefix $(FE_DIR)/,first_error.mk rtl.patch bench.patch design.py cone.py netlist.py \
+    eco.tcl splice_def.py)
 handoff_scripts = $(if $(findstring first_error,$1),$(HANDOFF_FIRST_ERROR_SCRIPTS),$(if $(filter 1ghz,$1),$(HANDOFF_ECO_SCRIPTS)))
 STA ?= sta
 
@@ -146,7 +147,7 @@ HANDOFF_OUT_$1 = $(foreach level,$(call handoff_levels,$1),$(HANDOFF_OUT_$1_$(le
 $(HANDOFF_DIR)/$1/manifest.txt: $$(HANDOFF_OUT_$1) $(call handoff_scripts,$1) \
     scripts/handoff_manifest.py scripts/check_sdc_standalone.py
 	@python3 scripts/check_sdc_standalone.py $$(filter %.sdc,$$(HANDOFF_OUT_$1))
-	$(if $(call handoff_scripts,$1),@mkdir -p $(HANDOFF_DIR)/$1/eco && cp $(call handoff_scripts,$1) $(HANDOFF_DIR)/$1/eco/)
+	$(if $(call handoff_scripts,$1),@cp --parents $(call handoff_scripts,$1) $(HANDOFF_DIR)/$1/)
 	@python3 scripts/handoff_manifest.py --revision $1 --period-ps $(call handoff_period,$1) --dir $(HANDOFF_DIR)/$1 \
 	    $(foreach level,$(call handoff_levels,$1),--level $(level)=$(call handoff_run,$1,$(level)):$(call handoff_layouts,$1,$(level))/$(level)/final.def:$(call handoff_layouts,$1,$(level))/$(level)/final.gds) \
 	    $(if $(call handoff_scripts,$1),--scripts $(call handoff_scripts,$1)) --out $$@

@@ -167,7 +167,7 @@ Configuration               Verdict            Setup  Hold   Drop   Power   Chan
 ``mcf_top_first_error``     SIGNOFF PASS (30)  +53.2  +12.1  2.365% 289.4   9 nets     ``63df52d``
 ``mcf_cache_eco``           SIGNOFF PASS (29)  +77.8  +6.7   0.495% 68.2    253 added  ``9f575dc``
 ``mcf_filter_eco``          SIGNOFF PASS (28)  +18.0  +9.3   0.393% 5.5     66 added   ``9f575dc``
-``mcf_top_eco``             pending
+``mcf_top_eco``             SIGNOFF PASS (30)  +25.6  +11.8  2.365% 289.8   154 added  ``aa88539``
 ``mcf_top_eco_first_error`` SIGNOFF PASS (30)  +25.6  +12.1  2.365% 289.8   9 nets     ``743ceea``
 =========================== ================== ====== ====== ====== ======= ========== ============
 
