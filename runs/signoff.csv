@@ -72,7 +72,7 @@ mcf_top,timed_endpoints,24457
 mcf_top,wire_length_um,492141
 mcf_top_eco,bench_cycles,18670
 mcf_top_eco,bench_samples_per_kcycle,3290
-mcf_top_eco,cell_area_um2,3881.4
+mcf_top_eco,cell_area_um2,3897.32
 mcf_top_eco,core_area_um2,31238.7
 mcf_top_eco,die_area_um2,138314
 mcf_top_eco,excepted_endpoints,2036
@@ -80,11 +80,11 @@ mcf_top_eco,exceptions,12
 mcf_top_eco,hold_slack_ns,0.011836
 mcf_top_eco,max_delays_ns,11
 mcf_top_eco,period_ns,1
-mcf_top_eco,power_mw,289.592
+mcf_top_eco,power_mw,289.844
 mcf_top_eco,setup_slack_ns,0.025633
 mcf_top_eco,synth_cells,12716
 mcf_top_eco,timed_endpoints,24457
-mcf_top_eco,wire_length_um,492083
+mcf_top_eco,wire_length_um,492141
 mcf_top_eco_first_error,bench_cycles,18670
 mcf_top_eco_first_error,bench_samples_per_kcycle,3290
 mcf_top_eco_first_error,cell_area_um2,3897.32
