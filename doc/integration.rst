@@ -531,9 +531,9 @@ Open items
 ----------
 
 - Release 1.1, with the spare cells and the first-error tops, has no release
-  run and no hand-off manifest yet. Its layouts are signed off one
-  configuration at a time (run record *Spare cells and the first-error
-  change*).
+  run yet. Its layouts are signed off one configuration at a time, and its
+  hand-off manifests come from those runs (run record *Spare cells and the
+  first-error change*).
 - The routed levels hold 2,078 (cache), 886 (filter) and 6,045 (top) hold
   buffers. Most sit on scan hops between flops of different clock gates,
   which the chains join because they are stitched by place before the tree

@@ -10,8 +10,8 @@ keeping the ID of the first error after a reset or a clear (*Interface of
 the reference fetcher*,
 Register port). It is not yet released: all eight of its configurations have ended in
 SIGNOFF PASS in a whole run of their own (run record *Spare cells and the
-first-error change*), but the release run from a clean checkout, under the
-release bars and with the hand-off, has not been made.
+first-error change*), and their hand-off is written, but the release run from a clean checkout,
+under the release bars, has not been made.
 
 What changed against release 1.0:
 
@@ -32,8 +32,11 @@ What changed against release 1.0:
 
 Open in release 1.1:
 
-- The release run and the hand-off of the spared layouts and of the
-  first-error tops.
+- The release run. The hand-off of the spared layouts and of the
+  first-error tops is written from the single sign-off runs, with manifests
+  at ``b18ee5e`` (run record *Spare cells and the first-error change*), and
+  its timing comparison fails the same 1.6 ps comparison at 1.0 GHz as in
+  release 1.0.
 - The mutants drawn in ``mcf_top_registers`` alone keep 9 survivors and catch
   24 of 30, under the check's bar of 26. Whole-design draws pass their bars.
 - The 960 MHz tops' power and drop were taken with the partitions' power of

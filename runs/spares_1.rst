@@ -209,10 +209,42 @@ in the cache and 3.0112 against 3.0109 in the filter), whose cause was not
 looked into. The
 tops of both revisions are timed by the spared partitions' views.
 
+Hand-off
+--------
+
+``make handoff`` at ``b18ee5e``, with a clean tree, wrote the views of both
+revisions from the spared layouts and of both first-error tops, with the
+sign-off runs above. Every verdict in the manifests is PASS with no check
+unpassed or left out. ``make check-handoff-pins`` passed, the pins of the
+changed tops being alike with those of their revisions.
+
+====================================== ====== ====================================================================
+Manifest                               Files  sha256
+====================================== ====== ====================================================================
+``960mhz/manifest.txt``                54     ``d128cfa5486d6b301df33e2154336275322dd7acc6daa3c8f9f46f00980bb651``
+``1ghz/manifest.txt``                  56     ``6a76a14ae7df18ea581198a1745ff8fe09318ef31f0c94cd9758b586e8aac563``
+``960mhz_first_error/manifest.txt``    26     ``84fada583faf39c3ebd3185b94330a985965e3f2632eb8d249922f9d70909205``
+``1ghz_first_error/manifest.txt``      26     ``f221b098d1e596b91695f383d2dba98755f192f927b57479a422da7fbf126df5``
+====================================== ====== ====================================================================
+
+The GDS of the two revisions are alike for each level (top ``efabacc4...``,
+cache ``35dc15b3...``, filter ``f4a91a8d...``), and so are those of the two
+changed tops (``baa381ec...``), as in release 1.0 where the 1.0 GHz rounds
+changed no cell.
+
+``make check-handoff-timing`` passed at 960 MHz (228 slack comparisons and 18
+constraint sets) and on both changed tops (84 and 6 each), and failed at
+1.0 GHz on the one comparison that release 1.0 failed: the cache's worst
+register path in ``func`` at the slow corner, 77.8 ps in sign-off and 76.2 ps
+in the router, 1.6 ps apart against the 1 ps allowed. The cause, the router's
+delay calculation, is unchanged (run record *Hand-off timing: the gap on the
+cache's register path, and the handed SDC*).
+
 Not done
 --------
 
 - The release run, ``make signoff`` with ``--release`` from a clean checkout
-  followed by ``make handoff``, with its manifests.
-- The hand-off views of the spared layouts and of the first-error tops, and
-  their timing comparison.
+  with an empty build folder, followed by ``make handoff``. The figures above
+  come from runs one configuration at a time in this build folder.
+- A run of the 960 MHz tops after the 960 MHz partitions' runs, which would
+  give their power and drop with the 960 MHz partition figures.
