@@ -86,19 +86,22 @@ on the cache's register path, and the handed SDC*.
 Sign-off status
 ---------------
 
-Each level of each revision has had a whole sign-off run, under the release
-bars, on the layout that is handed, in one ``make signoff`` from a clean
-checkout (run record *Release 1.0*). The manifest names
+Each level of each revision, with its spare cells, and the first-error top of
+each revision have had a whole sign-off run on the layout that is handed (run
+record *Spare cells and the first-error change*). Release 1.0's layouts,
+without spares, were signed off under the release bars in one ``make
+signoff`` from a clean checkout (run record *Release 1.0*). The manifest names
 each run and holds it to the DEF and GDS that it read. Setup and hold figures
-are in the specification, under Measured figures.
+are in the specification, under Measured figures, and in the run records.
 
-=============== ===================================== =====================================
-Level           960 MHz                               1.0 GHz
-=============== ===================================== =====================================
-``mcf_cache``   SIGNOFF PASS                          SIGNOFF PASS
-``mcf_filter``  SIGNOFF PASS                          SIGNOFF PASS
-``mcf_top``     SIGNOFF PASS                          SIGNOFF PASS
-=============== ===================================== =====================================
+=============================== =================== ===================
+Design                          960 MHz             1.0 GHz
+=============================== =================== ===================
+``mcf_cache``                   SIGNOFF PASS        SIGNOFF PASS
+``mcf_filter``                  SIGNOFF PASS        SIGNOFF PASS
+``mcf_top``                     SIGNOFF PASS        SIGNOFF PASS
+``mcf_top``, first-error change SIGNOFF PASS        SIGNOFF PASS
+=============================== =================== ===================
 
 
 Pins
