@@ -252,7 +252,8 @@ are in the run records.
        is unchanged.
      - ``[frozen]`` check of every sign-off run on the spared databases.
        ``make check-spares`` (wiring of every other net unchanged). The
-       rebuild of the base databases byte for byte (``runs/release_1_1.rst``).
+       rebuild of the base databases byte for byte (run record *Spare cells and
+       the first-error change*).
    * - R16
      - A 25 um reach in the top's thin band needs two rows of groups about
        42 um apart, about 310 cells, 2.6% of the top's cells.
@@ -261,7 +262,8 @@ are in the run records.
        groups at the register block and the AXI master, under 1% of the
        top's placed cells. The partitions keep the 25 um reach.
      - Spare counts, shares and reach of every level in
-       ``runs/release_1_1.rst``, from ``reports/spares.txt`` of the stage,
+       the run record *Spare cells and the first-error change*, from
+       ``reports/spares.txt`` of the stage,
        which fails at 1%.
    * - R17
      - A clear and an error beat in one core cycle cannot be aimed at from the
