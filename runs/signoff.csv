@@ -65,7 +65,7 @@ mcf_top,exceptions,12
 mcf_top,hold_slack_ns,0.011836
 mcf_top,max_delays_ns,11.0417
 mcf_top,period_ns,1.0417
-mcf_top,power_mw,289.428
+mcf_top,power_mw,281.511
 mcf_top,setup_slack_ns,0.05319
 mcf_top,synth_cells,12716
 mcf_top,timed_endpoints,24457
@@ -110,7 +110,7 @@ mcf_top_first_error,exceptions,12
 mcf_top_first_error,hold_slack_ns,0.012105
 mcf_top_first_error,max_delays_ns,11.0417
 mcf_top_first_error,period_ns,1.0417
-mcf_top_first_error,power_mw,289.428
+mcf_top_first_error,power_mw,281.511
 mcf_top_first_error,setup_slack_ns,0.053197
 mcf_top_first_error,synth_cells,12666
 mcf_top_first_error,timed_endpoints,24457

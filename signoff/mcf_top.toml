@@ -25,17 +25,21 @@ except = ["spare_*_dff"]
 reason = "the spare stage adds spare groups and their tie nets to the routed database and moves nothing, and the clock tree check counts each spare flop as a new sink although its clock pin is tied low"
 
 # Hardened partitions, with the views that their own layout writes
+# Both revisions of a partition share one layout, so each names the sign-off run
+# of its own revision, whose power the top counts.
 [[macro]]
 name = "mcf_cache"
 lef = "build/spares/960mhz/mcf_cache/mcf_cache.lef"
 gds = "build/spares/960mhz/mcf_cache/final.gds"
 lib = { slow = "build/spares/960mhz/mcf_cache/mcf_cache_slow.lib", typical = "build/spares/960mhz/mcf_cache/mcf_cache_typical.lib", fast = "build/spares/960mhz/mcf_cache/mcf_cache_fast.lib" }
+report = "build/signoff/mcf_cache/report.json"
 
 [[macro]]
 name = "mcf_filter"
 lef = "build/spares/960mhz/mcf_filter/mcf_filter.lef"
 gds = "build/spares/960mhz/mcf_filter/final.gds"
 lib = { slow = "build/spares/960mhz/mcf_filter/mcf_filter_slow.lib", typical = "build/spares/960mhz/mcf_filter/mcf_filter_typical.lib", fast = "build/spares/960mhz/mcf_filter/mcf_filter_fast.lib" }
+report = "build/signoff/mcf_filter/report.json"
 
 # SRAMs, at both levels. The kit ships no model or a wrong one for some of these, so ours stand in.
 [[macro]]
