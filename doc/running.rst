@@ -259,7 +259,8 @@ hold is described in *Integration notes*, under Hand-off views.
 
 ``make check-handoff-timing`` times every level, mode and corner again with
 the handed netlist, SDC and SPEF, and writes ``timing.txt`` into each
-revision's folder. The two targets together took 2 minutes with ``-j4
+revision's folder. Its sessions run ``HANDOFF_JOBS`` (4) at a time, and a
+revision that fails leaves the others to finish. The two targets together took 2 minutes with ``-j4
 THREADS=1`` from an empty hand-off folder, and wrote the same files byte for
 byte as the run before. Nothing is written again until a layout or a sign-off
 run changes. On a build folder that is older than the checkout, ``make -o FILE``

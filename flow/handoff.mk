@@ -202,7 +202,12 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_timing_check,$(rev
 
 .PHONY: $(HANDOFF_REVISIONS:%=check-handoff-timing-%)
 
-check-handoff-timing: $(HANDOFF_REVISIONS:%=check-handoff-timing-%)
+# The timing sessions run HANDOFF_JOBS at a time, and every revision is compared
+# even when another one fails
+HANDOFF_JOBS ?= 4
+
+check-handoff-timing:
+	@$(MAKE) --no-print-directory -k -j$(HANDOFF_JOBS) $(HANDOFF_REVISIONS:%=check-handoff-timing-%)
 
 # The comparison and the SDC writer fail on a faulty case
 HANDOFF_TIMING_BAD = tests/cases/handoff_timing_bad
