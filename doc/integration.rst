@@ -459,6 +459,24 @@ the thin band, so one row of 12 groups runs along the middle of the band about
 the centre of ``u_axi_master``. Its worst reach, 36.6 um, is at the band's
 east end.
 
+The maps below show the spare groups (green) of the 960 MHz revision over the
+macros' and partitions' outlines; the 1.0 GHz revision places them at the same
+points. ``make pictures-spares`` draws them from the spared DEFs of the run
+record *Spare cells and the first-error change*.
+
+.. image:: images/spares_mcf_top.png
+   :width: 600
+   :alt: Spare groups of the top: a row of 12 along the band, one in
+         u_registers and one in u_axi_master, above the four caches and the filter
+
+.. image:: images/spares_mcf_cache.png
+   :width: 300
+   :alt: Spare groups of the cache, on a 35 um grid between its SRAMs
+
+.. image:: images/spares_mcf_filter.png
+   :width: 120
+   :alt: Spare groups of the filter, on a 35 um grid
+
 A metal-only fix
 ~~~~~~~~~~~~~~~~
 

@@ -34,6 +34,7 @@ Target                                   Action                                 
                                          both revisions                              ``build/spares/1ghz/LEVEL/``
 ``make check-spares``                    wires of every other net unchanged, and     ``reports/wiring.txt`` of each
                                          the spares' share                           spared level
+``make pictures-spares``                 maps of the spare groups at 960 MHz         ``doc/images/spares_LEVEL.png``
 ``make first-error``                     the first-error change on both spared tops  ``build/first_error/REV/mcf_top/``
 ``make check-metal-only``                the change keeps every cell and touches     printed
                                          only its nets

@@ -32,5 +32,12 @@ gui::show {
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Blockages/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  # A map of the cells named in PICTURE_HIGHLIGHT, such as the spare groups:
+  # macros and the highlighted cells alone, without wires
+  if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Nets/*" visible false
+    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+  }
   save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 } false

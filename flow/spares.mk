@@ -103,3 +103,17 @@ check-spares-bad: $(BUILD)/mcf_filter/final.def
 	    > $(SPARES_BUILD)/wiring_bad/wiring.txt; status=$$?; \
 	cat $(SPARES_BUILD)/wiring_bad/wiring.txt; \
 	$(call checks_expect_failure,$(SPARES_BUILD)/wiring_bad/wiring.txt,the moved wire,"1 nets wiring changed")
+
+# Maps of the spare groups at 960 MHz (the 1.0 GHz revision places them alike),
+# generated from the spared DEF and committed
+.PHONY: pictures-spares
+
+pictures-spares: $(LEVELS:%=doc/images/spares_%.png)
+
+$(LEVELS:%=doc/images/spares_%.png): doc/images/spares_%.png: $(SPARES_BUILD)/960mhz/%/final.def flow/picture.tcl
+	@mkdir -p doc/images
+	LEVEL=$* PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(MACROS_$*)" PICTURE_DEF=$< PICTURE_PNG=$@ \
+	PICTURE_LEFS="$(if $(filter mcf_top,$*),$(foreach p,$(PARTITIONS),$(SPARES_BUILD)/960mhz/$p/$p.lef))" \
+	PICTURE_WIDTH=$(PICTURE_WIDTH_$*) PICTURE_HIGHLIGHT='spare_*' QT_QPA_PLATFORM=offscreen \
+	$(PICTURE_TOOL) -no_init -exit flow/picture.tcl > $(SPARES_BUILD)/960mhz/$*/logs/picture.log 2>&1 \
+	    || { tail -20 $(SPARES_BUILD)/960mhz/$*/logs/picture.log; exit 1; }
