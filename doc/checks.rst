@@ -163,17 +163,23 @@ Case                   Fault                                        Failure requ
 Results
 -------
 
-The checks were run on every level's ``final.def`` with its extracted
-parasitics in the release run of ``3618377`` (``runs/release_1_0.rst``). The
-SRAMs are timed by their typical views at every corner.
+The checks were run on every level's spared ``final.def`` with its extracted
+parasitics in the release run of ``3d057f3`` (``runs/release_1_1.rst``), and
+gave the figures of the release run of ``3618377`` on the same layouts
+without spares (``runs/release_1_0.rst``). The SRAMs are timed by their
+typical views at every corner.
 
 The port-register check passed all 39 comparisons. At the slow corner the
 partitions' insertion delay at their port registers exceeds the top's by
 +5.6 to +24.9 ps at the caches and +21.7 ps at the filter, and the farthest
 register lies 42.1 ps from the mean (``u_axi_master.m_axi_rready`` against
 ``u_cache0``), within the 50 ps bound. SLVT is at 0% on every level of both
-revisions (36,466 standard cells of the cache, 17,049 of the filter and 25,058
-of the top), and the ECO round changed no cell at any level. The drop split is
-2.78% for the base revision and 2.86% for the 1.0 GHz one. The hand-off timing
-check passed all 228 OpenSTA comparisons within 0.05 ps, and failed one of
-the router's 114 comparisons at 1.0 GHz, as the run record describes.
+revisions (36,719 standard cells of the cache, 17,115 of the filter and 25,212
+of the top, spares included). The 1.0 GHz ECO round changed no cell, and the
+changes counted against the 4% are the spares: 0.69%, 0.39% and 0.61%. The
+drop split is 2.78% for the base revision and 2.86% for the 1.0 GHz one. The
+hand-off timing check passed all OpenSTA comparisons of the four handed
+designs within 0.05 ps, and failed one of the router's 114 comparisons at
+1.0 GHz, as the run records describe. The spare stage's check found every net
+that was there before unchanged on all six spared databases, and the
+metal-only check passed on both changed tops.

@@ -253,7 +253,8 @@ are in the run records.
      - ``[frozen]`` check of every sign-off run on the spared databases.
        ``make check-spares`` (wiring of every other net unchanged). The
        rebuild of the base databases byte for byte (run record *Spare cells and
-       the first-error change*).
+       the first-error change*). All of these again in the release run (run
+       record *Release 1.1*).
    * - R16
      - A 25 um reach in the top's thin band needs two rows of groups about
        42 um apart, about 310 cells, 2.6% of the top's cells.
@@ -262,8 +263,8 @@ are in the run records.
        groups at the register block and the AXI master, under 1% of the
        top's placed cells. The partitions keep the 25 um reach.
      - Spare counts, shares and reach of every level in
-       the run record *Spare cells and the first-error change*, from
-       ``reports/spares.txt`` of the stage,
+       the run records *Spare cells and the first-error change* and *Release
+       1.1*, from ``reports/spares.txt`` of the stage,
        which fails at 1%.
    * - R17
      - A clear and an error beat in one core cycle cannot be aimed at from the

@@ -87,10 +87,10 @@ Sign-off status
 ---------------
 
 Each level of each revision, with its spare cells, and the first-error top of
-each revision have had a whole sign-off run on the layout that is handed (run
-record *Spare cells and the first-error change*). Release 1.0's layouts,
-without spares, were signed off under the release bars in one ``make
-signoff`` from a clean checkout (run record *Release 1.0*). The manifest names
+each revision were signed off under the release bars in one ``make signoff``
+from a clean checkout of release 1.1 (run record *Release 1.1*), on the
+layouts that are handed. Release 1.0's layouts, without spares, were signed
+off the same way (run record *Release 1.0*). The manifest names
 each run and holds it to the DEF and GDS that it read. Setup and hold figures
 are in the specification, under Measured figures, and in the run records.
 
@@ -155,7 +155,8 @@ partition's own tree, so the table gives the arrival at those pins, and each
 partition's own tree adds its latency from its Liberty view. The SRAMs' clock
 pins hang on the register trees. Both revisions measure alike, since the ECO
 round left the clock tree as it was. The figures come from ``make
-check-handoff-timing`` in the run of *Release 1.0*.
+check-handoff-timing`` in the release runs of 1.0 and 1.1, which gave the
+same figures.
 
 ======== ============================== ============================== ==================
 Corner   ``core_clk``, top's registers  ``core_clk``, partitions'      ``reg_clk``
@@ -551,10 +552,6 @@ both      hold   fast   49.0      48.8
 Open items
 ----------
 
-- Release 1.1, with the spare cells and the first-error tops, has no release
-  run yet. Its layouts are signed off one configuration at a time, and its
-  hand-off manifests come from those runs (run record *Spare cells and the
-  first-error change*).
 - The routed levels hold 2,078 (cache), 886 (filter) and 6,045 (top) hold
   buffers. Most sit on scan hops between flops of different clock gates,
   which the chains join because they are stitched by place before the tree

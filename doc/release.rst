@@ -4,14 +4,34 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 adds spare cells to every level of both revisions and hands the
-top of each revision with one metal-only change, ``ERROR_INFO[21:16]``
-keeping the ID of the first error after a reset or a clear (*Interface of
-the reference fetcher*,
-Register port). It is not yet released: all eight of its configurations have ended in
-SIGNOFF PASS in a whole run of their own (run record *Spare cells and the
-first-error change*), and their hand-off is written, but the release run from a clean checkout,
-under the release bars, has not been made.
+Release 1.1 of the reference fetcher is commit ``3d057f3``. It adds spare
+cells to every level of both revisions and hands the top of each revision
+with one metal-only change, ``ERROR_INFO[21:16]`` keeping the ID of the first
+error after a reset or a clear (*Interface of the reference fetcher*,
+Register port). Its release run built every level from synthesis to GDS in a
+clean checkout with an empty build folder, added the spares, made the change,
+signed off all eight configurations under the release bars, and wrote the
+hand-off of all four designs (run record *Release 1.1*). The RTL is that of
+the freeze at ``1129e15``, and the changed tops' RTL and bench are patches on
+a copy of it.
+
+============================== ============ =========== ========== ======== ==========
+Configuration                  Verdict      Setup (ps)  Hold (ps)  Drop     Power (mW)
+============================== ============ =========== ========== ======== ==========
+``mcf_cache``                  SIGNOFF PASS +93.6       +6.7       0.480%   66.3
+``mcf_filter``                 SIGNOFF PASS +59.7       +9.3       0.375%   5.2
+``mcf_top``                    SIGNOFF PASS +53.2       +11.8      2.299%   281.5
+``mcf_top_first_error``        SIGNOFF PASS +53.2       +12.1      2.299%   281.5
+``mcf_cache_eco``              SIGNOFF PASS +77.8       +6.7       0.495%   68.2
+``mcf_filter_eco``             SIGNOFF PASS +18.0       +9.3       0.393%   5.5
+``mcf_top_eco``                SIGNOFF PASS +25.6       +11.8      2.365%   289.8
+``mcf_top_eco_first_error``    SIGNOFF PASS +25.6       +12.1      2.365%   289.8
+============================== ============ =========== ========== ======== ==========
+
+The figures of both revisions are release 1.0's, which the spares leave as
+they were. The first-error change takes about 105 ps of setup from its own
+paths at the slow corner, which keep over 250 ps, and its rerouted nets move
+the top's worst hold from +11.8 to +12.1 ps.
 
 What changed against release 1.0:
 
@@ -29,20 +49,19 @@ What changed against release 1.0:
 - Every sign-off configuration reads the spared layouts, with a ``[frozen]``
   table on the database it started from, and two new configurations judge
   the first-error tops.
+- The four top configurations name their own revision's partition runs,
+  whose power they count (both revisions of a partition share one layout).
 
 Open in release 1.1:
 
-- The release run. The hand-off of the spared layouts and of the
-  first-error tops is written from the single sign-off runs, with manifests
-  at ``b18ee5e`` (run record *Spare cells and the first-error change*), and
-  its timing comparison fails the same 1.6 ps comparison at 1.0 GHz as in
-  release 1.0.
+- The hand-off timing check fails the same 1.6 ps comparison at 1.0 GHz as in
+  release 1.0. A router session with each of OpenSTA's other delay
+  calculators gave the same figure, since the router keeps its own
+  (``tools/README.rst``). OpenSTA reads every sign-off slack of the four
+  handed designs within 0.05 ps.
 - The mutants drawn in ``mcf_top_registers`` alone keep 9 survivors and catch
-  24 of 30, under the check's bar of 26. Whole-design draws pass their bars.
-- The 960 MHz tops' power and drop were taken with the partitions' power of
-  their 1.0 GHz runs (289.4 mW and 2.365% against release 1.0's 281.5 mW and
-  2.299%), because the two revisions' partition layouts are alike and those
-  runs were the latest.
+  24 of 30, under the check's bar of 26 (run record *Spare cells and the
+  first-error change*). Whole-design draws pass their bars.
 - The hold buffers of release 1.0's layouts, 2,078 in the cache, 886 in the
   filter and 6,045 in the top, are an open area item (run record *Hold
   buffers of release 1.0*).

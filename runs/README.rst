@@ -80,4 +80,12 @@ Record                      Commit   Level                      Stage      WNS (
 ``spares_1.rst``            9f575dc  ``mcf_filter``, 1.0 GHz    sign-off   +18       0         +9         0         0       2,522
 ``spares_1.rst``            aa88539  ``mcf_top``, 1.0 GHz       sign-off   +26       0         +12        0         0       3,897 + 351
 ``spares_1.rst``            743ceea  first-error top, 1.0 GHz   sign-off   +26       0         +12        0         0       3,897 + 351
+``release_1_1.rst``         3d057f3  ``mcf_cache``              sign-off   +94       0         +7         0         0       5,913 + 6,071
+``release_1_1.rst``         3d057f3  ``mcf_filter``             sign-off   +60       0         +9         0         0       2,522
+``release_1_1.rst``         3d057f3  ``mcf_top``                sign-off   +53       0         +12        0         0       3,897 + 351
+``release_1_1.rst``         3d057f3  first-error top            sign-off   +53       0         +12        0         0       3,897 + 351
+``release_1_1.rst``         3d057f3  ``mcf_cache``, 1.0 GHz     sign-off   +78       0         +7         0         0       5,913 + 6,071
+``release_1_1.rst``         3d057f3  ``mcf_filter``, 1.0 GHz    sign-off   +18       0         +9         0         0       2,522
+``release_1_1.rst``         3d057f3  ``mcf_top``, 1.0 GHz       sign-off   +26       0         +12        0         0       3,897 + 351
+``release_1_1.rst``         3d057f3  first-error top, 1.0 GHz   sign-off   +26       0         +12        0         0       3,897 + 351
 ==========================  =======  =========================  =========  ========  ========  =========  ========  ======  =============

@@ -6,7 +6,8 @@ functional change, ``ERROR_INFO[21:16]`` keeping the first error's ID, as a
 metal-only change on the routed top of each revision. This record covers the
 layouts that ``make`` builds for both, the whole sign-off run of each of the
 eight configurations with ``--record``, and the project's own checks on the
-spared databases. The release run from a clean checkout has not been made yet.
+spared databases. The release run from a clean checkout came after it (run
+record *Release 1.1*).
 
 Base databases
 --------------
@@ -187,6 +188,10 @@ the run took the latest of them, the 1.0 GHz one (``each mcf_cache counts with
 the 68.23 mW of its own run``). ``make signoff`` runs the 960 MHz partitions
 before the 960 MHz top, which gave 281.5 mW and 2.299% in release 1.0. Both
 figures pass either way.
+
+Later note: since ``99acc27`` each top configuration names its own revision's
+partition runs, and the 960 MHz tops read 281.5 mW and 2.299% (run record
+*Release 1.1*).
 
 Own checks on the spared databases
 ----------------------------------
