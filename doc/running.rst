@@ -44,12 +44,14 @@ Target                                   Action                                 
 ``make mutants-first-error-registers``   mutants in ``mcf_top_registers`` alone      ``build/first_error/``
 ``make hold-buffers``                    hold buffers of the routed levels by class  ``build/hold_buffers/``
 ``make bump-sources``                    the top's bump feed points for sign-off     ``signoff/mcf_top.sources.toml``
-``make handoff``                         hand-off of both revisions from the routed  ``build/handoff/960mhz/``,
-                                         layouts and their sign-off runs             ``build/handoff/1ghz/``
+``make handoff``                         hand-off of both revisions and both changed ``build/handoff/960mhz/``,
+                                         tops from the routed layouts and their      ``build/handoff/1ghz/``,
+                                         sign-off runs                               ``.../REV_first_error/``
 ``make check-handoff-timing``            the handed SDC and SPEF timed against       ``timing.txt`` in each
                                          sign-off's figures                          revision's folder
 ``make check-handoff-sdc``               no handed SDC reads a variable or a file    printed
-``make check-handoff-pins``              pins alike in both revisions                printed
+``make check-handoff-pins``              pins alike in both revisions, and with and  printed
+                                         without the change
 ``make ci``                              the CI run                                  ``build/ci/``
 ======================================== =========================================== ===============================
 
@@ -101,18 +103,21 @@ holds each level's constraints to the specification's limits on its
 synthesized netlist, and ``EARLY=file`` points a level's run at a placed DEF
 instead.
 
-``make signoff`` builds every level to GDS, runs the whole sign-off of both
-partitions side by side and then of the top, writes the hand-off views
-and then runs the project's own checks: SLVT share, port-register clocks across
-the levels, the split of the drop budget, the floorplan check, flat timing in
-both modes at the slow and fast corners, the scan shift and reset runs on every
-level's netlist, and the faulty cases that each of these must fail. Like CI it
-runs every step, keeps each log in ``build/signoff_steps/`` and ends with
-``N passed, N failed``. It then goes on to the 1.0 GHz revision: the ECO
-rounds, their sign-off, views and flat timing, and the change and SLVT checks
-of the ECO databases, and ends with the hand-off of both revisions and its
-timing check. A partition's sign-off takes 20 to 30 minutes and the
-top's about 50, and open items are listed in ``signoff/pending``.
+``make signoff`` builds every level to GDS and adds the spare cells, runs the
+whole sign-off of both partitions side by side and then of the top, and then
+the project's own checks: the spares' wiring, SLVT share, port-register clocks
+across the levels, the split of the drop budget, the floorplan check, flat
+timing in both modes at the slow and fast corners, the scan shift and reset
+runs on every level's netlist, and the faulty cases that each of these must
+fail. Like CI it runs every step, keeps each log in ``build/signoff_steps/``
+and ends with ``N passed, N failed``. It then goes on to the 1.0 GHz revision:
+the ECO rounds, their sign-off, views and flat timing, and the change and SLVT
+checks of the ECO databases; then the first-error change on both spared tops
+with their sign-off and the metal-only check, and it ends with the hand-off of
+all four designs and its timing check. In the release run of 1.1 a
+partition's step took 17 to 20 minutes with the two side by side, a top's 25,
+and the whole run 2 h 33 min (``runs/release_1_1.rst``). Open items would be
+listed in ``signoff/pending``.
 
 The layout stages keep ``THREADS``, so that a rebuild repeats the layout byte
 for byte, and the layouts of record were built with ``THREADS=7``. The sign-off
@@ -121,7 +126,7 @@ partitions' runs, which go side by side, half of them each.
 ``SIGNOFF_OPTIONS`` passes options to every sign-off run, such as
 ``--record``, which writes the run's figures to ``runs/signoff.csv``, or
 ``--release``, which applies the release bars and compares the figures with
-that file. The release run was::
+that file. The release runs of 1.0 and 1.1 were::
 
     make signoff THREADS=7 SIGNOFF_JOBS=14 SIGNOFF_OPTIONS=--release
 
