@@ -23,6 +23,12 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
+# Scan order by clock, before any hold repair sees the stitched hops
+source [file join [file dirname [info script]] scan_order.tcl]
+order_scan_chains $build/scan_chains_stitched.txt $build/scan_chains.txt
+estimate_parasitics -placement
+repair_design -slew_margin 20
+
 # Setup at 960 MHz and at the 1.0 GHz period, functional mode
 foreach period [list $base_period $fast_period] {
   read_constraints $period func

@@ -89,7 +89,8 @@ foreach inst [$block getInsts] {
 
 # Chains of one clock share its flops west to east, each snaking through stripes
 # from the north edge and back.
-set chain_file [open $build/scan_chains.txt w]
+# The clock-tree stage orders each chain again and writes scan_chains.txt from this file.
+set chain_file [open $build/scan_chains_stitched.txt w]
 foreach clock [dict keys $flops] {
   set chains [lmap spec $scan_chains { expr {[lindex $spec 0] eq $clock ? [lindex $spec 1] : [continue]} }]
   if {[llength $chains] == 0} {
