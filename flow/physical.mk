@@ -57,7 +57,7 @@ $(BUILD)/%/6_detail_place.odb $(BUILD)/%/placed.def $(BUILD)/%/placed.v: $(BUILD
     flow/detail_place.tcl constraints/%.sdc
 	$(call phys_run,$*,detail_place,detail_place)
 
-$(BUILD)/%/7_cts.odb: $(BUILD)/%/6_detail_place.odb flow/cts.tcl
+$(BUILD)/%/7_cts.odb: $(BUILD)/%/6_detail_place.odb flow/cts.tcl flow/scan_order.tcl
 	$(call phys_run,$*,cts,cts,$(ROUTE_CORNERS))
 
 $(BUILD)/%/8_global_route.odb: $(BUILD)/%/7_cts.odb flow/global_route.tcl
@@ -194,3 +194,31 @@ flat-func_slow-cut:
 # routed top and committed with the sign-off configuration
 bump-sources: $(BUILD)/mcf_top/final.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $< --out signoff/mcf_top.sources.toml
+
+# Arrivals at the partitions' input pins, flat and alone, in both modes and at both
+# corners, for each layout folder in BUDGET_LAYOUTS (make input-budgets); the budgets
+# follow from them, less the margin of the specification. make input-budgets-check
+# reads the same tables of the released layouts against constraints/input_budgets.txt
+# and lists every pin whose flat hold slack is under the margin.
+BUDGET_LAYOUTS ?= $(RELEASE_LAYOUTS) $(RELEASE_ECO_LAYOUTS)
+BUDGET_MARGIN = 11
+BUDGET_DIR = $(BUILD)/input_budgets
+
+.PHONY: input-budgets input-budgets-check input-budgets-tables
+
+input-budgets-tables:
+	@for layout in $(BUDGET_LAYOUTS); do \
+	    PNR="$(PNR)" PNR_OPTIONS="$(PNR_OPTIONS:-threads $(THREADS)=-threads 2)" PLATFORM_DIR=$(PLATFORM_DIR) \
+	    MACROS="$(sort $(foreach l,$(LEVELS),$(MACROS_$l)))" \
+	    scripts/input_budget_tables.sh $$layout $(BUDGET_DIR)/$$(basename $$layout) || exit 1; \
+	done
+
+input-budgets: input-budgets-tables scripts/input_budgets.py
+	python3 scripts/input_budgets.py $(foreach layout,$(BUDGET_LAYOUTS),$(BUDGET_DIR)/$(notdir $(layout))) \
+	    --margin $(BUDGET_MARGIN) --out $(BUDGET_DIR)/budgets.txt > $(BUDGET_DIR)/budgets_report.txt; \
+	status=$$?; cat $(BUDGET_DIR)/budgets_report.txt; exit $$status
+
+input-budgets-check: input-budgets-tables scripts/input_budgets.py constraints/input_budgets.txt
+	python3 scripts/input_budgets.py $(foreach layout,$(BUDGET_LAYOUTS),$(BUDGET_DIR)/$(notdir $(layout))) \
+	    --margin $(BUDGET_MARGIN) --budgets constraints/input_budgets.txt > $(BUDGET_DIR)/check.txt; \
+	status=$$?; cat $(BUDGET_DIR)/check.txt; exit $$status
