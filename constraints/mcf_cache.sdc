@@ -60,6 +60,27 @@ set core_edge [at_mean_arrival core_clk]
 set input_share 0.30
 set output_share 0.70
 set_input_delay {*}$core_edge -max [expr {$input_share * $core_period}] [all_inputs -no_clocks]
+
+# Minimum input budgets of the specification (section "Minimum input budgets of the
+# partitions"), in ps from the mean clock arrival, the same at every period. Each is
+# the earliest that release 1.1's routed top (commit 3d057f3, both revisions) brings a
+# group's data to these pins, the smaller of the fast and slow corners in both modes,
+# less the specification's margin of 11 ps for the top's rebuild; run record "Hold
+# buffers of release 1.2", measured by make input-budgets. A port held constant in
+# both modes (scan_en) keeps 0. Outputs keep a minimum of 0.
 set_input_delay {*}$core_edge -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$core_edge -min 49.0 [get_ports desc_valid]
+set_input_delay {*}$core_edge -min 39.9 [get_ports {desc_data[*]}]
+set_input_delay {*}$core_edge -min 33.6 [get_ports miss_ready]
+set_input_delay {*}$core_edge -min 30.2 [get_ports fill_valid]
+set_input_delay {*}$core_edge -min 82.9 [get_ports {fill_entry[*]}]
+set_input_delay {*}$core_edge -min 124.1 [get_ports fill_last]
+set_input_delay {*}$core_edge -min 41.6 [get_ports {fill_data[*]}]
+set_input_delay {*}$core_edge -min 23.6 [get_ports slice_grant]
+set_input_delay {*}$core_edge -min 63.1 [get_ports inv_valid]
+set_input_delay {*}$core_edge -min 45.8 [get_ports {inv_stream[*]}]
+set_input_delay {*}$core_edge -min 59.1 [get_ports {inv_picture[*]}]
+set_input_delay {*}$core_edge -min 89.0 [get_ports core_rst_n]
+set_input_delay {*}$core_edge -min 7.3 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max [expr {$output_share * $core_period}] [all_outputs]
 set_output_delay {*}$core_edge -min 0 [all_outputs]

@@ -51,6 +51,20 @@ set core_edge [at_mean_arrival core_clk]
 set input_share 0.30
 set output_share 0.70
 set_input_delay {*}$core_edge -max [expr {$input_share * $core_period}] [all_inputs -no_clocks]
+
+# Minimum input budgets of the specification (section "Minimum input budgets of the
+# partitions"), in ps from the mean clock arrival, the same at every period. Each is
+# the earliest that release 1.1's routed top (commit 3d057f3, both revisions) brings a
+# group's data to these pins, the smaller of the fast and slow corners in both modes,
+# less the specification's margin of 11 ps for the top's rebuild; run record "Hold
+# buffers of release 1.2", measured by make input-budgets. A port held constant in
+# both modes (scan_en) keeps 0. Outputs keep a minimum of 0.
 set_input_delay {*}$core_edge -min 0 [all_inputs -no_clocks]
+set_input_delay {*}$core_edge -min 36.4 [get_ports slice_valid]
+set_input_delay {*}$core_edge -min 26.6 [get_ports slice_first]
+set_input_delay {*}$core_edge -min 31.1 [get_ports {slice_info[*]}]
+set_input_delay {*}$core_edge -min 27.5 [get_ports {slice_data[*]}]
+set_input_delay {*}$core_edge -min 90.2 [get_ports core_rst_n]
+set_input_delay {*}$core_edge -min 100.4 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_edge -max [expr {$output_share * $core_period}] [all_outputs]
 set_output_delay {*}$core_edge -min 0 [all_outputs]

@@ -34,9 +34,67 @@ max = 1.0
 workload = "test=workload +period_ns=1.0"
 
 # Port budgets chosen for the partition, derived in its constraints
+# Minimum input budgets, in ps, each group's own: the earliest arrival that release
+# 1.1's routed top gives at its pins, less the margin of the top's rebuild, as derived
+# in the constraints (make input-budgets on the layouts of commit 3d057f3). The
+# maximum is that of "*" at this period. Each entry comes ahead of "*", since the
+# first entry that matches a port binds.
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0890, 0.3]
+
+[[timing.port]]
+name = "desc_data*"
+input_ns = [0.0399, 0.3]
+
+[[timing.port]]
+name = "desc_valid"
+input_ns = [0.0490, 0.3]
+
+[[timing.port]]
+name = "fill_data*"
+input_ns = [0.0416, 0.3]
+
+[[timing.port]]
+name = "fill_entry*"
+input_ns = [0.0829, 0.3]
+
+[[timing.port]]
+name = "fill_last"
+input_ns = [0.1241, 0.3]
+
+[[timing.port]]
+name = "fill_valid"
+input_ns = [0.0302, 0.3]
+
+[[timing.port]]
+name = "inv_picture*"
+input_ns = [0.0591, 0.3]
+
+[[timing.port]]
+name = "inv_stream*"
+input_ns = [0.0458, 0.3]
+
+[[timing.port]]
+name = "inv_valid"
+input_ns = [0.0631, 0.3]
+
+[[timing.port]]
+name = "miss_ready"
+input_ns = [0.0336, 0.3]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0073, 0.3]
+
+[[timing.port]]
+name = "slice_grant"
+input_ns = [0.0236, 0.3]
+
 [[timing.port]]
 name = "*"
-input_pct = [0, 30]
+# The minimum allows the largest of the input budgets above (124.1 ps)
+input_pct = [12.5, 30]
 output_pct = [0, 70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

@@ -34,9 +34,39 @@ max = 1.0
 workload = "test=workload +period_ns=1.0"
 
 # Port budgets chosen for the partition, derived in its constraints
+# Minimum input budgets, in ps, each group's own: the earliest arrival that release
+# 1.1's routed top gives at its pins, less the margin of the top's rebuild, as derived
+# in the constraints (make input-budgets on the layouts of commit 3d057f3). The
+# maximum is that of "*" at this period. Each entry comes ahead of "*", since the
+# first entry that matches a port binds.
+[[timing.port]]
+name = "core_rst_n"
+input_ns = [0.0902, 0.3]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.1004, 0.3]
+
+[[timing.port]]
+name = "slice_data*"
+input_ns = [0.0275, 0.3]
+
+[[timing.port]]
+name = "slice_first"
+input_ns = [0.0266, 0.3]
+
+[[timing.port]]
+name = "slice_info*"
+input_ns = [0.0311, 0.3]
+
+[[timing.port]]
+name = "slice_valid"
+input_ns = [0.0364, 0.3]
+
 [[timing.port]]
 name = "*"
-input_pct = [0, 30]
+# The minimum allows the largest of the input budgets above (100.4 ps)
+input_pct = [10.1, 30]
 output_pct = [0, 70]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
