@@ -5,6 +5,9 @@ load_stage 6_detail_place
 set_dont_use $dont_use_after_tree
 set_routing_layers -signal $route_layers
 
+# Where the level asks for it, hold from the input ports waits for the extracted wires
+set defer_port_hold $port_hold_at_extraction
+
 # Tree
 # The tree is routed on M5 and M6 mostly, so it is estimated with M5's resistance
 # rather than the platform's average. Skew is bounded, because the tree builder

@@ -8,6 +8,9 @@ load_stage 7_cts
 set_dont_use $dont_use_after_tree
 set_routing_layers -signal $route_layers
 
+# Where the level asks for it, hold from the input ports waits for the extracted wires
+set defer_port_hold $port_hold_at_extraction
+
 read_constraints $base_period func
 set_wire_rc -clock -layer M5
 file mkdir $build/reports

@@ -81,5 +81,12 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 # Partitions are hardened blocks of the top only
 set partitions {}
 
+# Hold of the paths from input ports is repaired on the estimates of the clock-tree
+# and global-route stages, or only on extracted wires in the final stage (1). The
+# estimates put a partition's capture clocks 6 to 9 ps later than the extracted
+# wires do, which with the partitions' minimum input budgets buffered inputs that
+# sign-off then found 20 ps or more over their hold time.
+set port_hold_at_extraction 0
+
 # Placement site of the standard cells
 set site asap7sc7p5t

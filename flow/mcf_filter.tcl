@@ -26,6 +26,9 @@ set grid_upper_layers {}
 # Scan
 set scan_chains {{core_clk 0} {core_clk 1}}
 
+# The inputs carry minimum input budgets, so their hold is repaired on extracted wires
+set port_hold_at_extraction 1
+
 # Placement
 set place_density 0.65
 set route_layers M2-M6

@@ -109,6 +109,9 @@ proc read_constraints {period {mode flow}} {
   if {$mode eq "flow"} {
     unset_case_analysis [get_ports scan_en]
   }
+  if {[info exists ::defer_port_hold] && $::defer_port_hold} {
+    set_false_path -hold -from [all_inputs -no_clocks]
+  }
 }
 
 # Every timing endpoint constrained
