@@ -60,6 +60,22 @@ proc net_driver {net} {
   return {}
 }
 
+# Loads of a net: input pins and output ports
+proc net_sinks {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Leaf of a flop (the cell or port driving its clock pin) and its clock gate (the
 # nearest clock gate above it, or the clock port)
 proc clock_leaf {inst} {
@@ -273,11 +289,32 @@ proc order_scan_chains {stitched chain_file} {
     set first [dict get $flops [lindex $names 0]]
     set last [dict get $flops [lindex $names end]]
 
-    # Head net (what drives the first flop's scan input) and the scan output buffer
+    # Head net (what drives the first flop's scan input), and the buffer that drives the
+    # scan output port: the stitch's own or the port buffer that placement put there
     set head [[$first findITerm SI] getNet]
-    set out_buffer [$block findInst scan_out_buffer_$chain]
-    if {$head eq "NULL" || $out_buffer eq "NULL"} {
-      error "scan order: chain $chain has no head net or no scan output buffer"
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    if {$head eq "NULL" || $out_port eq "NULL" || [$out_port getNet] eq "NULL"} {
+      error "scan order: chain $chain has no head net or no scan output port net"
+    }
+    # Up from the port through buffers that serve the scan output alone, to the first
+    # of them; a buffer whose output also feeds other loads belongs to the logic and
+    # stays where it is
+    set out_buffer {}
+    set net [$out_port getNet]
+    while {[net_sinks $net] == 1} {
+      set driver [net_driver $net]
+      if {$driver eq {} || [lindex $driver 0] ne "inst"} {
+        break
+      }
+      set cell [lindex $driver 1]
+      if {![string match BUF* [[$cell getMaster] getName]]} {
+        break
+      }
+      set out_buffer $cell
+      set net [[$cell findITerm A] getNet]
+    }
+    if {$out_buffer eq {}} {
+      error "scan order: scan_out\[$chain\] is not driven by a buffer"
     }
 
     # Leaves and gates with their arrivals; falling-edge flops form a part of their own
@@ -350,6 +387,8 @@ proc order_scan_chains {stitched chain_file} {
     }
     set scan_out_pin [$out_buffer findITerm A]
     lappend old_nets [$scan_out_pin getNet]
+    set kept [$out_buffer isDoNotTouch]
+    $out_buffer setDoNotTouch 0
     $scan_out_pin disconnect
     set net $head
     foreach name $order {
@@ -364,6 +403,7 @@ proc order_scan_chains {stitched chain_file} {
       puts $output "$chain $name"
     }
     $scan_out_pin connect $net
+    $out_buffer setDoNotTouch $kept
     foreach old [lsort -unique $old_nets] {
       incr removed [remove_orphan $old]
     }
