@@ -222,3 +222,19 @@ input-budgets-check: input-budgets-tables scripts/input_budgets.py constraints/i
 	python3 scripts/input_budgets.py $(foreach layout,$(BUDGET_LAYOUTS),$(BUDGET_DIR)/$(notdir $(layout))) \
 	    --margin $(BUDGET_MARGIN) --budgets constraints/input_budgets.txt > $(BUDGET_DIR)/check.txt; \
 	status=$$?; cat $(BUDGET_DIR)/check.txt; exit $$status
+
+# The budget check must fail on a negative flat hold slack and on a line it cannot read
+INPUT_BUDGETS_BAD = tests/cases/input_budgets_bad
+
+.PHONY: input-budgets-bad
+input-budgets-bad:
+	@mkdir -p $(BUDGET_DIR)
+	@for case in negative:"1 pins with a negative flat hold slack" unread:"10 fields, 11 expected"; do \
+	    name=$${case%%:*}; expected=$${case#*:}; \
+	    if python3 scripts/input_budgets.py $(INPUT_BUDGETS_BAD)/$$name --margin $(BUDGET_MARGIN) \
+	        --budgets constraints/input_budgets.txt > $(BUDGET_DIR)/bad_$$name.txt 2>&1; then \
+	        echo "the $$name tables passed the budget check"; exit 1; fi; \
+	    grep -q "^FAIL .*$$expected" $(BUDGET_DIR)/bad_$$name.txt || { echo "no failure for $$name: $$expected"; \
+	        cat $(BUDGET_DIR)/bad_$$name.txt; exit 1; }; \
+	    echo "the $$name tables failed the budget check as they must: $$(grep '^FAIL' $(BUDGET_DIR)/bad_$$name.txt)"; \
+	done

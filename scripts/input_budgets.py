@@ -16,8 +16,9 @@ margin, cut down to 0.1 ps and never below 0. A group with no arrival anywhere
 (a port held constant in every mode) keeps a budget of 0.
 
 With --budgets, the flat tables are read as a check of a layout built with those
-budgets: the worst flat hold slack at each group's pins is printed, and every pin
-whose flat hold slack is under the margin is listed. The check fails on a negative
+budgets: the worst flat hold slack at each group's pins is printed, every pin
+whose flat hold slack is under the margin is listed, and so is every group whose
+arrival figure at this layout is under its budget. The check fails on a negative
 slack.
 
 Any line it cannot read, a flat pin with no partition figure and a group with no
@@ -123,17 +124,23 @@ def main():
 
     if args.budgets:
         budgets = read_budgets(args.budgets)
-        print(f"{'level':<11} {'group':<12} {'budget':>7} {'pins':>6} {'worst flat hold slack':>22}  where")
+        print(f"{'level':<11} {'group':<12} {'budget':>7} {'arrival':>8} {'pins':>6} {'worst flat hold slack':>22}  where")
         under = []
+        early = []
         negative = 0
         for key in sorted(groups_seen):
             level, group = key
             slacks = flat_slack.get(key, [])
+            values = figures.get(key, [])
+            arrival = min(v[0] for v in values) if values else None
+            arrival_text = f"{arrival:8.1f}" if arrival is not None else f"{'-':>8}"
+            if arrival is not None and arrival < budgets.get(key, 0.0):
+                early.append((level, group, arrival, budgets[key]))
             if not slacks:
-                print(f"{level:<11} {group:<12} {budgets.get(key, 0.0):>7.1f} {0:>6} {'no hold path':>22}")
+                print(f"{level:<11} {group:<12} {budgets.get(key, 0.0):>7.1f} {arrival_text} {0:>6} {'no hold path':>22}")
                 continue
             worst = min(slacks)
-            print(f"{level:<11} {group:<12} {budgets.get(key, 0.0):>7.1f} {len(slacks):>6} {worst[0]:>22.1f}  {worst[1]}")
+            print(f"{level:<11} {group:<12} {budgets.get(key, 0.0):>7.1f} {arrival_text} {len(slacks):>6} {worst[0]:>22.1f}  {worst[1]}")
             for value, where in slacks:
                 if value < args.margin:
                     under.append((value, level, where))
@@ -142,6 +149,9 @@ def main():
         print(f"\npins with a flat hold slack under the margin of {args.margin} ps: {len(under)}")
         for value, level, where in sorted(under):
             print(f"  {value:7.1f} ps  {level} {where}")
+        print(f"\ngroups whose data the top brings earlier than their budget: {len(early)}")
+        for level, group, arrival, budget in early:
+            print(f"  {level} {group}: arrival {arrival:.1f} ps, budget {budget:.1f} ps, {budget - arrival:.1f} ps early")
         if negative:
             fail(f"{negative} pins with a negative flat hold slack")
         print("PASS flat hold slack read at every budgeted pin")
