@@ -89,7 +89,9 @@ foreach inst [$block getInsts] {
 
 # Chains of one clock share its flops west to east, each snaking through stripes
 # from the north edge and back.
-# The clock-tree stage orders each chain again and writes scan_chains.txt from this file.
+# The clock-tree stage orders each chain again from scan_chains_stitched.txt and writes
+# scan_chains.txt anew; until then scan_chains.txt holds this order, that of the placed
+# netlist.
 set chain_file [open $build/scan_chains_stitched.txt w]
 foreach clock [dict keys $flops] {
   set chains [lmap spec $scan_chains { expr {[lindex $spec 0] eq $clock ? [lindex $spec 1] : [continue]} }]
@@ -162,6 +164,7 @@ foreach clock [dict keys $flops] {
   }
 }
 close $chain_file
+file copy -force $build/scan_chains_stitched.txt $build/scan_chains.txt
 global_connect
 check_supply_pins
 
