@@ -13,7 +13,10 @@ during implementation (the set-index fold, lock release at the grant, the miss
 table's bypasses, two descriptor slots and deferred misses), done the same way
 from the requirements and the specification alone. R15 to R18 come from a
 reading of the plan for release 1.1 (spare cells and the first metal-only
-change), done the same way. Each fix below is part of the specification.
+change), and R19 to R23 from a reading of the plan for release 1.2 (hold-buffer
+recovery) against the constraints, the flow's clock-tree and final stages, the
+hold-buffer record and the sign-off command's documentation, both done the
+same way. Each fix below is part of the specification.
 
 The last column names the test or run that covers each case. Every bench run,
 synthesis, layout and sign-off run named there has been made, and its results
@@ -287,3 +290,61 @@ are in the run records.
      - The field reads 0 after a reset or a clear until the first error
        beat, as the frozen RTL already clears it.
      - The ``first_error`` case reads it after a clear with no new error.
+   * - R19
+     - Ordering the chains again on the saved clock-tree database comes after
+       that stage's hold repair, which has already put about 1,000 buffers on
+       the cache's fill-slot hops; moving each scan input to its new
+       predecessor leaves those buffers driving nothing, and the hold-buffer
+       script fails on them.
+     - serious
+     - The chains are ordered inside the clock-tree stage, right after the
+       tree is built and before the first hold repair (``flow/scan_order.tcl``),
+       and ``scan_chains.txt`` is written there from the stitched order.
+     - ``make hold-buffers`` by class on every routed netlist, which fails on
+       a buffer that drives nothing. The scan and reset simulations of
+       ``make gatelevel`` on every routed netlist, and the floorplan check's
+       trace of every chain (run record *Hold buffers of release 1.2*).
+   * - R20
+     - Each partition configuration's ``"*"`` port entry allowed a minimum
+       input delay of 0 only, so a budget of about 28 ps on ``slice_data`` or
+       52 ps on ``fill_data`` would fail the sdc check in all four
+       configurations, and an entry after ``"*"`` can only tighten it.
+     - serious
+     - ``"*"`` allows the largest budget, and each budgeted group has its own
+       entry in ns ahead of ``"*"``, with the measuring run named beside them.
+       Outputs keep a minimum of 0.
+     - The whole sign-off runs of both partitions in both revisions
+       (``runs/signoff.csv``), and the release run.
+   * - R21
+     - The earliest ``slice_data`` arrival leaves about one hold buffer a bit
+       after the margin, 220 against the 210 that a 70% cut of the filter's
+       inputs allows, and the block aim of 7,600 was only the class aims
+       added up.
+     - moderate
+     - The aims are 60% fewer in each partition's input classes and at most
+       8,000 hold buffers in the block.
+     - The hold-buffer counts by class and level before and after (run record
+       *Hold buffers of release 1.2*).
+   * - R22
+     - Clocking the top's AXI capture registers earlier moves their shortfall
+       onto ``fill_data``, since ``u_axi_master.beat_data`` feeds it with no
+       logic between, or cuts its arrival at the caches under their new
+       budget.
+     - moderate
+     - The top's clock-tree targets stay, and its buffers behind
+       ``m_axi_rdata`` stay, listed with their cause.
+     - Flat timing of both revisions in both modes at both corners
+       (``make flat-timing``, ``make flat-timing-eco``), and the flat hold
+       slack at every budgeted pin (``make input-budgets-check``).
+   * - R23
+     - New trees and routing in every level change far more than 4% of the
+       cells that requirement 7 counts from the frozen base, and redo the base
+       layers that release 1.1's metal-only change kept.
+     - serious
+     - Release 1.2 is a new base layout for both speed bins, made before
+       tapeout. The 1.0 GHz rounds, the spares and the first-error change are
+       made again from it, the 4% is counted from it, and release 1.1 stays
+       buildable at ``3d057f3``.
+     - The ECO change count on the new base (``make check-eco-changes``), the
+       ``[frozen]`` checks of the spared and first-error runs, and the release
+       notes.
