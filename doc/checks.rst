@@ -22,6 +22,12 @@ and the top together
 Cells changed by the ECO rounds 4% of a level's standard cells   ``check-eco-changes``        ``check_eco_changes.py``
 Handed SDC stands alone         no variable, environment, file   ``check-handoff-sdc``        ``check_sdc_standalone.py``
                                 or other command
+Partitions' minimum input       flat hold slack at every         ``input-budgets-check``      ``input_budgets.tcl``,
+budgets                         budgeted pin of both revisions,                               ``input_budget_tables.sh``
+                                never negative; pins under the                                and ``input_budgets.py``
+                                11 ps margin and groups that
+                                arrive before their budget are
+                                listed
 Handed SDC and SPEF against     sign-off's slack, within the     ``check-handoff-timing``     ``handoff_timing.tcl``,
 sign-off                        gap between the timers, and                                   ``handoff_sta.tcl``,
                                 within 0.1 ps in OpenSTA                                      ``handoff_sdc.py`` and
@@ -154,6 +160,9 @@ Case                   Fault                                        Failure requ
                        variable, sources the sign-off helper, and
                        runs ``exec``, ``open``, ``glob`` and
                        ``file``
+``input_budgets_bad``  arrival tables with a pin at -1 ps of flat   ``1 pins with a negative flat hold slack``
+                       hold slack, and a flat row with a field      and ``10 fields, 11 expected``
+                       missing                                      (``make input-budgets-bad``)
 ``handoff_timing_bad`` a handed SDC that counts from another        ``handed SDC counts from`` and both
                        register than sign-off, OpenSTA figures      ``OpenSTA reads`` lines; and ``counts from
                        0.6 ps below sign-off's, and an SDC whose    2 reference pins`` from the SDC writer

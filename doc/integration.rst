@@ -302,6 +302,13 @@ revisions, which are alike, and match the order that stitching wrote.
 11                           ``u_filter``       ``core_clk`` 940     no
 ============================ ================== ============ ======= ==========
 
+Since release 1.2 the order within each chain follows the clock tree: the
+chain runs through the flops of one clock gate and, within them, of one leaf
+buffer before the next, from the latest clock arrival to earlier ones, so
+that almost no scan hop needs a hold buffer. The members, ports and lengths
+of the chains are those of release 1.1; the order is not, so read it from
+``LEVEL_scan.txt`` of the release in hand.
+
 The kit's scan flops have only an inverted output, so the data inverts from
 flop to flop, and a chain of an odd number of flops returns the complement of
 what was shifted in. ``LEVEL_scan.txt`` gives each chain's order from
@@ -313,6 +320,47 @@ chains and their outputs are held inactive while ``scan_en`` is high, so
 shifting does not reset the logic. Apply both resets before returning to
 functional use.
 
+
+Minimum input budgets of the partitions
+---------------------------------------
+
+Since release 1.2 each partition is timed for hold with a minimum input delay
+on every input group, taken from what the top gives at those pins (the
+specification's section *Minimum input budgets of the partitions*). A top
+that instantiates ``mcf_cache`` or ``mcf_filter`` must bring each group's
+data no earlier than this after the partition's mean clock arrival, at the
+fast corner and in both modes. The partitions' own hold repair has left no
+room for less.
+
+=============== ============================================= ==========
+Level           Group                                         Budget (ps)
+=============== ============================================= ==========
+``mcf_cache``   ``fill_last``                                 124.1
+``mcf_cache``   ``core_rst_n``                                89.0
+``mcf_cache``   ``fill_entry``                                82.9
+``mcf_cache``   ``inv_valid``                                 63.1
+``mcf_cache``   ``inv_picture``                               59.1
+``mcf_cache``   ``desc_valid``                                49.0
+``mcf_cache``   ``inv_stream``                                45.8
+``mcf_cache``   ``fill_data``                                 41.6
+``mcf_cache``   ``desc_data``                                 39.9
+``mcf_cache``   ``miss_ready``                                33.6
+``mcf_cache``   ``fill_valid``                                30.2
+``mcf_cache``   ``slice_grant``                               23.6
+``mcf_cache``   ``scan_in``                                   7.3
+``mcf_filter``  ``scan_in``                                   100.4
+``mcf_filter``  ``core_rst_n``                                90.2
+``mcf_filter``  ``slice_valid``                               36.4
+``mcf_filter``  ``slice_info``                                31.1
+``mcf_filter``  ``slice_data``                                27.5
+``mcf_filter``  ``slice_first``                               26.6
+=============== ============================================= ==========
+
+``scan_en`` and every output keep 0. The handed constraints (``LEVEL_MODE_CORNER.sdc``)
+carry these lines. In the
+block as handed, ``make input-budgets-check`` times the top flat with its
+partitions and reads the hold slack at every budgeted pin; its results are in
+the run record *Hold buffers of release 1.2*.
 
 SRAMs
 -----
@@ -552,12 +600,19 @@ both      hold   fast   49.0      48.8
 Open items
 ----------
 
-- The routed levels hold 2,078 (cache), 886 (filter) and 6,045 (top) hold
-  buffers. Most sit on scan hops between flops of different clock gates,
-  which the chains join because they are stitched by place before the tree
-  exists, and behind the partitions' input ports, whose minimum input delay of
-  0 lies well below the real launch at the top (run record *Hold buffers of
-  release 1.0*).
+- Since release 1.2 the routed levels hold 874 (cache), 226 (filter) and
+  1,535 (top) hold buffers, 5,257 in the block against 15,243 in release 1.1
+  (run record *Hold buffers of release 1.2*). The top's buffers behind
+  ``m_axi_rdata`` and ``cmd_data`` stay, since its own ports keep a minimum
+  input delay of 0 and ``u_axi_master.beat_data`` is clocked late.
+- The rebuilt top brings ``fill_last``, ``inv_valid`` and ``fill_entry`` to
+  the caches 20.7, 3.7 and 0.8 ps earlier than the caches' budgets, which
+  were measured on release 1.1's top. Flat hold at those pins keeps 90 ps or
+  more, since the inputs pass logic before any register, but a top that
+  instantiates the cache must be checked flat, as ``make
+  input-budgets-check`` does; the top's own flow does not hold the budgets.
+- The chains ordered by clock run longer: the top's hops add up to 19.6 mm
+  against 8.2 mm in release 1.1, with one hop of 316 um across the band.
 - The design is 187,971 placed cells against the first estimate of 108,000.
   The corrected plan and its cause are in the specification, under Measured
   figures.

@@ -43,6 +43,11 @@ Target                                   Action                                 
 ``make check-first-error-frozen``        the patched bench fails on the frozen RTL   ``build/first_error/frozen_rtl/``
 ``make mutants-first-error-registers``   mutants in ``mcf_top_registers`` alone      ``build/first_error/``
 ``make hold-buffers``                    hold buffers of the routed levels by class  ``build/hold_buffers/``
+``make input-budgets``                   the partitions' minimum input budgets from  ``build/input_budgets/``
+                                         the layouts in ``BUDGET_LAYOUTS``
+``make input-budgets-check``             flat hold slack at every budgeted pin of    ``build/input_budgets/check.txt``
+                                         the released layouts, and the groups the
+                                         top brings earlier than their budget
 ``make bump-sources``                    the top's bump feed points for sign-off     ``signoff/mcf_top.sources.toml``
 ``make handoff``                         hand-off of both revisions and both changed ``build/handoff/960mhz/``,
                                          tops from the routed layouts and their      ``build/handoff/1ghz/``,

@@ -548,7 +548,15 @@ Clock gates are the kit's ICG cells behind a wrapper, with the test enable on
 ``scan_en``, so the gated clocks run during shift. Full scan uses the kit's
 scan flops, which have only an inverted output, so the chains invert from
 flop to flop. The chains are stitched by location after a first placement,
-kept apart for each clock, and do not end on a synchronizer's first stage. Each partition has PART_CHAINS (2) chains and the top two of its own,
+kept apart for each clock, and do not end on a synchronizer's first stage.
+Since release 1.2 each chain is ordered again in the clock-tree stage, right
+after the tree is built and before any hold repair: it keeps its members, its
+scan ports and its length, its falling-edge flops still come first, and it
+runs through the flops of one clock gate and, within them, of one leaf buffer
+before the next, from the latest clock arrival to earlier ones. The next leaf
+is the nearest of those clocked at most 3 ps after the current one, so a hop
+between leaves launches late and captures early, and the nearest of all where
+none is. Each partition has PART_CHAINS (2) chains and the top two of its own,
 one for each clock. The scan ports are in the RTL of every level, with the
 outputs tied low until the chains are stitched.
 
@@ -792,6 +800,77 @@ Ports          Outside      At 960 MHz At 1.0 GHz Inside at
 
 In ``shift`` every port has 50% of the 10 ns period outside. The targets are
 at SS, 0.63 V and 100 C with 5% OCV, and hold is checked at FF as well.
+
+Minimum input budgets of the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.1 each partition's inputs had a minimum input delay of 0
+against its own mean clock arrival, while the top's launch reaches them tens
+of picoseconds later, so the partitions buffered their inputs for hold that
+the block never needed. Since release 1.2 every input group has a minimum
+input delay taken from the top. For each group it is the earliest that
+release 1.1's routed top (commit ``3d057f3``, both revisions) brings the
+group's data to the partition's pins, counted from the partition's mean clock
+arrival, the smaller of the fast and slow corners and of both modes and over
+every instance, less a margin for the top's rebuild. The budgets are in ps
+and serve every period.
+
+``make input-budgets`` measures it twice over: flat, with the top's
+constraints and every level's parasitics, and with each partition alone on
+its own constraints at a minimum of 0; the difference, at the leaf pin behind
+each input, is what the top gives beyond the partition's assumption. It also
+compares the pins' hold slack flat and alone and takes the smaller of the two
+figures where that is smaller (the caches' ``scan_in`` only).
+
+The margin is 11 ps, 5% of the clock's arrival at the partitions' registers
+in the flat top at the fast corner (207 to 220 ps). The rebuild keeps the
+top's placement up to its tree and builds the same tree on it; what moves is
+the routing of that tree and of the data wires after a different hold
+repair. The specification already allows every delay 5% of on-chip
+variation, and a rebuilt route of the same tree is taken to move an arrival
+by no more than that share of its clock path. Flat timing of the rebuilt
+block is the proof, and every pin whose flat hold slack is under the margin
+is listed in the run record.
+
+=============== =============== ============ ==========
+Level           Group           Earliest     Budget
+                                arrival (ps) (ps)
+=============== =============== ============ ==========
+``mcf_cache``   ``desc_valid``  60.1         49.0
+``mcf_cache``   ``desc_data``   50.9         39.9
+``mcf_cache``   ``miss_ready``  44.6         33.6
+``mcf_cache``   ``fill_valid``  41.2         30.2
+``mcf_cache``   ``fill_entry``  94.0         82.9
+``mcf_cache``   ``fill_last``   135.2        124.1
+``mcf_cache``   ``fill_data``   52.6         41.6
+``mcf_cache``   ``slice_grant`` 34.6         23.6
+``mcf_cache``   ``inv_valid``   74.2         63.1
+``mcf_cache``   ``inv_stream``  56.9         45.8
+``mcf_cache``   ``inv_picture`` 70.2         59.1
+``mcf_cache``   ``core_rst_n``  100.1        89.0
+``mcf_cache``   ``scan_in``     18.3 (slack) 7.3
+``mcf_filter``  ``slice_valid`` 47.4         36.4
+``mcf_filter``  ``slice_first`` 37.6         26.6
+``mcf_filter``  ``slice_info``  42.1         31.1
+``mcf_filter``  ``slice_data``  38.6         27.5
+``mcf_filter``  ``core_rst_n``  101.3        90.2
+``mcf_filter``  ``scan_in``     111.5 (slack) 100.4
+=============== =============== ============ ==========
+
+Every minimum fell at the fast corner in ``func`` in the 960 MHz revision;
+the 1.0 GHz revision's top gives the same figures. ``scan_en`` is held
+constant in both modes and keeps 0, and the outputs keep a minimum output
+delay of 0. The table is ``constraints/input_budgets.txt``, which
+``make input-budgets`` writes, and each partition's constraints carry one line
+for each group. Each partition's sign-off configurations list the budgets as
+port entries ahead of ``"*"``, whose minimum allows the largest.
+
+The top's own ports keep a minimum input delay of 0, since the requirements
+give no hold timing for the neighbours, and its clock-tree targets stay.
+Its hold buffers behind ``m_axi_rdata`` come from ``beat_data`` being clocked
+late, and clocking it earlier would move the shortfall onto the ``fill_data``
+hop that the caches' budgets are measured on (design review, finding R22), so
+they stay.
 
 Vt mix and ECO room
 ~~~~~~~~~~~~~~~~~~~
