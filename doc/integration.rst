@@ -86,11 +86,13 @@ on the cache's register path, and the handed SDC*.
 Sign-off status
 ---------------
 
-Each level of each revision, with its spare cells, and the first-error top of
-each revision were signed off under the release bars in one ``make signoff``
-from a clean checkout of release 1.1 (run record *Release 1.1*), on the
-layouts that are handed. Release 1.0's layouts, without spares, were signed
-off the same way (run record *Release 1.0*). The manifest names
+Release 1.2's layouts of every level of each revision, with their spare
+cells, and its first-error top of each revision passed whole sign-off runs
+(run record *Hold buffers of release 1.2*); its release run signs them off
+under the release bars. Release 1.1's were signed off under the release bars
+in one ``make signoff`` from a clean checkout (run record *Release 1.1*), and
+release 1.0's layouts, without spares, the same way (run record *Release
+1.0*). The manifest names
 each run and holds it to the DEF and GDS that it read. Setup and hold figures
 are in the specification, under Measured figures, and in the run records.
 
@@ -156,7 +158,8 @@ partition's own tree adds its latency from its Liberty view. The SRAMs' clock
 pins hang on the register trees. Both revisions measure alike, since the ECO
 round left the clock tree as it was. The figures come from ``make
 check-handoff-timing`` in the release runs of 1.0 and 1.1, which gave the
-same figures.
+same figures. Release 1.2 has new trees; its figures come from its own
+release run and replace these once it is made.
 
 ======== ============================== ============================== ==================
 Corner   ``core_clk``, top's registers  ``core_clk``, partitions'      ``reg_clk``

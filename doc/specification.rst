@@ -832,30 +832,30 @@ by no more than that share of its clock path. Flat timing of the rebuilt
 block is the proof, and every pin whose flat hold slack is under the margin
 is listed in the run record.
 
-=============== =============== ============ ==========
-Level           Group           Earliest     Budget
-                                arrival (ps) (ps)
-=============== =============== ============ ==========
-``mcf_cache``   ``desc_valid``  60.1         49.0
-``mcf_cache``   ``desc_data``   50.9         39.9
-``mcf_cache``   ``miss_ready``  44.6         33.6
-``mcf_cache``   ``fill_valid``  41.2         30.2
-``mcf_cache``   ``fill_entry``  94.0         82.9
-``mcf_cache``   ``fill_last``   135.2        124.1
-``mcf_cache``   ``fill_data``   52.6         41.6
-``mcf_cache``   ``slice_grant`` 34.6         23.6
-``mcf_cache``   ``inv_valid``   74.2         63.1
-``mcf_cache``   ``inv_stream``  56.9         45.8
-``mcf_cache``   ``inv_picture`` 70.2         59.1
-``mcf_cache``   ``core_rst_n``  100.1        89.0
-``mcf_cache``   ``scan_in``     18.3 (slack) 7.3
-``mcf_filter``  ``slice_valid`` 47.4         36.4
-``mcf_filter``  ``slice_first`` 37.6         26.6
-``mcf_filter``  ``slice_info``  42.1         31.1
-``mcf_filter``  ``slice_data``  38.6         27.5
-``mcf_filter``  ``core_rst_n``  101.3        90.2
+=============== =============== ============= ==========
+Level           Group           Earliest      Budget
+                                arrival (ps)  (ps)
+=============== =============== ============= ==========
+``mcf_cache``   ``desc_valid``  60.1          49.0
+``mcf_cache``   ``desc_data``   50.9          39.9
+``mcf_cache``   ``miss_ready``  44.6          33.6
+``mcf_cache``   ``fill_valid``  41.2          30.2
+``mcf_cache``   ``fill_entry``  94.0          82.9
+``mcf_cache``   ``fill_last``   135.2         124.1
+``mcf_cache``   ``fill_data``   52.6          41.6
+``mcf_cache``   ``slice_grant`` 34.6          23.6
+``mcf_cache``   ``inv_valid``   74.2          63.1
+``mcf_cache``   ``inv_stream``  56.9          45.8
+``mcf_cache``   ``inv_picture`` 70.2          59.1
+``mcf_cache``   ``core_rst_n``  100.1         89.0
+``mcf_cache``   ``scan_in``     18.3 (slack)  7.3
+``mcf_filter``  ``slice_valid`` 47.4          36.4
+``mcf_filter``  ``slice_first`` 37.6          26.6
+``mcf_filter``  ``slice_info``  42.1          31.1
+``mcf_filter``  ``slice_data``  38.6          27.5
+``mcf_filter``  ``core_rst_n``  101.3         90.2
 ``mcf_filter``  ``scan_in``     111.5 (slack) 100.4
-=============== =============== ============ ==========
+=============== =============== ============= ==========
 
 Every minimum fell at the fast corner in ``func`` in the 960 MHz revision;
 the 1.0 GHz revision's top gives the same figures. ``scan_en`` is held
@@ -899,27 +899,31 @@ finding R10. The macro powers used for the analysis are 2.0 mW (256x64),
 Measured figures
 ----------------
 
-The figures below come from the third whole sign-off pass at 960 MHz (run
-record *Third sign-off pass: the SRAMs' supply vias*) and from the sign-off
-runs of the 1.0 GHz revision's ECO databases (run record *Second ECO round of
-the 1.0 GHz revision*), on layouts built from the flow of commit ``e4dcaec``.
-Setup is at the slow corner in the functional mode and hold the worst of both
-modes and corners. The SRAMs are timed by their typical-only views, so paths
-through them are estimates. The cell counts at synthesis are those of commit
-``1129e15``.
+The figures below come from the whole sign-off runs of release 1.2's layouts,
+built from the flow of commit ``b7a97da`` (run record *Hold buffers of release
+1.2*), at 960 MHz and in the 1.0 GHz revision. Setup is at the slow corner in
+the functional mode and hold the worst of both modes and corners. The SRAMs
+are timed by their typical-only views, so paths through them are estimates.
+The cell counts at synthesis are those of commit ``1129e15``; placed cells
+are each base layout's standard cells without spares.
 
 =============== ========= ======== ===== =================== ============ ========== ========== ========== ==========
 Level           Cells at  Cells    SLVT  Outline (um)        Utilization  Setup at   Hold at    Setup at   Hold at
                 synthesis placed                             placed       960 MHz    960 MHz    1.0 GHz    1.0 GHz
 =============== ========= ======== ===== =================== ============ ========== ========== ========== ==========
-``mcf_cache``   31,584    36,466   0%    130.734 x 177.120   52.4%        +93.6      +6.7       +77.8      +6.7
-``mcf_filter``  14,139    17,049   0%    46.548 x 94.770     57.5%        +59.7      +9.3       +18.0      +9.3
-``mcf_top``     12,716    25,058   0%    589.500 x 234.630   band         +53.2      +11.8      +25.6      +11.8
+``mcf_cache``   31,584    35,333   0%    130.734 x 177.120   52.4%        +87.3      +9.2       +74.8      +9.2
+``mcf_filter``  14,139    16,313   0%    46.548 x 94.770     57.5%        +61.8      +10.4      +39.1      +10.4
+``mcf_top``     12,716    20,508   0%    589.500 x 234.630   band         +48.7      +7.8       +23.7      +7.8
 =============== ========= ======== ===== =================== ============ ========== ========== ========== ==========
 
-The four channels between the partitions are 4.34 to 4.43 um wide, and the
-top is 2.51:1. Timed flat, with each level's own parasitics, the block has
-+35.8 ps of setup at 960 MHz and +12.7 ps at 1.0 GHz, and +7.1 ps of hold.
+Utilization is counted before hold repair, so it is that of release 1.1. The
+final standard-cell area is 5,801 um2 a cache, 2,454 um2 in the filter and
+3,498 um2 in the top, spares included, against 5,913, 2,522 and 3,897 um2 in
+release 1.1. The four channels between the partitions are 4.34 to 4.43 um
+wide, and the top is 2.51:1. Timed flat, with each level's own parasitics,
+the block has +33.5 ps of setup at 960 MHz and +8.5 ps at 1.0 GHz, and +7.3 ps
+of hold (``make flat-timing`` and ``make flat-timing-eco``). Release 1.1 had
++35.8, +12.7 and +7.1 ps.
 
 The first estimate, that of the requirements, is about 108,000 placed cells.
 The first synthesis at four filter columns (commit ``267df4a``, run record
@@ -931,10 +935,10 @@ corrected to those counts:
 Level           First          Corrected      Flops    Placed now
                 estimate       plan           there
 =============== ============== ============== ======== ==========
-``mcf_cache``   18,000         28,548         7,696    36,466
-``mcf_filter``  24,000         14,139         1,881    17,049
-``mcf_top``     12,000         12,611         5,281    25,058
-block           about 108,000  140,942        37,946   187,971
+``mcf_cache``   18,000         28,548         7,696    35,333
+``mcf_filter``  24,000         14,139         1,881    16,313
+``mcf_top``     12,000         12,611         5,281    20,508
+block           about 108,000  140,942        37,946   178,153
                 placed         at synthesis
 =============== ============== ============== ======== ==========
 
@@ -943,9 +947,11 @@ record *First synthesis of mcf_cache*) counted 8,502 of them, of which the
 prefetch queue's way array and descriptor fields hold 2,524, the fill buffer
 2,044, the read sequencer and aligner 1,125, the line locks 1,024 and the miss
 table 855, far more than the estimate allowed for. Layout then adds the clock
-trees, the repair buffers and the hold buffers. The cache's placed cells
-include 2,078 hold buffers, the filter's 886 and the top's 6,045. The planned
-sizes in *Data flow* are the first estimates and are kept there for reference.
+trees, the repair buffers and the hold buffers. Since release 1.2 the
+cache's placed cells include 874 hold buffers, the filter's 226 and the top's
+1,535, where release 1.1 had 2,078, 886 and 6,045 (run record *Hold buffers
+of release 1.2*). The planned sizes in *Data flow* are the first estimates and
+are kept there for reference.
 
 The base flow already repairs setup at the 1.0 GHz period in its final stage,
 without SLVT, so the ECO round on these databases changed no cell at any

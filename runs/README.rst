@@ -88,4 +88,12 @@ Record                      Commit   Level                      Stage      WNS (
 ``release_1_1.rst``         3d057f3  ``mcf_filter``, 1.0 GHz    sign-off   +18       0         +9         0         0       2,522
 ``release_1_1.rst``         3d057f3  ``mcf_top``, 1.0 GHz       sign-off   +26       0         +12        0         0       3,897 + 351
 ``release_1_1.rst``         3d057f3  first-error top, 1.0 GHz   sign-off   +26       0         +12        0         0       3,897 + 351
+``hold_buffers_2.rst``      b7a97da  ``mcf_cache``              sign-off   +87       0         +9         0         0       5,801 + 6,071
+``hold_buffers_2.rst``      b7a97da  ``mcf_filter``             sign-off   +62       0         +10        0         0       2,454
+``hold_buffers_2.rst``      b7a97da  ``mcf_top``                sign-off   +49       0         +8         0         0       3,498 + 351
+``hold_buffers_2.rst``      b7a97da  first-error top            sign-off   +50       0         +8         0         0       3,498 + 351
+``hold_buffers_2.rst``      b7a97da  ``mcf_cache``, 1.0 GHz     sign-off   +75       0         +9         0         0       5,801 + 6,071
+``hold_buffers_2.rst``      b7a97da  ``mcf_filter``, 1.0 GHz    sign-off   +39       0         +10        0         0       2,454
+``hold_buffers_2.rst``      b7a97da  ``mcf_top``, 1.0 GHz       sign-off   +24       0         +8         0         0       3,498 + 351
+``hold_buffers_2.rst``      b7a97da  first-error top, 1.0 GHz   sign-off   +25       0         +8         0         0       3,498 + 351
 ==========================  =======  =========================  =========  ========  ========  =========  ========  ======  =============
