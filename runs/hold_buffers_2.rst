@@ -12,7 +12,8 @@ This record holds the counts, the budgets, the attempts and the sign-off
 figures against release 1.1.
 
 All figures of the new layouts come from ``make`` at commit ``b7a97da`` (the
-flow of this record; the commits after it change checks and documents only),
+flow of this record; after it only ``b11b0f6`` touches the flow, to write the
+stitched chain file for the placed netlist as well, which changes no database),
 built with ``THREADS=4`` in a build folder of its own, and from the
 ``signoff run --record`` runs named under *Sign-off*. Release 1.1's figures
 come from its release run (commit ``3d057f3``, run record *Release 1.1*).
