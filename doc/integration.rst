@@ -289,8 +289,9 @@ Scan
 The block has full scan in ``shift`` mode, with ``scan_en`` high and both
 clocks at 100 MHz from their own pins. ``scan_en`` is 0 in ``func``. There are
 twelve chains, two in each partition and two in the top, each clocked by one
-clock. The lengths below were traced through the routed netlists of both
-revisions, which are alike, and match the order that stitching wrote.
+clock. The lengths below are those that the floorplan check traces through
+release 1.2's routed layouts, and they match each level's ``scan_chains.txt``
+and the chains of release 1.1.
 
 ============================ ================== ============ ======= ==========
 ``scan_in`` / ``scan_out``   Chain              Clock        Flops   Inverting
@@ -604,7 +605,7 @@ Open items
 ----------
 
 - Since release 1.2 the routed levels hold 874 (cache), 226 (filter) and
-  1,535 (top) hold buffers, 5,257 in the block against 15,243 in release 1.1
+  1,562 (top) hold buffers, 5,284 in the block against 15,243 in release 1.1
   (run record *Hold buffers of release 1.2*). The top's buffers behind
   ``m_axi_rdata`` and ``cmd_data`` stay, since its own ports keep a minimum
   input delay of 0 and ``u_axi_master.beat_data`` is clocked late.

@@ -949,7 +949,7 @@ prefetch queue's way array and descriptor fields hold 2,524, the fill buffer
 table 855, far more than the estimate allowed for. Layout then adds the clock
 trees, the repair buffers and the hold buffers. Since release 1.2 the
 cache's placed cells include 874 hold buffers, the filter's 226 and the top's
-1,535, where release 1.1 had 2,078, 886 and 6,045 (run record *Hold buffers
+1,562, where release 1.1 had 2,078, 886 and 6,045 (run record *Hold buffers
 of release 1.2*). The planned sizes in *Data flow* are the first estimates and
 are kept there for reference.
 

@@ -33,21 +33,22 @@ Class                                                       Cache        Filter 
 ----------------------------------------------------------- ----------- ------------- ----------- ------------
 \                                                           1.1   1.2   1.1    1.2    1.1   1.2   1.1    1.2
 =========================================================== ===== ===== ====== ====== ===== ===== ====== =====
-scan hop                                                    1,294 28    180    2      3,054 30    8,410  144
+scan hop                                                    1,294 28    180    2      3,054 29    8,410  143
 scan hop, shared with logic                                 0     0     0      0      198   0     198    0
 scan input port to first flop                               4     0     6      0      7     1     29     1
-register to scan input, through logic                       1     0     0      0      41    1     45     1
-input port to its buffer                                    99    0     122    0      107   115   625    115
-behind input port buffer to register                        7     0     575    224    1,394 975   1,997  1,199
-behind input port buffer to register, through logic         48    0     3      0      339   233   534    233
+register to scan input, through logic                       1     0     0      0      41    3     45     3
+input port to its buffer                                    99    0     122    0      107   164   625    164
+behind input port buffer to register                        7     0     575    224    1,394 940   1,997  1,164
+behind input port buffer to register, through logic         48    0     3      0      339   252   534    252
 behind input port buffer to macro input, through logic      3     0     0      0      0     0     12     0
 behind input port buffer to macro input                     0     0     0      0      1     0     1      0
-register to macro input, through logic                      622   840   0      0      3     10    2,491  3,370
-register to register, through logic                         0     6     0      0      801   130   801    154
-register to output port, through logic                      0     0     0      0      54    1     54     1
-macro output to register, through logic                     0     0     0      0      46    39    46     39
-total                                                       2,078 874   886    226    6,045 1,535 15,243 5,257
-share of the level's placed cells                           5.7%  2.5%  5.2%   1.4%   24.1% 7.5%  8.1%   3.0%
+register to macro input, through logic                      622   840   0      0      3     17    2,491  3,377
+register to register, through logic                         0     6     0      0      801   146   801    170
+register to output port, through logic                      0     0     0      0      54    0     54     0
+macro output to register, through logic                     0     0     0      0      46    7     46     7
+other                                                       0     0     0      0      0     3     0      3
+total                                                       2,078 874   886    226    6,045 1,562 15,243 5,284
+share of the level's placed cells                           5.7%  2.5%  5.2%   1.4%   24.1% 7.6%  8.1%   3.0%
 =========================================================== ===== ===== ====== ====== ===== ===== ====== =====
 
 The shares divide by each base layout's standard cells as ``make
@@ -61,12 +62,12 @@ Aims
 ====================================== ============ ============ ============ ========
 Aim                                    Cache        Filter       Top          Met
 ====================================== ============ ============ ============ ========
-scan hops, at least 80% fewer          1,294 to 28  180 to 2     3,252 to 30  yes
+scan hops, at least 80% fewer          1,294 to 28  180 to 2     3,252 to 29  yes
                                        (97.8%)      (98.9%)      (99.1%)
 the partitions' input classes, at      157 to 0     700 to 224   (not a       yes
 least 60% fewer                        (100%)       (68.0%)      partition)
 the block, at most 8,000               \            \            \            yes,
-                                                                              5,257
+                                                                              5,284
 ====================================== ============ ============ ============ ========
 
 The top's scan hops count both scan-hop classes. A partition's input classes
@@ -77,11 +78,16 @@ as finding R21 of the design review expected.
 What the remaining buffers are
 ------------------------------
 
-- The top's 1,344 buffers behind ``m_axi_rdata`` and ``cmd_data`` (989 and
-  102 of them from those ports, the rest in their classes through logic) stay,
-  with the top's ports at a minimum input delay of 0, since the requirements
-  give no hold timing for the neighbours, and ``u_axi_master.beat_data``
-  clocked late (finding R22). Release 1.1 had 1,352 behind ``m_axi_rdata``.
+- The top's 1,356 buffers in the classes behind its input ports (1,006 of
+  them from ``m_axi_rdata`` and 178 from ``cmd_data``) stay, with the top's
+  ports at a minimum input delay of 0, since the requirements give no hold
+  timing for the neighbours, and ``u_axi_master.beat_data`` clocked late
+  (finding R22). Release 1.1 had 1,352 behind ``m_axi_rdata``.
+- Three of the top's buffers fall in no class: ``hold11729``, ``hold11785``
+  and ``hold11786`` are driven by the repair's ``rebuffer3166`` and
+  ``rebuffer3168`` and drive gate inputs only, a chain that the script does
+  not follow back to a register. They are counted in the total and listed by
+  ``make hold-buffers``; they were not traced further.
 - The caches' buffers at the line memories' write data and address pins
   (class "register to macro input") grew from 622 to 840 a cache. Release
   1.1's functional-mode hold repair placed at least 358 buffers that the
@@ -93,7 +99,7 @@ What the remaining buffers are
   no violating scan input, and the same repair is counted at the memories.
   This explanation is read from the logs and the counts; the buffers were not
   traced one by one.
-- 144 scan hops remain in the block, where the walk had to join leaves
+- 143 scan hops remain in the block, where the walk had to join leaves
   clocked more than 3 ps apart (between clock gates, or where no earlier leaf
   was left).
 
@@ -147,7 +153,7 @@ The rebuild moved three groups by more than the margin, and the rebuilt top
 now brings their data earlier than the budgets that the caches are signed off
 with: ``fill_last`` by 20.7 ps, ``inv_valid`` by 3.7 ps and ``fill_entry`` by
 0.8 ps. Release 1.1's top had hold buffers of its own on these paths (its
-"register to register" class fell from 801 to 130), which delayed them. The
+"register to register" class fell from 801 to 146), which delayed them. The
 pins keep 90 ps or more of flat hold slack, because inside the cache these
 inputs pass logic before any register, so no hold check is at risk, but the
 caches' sign-off assumes later data on these three groups than the top gives.
@@ -181,7 +187,8 @@ constraints changed) and counted with ``scripts/hold_buffers.py``.
 #. Input hold on extracted wires (``a885f84``): the partitions leave the hold
    of paths from their input ports to the final stage's repair on extracted
    wires (``port_hold_at_extraction`` in each partition's settings). Filter
-   226 (inputs 224, 68% fewer), cache 874, top 1,535. This is the layout
+   226 (inputs 224, 68% fewer), cache 874, top 1,535 (1,562 after the fix of
+   attempt 4, which changed the top alone). This is the layout
    signed off below.
 #. The first full build of attempt 3 stopped in the top's clock-tree stage:
    placement had replaced the stitch's buffer before ``scan_out[1]``, and the
