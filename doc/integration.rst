@@ -88,8 +88,8 @@ Sign-off status
 
 Release 1.2's layouts of every level of each revision, with their spare
 cells, and its first-error top of each revision passed whole sign-off runs
-(run record *Hold buffers of release 1.2*); its release run signs them off
-under the release bars. Release 1.1's were signed off under the release bars
+(run record *Hold buffers of release 1.2*), and its release run signed them
+off under the release bars (run record *Release 1.2*). Release 1.1's were signed off under the release bars
 in one ``make signoff`` from a clean checkout (run record *Release 1.1*), and
 release 1.0's layouts, without spares, the same way (run record *Release
 1.0*). The manifest names
@@ -157,17 +157,16 @@ partition's own tree, so the table gives the arrival at those pins, and each
 partition's own tree adds its latency from its Liberty view. The SRAMs' clock
 pins hang on the register trees. Both revisions measure alike, since the ECO
 round left the clock tree as it was. The figures come from ``make
-check-handoff-timing`` in the release runs of 1.0 and 1.1, which gave the
-same figures. Release 1.2 has new trees; its figures come from its own
-release run and replace these once it is made.
+check-handoff-timing`` in the release run of 1.2 (run record *Release
+1.2*); release 1.2 has new trees, so they differ from release 1.1's.
 
 ======== ============================== ============================== ==================
 Corner   ``core_clk``, top's registers  ``core_clk``, partitions'      ``reg_clk``
          (ps, mean and range)           clock pins (ps, range)         (ps, mean)
 ======== ============================== ============================== ==================
-slow     344.6 (330.7 to 353.5)         150.5 to 203.1                 112.7
-typical  257.3 (246.2 to 263.3)         114.2 to 153.1                 82.0
-fast     209.2 (198.7 to 216.3)         95.0 to 125.3                  65.1
+slow     370.7 (360.5 to 380.1)         181.0 to 224.8                 73.5
+typical  276.7 (270.1 to 282.8)         138.3 to 169.7                 53.6
+fast     224.5 (217.8 to 229.3)         115.0 to 138.8                 42.7
 ======== ============================== ============================== ==================
 
 
@@ -629,10 +628,8 @@ Open items
   and the top after new bench cases*, *Stream-cache mutant 3 and a case for
   the queue search* and *Mutants of the filter array*, with the reason that no
   port-level test shows them.
-- The timing check of the hand-off fails one of the router's 114
-  comparisons at 1.0 GHz: the cache's worst register path in ``func`` at the
-  slow corner reads 76.2 ps in the router against sign-off's 77.8 ps, 1.6 ps
-  apart where the check allows 1 ps between the two timers on register paths.
-  The cause is the router's delay calculation, about 0.1 ps a stage over the
-  path's 15 stages and 0.7 ps at one net. OpenSTA reads 77.75 ps on the same
-  handed files.
+- In releases 1.0 and 1.1 the timing check of the hand-off failed one of the
+  router's 114 comparisons at 1.0 GHz, 1.6 ps apart in the two timers where
+  1 ps is allowed, from the router's delay calculation. On release 1.2's
+  layouts every comparison passes (run record *Release 1.2*); the router's
+  calculation is unchanged.

@@ -1,6 +1,77 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of the reference fetcher is commit ``3a35ea0``. It is a new
+base layout of every level for both speed bins, made before tapeout, that
+recovers hold buffers at their causes with no RTL change: the block holds
+5,284 hold buffers against release 1.1's 15,243 (run record *Hold buffers of
+release 1.2*). Its release run built every level from synthesis to GDS in a
+clean checkout with an empty build folder and the locked limits beside it,
+made the 1.0 GHz rounds, the spares and the first-error change again from the
+new bases, signed off all eight configurations under the release bars, and
+wrote the hand-off of all four designs (run record *Release 1.2*). Release
+1.1 stays buildable at ``3d057f3``.
+
+============================== ============ =========== ========== ======== ==========
+Configuration                  Verdict      Setup (ps)  Hold (ps)  Drop     Power (mW)
+============================== ============ =========== ========== ======== ==========
+``mcf_cache``                  SIGNOFF PASS +87.3       +9.2       0.480%   66.3
+``mcf_filter``                 SIGNOFF PASS +61.8       +10.4      0.336%   5.1
+``mcf_top``                    SIGNOFF PASS +48.7       +7.8       2.298%   281.1
+``mcf_top_first_error``        SIGNOFF PASS +49.8       +7.8       2.298%   281.1
+``mcf_cache_eco``              SIGNOFF PASS +74.8       +9.2       0.495%   68.2
+``mcf_filter_eco``             SIGNOFF PASS +39.1       +10.4      0.352%   5.3
+``mcf_top_eco``                SIGNOFF PASS +23.7       +7.8       2.364%   289.4
+``mcf_top_eco_first_error``    SIGNOFF PASS +24.8       +7.8       2.364%   289.4
+============================== ============ =========== ========== ======== ==========
+
+All 32 steps of the release run passed, the hand-off timing check among
+them, which had failed one comparison in releases 1.0 and 1.1.
+
+What changed against release 1.1:
+
+- The scan chains are ordered again in the clock-tree stage, right after the
+  tree is built and before any hold repair, by clock gate and leaf from the
+  latest clock arrival to earlier ones (``flow/scan_order.tcl``). The
+  chains keep their members, ports and lengths; their order, in each level's
+  ``scan_chains.txt`` and the handed ``LEVEL_scan.txt``, is new. Scan-hop
+  hold buffers fall from 1,294 to 28 a cache, 180 to 2 in the filter and
+  3,252 to 29 in the top.
+- Each partition input group has a minimum input delay, measured on release
+  1.1's routed top less an 11 ps margin (``constraints/input_budgets.txt``),
+  and the partitions repair the hold of their input paths on extracted wires
+  only. Their input classes fall from 157 to 0 a cache and from 700 to 224 in
+  the filter. A top that instantiates a partition must honour the budgets
+  (*Integration notes*).
+- New trees, hold repair and routing at every level. Outlines, pins and their
+  order, macros, the power grid, the die areas and utilization are those of
+  release 1.1. Placed cells fall to 35,333 a cache, 16,313 in the filter and
+  20,508 in the top (178,153 in the block, 187,971 before).
+- The 1.0 GHz revision's freeze point moves to the new bases: its rounds
+  start from them and changed no cell, and the 4% is counted from them. The
+  spares (20 groups a cache, 7 in the filter, 14 in the top) and the
+  first-error change (three spares, nine nets on M1 to M6) were made again by
+  their own stages.
+- The partitions' sign-off configurations carry the budgets as port entries,
+  and ``make signoff`` adds the budget check, its faulty tables and the
+  hold-buffer count.
+
+Open in release 1.2:
+
+- The rebuilt top brings ``fill_last``, ``inv_valid`` and ``fill_entry`` to
+  the caches 20.7, 3.7 and 0.8 ps earlier than their budgets; flat hold at
+  those pins keeps 90 ps or more, and the top's flow does not hold the
+  budgets.
+- The top keeps 1,006 hold buffers behind ``m_axi_rdata`` (finding R22 of the
+  design review).
+- The chains ordered by clock are longer, 19.6 mm of hops in the top against
+  8.2 mm, with one hop of 316 um.
+- The mutants of ``mcf_top_registers`` alone, 24 of 30 caught against 26.
+- The size against the first estimate, 178,153 placed cells against 108,000.
+
 Release 1.1
 -----------
 

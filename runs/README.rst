@@ -96,4 +96,12 @@ Record                      Commit   Level                      Stage      WNS (
 ``hold_buffers_2.rst``      b7a97da  ``mcf_filter``, 1.0 GHz    sign-off   +39       0         +10        0         0       2,454
 ``hold_buffers_2.rst``      b7a97da  ``mcf_top``, 1.0 GHz       sign-off   +24       0         +8         0         0       3,498 + 351
 ``hold_buffers_2.rst``      b7a97da  first-error top, 1.0 GHz   sign-off   +25       0         +8         0         0       3,498 + 351
+``release_1_2.rst``         3a35ea0  ``mcf_cache``              sign-off   +87       0         +9         0         0       5,801 + 6,071
+``release_1_2.rst``         3a35ea0  ``mcf_filter``             sign-off   +62       0         +10        0         0       2,454
+``release_1_2.rst``         3a35ea0  ``mcf_top``                sign-off   +49       0         +8         0         0       3,498 + 351
+``release_1_2.rst``         3a35ea0  first-error top            sign-off   +50       0         +8         0         0       3,498 + 351
+``release_1_2.rst``         3a35ea0  ``mcf_cache``, 1.0 GHz     sign-off   +75       0         +9         0         0       5,801 + 6,071
+``release_1_2.rst``         3a35ea0  ``mcf_filter``, 1.0 GHz    sign-off   +39       0         +10        0         0       2,454
+``release_1_2.rst``         3a35ea0  ``mcf_top``, 1.0 GHz       sign-off   +24       0         +8         0         0       3,498 + 351
+``release_1_2.rst``         3a35ea0  first-error top, 1.0 GHz   sign-off   +25       0         +8         0         0       3,498 + 351
 ==========================  =======  =========================  =========  ========  ========  =========  ========  ======  =============
