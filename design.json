@@ -7,6 +7,7 @@
     "rtl/common/mcf_clock_gate.sv",
     "rtl/common/mcf_sync.sv",
     "rtl/common/mcf_reset_sync.sv",
+    "rtl/common/mcf_reset_flag.sv",
     "rtl/cache/mcf_tag_ram.sv",
     "rtl/cache/mcf_queue_ram.sv",
     "rtl/cache/mcf_line_ram.sv",

@@ -123,7 +123,8 @@ if {$mode eq "func"} {
 
 # Resets
 # Both resets are asserted asynchronously and only reach the clear pins of their
-# synchronizers, so the assertion gets a bound of one period of its clock and no hold check.
+# synchronizers, core_rst_n also those of the register port's reg_clk flag of it, so the
+# assertion gets a bound of one period of its clock and no hold check.
 set_max_delay -ignore_clock_latency -from [get_ports core_rst_n] $core_period
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] $reg_period

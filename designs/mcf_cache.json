@@ -37,6 +37,7 @@
       "rtl/top/mcf_top_pkg.sv",
       "rtl/common/mcf_sync.sv",
       "rtl/common/mcf_reset_sync.sv",
+      "rtl/common/mcf_reset_flag.sv",
       "rtl/filter/mcf_filter_compress.sv",
       "rtl/filter/mcf_filter_taps.sv",
       "rtl/filter/mcf_filter_horizontal.sv",

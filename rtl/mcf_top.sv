@@ -51,13 +51,16 @@ module mcf_top
   output logic [TOP_CHAINS-1:0] scan_out
 );
   // Resets
+  logic core_gate_n;
   logic core_reset_n;
+  logic reg_gate_n;
   logic reg_reset_n;
 
   mcf_reset_sync u_core_reset_sync (
     .clk(core_clk),
     .rst_n(core_rst_n),
     .scan_en(scan_en),
+    .gate_rst_n(core_gate_n),
     .sync_rst_n(core_reset_n)
   );
 
@@ -65,6 +68,7 @@ module mcf_top
     .clk(reg_clk),
     .rst_n(reg_rst_n),
     .scan_en(scan_en),
+    .gate_rst_n(reg_gate_n),
     .sync_rst_n(reg_reset_n)
   );
 
@@ -110,6 +114,8 @@ module mcf_top
   logic ingress_empty;
   logic command_valid;
   command_t command;
+  logic [10:0] command_width;
+  logic [10:0] command_height;
   logic command_pop;
   logic scheduler_idle;
   logic [15:0][10:0] picture_width;
@@ -141,8 +147,12 @@ module mcf_top
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready_register),
     .cmd_data(cmd_data),
+    .picture_width(picture_width),
+    .picture_height(picture_height),
     .head_valid(command_valid),
     .head(command),
+    .head_width(command_width),
+    .head_height(command_height),
     .head_pop(command_pop),
     .empty(ingress_empty)
   );
@@ -154,8 +164,8 @@ module mcf_top
     .command_valid(command_valid),
     .command(command),
     .command_pop(command_pop),
-    .picture_width(picture_width),
-    .picture_height(picture_height),
+    .command_width(command_width),
+    .command_height(command_height),
     .table_request(table_request),
     .table_write(table_write),
     .table_address(table_address),
@@ -381,6 +391,8 @@ module mcf_top
   mcf_top_reg_port u_reg_port (
     .reg_clk(reg_clk),
     .rst_n(reg_reset_n),
+    .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
     .reg_req(reg_req),
     .reg_ack(reg_ack_register),
     .reg_write(reg_write),
@@ -424,15 +436,14 @@ module mcf_top
     .error_id(error_id)
   );
 
-  // Handshake outputs fall as soon as a reset is asserted, before the next
-  // clock edge clears their registers. They are gated by the synchronized
-  // resets, which assert at once, so the raw reset inputs reach only their
-  // synchronizers.
-  assign cmd_ready = cmd_ready_register && core_reset_n;
-  assign m_axi_arvalid = arvalid_register && core_reset_n;
-  assign m_axi_rready = rready_register && core_reset_n;
-  assign pred_valid = pred_valid_register && core_reset_n;
-  assign reg_ack = reg_ack_register && reg_reset_n;
+  // Handshake outputs fall as soon as a reset is asserted, two or three clock
+  // edges before the logic's synchronous reset clears their registers. The gates
+  // come from the reset synchronizers, so the raw reset inputs reach only those.
+  assign cmd_ready = cmd_ready_register && core_gate_n;
+  assign m_axi_arvalid = arvalid_register && core_gate_n;
+  assign m_axi_rready = rready_register && core_gate_n;
+  assign pred_valid = pred_valid_register && core_gate_n;
+  assign reg_ack = reg_ack_register && reg_gate_n;
 
   // The top's own chains are stitched after placement
   logic [1:0] unused_scan_in;

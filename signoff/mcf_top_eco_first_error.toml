@@ -98,7 +98,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through the reset synchronizers"
+reason = "asserted asynchronously into the reset synchronizers, whose gates hold the handshake outputs low at once, and into the register port's reg_clk flag of the core reset; the logic's resets are asserted and released on clock edges"
 
 [[crossing]]
 scheme = "other"
@@ -110,17 +110,17 @@ reason = "scan_en holds the synchronizers' outputs inactive while shifting, so t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.request"]
-reason = "the request level stays high until the core shows done, and enters core_clk through u_registers.u_request_sync"
+reason = "the request level stays high until the access is acknowledged, after the core has shown done, and enters core_clk through u_registers.u_request_sync"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.busy", "u_registers.done"]
-reason = "busy and done change one at a time, so the pair seen through u_busy_sync and u_done_sync is always a real state"
+reason = "busy and done change one at a time, so the pair seen through u_busy_sync and u_done_sync is always a real state; a core reset clears both at once, and the port then takes no acknowledge until its flag of the core reset has risen, after the synchronizers show the core's state after the reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.access_write", "u_reg_port.access_address", "u_reg_port.access_write_data"]
-reason = "the access copy loads only while the core shows idle and holds until the synchronized request has been answered"
+reason = "the access copy loads only while the core shows idle and reg_ack is low, and holds until the access is acknowledged and the core has shown done"
 
 [[crossing]]
 scheme = "qualified"

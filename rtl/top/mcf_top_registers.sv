@@ -146,7 +146,8 @@ module mcf_top_registers
     endcase
   end
 
-  // Commands stop from the write's start until the requester has dropped reg_req
+  // Commands stop from the write's start until the port has dropped its request,
+  // one reg_clk cycle after reg_ack rises
   always_comb begin
     holding_next = holding;
     if (state == ACCESS && is_base && access_write) begin

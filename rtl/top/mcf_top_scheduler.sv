@@ -11,14 +11,12 @@ module mcf_top_scheduler
   input  logic rst_n,
   input  logic scan_en,
 
-  // Oldest command of the skid buffer
+  // Oldest command of the skid buffer, with its picture size in luma samples
   input  logic command_valid,
   input  command_t command,
+  input  logic [10:0] command_width,
+  input  logic [10:0] command_height,
   output logic command_pop,
-
-  // Picture sizes in luma samples
-  input  logic [15:0][10:0] picture_width,
-  input  logic [15:0][10:0] picture_height,
 
   // Base-address table access of the register unit, which has priority
   input  logic table_request,
@@ -96,8 +94,8 @@ module mcf_top_scheduler
   assign origin_x_a = position_t'({3'b000, command.x}) + mv_x_a - (chroma_a ? 14'sd1 : 14'sd3);
   assign origin_y_a = position_t'({3'b000, command.y}) + mv_y_a - (chroma_a ? 14'sd1 : 14'sd3);
 
-  assign width_a = chroma_a ? (picture_width[command.stream] >> 1) : picture_width[command.stream];
-  assign height_a = chroma_a ? (picture_height[command.stream] >> 1) : picture_height[command.stream];
+  assign width_a = chroma_a ? (command_width >> 1) : command_width;
+  assign height_a = chroma_a ? (command_height >> 1) : command_height;
 
   always_comb begin
     fields_a.stream = command.stream;
