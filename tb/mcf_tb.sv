@@ -14,6 +14,8 @@ module mcf_tb;
   localparam logic [31:0] SIZE_MASK = 32'h07FF_07FF;
   localparam int MAX_ERRORS = 40;
   localparam int STALL_LIMIT = 5000;
+  localparam int WORKLOAD_ROUNDS = 10;
+  localparam int WORKLOAD_TARGET = 3134;
 
   // Run settings
   string test_name = "workload";
@@ -702,6 +704,51 @@ module mcf_tb;
   assert property (@(posedge reg_clk) disable iff (!reg_reset_done) !$isunknown(reg_ack))
     else fail("reg_ack unknown");
 
+  // An access that meets a core reset is completed after the tag clear, so
+  // its reg_ack stays low until cmd_ready has risen after the reset. A BASE
+  // write holds cmd_ready low itself until it is done, so for it the end of
+  // the tag clear is the bound.
+  bit ack_held = 1'b0;
+  realtime ack_rise_time = 0;
+  realtime reg_edge_time = 0;
+  int early_acks = 0;
+
+  always @(negedge core_rst_n)
+    if (reg_rst_n === 1'b1 && reg_req === 1'b1 && reg_ack === 1'b0)
+      ack_held = 1'b1;
+
+  always @(posedge reg_req)
+    if (core_rst_n !== 1'b1 && reg_rst_n === 1'b1)
+      ack_held = 1'b1;
+
+  always @(negedge reg_rst_n)
+    ack_held = 1'b0;
+
+  always @(posedge reg_clk)
+    reg_edge_time = $realtime;
+
+  always @(posedge cmd_ready)
+    if (core_rst_n === 1'b1 && !(access_address < SIZE_FIRST && !access_is_read))
+      ack_held = 1'b0;
+
+  always @(posedge reg_ack) begin
+    string moment;
+    string limit;
+    ack_rise_time = $realtime;
+    if (ack_held && (core_rst_n !== 1'b1 || !(access_address < SIZE_FIRST && !access_is_read) ||
+                     $realtime < core_release_time + TAG_CLEAR_CYCLES * core_period)) begin
+      early_acks++;
+      if (core_rst_n !== 1'b1)
+        moment = "during a core reset";
+      else
+        moment = $sformatf("%0.1f core cycles after a core reset", ($realtime - core_release_time) / core_period);
+      limit = access_address < SIZE_FIRST && !access_is_read ? "the tag clear ended" : "cmd_ready rose";
+      if (early_acks <= 3)
+        fail($sformatf("reg_ack rose %s for an access to %h that met the reset, before %s", moment, access_address, limit));
+    end
+    ack_held = 1'b0;
+  end
+
   // The base-address SRAM holds unknown values until software writes it
   assert property (@(posedge reg_clk) disable iff (!reg_reset_done)
                    reg_ack && access_is_read && !(access_address < SIZE_FIRST && !base_set[access_address])
@@ -855,6 +902,16 @@ module mcf_tb;
       fail($sformatf("unmapped register %h reads %h", address, data));
   endfunction
 
+  function automatic void raise_request(bit write, logic [9:0] address, logic [31:0] data);
+    open_request(write, address, data);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    reg_acked = 1'b0;
+    reg_result = '0;
+  endfunction
+
   initial forever begin
     reg_op_t op;
     int waited;
@@ -869,13 +926,7 @@ module mcf_tb;
         reg_wait_idle();
         @(negedge reg_clk);
       end while (reg_rst_n !== 1'b1);
-      open_request(op.write, op.address, op.data);
-      reg_write = op.write;
-      reg_addr = op.address;
-      reg_wdata = op.data;
-      reg_req = 1'b1;
-      reg_acked = 1'b0;
-      reg_result = '0;
+      raise_request(op.write, op.address, op.data);
     end
 
     // Acknowledge
@@ -967,7 +1018,7 @@ module mcf_tb;
 
   // Settles a write that a reset cut short from the value read back, which
   // must be the new one unless the write may not have been taken
-  function automatic void settle_write(logic [31:0] data, bit acked, bit must_be_new, bit zero_allowed, string situation);
+  function automatic void settle_write(logic [31:0] data, bit acked, bit must_be_new, string situation);
     logic [31:0] old_value;
     logic [31:0] new_value;
     logic [9:0] address;
@@ -986,8 +1037,6 @@ module mcf_tb;
       apply_write(address, write_value);
     end else if (!must_be_new && (address >= SIZE_FIRST || base_set[address]) && data === old_value) begin
       // the write was not taken
-    end else if (zero_allowed && data === '0) begin
-      apply_write(address, '0);
     end else begin
       fail($sformatf("register %h reads %h after %s of %h (before: %h)", address, data, situation, new_value,
                      old_value));
@@ -995,11 +1044,11 @@ module mcf_tb;
     end
   endfunction
 
-  task automatic resolve_write(bit must_be_new, bit zero_allowed, string situation = "a reset during the write");
+  task automatic resolve_write(bit must_be_new, string situation = "a reset during the write");
     if (!write_open)
       return;
     reg_do(REG_ACCESS, 1'b0, write_address, '0, 1'b0);
-    settle_write(reg_result, reg_acked, must_be_new, zero_allowed, situation);
+    settle_write(reg_result, reg_acked, must_be_new, situation);
   endtask
 
   task automatic pulse_core_reset(real length);
@@ -1200,7 +1249,9 @@ module mcf_tb;
     int vector [STREAMS][2][2];
     int tag;
     int blocks;
+    int samples;
     longint span;
+    longint figure;
     configure_memory(128, 128, 0, 0, 1'b0, 0);
     pred_ready_mode = 0;
     stimulus::steady_state = seed;
@@ -1221,7 +1272,8 @@ module mcf_tb;
     pairs_8x8_at_16 = 0;
     tag = 0;
     blocks = 0;
-    for (int macroblock = 0; macroblock < 5; macroblock++)
+    samples = 0;
+    for (int round = 0; round < WORKLOAD_ROUNDS; round++)
       for (int stream = 0; stream < STREAMS; stream++) begin
         for (int picture = 0; picture < 2; picture++) begin
           for (int axis = 0; axis < 2; axis++)
@@ -1232,6 +1284,7 @@ module mcf_tb;
                                         vector[stream][picture][1], tag));
             tag = (tag + 1) % 4;
             blocks++;
+            samples += 64;
           end
           for (int comp = 1; comp <= 2; comp++)
             for (int part = 0; part < 4; part++) begin
@@ -1240,6 +1293,7 @@ module mcf_tb;
                                           vector[stream][picture][1], tag));
               tag = (tag + 1) % 4;
               blocks++;
+              samples += 16;
             end
         end
         mb_x[stream]++;
@@ -1256,11 +1310,14 @@ module mcf_tb;
              group_words[1] * 4, span, memory.read_count, memory.rready_low_cycles);
     $display("workload: %0d of %0d 8x8 luma blocks that followed another left 16 cycles after it", pairs_8x8_at_16,
              pairs_8x8);
-    if (group_words[1] * 4 < 50000)
-      fail($sformatf("workload: %0d samples, fewer than 50000", group_words[1] * 4));
+    figure = longint'(group_words[1]) * 4 * 1000 / span;
+    if (group_words[1] * 4 != samples)
+      fail($sformatf("workload: %0d samples returned, %0d sent", group_words[1] * 4, samples));
     if (pairs_8x8_at_16 == 0)
       fail("workload: no 8x8 luma block followed the previous one at 16 cycles");
-    $display("FIGURE samples_per_kcycle %0d", longint'(group_words[1]) * 4 * 1000 / span);
+    if (figure < WORKLOAD_TARGET)
+      fail($sformatf("workload: %0d samples per 1,000 cycles, below the target of %0d", figure, WORKLOAD_TARGET));
+    $display("FIGURE samples_per_kcycle %0d", figure);
     $display("FIGURE cycles %0d", span);
   endtask
 
@@ -2060,6 +2117,13 @@ module mcf_tb;
     logic [31:0] data;
     bit acked;
     logic [9:0] unmapped [10] = '{10'h112, 10'h113, 10'h11F, 10'h120, 10'h1FF, 10'h200, 10'h2AB, 10'h310, 10'h311, 10'h3FF};
+    int first_taken;
+    int taken;
+    int low;
+    int waited;
+    int comp;
+    int x;
+    int y;
     configure_memory(30, 120, 0, 0, 1'b0, 0);
     pred_ready_mode = 0;
     start_up();
@@ -2155,6 +2219,40 @@ module mcf_tb;
     check_register(SIZE_FIRST + 10'd9);
     check_register(10'(slot_of(9, 4)));
     check_registers(6, 1'b1);
+
+    // A SIZE write behind commands that were taken and wait for pred_ready.
+    // They keep the 64x64 picture that was in force when they were taken.
+    // The later ones lie near the lower right corner, where 32x32 differs.
+    setup_stream(12, 64, 64, 1, 1'b0);
+    pred_ready_mode = 3;
+    first_taken = accepted_count;
+    for (int i = 0; i < 70; i++) begin
+      x = i < 35 ? stimulus::random_in(4, 12) : stimulus::random_in(50, 60);
+      y = i < 35 ? stimulus::random_in(4, 12) : stimulus::random_in(50, 60);
+      comp = i % 3;
+      send(stimulus::make_command(12, 0, comp, 1'b1, 1'b1, comp == 0 ? x : x / 2, comp == 0 ? y : y / 2,
+                                  stimulus::random_in(-9, 9), stimulus::random_in(-9, 9), i));
+    end
+    low = 0;
+    waited = 0;
+    while (low < 300 && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+      low = cmd_ready === 1'b0 ? low + 1 : 0;
+    end
+    taken = accepted_count - first_taken;
+    $display("SIZE write behind %0d taken commands of stream 12, %0d of them near the lower right corner", taken, taken - 35);
+    if (low < 300 || taken <= 35)
+      fail($sformatf("bench: %0d commands taken and cmd_ready low for %0d cycles before the SIZE write", taken, low));
+    reg_start(1'b1, SIZE_FIRST + 10'd12, {5'd0, 11'd32, 5'd0, 11'd32});
+    reg_wait_ack(data, acked);
+    if (acked && ack_rise_time > request_time + 5 * REG_PERIOD)
+      fail($sformatf("SIZE write behind taken commands acknowledged %0.1f reg_clk cycles after its request",
+                     (ack_rise_time - request_time) / REG_PERIOD));
+    reg_end(1'b0);
+    wait_cycles(200);
+    pred_ready_mode = 0;
+    wait_idle("commands taken before a SIZE write");
   endtask
 
   // ------------------------------------------------------------------
@@ -2421,9 +2519,9 @@ module mcf_tb;
       reg_wait_ack(data, acked);
       if (!acked)
         fail("register access during a core reset was not acknowledged");
-      if (ack_time < core_release_time + TAG_CLEAR_CYCLES * core_period)
+      if (ack_rise_time < core_release_time + TAG_CLEAR_CYCLES * core_period)
         fail($sformatf("register access during a core reset acknowledged %0.3f ns after the reset ended",
-                       ack_time - core_release_time));
+                       ack_rise_time - core_release_time));
       if (moment == 1 && data !== base_table[slot_of(4, 1)])
         fail($sformatf("BASE read during a core reset returned %h, expected %h", data, base_table[slot_of(4, 1)]));
       if (moment == 2 && data !== '0)
@@ -2434,7 +2532,7 @@ module mcf_tb;
       // Cleared and kept registers
       check_register(STATUS);
       check_register(ERROR_INFO);
-      for (int stream = 1; stream < 8; stream++)
+      for (int stream = 0; stream < 8; stream++)
         check_register(SIZE_FIRST + 10'(stream));
       for (int slot = 0; slot < 8; slot++)
         check_register(10'(slot_of(slot, slot % 2)));
@@ -2565,6 +2663,235 @@ module mcf_tb;
     $display("core reset with %0d reads outstanding: %0d of their IDs reused by later misses", cut_ids.size(), reused);
     if (cut_ids.size() == 0 || reused == 0)
       fail($sformatf("bench: %0d reads outstanding at the core reset, %0d of their IDs reused", cut_ids.size(), reused));
+
+    // Register accesses that meet a core reset
+    configure_memory(60, 250, 0, 0, 1'b0, 0);
+    set_size(6, 640 + 128 * 6, 360 + 64 * 6);
+    size_access_meets_core_reset(1'b1, 2, 47, 1);
+    size_access_meets_core_reset(1'b0, 2, 47, 3);
+    access_after_held_ack(58, 81);
+  endtask
+
+  // Failures of a sweep: the first few are reported in full, the rest counted
+  int sweep_wrong = 0;
+
+  function automatic void sweep_fail(string message);
+    sweep_wrong++;
+    if (sweep_wrong <= 3)
+      fail(message);
+  endfunction
+
+  function automatic void sweep_end(int trials, string what);
+    if (sweep_wrong > 0)
+      fail($sformatf("%s: %0d of %0d trials wrong", what, sweep_wrong, trials));
+    sweep_wrong = 0;
+  endfunction
+
+  // A reset edge within 50 ps of a reg_clk rising edge
+  function automatic bit near_reg_edge(realtime moment);
+    realtime phase;
+    phase = moment - reg_edge_time - REG_PERIOD * $floor((moment - reg_edge_time) / REG_PERIOD);
+    return phase < 0.05 || phase > REG_PERIOD - 0.05;
+  endfunction
+
+  task automatic wait_ready_after_reset();
+    int waited;
+    waited = 0;
+    while (cmd_ready !== 1'b1) begin
+      @(posedge core_clk);
+      if (++waited > STALL_LIMIT) begin
+        fail("cmd_ready does not rise after a core reset");
+        finish_run();
+      end
+    end
+  endtask
+
+  // Reads a BASE or SIZE register and adds a mismatch with the model to
+  // wrong. A wrong value is taken into the model, so that the next trial
+  // starts from what the register holds.
+  task automatic read_back(logic [9:0] address, inout string wrong);
+    logic [31:0] data;
+    logic [31:0] wanted;
+    bit acked;
+    string message;
+    reg_access(1'b0, address, '0, data, acked);
+    wanted = address < SIZE_FIRST ? base_table[address] : size_table[address - SIZE_FIRST];
+    if (!acked)
+      message = $sformatf("read of %h not acknowledged", address);
+    else if (data !== wanted && (address >= SIZE_FIRST || base_set[address]))
+      message = $sformatf("%s %0d reads %h, expected %h", address < SIZE_FIRST ? "BASE" : "SIZE",
+                          address < SIZE_FIRST ? address : address - SIZE_FIRST, data, wanted);
+    else
+      return;
+    wrong = wrong == "" ? message : {wrong, "; ", message};
+    if (acked)
+      apply_write(address, data);
+  endtask
+
+  // A SIZE access of stream 6 that a core reset meets some core cycles after
+  // reg_req rises, swept over the cycles in which the core may have performed
+  // it while reg_ack is still low. The reset falls at a core_clk falling edge
+  // and away from reg_clk's rising edges, because a reset edge on a clock edge
+  // is a race in the design and in the bench alike. A trial whose reg_ack is
+  // already high goes without a reset.
+  task automatic size_access_meets_core_reset(bit write, int first_delay, int last_delay, int step);
+    logic [31:0] value;
+    logic [31:0] data;
+    bit acked;
+    int trials;
+    int met;
+    int acks_before;
+    string wrong;
+    string what;
+    string kind;
+    string moment;
+    kind = write ? "write" : "read";
+    what = {"SIZE ", kind, "s that met a core reset"};
+    trials = 0;
+    met = 0;
+    acks_before = early_acks;
+    for (int delay = first_delay; delay <= last_delay; delay += step) begin
+      value = {5'($urandom), 11'(16 + 2 * delay), 5'($urandom), 11'(200 + 2 * delay)};
+      if (!write)
+        set_size(6, 300 + 2 * delay, 40 + 2 * delay);
+      reg_start(write, SIZE_FIRST + 10'd6, write ? value : '0);
+      do
+        @(negedge core_clk);
+      while ($realtime < request_time + delay * core_period || near_reg_edge($realtime) ||
+             near_reg_edge($realtime + core_reset_min()));
+      moment = "no core reset, as reg_ack was already high";
+      if (reg_ack !== 1'b1) begin
+        met++;
+        moment = $sformatf("a core reset %0d core cycles after its request", delay);
+        pulse_core_reset(core_reset_min());
+      end
+      reg_wait_ack(data, acked);
+      reg_end(1'b0);
+      wait_ready_after_reset();
+      wrong = "";
+      if (!acked)
+        wrong = "not acknowledged";
+      else if (!write && data !== size_table[6])
+        wrong = $sformatf("read returned %h, expected %h", data, size_table[6]);
+      if (write)
+        read_back(SIZE_FIRST + 10'd6, wrong);
+      if (wrong != "")
+        sweep_fail($sformatf("SIZE %s of stream 6 with %s: %s", kind, moment, wrong));
+      trials++;
+    end
+    $display("%s: %0d trials, %0d of them with reg_ack still low at the reset, %0d early acknowledges", what, trials, met,
+             early_acks - acks_before);
+    if (met == 0)
+      fail($sformatf("bench: no trial of %s had its reset before reg_ack rose", what));
+    sweep_end(trials, what);
+  endtask
+
+  // A BASE write of entry 0x0F1 is acknowledged and reg_req stays high while
+  // a core reset comes and goes. The reset falls at the core_clk falling edge,
+  // 14 or more cycles after reg_ack rose, that puts a reg_clk rising edge
+  // low_at core cycles after the release, and reg_req falls just before that
+  // edge. Neither reset edge meets a reg_clk rising edge. The requester
+  // raises a second access as soon as it sees reg_ack low, or in the cycle in
+  // which reg_ack falls: a read of ERROR_INFO with write data on the bus, or
+  // a SIZE write of stream 3. It must be performed as sampled, and no BASE
+  // entry but 0x0F1 may change.
+  task automatic access_after_held_ack(int first_low, int last_low);
+    logic [31:0] value;
+    logic [31:0] data;
+    bit acked;
+    bit size_write;
+    bit same_cycle;
+    int waited;
+    int trials;
+    realtime release_time;
+    realtime edge_time;
+    string second;
+    string raised;
+    string wrong;
+    string what;
+    what = "second accesses after a core reset under a held acknowledge";
+    set_base(0, 3, fresh_buffer(1'b0));
+    set_base(15, 1, fresh_buffer(1'b0));
+    trials = 0;
+    for (int low_at = first_low; low_at <= last_low; low_at++) begin
+      size_write = low_at[0];
+      same_cycle = low_at[1];
+      value = 32'h5C3E_37AD ^ {8'(low_at), 24'h0};
+
+      reg_start(1'b1, 10'h0F1, value);
+      waited = 0;
+      while (reg_ack !== 1'b1) begin
+        @(posedge reg_clk);
+        if (++waited > REG_WAIT_LIMIT) begin
+          fail("BASE write of entry 0x0F1 not acknowledged");
+          finish_run();
+        end
+      end
+      take_ack();
+
+      // Reset with reg_req held, and reg_req low for the chosen reg_clk edge
+      do
+        @(negedge core_clk);
+      while ($realtime < ack_rise_time + 14 * core_period);
+      for (int tries = 0; tries < 24; tries++) begin
+        release_time = $realtime + core_reset_min();
+        edge_time = reg_edge_time + REG_PERIOD * $ceil((release_time + (low_at - 0.5) * core_period - reg_edge_time) / REG_PERIOD);
+        if (edge_time <= release_time + (low_at + 0.5) * core_period && !near_reg_edge($realtime) &&
+            !near_reg_edge(release_time))
+          break;
+        @(negedge core_clk);
+      end
+      pulse_core_reset(core_reset_min());
+      while ($realtime < edge_time - REG_PERIOD / 2.0 - 0.01)
+        @(negedge reg_clk);
+      if (reg_ack !== 1'b1)
+        fail("reg_ack fell during a core reset while reg_req was held high");
+      reg_req = 1'b0;
+
+      // Second access, at once
+      waited = 0;
+      do begin
+        if (same_cycle)
+          @(negedge reg_clk);
+        else
+          @(posedge reg_clk);
+        if (++waited > REG_WAIT_LIMIT) begin
+          fail("reg_ack does not fall after reg_req fell");
+          finish_run();
+        end
+      end while (reg_ack !== 1'b0);
+      if (!same_cycle)
+        @(negedge reg_clk);
+      if (size_write)
+        raise_request(1'b1, SIZE_FIRST + 10'd3, 32'h0010_0024);
+      else
+        raise_request(1'b0, ERROR_INFO, 32'h8B8E_293A);
+      reg_wait_ack(data, acked);
+      reg_end(1'b1);
+      wait_ready_after_reset();
+
+      wrong = "";
+      if (!acked)
+        wrong = "not acknowledged";
+      else if (!size_write && data !== '0)
+        wrong = $sformatf("ERROR_INFO reads %h, expected 0 with no read since the core reset", data);
+      read_back(size_write ? 10'h003 : 10'h011, wrong);
+      read_back(10'h0F1, wrong);
+      if (size_write)
+        read_back(SIZE_FIRST + 10'd3, wrong);
+      second = size_write ? "SIZE write of stream 3" : "ERROR_INFO read";
+      raised = same_cycle ? "in the reg_clk cycle in which reg_ack fell" : "after reg_ack was seen low";
+      if (wrong != "")
+        sweep_fail($sformatf("%s raised %s, with reg_req first seen low %0.1f core cycles after a core reset under the held acknowledge of a BASE write: %s",
+                             second, raised, (edge_time - core_release_time) / core_period, wrong));
+      trials++;
+    end
+    sweep_end(trials, what);
+
+    // Every BASE entry that the run has written
+    for (int slot = 0; slot < STREAMS * PICTURES; slot++)
+      if (base_set[slot])
+        check_register(10'(slot));
   endtask
 
   // ------------------------------------------------------------------
@@ -2607,7 +2934,7 @@ module mcf_tb;
         fail($sformatf("SIZE 7 read after a register-port reset returned %h, expected %h", data, size_table[7]));
       if (round != 1 && data !== base_table[slot_of(2, 1)])
         fail($sformatf("BASE read after a register-port reset returned %h, expected %h", data, base_table[slot_of(2, 1)]));
-      resolve_write(1'b1, 1'b0);
+      resolve_write(1'b1);
       for (int i = 0; i < 6; i++)
         send(stimulus::make_command(5, 3, 0, 1'b1, 1'b1, 400 + 8 * i, 340, 2, 2, i));
       wait_idle("traffic after a register-port reset");
@@ -2657,7 +2984,7 @@ module mcf_tb;
         if (!acked || data !== size_table[7])
           fail($sformatf("SIZE 7 read after a reset in cycle %0d of a handshake returned %h, expected %h", offset, data,
                          size_table[7]));
-        resolve_write(offset >= 3, 1'b0);
+        resolve_write(offset >= 3);
         wait_idle("traffic during register-port resets");
       end
     check_registers(8, 1'b1);
@@ -2737,7 +3064,7 @@ module mcf_tb;
           join
         end
       join
-      resolve_write(kind == 0, 1'b0);
+      resolve_write(kind == 0);
       recover(4, kind != 1);
     end
 
@@ -2778,7 +3105,7 @@ module mcf_tb;
           1: which = "a register-port reset";
           default: which = "both resets";
         endcase
-        resolve_write(kind == 0 || (kind == 1 && offset >= 2), 1'b0,
+        resolve_write(kind == 0 || (kind == 1 && offset >= 2),
                       $sformatf("%s in reg_clk cycle %0d of the write", which, offset));
         if (kind != 1)
           set_size(3, 320 + 32 * 3, 192 + 16 * 3);
@@ -2843,7 +3170,7 @@ module mcf_tb;
               pulse_reg_reset(reg_reset_min() + $urandom_range(20));
             end
           join
-          resolve_write(1'b0, 1'b0);
+          resolve_write(1'b0);
         end
         10: begin
           pred_ready_mode = $urandom_range(2);
@@ -2877,8 +3204,8 @@ module mcf_tb;
 
     // Watchdog, at about twice the simulated time that a passing run takes
     case (test_name)
-      "directed": watchdog_ns = 100000.0;
-      "workload", "reset_min", "reg_reset": watchdog_ns = 80000.0;
+      "directed", "workload", "core_reset": watchdog_ns = 100000.0;
+      "reset_min", "reg_reset": watchdog_ns = 80000.0;
       "rates": watchdog_ns = 20000.0;
       default: watchdog_ns = 60000.0;
     endcase

@@ -1,6 +1,6 @@
 --- a/tb/mcf_tb.sv
 +++ b/tb/mcf_tb.sv
-@@ -846,9 +846,9 @@
+@@ -893,9 +893,9 @@
                         memory.error_beats, memory.error_bursts));
        if (memory.error_beats == 0 && data !== '0)
          fail($sformatf("ERROR_INFO reads %h with no error response", data));
@@ -13,7 +13,7 @@
        return;
      end
      if (data !== '0)
-@@ -2158,6 +2158,273 @@
+@@ -2256,6 +2256,273 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -287,7 +287,7 @@
    // BASE writes
  
    task automatic test_base_write();
-@@ -2576,6 +2843,8 @@
+@@ -2903,6 +3170,8 @@
      bit acked;
      int handshake;
      int kind;
@@ -296,7 +296,7 @@
      realtime started;
      configure_memory(400, 500, 0, 0, 1'b0, 0);
      pred_ready_mode = 0;
-@@ -2616,6 +2885,40 @@
+@@ -2943,6 +3212,40 @@
        check_register(10'(slot_of(5, 3)));
      end
  
@@ -329,7 +329,7 @@
 +    if (!acked || data !== size_table[7])
 +      fail($sformatf("SIZE 7 read after a register-port reset during a drain returned %h, expected %h", data,
 +                     size_table[7]));
-+    resolve_write(1'b1, 1'b0);
++    resolve_write(1'b1);
 +    wait_idle("traffic after a register-port reset during a drain");
 +    check_register(SIZE_FIRST + 10'd7);
 +    check_register(10'(slot_of(5, 2)));
@@ -337,16 +337,16 @@
      // Length of a plain handshake, in reg_clk cycles
      started = $realtime;
      reg_access(1'b0, SIZE_FIRST + 10'd2, '0, data, acked);
-@@ -2878,7 +3181,7 @@
+@@ -3205,7 +3508,7 @@
      // Watchdog, at about twice the simulated time that a passing run takes
      case (test_name)
-       "directed": watchdog_ns = 100000.0;
--      "workload", "reset_min", "reg_reset": watchdog_ns = 80000.0;
-+      "workload", "reset_min", "reg_reset", "registers": watchdog_ns = 80000.0;
+       "directed", "workload", "core_reset": watchdog_ns = 100000.0;
+-      "reset_min", "reg_reset": watchdog_ns = 80000.0;
++      "reset_min", "reg_reset", "registers": watchdog_ns = 80000.0;
        "rates": watchdog_ns = 20000.0;
        default: watchdog_ns = 60000.0;
      endcase
-@@ -2901,7 +3204,11 @@
+@@ -3228,7 +3531,11 @@
        "edges": test_edges();
        "backpressure": test_backpressure();
        "axi_order": test_axi_order();
