@@ -119,7 +119,7 @@ SIGNOFF_STEPS ?= signoff-mcf_cache+signoff-mcf_filter signoff-mcf_top $(LEVELS:%
     check-floorplan flat-timing gatelevel-release checks-bad flat-timing-bad check-gds-bad check-spares-bad \
     signoff-eco-mcf_cache+signoff-eco-mcf_filter signoff-eco-mcf_top $(LEVELS:%=views-eco-%) flat-timing-eco \
     input-budgets-check input-budgets-bad hold-buffers \
-    check-eco-changes check-eco-slvt check-eco-changes-bad \
+    check-eco-changes check-eco-slvt check-eco-changes-bad check-eco-supply-bad \
     signoff-first-error signoff-eco-first-error check-metal-only check-metal-only-bad \
     handoff check-handoff-timing
 
@@ -188,8 +188,8 @@ CI_SIDE_STEPS ?= function-mcf_top
 CI_SIDE_THREADS ?= 8
 CI_STEPS ?= $(PARTITIONS:%=coverage-%) synth-mcf_cache place-mcf_cache equiv-placed-mcf_cache \
     early-placed-mcf_cache early-mcf_filter early-mcf_top check-floorplan-mcf_cache check-floorplan-bad \
-    scan-mcf_cache xcheck-mcf_cache checks-bad check-eco-changes-bad check-gds-bad check-metal-only-bad hold-buffers-bad \
-    input-budgets-bad
+    scan-mcf_cache xcheck-mcf_cache checks-bad check-eco-changes-bad check-eco-supply-bad check-gds-bad check-metal-only-bad \
+    hold-buffers-bad input-budgets-bad
 
 # $(call ci_step,STEP,MAKE OPTIONS): runs one step and prints its result line
 ci_step = start=$$(date +%s); \

@@ -207,7 +207,7 @@ run beside the other steps on eight threads of their own
 #. The floorplan check, and its faulty case.
 #. The scan shift and reset runs on the placed cache's netlist.
 #. The faulty cases of the SLVT, channel, port-clock, drop-split,
-   handed-SDC, ECO-change, GDS, metal-only and hold-buffer checks.
+   handed-SDC, ECO-change, ECO-supply, GDS, metal-only and hold-buffer checks.
 
 Spares and the first-error change
 ---------------------------------
@@ -247,14 +247,30 @@ and hold in both modes, on extracted wires, with SLVT allowed. The partitions
 go first, and the top's rounds read the partitions' timing views written from
 their ECO databases, one corner a session.
 
-``make signoff-eco-LEVEL`` signs off a level's ECO database with
-``signoff/LEVEL_eco.toml``, which has the base revision's limits, the period
-of 1.0 ns and a ``[frozen]`` table against the base revision. ``make
-check-eco-changes`` counts the standard cells that the rounds added, removed,
-resized, swapped to another threshold voltage or moved, which may be 4% of
-each level's at most, and ``make check-eco-slvt`` holds the ECO databases to
-the SLVT cap. ``make views-eco-LEVEL`` collects the revision's hand-off
-views in ``build/views/eco/LEVEL/``.
+``make signoff-eco-LEVEL`` signs off a level's released 1.0 GHz database,
+the ECO database with its spares in ``build/spares/1ghz/LEVEL/``, with
+``signoff/LEVEL_eco.toml``. That configuration has the base revision's limits,
+the period of 1.0 ns and a ``[frozen]`` table, which compares the released
+database with the base revision's routed DEF (``build/LEVEL/final.def``), the
+one that the first round starts from. The table holds the ports, the logic
+(cells may be resized or buffered, but keep their function), the place of
+every base cell, the clock tree, the pins and their order, the outline, and
+the wires and vias on the layers that no signal uses: V6 to M9 at a
+partition, which must stay empty, and V7, M8, V8 and M9 at the top. Only the
+spare flops are excepted, because the logic and clock-tree items take them for
+new registers and sinks.
+
+``make check-eco-changes`` compares the same two DEFs. It counts the standard
+cells that the rounds and the spare stage added, removed, resized, swapped to
+another threshold voltage or moved, which may be 4% of each level's at most.
+It also fails when the wires and vias of the supply nets, the die area or the
+rows differ from the base's. That covers the grid on the layers that signals
+share with it (up to M6 at a partition and M7 at the top), which the
+``[frozen]`` table cannot hold. ``make check-eco-supply-bad`` runs it on a
+faulty pair in ``tests/cases/eco_supply_bad``, which must fail on each of the
+three. ``make check-eco-slvt`` holds the ECO databases to the SLVT cap, and
+``make views-eco-LEVEL`` collects the revision's hand-off views in
+``build/views/eco/LEVEL/``.
 
 Hand-off
 --------

@@ -9,7 +9,7 @@ ECO_ROUNDS_mcf_filter ?= 1
 ECO_ROUNDS_mcf_top ?= 1
 
 .PHONY: eco $(LEVELS:%=eco-%) $(LEVELS:%=signoff-eco-%) $(LEVELS:%=views-eco-%) check-eco-changes \
-    $(LEVELS:%=check-eco-changes-%) check-eco-changes-bad check-eco-slvt
+    $(LEVELS:%=check-eco-changes-%) check-eco-changes-bad check-eco-supply-bad check-eco-slvt
 
 eco: $(LEVELS:%=eco-%)
 
@@ -88,9 +88,10 @@ views-eco-$1: $(RELEASE_ECO_LAYOUTS)/$1/final.gds $(RELEASE_ECO_LAYOUTS)/$1/$1.l
 signoff-eco-$1: $(RELEASE_ECO_LAYOUTS)/$1/final.gds
 	$(SIGNOFF) run signoff/$1_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
-# Cells added, removed, resized or moved against the base database, spares included
+# Cells added, removed, resized or moved against the base database, spares included,
+# and the supply wiring, die area and rows, which must be the base's
 check-eco-changes-$1: $(RELEASE_ECO_LAYOUTS)/$1/final.def
-	@python3 scripts/check_eco_changes.py --base $(BUILD)/$1/final.def --eco $$< --share 4
+	@python3 scripts/check_eco_changes.py --base $(BUILD)/$1/final.def --eco $$< --share 4 --supply
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_level,$(level))))
 
@@ -115,6 +116,16 @@ check-eco-changes-bad:
 	    > $(BUILD)/eco_changes_bad.txt; status=$$?; \
 	cat $(BUILD)/eco_changes_bad.txt; \
 	$(call checks_expect_failure,$(BUILD)/eco_changes_bad.txt,the faulty ECO,"changed 5 of 20")
+
+# A faulty ECO that keeps its cells but widens the die, drops a row and moves
+# one VDD via, each of which the check must fail
+ECO_SUPPLY_BAD = tests/cases/eco_supply_bad
+
+check-eco-supply-bad:
+	@python3 scripts/check_eco_changes.py --base $(ECO_SUPPLY_BAD)/base.def --eco $(ECO_SUPPLY_BAD)/eco.def --share 4 --supply \
+	    > $(BUILD)/eco_supply_bad.txt; status=$$?; \
+	cat $(BUILD)/eco_supply_bad.txt; \
+	$(call checks_expect_failure,$(BUILD)/eco_supply_bad.txt,the faulty ECO,"die area" "rows differ" "supply net VDD")
 
 # Flat timing of the released 1.0 GHz databases, each mode and corner in a session of its own
 ECO_FLAT_RUNS = $(FLAT_RUNS:%=flat-eco-%)

@@ -16,14 +16,17 @@ vars = { CORE_PERIOD = "1000" }
 name = "shift"
 sdc = ["constraints/mcf_top.sdc"]
 
-# Spares go into free sites of the routed database, with only fill taken out
-# where a group goes, so every other cell, the tree, the pins and the outline
-# stay those of the start.
+# Held against the base revision's routed database, which the first round
+# starts from. The rounds may only add buffers and resize cells, and the spare
+# stage adds its groups in free sites. Signals route up to M7, so the grid's V7,
+# M8, V8 and M9 are held here, and make check-eco-changes holds its wiring on
+# the layers that signals share.
 [frozen]
-start = "build/eco/mcf_top/final.def"
-keep = ["placement", "clock_tree", "pins", "pin_order", "outline"]
+start = "build/mcf_top/final.def"
+keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
 except = ["spare_*_dff"]
-reason = "the spare stage adds spare groups and their tie nets to the routed database and moves nothing, and the clock tree check counts each spare flop as a new sink although its clock pin is tied low"
+reason = "the rounds add buffers and resize cells, which the logic, placement and clock tree items allow, and the spare stage adds spare groups and their tie nets in free sites. The logic and clock tree items count each spare flop as a new register and sink, although its clock pin is tied low"
 
 [[goal]]
 figure = "period_ns"
