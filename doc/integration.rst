@@ -174,8 +174,9 @@ Resets
 ------
 
 Both resets are active low. They may be asserted at any time, asynchronously,
-and released in any order, since each is released inside through a
-synchronizer of its own clock.
+and released in any order. Inside, each passes through a synchronizer of its
+own clock, which lowers the handshake outputs at once and asserts and releases
+the logic's synchronous reset on clock edges only.
 
 =============== ================================== ==============================================
 Reset           Minimum length                     What it must clear
@@ -204,15 +205,21 @@ The register port is a four-phase handshake on ``reg_clk``, as the interface
 specification gives it. Inside, the port samples the request once into
 ``reg_clk`` registers that no reset clears, and passes it to ``core_clk`` as a
 level through a two-flop synchronizer. The core answers with its busy and done
-levels, which return through synchronizers of their own and change one at a
-time, and ``reg_ack`` rises once done is seen. The sampled access and the read
-data stay still while the other clock reads them. An access therefore takes a
-few cycles of both clocks, and the requester only has to hold ``reg_req`` and
-the request fields until ``reg_ack`` rises, and start no new request before
-``reg_ack`` falls. The SoC needs no timing relation between ``reg_clk`` and
-``core_clk``. Each direction of the crossing is bounded in the SDC by one
-period of the receiving clock (``set_max_delay -ignore_clock_latency``) with
-no hold check.
+levels, which return through synchronizers of their own, and ``reg_ack`` rises
+once done is seen. The request level falls in the ``reg_clk`` cycle after
+``reg_ack`` rises, so the core never takes up an answered access again. A
+core reset clears the core's levels at once, so a flag of that reset in the
+``reg_clk`` domain holds the acknowledge back until the core has performed the
+pending access again. The sampled access and the read data stay still while
+the other clock reads them.
+
+``reg_ack`` rises within five ``reg_clk`` cycles of ``reg_req`` for every
+access but a ``BASE`` write, and after a core reset not before the tag clear
+ends. The requester only has to hold ``reg_req`` and the request fields until
+``reg_ack`` rises, and start no new request before ``reg_ack`` falls. The SoC
+needs no timing relation between ``reg_clk`` and ``core_clk``. Each direction
+of the crossing is bounded in the SDC by one period of the receiving clock
+(``set_max_delay -ignore_clock_latency``) with no hold check.
 
 
 AXI4 read port
@@ -223,8 +230,9 @@ The fetcher reads 64-byte lines as bursts of two 32-byte beats (``arlen`` 1,
 ``{cache, miss entry}``, six bits. An ID is not reused while a read with it is
 outstanding, so up to 64 reads can be outstanding, and the interconnect may
 return them in any order and interleave beats of different IDs.
-``m_axi_rready`` can be low for a few cycles when a cache's fill buffer is
-nearly full. A SLVERR or DECERR response is used like OKAY and recorded in
+``m_axi_rready`` is low while any cache's fill buffer is nearly full, which
+lasts as long as that cache reads its blocks back to back, up to hundreds of
+cycles. A SLVERR or DECERR response is used like OKAY and recorded in
 ``STATUS`` and ``ERROR_INFO``.
 
 AXI4 signals that are not listed in the interface specification have no pins.
@@ -435,20 +443,22 @@ the one before, and the last becomes the ECO's ``final.def`` and
 ``final.gds``. The base database itself is never changed, so ``make`` can
 always rebuild it.
 
-Two checks hold each round to the frozen design. ``make check-eco-changes``
-compares the standard cells of the ECO DEF with the base's by instance name,
-counts every cell added, removed, resized, swapped or moved, and fails above
-4% of the base's. The sign-off configuration of each ECO database
-(``signoff/LEVEL_eco.toml``) has the base's limits, the 1.0 ns period and a
-``[frozen]`` table, in which sign-off compares the ECO database with the
-frozen one item by item and fails on any change. Sign-off refuses a start
-that is byte for byte the ECO's own layout, so where a round changes no cell
-the items are the ports, netlist, clock tree and logic, against the base's
-routed netlist, and ``make check-eco-changes`` holds the placement, pins and
-outline. A round that changes cells would compare with the base's routed DEF
-instead, with the logic, ports, pins and their order, outline, clock tree,
-placement and the M8, V8 and M9 supply layers as items, as the first top round
-did. ``make signoff-eco-LEVEL`` runs the check.
+Two checks hold every ECO database to the frozen design. Both compare the
+released 1.0 GHz database, the last round's with its spares, with the base
+revision's routed DEF, from which the first round starts. The sign-off
+configuration of each level (``signoff/LEVEL_eco.toml``) has the base's
+limits, the 1.0 ns period and a ``[frozen]`` table, in which sign-off fails on
+any change of the ports, the logic (cells may be resized or buffered, but keep
+their function), the place of a base cell, the clock tree, the pins and their
+order, the outline, and the wires and vias on the layers that no signal uses.
+These are V7, M8, V8 and M9 at the top, and V6 to M9 at a partition, which must
+stay empty there. Only the spare flops are excepted, because sign-off takes
+them for new registers and clock sinks. ``make signoff-eco-LEVEL`` runs that
+check. ``make check-eco-changes`` counts every standard cell added, removed,
+resized, swapped or moved by instance name and fails above 4% of the base's.
+It also fails when the supply nets' wires and vias, the die area or the rows
+differ from the base's, which covers the grid on the layers that signals share
+with it.
 
 Each round leaves ``round_N.odb``, ``.def``, ``.v`` and ``.spef`` and its log
 in ``build/eco/LEVEL/``. Its WNS, TNS, hold and count of changed cells go into

@@ -50,7 +50,8 @@ Commands
 
 A command is taken in every cycle in which ``cmd_valid`` and ``cmd_ready``
 are both high. ``cmd_data`` must be stable while ``cmd_valid`` is high and
-``cmd_ready`` low.
+``cmd_ready`` low. ``cmd_valid`` may fall before the command is taken. Only a
+command taken counts.
 
 =========== ======= ================================================================
 Bits        Field   Meaning
@@ -90,7 +91,8 @@ Each block returns ``w * h / 4`` words in strips of four columns. The words of
 a strip are its rows from top to bottom, and the strips go from left to right.
 An 8x8 luma block returns 16 words: rows 0 to 7 of columns 0 to 3, then rows
 0 to 7 of columns 4 to 7. In each word, sample ``k`` (column ``4s + k`` of
-strip ``s``) is ``pred_data[16k+15:16k]``, a two's complement value.
+strip ``s``) is ``pred_data[16k+15:16k]``, a two's complement value. A value
+above 32,767 is returned as 32,767.
 ``pred_tag`` carries the command's tag on every word, and ``pred_last`` is
 high on the block's last word.
 
@@ -134,7 +136,7 @@ Signal             Dir   Width Use
 ``m_axi_arsize``   out   3     always 5 (32 bytes a beat)
 ``m_axi_arburst``  out   2     always 1 (INCR)
 ``m_axi_rvalid``   in    1
-``m_axi_rready``   out   1     may be low when a cache's fill buffer is full
+``m_axi_rready``   out   1     low while a cache's fill buffer is nearly full
 ``m_axi_rdata``    in    256
 ``m_axi_rid``      in    6
 ``m_axi_rresp``    in    2
@@ -200,7 +202,9 @@ clear is the first one recorded.
 
 Bits of ``SIZE``, ``STATUS`` and ``ERROR_INFO`` that the table does not name
 read as 0. Picture width and height must be even and at least 16. A ``SIZE``
-write applies to the commands taken after it is acknowledged.
+write applies to the commands taken after it is acknowledged. Commands taken
+while it is pending use the old or the new size, switching once in command
+order.
 
 A write to a ``BASE`` entry always invalidates that picture's lines in the
 stream's cache, even when the value is unchanged. Software must write the
@@ -222,22 +226,28 @@ Reset           Minimum length             Effect
                                            ``cmd_ready``, ``pred_valid``,
                                            ``m_axi_arvalid`` and ``m_axi_rready`` are
                                            low during the reset. After release the
-                                           caches clear their tags, which takes 64
-                                           cycles, before ``cmd_ready`` rises. SIZE,
-                                           STATUS and ERROR_INFO are cleared; the BASE
-                                           table keeps its contents. The interconnect
-                                           port is reset with it, so no response
-                                           arrives for a read issued before the reset.
+                                           caches clear their tags, and ``cmd_ready``
+                                           rises 71 ``core_clk`` cycles after the
+                                           release, 72 where the release meets an
+                                           edge. SIZE, STATUS and ERROR_INFO are
+                                           cleared, and the BASE table keeps its
+                                           contents. The interconnect port is reset
+                                           with it, so no response arrives for a read
+                                           issued before the reset.
 ``reg_rst_n``   2 ``reg_clk`` cycles plus  ``reg_ack`` is low. An access that the core
                 3 ``core_clk`` cycles      has started is completed inside the core,
                                            but it is not acknowledged. After release no
                                            request is sampled until the core has
-                                           finished that access.
+                                           finished that access. The requester may
+                                           hold or drop ``reg_req`` during the reset.
+                                           A request still high after the release is
+                                           sampled as a new access.
 =============== ========================== ============================================
 
 A register access that meets a core reset is completed after the core reset
 ends and the tags are cleared, from the copy sampled at its start. If the core
 had already performed it, it is performed again, which leaves the same state.
+An access whose ``reg_ack`` has already risen is not performed again.
 
 When both resets meet one access, neither side keeps it: the core forgets what
 it had started and the register port forgets the request. The access is then
@@ -262,7 +272,8 @@ in flight                                        ``cmd_ready`` stays low until t
 A BASE write to the same value                   The picture's lines are invalidated anyway.
 A fill beat and a read want one line-memory      The read goes first; the fill waits. Output
 bank                                             values and order are unchanged.
-Fill buffer full                                 ``m_axi_rready`` is low until it drains.
+A cache's fill buffer nearly full                ``m_axi_rready`` is low until it drains. No
+                                                 beat is lost.
 A register access during a core reset            Completed after the reset, see `Resets`_.
 A fetch at or beyond the picture edge            Edge samples repeat, see `Commands`_.
 Predictions back-pressured by ``pred_ready``     Commands stall; no word is lost or reordered.

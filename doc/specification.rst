@@ -34,6 +34,13 @@ samples outside the picture clamped to its edge. The scheduler also pushes the b
 cache and size into the order FIFO (ORDER_FIFO_DEPTH blocks), which is how the
 predictions keep command order.
 
+The picture size for the clamp travels with the command. Each entry of the
+command skid buffer keeps the size of its stream from the cycle in which the
+command was taken, and the scheduler's first stage (stage A) uses that copy
+instead of reading the ``SIZE`` registers when it issues the command. A
+``SIZE`` write therefore never reaches a command taken before it, even while
+the skid buffer holds taken commands back, and the write needs no drain.
+
 The cache looks up the window's tiles, asks the AXI master for the lines it
 lacks, and keeps the block in its prefetch queue until the block's turn comes.
 The crossbar then grants the block, the cache reads it out as slices of two
@@ -54,8 +61,9 @@ placed cells in all with the hold buffers at the SRAM inputs included.
 ============================= ====== ================================================== ======
 Unit                          Level  Function                                           Cells
 ============================= ====== ================================================== ======
-Command ingress, scheduler    top    skid buffer, base-address lookup, window and line  3,000
-                                     address, dispatch, order FIFO
+Command ingress, scheduler    top    skid buffer with picture sizes, base-address       3,000
+                                     lookup, window and line address, dispatch, order
+                                     FIFO
 AXI read master               top    arbitration of the caches' line requests, AR       3,000
                                      channel, R routing by ID, fill bus
 Slice crossbar                top    grants in command order, register above the filter 3,000
@@ -530,19 +538,43 @@ it. The design has two modes. In ``func`` the clocks run at these rates and
 ports with ``scan_en`` high.
 
 The register port samples address, data and direction into ``reg_clk``
-registers that no reset clears, and only when a new request starts. The core
-reads only this copy. Requests and answers cross between the domains as levels
-in a four-phase handshake, through two-flop synchronizers behind a wrapper, so
-either reset alone leaves the handshake consistent. The effect of each reset
-and its minimum length are given in the interface specification.
+registers that no reset clears. It samples a new request only while the core
+shows idle and ``reg_ack`` is low, and the core reads only this copy. The
+request goes to ``core_clk`` as a level, and the core answers with a busy and
+a done level, each through a two-flop synchronizer behind a wrapper. The
+request level falls in the ``reg_clk`` cycle after ``reg_ack`` rises, so the
+core never takes up an answered access again, also when a core reset comes
+while ``reg_ack`` is held high.
 
-Each reset is asserted asynchronously and released through a two-flop
-synchronizer. All other flops have synchronous resets taken from the
-synchronizers, because ASAP7's scan flops have no reset pin. The synchronizers'
-own flops are the only asynchronously reset flops. They stay off the scan
-chains, and their outputs are held inactive while ``scan_en`` is high, so
-shifting cannot reset the design. The reset crossing is constrained for
-``func`` only, with an entry of its own for ``shift``.
+Busy and done change one at a time, so their synchronized pair always shows a
+real state. A core reset is the exception, because it clears both in one cycle
+while their synchronizers still show the old levels. A ``reg_clk`` flag of the
+core reset therefore holds off a new acknowledge from the reset's assertion
+until the flag rises. The flag is a synchronizer of three flops cleared
+asynchronously by ``core_rst_n``, and it rises on the third ``reg_clk`` edge
+after the release, when the synchronizers already show the core after the
+reset. After the tag clear the core performs the pending access from the same
+copy, again if it had already done so, and ``reg_ack`` rises only after that.
+Either reset alone thus leaves the handshake consistent. The effect of each
+reset and its minimum length are given in the interface specification.
+
+Each reset pin has a synchronizer of its own clock. Its first two flops are
+cleared asynchronously by the pin, and their output, the gate, falls at once
+and rises on the second clock edge after the release. The core reset's gate
+holds ``cmd_ready``, ``pred_valid``, ``m_axi_arvalid`` and ``m_axi_rready``
+low, and the register-port reset's gate holds ``reg_ack`` low. The logic's
+reset follows the gate through two more flops that have no reset, so it is
+asserted two or three edges after the pin falls and released on the fourth
+edge after the release, always on a clock edge. An asynchronous assertion into
+registers with synchronous resets could otherwise reach some registers before
+an edge and others after it. It could, for example, leave the register unit's
+state half reset and so write the ``BASE`` table, an SRAM that no reset
+clears. All other flops have synchronous resets taken from the synchronizers,
+because ASAP7's scan flops have no reset pin. The synchronizers' own flops are
+the only asynchronously reset flops. They stay off the scan chains, and their
+outputs are held inactive while ``scan_en`` is high, so shifting cannot reset
+the design. The reset crossing is constrained for ``func`` only, with an entry
+of its own for ``shift``.
 
 Clock gates are the kit's ICG cells behind a wrapper, with the test enable on
 ``scan_en``, so the gated clocks run during shift. Full scan uses the kit's
@@ -700,33 +732,35 @@ conflicts. From cold caches it reads about 62 lines, 124 R beats in those 245
 cycles, about half of the R channel. The stall term that the cycle model finds
 for this workload is derived below.
 
-The workload run measures this. It sends sixteen interleaved streams of 16x16
-macroblocks in raster order from cold caches, each macroblock bi-predicted as
-above, with motion vectors that wander from one macroblock to the next. The
-testbench's AXI slave answers 128 cycles after a request, one beat a cycle and
-out of order between IDs, and ``pred_ready`` stays high. The figure is the
+The workload run measures this. It starts from cold caches with sixteen
+streams of 16x16 macroblocks in raster order, whose motion vectors wander from
+one macroblock to the next. It sends one bi-predicted macroblock of each stream
+in turn, each picture's four luma blocks in raster order before its Cb and Cr
+blocks, for ten rounds (122,880 samples), and the target holds for every seed.
+The testbench's AXI slave answers 128 cycles after a request, one beat a cycle
+and out of order between IDs, and ``pred_ready`` stays high. The figure is the
 count of output samples per 1,000 cycles from the first command to the last
-sample, over at least 50,000 samples, and the run prints it as
-``FIGURE samples_per_kcycle N``.
+sample, and the run prints it as ``FIGURE samples_per_kcycle N``.
 
 The stall term comes from the cycle model in ``model/mcf_model.py``, run as
 ``python3 model/mcf_model.py --workload --seed 1`` (``make model`` runs it
-too). It draws the workload as the workload run does: pictures of 1920x1088 in
-two slots a stream, each stream starting at a random macroblock, vectors drawn
-within 64 quarter samples of zero that move by up to 6 a macroblock and stay
-within 256, and five macroblocks of each stream in turn, which is 1,920 blocks
-and 61,440 samples. It then steps the path of this specification one cycle at
-a time. The scheduler takes one command a cycle into the order FIFO and sends
-one descriptor a cycle to its cache's queue. Each cache looks up one tile a
-cycle and loses the next cycle to each tag write, takes victims by the
-round-robin pointer among unlocked ways, holds a hit at 13 users, and defers
-one miss in a locked set with an early entry. It has 16 miss entries, and the
-grant takes a block's users off two tiles a cycle. The AXI master sends one AR
-a cycle, data returns 128 cycles after it at one beat a cycle, and a beat
-waits in the fill buffer while reads use its bank groups or its entry has no
-way yet. Grants follow command order with the slice spacing and the egress
-reservation. The model has no pipeline stages beyond these, and its scheduler
-and lookup delays (4 and 2 cycles) are estimates, so it reads a little high.
+too). It draws the workload as the workload run does, with pictures of
+1920x1088 in two slots a stream, each stream starting at a random macroblock,
+and vectors drawn within 64 quarter samples of zero that move by up to 6 a
+macroblock and stay within 256, but for five rounds instead of ten, which is
+1,920 blocks and 61,440 samples. It then steps the path of this specification
+one cycle at a time. The scheduler takes one command a cycle into the order
+FIFO and sends one descriptor a cycle to its cache's queue. Each cache looks
+up one tile a cycle and loses the next cycle to each tag write, takes victims
+by the round-robin pointer among unlocked ways, holds a hit at 13 users, and
+defers one miss in a locked set with an early entry. It has 16 miss entries,
+and the grant takes a block's users off two tiles a cycle. The AXI master
+sends one AR a cycle, data returns 128 cycles after it at one beat a cycle,
+and a beat waits in the fill buffer while reads use its bank groups or its
+entry has no way yet. Grants follow command order with the slice spacing and
+the egress reservation. The model has no pipeline stages beyond these, and its
+scheduler and lookup delays (4 and 2 cycles) are estimates, so it reads a
+little high.
 
 =============================================== ===============
 Figure                                          Seed 1
