@@ -16,7 +16,11 @@ reading of the plan for release 1.1 (spare cells and the first metal-only
 change), and R19 to R23 from a reading of the plan for release 1.2 (hold-buffer
 recovery) against the constraints, the flow's clock-tree and final stages, the
 hold-buffer record and the sign-off command's documentation, both done the
-same way. Each fix below is part of the specification.
+same way. D1 to D5 are defects of release 1.2 that were found after it: D1 to
+D3 by simulations of its RTL against the interface specification, D4 by a
+reading of its reset synchronizers, and D5 by a reading of its ECO sign-off
+configurations against the requirements. Each fix below is part of the
+specification.
 
 The last column names the test or run that covers each case. Every bench run,
 synthesis, layout and sign-off run named there has been made, and its results
@@ -193,8 +197,9 @@ are in the run records.
      - serious
      - Address, data and direction are held in ``reg_clk`` registers that no
        reset clears, loaded only when a new request starts. The core reads
-       only that copy.
-     - ``core_reset`` run.
+       only that copy. This alone did not close the case (D2): the request
+       level now also falls in the ``reg_clk`` cycle after ``reg_ack`` rises.
+     - ``core_reset`` run, with the trials of D2.
    * - C1
      - A cache looks up one tile a cycle, hits included, so a run of blocks
        from one cache takes at least as many cycles a block as its windows
@@ -348,3 +353,79 @@ are in the run records.
      - The ECO change count on the new base (``make check-eco-changes``), the
        ``[frozen]`` checks of the spared and first-error runs, and the release
        notes.
+   * - D1
+     - A SIZE write meets a core reset after the core has written SIZE and
+       while it shows done, before ``reg_ack`` has risen. The port's
+       synchronizers still show done after the reset has cleared it, so the
+       port acknowledges, and the requester lowers ``reg_req`` before the core
+       can take the access up again after the tag clear. SIZE then reads 0
+       (20 of 46 trials), and a SIZE read returns the value from before the
+       reset (7 of 16).
+     - serious
+     - A ``reg_clk`` flag of ``core_rst_n``, three flops cleared
+       asynchronously and rising on the third ``reg_clk`` edge after the
+       release, holds off a new acknowledge from the reset's assertion. By
+       then the port's synchronizers show the core after the reset, and the
+       core performs the pending access again after the tag clear.
+     - ``core_reset`` run: SIZE writes and reads with the reset 2 to 47 core
+       cycles after ``reg_req``, and in every run a monitor of accesses that
+       meet a core reset. The crossing check of every sign-off run of the
+       top.
+   * - D2
+     - A core reset comes under the held ``reg_ack`` of a ``BASE`` write. The
+       request level stayed high until ``reg_req`` fell, so after the tag
+       clear the core performed the answered write again, and the port, which
+       could not yet see the core busy, sampled the next access into the
+       copy. The table was then written at the next access's address with its
+       data (``BASE`` entry 0x011 took the ``reg_wdata`` of an ``ERROR_INFO``
+       read), and the done that followed answered the next access. 7 of 24
+       trials failed.
+     - serious
+     - The request level falls in the ``reg_clk`` cycle after ``reg_ack``
+       rises, so the core never takes up an answered access. A new request is
+       sampled only while the core shows idle and ``reg_ack`` is low.
+     - ``core_reset`` run: 24 trials with an ``ERROR_INFO`` read or a SIZE
+       write raised after ``reg_ack`` is seen low or in the cycle it falls,
+       with ``reg_req`` first seen low from 58 to 81 core cycles after the
+       release, and every ``BASE`` entry of the run read back.
+   * - D3
+     - Commands taken before a SIZE write wait in the command skid buffer
+       behind a low ``pred_ready``, and the scheduler read the stream's size
+       only when it issued them, so the last two used the new size.
+     - serious
+     - Each skid-buffer entry keeps its stream's picture size from the cycle
+       the command was taken, and the scheduler uses that copy. The write
+       needs no drain and is still acknowledged while ``pred_ready`` is low.
+     - ``registers`` run: 70 commands behind a low ``pred_ready`` and a SIZE
+       write from 64x64 to 32x32, acknowledged within five ``reg_clk``
+       cycles.
+   * - D4
+     - A reset asserted asynchronously into registers with synchronous
+       resets reaches some of them before a clock edge and others after it,
+       or leaves one metastable. The register unit's DONE (3'b111) could
+       become TABLE_UPDATE (3'b110) at that edge and write the ``BASE`` SRAM,
+       which no reset reaches, at the next. The ``reg_clk`` registers take
+       ``reg_rst_n`` the same way.
+     - serious
+     - Each reset synchronizer keeps its asynchronously cleared pair as the
+       gate of the handshake outputs and ``reg_ack``, and drives the logic's
+       reset through two more flops without a reset, so every register but
+       the synchronizers' own sees its reset asserted and released on clock
+       edges. The minimum reset lengths are unchanged, because the logic's
+       reset lasts as long as before, two edges later.
+     - No simulation: a two-state simulation cannot show it. The crossing
+       check of every sign-off run of the top (the raw resets reach only the
+       synchronizers) and the equivalence of the routed netlists with the
+       RTL; the reasoning is in the run record.
+   * - D5
+     - The ``[frozen]`` tables of the 1.0 GHz configurations started from the
+       rounds' own output, so a round that moved or resized clock buffers, or
+       changed pins, the outline or the grid, would still pass.
+     - serious
+     - They start from the base revision's routed DEF and keep ports, logic,
+       placement, clock tree, pins, pin order, outline and the layers that no
+       signal uses. ``make check-eco-changes`` also holds the supply wiring,
+       die area and rows, which share layers with signals.
+     - ``[frozen]`` of every 1.0 GHz sign-off run, ``make
+       check-eco-changes``, and its faulty case ``make
+       check-eco-supply-bad``.

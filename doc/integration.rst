@@ -297,14 +297,16 @@ The block has full scan in ``shift`` mode, with ``scan_en`` high and both
 clocks at 100 MHz from their own pins. ``scan_en`` is 0 in ``func``. There are
 twelve chains, two in each partition and two in the top, each clocked by one
 clock. The lengths below are those that the floorplan check traces through
-release 1.2's routed layouts, and they match each level's ``scan_chains.txt``
-and the chains of release 1.1.
+release 1.3's routed layouts, and they match each level's ``scan_chains.txt``.
+The partitions' chains are those of release 1.1. The top's ``reg_clk`` chain
+has one flop fewer and its ``core_clk`` chain 44 more than in release 1.2,
+from the register port and the picture sizes in the command skid buffer.
 
 ============================ ================== ============ ======= ==========
 ``scan_in`` / ``scan_out``   Chain              Clock        Flops   Inverting
 ============================ ================== ============ ======= ==========
-0                            top                ``reg_clk``  82      no
-1                            top                ``core_clk`` 5,201   yes
+0                            top                ``reg_clk``  81      yes
+1                            top                ``core_clk`` 5,245   yes
 2, 3                         ``u_cache0``       ``core_clk`` 4,150   no
 4, 5                         ``u_cache1``       ``core_clk`` 4,150   no
 6, 7                         ``u_cache2``       ``core_clk`` 4,150   no
@@ -316,8 +318,7 @@ and the chains of release 1.1.
 Since release 1.2 the order within each chain follows the clock tree: the
 chain runs through the flops of one clock gate and, within them, of one leaf
 buffer before the next, from the latest clock arrival to earlier ones, so
-that almost no scan hop needs a hold buffer. The members, ports and lengths
-of the chains are those of release 1.1; the order is not, so read it from
+that almost no scan hop needs a hold buffer. Read each chain's order from
 ``LEVEL_scan.txt`` of the release in hand.
 
 The kit's scan flops have only an inverted output, so the data inverts from
