@@ -33,6 +33,9 @@ SCAN_OUTPUTS = "port:scan_out["
 # Spare cells of the spare stage
 SPARE = re.compile(r"spare_\d+_")
 
+# Buffers, which pass their input's value on
+BUFFER = re.compile(r"^BUFx\d+f?_ASAP7_75t_[RLS]+$")
+
 # Net of the new signal
 PATCH_NET = "eco_first_error"
 
@@ -87,7 +90,7 @@ def evaluate_with(logic, registers, order, pins, value):
 
     def read(inst, pin):
         if (inst.name, pin) in pins:
-            return value
+            return pins[(inst.name, pin)] if isinstance(pins, dict) else value
         net = inst.pins.get(pin)
         if net is None:
             return 0
@@ -288,6 +291,22 @@ def find_patch(arguments, cells, frozen, patched, examples):
                 continue
             candidates.setdefault(net, set()).add((name, pin))
 
+    # Behind a buffer that also feeds other logic, a net's sinks in the cone move
+    # with the net's own, since synthesis may split the load and hold branches of
+    # one signal over buffered copies
+    for net in list(candidates):
+        stack, seen = [net], {net}
+        while stack:
+            current = stack.pop()
+            for sink, _ in frozen.sinks.get(current, []):
+                if sink == "assign" or sink.name in exclusive or not BUFFER.match(sink.master):
+                    continue
+                output = sink.pins.get("Y")
+                if output and output not in seen:
+                    seen.add(output)
+                    stack.append(output)
+                    candidates[net] |= candidates.get(output, set())
+
     # Signals that the patch may read: nets of the fan-in cones of the register block
     prefix = registers[0].rsplit(".", 1)[0] + "."
     block_points = [inst.pins["D"] for name, inst in frozen.registers.items() if name.startswith(prefix)]
@@ -324,29 +343,63 @@ def find_patch(arguments, cells, frozen, patched, examples):
         if best is None:
             continue
         solutions.append((best[0], len(pins), net, pins, best, signals, on, off))
-    if not solutions:
-        print("FAIL: no single rectification point with a patch of spare gates")
-        return 1
-    solutions.sort(key=lambda item: (item[0], item[1], item[2]))
-    print(f"rectification points that admit a patch: {len(solutions)}")
-    for cost, count, net, pins, best, _, _, _ in solutions[:5]:
-        print(f"  {net}: {count} pins, {cost} gates ({best[1] or 'wire'})")
-    cost, _, point, pins, best, signals, on, off = solutions[0]
+    points = []
+    if solutions:
+        solutions.sort(key=lambda item: (item[0], item[1], item[2]))
+        print(f"rectification points that admit a patch: {len(solutions)}")
+        for cost, count, net, pins, best, _, _, _ in solutions[:5]:
+            print(f"  {net}: {count} pins, {cost} gates ({best[1] or 'wire'})")
+        cost, _, point, pins, best, signals, on, off = solutions[0]
+        points = [(point, pins, best, signals)]
+    else:
+        print("no single rectification point with a patch of spare gates")
+        pair = find_pair(frozen, registers, order, candidates, targets, exclusive, pool_nets, target_support, mask)
+        if pair is None:
+            print("FAIL: no pair of rectification points with a patch of spare gates")
+            return 1
+        points = pair
+        print(f"rectification points: {' and '.join(point for point, _, _, _ in points)}")
 
-    # Patch as gates on named nets
+    # Patch as gates on named nets, one network for each point
     gates = []
-    patch_net = PATCH_NET
+    rewire = []
+    sources = []
+    for index, (point, pins, best, signals) in enumerate(points):
+        patch_net = PATCH_NET if index == 0 else f"{PATCH_NET}_{index}"
+        source = patch_network(best, signals, patch_net, gates)
+        sources.append(source)
+        rewire += [{"instance": name, "pin": pin, "from": frozen_netlist.instances[name].pins[pin], "to": source}
+                   for name, pin in sorted(pins)]
+    for index, gate in enumerate(gates):
+        gate["name"] = f"g{index}"
+    count = {}
+    for gate in gates:
+        count[gate["type"]] = count.get(gate["type"], 0) + 1
+    point = " ".join(point for point, _, _, _ in points)
+    source = " ".join(sources)
+    print(f"patch at {point}: {len(gates)} spare gates, {len(rewire)} pins moved to {source}")
+    for gate in gates:
+        print(f"  {gate['name']} {gate['type']} {gate['inputs']} -> {gate['output']}")
+    for item in rewire:
+        print(f"  {item['instance']}/{item['pin']}: {item['from']} -> {item['to']}")
+
+    return registers, point, gates, rewire, source
+
+
+def patch_network(best, signals, patch_net, gates):
+    """Gates of one searched network, appended to gates; returns the net that carries it."""
+    first = len(gates)
 
     def signal_net(key):
         if isinstance(key, tuple):
-            inner_output = f"{patch_net}_{len(gates)}"
+            inner_output = f"{patch_net}_{len(gates) - first}"
             inner_inputs = [signal_net(item) for item in key[2:]]
             gates.append({"type": key[1], "inputs": dict(zip(GATES[key[1]][0], inner_inputs)), "output": inner_output})
             return inner_output
         kind, net = signals[key]
         if kind == "net":
             return net
-        inverted = f"{patch_net}_not_{len(gates)}"
+        inverted = f"{patch_net}_not_{len(gates) - first}"
         gates.append({"type": "INV", "inputs": {"A": net}, "output": inverted})
         return inverted
 
@@ -356,23 +409,87 @@ def find_patch(arguments, cells, frozen, patched, examples):
         if signals[inputs[0]][0] == "INV":
             gates[-1]["output"] = patch_net
             source = patch_net
-    else:
-        input_nets = [signal_net(key) for key in inputs]
-        gates.append({"type": gate_type, "inputs": dict(zip(GATES[gate_type][0], input_nets)), "output": patch_net})
-        source = patch_net
-    for index, gate in enumerate(gates):
-        gate["name"] = f"g{index}"
-    rewire = [{"instance": name, "pin": pin, "from": point, "to": source} for name, pin in sorted(pins)]
-    count = {}
-    for gate in gates:
-        count[gate["type"]] = count.get(gate["type"], 0) + 1
-    print(f"patch at {point}: {len(gates)} spare gates, {len(rewire)} pins moved to {source}")
-    for gate in gates:
-        print(f"  {gate['name']} {gate['type']} {gate['inputs']} -> {gate['output']}")
-    for item in rewire:
-        print(f"  {item['instance']}/{item['pin']}: {item['from']} -> {item['to']}")
+        return source
+    input_nets = [signal_net(key) for key in inputs]
+    gates.append({"type": gate_type, "inputs": dict(zip(GATES[gate_type][0], input_nets)), "output": patch_net})
+    return patch_net
 
-    return registers, point, gates, rewire, source
+
+def network_value(logic, best, signals, mask):
+    """Value of a searched network on every example, don't-care ones included."""
+    def value(key):
+        if isinstance(key, tuple):
+            left, right = value(key[2]), value(key[3])
+            return mask ^ (left & right) if key[1] == "NAND2" else mask ^ (left | right)
+        kind, net = signals[key]
+        return logic.value(net) if kind == "net" else mask ^ logic.value(net)
+
+    gate_type, inputs = best[1], best[2]
+    values = [value(key) for key in inputs]
+    if gate_type is None:
+        return values[0]
+    if gate_type == "NAND2":
+        return mask ^ (values[0] & values[1])
+    if gate_type == "NOR2":
+        return mask ^ (values[0] | values[1])
+    if gate_type == "AOI22":
+        return mask ^ ((values[0] & values[1]) | (values[2] & values[3]))
+    return mask ^ ((values[0] | values[1]) & (values[2] | values[3]))
+
+
+def find_pair(frozen, registers, order, candidates, targets, exclusive, pool_nets, target_support, mask):
+    """Two rectification points, each with its own network, where no single one serves.
+    Synthesis may feed a register's load and hold terms from different nets."""
+    names = sorted(candidates)
+    found = []
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            pins_first, pins_second = candidates[first], candidates[second]
+            if pins_first & pins_second:
+                continue
+            fits = {}
+            for a in (0, 1):
+                for b in (0, 1):
+                    forced = {pin: (mask if a else 0) for pin in pins_first}
+                    forced.update({pin: (mask if b else 0) for pin in pins_second})
+                    data = evaluate_with(frozen, registers, order, forced, None)
+                    fit = mask
+                    for name in registers:
+                        fit &= mask ^ (data[name] ^ targets[name])
+                    fits[(a, b)] = fit
+            if fits[(0, 0)] | fits[(0, 1)] | fits[(1, 0)] | fits[(1, 1)] != mask:
+                continue
+            blocked = downstream(frozen, pins_first | pins_second, exclusive)
+            pool = {n: frozen.value(n) for n in pool_nets if n not in blocked and frozen.support(n) <= target_support}
+            # Each order: the point searched first takes the bits that only one of its values fits
+            for lead, follow, swap in ((second, first, True), (first, second, False)):
+                def fit(lead_value, follow_value):
+                    return fits[(follow_value, lead_value)] if swap else fits[(lead_value, follow_value)]
+                lead_one = (fit(1, 0) | fit(1, 1)) & (mask ^ (fit(0, 0) | fit(0, 1)))
+                lead_zero = (fit(0, 0) | fit(0, 1)) & (mask ^ (fit(1, 0) | fit(1, 1)))
+                best_lead, signals_lead = search_gates(pool, lead_one, lead_zero, mask, 6)
+                if best_lead is None:
+                    continue
+                lead_value = network_value(frozen, best_lead, signals_lead, mask)
+                follow_zero_fits = (fit(0, 0) & (mask ^ lead_value)) | (fit(1, 0) & lead_value)
+                follow_one_fits = (fit(0, 1) & (mask ^ lead_value)) | (fit(1, 1) & lead_value)
+                if follow_zero_fits | follow_one_fits != mask:
+                    continue
+                follow_on = follow_one_fits & (mask ^ follow_zero_fits)
+                follow_off = follow_zero_fits & (mask ^ follow_one_fits)
+                best_follow, signals_follow = search_gates(pool, follow_on, follow_off, mask, 6)
+                if best_follow is None:
+                    continue
+                cost = best_lead[0] + best_follow[0]
+                found.append((cost, lead, follow, [(lead, candidates[lead], best_lead, signals_lead),
+                                                   (follow, candidates[follow], best_follow, signals_follow)]))
+    if not found:
+        return None
+    found.sort(key=lambda item: (item[0], item[1], item[2]))
+    print(f"pairs of rectification points that admit a patch: {len(found)}")
+    for cost, lead, follow, _ in found[:5]:
+        print(f"  {lead} and {follow}: {cost} gates")
+    return found[0][3]
 
 
 def verify(arguments, cells, frozen, patched):
