@@ -99,7 +99,8 @@ proc output_net {inst} {
 }
 
 # Next element of a chain behind a net: {flop INST inversions}, {partition ITERM inversions}
-# or {port NAME inversions}
+# or {port NAME inversions}. Hold repair can leave a dozen buffers in a row on one scan
+# hop (eleven on one hop of the top), so up to 32 are followed.
 proc next_elements {net inversions depth} {
   set found [list]
   foreach bterm [$net getBTerms] {
@@ -118,7 +119,7 @@ proc next_elements {net inversions depth} {
       lappend found [list partition $iterm $inversions]
     } elseif {$pin eq "SI" && [string match SDF* [$master getName]]} {
       lappend found [list flop $inst $inversions]
-    } elseif {[passes_on $master] && $depth < 8} {
+    } elseif {[passes_on $master] && $depth < 32} {
       set next [output_net $inst]
       if {$next ne "NULL"} {
         set flipped [expr {$inversions + [string match *INV* [$master getName]]}]
