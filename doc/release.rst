@@ -1,6 +1,56 @@
 Releases
 ========
 
+Changes after release 1.2
+-------------------------
+
+These changes are on the main branch and have not been released: no release
+run has been made of them. They correct four defects of the top's RTL and one
+weak check of the 1.0 GHz sign-off (design review, findings D1 to D5; run
+record *Register port, SIZE and resets after release 1.2*).
+
+- A register access that meets a core reset is acknowledged only after the
+  core reset, the tag clear and the access performed again, through a
+  ``reg_clk`` flag of ``core_rst_n`` in the register port. A SIZE write could
+  be acknowledged and then read 0.
+- The register port's request level falls one ``reg_clk`` cycle after
+  ``reg_ack`` rises, so a core reset under a held ``reg_ack`` no longer makes
+  the core take up the answered access and write the next access's data into
+  the BASE table.
+- Each command in the skid buffer keeps its stream's picture size from the
+  cycle it was taken, so a SIZE write reaches only commands taken after it.
+- The logic's resets are asserted and released on clock edges; the handshake
+  outputs and ``reg_ack`` still fall at once. ``cmd_ready`` rises 71
+  ``core_clk`` cycles after a core reset's release, two more than before, and
+  the minimum reset lengths are unchanged.
+- The 1.0 GHz configurations' ``[frozen]`` tables compare with the base
+  revision's routed database, and ``make check-eco-changes`` also holds the
+  supply wiring, die area and rows.
+- The bench checks all of these, and its workload run sends ten rounds
+  (3,328 samples per 1,000 cycles).
+- The top was laid out again; the partitions are release 1.2's, byte for
+  byte. The first-error change was made again, with five spares and 14 nets
+  on M1 to M6, after its cone search learned to use two rectification points.
+  The top's scan chains have 81 and 5,245 flops.
+
+============================== ============ =========== ========== ======== ==========
+Configuration                  Verdict      Setup (ps)  Hold (ps)  Drop     Power (mW)
+============================== ============ =========== ========== ======== ==========
+``mcf_cache``                  SIGNOFF PASS +87.3       +9.2       0.480%   66.4
+``mcf_filter``                 SIGNOFF PASS +61.8       +10.4      0.353%   5.6
+``mcf_top``                    SIGNOFF PASS +69.2       +12.3      2.302%   282.8
+``mcf_top_first_error``        SIGNOFF PASS +67.8       +12.3      2.302%   282.8
+``mcf_cache_eco``              SIGNOFF PASS +74.8       +9.2       0.495%   68.3
+``mcf_filter_eco``             SIGNOFF PASS +39.1       +10.4      0.368%   5.8
+``mcf_top_eco``                SIGNOFF PASS +27.5       +12.3      2.368%   291.1
+``mcf_top_eco_first_error``    SIGNOFF PASS +26.1       +12.3      2.368%   291.1
+============================== ============ =========== ========== ======== ==========
+
+These come from whole ``signoff run --record`` runs, not from a release run.
+``make check-port-skew`` fails at the slow corner for two caches (the top's
+``m_axi_rready`` register 53.8 and 55.1 ps before the mean against 50 ps),
+and it stays open.
+
 Release 1.2
 -----------
 

@@ -104,4 +104,12 @@ Record                      Commit   Level                      Stage      WNS (
 ``release_1_2.rst``         3a35ea0  ``mcf_filter``, 1.0 GHz    sign-off   +39       0         +10        0         0       2,454
 ``release_1_2.rst``         3a35ea0  ``mcf_top``, 1.0 GHz       sign-off   +24       0         +8         0         0       3,498 + 351
 ``release_1_2.rst``         3a35ea0  first-error top, 1.0 GHz   sign-off   +25       0         +8         0         0       3,498 + 351
+``register_port_1.rst``     70fcdbf  ``mcf_cache``              sign-off   +87       0         +9         0         0       5,801 + 6,071
+``register_port_1.rst``     70fcdbf  ``mcf_filter``             sign-off   +62       0         +10        0         0       2,454
+``register_port_1.rst``     70fcdbf  ``mcf_top``                sign-off   +69       0         +12        0         0       3,608 + 351
+``register_port_1.rst``     9edc5f8  first-error top            sign-off   +68       0         +12        0         0       3,608 + 351
+``register_port_1.rst``     70fcdbf  ``mcf_cache``, 1.0 GHz     sign-off   +75       0         +9         0         0       5,801 + 6,071
+``register_port_1.rst``     70fcdbf  ``mcf_filter``, 1.0 GHz    sign-off   +39       0         +10        0         0       2,454
+``register_port_1.rst``     70fcdbf  ``mcf_top``, 1.0 GHz       sign-off   +27       0         +12        0         0       3,608 + 351
+``register_port_1.rst``     9edc5f8  first-error top, 1.0 GHz   sign-off   +26       0         +12        0         0       3,608 + 351
 ==========================  =======  =========================  =========  ========  ========  =========  ========  ======  =============
