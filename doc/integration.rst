@@ -403,16 +403,16 @@ sign-off's, at the typical corner with the workload's power.
 Level               960 MHz                          1.0 GHz
 =================== ================================ ================================
 ``mcf_cache``       0.480% (0.5% allowed)            0.495%
-``mcf_filter``      0.375% (0.5% allowed)            0.393%
-``mcf_top``         2.299% (2.5% allowed)            2.365%
+``mcf_filter``      0.353% (0.5% allowed)            0.368%
+``mcf_top``         2.302% (2.5% allowed)            2.368%
 cache and top       2.78% (3% allowed)               2.86%
 =================== ================================ ================================
 
-The figures are those of the run records *Third sign-off pass: the SRAMs'
-supply vias* and *Second ECO round of the 1.0 GHz revision*. The cache's drop
+The figures are those of the run record *Register port, SIZE and resets after
+release 1.2*, with the ten-round workload. The cache's drop
 at 1.0 GHz lies 0.005 points under its share. Its worst point is at a tag
-SRAM, where several straps end on a pin and keep one row of cuts (see the
-first of those records).
+SRAM, where several straps end on a pin and keep one row of cuts (run record
+*Third sign-off pass: the SRAMs' supply vias*).
 
 
 The 1.0 GHz revision
@@ -627,7 +627,7 @@ Open items
   input-budgets-check`` does; the top's own flow does not hold the budgets.
 - The chains ordered by clock run longer: the top's hops add up to 19.6 mm
   against 8.2 mm in release 1.1, with one hop of 316 um across the band.
-- The design is 187,971 placed cells against the first estimate of 108,000.
+- The design is 179,960 placed cells against the first estimate of 108,000.
   The corrected plan and its cause are in the specification, under Measured
   figures.
 - The cache's static drop at 1.0 GHz, 0.495%, leaves almost nothing of its

@@ -223,8 +223,9 @@ tall luma window contains, into different sets. ``comp[1]`` separates Cr from
 Cb, whose tiles have the same coordinates, and ``picture[0]`` separates the two
 references when their vectors are equal. We do not fold into ``tile_x[0]``,
 because it selects the bank group. This index gave the workload 2,855 samples
-per 1,000 cycles in the workload run on the RTL, where ``{stream[3:2],
-tile_y[1:0] ^ comp[1:0], tile_x[1] ^ picture[0], tile_x[0]}`` gave 2,357.
+per 1,000 cycles in the workload run of five rounds that the RTL had then,
+where ``{stream[3:2], tile_y[1:0] ^ comp[1:0], tile_x[1] ^ picture[0],
+tile_x[0]}`` gave 2,357.
 
 Each way's tags are one 64x28 SRAM, and the four are read in parallel. A tag
 holds the valid bit, the picture slot, the component and the tile coordinates
@@ -322,7 +323,7 @@ gives the early entry its line and takes the tag and the lock, and its block
 is done once its last tile has also found its line. Until then the entry's beats wait in the fill buffer, where two of the
 eight places are enough for them. The macroblock's later misses are thus sent
 a whole macroblock ahead instead of after the wait, which raised the workload
-from 3,163 to 3,262 samples per 1,000 cycles.
+run of five rounds from 3,163 to 3,262 samples per 1,000 cycles.
 
 Miss table
 ~~~~~~~~~~
@@ -791,7 +792,8 @@ total                                           40.5
 
 The stall term is therefore about 41 cycles a macroblock against the 53 that
 the target leaves, and the model gives 3,301 samples per 1,000 cycles, 5% above
-the target and close to the 3,262 that the workload run gives on the RTL.
+the target and close to the 3,328 that the workload run gives on the RTL over
+ten rounds.
 Seeds 2 to 6 give 3,236 to 3,453. Set conflicts are still the largest cause. A
 macroblock needs 62 lines and its stream has 64 ways, so 67 of the 80
 macroblocks have a set that needs more than four, and a lookup there waits
@@ -933,13 +935,14 @@ finding R10. The macro powers used for the analysis are 2.0 mW (256x64),
 Measured figures
 ----------------
 
-The figures below come from the whole sign-off runs of release 1.2's layouts,
-built from the flow of commit ``b7a97da`` (run record *Hold buffers of release
-1.2*), at 960 MHz and in the 1.0 GHz revision. Setup is at the slow corner in
-the functional mode and hold the worst of both modes and corners. The SRAMs
-are timed by their typical-only views, so paths through them are estimates.
-The cell counts at synthesis are those of commit ``1129e15``; placed cells
-are each base layout's standard cells without spares.
+The figures below come from the whole sign-off runs of the layouts of commit
+``70fcdbf``, whose partitions are those of release 1.2 (run record *Register
+port, SIZE and resets after release 1.2*), at 960 MHz and in the 1.0 GHz
+revision. Setup is at the slow corner in the functional mode and hold the
+worst of both modes and corners. The SRAMs are timed by their typical-only
+views, so paths through them are estimates. The partitions' cell counts at
+synthesis are those of commit ``1129e15`` and the top's that of ``70fcdbf``;
+placed cells are each base layout's standard cells without spares.
 
 =============== ========= ======== ===== =================== ============ ========== ========== ========== ==========
 Level           Cells at  Cells    SLVT  Outline (um)        Utilization  Setup at   Hold at    Setup at   Hold at
@@ -947,17 +950,17 @@ Level           Cells at  Cells    SLVT  Outline (um)        Utilization  Setup 
 =============== ========= ======== ===== =================== ============ ========== ========== ========== ==========
 ``mcf_cache``   31,584    35,333   0%    130.734 x 177.120   52.4%        +87.3      +9.2       +74.8      +9.2
 ``mcf_filter``  14,139    16,313   0%    46.548 x 94.770     57.5%        +61.8      +10.4      +39.1      +10.4
-``mcf_top``     12,716    20,508   0%    589.500 x 234.630   band         +48.7      +7.8       +23.7      +7.8
+``mcf_top``     12,829    22,315   0%    589.500 x 234.630   band         +69.2      +12.3      +27.5      +12.3
 =============== ========= ======== ===== =================== ============ ========== ========== ========== ==========
 
 Utilization is counted before hold repair, so it is that of release 1.1. The
 final standard-cell area is 5,801 um2 a cache, 2,454 um2 in the filter and
-3,498 um2 in the top, spares included, against 5,913, 2,522 and 3,897 um2 in
+3,608 um2 in the top, spares included, against 5,913, 2,522 and 3,897 um2 in
 release 1.1. The four channels between the partitions are 4.34 to 4.43 um
 wide, and the top is 2.51:1. Timed flat, with each level's own parasitics,
-the block has +33.5 ps of setup at 960 MHz and +8.5 ps at 1.0 GHz, and +7.3 ps
-of hold (``make flat-timing`` and ``make flat-timing-eco``). Release 1.1 had
-+35.8, +12.7 and +7.1 ps.
+the block has +51.1 ps of setup at 960 MHz and +30.2 ps at 1.0 GHz, and
++9.8 ps of hold (``make flat-timing`` and ``make flat-timing-eco``). Release
+1.2 had +33.5, +8.5 and +7.3 ps.
 
 The first estimate, that of the requirements, is about 108,000 placed cells.
 The first synthesis at four filter columns (commit ``267df4a``, run record
@@ -971,8 +974,8 @@ Level           First          Corrected      Flops    Placed now
 =============== ============== ============== ======== ==========
 ``mcf_cache``   18,000         28,548         7,696    35,333
 ``mcf_filter``  24,000         14,139         1,881    16,313
-``mcf_top``     12,000         12,611         5,281    20,508
-block           about 108,000  140,942        37,946   178,153
+``mcf_top``     12,000         12,611         5,281    22,315
+block           about 108,000  140,942        37,946   179,960
                 placed         at synthesis
 =============== ============== ============== ======== ==========
 
@@ -981,10 +984,11 @@ record *First synthesis of mcf_cache*) counted 8,502 of them, of which the
 prefetch queue's way array and descriptor fields hold 2,524, the fill buffer
 2,044, the read sequencer and aligner 1,125, the line locks 1,024 and the miss
 table 855, far more than the estimate allowed for. Layout then adds the clock
-trees, the repair buffers and the hold buffers. Since release 1.2 the
-cache's placed cells include 874 hold buffers, the filter's 226 and the top's
-1,562, where release 1.1 had 2,078, 886 and 6,045 (run record *Hold buffers
-of release 1.2*). The planned sizes in *Data flow* are the first estimates and
+trees, the repair buffers and the hold buffers. The cache's placed cells
+include 874 hold buffers, the filter's 226 and the top's 2,776, where release
+1.1 had 2,078, 886 and 6,045 and release 1.2's top 1,562 (run records *Hold
+buffers of release 1.2* and *Register port, SIZE and resets after release
+1.2*). The planned sizes in *Data flow* are the first estimates and
 are kept there for reference.
 
 The base flow already repairs setup at the 1.0 GHz period in its final stage,
