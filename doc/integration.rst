@@ -505,9 +505,9 @@ rounds, which therefore ran on the base databases as before.
 Level            Groups  Cells  Area (um2)  Share of    Reach (um) Utilization, without
                                             logic cells            and with spares
 ================ ======= ====== =========== =========== ========== ===================
-``mcf_cache``    23      253    26.2        0.69%       24.1       39.12%, 39.29%
-``mcf_filter``   6       66     6.8         0.39%       23.2       61.80%, 61.96%
-``mcf_top``      14      154    15.9        0.61%       36.6       12.93%, 12.98%
+``mcf_cache``    20      220    22.7        0.62%       24.4       38.41%, 38.56%
+``mcf_filter``   7       77     8.0         0.47%       24.0       60.10%, 60.30%
+``mcf_top``      14      154    15.9        0.69%       36.1       11.99%, 12.04%
 ================ ======= ====== =========== =========== ========== ===================
 
 The share is taken of the level's placed logic cells, without fill, taps and
@@ -519,13 +519,13 @@ its first two digits). In the partitions the grid's tiles are 35 um wide, so
 that every site lies within about 25 um of a group. The top's logic lies in
 the thin band, so one row of 12 groups runs along the middle of the band about
 49 um apart, with one more group at the centre of ``u_registers`` and one at
-the centre of ``u_axi_master``. Its worst reach, 36.6 um, is at the band's
+the centre of ``u_axi_master``. Its worst reach, 36.1 um, is at the band's
 east end.
 
 The maps below show the spare groups (green) of the 960 MHz revision over the
 macros' and partitions' outlines; the 1.0 GHz revision places them at the same
-points. ``make pictures-spares`` draws them from the spared DEFs of the run
-record *Spare cells and the first-error change*.
+points. ``make pictures-spares`` draws them from the spared DEFs, here those
+of the run record *Register port, SIZE and resets after release 1.2*.
 
 .. image:: images/spares_mcf_top.png
    :width: 600
@@ -579,21 +579,26 @@ The first-error change (``ERROR_INFO[21:16]`` keeps the first error's ID, see
 the interface document) is made this way on the top of both revisions.
 ``make first-error`` applies ``eco/first_error/rtl.patch`` to a copy of the
 RTL, synthesizes it, and finds exactly the six ID registers
-(``u_registers.error_latest``) changed. The enable
-``error_valid && (!axi_error || status_clear)`` takes three spare cells, an
-inverter and two NOR2, on nets that already carry ``error_valid``, the
-inverted ``axi_error`` and the ``status_clear`` decode:
+(``u_registers.error_latest``) changed. In the routed top each of them takes
+a load term and a hold term from nets that also feed the error count, so the
+change needs two new signals: a hold term that also holds while ``axi_error``
+is set and no clear comes, and a load term that also needs ``!axi_error`` or
+the clear. They take five spare cells on nets that already carry
+``axi_error``, its inverse, the old load and hold terms, and the decode of a
+clear or reset:
 
 ============== ===================== ========================================
 Gate           Spare                 Place (um), distance from its cells (um)
 ============== ===================== ========================================
-INV            ``spare_002_inv_1``   (124.011, 207.495), 4.9
-NOR2           ``spare_001_nor2_1``  (75.654, 207.495), 21.4
-NOR2           ``spare_001_nor2_0``  (75.330, 207.495), 14.3
+NOR2 (hold)    ``spare_012_nor2_1``  (83.214, 203.715), 26.7
+NOR2 (hold)    ``spare_012_nor2_0``  (82.890, 203.715), 20.8
+INV (load)     ``spare_002_inv_0``   (123.687, 206.955), 12.0
+NOR2 (load)    ``spare_001_nor2_1``  (75.654, 207.225), 26.9
+NOR2 (load)    ``spare_001_nor2_0``  (75.330, 207.225), 13.0
 ============== ===================== ========================================
 
-Seven pins move from ``error_valid`` to the new enable, and nine nets are
-routed again, on M1 to M6 and V1 to V5. No cell is added, removed or moved.
+Eighteen pins move to the two new signals, and 14 nets are routed again, on
+M1 to M6 and V1 to V5. No cell is added, removed or moved.
 ``make check-metal-only`` compares the DEF with the spared start, and the
 sign-off configurations ``signoff/mcf_top_first_error.toml`` (960 MHz) and
 ``signoff/mcf_top_eco_first_error.toml`` (1.0 GHz) judge the result. The
@@ -603,30 +608,36 @@ and after the change, alike in both revisions:
 ========= ====== ====== ========= ========
 Period    Check  Corner Before    After
 ========= ====== ====== ========= ========
-1041.7 ps setup  slow   403.6     298.2
-1000 ps   setup  slow   361.9     256.5
-1000 ps   setup  fast   669.1     623.1
-both      hold   slow   118.8     118.8
-both      hold   fast   49.0      48.8
+1041.7 ps setup  slow   419.3     218.6
+1000 ps   setup  slow   377.6     176.9
+1000 ps   setup  fast   675.4     586.7
+both      hold   slow   118.7     118.9
+both      hold   fast   48.2      48.1
 ========= ====== ====== ========= ========
 
 
 Open items
 ----------
 
-- Since release 1.2 the routed levels hold 874 (cache), 226 (filter) and
-  1,562 (top) hold buffers, 5,284 in the block against 15,243 in release 1.1
-  (run record *Hold buffers of release 1.2*). The top's buffers behind
+- The routed levels hold 874 (cache), 226 (filter) and 2,776 (top) hold
+  buffers, 6,498 in the block against 15,243 in release 1.1 (run records
+  *Hold buffers of release 1.2* and *Register port, SIZE and resets after
+  release 1.2*). The top's are 1,214 more than in release 1.2, most at the
+  filter's slice inputs. The top's buffers behind
   ``m_axi_rdata`` and ``cmd_data`` stay, since its own ports keep a minimum
   input delay of 0 and ``u_axi_master.beat_data`` is clocked late.
-- The rebuilt top brings ``fill_last``, ``inv_valid`` and ``fill_entry`` to
-  the caches 20.7, 3.7 and 0.8 ps earlier than the caches' budgets, which
-  were measured on release 1.1's top. Flat hold at those pins keeps 90 ps or
-  more, since the inputs pass logic before any register, but a top that
+- The top brings ``fill_last``, ``inv_picture`` and ``inv_valid`` to the
+  caches 15.1, 5.1 and 0.1 ps earlier than the caches' budgets, which were
+  measured on release 1.1's top, and the filter's ``scan_in`` 8.6 ps. Flat
+  hold at every budgeted pin keeps 25.7 ps or more, but a top that
   instantiates the cache must be checked flat, as ``make
   input-budgets-check`` does; the top's own flow does not hold the budgets.
-- The chains ordered by clock run longer: the top's hops add up to 19.6 mm
-  against 8.2 mm in release 1.1, with one hop of 316 um across the band.
+- The chains ordered by clock run longer: the top's hops add up to 19.8 mm
+  against 8.2 mm in release 1.1, the longest 271 um.
+- The port registers of the top and of ``u_cache2`` and ``u_cache3`` miss
+  the 50 ps window around their mean at the slow corner by 3.8 and 5.1 ps
+  (``make check-port-skew``), on the top laid out for the register-port
+  corrections.
 - The design is 179,960 placed cells against the first estimate of 108,000.
   The corrected plan and its cause are in the specification, under Measured
   figures.
@@ -641,6 +652,6 @@ Open items
   port-level test shows them.
 - In releases 1.0 and 1.1 the timing check of the hand-off failed one of the
   router's 114 comparisons at 1.0 GHz, 1.6 ps apart in the two timers where
-  1 ps is allowed, from the router's delay calculation. On release 1.2's
-  layouts every comparison passes (run record *Release 1.2*); the router's
-  calculation is unchanged.
+  1 ps is allowed, from the router's delay calculation. On the layouts of
+  release 1.2 and of the register-port corrections every comparison passes;
+  the router's calculation is unchanged.
