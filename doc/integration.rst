@@ -213,9 +213,11 @@ core reset clears the core's levels at once, so a flag of that reset in the
 pending access again. The sampled access and the read data stay still while
 the other clock reads them.
 
-``reg_ack`` rises within five ``reg_clk`` cycles of ``reg_req`` for every
-access but a ``BASE`` write, and after a core reset not before the tag clear
-ends. The requester only has to hold ``reg_req`` and the request fields until
+``reg_ack`` rises within five ``reg_clk`` cycles of ``reg_req``, or of the
+fourth ``reg_clk`` edge after a ``reg_rst_n`` release if that is later, for
+every access but a ``BASE`` write and unless the core is still finishing an
+access that it had started before that reset. After a core reset it rises not
+before the tag clear ends. The requester only has to hold ``reg_req`` and the request fields until
 ``reg_ack`` rises, and start no new request before ``reg_ack`` falls. The SoC
 needs no timing relation between ``reg_clk`` and ``core_clk``. Each direction
 of the crossing is bounded in the SDC by one period of the receiving clock
@@ -297,10 +299,9 @@ The block has full scan in ``shift`` mode, with ``scan_en`` high and both
 clocks at 100 MHz from their own pins. ``scan_en`` is 0 in ``func``. There are
 twelve chains, two in each partition and two in the top, each clocked by one
 clock. The lengths below are those that the floorplan check traces through
-release 1.3's routed layouts, and they match each level's ``scan_chains.txt``.
-The partitions' chains are those of release 1.1. The top's ``reg_clk`` chain
-has one flop fewer and its ``core_clk`` chain 44 more than in release 1.2,
-from the register port and the picture sizes in the command skid buffer.
+the routed layouts of the current top and of release 1.2's partitions, and they
+match each level's ``scan_chains.txt``.
+The partitions' chains are those of release 1.1.
 
 ============================ ================== ============ ======= ==========
 ``scan_in`` / ``scan_out``   Chain              Clock        Flops   Inverting
