@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 # Behind the tree, port budgets count from its mean arrival and clocks are propagated
 set ::clock_tree_built 1
 load_stage 8_global_route
-set_routing_layers -signal $route_layers
+set_level_routing_layers
 read_constraints $base_period func
 
 file mkdir $build/reports

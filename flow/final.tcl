@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage 9_route
 set_dont_use $dont_use_after_tree
-set_routing_layers -signal $route_layers
+set_level_routing_layers
 
 # Repair on extracted wires
 # The functional rounds aim at the 1.0 GHz period, so that the speed-grade ECO has

@@ -6,13 +6,13 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_stage 7_cts
 set_dont_use $dont_use_after_tree
-set_routing_layers -signal $route_layers
+set_level_routing_layers
 
 # Where the level asks for it, hold from the input ports waits for the extracted wires
 set defer_port_hold $port_hold_at_extraction
 
 read_constraints $base_period func
-set_wire_rc -clock -layer M5
+set_clock_wire_estimates
 file mkdir $build/reports
 global_route -congestion_report_file $build/reports/congestion.rpt -verbose
 

@@ -34,6 +34,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_max_skew 30
 set clock_max_slew 45
 
+# Clock wires in the estimates of the tree and global-route stages: M5's
+# resistance (0), or the extraction rules (1), under which the estimates foretell
+# extraction. Clock nets between tree buffers may also be held to a range of
+# layers; empty leaves them to the signal layers.
+set clock_estimate_from_rules 0
+set clock_trunk_layers {}
+
 # Repair behind the tree
 # SLVT stays barred in the base revision, so that the speed-grade ECO has the
 # share below its cap to spend. Under the sign-off aim the repair's hold slack

@@ -44,3 +44,16 @@ set scan_chains {{reg_clk 0} {core_clk 1}}
 set place_density 0.35
 set route_layers M2-M7
 
+# Clock tree
+# The top's tree is balanced against the partitions' clock insertion, so its
+# estimates must come close to the extracted wires. M5's resistance priced each
+# stage up to 12 ps slower than extraction found it, 49 ps over the eight stages
+# to a top register at the caches' pins, against a few picoseconds either way on
+# the three stages into a cache. Global-route estimates from the extraction rules
+# came within 4 ps of extraction on the same tree. The trunk from the root to the
+# east half also left M6 and M7 for M2 to M5 where the band is crowded above the
+# partitions' pins, which added 16 ps of wire delay there, so clock nets between
+# tree buffers stay on M6 and M7.
+set clock_estimate_from_rules 1
+set clock_trunk_layers M6-M7
+

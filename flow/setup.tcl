@@ -71,6 +71,28 @@ proc load_netlist {} {
   link_design $level
 }
 
+# Routing layers of the level's signal nets and, where the level holds them to
+# a range, of its clock nets between tree buffers
+proc set_level_routing_layers {} {
+  global route_layers clock_trunk_layers
+  if {$clock_trunk_layers eq ""} {
+    set_routing_layers -signal $route_layers
+  } else {
+    set_routing_layers -signal $route_layers -clock $clock_trunk_layers
+  }
+}
+
+# Clock wire values of the estimates. The extraction rules stay in force when
+# the platform's setRC.tcl is sourced again with the constraints.
+proc set_clock_wire_estimates {} {
+  global clock_estimate_from_rules extraction_rules
+  if {$clock_estimate_from_rules} {
+    set_extraction_rules_file -flow $extraction_rules
+  } else {
+    set_wire_rc -clock -layer M5
+  }
+}
+
 # Database of an earlier stage
 proc load_stage {name} {
   global build
