@@ -43,6 +43,8 @@ Target                                   Action                                 
 ``make check-first-error-frozen``        the patched bench fails on the frozen RTL   ``build/first_error/frozen_rtl/``
 ``make mutants-first-error-registers``   mutants in ``mcf_top_registers`` alone      ``build/first_error/``
 ``make hold-buffers``                    hold buffers of the routed levels by class  ``build/hold_buffers/``
+``make scan-hops``                       length of the scan hops of the routed       printed
+                                         levels, from their placement
 ``make input-budgets``                   the partitions' minimum input budgets from  ``build/input_budgets/``
                                          the layouts in ``BUDGET_LAYOUTS``
 ``make input-budgets-check``             flat hold slack at every budgeted pin of    ``build/input_budgets/check.txt``

@@ -146,6 +146,16 @@ check-sdc-standalone-bad:
 	$(call checks_expect_failure,$(CHECKS_DIR)/sdc_standalone_bad.txt,the faulty SDC,"3: reads an environment variable" \
 	    "5: sources a file" "7: runs a program" "8: opens a file" "9: lists files" "10: reads the file system" "11: reads a variable")
 
+# Scan-hop lengths of each routed level: the distance between consecutive flops of
+# its chains, a measurement with no bound
+.PHONY: scan-hops $(LEVELS:%=scan-hops-%)
+
+scan-hops: $(LEVELS:%=scan-hops-%)
+
+$(LEVELS:%=scan-hops-%): scan-hops-%:
+	@echo "$*: scan hops of $(BUILD)/$*/final.def"
+	@python3 scripts/scan_hops.py --def $(BUILD)/$*/final.def --chains $(BUILD)/$*/scan_chains.txt
+
 # Hold buffers of each routed level by the path they sit on, one line a buffer in LEVEL.tsv
 HOLD_BUFFERS_DIR = $(BUILD)/hold_buffers
 
