@@ -112,4 +112,12 @@ Record                      Commit   Level                      Stage      WNS (
 ``register_port_1.rst``     70fcdbf  ``mcf_filter``, 1.0 GHz    sign-off   +39       0         +10        0         0       2,454
 ``register_port_1.rst``     70fcdbf  ``mcf_top``, 1.0 GHz       sign-off   +27       0         +12        0         0       3,608 + 351
 ``register_port_1.rst``     9edc5f8  first-error top, 1.0 GHz   sign-off   +26       0         +12        0         0       3,608 + 351
+``port_skew_1.rst``         3c73339  ``mcf_cache``              sign-off   +87       0         +9         0         0       5,801 + 6,071
+``port_skew_1.rst``         3c73339  ``mcf_filter``             sign-off   +62       0         +10        0         0       2,454
+``port_skew_1.rst``         3c73339  ``mcf_top``                sign-off   +53       0         +9         0         0       3,469 + 351
+``port_skew_1.rst``         3c73339  first-error top            sign-off   +52       0         +9         0         0       3,469 + 351
+``port_skew_1.rst``         3c73339  ``mcf_cache``, 1.0 GHz     sign-off   +75       0         +9         0         0       5,801 + 6,071
+``port_skew_1.rst``         3c73339  ``mcf_filter``, 1.0 GHz    sign-off   +39       0         +10        0         0       2,454
+``port_skew_1.rst``         3c73339  ``mcf_top``, 1.0 GHz       sign-off   +32       0         +9         0         0       3,469 + 351
+``port_skew_1.rst``         3c73339  first-error top, 1.0 GHz   sign-off   +32       0         +9         0         0       3,469 + 351
 ==========================  =======  =========================  =========  ========  ========  =========  ========  ======  =============

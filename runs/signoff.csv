@@ -57,61 +57,61 @@ mcf_filter_eco,timed_endpoints,7630
 mcf_filter_eco,wire_length_um,88153
 mcf_top,bench_cycles,36912
 mcf_top,bench_samples_per_kcycle,3328
-mcf_top,cell_area_um2,3608.45
+mcf_top,cell_area_um2,3469.17
 mcf_top,core_area_um2,31238.7
 mcf_top,die_area_um2,138314
 mcf_top,excepted_endpoints,2048
 mcf_top,exceptions,12
-mcf_top,hold_slack_ns,0.012251
+mcf_top,hold_slack_ns,0.009416
 mcf_top,max_delays_ns,11.0417
 mcf_top,period_ns,1.0417
-mcf_top,power_mw,282.751
-mcf_top,setup_slack_ns,0.069198
+mcf_top,power_mw,282.305
+mcf_top,setup_slack_ns,0.053155
 mcf_top,synth_cells,12829
 mcf_top,timed_endpoints,24647
-mcf_top,wire_length_um,517204
+mcf_top,wire_length_um,509662
 mcf_top_eco,bench_cycles,36912
 mcf_top_eco,bench_samples_per_kcycle,3328
-mcf_top_eco,cell_area_um2,3608.45
+mcf_top_eco,cell_area_um2,3469.17
 mcf_top_eco,core_area_um2,31238.7
 mcf_top_eco,die_area_um2,138314
 mcf_top_eco,excepted_endpoints,2048
 mcf_top_eco,exceptions,12
-mcf_top_eco,hold_slack_ns,0.012251
+mcf_top_eco,hold_slack_ns,0.009416
 mcf_top_eco,max_delays_ns,11
 mcf_top_eco,period_ns,1
-mcf_top_eco,power_mw,291.137
-mcf_top_eco,setup_slack_ns,0.027498
+mcf_top_eco,power_mw,290.647
+mcf_top_eco,setup_slack_ns,0.032305
 mcf_top_eco,synth_cells,12829
 mcf_top_eco,timed_endpoints,24647
-mcf_top_eco,wire_length_um,517204
+mcf_top_eco,wire_length_um,509662
 mcf_top_eco_first_error,bench_cycles,36856
 mcf_top_eco_first_error,bench_samples_per_kcycle,3334
-mcf_top_eco_first_error,cell_area_um2,3608.45
+mcf_top_eco_first_error,cell_area_um2,3469.17
 mcf_top_eco_first_error,core_area_um2,31238.7
 mcf_top_eco_first_error,die_area_um2,138314
 mcf_top_eco_first_error,excepted_endpoints,2048
 mcf_top_eco_first_error,exceptions,12
-mcf_top_eco_first_error,hold_slack_ns,0.01225
+mcf_top_eco_first_error,hold_slack_ns,0.009231
 mcf_top_eco_first_error,max_delays_ns,11
 mcf_top_eco_first_error,period_ns,1
-mcf_top_eco_first_error,power_mw,291.138
-mcf_top_eco_first_error,setup_slack_ns,0.026126
+mcf_top_eco_first_error,power_mw,290.648
+mcf_top_eco_first_error,setup_slack_ns,0.031555
 mcf_top_eco_first_error,synth_cells,12886
 mcf_top_eco_first_error,timed_endpoints,24647
-mcf_top_eco_first_error,wire_length_um,517436
+mcf_top_eco_first_error,wire_length_um,509886
 mcf_top_first_error,bench_cycles,36856
 mcf_top_first_error,bench_samples_per_kcycle,3334
-mcf_top_first_error,cell_area_um2,3608.45
+mcf_top_first_error,cell_area_um2,3469.17
 mcf_top_first_error,core_area_um2,31238.7
 mcf_top_first_error,die_area_um2,138314
 mcf_top_first_error,excepted_endpoints,2048
 mcf_top_first_error,exceptions,12
-mcf_top_first_error,hold_slack_ns,0.01225
+mcf_top_first_error,hold_slack_ns,0.009231
 mcf_top_first_error,max_delays_ns,11.0417
 mcf_top_first_error,period_ns,1.0417
-mcf_top_first_error,power_mw,282.751
-mcf_top_first_error,setup_slack_ns,0.067826
+mcf_top_first_error,power_mw,282.305
+mcf_top_first_error,setup_slack_ns,0.052405
 mcf_top_first_error,synth_cells,12886
 mcf_top_first_error,timed_endpoints,24647
-mcf_top_first_error,wire_length_um,517436
+mcf_top_first_error,wire_length_um,509886
