@@ -157,16 +157,16 @@ partition's own tree, so the table gives the arrival at those pins, and each
 partition's own tree adds its latency from its Liberty view. The SRAMs' clock
 pins hang on the register trees. Both revisions measure alike, since the ECO
 round left the clock tree as it was. The figures come from ``make
-check-handoff-timing`` in the release run of 1.2 (run record *Release
-1.2*); release 1.2 has new trees, so they differ from release 1.1's.
+check-handoff-timing`` in the run of the run record *Port-register clocks of
+the top after the register-port layout*, on the top laid out at ``3c73339``.
 
 ======== ============================== ============================== ==================
 Corner   ``core_clk``, top's registers  ``core_clk``, partitions'      ``reg_clk``
          (ps, mean and range)           clock pins (ps, range)         (ps, mean)
 ======== ============================== ============================== ==================
-slow     370.7 (360.5 to 380.1)         181.0 to 224.8                 73.5
-typical  276.7 (270.1 to 282.8)         138.3 to 169.7                 53.6
-fast     224.5 (217.8 to 229.3)         115.0 to 138.8                 42.7
+slow     372.5 (360.9 to 383.0)         173.1 to 217.9                 181.9
+typical  278.4 (268.4 to 288.5)         131.4 to 169.6                 140.7
+fast     225.8 (216.9 to 236.8)         108.4 to 142.8                 117.6
 ======== ============================== ============================== ==================
 
 
@@ -409,8 +409,8 @@ Level               960 MHz                          1.0 GHz
 cache and top       2.78% (3% allowed)               2.86%
 =================== ================================ ================================
 
-The figures are those of the run record *Register port, SIZE and resets after
-release 1.2*, with the ten-round workload. The cache's drop
+The figures are those of the run record *Port-register clocks of the top
+after the register-port layout*, with the ten-round workload. The cache's drop
 at 1.0 GHz lies 0.005 points under its share. Its worst point is at a tag
 SRAM, where several straps end on a pin and keep one row of cuts (run record
 *Third sign-off pass: the SRAMs' supply vias*).
@@ -508,7 +508,7 @@ Level            Groups  Cells  Area (um2)  Share of    Reach (um) Utilization, 
 ================ ======= ====== =========== =========== ========== ===================
 ``mcf_cache``    20      220    22.7        0.62%       24.4       38.41%, 38.56%
 ``mcf_filter``   7       77     8.0         0.47%       24.0       60.10%, 60.30%
-``mcf_top``      14      154    15.9        0.69%       36.1       11.99%, 12.04%
+``mcf_top``      14      154    15.9        0.74%       37.0       11.53%, 11.58%
 ================ ======= ====== =========== =========== ========== ===================
 
 The share is taken of the level's placed logic cells, without fill, taps and
@@ -520,13 +520,14 @@ its first two digits). In the partitions the grid's tiles are 35 um wide, so
 that every site lies within about 25 um of a group. The top's logic lies in
 the thin band, so one row of 12 groups runs along the middle of the band about
 49 um apart, with one more group at the centre of ``u_registers`` and one at
-the centre of ``u_axi_master``. Its worst reach, 36.1 um, is at the band's
-east end.
+the centre of ``u_axi_master``. Its worst reach, 37.0 um, is at the band's
+west end.
 
 The maps below show the spare groups (green) of the 960 MHz revision over the
 macros' and partitions' outlines; the 1.0 GHz revision places them at the same
 points. ``make pictures-spares`` draws them from the spared DEFs, here those
-of the run record *Register port, SIZE and resets after release 1.2*.
+of the run record *Port-register clocks of the top after the register-port
+layout*.
 
 .. image:: images/spares_mcf_top.png
    :width: 600
@@ -591,11 +592,11 @@ clear or reset:
 ============== ===================== ========================================
 Gate           Spare                 Place (um), distance from its cells (um)
 ============== ===================== ========================================
-NOR2 (hold)    ``spare_012_nor2_1``  (83.214, 203.715), 26.7
-NOR2 (hold)    ``spare_012_nor2_0``  (82.890, 203.715), 20.8
-INV (load)     ``spare_002_inv_0``   (123.687, 206.955), 12.0
-NOR2 (load)    ``spare_001_nor2_1``  (75.654, 207.225), 26.9
-NOR2 (load)    ``spare_001_nor2_0``  (75.330, 207.225), 13.0
+NOR2 (hold)    ``spare_012_nor2_1``  (82.458, 202.095), 24.5
+NOR2 (hold)    ``spare_012_nor2_0``  (82.134, 202.095), 18.9
+INV (load)     ``spare_002_inv_0``   (123.687, 206.955), 11.6
+NOR2 (load)    ``spare_001_nor2_1``  (75.654, 208.035), 26.9
+NOR2 (load)    ``spare_001_nor2_0``  (75.330, 208.035), 13.8
 ============== ===================== ========================================
 
 Eighteen pins move to the two new signals, and 14 nets are routed again, on
@@ -609,37 +610,32 @@ and after the change, alike in both revisions:
 ========= ====== ====== ========= ========
 Period    Check  Corner Before    After
 ========= ====== ====== ========= ========
-1041.7 ps setup  slow   419.3     218.6
-1000 ps   setup  slow   377.6     176.9
-1000 ps   setup  fast   675.4     586.7
-both      hold   slow   118.7     118.9
-both      hold   fast   48.2      48.1
+1041.7 ps setup  slow   308.3     109.4
+1000 ps   setup  slow   266.6     67.7
+1000 ps   setup  fast   626.4     535.5
+both      hold   slow   119.9     119.4
+both      hold   fast   48.7      48.2
 ========= ====== ====== ========= ========
 
 
 Open items
 ----------
 
-- The routed levels hold 874 (cache), 226 (filter) and 2,776 (top) hold
-  buffers, 6,498 in the block against 15,243 in release 1.1 (run records
-  *Hold buffers of release 1.2* and *Register port, SIZE and resets after
-  release 1.2*). The top's are 1,214 more than in release 1.2, most at the
-  filter's slice inputs. The top's buffers behind
-  ``m_axi_rdata`` and ``cmd_data`` stay, since its own ports keep a minimum
+- The routed levels hold 874 (cache), 226 (filter) and 1,970 (top) hold
+  buffers, 5,692 in the block against 15,243 in release 1.1 (run records
+  *Hold buffers of release 1.2* and *Port-register clocks of the top after
+  the register-port layout*). The top's are 408 more than in release 1.2,
+  1,348 of them behind the input port buffers of ``u_axi_master``. The top's
+  buffers behind ``m_axi_rdata`` and ``cmd_data`` stay, since its own ports keep a minimum
   input delay of 0 and ``u_axi_master.beat_data`` is clocked late.
-- The top brings ``fill_last``, ``inv_picture`` and ``inv_valid`` to the
-  caches 15.1, 5.1 and 0.1 ps earlier than the caches' budgets, which were
-  measured on release 1.1's top, and the filter's ``scan_in`` 8.6 ps. Flat
-  hold at every budgeted pin keeps 25.7 ps or more, but a top that
+- The top brings the filter's ``core_rst_n`` 3.1 ps earlier than its
+  budget, which was measured on release 1.1's top; every other group arrives
+  after its budget. Flat hold at every budgeted pin keeps 25.2 ps or more, but a top that
   instantiates the cache must be checked flat, as ``make
   input-budgets-check`` does; the top's own flow does not hold the budgets.
-- The chains ordered by clock run longer: the top's hops add up to 19.8 mm
-  against 8.2 mm in release 1.1, the longest 271 um.
-- The port registers of the top and of ``u_cache2`` and ``u_cache3`` miss
-  the 50 ps window around their mean at the slow corner by 3.8 and 5.1 ps
-  (``make check-port-skew``), on the top laid out for the register-port
-  corrections.
-- The design is 179,960 placed cells against the first estimate of 108,000.
+- The chains ordered by clock run longer: the top's hops add up to 20.4 mm
+  against 8.2 mm in release 1.1, the longest 313 um (``make scan-hops``).
+- The design is 178,375 placed cells against the first estimate of 108,000.
   The corrected plan and its cause are in the specification, under Measured
   figures.
 - The cache's static drop at 1.0 GHz, 0.495%, leaves almost nothing of its

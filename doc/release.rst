@@ -7,7 +7,9 @@ Changes after release 1.2
 These changes are on the main branch and have not been released: no release
 run has been made of them. They correct four defects of the top's RTL and one
 weak check of the 1.0 GHz sign-off (design review, findings D1 to D5; run
-record *Register port, SIZE and resets after release 1.2*).
+record *Register port, SIZE and resets after release 1.2*), and lay the top
+out again so that its port registers lie within 50 ps of the partitions' (run
+record *Port-register clocks of the top after the register-port layout*).
 
 - A register access that meets a core reset is acknowledged only after the
   core reset, the tag clear and the access performed again, through a
@@ -29,27 +31,30 @@ record *Register port, SIZE and resets after release 1.2*).
 - The bench checks all of these, and its workload run sends ten rounds
   (3,328 samples per 1,000 cycles).
 - The top was laid out again; the partitions are release 1.2's, byte for
-  byte. The first-error change was made again, with five spares and 14 nets
-  on M1 to M6, after its cone search learned to use two rectification points.
-  The top's scan chains have 81 and 5,245 flops.
+  byte. Its clock tree and global-route stages estimate clock wires from the
+  extraction rules, and its clock nets between tree buffers stay on M6 and
+  M7, so ``make check-port-skew`` passes at every corner, the farthest
+  register 22.8 ps from the mean. The top holds 1,970 hold buffers (1,562 in
+  release 1.2). The first-error change was made again, with five spares
+  and 14 nets on M1 to M6, after its cone search learned to use two
+  rectification points. The top's scan chains have 81 and 5,245 flops.
 
 ============================== ============ =========== ========== ======== ==========
 Configuration                  Verdict      Setup (ps)  Hold (ps)  Drop     Power (mW)
 ============================== ============ =========== ========== ======== ==========
 ``mcf_cache``                  SIGNOFF PASS +87.3       +9.2       0.480%   66.4
 ``mcf_filter``                 SIGNOFF PASS +61.8       +10.4      0.353%   5.6
-``mcf_top``                    SIGNOFF PASS +69.2       +12.3      2.302%   282.8
-``mcf_top_first_error``        SIGNOFF PASS +67.8       +12.3      2.302%   282.8
+``mcf_top``                    SIGNOFF PASS +53.2       +9.4       2.302%   282.3
+``mcf_top_first_error``        SIGNOFF PASS +52.4       +9.2       2.302%   282.3
 ``mcf_cache_eco``              SIGNOFF PASS +74.8       +9.2       0.495%   68.3
 ``mcf_filter_eco``             SIGNOFF PASS +39.1       +10.4      0.368%   5.8
-``mcf_top_eco``                SIGNOFF PASS +27.5       +12.3      2.368%   291.1
-``mcf_top_eco_first_error``    SIGNOFF PASS +26.1       +12.3      2.368%   291.1
+``mcf_top_eco``                SIGNOFF PASS +32.3       +9.4       2.368%   290.6
+``mcf_top_eco_first_error``    SIGNOFF PASS +31.6       +9.2       2.368%   290.6
 ============================== ============ =========== ========== ======== ==========
 
-These come from whole ``signoff run --record`` runs, not from a release run.
-``make check-port-skew`` fails at the slow corner for two caches (the top's
-``m_axi_rready`` register 53.8 and 55.1 ps before the mean against 50 ps),
-and it stays open.
+These come from one ``make signoff SIGNOFF_OPTIONS=--record`` run in a clean
+clone of ``3c73339``, not from a release run; it ended with 33 steps passed
+and 0 failed.
 
 Release 1.2
 -----------

@@ -935,10 +935,10 @@ finding R10. The macro powers used for the analysis are 2.0 mW (256x64),
 Measured figures
 ----------------
 
-The figures below come from the whole sign-off runs of the layouts of commit
-``70fcdbf``, whose partitions are those of release 1.2 (run record *Register
-port, SIZE and resets after release 1.2*), at 960 MHz and in the 1.0 GHz
-revision. Setup is at the slow corner in the functional mode and hold the
+The figures below come from the sign-off runs of the ``make signoff`` run at
+commit ``3c73339``, whose partitions are those of release 1.2 (run record
+*Port-register clocks of the top after the register-port layout*), at 960 MHz
+and in the 1.0 GHz revision. Setup is at the slow corner in the functional mode and hold the
 worst of both modes and corners. The SRAMs are timed by their typical-only
 views, so paths through them are estimates. The partitions' cell counts at
 synthesis are those of commit ``1129e15`` and the top's that of ``70fcdbf``;
@@ -950,15 +950,15 @@ Level           Cells at  Cells    SLVT  Outline (um)        Utilization  Setup 
 =============== ========= ======== ===== =================== ============ ========== ========== ========== ==========
 ``mcf_cache``   31,584    35,333   0%    130.734 x 177.120   52.4%        +87.3      +9.2       +74.8      +9.2
 ``mcf_filter``  14,139    16,313   0%    46.548 x 94.770     57.5%        +61.8      +10.4      +39.1      +10.4
-``mcf_top``     12,829    22,315   0%    589.500 x 234.630   band         +69.2      +12.3      +27.5      +12.3
+``mcf_top``     12,829    20,730   0%    589.500 x 234.630   band         +53.2      +9.4       +32.3      +9.4
 =============== ========= ======== ===== =================== ============ ========== ========== ========== ==========
 
 Utilization is counted before hold repair, so it is that of release 1.1. The
 final standard-cell area is 5,801 um2 a cache, 2,454 um2 in the filter and
-3,608 um2 in the top, spares included, against 5,913, 2,522 and 3,897 um2 in
+3,469 um2 in the top, spares included, against 5,913, 2,522 and 3,897 um2 in
 release 1.1. The four channels between the partitions are 4.34 to 4.43 um
 wide, and the top is 2.51:1. Timed flat, with each level's own parasitics,
-the block has +51.1 ps of setup at 960 MHz and +30.2 ps at 1.0 GHz, and
+the block has +51.3 ps of setup at 960 MHz and +30.5 ps at 1.0 GHz, and
 +9.8 ps of hold (``make flat-timing`` and ``make flat-timing-eco``). Release
 1.2 had +33.5, +8.5 and +7.3 ps.
 
@@ -974,8 +974,8 @@ Level           First          Corrected      Flops    Placed now
 =============== ============== ============== ======== ==========
 ``mcf_cache``   18,000         28,548         7,696    35,333
 ``mcf_filter``  24,000         14,139         1,881    16,313
-``mcf_top``     12,000         12,611         5,281    22,315
-block           about 108,000  140,942        37,946   179,960
+``mcf_top``     12,000         12,611         5,281    20,730
+block           about 108,000  140,942        37,946   178,375
                 placed         at synthesis
 =============== ============== ============== ======== ==========
 
@@ -985,10 +985,10 @@ prefetch queue's way array and descriptor fields hold 2,524, the fill buffer
 2,044, the read sequencer and aligner 1,125, the line locks 1,024 and the miss
 table 855, far more than the estimate allowed for. Layout then adds the clock
 trees, the repair buffers and the hold buffers. The cache's placed cells
-include 874 hold buffers, the filter's 226 and the top's 2,776, where release
+include 874 hold buffers, the filter's 226 and the top's 1,970, where release
 1.1 had 2,078, 886 and 6,045 and release 1.2's top 1,562 (run records *Hold
-buffers of release 1.2* and *Register port, SIZE and resets after release
-1.2*). The planned sizes in *Data flow* are the first estimates and
+buffers of release 1.2* and *Port-register clocks of the top after the
+register-port layout*). The planned sizes in *Data flow* are the first estimates and
 are kept there for reference.
 
 The base flow already repairs setup at the 1.0 GHz period in its final stage,
